@@ -22,7 +22,7 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/specification.rst",
-  "model": "model/engine_model.py",
+  "model": "model/sync_model.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/hssync_func.sdc"]},

@@ -66,6 +66,11 @@ def sets():
 def run_engine(job):
     name, engine_index, samples, channels = job
     engine = sync_model.Engine()
+
+    # Every set starts at the release of a sample reset, which leaves each
+    # channel clearing for its first segment.
+    engine.correlator.sample_reset()
+
     outputs = []
     stimulus = []
     statuses = []
