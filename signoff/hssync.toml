@@ -7,7 +7,7 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/hssync/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/hssync/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/hssync/base/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/hssync/base/6_final.gds"
 

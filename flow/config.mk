@@ -1,0 +1,84 @@
+# ============================================================================
+# config.mk                          OpenROAD flow settings for hssync
+# ============================================================================
+
+export HSSYNC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+HSSYNC_FLOW := $(HSSYNC_ROOT)/flow
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = hssync
+export DESIGN_NICKNAME = hssync
+export NUM_CORES       = 8
+
+# ----------------------------------------------------------------------------
+# Sources and views
+# ----------------------------------------------------------------------------
+
+export HSSYNC_ENGINES ?=
+export HSSYNC_RTL     ?= $(wildcard $(HSSYNC_ROOT)/rtl/*.v)
+export VERILOG_FILES   = $(HSSYNC_RTL)
+export SDC_FILE        = $(HSSYNC_FLOW)/hssync_flow.sdc
+export HSSYNC_CONSTRAINTS = $(HSSYNC_ROOT)/constraints
+
+SRAM_NAME = RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export HSSYNC_SRAM          = $(SRAM_NAME)
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# Setup is signed off at the slow corner and hold at both.
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export VERILOG_TOP_PARAMS     = $(if $(HSSYNC_ENGINES),ENGINES $(HSSYNC_ENGINES))
+export SYNTH_HIERARCHICAL     = 0
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export HSSYNC_UTILIZATION  = 53
+export HSSYNC_ASPECT_RATIO = 1.5
+export HSSYNC_CORE_MARGIN  = 10
+export HSSYNC_MACRO_CHANNEL = 30
+export HSSYNC_MACRO_HALO    = 10
+
+# Synthesis buffers about a third of its cells for delay. They are removed
+# here and placement buffers again against real wires.
+export REMOVE_ABC_BUFFERS  = 1
+
+export PRE_FLOORPLAN_TCL   = $(HSSYNC_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(HSSYNC_FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(HSSYNC_FLOW)/macros.tcl
+export TAPCELL_TCL         = $(HSSYNC_FLOW)/tapcell.tcl
+export PDN_TCL             = $(HSSYNC_FLOW)/pdn.tcl
+export MAKE_TRACKS         = $(HSSYNC_FLOW)/tracks.tcl
+export FASTROUTE_TCL       = $(HSSYNC_FLOW)/fastroute.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL   = $(HSSYNC_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL  = $(HSSYNC_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(HSSYNC_FLOW)/place_repair.tcl
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.05
+export TNS_END_PERCENT        = 100

@@ -1,0 +1,86 @@
+# ============================================================================
+# flow.mk                            Flow stages from synthesis to placement
+# ============================================================================
+
+FLOW_BUILD   ?= build/flow
+# An empty FLOW_ENGINES keeps the RTL's own ENGINES; a value overrides it and
+# builds in a variant of its own (engines1, engines2).
+FLOW_ENGINES ?=
+FLOW_RTL     ?= $(wildcard rtl/*.v)
+FLOW_VARIANT ?= $(if $(FLOW_ENGINES),engines$(FLOW_ENGINES),base)
+
+flow_work    := $(abspath $(FLOW_BUILD))
+flow_stamps  := $(flow_work)/stamps/$(FLOW_VARIANT)
+flow_results := $(flow_work)/results/ihp-sg13g2/hssync/$(FLOW_VARIANT)
+flow_reports := $(flow_work)/reports/ihp-sg13g2/hssync/$(FLOW_VARIANT)
+flow_logs    := $(flow_work)/logs/ihp-sg13g2/hssync/$(FLOW_VARIANT)
+
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_work) \
+    FLOW_VARIANT=$(FLOW_VARIANT) HSSYNC_ENGINES=$(FLOW_ENGINES) \
+    HSSYNC_RTL="$(abspath $(FLOW_RTL))"
+
+# ----------------------------------------------------------------------------
+# Input digests
+# ----------------------------------------------------------------------------
+
+# A stage runs again only when the digest of its inputs changes, so a new
+# timestamp on an unchanged file rebuilds nothing. Synthesis reads only the
+# part of flow/config.mk above its floorplan settings.
+flow_synth_inputs     = $(FLOW_RTL) $(wildcard constraints/*.sdc) flow/hssync_flow.sdc \
+                        flow/synth_units.tcl
+flow_floorplan_inputs = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
+                        flow/tapcell.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+flow_place_inputs     = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
+                        flow/report_place.tcl
+
+$(flow_stamps)/synth.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(FLOW_ENGINES) $(FLOW_RTL)"; cat $(flow_synth_inputs); \
+	    awk '/^# Floorplan/ { exit } { print }' flow/config.mk; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(flow_stamps)/floorplan.sum: FORCE
+	@mkdir -p $(@D)
+	@cat $(flow_floorplan_inputs) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(flow_stamps)/place.sum: FORCE
+	@mkdir -p $(@D)
+	@cat $(flow_place_inputs) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(flow_stamps)/synth.done: $(flow_stamps)/synth.sum
+	$(flow_orfs) clean_synth
+	$(flow_orfs) synth
+	HSSYNC_ENGINES=$(FLOW_ENGINES) HSSYNC_RTL="$(abspath $(FLOW_RTL))" \
+	    HSSYNC_REPORT=$(flow_reports)/synth_units.txt \
+	    yosys -q -c flow/synth_units.tcl > $(flow_logs)/1_3_synth_units.log
+	touch $@
+
+$(flow_stamps)/floorplan.done: $(flow_stamps)/synth.done $(flow_stamps)/floorplan.sum
+	$(flow_orfs) clean_floorplan
+	$(flow_orfs) do-floorplan
+	touch $@
+
+$(flow_stamps)/place.done: $(flow_stamps)/floorplan.done $(flow_stamps)/place.sum
+	$(flow_orfs) clean_place
+	$(flow_orfs) do-place
+	HSSYNC_ODB=$(flow_results)/3_place.odb HSSYNC_REPORT=$(flow_reports)/place_func_slow.txt \
+	    $(flow_orfs) run RUN_SCRIPT=$(abspath flow/report_place.tcl) > $(flow_logs)/3_6_report_place.log
+	touch $@
+
+.PHONY: synth floorplan place check-floorplan FORCE
+synth:     $(flow_stamps)/synth.done
+floorplan: $(flow_stamps)/floorplan.done
+place:     $(flow_stamps)/place.done
+
+check-floorplan: $(flow_stamps)/place.done
+	CHECK_PLACED=$(flow_results)/3_place.odb CHECK_FLOORPLAN=$(flow_results)/2_floorplan.odb \
+	    CHECK_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+FORCE:
