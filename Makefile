@@ -9,7 +9,7 @@ CORES   ?= 8
 
 include flow/flow.mk
 
-.PHONY: all bench check mutants coverage vectors model early signoff ci clean
+.PHONY: all bench mutants coverage vectors model early signoff ci ci-function ci-flow clean picture
 
 all: place
 
@@ -18,7 +18,7 @@ all: place
 # ----------------------------------------------------------------------------
 
 vectors:
-	$(PYTHON) model/gen_vectors.py tests/cases
+	$(PYTHON) model/gen_vectors.py
 
 model:
 	$(PYTHON) model/check_lock_detector.py
@@ -48,10 +48,29 @@ early: place
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-ci: mutants place check-floorplan early
+# The function checks and the flow run side by side.
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci-function:
+	$(MAKE) mutants CORES=7
+
+ci-flow: place check-floorplan early
 
 signoff:
 	signoff run $(CONFIG) -j $(CORES)
+
+# ----------------------------------------------------------------------------
+# Layout picture for the README
+# ----------------------------------------------------------------------------
+
+PICTURE_STAGE ?= 3_place
+
+picture: place
+	mkdir -p build/pictures
+	PICTURE_DB=$(flow_results)/$(PICTURE_STAGE).odb PICTURE_BOXES=build/pictures/$(PICTURE_STAGE).boxes \
+	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > build/pictures/$(PICTURE_STAGE).log
+	$(PYTHON) scripts/layout_picture.py build/pictures/$(PICTURE_STAGE).boxes doc/figures/hssync_placed.png
 
 clean:
 	rm -rf build/flow build/signoff

@@ -400,6 +400,22 @@ verdict layers [expr {![llength $layer_problems]}] \
     [expr {[llength $layer_problems] ? [join [lrange $layer_problems 0 9] "; "] : "signals on [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], pins on Metal1 to Metal5, nothing on TopMetal2"}]
 
 # ----------------------------------------------------------------------------
+# Legal placement and connected supplies
+# ----------------------------------------------------------------------------
+
+# check_placement stops with an error on an overlap, a cell off its row or a
+# macro outside the core; check_power_grid on an unconnected supply pin.
+if {[string match *.odb $::env(CHECK_PLACED)]} {
+    set illegal [catch {check_placement} message]
+    verdict placement [expr {!$illegal}] [expr {$illegal ? $message : "every instance legal"}]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        set open [catch {check_power_grid -net [$net getName]} message]
+        verdict supply_[$net getName] [expr {!$open}] [expr {$open ? $message : "every supply pin reaches the grid"}]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

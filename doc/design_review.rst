@@ -1,0 +1,175 @@
+==========================================
+Huangshan-SYNC design review
+==========================================
+
+.. sectnum::
+   :depth: 1
+
+Findings
+========
+
+The plan of Huangshan-SYNC was worked through concrete cases before design
+work began: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Thirteen faults were shown, each with a failing case, and the plan
+was fixed for every one. The findings against the plan and their disposition
+are listed below, with the testbench run, model check or flow check that
+covers each.
+
+.. list-table:: Table 1. Findings and disposition
+   :header-rows: 1
+   :widths: 7 8 40 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - high
+     - A lock detector that counts small phase errors cannot tell lock from
+       no lock. With outer-level acquisition (tau 6, Th 28, N 16) the median
+       time to reach N is 19,900 symbols at 0 degrees and 268 at 45 degrees,
+       because VSB quadrature interference keeps the phase error large at
+       lock. The gear changes while unlocked and loads a frequency from the
+       middle of acquisition.
+     - Count consecutive small in-phase slicer errors. A sample without a
+       decision leaves the count unchanged. Tau is set from the model's
+       outer-level S-curve.
+     - ``model/check_lock_detector.py`` (median of about 30 symbols to
+       reach N at 0 degrees, no gear change at 15 and 30 degrees in
+       200,000 symbols). Run acquisition (offset at the pull-in limit,
+       phase error at the gear change).
+   * - DR-02
+     - high
+     - A Gardner detector ahead of the derotator has no S-curve on a
+       one-sided VSB spectrum, and its real-part form turns with twice the
+       carrier phase. With 1 kHz of residual carrier the timing NCO runs
+       open, and 20 ppm of clock offset moves the strobe half a symbol in
+       2.3 ms.
+     - Gardner detector on the derotated output of carrier stage C2, with a
+       bandwidth below the carrier loop's in both gears. Its integrator runs
+       in the tracking gear only.
+     - Run workload (20 ppm clock offset with carrier offset, symbols and
+       rate held over the run).
+   * - DR-03
+     - medium
+     - A slicer that ignores the 1.25-level pilot puts seven of the eight
+       levels one level high at lock, and a -7 is never an outer decision,
+       so acquisition errors come only from positive symbols.
+     - Subtract a per-channel pilot estimate before slicing. The pilot
+       estimate (1.25 level units) and the level spacing both come from a
+       running mean of ``|I - pilot|``, off the recurrence.
+     - Run workload (pilot, level 20% off nominal, symbols bit-exact after
+       lock).
+   * - DR-04
+     - high
+     - Plain 16-bit accumulators overflow. The sync position wraps after 52
+       to 88 segments (4 to 7 ms), and with noise alone after reset every
+       position saturates in about 50 ms, so segment lock never comes.
+     - Leaky, saturating update ``acc - (acc >> 4) + min(m, 4095)``, at most
+       65,520. The channel's SRAM is swept again on loss of segment lock.
+     - ``model/check_accumulator.py``. Run silence (noise only, then
+       signal, segment lock found).
+   * - DR-05
+     - medium
+     - Seeds loaded as values are wrong, because the correlator follows the
+       derotator and measures residual errors. With the NCO at 90 degrees
+       and the carrier at 100, the angle is 10, loading it leaves 90 degrees
+       of error and the loop can settle inverted. The early-late timing seed
+       has the same fault.
+     - Add each seed to the current NCO state at a fixed interpolant after
+       the peak symbol, and only in acquisition.
+     - Run phases (carrier phases over the whole circle, no inverted
+       symbols).
+   * - DR-06
+     - high
+     - A reset of one side replays a ring access. After a write the request
+       toggle, the core copy and the acknowledge are all 1. A core reset
+       alone clears the core copy while the synchronized request still
+       reads 1, and the write is done again. A ring reset that cleared the
+       toggle would invent a write.
+     - The core copy follows the synchronized request during the core reset
+       and two cycles after. The ring side of the handshake is cleared by
+       the core reset brought into clk_ring, never by ``ring_rst_n``. An
+       access in flight completes and only its response is lost.
+     - Runs reset_core and reset_ring (reset in mid-access, registers
+       checked after release, an access in the first cycle after it).
+   * - DR-07
+     - medium
+     - A ring reset that ends in mid-packet loses the framing. The address
+       byte 0x00 is read as a header with hop count zero, and the following
+       bytes make a spurious write.
+     - A packet is an unbroken run of ``ring_in_valid`` with an idle cycle
+       after it. After reset the node ignores its input until valid has been
+       low. A run shorter than its command is discarded.
+     - Run reset_ring (release in mid-packet). Run ring (packet cut short
+       upstream). No register changes in either.
+   * - DR-08
+     - medium
+     - Clearing the write pointer on a sample reset races the status
+       synchronizer. For one cycle the read side can see 1, 10 or 11 words
+       and read a sample eight samples old into the loops.
+     - A sample reset only stops writes. Pointers and storage are cleared
+       only by the core reset, while both sides are in reset. The read side
+       discards by moving to the synchronized write pointer.
+     - Run reset_sample (reset at several phases in mid-traffic, no stale
+       sample, a sample in the first written cycle after release). Run fifo
+       (samples stopping and resuming).
+   * - DR-09
+     - medium
+     - The cell area was underestimated. About 9,400 scan flip-flops at
+       63.5 um2 take 597,000 of the 680,000 um2 first assumed. About
+       850,000 um2 gives 60% in the first core, and the west strip is
+       overfull.
+     - Core of about 2,050 x 1,370 um from 850,000 um2 of cells, west strip
+       about 290 um, final outline from the first synthesis.
+     - First synthesis (area by unit): about 59,000 logic cells with two
+       engines and 32,200 with one, so ENGINES = 1. Floorplan check
+       (placed utilization).
+   * - DR-10
+     - medium
+     - One offset value cannot hold within 150 ps at both corners. A branch
+       1.0 ns early at slow is about 0.52 ns early at fast, a miss of
+       0.48 ns.
+     - A target for each corner, each checked at its own corner.
+     - Offsets measured after routing at slow and at fast, recorded in the
+       skew schedule with both targets.
+   * - DR-11
+     - medium
+     - A drive-1 clock gate (sg13g2_slgcp_1) on eight flip-flops gives a
+       0.183 ns rise at typical, over the 150 ps clock-pin slew.
+     - At most five direct loads on a gate, or a clock buffer after it.
+     - Sign-off check clocks (clock-pin slew). Count of gate fanouts in the
+       netlist.
+   * - DR-12
+     - medium
+     - 5.4 ns is less than 65% of 8.333 ns (5.417 ns). An SDC with 5.4 ns
+       fails a 65% budget on every east port by 17 ps.
+     - The east budget is 65% of the period (5.417 ns), the stricter
+       reading, which leaves 2.67 ns inside.
+     - Sign-off checks sdc and slack on the east ports.
+   * - DR-13
+     - medium
+     - The floorplan fails with one engine. One row of four SRAMs is
+       1,757 um long on a core about 1,480 um wide at 1.5:1.
+     - Two rows of two SRAMs for one engine.
+     - Floorplan script with both values of ENGINES. ENGINES = 1 is the
+       chosen value, so the two rows of two are the built floorplan.
+
+Checked and sound
+=================
+
+The same cases showed no fault in the following: slot capacity (30 against
+25 Msample/s per channel) and 10.762 Msymbol/s out, at most one interpolant
+per input sample, stage C4 writing the phase that C1 reads in the channel's
+next slot, at least eight cycles between read-add-write updates of one SRAM,
+416 of 512 SRAM words used, a FIFO depth of 8 against a five-word round trip,
+the SRAM read path (6.38 to 6.69 ns access at slow), a 10 x 10 complex
+multiply of about 5.8 ns at slow with OCV against 8.08 ns, and the static IR
+drop, well under 3%.
+
+Twelve scan chains of at most 1,000 flip-flops held against the estimate of
+about 7,850 clk_core and 1,570 clk_sample flip-flops. The first synthesis of
+two engines has 9,518 clk_core flip-flops, more than nine chains hold. The
+chosen single engine has about 4,800, within them.

@@ -1,0 +1,929 @@
+==========================================
+Huangshan-SYNC specification
+==========================================
+
+.. sectnum::
+   :depth: 2
+
+Design
+======
+
+Huangshan-SYNC (module ``hssync``) is the carrier and symbol-timing
+synchronizer of an eight-channel ATSC 1.0 (8-VSB) headend demodulator. It
+takes matched-filtered complex baseband channels at a fixed 25 Msample/s and
+delivers each channel's derotated on-time symbols to the equalizer at
+10.762 Msymbol/s. The block is built in IHP SG13G2 and closed flat on a
+120 MHz core clock, with scheduled clock skew.
+
+The channels are served by identical engines, each of which rotates through
+four channels at one sample per core cycle. Channel ``k`` of an engine owns
+every core cycle ``n`` with ``n mod 4 = k``. Each channel thus has
+30 Msample/s of slots against its 25 Msample/s input, and a slot without a
+sample carries a cleared valid bit. Global channel ``c`` (0 to 7) belongs to
+engine ``c / 4``, slot ``c mod 4``.
+
+The number of engines is the parameter ``ENGINES`` (1 or 2). It is the one
+setting that moves the size of the block, and it is set to the value whose
+synthesized cell count lies nearest the specification's estimate of 33,000
+cells. The first synthesis gave about 59,000 logic cells with two engines
+and about 32,200 with one (122,816 and 45,900 with the synthesis buffers),
+so the block is built with ``ENGINES = 1`` and serves channels 0 to 3. The
+ports keep the width of two engines. With ``ENGINES = 1`` the outputs of
+engine 1 are driven 0 and its inputs are not read.
+
+The main figures of the block are listed below.
+
+.. table:: Table 1. Main figures
+
+   ===================================  ====================================
+   Item                                 Value
+   ===================================  ====================================
+   Engines                              1 (ENGINES = 2 gives two)
+   Channels                             4 (8 with ENGINES = 2)
+   Input per channel                    10-bit I and Q, 25 Msample/s
+   Output per channel                   10.762 Msymbol/s, at least 10,750
+                                        ksymbol/s measured
+   Core clock                           120 MHz (8.333 ns)
+   Sample clock, ring clock             25 MHz, 20 MHz, both asynchronous
+   Logic cells, first synthesis         about 32,200 (59,000 with ENGINES = 2)
+   SRAM macros                          4 x RM_IHPSG13_1P_512x32_c2_bm_bist
+                                        (8 with ENGINES = 2)
+   Process                              IHP SG13G2, 1.2 V
+   ===================================  ====================================
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The block has three clocks, each asynchronous to the other two. The
+uncertainties are the specification's (3% of each period for setup, 50 ps for
+hold).
+
+.. table:: Table 2. Clocks in functional mode
+
+   ==========  =========  ========  ==========  ==========  ================
+   Clock       Frequency  Period    Setup unc.  Hold unc.   Source
+   ==========  =========  ========  ==========  ==========  ================
+   clk_core    120 MHz    8.333 ns  0.25 ns     0.05 ns     chip clock pin
+   clk_sample  25 MHz     40 ns     1.2 ns      0.05 ns     front end
+   clk_ring    20 MHz     50 ns     1.5 ns      0.05 ns     register ring
+   ==========  =========  ========  ==========  ==========  ================
+
+The only other clocks are gated copies of clk_core, each made by one
+``clock_gate`` cell (section 4.1). Every crossing between the domains goes
+through a two-stage synchronizer (``sync_bit``) or is qualified by one. The
+sample FIFOs pass Gray pointers, and the register handshake passes a request
+and an acknowledge toggle beside held data.
+
+Resets
+------
+
+Each domain has its own active-low reset (``core_rst_n``, ``sample_rst_n``,
+``ring_rst_n``). Each is asserted asynchronously and released through a
+two-stage reset synchronizer in its own domain (``u_core_reset``,
+``u_sample_reset``, ``u_ring_reset``). The core reset is also brought into
+clk_sample and clk_ring by two more synchronizers (``u_core_reset_sample``,
+``u_core_reset_ring``).
+
+The sample and ring resets also clear some state synchronously. The output of
+the domain's reset synchronizer is retimed by two more flip-flops of that
+domain and then clears the ring packet parser and the FIFO write enables on a
+clock edge. An asynchronous clear of these registers would be unsafe, because
+an assertion close to a clock edge could let a held register capture a mix of
+old and cleared bits. The two retiming flip-flops have no reset of their own.
+They clear while the reset is held with the clock running.
+
+A reset of one domain alone has the effects below. What every port does
+during each reset and in the first cycle after it is given in the interface
+specification (Huangshan-SYNC interface, section 7).
+
+Core reset
+   Every engine register and every configuration register returns to its
+   default. Through ``u_core_reset_sample`` the FIFO write pointers and
+   storage are cleared and writes are held off, and through
+   ``u_core_reset_ring`` the ring side of the register handshake (request
+   toggle and held request) is cleared. The packet parser is not reset by it.
+   During the core reset and for two clk_core cycles after it, the core copy
+   of the request toggle follows the synchronized request, so an access that
+   completed before the reset is never executed again. After release every
+   SRAM is swept clear, one word per cycle, before accumulation starts.
+
+Sample reset
+   FIFO writes stop. The write pointers and the FIFO storage keep their
+   values, since a pointer that jumped while the other domain sampled it
+   could read as a full or part-full FIFO. The sample-reset status is brought
+   into clk_core by a ``sync_bit``. While it is active, the read side of every
+   FIFO discards by moving its read pointer to the synchronized write pointer,
+   and each channel drops segment lock, returns to acquisition and keeps its
+   segment-start marker low. The carrier frequency integrator and the NCO
+   phase keep their values, because the carrier offset has not changed. When
+   the status ends, each channel sweeps its SRAM clear, since an unknown
+   number of symbols was lost and the old segment position is stale.
+
+Ring reset
+   The packet parser clears and the ring output goes idle. After release the
+   node ignores its input until it has seen ``ring_in_valid`` low for at least
+   one cycle, and a packet cut by the reset is never parsed from its middle.
+   The register handshake is not touched. An access already passed to the
+   core completes there, and only its response is lost. Configuration lives
+   in the core domain and is kept.
+
+Modes
+-----
+
+The block has two modes. In functional mode (``func``) the clocks run at the
+frequencies of Table 2, and ``scan_en`` and ``test_mode`` are held at 0. Scan
+shift mode (``shift``) holds ``scan_en`` and ``test_mode`` at 1 and runs every
+clock pin at 25 MHz (40 ns). While ``test_mode`` is 1 every clock gate is open
+and every reset synchronizer passes its raw reset port. The scan chains then
+shift on the port clocks, and the resets are controlled from their pins.
+Registers behind a clock gate have no load enable of their own. With
+``test_mode`` at 1 they load in every cycle, and the block does not work
+functionally.
+
+Engine
+======
+
+Units
+-----
+
+An engine contains the units listed below, in data-flow order. Each is one
+module.
+
+.. table:: Table 3. Units of one engine
+
+   ===================  =====================================  =============================================
+   Unit                 Module                                 Function
+   ===================  =====================================  =============================================
+   Sample FIFOs         sample_fifo (x4)                       clk_sample to clk_core, 8 words of 20 bits
+   Interpolator         farrow_interp                          parabolic Farrow, two interpolants per symbol
+   Timing loop          timing_loop                            Gardner detector, PI filter, timing NCO
+   Carrier loop         carrier_loop, sine_table               NCO, derotator, slicer, gear-shift PI filter
+   Segment correlator   segment_correlator, seed_calculator    sync correlation, peak search, seeds
+   Accumulators         accumulator_bank (x4), acc_ram (x4)    read-add-write of 832 accumulators per channel
+   Equalizer port       eq_port                                port registers, pending corrections
+   ===================  =====================================  =============================================
+
+The top adds the ring node (``ring_node``, clk_ring), the configuration
+registers (``config_regs``, clk_core), five reset synchronizers
+(``reset_sync``) and the wrappers ``sync_bit``, ``clock_gate`` (around
+sg13g2_slgcp_1) and ``acc_ram`` (around the SRAM macro). SRAMs, clock gates
+and synchronizers appear only inside these wrappers.
+
+Rotation and pipeline
+---------------------
+
+A 2-bit slot counter in each engine selects the channel. In its slot ``t`` a
+channel reads one sample from its FIFO if one is there, and the sample then
+passes one stage per cycle. The stages are listed below, with the registers
+loaded at the end of each cycle.
+
+.. table:: Table 4. Engine pipeline of one sample
+
+   =====  ===========  ========================================================================
+   Cycle  Stage        Registers loaded
+   =====  ===========  ========================================================================
+   t      N, F1        timing NCO context, tap history, Farrow sums, mu, on-time flag
+   t+1    F2           inner Horner term (16 bits per rail)
+   t+2    F3           interpolant I and Q (10 bits)
+   t+3    C1           sine and cosine (9 bits), pilot estimate and thresholds of the channel
+   t+4    C2           derotated I and Q (10 bits), the C2 output register, slicer levels,
+                       gear and gains of the channel
+   t+5    C3, T1       phase error, slicer error, decided flag, carrier context read ahead,
+                       Gardner product
+   t+6    C4, T2       carrier context (phase, frequency, gear, counts, level mean),
+                       Gardner error terms
+   t+7    T3, H        timing integrator, pending step and seed, frequency history
+   =====  ===========  ========================================================================
+
+The carrier stages C1 to C4 lie at ``t + 3`` to ``t + 6``, one per slot, so
+C4 of a channel writes the phase that C1 of the same channel reads at
+``t + 7``, in its next slot. A channel's carrier context is written only by
+its own C4. C3 can therefore read it one cycle ahead, which keeps the
+context multiplexers off the C4 adders. The C2 output register feeds the correlator,
+the Gardner detector and, for on-time interpolants, the equalizer port.
+
+Every channel passes C4 once every four cycles, with or without a sample. In
+that cycle the channel's pending equalizer correction is taken.
+
+A channel's output symbols depend only on its own input sample sequence and
+on the configuration, never on which slots happen to carry samples. Every
+state update of a channel is triggered by its own samples, and a result that
+returns later than the channel's next slot is applied a fixed number of the
+channel's samples or interpolants later. This makes the engine bit-exact
+against the reference model. Equalizer corrections, resets and the clear
+sweep after a core reset depend on time by nature, and are checked by
+behaviour instead.
+
+Sample FIFOs
+------------
+
+Each channel has an 8-word FIFO of 20-bit samples, written on clk_sample and
+read on clk_core. The storage flip-flops capture the sample bus directly and
+are the input register of the west edge. The 4-bit pointers cross in Gray
+code through ``sync_bit`` chains, and each word is read under the
+synchronized write pointer. Eight words cover the round trip of about five
+words through the two synchronizers. A write into a full FIFO is dropped and
+sets a sticky overflow flag (``CHAN_STATUS`` bit 3). The FIFO never fills in
+normal use, because the read side has 30 Msample/s of slots against
+25 Msample/s in.
+
+Number formats
+--------------
+
+All arithmetic is in two's complement integers, and every right shift of a
+signed value is arithmetic (floor). The per-channel state is listed below.
+
+.. table:: Table 5. Channel state
+
+   ====================  ======  =======================================  ===============
+   Quantity              Bits    Unit                                     Reset
+   ====================  ======  =======================================  ===============
+   Timing position p     27      2^-24 sample, range -4 to 4              0
+   Step control c        22      2^-24 sample per interpolant             0
+   Timing integrator g   30      2^-32 sample                             0
+   mu                    8       1/256 sample                             0
+   Carrier phase theta   24      2^-24 turn                               0
+   Carrier frequency f   29      2^-36 turn per interpolant               0
+   Level mean M          20      LSB, 10 fraction bits                    128.0
+   Frequency history     8 x 17  f >> 12, with a 20-bit running sum       0
+   ====================  ======  =======================================  ===============
+
+The level unit ``u`` is the distance from 0 to the symbol level +1. At
+nominal input level, ``u`` is 32 LSB, the pilot 40 LSB and level +7 224 LSB.
+The mean ``M`` tracks the mean of ``|I - pilot|``, which is ``4u`` for
+uniform 8-level data, so ``M_int = M >> 10`` is ``4u`` in LSB. Thresholds set
+in 1/64 of ``u`` therefore follow the signal level, and the detectors behave
+the same from 0.8 to 1.2 of nominal level.
+
+Timing NCO and interpolator
+---------------------------
+
+The timing NCO decides for each read sample whether an interpolant falls
+between the two samples before the newest one, and where. The nominal step
+is ``STEP_NOMINAL = 19,486,638``, which is ``2^24 x 25 / (2 x 10.762)``
+rounded. For each read sample, with ``x0`` the new sample and ``x1``, ``x2``,
+``x3`` the previous three::
+
+   seed = 0
+   if due:  c = pending_c;  seed = pending_seed
+   due = wait;  wait = 0
+   emit = p < 2^24
+   mu = 0 if p < 0 else p[23:16]
+   if emit:
+       interpolate between x2 (mu = 0) and x1 (mu = 1)
+       label = on-time flag;  flip the flag;  if label is on-time: wait = 1
+   p = p - 2^24 + (STEP_NOMINAL + c if emit else 0) + seed
+
+The interpolator is a parabolic Farrow structure (alpha = 1/2) over four
+taps, with two Horner multiplies per rail::
+
+   curve = x0 - x1 - x2 + x3                      12 bits
+   slope = 3 x1 - x0 - x2 - x3                    13 bits
+   inner = (curve mu + (slope << 8)) >> 6         16 bits
+   y     = sat10((inner mu + (x2 << 11) + 1024) >> 11)
+
+``sat10`` limits to -512 to 511. At most one interpolant is made per input
+sample, which is enough because two interpolants per symbol
+(21.52 Msample/s) are fewer than the 25 Msample/s input. Interpolants
+alternate between on-time and mid-symbol, starting on-time after reset, and
+every interpolant is derotated.
+
+Timing loop
+-----------
+
+The Gardner detector works on the derotated in-phase output of carrier stage
+C2. A detector ahead of the derotator would fail, because a VSB spectrum is
+one-sided and the complex Gardner detector then has no S-curve (DR-02). For
+on-time interpolant ``k``::
+
+   e = I_mid(k - 1/2) x (I_on(k - 1) - I_on(k))     21 bits
+
+The PI filter takes its shifts from ``TIMING_GAIN`` (``P`` in bits 3:0,
+``I`` in bits 7:4)::
+
+   increment    = (e >> I) if tracking else 0
+   proportional = (e << 12) >> P
+   pending_c    = sat((g + increment + proportional) >> 8, 2^21 - 1)
+   g            = sat(g + increment, 2^29 - 1)
+
+The proportional path works in both gears, and the integrator runs only
+while the channel's carrier loop is in tracking gear. In acquisition the
+carrier phase error is large or moving, and the in-phase Gardner product
+then turns with twice that error, so an integrator would collect a bias.
+The saturation keeps the step within 1.16 +/- 0.125 samples. At most one
+interpolant is then made per sample, and ``p`` stays inside its range. With the
+defaults the loop bandwidth stays below the carrier loop's in both gears.
+
+The error of the on-time interpolant made from the channel's sample ``m`` is
+applied when the channel reads sample ``m + 2``, through the ``wait`` and
+``due`` flags above. On-time interpolants of one channel are at least two
+samples apart, so one pending update per channel is enough. A timing seed
+arrives the same way, scaled to the NCO unit as
+``pending_seed = seed_timing x 152,239``.
+
+Carrier loop
+------------
+
+The carrier loop treats the signal as offset QAM and slices only the
+in-phase part. Its recurrence is exactly four cycles long, one stage per
+slot. A fifth stage would collide with the channel's next slot, and any
+extra delay in the loop would destabilize high-gain acquisition.
+
+Stage C1 turns bits 23:14 of the phase into sine and cosine. A quarter-wave
+table of 256 entries, ``S[k] = round(255 sin((k + 0.5) pi / 512))``, is read
+at ``index = theta[21:14]`` (low value) and ``255 - index`` (high value),
+and the quadrant ``theta[23:22]`` sets the signs.
+
+.. table:: Table 6. Sine and cosine by quadrant
+
+   ========  ========  ========
+   Quadrant  sin       cos
+   ========  ========  ========
+   0         low       high
+   1         high      -low
+   2         -low      -high
+   3         -high     low
+   ========  ========  ========
+
+Stage C2 multiplies by exp(-j theta) with a gain of 255/256. It is the long
+stage of the recurrence, holds only the multiplies, adds and rounding, and
+its output registers are clocked late (section 7.2)::
+
+   I' = sat10((I cos + Q sin + 128) >> 8)
+   Q' = sat10((Q cos - I sin + 128) >> 8)
+
+Stage C3 removes the pilot, slices and forms the phase error. The pilot
+estimate is ``P = (5 M) >> 14``, 1.25 level units. It and the thresholds
+are computed in C1 and C2 from the level mean that the channel's previous C4
+left, off the recurrence (DR-03)::
+
+   d       = I' - P
+   m       = |d|
+   index   = 1 if 4m < 2 M_int, 3 if 4m < 4 M_int, 5 if 4m < 6 M_int, else 7
+   a       = index with the sign of d
+   s       = |4m - index M_int|                    slicer error, quarter LSB
+   decided = on-time and (tracking or 4m >= outer)
+   e       = Q' (a + 4) if decided else 0           14 bits
+
+The term ``a + 4`` adds a pilot weight of four level units to the decision.
+It lets the detector see the pilot, which does not depend on timing, and it
+makes the point at 180 degrees unstable. Without it a timing error of 0.02
+symbol acts like about 8 degrees of phase error, and the loop can sit at 180
+degrees for long stretches.
+
+Stage C4 updates the phase and frequency with the shifts of the current gear
+(``CARRIER_ACQ`` or ``CARRIER_TRK``, ``P`` in bits 3:0, ``I`` in bits 7:4).
+The terms marked with a valid interpolant apply only when one is in C4::
+
+   theta = theta + (f >> 12)               [valid interpolant]
+                 + (e_old << P)            [valid interpolant]
+                 + (seed_phase << 8)       [seed_apply]
+                 + (take_value << 10)                          modulo 2^24
+   f     = sat(f + (e << I), 2^28 - 1)     [valid interpolant]
+
+``e_old`` is the phase error of the on-time interpolant two on-time
+interpolants earlier, and 0 for a mid-symbol interpolant. The delay keeps
+the proportional kick of the current error away from the next few
+interpolants, which the Gardner detector would otherwise read as a timing
+error (about 0.1 symbol of bias in tracking, several symbols in
+acquisition). The loop margin is not affected at these gains. The frequency
+saturates at about +/-84 kHz.
+
+The level mean follows every on-time interpolant as
+``M = M + (((m << 10) - M) >> 10)``.
+
+Gear shift, lock and loss
+-------------------------
+
+In acquisition the loop runs at high gain, and only outer decisions give a
+phase error. An outer decision is an on-time interpolant with
+``|I - pilot|`` at or above the threshold tau (``ACQ_TAU``, default 2 level
+units), and every other interpolant counts as no decision. Tau is set from the model's outer-level S-curve, which has the
+wrong sign near 0 degrees for tau of 5 level units or more, because VSB
+quadrature interference biases which samples pass the threshold.
+
+The lock detector watches the in-phase slicer error ``s``, not the phase
+error, because VSB quadrature interference keeps the phase error large even
+at lock (DR-01). Each channel keeps its thresholds in the units of ``s``::
+
+   outer = (ACQ_TAU x M_int) >> 6
+   small = (LOCK_DETECT[7:0] x M_int) >> 6
+   large = (UNLOCK[7:0] x M_int) >> 6
+
+For every decided on-time interpolant, with ``N = LOCK_DETECT[13:8]``::
+
+   acquisition:  count = count + 1 if s < small else 0
+                 if count >= N: tracking = 1, count = 0, loss = 0,
+                                f = (sum >> 3) << 12
+   tracking:     loss = loss + 2 if s >= large else max(loss - 1, 0)
+                 if loss >= 2 x UNLOCK[15:8]: tracking = 0, count = 0, loss = 0
+
+A sample without a decision leaves the count unchanged. At the change to
+tracking the frequency integrator is loaded with the mean of the last eight
+frequency estimates, as in the average-mode-change circuit of "Design of
+Carrier Recovery Circuit for High-Order QAM, Part II", section II.5. The
+history takes ``f >> 12`` every 64 on-time interpolants and keeps a running
+sum, ``sum = sum + new - oldest``, and the load uses the sum before the
+current interpolant's push. In tracking every on-time interpolant gives a
+decision, on all eight levels.
+
+Loss of lock trips when more than one third of the decisions have a large
+slicer error, as after a phase jump, where random decisions give about one
+half. With the defaults the model trips after about 250 symbols of random
+decisions. A sample reset also returns every channel to acquisition
+(count and loss cleared) and keeps its frequency and phase, because the
+carrier offset has not changed.
+
+Segment correlator
+------------------
+
+One correlator per engine serves the four channels. For every interpolant of
+a channel it correlates the last four interpolants of the same kind
+(on-time or mid-symbol) with the segment sync pattern (+1, -1, -1, +1), in I
+and in Q::
+
+   C = x[n] - x[n-1] - x[n-2] + x[n-3]
+
+The pilot cancels, because the pattern sums to zero. CI and CQ are 12-bit
+values. The magnitude is approximated without a square root as
+``m = L + floor(S / 4) + floor(S / 8)``, where ``L`` and ``S`` are the
+larger and the smaller of ``|CI|`` and ``|CQ|``. It lies within -2.8% and
++6.8% of the true modulus and is at most 2,812. The limit of 4,095 that the
+accumulator update assumes therefore holds by construction. Only on-time
+magnitudes are accumulated. Mid-symbol magnitudes serve the timing seed.
+
+A position counter per channel gives the position (0 to 831) of the next
+on-time symbol. It starts at 0 after a core reset and after a sample reset
+and advances with every on-time interpolant. Every on-time symbol at
+position ``p`` updates the accumulator of ``p`` in the channel's bank,
+unless the channel is clearing.
+
+The correlator keeps the best value and position of the current segment
+from the bank results, the earliest position winning a tie. The on-time
+symbol at position 0 closes the previous segment. The segment counts when
+bits 15:8 of its best value exceed the lock threshold (``SEGMENT[7:0]``,
+default 8, that is a value of at least 2,304). Segment lock is declared when
+one position wins K consecutive counting segments (``SEGMENT[11:8]``,
+default 3). While lock holds, a counting segment whose winner is the peak or
+one of its two neighbours is a hit and moves the peak to the winner. The
+lock thus follows a slip of one symbol. Any other segment is a miss, and
+consecutive misses up to the loss count (``SEGMENT[15:12]``, default 4) end
+segment lock. A value of 0 in K or in the loss count acts as 1.
+
+The peak is the position of the last of the four sync symbols. While segment
+lock holds, the on-time symbol at the peak less 3 (modulo 832) is marked as
+the first symbol of its segment (``eq_sym_first``). In the model's stimulus
+(25 dB SNR, level 0.8 to 1.2, any timing phase) segment lock comes after a
+median of 6 to 7 segments, and after 15 segments (1.2 ms) at worst in
+those runs.
+
+Accumulators
+------------
+
+Each channel's 832 accumulators are 16-bit values held two to a word in its
+own 512 x 32 SRAM (416 words). Position ``p`` is word ``p >> 1``, half
+``p & 1`` (half 0 in bits 15:0), written through the SRAM's bit mask. Each
+update is leaky and saturating::
+
+   new = min(acc - (acc >> 4) + m, 65520)
+
+A store at or below 65,520 = 16 x 4095 never leaves that bound, and the
+limit acts only as a guard (DR-04). Without the leak the sync position wraps after
+52 to 88 segments, and noise alone saturates every position in 13 to 244 ms
+depending on its level. With the leak no noise level saturates the store,
+and the largest value seen with 128 LSB of noise per rail is 7,968.
+
+An update is a read-add-write over three cycles. The read is issued at cycle
+``t``, its data is registered at ``t + 1`` and the sum is written at
+``t + 2``. An update two cycles after the previous one would meet its write,
+and the bank drops it. Two on-time symbols of one channel lie at least two of
+its slots (eight cycles) apart, so this never happens and a read never meets
+a pending write to the same SRAM.
+
+A clear sweep writes zero to all 416 words, one per cycle, and drops every
+update of that channel while it runs, including one already in flight. A
+sweep runs after the core reset, after a sample reset ends and after loss of
+segment lock. After a loss of lock or a sample reset the channel is also
+clearing for one whole segment (832 on-time symbols), with no updates and no
+peak search. The sweep of 416 cycles always ends inside that segment,
+because one channel has at most 52 on-time symbols in 416 cycles, so the
+result does not depend on slot timing. The sweep after a core reset is not
+covered this way, and updates in its 416 cycles are lost. Samples for a
+bit-exact comparison therefore start after that sweep.
+
+Seeds
+-----
+
+Because the correlator follows the derotator, the angle of the complex
+correlation and the balance of the correlations half a symbol early and late
+measure residual errors, not absolute ones. Each seed is therefore added to
+the current NCO state, never loaded as a value (DR-05), and only while the
+channel's carrier loop is in acquisition.
+
+Two seeds follow each declaration of segment lock, each at most once:
+
+* The carrier seed comes from the first segment after lock. It is the angle
+  of CI + jCQ at the peak symbol in 2^-16 turn, from an 8-iteration
+  vectoring CORDIC with a residual error under 0.5 degree, and is added to
+  bits 23:8 of the NCO phase. Since the derotator multiplies by
+  exp(-j phase), this removes the measured residual rotation. The
+  single-segment angle has about 8 degrees rms of data noise.
+* The timing seed comes from the early and late mid-symbol magnitudes
+  ``E`` and ``Lt`` beside the peak symbol, each summed over the first
+  8 segments after lock and divided by 8. It is
+  ``min(floor(2048 |Lt - E| / (Lt + E)), 127)`` in 1/256 symbol, positive
+  (strobe later) when ``Lt > E``, and is added to the timing NCO where the
+  Gardner error of the delivering interpolant is applied. Moving the strobe
+  later by ``d`` symbols turns the derotated VSB data by ``d / 4`` turn,
+  because the spectrum is centred a quarter of the symbol rate above the
+  pilot. The timing seed therefore also carries a carrier seed of
+  ``64 x seed_timing`` (modulo 2^16), so that the carrier loop sees no step.
+
+A seed is presented with the sixth on-time interpolant after the peak symbol
+of its segment, a fixed interpolant of the channel, so that its effect does
+not depend on slot timing. It is given only if the channel's loop is in
+acquisition at that interpolant. One seed calculator per engine serves the
+four channels in turn, lowest channel first, in 9 cycles per job. The last
+of four simultaneous requests is ready at least 6 cycles before its
+delivery.
+
+The early-late balance of a one-sided VSB pulse is weak. Per segment it
+moves by only about 0.11 per symbol of timing error, with 0.05 rms of data
+noise, which is why 8 segments are summed. Measured open loop, the averaged
+seed has the right sign up to 0.3 symbol of error, with a spread as large as
+the error it removes. In the closed loop of the engine model its sign is
+right for early strobes, with an offset of about +25/256 symbol and a spread
+of about 40/256, and it is unreliable for late strobes, partly because the
+timing loop is already pulling during the 8 segments. The loops recover
+from a wrong timing seed. The timing loop acquires on its own, and the
+timing seed is kept only as the designed start for it.
+
+The phase detector has stable points at 0 and 180 degrees. While segment
+lock holds, in either gear and from the segment after the timing seed on, a
+negative CI at the peak symbol in three consecutive segments gives a
+polarity flip, a half-turn carrier seed (0x8000) delivered like a seed. The
+pilot estimate comes from the level mean, which has no sign, and needs no
+change. ``CHAN_STATUS`` bit 4 records the flip until segment lock is next
+declared.
+
+Acquisition order
+-----------------
+
+From a cold start a channel acquires in this order:
+
+1. Segment lock. Both loops run in acquisition while the accumulators find
+   the sync position, after a median of 6 to 7 segments.
+2. Seeds. The carrier seed follows in the next segment, the timing seed
+   after 8 segments.
+3. Carrier acquisition. The carrier loop pulls in at high gain on outer
+   decisions.
+4. Tracking. The lock detector reaches N, the loop loads the mean frequency
+   estimate and changes to tracking gain on all eight levels.
+
+The carrier loop runs in acquisition from the first sample and does not wait
+for segment lock. When it reaches tracking first, the seeds are not given,
+since they serve acquisition only. A polarity flip can still come later.
+
+The stated pull-in limit is +/-50 kHz of carrier offset, with +/-20 ppm of
+symbol-clock offset and a level of 0.8 to 1.2 of nominal at 25 dB SNR. In
+1 ms runs of the model from random carrier phases the first gear change
+comes 50 to 800 us after the first sample. About 85% of the starts at the
+limit reach tracking within 1 ms, and every run up to +/-30 kHz does. A
+channel that misses keeps acquiring and is only slower. The initial timing
+error of up to half a symbol does not limit acquisition. In tracking the
+phase jitter is about 1 to 2 degrees rms.
+
+Equalizer port
+--------------
+
+Each engine gives at most one symbol per cycle to the equalizer, the
+derotated on-time I and Q of one channel from the C2 output register, with
+the pilot still included and with the segment-start marker. There is no
+back-pressure. Corrections from the equalizer are summed per channel and
+added to the channel's NCO phase when the channel passes C4. The
+cycle-level rules are in the interface specification (Huangshan-SYNC
+interface, section 4).
+
+Test and clock gating
+=====================
+
+Clock gating
+------------
+
+Registers that load only on an enable are clocked through ``clock_gate``, a
+wrapper around sg13g2_slgcp_1 whose test enable is driven by ``test_mode``.
+Gating covers the per-channel context registers of every stage, which load
+only when that channel's data passes the stage, the eight-deep frequency
+history, the correlator's channel contexts, and the configuration registers,
+which load only on a write to their own address. A gate drives at most five flip-flops
+directly, or a clock buffer follows it. A drive-1 gate on eight flip-flops
+gives a 0.183 ns clock-pin rise at the typical corner, over the 150 ps limit
+(DR-11). The flow adds no clock gates of its own.
+
+Scan
+----
+
+Scan is full, with twelve chains inserted by the flow after the floorplan.
+Each chain lies in one clock domain and holds at most 1,000 flip-flops. The
+chains are stitched by location after global placement. Their capacity per
+domain is listed below. The first synthesis with one engine has about 4,800
+clk_core flip-flops, well inside the nine core chains. Two engines would
+have 9,518, more than nine chains of 1,000 hold, so ``ENGINES = 2`` would
+need more core chains.
+
+.. table:: Table 7. Scan chains
+
+   ==========  ======  ==========
+   Domain      Chains  Capacity
+   ==========  ======  ==========
+   clk_core    9       9,000
+   clk_sample  2       2,000
+   clk_ring    1       1,000
+   ==========  ======  ==========
+
+Chains 0 to 8 are on clk_core, 9 and 10 on clk_sample and 11 on clk_ring. No
+chain ends on the first stage of a synchronizer. The SRAMs are not scanned. ``scan_in[11:0]``, ``scan_out[11:0]`` and ``scan_en`` are ports of
+the RTL, but only the inserted chains use them.
+
+Floorplan
+=========
+
+Core outline
+------------
+
+The core is sized at the specification's starting utilization of 53% and an
+aspect ratio of about 1.5:1, wider than tall to follow the west-to-east data
+flow. The flow applies this rule to the synthesized area, with every
+flip-flop counted at the area of its scan twin, and rounds the outline to
+the site and row grid. The derivation from the planning estimate is given
+below for both values of ``ENGINES``. The planning estimate counts 9,400 scan
+flip-flops, more than one engine holds. The outline from synthesis is
+therefore expected to be smaller (section 9).
+
+.. table:: Table 8. Core outline from the planning estimate
+
+   ================================  ==========================================  ===============  ===============
+   Item                              Derivation                                  ENGINES = 1      ENGINES = 2
+   ================================  ==========================================  ===============  ===============
+   Scan flip-flops                   9,400 x 63.5 um2 (sg13g2_sdfrbpq_1)         597,000 um2      597,000 um2
+   Standard cells                    33,000 cells                                850,000 um2      850,000 um2
+   SRAMs                             416.64 x 191.34 um each                     318,880 um2      637,760 um2
+   Core area                         (cells + SRAMs) / 0.53                      2.21 mm2         2.81 mm2
+   Core outline                      1.5:1                                       1,820 x 1,210    2,050 x 1,370
+   SRAM row                          n x 416.64 + (n - 1) x 30 um                863 um (n = 2)   1,757 um (n = 4)
+   Macro-free west part              outline width less the row                  about 960 um     about 290 um
+   Band between the SRAM rows        outline height less 2 x 191.34 um           827 um           987 um
+   Band inside the keep-outs         band less 2 x 10 um                         807 um           967 um
+   Cell density outside the SRAMs    cells / (core area - SRAMs)                 45%              39%
+   ================================  ==========================================  ===============  ===============
+
+Placement
+---------
+
+The SRAMs form two rows that end at the east core edge. The south row lies
+along the south core edge, mirrored (MX) so that its pins face north, and the
+north row lies along the north edge in R0, with its pins facing south. With
+``ENGINES = 1`` each row holds two of the engine's four SRAMs. With
+``ENGINES = 2`` the south row holds the four SRAMs of engine 0 and the north
+row those of engine 1. One row of four would not fit the outline of one
+engine (DR-13). The macros are 30 um apart, and each has a 10 um keep-out,
+which also covers the channel to its east.
+
+The floorplan fixes the macros and the pins, and the data flow sets the rest.
+The FIFO storage, which is also the input register of the sample bus, lies
+at the west edge. The engine follows west to east: FIFO read side and
+interpolator, timing loop, carrier loop, correlator, and the equalizer port
+registers at the east edge, between the SRAM rows. Each accumulator bank
+sits at the pin edge of its SRAM, so that the read data reaches its register
+over a short wire. With ``ENGINES = 2`` engine 0 takes the south half of the
+band and engine 1 the north half. The ring node sits in the north-west
+corner.
+
+Pins
+----
+
+The pins are placed by interface as listed below.
+
+.. table:: Table 9. Pin placement
+
+   ================================================  ======  ===========================================
+   Ports                                             Edge    Position
+   ================================================  ======  ===========================================
+   sample_data                                       west    engine 0 bits south half, engine 1 north
+   clk_sample, sample_rst_n                          west    middle of the edge
+   eq_sym_*, eq_corr_*                               east    between the SRAM rows, engine 0 bits south
+   ring_*, clk_ring, ring_rst_n                      north   west of the north SRAM row
+   clk_core, core_rst_n                              south   channel in the middle of the south row
+   scan_en, test_mode, scan_in, scan_out             south   west of the south SRAM row
+   ================================================  ======  ===========================================
+
+clk_core enters through the channel in the middle of the south SRAM row (the
+only channel with ``ENGINES = 1``), so that the root buffer sits near the
+centre of the logic between the rows.
+
+Power grid
+==========
+
+The grid uses Metal1, Metal5 and TopMetal1, with the straps listed below.
+VDDARRAY! of the SRAMs is joined to VDD.
+
+.. table:: Table 10. Power grid
+
+   ==========  ===========  ==========  ==========  ==============================================
+   Layer       Direction    Width       Pitch       Use
+   ==========  ===========  ==========  ==========  ==============================================
+   Metal1      horizontal   0.44 um     row         follow-pin rails of the standard-cell rows
+   Metal5      horizontal   2.0 um      105.84 um   sparse straps over the logic
+   Metal5      horizontal   2.0 um      10 um       macro grid over each SRAM, on its Metal4 pins
+   TopMetal1   vertical     4.0 um      75.6 um     straps across the core, block supply pins
+   ==========  ===========  ==========  ==========  ==============================================
+
+The macro grid crosses the SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!)
+over the whole macro height. Signals route on Metal1 to Metal5. TopMetal2
+belongs to the chip and carries nothing of the block.
+
+The static drop is at most 3% per rail (36 mV of the 1.2 V supply on VDD and
+on VSS), at the typical corner with the activity of the workload run, fed at
+the TopMetal1 pins. Drops of the chip grid and of the block add. The 3% is
+therefore the block's share alone, counted from its own pins, and the chip's
+grid above TopMetal1 carries its own share.
+
+Clock tree and timing
+=====================
+
+Clock tree
+----------
+
+The clk_core tree drives every core flip-flop and the SRAM clock pins, with a
+fanout of at most 8.
+Insertion delay is at most 2.7 ns. Skew within each clock is at most 0.6 ns
+beyond the scheduled offsets of section 7.2, and each offset is met within
+150 ps after routing. The clk_sample and clk_ring trees have no offsets.
+Registers on port paths carry no offset and lie within 300 ps of the clock's
+mean arrival at the registers, from which the port budgets count.
+
+Skew schedule
+-------------
+
+Two groups of clk_core sinks are clocked apart on purpose. An offset is built
+from clock cells, whose delay scales with the corner, so one value cannot
+hold within 150 ps at both corners (1.0 ns early at slow is about 0.52 ns at
+fast, a miss of 0.48 ns). Each offset therefore has a target for each corner
+and is checked at that corner (DR-10). The targets are listed below.
+
+.. table:: Table 11. Scheduled clock offsets
+
+   ================================  ==========  ==========  ===============================================
+   Group                             Slow        Fast        Reason
+   ================================  ==========  ==========  ===============================================
+   SRAM clock pins                   -1.0 ns     -0.52 ns    SRAM access plus wire to the read registers
+   Carrier C2 output registers       +0.5 ns     +0.26 ns    complex multiply, the long stage of C1 to C4
+   ================================  ==========  ==========  ===============================================
+
+A negative offset is an earlier clock. The final targets are set from placed
+timing and recorded with the routed results in section 9. Each offset moves
+hold onto the short paths beside it at the fast corner, into the late C2
+registers and out of the early SRAMs, scan paths among them. These are
+mended at the fast corner with hold buffers, under 8% of the standard-cell
+area.
+
+Budgets
+-------
+
+The main margins are derived below at the slow corner (1.08 V, 125 C) with
+5% OCV. A clk_core path has 8.333 - 0.25 = 8.08 ns after the setup
+uncertainty.
+
+East ports
+   The equalizer takes 65% of the period outside the block, 5.417 ns, which
+   is stricter than 5.4 ns (DR-12). This leaves 8.333 - 5.417 - 0.25 = 2.67 ns
+   inside, counted from the mean clock arrival, before derating. Every east
+   output is therefore driven directly by a flip-flop, and every east input
+   goes directly into one, placed beside its pin with at most a buffer
+   between.
+
+SRAM read path
+   The SRAM's clock-to-output delay at slow is 6.38 to 6.69 ns over its load
+   and input slew, 6.70 to 7.02 ns with the 5% late derate. That leaves 1.06
+   to 1.38 ns of the 8.08 ns for the wire to the read register and its setup.
+   The SRAM clock 1.0 ns early adds 1.0 ns to this margin. The paths into
+   the SRAM give up the same 1.0 ns, and its input hold of up to 0.91 ns
+   (A_BM and A_DIN at slow) gains it.
+
+Carrier recurrence
+   The 10 x 10 complex multiply of C2 takes about 5.8 ns at slow with OCV
+   against 8.08 ns. The C2 output registers clocked 0.5 ns late give C2 the
+   margin and take it from C3, which slices and forms the phase error from
+   registered values. The whole recurrence is 4 x 8.333 = 33.3 ns, one slot of
+   the channel, and no stage may be added.
+
+Sample and ring ports
+   The sample bus arrives 18 ns (45%) into the 40 ns period, leaving
+   40 - 18 - 1.2 = 20.8 ns to the FIFO storage. The ring takes 25 ns each way
+   of its 50 ns period, leaving 23.5 ns inside. Inputs with zero minimum delay
+   are mended for hold at the fast corner.
+
+Verification
+============
+
+A bit-true reference model of one engine's four channels (``model/``) comes
+before the RTL. It writes the stimulus and the expected symbols and status
+that the testbench reads from ``tests/cases/``. The stimulus is 8-VSB with
+the pilot, 832-symbol segments, carrier frequency and phase offsets,
+symbol-clock offsets, noise and signal levels off nominal.
+
+The self-checking testbench (``tb/``) instantiates ``hssync`` once and
+compares every output symbol bit for bit with the model, in order. In every
+run it also checks that the equalizer and ring outputs are 0 whenever they
+are not valid, that segment starts are 832 symbols apart, that every ring
+response is exact, and that the final status equals the model's. Its runs
+are listed below, and together they must finish within 40 seconds.
+
+.. table:: Table 12. Testbench runs
+
+   ============  ===============================================================================
+   Run           What it checks
+   ============  ===============================================================================
+   workload      all eight inputs driven with carrier, phase and 20 ppm timing offsets, noise
+                 and levels of 0.8 to 1.2, symbols and status of the served channels exact,
+                 the others silent, the lowest served channel's rate printed as
+                 ``FIGURE channel_ksym_s``, activity for power
+   acquisition   offsets at the pull-in limit with the gear change exact, then a phase jump
+                 with loss of lock and return to tracking
+   phases        carrier phases over the whole circle, no inverted symbols
+   silence       noise only, then signal, segment lock on every channel
+   ring          every register at its default, field masks, read-only and unmapped
+                 addresses, short and long runs, forwarding, foreign responses, a response
+                 waiting for a forwarded packet, packets during a busy node
+   reset_core    core reset alone in mid-traffic with a write in the handshake, NOT_READY,
+                 defaults and sweep after it, an access in the first ring cycle after release
+   reset_sample  sample reset alone at three phases of clk_sample, no stale sample, status
+                 back to acquisition with the frequency kept, samples from the first edge
+                 after release, segment lock found again
+   reset_ring    ring reset alone inside a packet and during a write in the handshake, a
+                 packet in the first cycle after release ignored, configuration kept
+   corrections   one correction, four in a row at each phase of the rotation, the limits of
+                 the pending sum, corrections to an unserved engine ignored, corrections
+                 around a core reset
+   fifo          sample clock stopped in mid-stream with symbols still exact, sample clock at
+                 40 MHz with the overflow flag set, cleared only by a core reset
+   ============  ===============================================================================
+
+Two model checks stand beside the bench. ``model/check_lock_detector.py``
+gives the median time to reach N against phase error for the phase-error
+detector and for the in-phase slicer-error detector, with the outer-level
+S-curve. It fails when the chosen detector changes gear at 30 or 45 degrees
+more than once per 10,000 symbols, or never locks at 0 degrees, and it does
+fail with ``--bound-review`` (the phase-error detector held to the bound)
+and with ``--lock-detect 0x1048``. ``model/check_accumulator.py`` shows that
+the leaky update never passes 65,520 over every 16-bit state and magnitude,
+and compares the time for noise to saturate with and without the leak. It
+fails with ``--magnitude-limit 4096`` or ``--leak-shift 5``.
+
+The flow checks the placed design against the floorplan and scan targets
+(utilization, keep-outs, pin sides, macro orientation, chains, routing
+layers). Sign-off runs the testbench on the RTL and the netlists, coverage,
+mutants, equivalence, crossings, timing in both modes at the slow and fast
+corners, the clock tree and port skew, the power grid and IR drop, DRC and
+LVS.
+
+Results
+=======
+
+The figures below are filled in from synthesis, placement, routing and
+sign-off. A dash marks a figure that has not been measured yet.
+
+.. table:: Table 13. Targets and results
+
+   ====================================  ===================================  ========
+   Item                                  Target                               Result
+   ====================================  ===================================  ========
+   ENGINES chosen                        nearest 33,000 cells                 1
+   Logic cells after synthesis           about 33,000, at most 66,000         about 32,200
+   Core outline                          about 1.5:1 at 53%                   —
+   Utilization at floorplan              53%                                  —
+   Setup WNS, slow, func                 0 ns or more                         —
+   Hold WNS, slow and fast               0 ns or more                         —
+   clk_core insertion delay              at most 2.7 ns                       —
+   Skew beyond offsets                   at most 0.6 ns                       —
+   SRAM offset, slow / fast              -1.0 / -0.52 ns within 150 ps        —
+   C2 offset, slow / fast                +0.5 / +0.26 ns within 150 ps        —
+   Hold buffers                          under 8% of standard-cell area       —
+   Static IR drop, VDD / VSS             at most 3% each                      —
+   Lowest channel rate                   at least 10,750 ksymbol/s            —
+   DRC, LVS                              clean                                —
+   ====================================  ===================================  ========
+
+References
+==========
+
+The gear shift and the averaged frequency load follow "Design of Carrier
+Recovery Circuit for High-Order QAM, Part II: Performance Analysis and Design
+of the Gear-shift PLL with ATC (Automatic Transfer-mode Controller) and
+Average-mode-change Circuit", sections II.4 and II.5. The Gardner timing
+detector at two samples per symbol is treated in "Design of a Digital Burst
+MODEM for High-Speed ATM Satellite Communications, Part I: Analysis of
+Synchronization Techniques", section II.3.
