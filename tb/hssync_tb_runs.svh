@@ -1,0 +1,899 @@
+// ============================================================================
+// hssync_tb_runs.svh          Runs of the Huangshan-SYNC testbench
+// ============================================================================
+
+  // --------------------------------------------------------------------------
+  // Shared checks
+  // --------------------------------------------------------------------------
+
+  // Status registers of every channel against the model's final status, one
+  // line per channel with status, frequency and phase
+  logic [16:0] final_status [0:23];
+
+  task automatic check_final_status(input string name);
+    string path;
+    for (int i = 0; i < 24; i++) final_status[i] = 17'h10000;
+    path = $sformatf("%s/%s/status.hex", case_dir, name);
+    $readmemh(path, final_status);
+    if (final_status[23][16]) begin
+      fail($sformatf("no final status read from %s", path));
+      return;
+    end
+    for (int c = 0; c < 8; c++) begin
+      reg_check(ADDR_STATUS + 7'(c), c < CHANNELS ? final_status[3*c][15:0] : 16'h0,
+                $sformatf("%s channel %0d status", name, c));
+      reg_check(ADDR_FREQ + 7'(c),   c < CHANNELS ? final_status[3*c + 1][15:0] : 16'h0,
+                $sformatf("%s channel %0d frequency", name, c));
+      reg_check(ADDR_PHASE + 7'(c),  c < CHANNELS ? final_status[3*c + 2][15:0] : 16'h0,
+                $sformatf("%s channel %0d phase", name, c));
+    end
+  endtask
+
+  // Every channel must have reached segment lock
+  task automatic check_all_locked(input string name);
+    for (int c = 0; c < CHANNELS; c++)
+      if (lock_time[c] < 0.0) fail($sformatf("%s: channel %0d never marked a segment start", name, c));
+  endtask
+
+  // The pilot is the mean of the derotated symbols, at 1.25 levels on the
+  // in-phase axis: its angle is the carrier phase error, and a negative
+  // in-phase mean is a channel locked upside down.
+  task automatic check_pilot(input int channel, input int from, input int count, input real bound,
+                             input string what);
+    real sum_i;
+    real sum_q;
+    real angle;
+    sum_i = 0.0;
+    sum_q = 0.0;
+    if (from + count > symbol_total[channel] || from + count > MAX_SYMBOLS) begin
+      fail($sformatf("%s: channel %0d has no %0d symbols from %0d", what, channel, count, from));
+      return;
+    end
+    for (int k = from; k < from + count; k++) begin
+      sum_i += real'($signed(received[channel * MAX_SYMBOLS + k][9:0]));
+      sum_q += real'($signed(received[channel * MAX_SYMBOLS + k][19:10]));
+    end
+    angle = $atan2(sum_q, sum_i) * 180.0 / 3.14159265;
+    note($sformatf("%s: channel %0d pilot %0.1f, %0.1f LSB, %0.1f degrees", what, channel,
+                   sum_i / count, sum_q / count, angle));
+    if (sum_i <= 0.0 || angle > bound || angle < -bound)
+      fail($sformatf("%s: channel %0d pilot at %0.1f, %0.1f LSB, %0.1f degrees", what, channel,
+                     sum_i / count, sum_q / count, angle));
+  endtask
+
+  // Gear of every channel, polled over the ring while a set plays
+  bit gear_watch_on   = 0;
+  bit gear_watch_busy = 0;
+  int gear_changes [8];
+  int gear_index [8];
+
+  task automatic watch_gears();
+    logic [15:0] data;
+    bit          tracking [8];
+    for (int c = 0; c < 8; c++) begin
+      gear_changes[c] = 0;
+      gear_index[c]   = -1;
+      tracking[c]     = 0;
+    end
+    gear_watch_busy = 1;
+    while (gear_watch_on) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        reg_read(ADDR_STATUS + 7'(c), data);
+        if (data[1] !== tracking[c]) begin
+          tracking[c] = data[1];
+          gear_changes[c]++;
+          if (data[1] && gear_index[c] < 0) gear_index[c] = symbol_total[c];
+        end
+      end
+      ring_cycles(40);
+    end
+    gear_watch_busy = 0;
+  endtask
+
+  // Every set ends with every channel in segment lock and, where the set
+  // claims it, in tracking gear
+  bit end_tracking [8];
+
+  task automatic check_end_state(input string name);
+    logic [15:0] data;
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_read(ADDR_STATUS + 7'(c), data);
+      end_tracking[c] = data[1];
+      if (data[0] !== 1'b1 || (data[1] !== 1'b1 && name != "silence"))
+        fail($sformatf("%s: channel %0d ends with status %04h", name, c, data));
+    end
+  endtask
+
+  // Play a whole vector set from a fresh start and compare every symbol
+  task automatic play_set(input string name);
+    load_set(name);
+    start_up(1, 1, 0, stimulus_count);
+    start_compare();
+    gear_watch_on   = 1;
+    gear_watch_busy = 1;
+    fork
+      watch_gears();
+    join_none
+    wait_drain();
+    gear_watch_on = 0;
+    wait (!gear_watch_busy);
+    check_compare_complete();
+    check_all_locked(name);
+    check_final_status(name);
+    check_end_state(name);
+    stop_compare();
+  endtask
+
+  // Output rate of channel c from its first segment start to its last symbol
+  function automatic real channel_rate(input int c);
+    real span;
+    if (lock_time[c] < 0.0) return 0.0;
+    span = symbol_last_time[c] - lock_time[c];
+    if (span <= 0.0) return 0.0;
+    return real'(symbol_total[c] - lock_index[c]) / span * 1.0e6;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // workload: eight channels, offsets, noise, level, bit-exact, rate
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    real lowest;
+    int  lowest_channel;
+    watchdog_ns = 2.0e6;
+    play_set("workload");
+    for (int c = 0; c < CHANNELS; c++) check_pilot(c, symbol_total[c] - 2048, 2048, 20.0, "workload end");
+    lowest         = 1.0e12;
+    lowest_channel = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("channel %0d: %0d symbols, %0d after lock over %0.1f ns, %0.1f ksymbol/s", c,
+                     symbol_total[c], symbol_total[c] - lock_index[c], symbol_last_time[c] - lock_time[c],
+                     channel_rate(c)));
+      if (channel_rate(c) < lowest) begin
+        lowest         = channel_rate(c);
+        lowest_channel = c;
+      end
+    end
+    $display("FIGURE channel_ksym_s %0.1f", lowest);
+    if (lowest < 10750.0) fail($sformatf("channel %0d leaves %0.1f ksymbol/s", lowest_channel, lowest));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // acquisition: pull-in at the limit, gear change, loss of lock and return
+  // --------------------------------------------------------------------------
+
+  task automatic run_acquisition();
+    watchdog_ns = 3.0e6;
+    play_set("pull_in");
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (gear_index[c] < 0) fail($sformatf("pull_in: channel %0d never in tracking gear", c));
+      else begin
+        note($sformatf("pull_in: channel %0d in tracking gear by symbol %0d", c, gear_index[c]));
+        check_pilot(c, gear_index[c], 1024, 25.0, "pull_in after the gear change");
+      end
+    end
+    play_set("loss");
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("loss: channel %0d changed gear %0d times", c, gear_changes[c]));
+      if (c % 2 == 1 && gear_changes[c] < 3) fail($sformatf("loss: channel %0d did not leave tracking and return", c));
+      if (c % 2 == 0 && gear_changes[c] != 1) fail($sformatf("loss: channel %0d changed gear %0d times", c, gear_changes[c]));
+      if (end_tracking[c]) check_pilot(c, symbol_total[c] - 1024, 1024, 25.0, "loss end");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // phases: carrier phases over the whole circle
+  // --------------------------------------------------------------------------
+
+  task automatic run_phases();
+    watchdog_ns = 2.0e6;
+    play_set("phases");
+    for (int c = 0; c < CHANNELS; c++) check_pilot(c, symbol_total[c] - 2048, 2048, 20.0, "phases end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // silence: noise only, then signal
+  // --------------------------------------------------------------------------
+
+  task automatic run_silence();
+    watchdog_ns = 2.0e6;
+    play_set("silence");
+    for (int c = 0; c < CHANNELS; c++)
+      if (end_tracking[c]) check_pilot(c, symbol_total[c] - 2048, 2048, 20.0, "silence end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ring: register map, forwarding, foreign responses, short runs
+  // --------------------------------------------------------------------------
+
+  // Forward a packet of `length` bytes and expect it one stage later
+  task automatic check_forward(input logic [7:0] header, input int length);
+    bit           received;
+    logic [255:0] bytes;
+    int           out_length;
+    int           start;
+    tx_packet[0] = header;
+    for (int i = 1; i < length; i++) tx_packet[i] = 8'($urandom);
+    ring_send(length);
+    ring_receive(8, received, bytes, out_length, start);
+    if (!received) begin
+      fail($sformatf("packet with header %02h not forwarded", header));
+      return;
+    end
+    if (out_length != length) fail($sformatf("forwarded %0d bytes of %0d", out_length, length));
+    if (start != tx_start_cycle + RING_DELAY)
+      fail($sformatf("forwarded after %0d cycles", start - tx_start_cycle));
+    if (rx_byte(bytes, 0) != (header[7] ? header : header - 8'd1))
+      fail($sformatf("header %02h forwarded as %02h", header, rx_byte(bytes, 0)));
+    for (int i = 1; i < length && i < 32; i++)
+      if (rx_byte(bytes, i) != tx_packet[i])
+        fail($sformatf("forwarded byte %0d is %02h, sent %02h", i, rx_byte(bytes, i), tx_packet[i]));
+  endtask
+
+  task automatic run_ring();
+    logic [15:0]  data;
+    logic [15:0]  value;
+    bit           responded;
+    bit           not_ready;
+    bit           received;
+    logic [255:0] bytes;
+    int           length;
+    int           start;
+    int           latency;
+    watchdog_ns = 1.0e6;
+    start_up(0, 0, 0, 0);
+
+    // Every address at its default
+    for (int a = 0; a < 128; a++) reg_check(7'(a), reg_expect[a], "after reset");
+
+    // Configuration fields, one register at a time
+    for (int a = 1; a < 8; a++) begin
+      for (int p = 0; p < 4; p++) begin
+        case (p)
+          0: value = 16'hFFFF;
+          1: value = 16'h0000;
+          2: value = 16'hA5A5;
+          default: value = 16'h5A5A;
+        endcase
+        reg_write(7'(a), value);
+        reg_expect[a] = value & reg_writable[a];
+        reg_check(7'(a), reg_expect[a], "pattern");
+      end
+    end
+
+    // Distinct values everywhere, then writes to read-only and unmapped addresses
+    for (int a = 1; a < 8; a++) begin
+      value = 16'(a * 16'h1111 + 16'h0F0F * (a & 1));
+      reg_write(7'(a), value);
+      reg_expect[a] = value & reg_writable[a];
+    end
+    for (int a = 0; a < 128; a++) begin
+      if (!reg_is_config[a] && (a < 8 || a % 5 == 0 || (a >= 7'h10 && a < 7'h28 && a % 3 == 0) || a == 127)) begin
+        reg_write(7'(a), 16'(16'hC3A0 + a));
+      end
+    end
+    for (int a = 0; a < 128; a++) reg_check(7'(a), reg_expect[a], "after writes to other addresses");
+
+    // Bytes beyond the command are ignored
+    ring_access(1, 7'h05, 16'h0123, 3, responded, not_ready, data);
+    if (!responded || not_ready) fail("long write not answered OK");
+    reg_expect[5] = 16'h0123 & reg_writable[5];
+    ring_access(0, 7'h05, 16'h0000, 5, responded, not_ready, data);
+    if (!responded || not_ready || data !== reg_expect[5]) fail($sformatf("long read gave %04h", data));
+
+    // Response latency of a plain read
+    tx_packet[0] = 8'h00;
+    tx_packet[1] = 8'h00;
+    ring_send(2);
+    latency = tx_start_cycle;
+    ring_receive(RING_TIMEOUT, received, bytes, length, start);
+    if (!received) fail("no response to an ID read");
+    else begin
+      latency = start - latency;
+      note($sformatf("ID read answered %0d cycles after its first byte", latency));
+      if ({rx_byte(bytes, 2), rx_byte(bytes, 3)} != ID_VALUE) fail("ID read wrong");
+    end
+
+    // Requests for other nodes and responses of other nodes
+    check_forward(8'h01, 4);
+    check_forward(8'h01, 1);
+    check_forward(8'h02, 2);
+    check_forward(8'h7F, 12);
+    check_forward(8'h40, 32);
+    check_forward(8'h80, 4);
+    check_forward(8'hC1, 4);
+    check_forward(8'hFF, 7);
+    check_forward(8'h81, 1);
+
+    // Back to back with the minimum gap
+    tx_packet[0] = 8'h03;
+    tx_packet[1] = 8'h55;
+    ring_send(2);
+    tx_packet[0] = 8'h85;
+    tx_packet[1] = 8'hAA;
+    tx_packet[2] = 8'h11;
+    ring_send(3);
+    ring_cycles(6);
+    if (rx_bytes.size() != 2) fail($sformatf("%0d packets forwarded of two back to back", rx_bytes.size()));
+    else begin
+      if (rx_length[0] != 2 || rx_byte(rx_bytes[0], 0) != 8'h02 || rx_byte(rx_bytes[0], 1) != 8'h55)
+        fail("first of two back-to-back packets wrong");
+      if (rx_length[1] != 3 || rx_byte(rx_bytes[1], 0) != 8'h85 || rx_byte(rx_bytes[1], 2) != 8'h11)
+        fail("second of two back-to-back packets wrong");
+    end
+    rx_bytes.delete();
+    rx_length.delete();
+    rx_start.delete();
+
+    // Runs shorter than their command are dropped
+    tx_packet[0] = 8'h00;
+    ring_send(1);
+    expect_ring_silent(RING_TIMEOUT, "header alone");
+    tx_packet[0] = 8'h00;
+    tx_packet[1] = 8'h83;
+    ring_send(2);
+    expect_ring_silent(RING_TIMEOUT, "write of two bytes");
+    tx_packet[0] = 8'h00;
+    tx_packet[1] = 8'h84;
+    tx_packet[2] = 8'h12;
+    ring_send(3);
+    expect_ring_silent(RING_TIMEOUT, "write of three bytes");
+    reg_check(7'h03, reg_expect[3], "after short writes");
+    reg_check(7'h04, reg_expect[4], "after short writes");
+
+    // A response waits while a foreign packet passes
+    tx_packet[0] = 8'h00;
+    tx_packet[1] = 8'h07;
+    ring_send(2);
+    tx_packet[0] = 8'h82;
+    for (int i = 1; i < 6; i++) tx_packet[i] = 8'(8'h30 + i);
+    ring_send(6);
+    ring_cycles(RING_TIMEOUT);
+    if (rx_bytes.size() != 2) fail($sformatf("%0d packets where a forward and a response were due", rx_bytes.size()));
+    else begin
+      if (rx_length[0] != 6 || rx_byte(rx_bytes[0], 0) != 8'h82 || rx_byte(rx_bytes[0], 5) != 8'h35)
+        fail("foreign response not forwarded first and unchanged");
+      if (rx_length[1] != 4 || rx_byte(rx_bytes[1], 0) != 8'h80 || rx_byte(rx_bytes[1], 1) != 8'h07
+          || {rx_byte(rx_bytes[1], 2), rx_byte(rx_bytes[1], 3)} != reg_expect[7])
+        fail("delayed response wrong");
+      if (rx_start[1] != rx_start[0] + 7)
+        fail($sformatf("response %0d cycles after a 6-byte forward began, expected 7", rx_start[1] - rx_start[0]));
+    end
+    rx_bytes.delete();
+    rx_length.delete();
+    rx_start.delete();
+
+    // A second request before the first is answered is dropped whole
+    tx_packet[0] = 8'h00;
+    tx_packet[1] = 8'h01;
+    ring_send(2);
+    tx_packet[0] = 8'h00;
+    tx_packet[1] = 8'h82;
+    tx_packet[2] = 8'h77;
+    tx_packet[3] = 8'h66;
+    ring_send(4);
+    ring_cycles(RING_TIMEOUT);
+    if (rx_bytes.size() != 1 || rx_length[0] != 4 || rx_byte(rx_bytes[0], 1) != 8'h01
+        || {rx_byte(rx_bytes[0], 2), rx_byte(rx_bytes[0], 3)} != reg_expect[1])
+      fail($sformatf("second request while busy: %0d packets out", rx_bytes.size()));
+    rx_bytes.delete();
+    rx_length.delete();
+    rx_start.delete();
+    reg_check(7'h02, reg_expect[2], "after a request dropped while busy");
+
+    // A packet whose header comes in the first four cycles of a response is
+    // dropped whole
+    for (int kind = 0; kind < 3; kind++) begin
+      tx_packet[0] = 8'h00;
+      tx_packet[1] = 8'h00;
+      ring_send(2);
+      wait (rx_count == 1);
+      if (kind == 2) ring_cycles(2);
+      tx_packet[0] = kind == 0 ? 8'h00 : 8'h01;
+      tx_packet[1] = 8'h82;
+      tx_packet[2] = 8'hDE;
+      tx_packet[3] = 8'hAD;
+      ring_send(4);
+      ring_cycles(RING_TIMEOUT);
+      if (rx_bytes.size() != 1 || rx_length[0] != 4 || {rx_byte(rx_bytes[0], 2), rx_byte(rx_bytes[0], 3)} != ID_VALUE)
+        fail($sformatf("packet during a response: %0d packets out", rx_bytes.size()));
+      rx_bytes.delete();
+      rx_length.delete();
+      rx_start.delete();
+    end
+    reg_check(7'h02, reg_expect[2], "after a packet dropped during a response");
+
+    // A header in the fifth cycle of a response is forwarded after one idle cycle
+    tx_packet[0] = 8'h00;
+    tx_packet[1] = 8'h00;
+    ring_send(2);
+    wait (rx_count == 1);
+    ring_cycles(3);
+    tx_packet[0] = 8'h03;
+    tx_packet[1] = 8'h9C;
+    tx_packet[2] = 8'h5B;
+    ring_send(3);
+    ring_cycles(8);
+    if (rx_bytes.size() != 2 || rx_length[1] != 3 || rx_start[1] != rx_start[0] + 5
+        || rx_byte(rx_bytes[1], 0) != 8'h02 || rx_byte(rx_bytes[1], 2) != 8'h5B)
+      fail($sformatf("packet after a response: %0d packets out", rx_bytes.size()));
+    rx_bytes.delete();
+    rx_length.delete();
+    rx_start.delete();
+
+    // Every address once more
+    for (int a = 0; a < 128; a++) reg_check(7'(a), reg_expect[a], "at the end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_ring: ring reset alone in mid-packet and mid-access
+  // --------------------------------------------------------------------------
+
+  task automatic run_reset_ring();
+    int           previous [8];
+    bit           responded;
+    bit           not_ready;
+    logic [15:0]  data;
+    bit           received;
+    logic [255:0] bytes;
+    int           length;
+    int           start;
+    int           latency;
+    watchdog_ns = 1.0e6;
+    start_up(1, 0, 0, 0);
+    for (int a = 1; a < 8; a++) begin
+      reg_write(7'(a), 16'(16'h2461 * a));
+      reg_expect[a] = 16'(16'h2461 * a) & reg_writable[a];
+    end
+
+    // Response latency of a write
+    tx_packet[0] = 8'h00;
+    tx_packet[1] = 8'h81;
+    tx_packet[2] = reg_expect[1][15:8];
+    tx_packet[3] = reg_expect[1][7:0];
+    ring_send(4);
+    latency = tx_start_cycle;
+    ring_receive(RING_TIMEOUT, received, bytes, length, start);
+    latency = received ? start - latency : 8;
+    note($sformatf("write answered %0d cycles after its first byte", latency));
+
+    // Reset asserted and released inside a packet whose tail looks like writes
+    for (int i = 0; i < 24; i += 4) begin
+      tx_packet[i]     = 8'h00;
+      tx_packet[i + 1] = 8'h81;
+      tx_packet[i + 2] = 8'hBE;
+      tx_packet[i + 3] = 8'hEF;
+    end
+    for (int c = 0; c < 8; c++) previous[c] = symbol_total[c];
+    fork
+      ring_send(24);
+      begin
+        ring_cycles(3);
+        ring_rst_n = 0;
+        ring_cycles(4);
+        ring_rst_n = 1;
+      end
+    join
+    for (int c = 0; c < CHANNELS; c++)
+      if (symbol_total[c] - previous[c] < 10)
+        fail($sformatf("channel %0d gave %0d symbols across a ring reset", c, symbol_total[c] - previous[c]));
+    expect_ring_silent(RING_TIMEOUT, "packet cut by a ring reset");
+    check_config("after a reset inside a packet");
+
+    // Reset while a write is in the handshake: it completes, its response is lost
+    tx_packet[0] = 8'h00;
+    tx_packet[1] = 8'h86;
+    tx_packet[2] = 8'h5E;
+    tx_packet[3] = 8'hED;
+    fork
+      ring_send(4);
+      begin
+        ring_cycles(6);
+        ring_rst_n = 0;
+        ring_cycles(12);
+        ring_rst_n = 1;
+      end
+    join
+    expect_ring_silent(RING_TIMEOUT, "response of a write cut by a ring reset");
+    reg_expect[6] = 16'h5EED & reg_writable[6];
+    check_config("after a write cut by a ring reset");
+
+    // A packet in the first cycle after release is ignored, the next is taken
+    @(negedge clk_ring);
+    ring_rst_n = 0;
+    ring_cycles(3);
+    ring_rst_n = 1;
+    tx_packet[0] = 8'h00;
+    tx_packet[1] = 8'h82;
+    tx_packet[2] = 8'hAB;
+    tx_packet[3] = 8'hCD;
+    tx_packet[4] = 8'h00;
+    tx_packet[5] = 8'h82;
+    tx_packet[6] = 8'hAB;
+    tx_packet[7] = 8'hCD;
+    ring_in_valid = 1;
+    ring_in_data  = tx_packet[0];
+    for (int i = 1; i < 8; i++) begin
+      @(negedge clk_ring);
+      ring_in_data = tx_packet[i];
+    end
+    @(negedge clk_ring);
+    ring_in_valid = 0;
+    ring_in_data  = 8'h00;
+    expect_ring_silent(RING_TIMEOUT, "packet in the first cycle after a ring reset");
+    check_config("after a packet in the first cycle after a ring reset");
+    reg_write(7'h02, 16'h1357);
+    reg_expect[2] = 16'h1357 & reg_writable[2];
+    check_config("at the end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_core: core reset alone in mid-traffic and mid-access
+  // --------------------------------------------------------------------------
+
+  task automatic run_reset_core();
+    bit          responded;
+    bit          not_ready;
+    logic [15:0] data;
+    int          previous [8];
+    watchdog_ns = 2.0e6;
+    load_set("workload");
+    start_up(1, 1, 0, stimulus_count);
+    start_compare();
+    wait_ns(50000.0);
+
+    // Configuration away from its defaults, so that a replayed write would show
+    stop_compare();
+    for (int a = 1; a < 8; a++) begin
+      reg_write(7'(a), reg_default[a] ^ 16'h0011);
+      reg_expect[a] = (reg_default[a] ^ 16'h0011) & reg_writable[a];
+    end
+    check_config("written before the core reset");
+    wait_ns(50000.0);
+
+    // Assert while a write is in the handshake
+    response_delay_check = 0;
+    fork
+      ring_access(1, 7'h03, 16'h00AA, 0, responded, not_ready, data);
+      begin
+        ring_cycles(5);
+        @(negedge clk_core);
+        core_rst_n = 0;
+        forget_segments();
+      end
+    join
+    if (!responded || !not_ready) fail("write cut by the core reset not answered NOT_READY");
+    response_delay_check = 1;
+    reset_register_expect();
+
+    // During the reset: no symbols, NOT_READY, nothing executed
+    core_cycles(2);
+    forbid_symbols = 1;
+    ring_access(1, 7'h04, 16'h0F0F, 0, responded, not_ready, data);
+    if (!responded || !not_ready) fail("write during the core reset not answered NOT_READY");
+    ring_access(0, 7'h00, 16'h0000, 0, responded, not_ready, data);
+    if (!responded || !not_ready) fail("read during the core reset not answered NOT_READY");
+    check_forward(8'h05, 4);
+    check_forward(8'h90, 4);
+    ring_cycles(10);
+
+    // An access with its header at the first ring edge after release
+    @(posedge clk_ring);
+    #1;
+    core_rst_n = 1;
+    forbid_symbols = 0;
+    ring_access(0, ADDR_STATUS, 16'h0000, 0, responded, not_ready, data);
+    if (!responded || not_ready) fail("read in the first cycle after the core reset not answered OK");
+    else if (data !== 16'h0004) fail($sformatf("status %04h just after the core reset, expected a sweep", data));
+    reg_check(ADDR_STATUS + 7'(CHANNELS - 1), 16'h0004, "sweep after the core reset");
+    reg_check(ADDR_STATUS + 7'd7, CHANNELS == 8 ? 16'h0004 : 16'h0000, "sweep after the core reset");
+    wait_ns(5000.0);
+    for (int c = 0; c < 8; c++) previous[c] = symbol_total[c];
+    check_config("after the core reset");
+    for (int c = 0; c < 8; c++) begin
+      reg_read(ADDR_STATUS + 7'(c), data);
+      if (data[3:0] !== 4'b0000) fail($sformatf("channel %0d status %04h after the core reset", c, data));
+    end
+    wait_ns(20000.0);
+    for (int c = 0; c < CHANNELS; c++)
+      if (symbol_total[c] - previous[c] < 150)
+        fail($sformatf("channel %0d gave %0d symbols in 20 us after the core reset", c, symbol_total[c] - previous[c]));
+
+    // A fresh start must match the model again
+    sample_clock_on = 1;
+    start_up(1, 1, 0, stimulus_count / 4);
+    start_compare();
+    wait_drain();
+    for (int c = 0; c < CHANNELS; c++)
+      if (compare_index[c] < stimulus_count / 4 * 10 / 25 - 40)
+        fail($sformatf("channel %0d gave %0d symbols after the restart", c, compare_index[c]));
+    stop_compare();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_sample: sample reset alone at several phases
+  // --------------------------------------------------------------------------
+
+  // Constant sample words, one value per channel
+  function automatic logic [159:0] constant_word(input int base_i, input int base_q);
+    logic [159:0] word;
+    for (int c = 0; c < 8; c++) word[20*c +: 20] = {10'(base_q - 23 * c), 10'(base_i + 31 * c)};
+    return word;
+  endfunction
+
+  // One sample reset. With `stale` set, the FIFOs hold large words when the
+  // reset comes and zero words follow the release, so at most the
+  // interpolator's own taps may give non-zero symbols. Otherwise zero words
+  // precede the reset, large words are presented from the third edge after
+  // assertion to the edge before W_FIRST, and no symbol may be non-zero.
+  task automatic sample_reset_round(input bit stale, input real offset);
+    logic [15:0] data;
+    logic [15:0] freq [8];
+    logic [15:0] phase [8];
+    int          previous [8];
+    int          allowed;
+    stop_compare();
+    play_state = PLAY_IDLE;
+    fill_mode  = FILL_CONSTANT;
+    fill_value = stale ? constant_word(230, -180) : '0;
+    wait_ns(3000.0);
+
+    // Assert at the given phase of clk_sample
+    @(posedge clk_sample);
+    wait_ns(offset);
+    sample_rst_n = 0;
+    forget_segments();
+    repeat (2) @(negedge clk_sample);
+    #1;
+    fill_value = stale ? constant_word(-150, 120) : constant_word(170, 210);
+    wait_ns(1000.0);
+    forbid_symbols = 1;
+    first_allowed  = 0;
+    for (int c = 0; c < 8; c++) begin
+      reg_read(ADDR_STATUS + 7'(c), data);
+      if (data[1:0] !== 2'b00) fail($sformatf("channel %0d status %04h during the sample reset", c, data));
+      reg_read(ADDR_FREQ + 7'(c), freq[c]);
+      reg_read(ADDR_PHASE + 7'(c), phase[c]);
+    end
+    for (int c = 0; c < 8; c++) begin
+      reg_check(ADDR_FREQ + 7'(c), freq[c], "frequency held in the sample reset");
+      reg_check(ADDR_PHASE + 7'(c), phase[c], "phase held in the sample reset");
+    end
+
+    // Release; words before W_FIRST are never written
+    forbid_symbols = 0;
+    for (int c = 0; c < 8; c++) begin
+      previous[c]      = symbol_total[c];
+      nonzero_count[c] = 0;
+    end
+    release_sample_reset(0, 0, 0);
+    repeat (W_FIRST - 2) @(negedge clk_sample);
+    #1;
+    fill_value = '0;
+    reg_read(ADDR_STATUS, data);
+    if (data[2] !== 1'b1) fail($sformatf("channel 0 status %04h, no sweep after the sample reset", data));
+    reg_read(ADDR_STATUS + 7'(CHANNELS - 1), data);
+    if (data[2] !== 1'b1) fail($sformatf("channel %0d status %04h, no sweep after the sample reset", CHANNELS - 1, data));
+    wait_ns(4000.0);
+    allowed = stale ? 2 : 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (nonzero_count[c] > allowed)
+        fail($sformatf("channel %0d gave %0d non-zero symbols from zero samples after the sample reset",
+                       c, nonzero_count[c]));
+      if (symbol_total[c] - previous[c] < 30)
+        fail($sformatf("channel %0d gave %0d symbols after the sample reset", c, symbol_total[c] - previous[c]));
+    end
+
+    // Zero samples make no decision, so the frequency stays where it was
+    if (!stale)
+      for (int c = 0; c < 8; c++) reg_check(ADDR_FREQ + 7'(c), freq[c], "frequency after the sample reset");
+    first_allowed = 1;
+  endtask
+
+  task automatic run_reset_sample();
+    logic [15:0] data;
+    watchdog_ns = 3.0e6;
+    load_set("workload");
+    start_up(1, 1, 0, stimulus_count);
+    start_compare();
+
+    // First reset once every channel holds segment lock
+    wait_ns(700000.0);
+    for (int c = 0; c < 8; c++) begin
+      reg_read(ADDR_STATUS + 7'(c), data);
+      if (data[0] !== (c < CHANNELS)) fail($sformatf("channel %0d status %04h before the sample reset", c, data));
+    end
+    sample_reset_round(1, 3.3);
+    sample_reset_round(0, 17.9);
+    sample_reset_round(1, 31.1);
+    sample_reset_round(0, 38.7);
+
+    // Signal again: segment lock returns on every channel
+    fill_mode = FILL_RANDOM;
+    for (int c = 0; c < 8; c++) lock_time[c] = -1.0;
+    play_state = PLAY_RUN;
+    play_index = 0;
+    play_stop  = stimulus_count;
+    wait (play_state == PLAY_DONE);
+    check_all_locked("after the sample resets");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // corrections: several before one slot, one in the take cycle
+  // --------------------------------------------------------------------------
+
+  logic [15:0] phase_expect [8];
+
+  task automatic add_phase(input int channel, input logic [7:0] value);
+    if (channel < CHANNELS) phase_expect[channel] = phase_expect[channel] + 16'({{8{value[7]}}, value} << 2);
+  endtask
+
+  task automatic check_phases(input string what);
+    for (int c = 0; c < 8; c++) reg_check(ADDR_PHASE + 7'(c), phase_expect[c], what);
+  endtask
+
+  task automatic run_corrections();
+    logic [7:0] value;
+    int         channel;
+    watchdog_ns = 1.0e6;
+    start_up(0, 0, 0, 0);
+    for (int c = 0; c < 8; c++) phase_expect[c] = 16'h0000;
+    check_phases("after reset");
+
+    // One correction
+    @(negedge clk_core);
+    correction(0, 8'h01);
+    add_phase(0, 8'h01);
+    @(negedge clk_core);
+    correction_idle();
+    check_phases("one correction");
+
+    // Four in a row on one channel, at each phase of the rotation
+    for (int shift = 0; shift < 4; shift++) begin
+      for (int c = 0; c < 8; c++) begin
+        @(negedge clk_core);
+        correction_idle();
+        core_cycles(shift);
+        for (int k = 0; k < 4; k++) begin
+          value = 8'(8'h20 * c + 8'h11 * k + shift);
+          correction(c, value);
+          add_phase(c, value);
+          @(negedge clk_core);
+        end
+        correction_idle();
+      end
+      check_phases($sformatf("four corrections in a row, shift %0d", shift));
+    end
+
+    // Limits of the pending sum
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        @(negedge clk_core);
+        correction(c, 8'h80);
+        add_phase(c, 8'h80);
+      end
+      for (int k = 0; k < 4; k++) begin
+        @(negedge clk_core);
+        correction(c, 8'h7F);
+        add_phase(c, 8'h7F);
+      end
+      @(negedge clk_core);
+      correction_idle();
+    end
+    check_phases("extreme corrections");
+
+    // Both engines at once, channels interleaved, valid low ignored, and a
+    // ring reset in the middle that must not touch them
+    for (int k = 0; k < 64; k++) begin
+      @(negedge clk_core);
+      correction_idle();
+      if (k == 10) ring_rst_n = 0;
+      if (k == 50) ring_rst_n = 1;
+      if (k % 5 != 3) begin
+        channel = $urandom % 4;
+        value   = 8'($urandom);
+        correction(channel, value);
+        add_phase(channel, value);
+        channel = 4 + $urandom % 4;
+        value   = 8'($urandom);
+        correction(channel, value);
+        add_phase(channel, value);
+      end else begin
+        eq_corr_chan  = 4'($urandom);
+        eq_corr_phase = 16'($urandom);
+      end
+    end
+    @(negedge clk_core);
+    correction_idle();
+    ring_cycles(6);
+    check_phases("random corrections");
+
+    // During a core reset corrections are ignored
+    @(negedge clk_core);
+    core_rst_n = 0;
+    for (int c = 0; c < 8; c++) phase_expect[c] = 16'h0000;
+    for (int k = 0; k < 16; k++) begin
+      @(negedge clk_core);
+      correction(k % 8, 8'h11);
+    end
+    @(negedge clk_core);
+    correction_idle();
+    core_cycles(4);
+    core_rst_n = 1;
+    correction(1, 8'h21);
+    @(negedge clk_core);
+    correction_idle();
+    correction(6, 8'h32);
+    @(negedge clk_core);
+    correction_idle();
+    correction(3, 8'h43);
+    add_phase(3, 8'h43);
+    @(negedge clk_core);
+    correction_idle();
+    core_cycles(700);
+    check_phases("corrections during and just after the core reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fifo: empty FIFO in mid-stream, overflow with a fast sample clock
+  // --------------------------------------------------------------------------
+
+  task automatic run_fifo();
+    logic [15:0] data;
+    int          previous [8];
+    real         pauses [4] = '{500.0, 3000.0, 12000.0, 41.0};
+    watchdog_ns = 2.0e6;
+    load_set("phases");
+    start_up(1, 1, 0, stimulus_count);
+    start_compare();
+
+    // Sample clock stopped now and then; the symbols must not change
+    for (int p = 0; p < 4; p++) begin
+      wait_ns(40000.0 + 13.0 * p);
+      sample_clock_on = 0;
+      wait_ns(1000.0);
+      for (int c = 0; c < CHANNELS; c++) previous[c] = symbol_total[c];
+      wait_ns(pauses[p]);
+      for (int c = 0; c < 8; c++)
+        if (symbol_total[c] != previous[c]) fail($sformatf("channel %0d symbols with no samples", c));
+      sample_clock_on = 1;
+    end
+    wait_drain();
+    check_compare_complete();
+    stop_compare();
+    for (int c = 0; c < 8; c++) begin
+      reg_read(ADDR_STATUS + 7'(c), data);
+      if (data[3] !== 1'b0) fail($sformatf("channel %0d overflow without cause", c));
+    end
+
+    // Sample clock at 40 MHz, above the 30 Msample/s of slots
+    sample_clock_on = 1;
+    play_state = PLAY_RUN;
+    play_index = 0;
+    play_stop  = stimulus_count;
+    sample_period = 25.0;
+    wait_ns(4000.0);
+    sample_period = 40.0;
+    for (int c = 0; c < 8; c++) previous[c] = symbol_total[c];
+    for (int c = 0; c < 8; c++) begin
+      reg_read(ADDR_STATUS + 7'(c), data);
+      if (data[3] !== (c < CHANNELS)) fail($sformatf("channel %0d status %04h after an overflow", c, data));
+    end
+    wait_ns(20000.0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (symbol_total[c] - previous[c] < 180)
+        fail($sformatf("channel %0d gave %0d symbols after the overflow", c, symbol_total[c] - previous[c]));
+      reg_read(ADDR_STATUS + 7'(c), data);
+      if (data[3] !== 1'b1) fail($sformatf("channel %0d overflow not sticky", c));
+    end
+
+    // A fresh start clears the flag and matches the model again
+    start_up(1, 1, 0, stimulus_count / 4);
+    start_compare();
+    wait_drain();
+    stop_compare();
+    for (int c = 0; c < 8; c++) begin
+      reg_read(ADDR_STATUS + 7'(c), data);
+      if (data[3] !== 1'b0) fail($sformatf("channel %0d overflow kept through the core reset", c));
+    end
+  endtask
