@@ -4,7 +4,9 @@
 # ============================================================================
 
 import argparse
+import math
 import sys
+from multiprocessing import Pool
 
 import numpy as np
 
@@ -15,6 +17,10 @@ UNIT = vsb_source.LSB_PER_UNIT
 ANGLES = (0, 15, 30, 45)
 UNLOCKED_FROM = 30
 BOUND_PER_SYMBOL = 1e-4
+PULL_IN_HZ = 30e3
+TRIAL_SECONDS = 0.75e-3
+PILOT_SYMBOLS = 1024
+PILOT_BOUND = 25.0
 
 
 # ----------------------------------------------------------------------------
@@ -103,6 +109,65 @@ def s_curve(count, seed, weight):
     return rows
 
 
+# ----------------------------------------------------------------------------
+# Closed loop at the pull-in limit
+# ----------------------------------------------------------------------------
+
+def closed_loop_trial(job):
+    """One random start; pilot angle over the symbols after the first gear change."""
+    offset, trial, seconds, lock_detect, acq_tau = job
+    rng = np.random.default_rng(50000 + trial)
+    ppm = float(rng.uniform(-20, 20))
+    level = float(rng.uniform(0.8, 1.2))
+    phase = float(rng.uniform(0, 360))
+    timing = (-2 * vsb_source.SYMBOL_RATE / vsb_source.SAMPLE_RATE) % 1.0 + float(rng.uniform(-0.1, 0.1))
+    samples = int(seconds * vsb_source.SAMPLE_RATE)
+    in_phase, quadrature, _ = vsb_source.channel_samples(samples, carrier_hz=offset, ppm=ppm, level=level,
+                                                         phase_deg=phase, seed=70000 + trial,
+                                                         timing_offset=timing)
+    engine = sync_model.Engine(sync_model.Config(lock_detect=lock_detect, acq_tau=acq_tau))
+    engine.correlator.sample_reset()
+    engine.run(0, in_phase, quadrature, trace=True)
+    symbols = [entry for entry in engine.trace[0] if entry[1]]
+    first = next((k for k in range(1, len(symbols)) if symbols[k][4] and not symbols[k - 1][4]), None)
+    result = dict(offset=offset, trial=trial, gear_us=None, angle=None, dropped=False)
+    if first is None:
+        return result
+    window = symbols[first:first + PILOT_SYMBOLS]
+    result["gear_us"] = symbols[first][0] / vsb_source.SAMPLE_RATE * 1e6
+    result["angle"] = math.degrees(math.atan2(sum(entry[3] for entry in window), sum(entry[2] for entry in window)))
+    result["dropped"] = len(window) < PILOT_SYMBOLS or not all(entry[4] for entry in window)
+    return result
+
+
+def closed_loop(offsets, trials, seconds, jobs, lock_detect, acq_tau):
+    work = [(offset, trial, seconds, lock_detect, acq_tau) for offset in offsets for trial in range(trials)]
+    with Pool(jobs) as pool:
+        results = pool.map(closed_loop_trial, work)
+    failures = []
+    print(f"Closed loop: first gear change and pilot angle over the next {PILOT_SYMBOLS} symbols")
+    print(f"{'offset':>8s} {'trials':>7s} {'median us':>10s} {'latest us':>10s} {'worst angle':>12s} {'failed':>7s}")
+    for offset in offsets:
+        rows = [r for r in results if r["offset"] == offset]
+        if not rows:
+            failures.append(f"no closed-loop trial at {offset / 1e3:.0f} kHz")
+        bad = [r for r in rows if r["gear_us"] is None or r["dropped"] or abs(r["angle"]) > PILOT_BOUND]
+        times = sorted(r["gear_us"] for r in rows if r["gear_us"] is not None)
+        angles = [abs(r["angle"]) for r in rows if r["angle"] is not None]
+        median = f"{times[len(times) // 2]:10.0f}" if times else f"{'-':>10s}"
+        latest = f"{times[-1]:10.0f}" if times else f"{'-':>10s}"
+        worst = f"{max(angles):12.1f}" if angles else f"{'-':>12s}"
+        print(f"{offset / 1e3:6.0f}k {len(rows):7d} {median} {latest} {worst} {len(bad):7d}")
+        for r in bad:
+            if r["gear_us"] is None:
+                failures.append(f"{offset / 1e3:.0f} kHz trial {r['trial']}: no gear change in {seconds * 1e3:.2f} ms")
+            else:
+                failures.append(f"{offset / 1e3:.0f} kHz trial {r['trial']}: gear change at {r['gear_us']:.0f} us, "
+                                f"pilot at {r['angle']:.1f} degrees{', back to acquisition' if r['dropped'] else ''}")
+    print()
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="False-lock rate of the carrier lock detector")
     parser.add_argument("--symbols", type=int, default=200000)
@@ -111,6 +176,10 @@ def main():
     parser.add_argument("--acq-tau", type=lambda text: int(text, 0), default=sync_model.ACQ_TAU_DEFAULT)
     parser.add_argument("--bound-review", action="store_true",
                         help="apply the bound to the plan's phase-error detector instead")
+    parser.add_argument("--offset", type=float, default=PULL_IN_HZ, help="carrier offset of the closed-loop trials")
+    parser.add_argument("--trials", type=int, default=50, help="closed-loop random starts per sign of the offset")
+    parser.add_argument("--seconds", type=float, default=TRIAL_SECONDS)
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     for weight in (0, sync_model.PILOT_WEIGHT):
@@ -140,7 +209,11 @@ def main():
             failures.append("the chosen detector never reaches N at lock")
 
     print()
+    failures += closed_loop((args.offset, -args.offset), args.trials, args.seconds, args.jobs,
+                            args.lock_detect, args.acq_tau)
     print(f"Bound: at {UNLOCKED_FROM} degrees and more, at most {BOUND_PER_SYMBOL:g} gear changes per symbol")
+    print(f"Bound: every closed-loop start changes gear within {args.seconds * 1e3:.2f} ms, stays in tracking "
+          f"and has its pilot within {PILOT_BOUND:g} degrees over the next {PILOT_SYMBOLS} symbols")
     if failures:
         for failure in failures:
             print("FAIL " + failure)

@@ -260,6 +260,18 @@ class SegmentCorrelator:
             context.candidate = winner
             context.wins      = 1
 
+    @staticmethod
+    def _count_near_win(context, winner):
+        # A winner next to the candidate also counts: the sync peak of the
+        # one-sided VSB pulse is nearly as large one symbol either side.
+        before = (context.candidate - 1) % SEGMENT_LENGTH
+        after  = (context.candidate + 1) % SEGMENT_LENGTH
+        if winner in (context.candidate, before, after):
+            context.wins = min(context.wins + 1, 15)
+        else:
+            context.wins = 1
+        context.candidate = winner
+
     def _evaluate(self, context, threshold, wins_needed, misses_allowed):
         winner = context.best_position
         above  = (context.best_value >> 8) > threshold
@@ -292,7 +304,7 @@ class SegmentCorrelator:
             return
 
         if above:
-            self._count_win(context, winner)
+            self._count_near_win(context, winner)
         else:
             context.wins = 0
         if above and context.wins >= wins_needed:

@@ -31,8 +31,12 @@ LEVEL_SHIFT       = 10
 LEVEL_RESET       = 128 << 10
 HISTORY_SHIFT     = 6
 FREQUENCY_SHIFT   = 12
-LOSS_WEIGHT       = 2
+LOSS_WEIGHT       = 3
+LOSS_RELIEF       = 2
 PILOT_WEIGHT      = 4
+SETTLE_LIMIT      = 2048            # 2.6 kHz in history entries (2^-24 turn per interpolant)
+SETTLE_MAXIMUM    = 7
+STEP_PUSHES       = 2
 
 
 def saturate(value, limit):
@@ -119,6 +123,7 @@ class Channel:
         self.history = [0] * 8
         self.history_sum = 0
         self.history_count = 0
+        self.settle_count = 0
 
     # ------------------------------------------------------------------------
     # One input sample: returns the interpolant or None
@@ -188,11 +193,20 @@ class Channel:
         slicer_error = abs(4 * data - decision * level)
         outer = (config.acq_tau & 1023) * level >> 6
         decided = ontime and (self.tracking or 4 * magnitude >= outer)
-        phase_error = q * (decision + PILOT_WEIGHT) if decided else 0
+        if not ontime:
+            phase_error = 0
+        elif self.tracking:
+            phase_error = q * (decision + PILOT_WEIGHT)
+        else:
+            phase_error = q * PILOT_WEIGHT
 
         # stage C4: loop filter, lock detector, next phase
         tracking = self.tracking
+        settled = self.settle_count == SETTLE_MAXIMUM
         proportional, integral = config.gains(tracking)
+        if not tracking and self.settle_count >= STEP_PUSHES:
+            proportional = max(proportional - 1, 0)
+            integral = max(integral - 1, 0)
         delayed_error = self.error_history[1] if ontime else 0
         if ontime:
             self.error_history = [phase_error, self.error_history[0]]
@@ -213,6 +227,10 @@ class Channel:
         history_mean = self.history_sum >> 3
         if ontime and self.history_count == 0:
             entry = frequency >> FREQUENCY_SHIFT
+            if abs(entry - history_mean) < SETTLE_LIMIT:
+                self.settle_count = min(self.settle_count + 1, SETTLE_MAXIMUM)
+            else:
+                self.settle_count = 0
             self.history_sum = self.history_sum + entry - self.history[7]
             self.history = [entry] + self.history[:7]
         if not self.tracking:
@@ -222,16 +240,17 @@ class Channel:
                 else:
                     self.lock_count = 0
             if self.lock_count >= needed and decided:
-                self.tracking = 1
                 self.lock_count = 0
-                self.loss_count = 0
-                frequency = history_mean << FREQUENCY_SHIFT
+                if settled:
+                    self.tracking = 1
+                    self.loss_count = 0
+                    frequency = history_mean << FREQUENCY_SHIFT
         else:
             if decided:
                 if slicer_error >= loss_threshold_scaled:
                     self.loss_count += LOSS_WEIGHT
-                elif self.loss_count:
-                    self.loss_count -= 1
+                else:
+                    self.loss_count = max(self.loss_count - LOSS_RELIEF, 0)
             if self.loss_count >= loss_limit and decided:
                 self.tracking = 0
                 self.lock_count = 0

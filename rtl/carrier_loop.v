@@ -54,6 +54,7 @@ module carrier_loop (
   wire [5:0]  count_all     [0:3];
   wire [19:0] sum_all       [0:3];
   wire [16:0] oldest_all    [0:3];
+  wire [2:0]  settle_all    [0:3];
 
   // --------------------------------------------------------------------------
   // Stage C1: phase to sine and cosine
@@ -184,7 +185,14 @@ module carrier_loop (
   wire [12:0] level_seven   = {level_scale, 3'b000} - {3'd0, level_scale};
 
   wire       tracking_c2 = tracking[c1_channel];
-  wire [7:0] gains_c2    = tracking_c2 ? carrier_trk : carrier_acq;
+  wire [2:0] settle_c2   = settle_all[c1_channel];
+
+  // Acquisition gains one step lower once the frequency history has settled
+  wire [3:0] settled_proportional = (carrier_acq[3:0] == 4'd0) ? 4'd0 : carrier_acq[3:0] - 4'd1;
+  wire [3:0] settled_integral     = (carrier_acq[7:4] == 4'd0) ? 4'd0 : carrier_acq[7:4] - 4'd1;
+  wire [7:0] settled_gains        = {settled_integral, settled_proportional};
+  wire       settled_step         = settle_c2[2] | settle_c2[1];
+  wire [7:0] gains_c2    = tracking_c2 ? carrier_trk : settled_step ? settled_gains : carrier_acq;
 
   reg        c2_tracking;
   reg [3:0]  c2_proportional;
@@ -292,22 +300,36 @@ module carrier_loop (
   wire signed [13:0] q9  = (q1 <<< 3) + q1;
   wire signed [13:0] q11 = (q1 <<< 3) + q3;
 
+  wire signed [13:0] q4  = q1 <<< 2;
+  wire signed [13:0] q1n = -q1;
+  wire signed [13:0] q3n = -q3;
+
+  // Pilot alone in acquisition. The gear selects the candidates on the early
+  // quadrature side, so the slicer's late index still drives only the last mux.
+  wire               tracking_c3 = c2_tracking;
+  wire signed [13:0] weight_p1 = tracking_c3 ? q5  : q4;
+  wire signed [13:0] weight_p3 = tracking_c3 ? q7  : q4;
+  wire signed [13:0] weight_p5 = tracking_c3 ? q9  : q4;
+  wire signed [13:0] weight_p7 = tracking_c3 ? q11 : q4;
+  wire signed [13:0] weight_n1 = tracking_c3 ? q3  : q4;
+  wire signed [13:0] weight_n3 = tracking_c3 ? q1  : q4;
+  wire signed [13:0] weight_n5 = tracking_c3 ? q1n : q4;
+  wire signed [13:0] weight_n7 = tracking_c3 ? q3n : q4;
+
   reg signed [13:0] weighted;
 
   always @(*) begin
     case ({negative, index})
-      4'b0_001: weighted = q5;
-      4'b0_011: weighted = q7;
-      4'b0_101: weighted = q9;
-      4'b0_111: weighted = q11;
-      4'b1_001: weighted = q3;
-      4'b1_011: weighted = q1;
-      4'b1_101: weighted = -q1;
-      default:  weighted = -q3;
+      4'b0_001: weighted = weight_p1;
+      4'b0_011: weighted = weight_p3;
+      4'b0_101: weighted = weight_p5;
+      4'b0_111: weighted = weight_p7;
+      4'b1_001: weighted = weight_n1;
+      4'b1_011: weighted = weight_n3;
+      4'b1_101: weighted = weight_n5;
+      default:  weighted = weight_n7;
     endcase
   end
-
-  wire               tracking_c3 = c2_tracking;
 
   // Context of the channel read ahead of C4, which alone writes it. The
   // proportional term uses the phase error of two on-time symbols back: an
@@ -342,6 +364,8 @@ module carrier_loop (
   reg [5:0]         c3_count;
   reg [19:0]        c3_sum;
   reg [16:0]        c3_oldest;
+  reg [2:0]         c3_settle;
+  reg               c3_settled;
   reg               c3_seed_apply;
   reg [15:0]        c3_seed_phase;
 
@@ -370,6 +394,8 @@ module carrier_loop (
       c3_count      <= 6'd0;
       c3_sum        <= 20'd0;
       c3_oldest     <= 17'd0;
+      c3_settle     <= 3'd0;
+      c3_settled    <= 1'b0;
       c3_seed_apply <= 1'b0;
       c3_seed_phase <= 16'd0;
     end else begin
@@ -377,7 +403,7 @@ module carrier_loop (
       c3_channel    <= derotated_channel;
       c3_ontime     <= derotated_ontime;
       c3_decided    <= decided;
-      c3_error      <= decided ? weighted : 14'sd0;
+      c3_error      <= symbol_c3 ? weighted : 14'sd0;
       c3_slicer     <= slicer;
       c3_magnitude  <= magnitude;
       c3_small      <= c2_small;
@@ -394,6 +420,8 @@ module carrier_loop (
       c3_count      <= count_all[c3_index_channel];
       c3_sum        <= sum_all[c3_index_channel];
       c3_oldest     <= oldest_all[c3_index_channel];
+      c3_settle     <= settle_all[c3_index_channel];
+      c3_settled    <= settle_all[c3_index_channel] == 3'd7;
       c3_seed_apply <= derotated_valid & seed_apply;
       c3_seed_phase <= seed_phase;
     end
@@ -440,6 +468,7 @@ module carrier_loop (
   reg signed [16:0] push_entry;
   reg signed [19:0] push_sum;
   reg signed [16:0] push_oldest;
+  reg [2:0]         push_settle;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -448,16 +477,23 @@ module carrier_loop (
       push_entry   <= 17'sd0;
       push_sum     <= 20'sd0;
       push_oldest  <= 17'sd0;
+      push_settle  <= 3'd0;
     end else begin
       push_valid   <= push;
       push_channel <= channel4;
       push_entry   <= frequency_new[28:12];
       push_sum     <= c3_sum;
       push_oldest  <= c3_oldest;
+      push_settle  <= c3_settle;
     end
   end
 
   wire signed [19:0] sum_next = push_sum + push_entry - push_oldest;
+
+  // Settle count: entries in a row within 2048 of the mean of the eight before
+  wire signed [17:0] settle_difference = $signed(push_entry) - $signed(push_sum[19:3]);
+  wire               settle_near       = (settle_difference > -18'sd2048) && (settle_difference < 18'sd2048);
+  wire [2:0]         settle_next       = !settle_near ? 3'd0 : (push_settle == 3'd7) ? 3'd7 : push_settle + 3'd1;
 
   // Lock and loss detectors
   wire [5:0]  lock_needed    = lock_detect[13:8];
@@ -468,17 +504,19 @@ module carrier_loop (
 
   wire [5:0]  lock_now       = c3_lock;
   wire [5:0]  lock_counted   = !c3_decided ? lock_now : small_error ? lock_now + 6'd1 : 6'd0;
-  wire        gear_up        = !tracking_now && c3_decided && lock_counted >= lock_needed;
+  wire        gear_armed     = !tracking_now && c3_decided && lock_counted >= lock_needed;
+  wire        gear_up        = gear_armed && c3_settled;
 
   wire [11:0] loss_now       = c3_loss;
+  wire [9:0]  loss_limit     = {1'b0, loss_needed, 1'b0} + {2'd0, loss_needed};
   wire [11:0] loss_counted   = !c3_decided ? loss_now :
-                               large_error ? loss_now + 12'd2 :
-                               (loss_now != 12'd0) ? loss_now - 12'd1 : 12'd0;
-  wire        gear_down      = tracking_now && c3_decided && loss_counted >= {3'd0, loss_needed, 1'b0};
+                               large_error ? loss_now + 12'd3 :
+                               (loss_now >= 12'd2) ? loss_now - 12'd2 : 12'd0;
+  wire        gear_down      = tracking_now && c3_decided && loss_counted >= {2'd0, loss_limit};
 
   wire        restart        = reacquire[channel4];
   wire        tracking_next  = !restart && (gear_up || (tracking_now && !gear_down));
-  wire [5:0]  lock_next      = (restart || tracking_now || gear_up) ? 6'd0 : lock_counted;
+  wire [5:0]  lock_next      = (restart || tracking_now || gear_armed) ? 6'd0 : lock_counted;
   wire [11:0] loss_next      = (restart || !tracking_now || gear_down) ? 12'd0 : loss_counted;
   wire [28:0] frequency_next = gear_up ? {mean, 12'd0} : frequency_new;
 
@@ -561,18 +599,21 @@ module carrier_loop (
       // Eight-deep frequency history and its running sum
       reg [16:0] history_reg [0:7];
       reg [19:0] sum_reg;
+      reg [2:0]  settle_reg;
 
       integer slot;
       always @(posedge history_clk or negedge rst_n) begin
         if (!rst_n) begin
           for (slot = 0; slot < 8; slot = slot + 1)
             history_reg[slot] <= 17'd0;
-          sum_reg <= 20'd0;
+          sum_reg     <= 20'd0;
+          settle_reg  <= 3'd0;
         end else begin
           history_reg[0] <= push_entry;
           for (slot = 1; slot < 8; slot = slot + 1)
             history_reg[slot] <= history_reg[slot - 1];
-          sum_reg <= sum_next;
+          sum_reg     <= sum_next;
+          settle_reg  <= settle_next;
         end
       end
 
@@ -587,6 +628,7 @@ module carrier_loop (
       assign count_all[channel]     = count_reg;
       assign sum_all[channel]       = sum_reg;
       assign oldest_all[channel]    = history_reg[7];
+      assign settle_all[channel]    = settle_reg;
 
       assign status_freq[16 * channel +: 16]  = frequency_reg[28:13];
       assign status_phase[16 * channel +: 16] = phase_reg[23:8];

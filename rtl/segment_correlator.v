@@ -161,11 +161,18 @@ module segment_correlator (
   wire        centred       = above & (winner == peak);
   wire        neighbour     = above & ((winner == peak_before) | (winner == peak_after));
   wire        same          = winner == candidate;
+
+  // Before lock a winner next to the candidate also counts: the sync peak of
+  // the one-sided VSB pulse is nearly as large one symbol either side.
+  wire [9:0]  candidate_before = (candidate == 10'd0) ? LAST_POSITION : candidate - 10'd1;
+  wire [9:0]  candidate_after  = (candidate == LAST_POSITION) ? 10'd0 : candidate + 10'd1;
+  wire        near          = same | (winner == candidate_before) | (winner == candidate_after);
   wire [3:0]  wins_more     = (wins == 4'd15) ? wins : wins + 4'd1;
   wire [3:0]  misses_more   = (misses == 4'd15) ? misses : misses + 4'd1;
 
   wire [3:0]  evaluated_wins = ~above ? 4'd0 : same ? wins_more : 4'd1;
-  wire        lock_now       = ~locked & above & (evaluated_wins >= wins_needed);
+  wire [3:0]  search_wins    = ~above ? 4'd0 : near ? wins_more : 4'd1;
+  wire        lock_now       = ~locked & above & (search_wins >= wins_needed);
   wire        follow         = neighbour & (evaluated_wins >= wins_needed);
   wire        loss           = locked & ~centred & ~neighbour & (misses_more >= misses_needed);
   wire [9:0]  winner_first   = (winner < 10'd3) ? winner + FIRST_OFFSET : winner - 10'd3;
@@ -479,8 +486,8 @@ module segment_correlator (
             seed_state <= timing_pending ? EARLY : IDLE;
         end else if (select1) begin
           if (!lock) begin
-            lock_wins      <= lock_now ? 4'd0 : evaluated_wins;
-            lock_candidate <= (above & ~same) ? winner : lock_candidate;
+            lock_wins      <= lock_now ? 4'd0 : search_wins;
+            lock_candidate <= above ? winner : lock_candidate;
             if (lock_now) begin
               lock           <= 1'b1;
               lock_peak      <= winner;
