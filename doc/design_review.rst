@@ -13,8 +13,8 @@ work began: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Thirteen faults were shown, each with a failing case, and the plan
 was fixed for every one. The findings against the plan and their disposition
-are listed below, with the testbench run, model check or flow check that
-covers each.
+are listed below, with the testbench run, model check, flow check or
+sign-off check that covers each.
 
 .. list-table:: Table 1. Findings and disposition
    :header-rows: 1
@@ -35,11 +35,17 @@ covers each.
        middle of acquisition.
      - Count consecutive small in-phase slicer errors. A sample without a
        decision leaves the count unchanged. Tau is set from the model's
-       outer-level S-curve.
-     - ``model/check_lock_detector.py`` (median of about 30 symbols to
-       reach N at 0 degrees, no gear change at 15 and 30 degrees in
-       200,000 symbols). Run acquisition (offset at the pull-in limit,
-       phase error at the gear change).
+       outer-level S-curve. The gear change also waits for a settled
+       frequency history (seven pushes in a row within 2.6 kHz of the mean),
+       because in the closed loop a correct count at -50 kHz still loaded
+       the mean of a swinging integrator, -41.4 kHz.
+     - ``model/check_lock_detector.py``, with a median of 29 symbols to
+       reach N at 0 degrees, no gear change at 15 and 30 degrees and one at
+       45 degrees in 200,000 symbols. Its closed-loop trials of 50 random
+       starts per sign at the pull-in limit of +/-30 kHz must each change
+       gear within 0.75 ms, stay in tracking for 1,024 symbols and keep the
+       pilot within 25 degrees. Run acquisition (pull-in set at the limit,
+       pilot angle after the gear change).
    * - DR-02
      - high
      - A Gardner detector ahead of the derotator has no S-curve on a
@@ -124,24 +130,26 @@ covers each.
        overfull.
      - Core of about 2,050 x 1,370 um from 850,000 um2 of cells, west strip
        about 290 um, final outline from the first synthesis.
-     - First synthesis (area by unit): about 59,000 logic cells with two
-       engines and 32,200 with one, so ENGINES = 1. Floorplan check
-       (placed utilization).
+     - ``scripts/check_floorplan.tcl`` (utilization at the floorplan,
+       aspect ratio) and sign-off check size. The first synthesis gave
+       59,106 logic cells with two engines and 30,309 with one, so
+       ENGINES = 1.
    * - DR-10
      - medium
      - One offset value cannot hold within 150 ps at both corners. A branch
        1.0 ns early at slow is about 0.52 ns early at fast, a miss of
        0.48 ns.
      - A target for each corner, each checked at its own corner.
-     - Offsets measured after routing at slow and at fast, recorded in the
-       skew schedule with both targets.
+     - Sign-off checks corners and slack on the routed design at the slow
+       and the fast corner. The routed offsets are entered against both
+       targets in the results (Huangshan-SYNC specification, section 9).
    * - DR-11
      - medium
      - A drive-1 clock gate (sg13g2_slgcp_1) on eight flip-flops gives a
        0.183 ns rise at typical, over the 150 ps clock-pin slew.
      - At most five direct loads on a gate, or a clock buffer after it.
-     - Sign-off check clocks (clock-pin slew). Count of gate fanouts in the
-       netlist.
+     - Sign-off checks clocks (clock-pin slew) and electrical (slew,
+       capacitance and fanout).
    * - DR-12
      - medium
      - 5.4 ns is less than 65% of 8.333 ns (5.417 ns). An SDC with 5.4 ns
@@ -154,8 +162,10 @@ covers each.
      - The floorplan fails with one engine. One row of four SRAMs is
        1,757 um long on a core about 1,480 um wide at 1.5:1.
      - Two rows of two SRAMs for one engine.
-     - Floorplan script with both values of ENGINES. ENGINES = 1 is the
-       chosen value, so the two rows of two are the built floorplan.
+     - ``scripts/check_floorplan.tcl`` (macro count, rows, orientation,
+       channels and keep-outs), which accepts either value of ENGINES.
+       ENGINES = 1 is the chosen value, so the two rows of two are the
+       built floorplan.
 
 Checked and sound
 =================

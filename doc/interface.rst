@@ -312,7 +312,7 @@ address. The map is given below.
    0x02       CARRIER_TRK     RW      0x0035   carrier loop gains, tracking gear
    0x03       TIMING_GAIN     RW      0x0042   timing loop gains
    0x04       LOCK_DETECT     RW      0x1020   lock detector threshold and count
-   0x05       ACQ_TAU         RW      0x0080   outer-level threshold
+   0x05       ACQ_TAU         RW      0x0080   outer-level threshold of the lock detector
    0x06       UNLOCK          RW      0x8020   loss-of-lock threshold and count
    0x07       SEGMENT         RW      0x4308   segment lock threshold and counts
    0x10 + c   CHAN_STATUS c   RO      0x0004   lock, gear, sweep, overflow, polarity, position
@@ -342,20 +342,25 @@ to 3.9).
                 7:4     I                      4        integral gain 2^-I, tracking gear only
    LOCK_DETECT  7:0     Th                     32       slicer error below Th is small
                                                         (half a level unit)
-                13:8    N                      16       consecutive small errors for tracking
-   ACQ_TAU      9:0     tau                    128      outer decisions from ``|I - pilot|`` of
-                                                        tau (2 level units)
+                13:8    N                      16       consecutive small errors for tracking,
+                                                        counted only in a settled channel
+   ACQ_TAU      9:0     tau                    128      outer decisions for the lock detector from
+                                                        ``|I - pilot|`` of tau (2 level units)
    UNLOCK       7:0     loss threshold         32       slicer error at or above it is large
-                15:8    loss count             128      loss of lock at 2 x loss count
+                15:8    loss count             128      loss of lock at 3 x loss count (384)
    SEGMENT      7:0     lock threshold         8        a segment counts when the winning value
                                                         has bits 15:8 above the threshold
                 11:8    K                      3        consecutive segments won by one position
-                                                        for segment lock
+                                                        or its neighbours for segment lock
                 15:12   loss segments          4        consecutive missed segments that end
                                                         segment lock
    ===========  ======  =====================  =======  ==============================================
 
-A value of 0 in K or in the loss segments acts as 1.
+A value of 0 in K or in the loss segments acts as 1. Once a channel's
+settle count is 2 or more, both acquisition shifts are used one step lower
+(``P - 1`` and ``I - 1``, not below 0). The channel is settled when the
+count is 7, that is when seven pushes of its frequency history in a row
+each lay within 2.6 kHz of the mean of the eight entries before it.
 
 Status registers
 ----------------

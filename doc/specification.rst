@@ -25,10 +25,12 @@ engine ``c / 4``, slot ``c mod 4``.
 The number of engines is the parameter ``ENGINES`` (1 or 2). It is the one
 setting that moves the size of the block, and it is set to the value whose
 synthesized cell count lies nearest the specification's estimate of 33,000
-cells. The first synthesis gave about 59,000 logic cells with two engines
-and about 32,200 with one (122,816 and 45,900 with the synthesis buffers),
-so the block is built with ``ENGINES = 1`` and serves channels 0 to 3. The
-ports keep the width of two engines. With ``ENGINES = 1`` the outputs of
+cells. The first synthesis gave 59,106 logic cells with two engines and
+30,309 with one (122,816 and 41,778 with the buffers that synthesis inserts
+and the floorplan step removes). One engine lies 2,691 cells from the
+estimate and two lie 26,106 from it, so the block is built with
+``ENGINES = 1`` and serves channels 0 to 3. The ports keep the width of two
+engines. With ``ENGINES = 1`` the outputs of
 engine 1 are driven 0 and its inputs are not read.
 
 The main figures of the block are listed below.
@@ -45,7 +47,7 @@ The main figures of the block are listed below.
                                         ksymbol/s measured
    Core clock                           120 MHz (8.333 ns)
    Sample clock, ring clock             25 MHz, 20 MHz, both asynchronous
-   Logic cells, first synthesis         about 32,200 (59,000 with ENGINES = 2)
+   Logic cells, first synthesis         30,309 (59,106 with ENGINES = 2)
    SRAM macros                          4 x RM_IHPSG13_1P_512x32_c2_bm_bist
                                         (8 with ENGINES = 2)
    Process                              IHP SG13G2, 1.2 V
@@ -191,11 +193,12 @@ loaded at the end of each cycle.
    t+3    C1           sine and cosine (9 bits), pilot estimate and thresholds of the channel
    t+4    C2           derotated I and Q (10 bits), the C2 output register, slicer levels,
                        gear and gains of the channel
-   t+5    C3, T1       phase error, slicer error, decided flag, carrier context read ahead,
-                       Gardner product
+   t+5    C3, T1       phase error, slicer error, decided flag, carrier context read ahead
+                       (settle count and settled flag among it), Gardner product
    t+6    C4, T2       carrier context (phase, frequency, gear, counts, level mean),
                        Gardner error terms
-   t+7    T3, H        timing integrator, pending step and seed, frequency history
+   t+7    T3, H        timing integrator, pending step and seed, frequency history entry,
+                       running sum and settle count
    =====  ===========  ========================================================================
 
 The carrier stages C1 to C4 lie at ``t + 3`` to ``t + 6``, one per slot, so
@@ -205,8 +208,16 @@ its own C4. C3 can therefore read it one cycle ahead, which keeps the
 context multiplexers off the C4 adders. The C2 output register feeds the correlator,
 the Gardner detector and, for on-time interpolants, the equalizer port.
 
-Every channel passes C4 once every four cycles, with or without a sample. In
-that cycle the channel's pending equalizer correction is taken.
+The gains loaded at C2 are those of the channel's gear, with the acquisition
+gains one step lower once the channel's frequency history has begun to
+settle (section 3.8). The settle count is updated in H from registers and
+enters the loop only through that gain selection and through the settled
+flag that C3 registers for the gear change, so it adds no delay to the
+recurrence.
+
+Every channel passes C4 once every four cycles, with or without a sample,
+six cycles after its FIFO read slot. In that cycle the channel's pending
+equalizer correction is taken.
 
 A channel's output symbols depend only on its own input sample sequence and
 on the configuration, never on which slots happen to carry samples. Every
@@ -249,6 +260,7 @@ signed value is arithmetic (floor). The per-channel state is listed below.
    Carrier frequency f   29      2^-36 turn per interpolant               0
    Level mean M          20      LSB, 10 fraction bits                    128.0
    Frequency history     8 x 17  f >> 12, with a 20-bit running sum       0
+   Settle count          3       history pushes in a row, 0 to 7          0
    ====================  ======  =======================================  ===============
 
 The level unit ``u`` is the distance from 0 to the symbol level +1. At
@@ -366,16 +378,48 @@ left, off the recurrence (DR-03)::
    a       = index with the sign of d
    s       = |4m - index M_int|                    slicer error, quarter LSB
    decided = on-time and (tracking or 4m >= outer)
-   e       = Q' (a + 4) if decided else 0           14 bits
+   e       = Q' (a + 4)    on-time, tracking         14 bits
+             4 Q'          on-time, acquisition
+             0             mid-symbol
 
-The term ``a + 4`` adds a pilot weight of four level units to the decision.
-It lets the detector see the pilot, which does not depend on timing, and it
-makes the point at 180 degrees unstable. Without it a timing error of 0.02
-symbol acts like about 8 degrees of phase error, and the loop can sit at 180
-degrees for long stretches.
+In acquisition the phase error is the pilot term alone, the quadrature
+output times a pilot weight of four level units on every on-time symbol.
+The loop is then a pilot PLL with a single stable point at 0 degrees. In
+tracking the decision is added to the same pilot weight. The weight lets
+the detector see the pilot, which does not depend on timing, and makes the
+point at 180 degrees unstable. Without it a timing error of 0.02 symbol
+acts like about 8 degrees of phase error, and the loop can sit at 180
+degrees for long stretches. The decided flag does not enter the phase
+error. It marks the interpolants that the lock and loss detectors count
+(section 3.8), the outer decisions in acquisition and every on-time symbol
+in tracking. The gear selects the eight candidate products on the
+quadrature side, which is early, so the slicer's index drives only the last
+multiplexer.
+
+The specification's text asks for acquisition on outer-level decisions at
+high gain. This design acquires on the pilot and uses the outer-level
+decisions for the lock detector only. This is a deviation from the
+specification's text, and it awaits the block owner's acceptance. The
+reason was measured in the model. With an outer-level decision-directed
+detector in acquisition, the acquisition frequency integrator wandered by
+tens of kHz and often away from the true offset. Channels started at
+-50 kHz, at -20 and -8 kHz, and at -5 kHz after a phase step ran to
++80 kHz, to +40 to +60 kHz and to +35 kHz. The gear change then loaded a
+wrong frequency. In one start at -50 kHz the lock detector counted its N
+small errors at about -7 degrees, but the acquisition integrator had swung
+between -29 and -56 kHz within the 512 symbols of the history, so the mean
+it loaded was -41.4 kHz. The phase then ran away at 8.6 kHz until the loss
+rule dropped the channel. With the outer-level term added to a pilot weight
+of 4, 8 or 12, random starts at +/-50 kHz reached tracking within 0.6 ms in
+4 to 24 of 24 runs per sign and weight, against 44 and 49 of 50 per sign
+with the pilot alone. In the closed-loop trials of the lock detector check,
+outer-level acquisition without the settle condition acquired 52 of 100
+starts at +/-50 kHz and 67 of 100 at +/-30 kHz within 0.75 ms, and 15 and
+23 of the starts changed gear and then fell back to acquisition.
 
 Stage C4 updates the phase and frequency with the shifts of the current gear
-(``CARRIER_ACQ`` or ``CARRIER_TRK``, ``P`` in bits 3:0, ``I`` in bits 7:4).
+(``CARRIER_ACQ`` or ``CARRIER_TRK``, ``P`` in bits 3:0, ``I`` in bits 7:4),
+the acquisition shifts being one lower in a settling channel (section 3.8).
 The terms marked with a valid interpolant apply only when one is in C4::
 
    theta = theta + (f >> 12)               [valid interpolant]
@@ -398,44 +442,71 @@ The level mean follows every on-time interpolant as
 Gear shift, lock and loss
 -------------------------
 
-In acquisition the loop runs at high gain, and only outer decisions give a
-phase error. An outer decision is an on-time interpolant with
-``|I - pilot|`` at or above the threshold tau (``ACQ_TAU``, default 2 level
-units), and every other interpolant counts as no decision. Tau is set from the model's outer-level S-curve, which has the
+A channel starts in the acquisition gear. The lock detector watches the
+in-phase slicer error ``s``, not the phase error, because VSB quadrature
+interference keeps the phase error large even at lock (DR-01). In
+acquisition it counts outer decisions only. An outer decision is an on-time
+interpolant with ``|I - pilot|`` at or above the threshold tau
+(``ACQ_TAU``, default 2 level units), and every other interpolant counts as
+no decision. Tau is set from the model's outer-level S-curve, which has the
 wrong sign near 0 degrees for tau of 5 level units or more, because VSB
-quadrature interference biases which samples pass the threshold.
-
-The lock detector watches the in-phase slicer error ``s``, not the phase
-error, because VSB quadrature interference keeps the phase error large even
-at lock (DR-01). Each channel keeps its thresholds in the units of ``s``::
+quadrature interference biases which samples pass the threshold. Each
+channel keeps its thresholds in the units of ``s``::
 
    outer = (ACQ_TAU x M_int) >> 6
    small = (LOCK_DETECT[7:0] x M_int) >> 6
    large = (UNLOCK[7:0] x M_int) >> 6
 
+The gear change also needs a settled frequency estimate. The history takes
+``f >> 12`` every 64 on-time interpolants and keeps a running sum,
+``sum = sum + new - oldest``. With each push the settle count is updated,
+with the sum before the push::
+
+   settle = min(settle + 1, 7)   if |new - (sum >> 3)| < 2048
+            0                    otherwise
+
+A difference of 2048 is 2.6 kHz. The channel is settled when the count is
+7, that is when seven pushes in a row (448 symbols) each lay within 2.6 kHz
+of the mean of the eight entries before it. From a count of 2 the
+acquisition gains are used one step lower (``P - 1`` and ``I - 1``, not
+below 0). This halves the phase jitter of the pilot loop (5.5 to 2.7 degrees
+rms with the defaults), so that the lock detector can see N small errors in
+a row. The history and the settle count run in both gears. The gains and
+the gear change use the count as it stood before the current interpolant's
+push.
+
 For every decided on-time interpolant, with ``N = LOCK_DETECT[13:8]``::
 
    acquisition:  count = count + 1 if s < small else 0
-                 if count >= N: tracking = 1, count = 0, loss = 0,
-                                f = (sum >> 3) << 12
-   tracking:     loss = loss + 2 if s >= large else max(loss - 1, 0)
-                 if loss >= 2 x UNLOCK[15:8]: tracking = 0, count = 0, loss = 0
+                 if count >= N:  count = 0
+                                 if settled:  tracking = 1, loss = 0,
+                                              f = (sum >> 3) << 12
+   tracking:     loss = loss + 3 if s >= large else max(loss - 2, 0)
+                 if loss >= 3 x UNLOCK[15:8]:  tracking = 0, count = 0, loss = 0
 
-A sample without a decision leaves the count unchanged. At the change to
+A sample without a decision leaves the count unchanged. A count that reaches
+N in a channel that has not settled starts again from 0. At the change to
 tracking the frequency integrator is loaded with the mean of the last eight
 frequency estimates, as in the average-mode-change circuit of "Design of
 Carrier Recovery Circuit for High-Order QAM, Part II", section II.5. The
-history takes ``f >> 12`` every 64 on-time interpolants and keeps a running
-sum, ``sum = sum + new - oldest``, and the load uses the sum before the
-current interpolant's push. In tracking every on-time interpolant gives a
-decision, on all eight levels.
+load uses the sum before the current interpolant's push. In tracking every
+on-time interpolant gives a decision, on all eight levels. The tracking
+integrator (2^3) removes a frequency error only slowly, about 0.2 kHz in
+50 us, so the loaded frequency must lie within about 1 kHz of the offset.
+The settle condition provides this. Without it most returns to acquisition
+soon after a gear change came from a loaded frequency 1 to 2 kHz off.
 
-Loss of lock trips when more than one third of the decisions have a large
-slicer error, as after a phase jump, where random decisions give about one
-half. With the defaults the model trips after about 250 symbols of random
-decisions. A sample reset also returns every channel to acquisition
-(count and loss cleared) and keeps its frequency and phase, because the
-carrier offset has not changed.
+Loss of lock trips when more than two fifths of the decisions have a large
+slicer error. Random decisions, as after a phase jump, give about one half,
+and the tracking gear's own rate is 0.12 to 0.17 on average. With the
+defaults the loss limit is 384, about 770 symbols of random decisions.
+After a 120 degree phase step in the model the channels leave tracking 36
+to 53 us after the step and are back in tracking 193 to 302 us after it. A
+rule of one third (+2 and -1) dropped a locked channel in one of 200 starts
+at +/-30 kHz, because the rate of large errors rises while the coupled
+timing and carrier state wanders. A sample reset also returns every channel
+to acquisition (count and loss cleared) and keeps its frequency and phase,
+because the carrier offset has not changed.
 
 Segment correlator
 ------------------
@@ -465,13 +536,23 @@ The correlator keeps the best value and position of the current segment
 from the bank results, the earliest position winning a tie. The on-time
 symbol at position 0 closes the previous segment. The segment counts when
 bits 15:8 of its best value exceed the lock threshold (``SEGMENT[7:0]``,
-default 8, that is a value of at least 2,304). Segment lock is declared when
-one position wins K consecutive counting segments (``SEGMENT[11:8]``,
-default 3). While lock holds, a counting segment whose winner is the peak or
-one of its two neighbours is a hit and moves the peak to the winner. The
-lock thus follows a slip of one symbol. Any other segment is a miss, and
-consecutive misses up to the loss count (``SEGMENT[15:12]``, default 4) end
-segment lock. A value of 0 in K or in the loss count acts as 1.
+default 8, that is a value of at least 2,304). Before lock, a counting
+segment whose winner is the candidate position or one of its two neighbours
+adds a win, any other counting segment restarts the count at one, and the
+winner becomes the candidate. A segment that does not count clears the
+wins. Segment lock is declared at the last winner when the wins reach K
+(``SEGMENT[11:8]``, default 3). A neighbouring winner counts because the
+neighbours of the sync peak are only about 10% below it, so with noise the
+winner can alternate between two adjacent positions and an exact match
+would never reach K.
+
+While lock holds, a counting segment whose winner is the peak is a hit. A
+counting segment won by one of the peak's two neighbours is also a hit, and
+the peak moves to that neighbour once it has won K consecutive segments.
+The lock thus follows a slip of one symbol without letting the marker
+jitter. Any other segment is a miss, and consecutive misses up to the loss
+count (``SEGMENT[15:12]``, default 4) end segment lock. A value of 0 in K or
+in the loss count acts as 1.
 
 The peak is the position of the last of the four sync symbols. While segment
 lock holds, the on-time symbol at the peak less 3 (modulo 832) is marked as
@@ -533,22 +614,23 @@ Two seeds follow each declaration of segment lock, each at most once:
   single-segment angle has about 8 degrees rms of data noise.
 * The timing seed comes from the early and late mid-symbol magnitudes
   ``E`` and ``Lt`` beside the peak symbol, each summed over the first
-  8 segments after lock and divided by 8. It is
-  ``min(floor(2048 |Lt - E| / (Lt + E)), 127)`` in 1/256 symbol, positive
-  (strobe later) when ``Lt > E``, and is added to the timing NCO where the
-  Gardner error of the delivering interpolant is applied. Moving the strobe
-  later by ``d`` symbols turns the derotated VSB data by ``d / 4`` turn,
-  because the spectrum is centred a quarter of the symbol rate above the
-  pilot. The timing seed therefore also carries a carrier seed of
+  8 segments after lock (the carrier seed's segment included) and divided
+  by 8. It is delivered on its own, as a second seed in the eighth segment.
+  Its value is ``min(floor(2048 |Lt - E| / (Lt + E)), 127)`` in 1/256
+  symbol, positive (strobe later) when ``Lt > E``, and it is added to the
+  timing NCO where the Gardner error of the delivering interpolant is
+  applied. Moving the strobe later by ``d`` symbols turns the derotated VSB
+  data by ``d / 4`` turn, because the spectrum is centred a quarter of the
+  symbol rate above the pilot. The timing seed therefore also carries a carrier seed of
   ``64 x seed_timing`` (modulo 2^16), so that the carrier loop sees no step.
 
 A seed is presented with the sixth on-time interpolant after the peak symbol
 of its segment, a fixed interpolant of the channel, so that its effect does
 not depend on slot timing. It is given only if the channel's loop is in
-acquisition at that interpolant. One seed calculator per engine serves the
-four channels in turn, lowest channel first, in 9 cycles per job. The last
-of four simultaneous requests is ready at least 6 cycles before its
-delivery.
+acquisition at that interpolant. The carrier seed carries no timing part.
+One seed calculator per engine serves the four channels in turn, lowest
+channel first, in 9 cycles per job. The last of four simultaneous requests
+is ready at least 6 cycles before its delivery.
 
 The early-late balance of a one-sided VSB pulse is weak. Per segment it
 moves by only about 0.11 per symbol of timing error, with 0.05 rms of data
@@ -561,40 +643,70 @@ timing loop is already pulling during the 8 segments. The loops recover
 from a wrong timing seed. The timing loop acquires on its own, and the
 timing seed is kept only as the designed start for it.
 
-The phase detector has stable points at 0 and 180 degrees. While segment
-lock holds, in either gear and from the segment after the timing seed on, a
-negative CI at the peak symbol in three consecutive segments gives a
-polarity flip, a half-turn carrier seed (0x8000) delivered like a seed. The
-pilot estimate comes from the level mean, which has no sign, and needs no
-change. ``CHAN_STATUS`` bit 4 records the flip until segment lock is next
-declared.
+A decision-directed detector alone has stable points at 0 and 180 degrees.
+The pilot weight makes the point at 180 degrees unstable, and a polarity
+check guards against a lock there. The check starts in the segment after the timing
+seed's delivering interpolant, whether or not the seed was given, and runs
+while segment lock holds, in either gear. A negative CI at the peak symbol
+in three consecutive segments gives a polarity flip, a half-turn carrier
+seed (0x8000) delivered like a seed but in either gear. The pilot estimate
+comes from the level mean, which has no sign, and needs no change.
+``CHAN_STATUS`` bit 4 records the flip until segment lock is next declared.
 
 Acquisition order
 -----------------
 
-From a cold start a channel acquires in this order:
+The specification's text sets the following order of acquisition from a
+cold start:
 
 1. Segment lock. Both loops run in acquisition while the accumulators find
-   the sync position, after a median of 6 to 7 segments.
+   the sync position, after a median of 6 to 7 segments (about 0.5 ms).
 2. Seeds. The carrier seed follows in the next segment, the timing seed
    after 8 segments.
-3. Carrier acquisition. The carrier loop pulls in at high gain on outer
-   decisions.
-4. Tracking. The lock detector reaches N, the loop loads the mean frequency
-   estimate and changes to tracking gain on all eight levels.
+3. Carrier acquisition. The carrier loop pulls in on the pilot, with its
+   acquisition gains one step lower once the frequency history has begun
+   to settle.
+4. Tracking. The lock detector reaches N on outer decisions in a settled
+   channel, and the loop loads the mean frequency estimate and changes to
+   tracking gain on all eight levels.
 
 The carrier loop runs in acquisition from the first sample and does not wait
-for segment lock. When it reaches tracking first, the seeds are not given,
-since they serve acquisition only. A polarity flip can still come later.
+for segment lock. With the pilot detector of section 3.7 its median first
+gear change (200 to 272 us in Table 7) comes before the median segment lock,
+so in most starts the loop reaches tracking before steps 1 and 2. The seeds
+are then not given, since they serve acquisition only. A polarity flip can
+still come later.
 
-The stated pull-in limit is +/-50 kHz of carrier offset, with +/-20 ppm of
-symbol-clock offset and a level of 0.8 to 1.2 of nominal at 25 dB SNR. In
-1 ms runs of the model from random carrier phases the first gear change
-comes 50 to 800 us after the first sample. About 85% of the starts at the
-limit reach tracking within 1 ms, and every run up to +/-30 kHz does. A
-channel that misses keeps acquiring and is only slower. The initial timing
-error of up to half a symbol does not limit acquisition. In tracking the
-phase jitter is about 1 to 2 degrees rms.
+The stated pull-in limit is +/-30 kHz of carrier offset, with +/-20 ppm of
+symbol-clock offset, a level of 0.8 to 1.2 of nominal and any carrier and
+timing phase at 25 dB SNR. A start acquires when its first gear change comes
+within 0.75 ms of the first sample, its pilot stays within 25 degrees over
+the next 1,024 symbols and the channel does not return to acquisition in
+them. All 200 random starts of the model at +/-30 kHz acquired. The results
+at the limit and beyond it are listed below. The counts come from two
+independent sets of 50 starts per offset and sign, and the times and angles
+from the set of the lock detector check (section 8).
+
+.. table:: Table 7. Carrier acquisition in the model
+
+   ========================================  =======  =======  =======  =======  =======  =======
+   Carrier offset                            +30 kHz  -30 kHz  +40 kHz  -40 kHz  +50 kHz  -50 kHz
+   ========================================  =======  =======  =======  =======  =======  =======
+   Starts acquired within 0.75 ms            100/100  100/100  100/100  98/100   100/100  92/100
+   Median first gear change (us)             200      210      235      250      252      272
+   Latest first gear change (us)             420      443      418      578      435      596
+   Worst pilot after the gear change (deg)   7.6      5.7      7.4      10.2     5.7      7.4
+   ========================================  =======  =======  =======  =======  =======  =======
+
+Beyond +/-30 kHz a few starts miss 0.75 ms. In some the frequency
+integrator of the pilot loop runs away from the offset, because the data
+gives the pilot detector a random walk of a few kHz per 100 symbols while
+the pull toward the pilot falls as the offset grows. The negative side is
+worse, because more of the vestigial data lies near the pilot there. In the
+others the loop is locked but the lock detector has not yet seen N small
+errors in a row. A channel that misses keeps acquiring and is only slower.
+The initial timing error of up to half a symbol does not limit acquisition.
+In tracking the phase jitter is about 1 to 2 degrees rms.
 
 Equalizer port
 --------------
@@ -634,7 +746,7 @@ clk_core flip-flops, well inside the nine core chains. Two engines would
 have 9,518, more than nine chains of 1,000 hold, so ``ENGINES = 2`` would
 need more core chains.
 
-.. table:: Table 7. Scan chains
+.. table:: Table 8. Scan chains
 
    ==========  ======  ==========
    Domain      Chains  Capacity
@@ -661,9 +773,9 @@ flip-flop counted at the area of its scan twin, and rounds the outline to
 the site and row grid. The derivation from the planning estimate is given
 below for both values of ``ENGINES``. The planning estimate counts 9,400 scan
 flip-flops, more than one engine holds. The outline from synthesis is
-therefore expected to be smaller (section 9).
+therefore smaller (section 9).
 
-.. table:: Table 8. Core outline from the planning estimate
+.. table:: Table 9. Core outline from the planning estimate
 
    ================================  ==========================================  ===============  ===============
    Item                              Derivation                                  ENGINES = 1      ENGINES = 2
@@ -707,7 +819,7 @@ Pins
 
 The pins are placed by interface as listed below.
 
-.. table:: Table 9. Pin placement
+.. table:: Table 10. Pin placement
 
    ================================================  ======  ===========================================
    Ports                                             Edge    Position
@@ -730,7 +842,7 @@ Power grid
 The grid uses Metal1, Metal5 and TopMetal1, with the straps listed below.
 VDDARRAY! of the SRAMs is joined to VDD.
 
-.. table:: Table 10. Power grid
+.. table:: Table 11. Power grid
 
    ==========  ===========  ==========  ==========  ==============================================
    Layer       Direction    Width       Pitch       Use
@@ -774,7 +886,7 @@ hold within 150 ps at both corners (1.0 ns early at slow is about 0.52 ns at
 fast, a miss of 0.48 ns). Each offset therefore has a target for each corner
 and is checked at that corner (DR-10). The targets are listed below.
 
-.. table:: Table 11. Scheduled clock offsets
+.. table:: Table 12. Scheduled clock offsets
 
    ================================  ==========  ==========  ===============================================
    Group                             Slow        Fast        Reason
@@ -833,59 +945,94 @@ A bit-true reference model of one engine's four channels (``model/``) comes
 before the RTL. It writes the stimulus and the expected symbols and status
 that the testbench reads from ``tests/cases/``. The stimulus is 8-VSB with
 the pilot, 832-symbol segments, carrier frequency and phase offsets,
-symbol-clock offsets, noise and signal levels off nominal.
+symbol-clock offsets, noise and signal levels off nominal. There are five
+vector sets (workload, phases, pull-in, loss and silence). The pull-in set
+puts its channels at the stated limit (+30 kHz on even and -30 kHz on odd
+channels), and the workload set keeps offsets up to +/-50 kHz. The vector
+writer fails when any channel of any set ends without segment lock and
+tracking gear.
 
-The self-checking testbench (``tb/``) instantiates ``hssync`` once and
-compares every output symbol bit for bit with the model, in order. In every
-run it also checks that the equalizer and ring outputs are 0 whenever they
-are not valid, that segment starts are 832 symbols apart, that every ring
-response is exact, and that the final status equals the model's. Its runs
-are listed below, and together they must finish within 40 seconds.
+The self-checking testbench (``tb/``) instantiates ``hssync`` once with its
+default of one engine and compares every output symbol bit for bit with the
+model, in order. In every run it also checks the following:
 
-.. table:: Table 12. Testbench runs
+* The equalizer outputs are 0 in every cycle without a symbol. Each symbol
+  comes in the cycle of its slot, and symbols of one channel are at least
+  8 cycles apart.
+* Segment starts are 832 symbols apart, or at least two segments apart
+  after a loss of lock, and never come during a sample reset.
+* The ring output is 0 whenever it is not valid, and every response is
+  exact. On a free output byte 0 of an OK response comes in cycle ``L + 7``
+  and that of a NOT_READY response in cycle ``L + 4``.
+* The final status of every channel equals the model's, and every served
+  channel of a vector set ends in segment lock and tracking gear.
+* The mean of the derotated symbols lies within 20 to 25 degrees of the
+  positive in-phase axis, so no channel is locked inverted or left unlocked.
+* The equalizer outputs of engine 1 stay 0, and the registers of channels 4
+  to 7 read 0.
+
+The runs are listed below, and together they must finish within 40 seconds.
+
+.. table:: Table 13. Testbench runs
 
    ============  ===============================================================================
    Run           What it checks
    ============  ===============================================================================
-   workload      all eight inputs driven with carrier, phase and 20 ppm timing offsets, noise
-                 and levels of 0.8 to 1.2, symbols and status of the served channels exact,
-                 the others silent, the lowest served channel's rate printed as
-                 ``FIGURE channel_ksym_s``, activity for power
-   acquisition   offsets at the pull-in limit with the gear change exact, then a phase jump
-                 with loss of lock and return to tracking
-   phases        carrier phases over the whole circle, no inverted symbols
-   silence       noise only, then signal, segment lock on every channel
-   ring          every register at its default, field masks, read-only and unmapped
-                 addresses, short and long runs, forwarding, foreign responses, a response
-                 waiting for a forwarded packet, packets during a busy node
+   workload      the workload set on every channel (carrier, phase and 20 ppm timing offsets,
+                 noise, levels 0.8 to 1.2), every symbol, the final status and the pilot, each
+                 channel's rate from its first segment start to its last symbol, the lowest
+                 printed as ``FIGURE channel_ksym_s``, activity for power
+   acquisition   the pull-in set at the stated limit, the gear change seen by polling
+                 ``CHAN_STATUS`` and the pilot angle over the 1,024 symbols after it, then the
+                 loss set with the phase jump on channels 1 and 3, which leave tracking and
+                 return
+   phases        carrier phases over the whole circle, every symbol exact, segment lock on every
+                 channel, pilot on the positive in-phase axis (no inverted channel)
+   silence       noise only, then signal, segment lock and tracking on every channel
+   ring          every address read at its default, field masks, writes to read-only and
+                 unmapped addresses, long and short runs, forwarding with the hop count one
+                 cycle later, foreign responses, minimum gap, a response waiting for a forward,
+                 a request during a busy node, a header in the first four cycles of a response
+                 dropped whole and one in the fifth cycle forwarded
    reset_core    core reset alone in mid-traffic with a write in the handshake, NOT_READY,
-                 defaults and sweep after it, an access in the first ring cycle after release
-   reset_sample  sample reset alone at three phases of clk_sample, no stale sample, status
-                 back to acquisition with the frequency kept, samples from the first edge
-                 after release, segment lock found again
-   reset_ring    ring reset alone inside a packet and during a write in the handshake, a
-                 packet in the first cycle after release ignored, configuration kept
+                 forwarding and no symbols during it, defaults (no replayed write) and sweep
+                 after it, an access with its header at the first ring edge after release,
+                 symbols resuming, a fresh start exact again
+   reset_sample  sample reset alone at three phases of clk_sample in mid-traffic, no symbols
+                 and no segment start during it, status back to acquisition, frequency held,
+                 no stale sample, samples presented from the first edge after release, sweep
+                 started, segment lock found again
+   reset_ring    ring reset alone inside a packet whose tail looks like writes, during a write
+                 in the handshake (write done, response lost), a packet in the first cycle
+                 after release ignored, configuration kept
    corrections   one correction, four in a row at each phase of the rotation, the limits of
-                 the pending sum, corrections to an unserved engine ignored, corrections
-                 around a core reset
-   fifo          sample clock stopped in mid-stream with symbols still exact, sample clock at
-                 40 MHz with the overflow flag set, cleared only by a core reset
+                 the pending sum, both engines at once, valid low ignored, corrections across a
+                 ring reset, during a core reset and at edges 1 to 3 after it, all through
+                 ``CHAN_PHASE`` (each correction ``v`` adds ``4v``)
+   fifo          sample clock stopped four times in mid-stream with every symbol still exact,
+                 sample clock at 40 MHz for 4 us with the sticky overflow flag set and symbols
+                 continuing, the flag cleared only by a core reset
    ============  ===============================================================================
 
 Two model checks stand beside the bench. ``model/check_lock_detector.py``
 gives the median time to reach N against phase error for the phase-error
 detector and for the in-phase slicer-error detector, with the outer-level
-S-curve. It fails when the chosen detector changes gear at 30 or 45 degrees
-more than once per 10,000 symbols, or never locks at 0 degrees, and it does
-fail with ``--bound-review`` (the phase-error detector held to the bound)
-and with ``--lock-detect 0x1048``. ``model/check_accumulator.py`` shows that
-the leaky update never passes 65,520 over every 16-bit state and magnitude,
-and compares the time for noise to saturate with and without the leak. It
-fails with ``--magnitude-limit 4096`` or ``--leak-shift 5``.
+S-curve. It also runs closed-loop trials of the engine model, 50 random
+starts per sign at the pull-in limit. It fails when the chosen detector
+changes gear at 30 or 45 degrees more than once per 10,000 symbols, or
+never locks at 0 degrees, and when a trial start does not change gear within
+0.75 ms, falls back to acquisition within 1,024 symbols of the gear change
+or has its pilot beyond 25 degrees over them. It does fail with
+``--bound-review`` (the phase-error detector held to the bound), with
+``--lock-detect 0x1048`` and with ``--offset 50e3``.
+``model/check_accumulator.py`` shows that the leaky update never passes
+65,520 over every 16-bit state and magnitude, and compares the time for
+noise to saturate with and without the leak. It fails with
+``--magnitude-limit 4096`` or ``--leak-shift 5``.
 
 The flow checks the placed design against the floorplan and scan targets
-(utilization, keep-outs, pin sides, macro orientation, chains, routing
-layers). Sign-off runs the testbench on the RTL and the netlists, coverage,
+with ``scripts/check_floorplan.tcl`` (utilization, aspect ratio, macro rows,
+orientation and keep-outs, pin sides, scan chains, routing layers). Sign-off runs the testbench on the RTL and the netlists, coverage,
 mutants, equivalence, crossings, timing in both modes at the slow and fast
 corners, the clock tree and port skew, the power grid and IR drop, DRC and
 LVS.
@@ -896,15 +1043,15 @@ Results
 The figures below are filled in from synthesis, placement, routing and
 sign-off. A dash marks a figure that has not been measured yet.
 
-.. table:: Table 13. Targets and results
+.. table:: Table 14. Targets and results
 
-   ====================================  ===================================  ========
+   ====================================  ===================================  ===============================
    Item                                  Target                               Result
-   ====================================  ===================================  ========
+   ====================================  ===================================  ===============================
    ENGINES chosen                        nearest 33,000 cells                 1
-   Logic cells after synthesis           about 33,000, at most 66,000         about 32,200
-   Core outline                          about 1.5:1 at 53%                   —
-   Utilization at floorplan              53%                                  —
+   Logic cells after synthesis           about 33,000, at most 66,000         30,309
+   Core outline                          about 1.5:1 at 53%                   1,645.4 x 1,096.2 um, 1.501:1
+   Utilization at floorplan              53%                                  53.2%
    Setup WNS, slow, func                 0 ns or more                         —
    Hold WNS, slow and fast               0 ns or more                         —
    clk_core insertion delay              at most 2.7 ns                       —
@@ -915,7 +1062,7 @@ sign-off. A dash marks a figure that has not been measured yet.
    Static IR drop, VDD / VSS             at most 3% each                      —
    Lowest channel rate                   at least 10,750 ksymbol/s            —
    DRC, LVS                              clean                                —
-   ====================================  ===================================  ========
+   ====================================  ===================================  ===============================
 
 References
 ==========

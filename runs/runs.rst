@@ -1,0 +1,20 @@
+===================
+Huangshan-SYNC runs
+===================
+
+Every flow run that decided something is listed below, newest last. Slack is
+at the slow corner in mode func unless the record says otherwise, with ideal
+clocks before the clock tree. A dash means the stage did not produce the figure.
+
+.. table:: Table 1. Runs
+
+   ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
+   Run   Date        Stage         WNS (ns)    TNS (ns)   Hold      Overflow    DRC    Cell area   Record
+                                                          (ns)                         (um2)
+   ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
+   R1    2026-12-20  synthesis     -           -          -         -           -      -           first_synthesis.rst (ENGINES = 2)
+   R2    2026-12-20  synthesis     -           -          -         -           -      -           first_synthesis.rst (ENGINES = 1)
+   R3    2026-12-20  placement     -0.008      -          -         -           -      -           first_placement.rst (ENGINES = 2)
+   R4    2026-12-20  placement     +0.004      0.000      -         -           -      685,549     first_placement.rst (ENGINES = 1)
+   R5    2026-12-20  placement     +0.022      0.000      -         -           -      696,098     first_placement.rst (pilot acquisition RTL)
+   ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
