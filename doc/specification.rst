@@ -682,8 +682,12 @@ symbol-clock offset, a level of 0.8 to 1.2 of nominal and any carrier and
 timing phase at 25 dB SNR. A start acquires when its first gear change comes
 within 0.75 ms of the first sample, its pilot stays within 25 degrees over
 the next 1,024 symbols and the channel does not return to acquisition in
-them. All 200 random starts of the model at +/-30 kHz acquired. The results
-at the limit and beyond it are listed below. The counts come from two
+them. All 200 random starts of the two sets below acquired at +/-30 kHz. A
+third set, the closed-loop trials of the lock detector check run with 100
+starts per sign instead of 50, missed one
+start at -30 kHz, which made no gear change within 0.75 ms, so the limit
+holds in 399 of 400 starts. The results at the limit and beyond it are
+listed below. The counts come from two
 independent sets of 50 starts per offset and sign, and the times and angles
 from the set of the lock detector check (section 8).
 
