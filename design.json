@@ -61,7 +61,8 @@
       "+test=reset_sample",
       "+test=reset_ring",
       "+test=corrections",
-      "+test=fifo"
+      "+test=fifo",
+      "+test=polarity"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,6 +48,11 @@ def sets():
     jump = int(0.45e-3 * SAMPLE_RATE)
     loss = [channel((5e3, -5e3, 15e3, -15e3)[k % 4], (10, -10)[k % 2], 1.0,
                     jumps=[(jump, 120)] if k % 2 else []) for k in range(8)]
+    # One engine: seeds given in acquisition, then a polarity flip
+    noisy = int(1.4e-3 * SAMPLE_RATE)
+    flip = int(1.65e-3 * SAMPLE_RATE)
+    polarity = [channel(c, p, l, jumps=[(flip, 180)], noisy_until=noisy, noisy_snr_db=10.0)
+                for c, p, l in ((4e3, 10, 1.0), (-5e3, -10, 0.9), (8e3, 5, 1.1), (-2e3, -5, 0.95))]
     quiet = int(0.15e-3 * SAMPLE_RATE)
     silence = [channel((3e3, -8e3, 12e3, -20e3)[k % 4], (5, -5)[k % 2], (1.0, 0.9)[k % 2],
                        silent_until=quiet, noise_only_rms=4.5) for k in range(8)]
@@ -57,7 +62,20 @@ def sets():
         "pull_in":  (0.75e-3, pull_in),
         "loss":     (0.8e-3, loss),
         "silence":  (0.85e-3, silence),
+        "polarity": (2.0e-3, polarity, dict(unlock=0x80FF)),
     }
+
+
+# Registers written before a set starts, in bench order
+CONFIG_FIELDS = (
+    (0x01, "carrier_acq"),
+    (0x02, "carrier_trk"),
+    (0x03, "timing_gain"),
+    (0x04, "lock_detect"),
+    (0x05, "acq_tau"),
+    (0x06, "unlock"),
+    (0x07, "segment"),
+)
 
 
 # ----------------------------------------------------------------------------
@@ -65,8 +83,8 @@ def sets():
 # ----------------------------------------------------------------------------
 
 def run_engine(job):
-    name, engine_index, samples, channels = job
-    engine = sync_model.Engine()
+    name, engine_index, samples, channels, config = job
+    engine = sync_model.Engine(sync_model.Config(**config))
 
     # Every set starts at the release of a sample reset, which leaves each
     # channel clearing for its first segment.
@@ -106,29 +124,37 @@ def status_word(status):
 # Files
 # ----------------------------------------------------------------------------
 
-def write_set(directory, name, results, samples):
+def write_set(directory, name, results, samples, config):
     path = os.path.join(directory, name)
     os.makedirs(path, exist_ok=True)
+
+    settings = sync_model.Config(**config)
+    with open(os.path.join(path, "config.hex"), "w") as handle:
+        handle.write(HEADER)
+        for address, field in CONFIG_FIELDS:
+            handle.write(f"{address:02x}{getattr(settings, field):04x}\n")
+
     stimulus = {}
     outputs = {}
     statuses = {}
     for engine_index, engine_stimulus, engine_outputs, engine_statuses in results:
-        for slot in range(4):
+        for slot in range(len(engine_stimulus)):
             number = 4 * engine_index + slot
             stimulus[number] = engine_stimulus[slot]
             outputs[number] = engine_outputs[slot]
             statuses[number] = engine_statuses[slot]
 
+    count = len(stimulus)
     with open(os.path.join(path, "stimulus.hex"), "w") as handle:
         handle.write(HEADER)
         for n in range(samples):
             word = 0
-            for number in range(8):
+            for number in range(count):
                 i, q = stimulus[number]
                 word |= (((int(q[n]) & 0x3FF) << 10) | (int(i[n]) & 0x3FF)) << (20 * number)
-            handle.write(f"{word:040x}\n")
+            handle.write(f"{word:0{5 * count}x}\n")
 
-    for number in range(8):
+    for number in range(count):
         with open(os.path.join(path, f"expected_ch{number}.hex"), "w") as handle:
             handle.write(HEADER)
             for first, q, i in outputs[number]:
@@ -136,7 +162,7 @@ def write_set(directory, name, results, samples):
 
     with open(os.path.join(path, "status.hex"), "w") as handle:
         handle.write(HEADER)
-        for number in range(8):
+        for number in range(count):
             status = statuses[number]
             handle.write(f"{status_word(status):04x} {status['frequency']:04x} {status['phase']:04x}\n")
 
@@ -153,20 +179,22 @@ def main():
 
     chosen = {name: value for name, value in sets().items() if not args.only or name in args.only}
     jobs = []
-    for name, (duration, channels) in chosen.items():
+    for name, (duration, channels, *config) in chosen.items():
         samples = int(round(duration * SAMPLE_RATE))
-        jobs.append((name, 0, samples, channels[:4]))
-        jobs.append((name, 1, samples, channels[4:]))
+        config = config[0] if config else {}
+        for engine_index in range(len(channels) // 4):
+            jobs.append((name, engine_index, samples, channels[4 * engine_index:4 * engine_index + 4], config))
     with Pool(args.jobs) as pool:
         finished = pool.map(run_engine, jobs)
 
     failed = False
-    for name, (duration, channels) in chosen.items():
+    for name, (duration, channels, *config) in chosen.items():
         samples = int(round(duration * SAMPLE_RATE))
+        config = config[0] if config else {}
         results = [(engine, stim, outs, stats) for set_name, engine, stim, outs, stats in finished
                    if set_name == name]
-        outputs, statuses = write_set(args.out, name, sorted(results, key=lambda r: r[0]), samples)
-        for number in range(8):
+        outputs, statuses = write_set(args.out, name, sorted(results, key=lambda r: r[0]), samples, config)
+        for number in range(len(channels)):
             status = statuses[number]
             ok = status["segment_lock"] and status["tracking"]
             failed |= not ok

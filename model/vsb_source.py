@@ -72,11 +72,12 @@ def symbol_stream(count, rng, start_offset):
 
 def channel_samples(samples, carrier_hz=0.0, phase_deg=0.0, ppm=0.0, level=1.0,
                     snr_db=25.0, seed=1, start_offset=None, jumps=(), silent_until=0,
-                    noise_only_rms=None, timing_offset=None):
+                    noise_only_rms=None, timing_offset=None, noisy_until=0, noisy_snr_db=None):
     """Return (i, q, info) for one channel: 10-bit integer arrays at 25 Msample/s.
 
     jumps: list of (sample index, degrees) carrier phase steps.
     silent_until: samples before this index carry noise only.
+    noisy_until: samples before this index carry noise at noisy_snr_db.
     """
     rng = np.random.default_rng(seed)
     symbol_time = 1.0 / (SYMBOL_RATE * (1 + ppm * 1e-6))
@@ -108,6 +109,8 @@ def channel_samples(samples, carrier_hz=0.0, phase_deg=0.0, ppm=0.0, level=1.0,
     noise = rng.normal(0, noise_rms, samples) + 1j * rng.normal(0, noise_rms, samples)
     if noise_only_rms is not None and silent_until:
         noise[:silent_until] *= noise_only_rms / noise_rms
+    if noisy_until and noisy_snr_db is not None:
+        noise[:noisy_until] *= 10 ** ((snr_db - noisy_snr_db) / 20)
     total = (signal + noise) * level * LSB_PER_UNIT
     i = np.clip(np.round(total.real), -512, 511).astype(int)
     q = np.clip(np.round(total.imag), -512, 511).astype(int)

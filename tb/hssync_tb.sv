@@ -19,8 +19,8 @@ module hssync_tb;
   localparam int     RING_TIMEOUT     = 64;
   localparam int     OK_DELAY         = 7;
   localparam int     NOT_READY_DELAY  = 4;
-  localparam int     MAX_WORDS        = 32768;
-  localparam int     MAX_SYMBOLS      = 16384;
+  localparam int     MAX_WORDS        = 65536;
+  localparam int     MAX_SYMBOLS      = 32768;
   localparam [15:0]  ID_VALUE         = 16'h4853;
   localparam [6:0]   ADDR_STATUS      = 7'h10;
   localparam [6:0]   ADDR_FREQ        = 7'h18;
@@ -130,11 +130,15 @@ module hssync_tb;
   real sample_period = 40.0;
   real ring_period   = 50.0;
   bit  sample_clock_on = 1;
+  bit  core_clock_on   = 1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.333;
     #(1.3);
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      if (core_clock_on || clk_core) clk_core = ~clk_core;
+    end
   end
 
   initial begin
@@ -361,8 +365,33 @@ module hssync_tb;
   // The spare top bit of each word stays set where the file has no line
   logic [163:0] stimulus_file [0:MAX_WORDS-1];
 
+  // Registers written before a set starts, {address, value} per line
+  localparam int     CONFIG_LINES     = 7;
+  localparam [23:0]  NO_CONFIG        = 24'hFFFFFF;
+
+  logic [23:0] set_config [0:CONFIG_LINES];
+  int          set_config_count = 0;
+  int          set_channels     = 8;
+
   task automatic load_set(input string name);
     string path;
+    int    handle;
+    for (int i = 0; i <= CONFIG_LINES; i++) set_config[i] = NO_CONFIG;
+    path = $sformatf("%s/%s/config.hex", case_dir, name);
+    $readmemh(path, set_config);
+    set_config_count = 0;
+    while (set_config_count <= CONFIG_LINES && set_config[set_config_count] != NO_CONFIG) set_config_count++;
+    if (set_config_count != CONFIG_LINES)
+      fail($sformatf("%0d configuration lines read from %s, expected %0d", set_config_count, path, CONFIG_LINES));
+
+    // A set for one engine has no files for channels 4 to 7
+    path = $sformatf("%s/%s/expected_ch4.hex", case_dir, name);
+    handle = $fopen(path, "r");
+    set_channels = handle != 0 ? 8 : 4;
+    if (handle != 0) $fclose(handle);
+    if (set_channels < CHANNELS)
+      fail($sformatf("set %s covers %0d channels, the design serves %0d", name, set_channels, CHANNELS));
+
     for (int i = 0; i < MAX_WORDS; i++) stimulus_file[i] = {1'b1, 163'h0};
     path = $sformatf("%s/%s/stimulus.hex", case_dir, name);
     $readmemh(path, stimulus_file);
@@ -374,6 +403,8 @@ module hssync_tb;
     if (stimulus_count == 0) fail($sformatf("no stimulus read from %s", path));
     for (int c = 0; c < 8; c++) begin
       for (int i = 0; i < MAX_SYMBOLS; i++) expected[c * MAX_SYMBOLS + i] = NO_SYMBOL;
+      expected_count[c] = 0;
+      if (c >= set_channels) continue;
       path = $sformatf("%s/%s/expected_ch%0d.hex", case_dir, name, c);
       $readmemh(path, expected, c * MAX_SYMBOLS);
       expected_count[c] = 0;
@@ -650,6 +681,15 @@ module hssync_tb;
     @(negedge clk_core);
     core_rst_n = 1;
     reset_register_expect();
+
+    // Registers of the loaded set, before its first sample
+    if (set_config_count != 0) begin
+      ring_cycles(6);
+      for (int k = 0; k < set_config_count; k++) begin
+        reg_write(set_config[k][22:16], set_config[k][15:0]);
+        reg_expect[set_config[k][22:16]] = set_config[k][15:0] & reg_writable[set_config[k][22:16]];
+      end
+    end
     core_cycles(700);
     clear_symbol_counts();
     if (release_samples) release_sample_reset(play, from, to);
@@ -691,6 +731,7 @@ module hssync_tb;
       "reset_ring":   run_reset_ring();
       "corrections":  run_corrections();
       "fifo":         run_fifo();
+      "polarity":     run_polarity();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -15,7 +15,7 @@
     for (int i = 0; i < 24; i++) final_status[i] = 17'h10000;
     path = $sformatf("%s/%s/status.hex", case_dir, name);
     $readmemh(path, final_status);
-    if (final_status[23][16]) begin
+    if (final_status[3 * set_channels - 1][16]) begin
       fail($sformatf("no final status read from %s", path));
       return;
     end
@@ -498,6 +498,30 @@
     reg_expect[6] = 16'h5EED & reg_writable[6];
     check_config("after a write cut by a ring reset");
 
+    // The same with clk_core stopped, so the write waits in the handshake
+    // while the ring reset clears the parser; the held request must execute
+    // when the clock returns
+    @(negedge clk_core);
+    core_clock_on = 0;
+    tx_packet[0] = 8'h00;
+    tx_packet[1] = 8'h83;
+    tx_packet[2] = 8'h00;
+    tx_packet[3] = 8'hB9;
+    fork
+      ring_send(4);
+      begin
+        ring_cycles(8);
+        ring_rst_n = 0;
+        ring_cycles(6);
+        ring_rst_n = 1;
+      end
+    join
+    ring_cycles(4);
+    core_clock_on = 1;
+    expect_ring_silent(RING_TIMEOUT, "response of a write held while clk_core stopped");
+    reg_expect[3] = 16'h00B9 & reg_writable[3];
+    check_config("after a write held while clk_core stopped");
+
     // A packet in the first cycle after release is ignored, the next is taken
     @(negedge clk_ring);
     ring_rst_n = 0;
@@ -896,4 +920,135 @@
       reg_read(ADDR_STATUS + 7'(c), data);
       if (data[3] !== 1'b0) fail($sformatf("channel %0d overflow kept through the core reset", c));
     end
+
+    // Core clock stopped while samples arrive: the full FIFO keeps its words
+    sample_clock_on = 1;
+    play_state      = PLAY_IDLE;
+    fill_mode       = FILL_CONSTANT;
+    for (int round = 0; round < 32; round++) full_fifo_round(round);
+    for (int c = 0; c < 8; c++) begin
+      reg_read(ADDR_STATUS + 7'(c), data);
+      if (data[3] !== (c < CHANNELS)) fail($sformatf("channel %0d status %04h after writes into a full FIFO", c, data));
+    end
+  endtask
+
+  // Every channel gets the same sample
+  function automatic logic [159:0] same_word(input int value_i, input int value_q);
+    logic [159:0] word;
+    for (int c = 0; c < 8; c++) word[20*c +: 20] = {10'(value_q), 10'(value_i)};
+    return word;
+  endfunction
+
+  function automatic real symbol_magnitude(input int channel, input int index);
+    real value_i;
+    real value_q;
+    value_i = real'($signed(received[channel * MAX_SYMBOLS + index][9:0]));
+    value_q = real'($signed(received[channel * MAX_SYMBOLS + index][19:10]));
+    return $sqrt(value_i * value_i + value_q * value_q);
+  endfunction
+
+  // With clk_core stopped the FIFO fills with one value, and the writes of a
+  // second value that follow are dropped. After the restart the symbols show
+  // the first value until they change to the second, and never the first
+  // again: an overwritten oldest word would put the second value in front.
+  // The rounds start at different read pointers, so that the full FIFO ends
+  // at every one of its eight words.
+  localparam real FIRST_LEVEL  = 98.5;
+  localparam real SECOND_LEVEL = 390.5;
+  localparam real LEVEL_SPREAD = 6.0;
+
+  task automatic full_fifo_round(input int round);
+    int  from [8];
+    int  first_count;
+    bit  changed;
+    bit  near_first;
+    real level;
+    fill_value = same_word(90, 40);
+    wait_ns(3000.0 + 40.0 * (3 * round % 8) + 7.0 * round);
+    @(negedge clk_core);
+    core_clock_on = 0;
+    repeat (12) @(negedge clk_sample);
+    fill_value = same_word(-300, 250);
+    repeat (12 + round) @(negedge clk_sample);
+    for (int c = 0; c < 8; c++) from[c] = symbol_total[c];
+    core_clock_on = 1;
+    wait_ns(3000.0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      first_count = 0;
+      changed     = 0;
+      if (symbol_total[c] - from[c] < 20 || symbol_total[c] > MAX_SYMBOLS) begin
+        fail($sformatf("channel %0d gave %0d symbols after the core clock restart", c, symbol_total[c] - from[c]));
+        continue;
+      end
+      for (int k = from[c]; k < symbol_total[c]; k++) begin
+        level      = symbol_magnitude(c, k);
+        near_first = level > FIRST_LEVEL - LEVEL_SPREAD && level < FIRST_LEVEL + LEVEL_SPREAD;
+        if (near_first && changed)
+          fail($sformatf("round %0d: channel %0d symbol %0d of magnitude %0.1f after the change of value",
+                         round, c, k - from[c], level));
+        if (near_first) first_count++;
+        else changed = 1;
+      end
+      level = symbol_magnitude(c, symbol_total[c] - 1);
+      if (first_count < 2 || level < SECOND_LEVEL - LEVEL_SPREAD || level > SECOND_LEVEL + LEVEL_SPREAD)
+        fail($sformatf("round %0d: channel %0d gave %0d symbols of the stored value, last magnitude %0.1f",
+                       round, c, first_count, level));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // polarity: seeds in acquisition, polarity flip, the flag kept to the next lock
+  // --------------------------------------------------------------------------
+
+  task automatic run_polarity();
+    logic [15:0] data;
+    bit          flipped [8];
+    bit          relocked [8];
+    int          remaining;
+    watchdog_ns = 5.0e6;
+    play_set("polarity");
+    for (int c = 0; c < CHANNELS; c++) check_pilot(c, symbol_total[c] - 512, 512, 20.0, "polarity end");
+    for (int c = 0; c < 8; c++) begin
+      flipped[c]  = c < CHANNELS && final_status[3*c][4];
+      relocked[c] = 0;
+    end
+
+    // A sample reset drops segment lock and keeps the flag
+    sample_clock_on = 1;
+    fill_mode       = FILL_RANDOM;
+    @(posedge clk_sample);
+    wait_ns(13.0);
+    sample_rst_n = 0;
+    forget_segments();
+    first_allowed = 0;
+    wait_ns(1000.0);
+    for (int c = 0; c < 8; c++) begin
+      reg_read(ADDR_STATUS + 7'(c), data);
+      if (data[1:0] !== 2'b00 || data[4] !== flipped[c])
+        fail($sformatf("channel %0d status %04h during the sample reset", c, data));
+    end
+
+    // Segment lock again with K = 15; the flag clears where lock is declared
+    reg_write(7'h07, 16'h4F08);
+    reg_expect[7] = 16'h4F08;
+    release_sample_reset(1, 0, stimulus_count);
+    first_allowed = 1;
+    remaining     = CHANNELS;
+    while (remaining > 0 && play_state != PLAY_DONE) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (relocked[c]) continue;
+        reg_read(ADDR_STATUS + 7'(c), data);
+        if (data[0] === 1'b1) begin
+          relocked[c] = 1;
+          remaining--;
+          note($sformatf("polarity: channel %0d in segment lock again, status %04h", c, data));
+          if (data[4] !== 1'b0) fail($sformatf("channel %0d flag kept at the new segment lock, status %04h", c, data));
+        end else if (data[4] !== flipped[c]) begin
+          fail($sformatf("channel %0d flag changed before the new segment lock, status %04h", c, data));
+        end
+      end
+      ring_cycles(40);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      if (!relocked[c]) fail($sformatf("channel %0d not in segment lock again with K = 15", c));
   endtask
