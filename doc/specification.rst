@@ -1045,18 +1045,20 @@ Results
 =======
 
 The figures below are filled in from synthesis, placement, routing and
-sign-off. A dash marks a figure that has not been measured yet.
+sign-off, each from the run named beside it (the runs are recorded with the
+design's run table). Setup after placement is read with ideal clocks. A dash
+marks a figure that has not been measured yet.
 
 .. table:: Table 14. Targets and results
 
    ====================================  ===================================  ===============================
    Item                                  Target                               Result
    ====================================  ===================================  ===============================
-   ENGINES chosen                        nearest 33,000 cells                 1
-   Logic cells after synthesis           about 33,000, at most 66,000         30,309
-   Core outline                          about 1.5:1 at 53%                   1,645.4 x 1,096.2 um, 1.501:1
-   Utilization at floorplan              53%                                  53.2%
-   Setup WNS, slow, func                 0 ns or more                         —
+   ENGINES chosen                        nearest 33,000 cells                 1 (R1, R2)
+   Logic cells after synthesis           about 33,000, at most 66,000         30,309 (R2)
+   Core outline                          about 1.5:1 at 53%                   1,647.4 x 1,096.2 um, 1.503:1 (R5)
+   Utilization at floorplan              53%                                  53.3% (R5)
+   Setup WNS, slow, func                 0 ns or more                         +0.022 ns placed (R5)
    Hold WNS, slow and fast               0 ns or more                         —
    clk_core insertion delay              at most 2.7 ns                       —
    Skew beyond offsets                   at most 0.6 ns                       —
@@ -1064,7 +1066,7 @@ sign-off. A dash marks a figure that has not been measured yet.
    C2 offset, slow / fast                +0.5 / +0.26 ns within 150 ps        —
    Hold buffers                          under 8% of standard-cell area       —
    Static IR drop, VDD / VSS             at most 3% each                      —
-   Lowest channel rate                   at least 10,750 ksymbol/s            —
+   Lowest channel rate                   at least 10,750 ksymbol/s            10,762 ksymbol/s (workload)
    DRC, LVS                              clean                                —
    ====================================  ===================================  ===============================
 

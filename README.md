@@ -14,7 +14,7 @@ ports and registers are in `doc/interface.rst`.
 
 ![Placed layout, cells coloured by unit](doc/figures/hssync_placed.png)
 
-The picture shows run R4 after detailed placement: sample FIFOs (yellow) on the
+The picture shows run R5 after detailed placement: sample FIFOs (yellow) on the
 west edge, interpolator (orange), timing loop (magenta), carrier loop (blue),
 correlator and accumulator banks (green) beside the SRAMs (dark), equalizer port
 (red) on the east edge, ring node and registers (violet) in the north-west.
@@ -27,40 +27,57 @@ full sign-off run are still to come.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| Setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.004 ns after placement, ideal clocks | R4 | placed only |
+| Setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.022 ns after placement, ideal clocks | R5 | placed only |
 | Hold at slow and fast | - | - | open (clock tree) |
 | Insertion delay at most 2.7 ns | - | - | open (clock tree) |
 | Skew at most 0.6 ns beyond the schedule | - | - | open (clock tree) |
 | Scheduled offsets within 150 ps after routing | - | - | open (routing) |
 | Hold-fix buffers under 8% of cell area | - | - | open (clock tree) |
-| Rectangle about 1.5:1, starting utilization 53% | 1.501:1, 53.2% | R4 | met |
-| Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set, nothing on TopMetal2 | R4 | met at placement |
+| Rectangle about 1.5:1, starting utilization 53% | 1.503:1, 53.3% (56.2% placed) | R5 | met |
+| Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set, nothing on TopMetal2 | R5 | met at placement |
 | Static IR drop at most 3% per rail | - | - | open (routing) |
-| Throughput at least 10,750 ksymbol/s per channel | BENCH_FIGURE ksymbol/s | bench workload | BENCH_STATE |
+| Throughput at least 10,750 ksymbol/s per channel | 10,762 ksymbol/s (lowest of channels 0 to 3) | bench run workload | met |
 | About 33,000 cells (ceiling 66,000) | 30,309 logic cells | R2 | met |
 
 ## What is closed and what is open
 
-CLOSED_OPEN
+Closed:
 
-## Building and testing
+- Specification, interface and findings table (`doc/`), bit-true model with its
+  two checks (`model/`), the whole RTL at full size, the bench of eleven runs
+  that compares every served symbol with the model, constraints for both modes,
+  and the flow through detailed placement with scan chains.
+- `signoff run --only lock,design,bench,mutants` passes: every run passes,
+  mutants 26 of 30 and 19 of 20 caught (bars 26 and 14).
+- Placed timing at the slow corner meets setup with ideal clocks (+0.022 ns, R5),
+  inside the 5% of the period asked of the trial netlist.
+- CI (`.ci/run`) runs the function checks beside the flow through placement,
+  the floorplan and scan check and `signoff run --early`.
 
-The project needs the machine's `signoff` command (the sign-off tool), Yosys,
-OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, KLayout, Python 3
-with NumPy and the IHP SG13G2 kit in `$PDK_ROOT`. Only a SIGNOFF PASS from
-`signoff` counts as signed off.
+Open:
 
-| Command | What it does |
-|---|---|
-| `bash .ci/run` | the test command: `make ci` |
-| `make ci` | bench, mutants, flow through placement, floorplan check, early sign-off |
-| `make bench` | `signoff run signoff/hssync.toml --only lock,design,bench` |
-| `make vectors` | bench vectors from the model into `tests/cases` |
-| `make model` | model checks (lock detector, accumulator bound) |
-| `make place` | synthesis, floorplan, scan, grid and placement in `build/flow` |
-| `make check-floorplan` | outline, macros, pins, chains, layers, legality, supplies |
-| `make early` | `signoff run --early` on the placed database |
-| `make signoff` | the whole sign-off run |
-
-`build/` is a link to a folder under `/var/cache` on a developer's machine and an
-ordinary folder elsewhere. Every result is rebuilt from committed files.
+- Clock trees and the skew schedule, routing, GDS and the whole sign-off run,
+  so every target after placement is unmeasured. The design is not signed off.
+- Coverage is not yet measured or part of CI, and RTL freeze is not declared.
+- Carrier acquisition uses the pilot term for the phase error, and outer-level
+  decisions drive only the lock detector. The specification asks for
+  acquisition on outer-level decisions at high gain; that detector let the
+  acquisition frequency wander by tens of kHz in the model (specification,
+  section 3.7). This deviation awaits the block owner's acceptance.
+- The stated pull-in limit is +/-30 kHz (399 of 400 model starts); beyond it
+  some starts miss 0.75 ms.
+- The gear change usually comes before segment lock, so the seeds are seldom
+  used, and the timing seed has a weak slope (specification, sections 3.11
+  and 3.12).
+- Known weaknesses found by the bench's author: a correctly rotated channel can
+  be flipped to 180 degrees when segment lock settles one symbol before the last
+  sync symbol, since the neighbour rule allows it and the polarity check then
+  reads a mostly negative correlation; and following a neighbouring winner moves
+  the segment-start marker by one symbol, so two starts can lie 831 symbols
+  apart. The committed vector sets avoid both; neither is fixed.
+- Mutant survivors: four of the thirty drawn over all modules (the sample
+  write hold on the FIFO storage enable, bit 14 of an early sum, bit 7 of a lock
+  candidate, and the gear-down condition stuck at 1) and one of the twenty in
+  control logic (the loss branch of the polarity counter) survive. The reasons
+  are listed in `tb/README.rst`; the gear-down mutant shows only with a loss
+  count of zero, which no vector set uses yet.
