@@ -53,7 +53,7 @@ ci:
 	$(MAKE) -j 2 ci-function ci-flow
 
 ci-function:
-	$(MAKE) mutants CORES=7
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/function
 
 ci-flow: place check-floorplan early
 

@@ -82,3 +82,29 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN     = 0.05
 export HOLD_SLACK_MARGIN      = 0.05
 export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds the tree, at its leaves and its root.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Timing is repaired in the hook, after the skew schedule and once the
+# constraints have been read against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(HSSYNC_FLOW)/cts.tcl
+export HSSYNC_SKEW_SCHEDULE   = $(HSSYNC_FLOW)/skew_schedule.tcl
+export HSSYNC_FLOW_SDC        = $(HSSYNC_FLOW)/hssync_flow.sdc
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Layer adjustments are set before global routing only, since placement
+# reads the floorplan's own.
+export PRE_GLOBAL_ROUTE_TCL = $(HSSYNC_FLOW)/global_route.tcl
+
+# Decap cells are left out of the fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

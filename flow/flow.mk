@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk                            Flow stages from synthesis to placement
+# flow.mk                            Flow stages from synthesis to routing
 # ============================================================================
 
 FLOW_BUILD   ?= build/flow
@@ -26,13 +26,16 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # A stage runs again only when the digest of its inputs changes, so a new
 # timestamp on an unchanged file rebuilds nothing. Synthesis reads only the
-# part of flow/config.mk above its floorplan settings.
+# part of flow/config.mk above its floorplan settings, and floorplan and
+# placement only the part above the clock tree settings.
 flow_synth_inputs     = $(FLOW_RTL) $(wildcard constraints/*.sdc) flow/hssync_flow.sdc \
                         flow/synth_units.tcl
-flow_floorplan_inputs = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
+flow_floorplan_inputs = flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
                         flow/tapcell.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 flow_place_inputs     = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
                         flow/report_place.tcl
+flow_cts_inputs       = flow/config.mk flow/cts.tcl flow/skew_schedule.tcl flow/hssync_flow.sdc
+flow_grt_inputs       = flow/global_route.tcl
 
 $(flow_stamps)/synth.sum: FORCE
 	@mkdir -p $(@D)
@@ -42,12 +45,23 @@ $(flow_stamps)/synth.sum: FORCE
 
 $(flow_stamps)/floorplan.sum: FORCE
 	@mkdir -p $(@D)
-	@cat $(flow_floorplan_inputs) | sha256sum > $@.new
+	@{ awk '/^# Clock tree/ { exit } { print }' flow/config.mk | head -n -2; \
+	    cat $(flow_floorplan_inputs); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(flow_stamps)/place.sum: FORCE
 	@mkdir -p $(@D)
 	@cat $(flow_place_inputs) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(flow_stamps)/cts.sum: FORCE
+	@mkdir -p $(@D)
+	@cat $(flow_cts_inputs) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(flow_stamps)/grt.sum: FORCE
+	@mkdir -p $(@D)
+	@cat $(flow_grt_inputs) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------------
@@ -74,13 +88,35 @@ $(flow_stamps)/place.done: $(flow_stamps)/floorplan.done $(flow_stamps)/place.su
 	    $(flow_orfs) run RUN_SCRIPT=$(abspath flow/report_place.tcl) > $(flow_logs)/3_6_report_place.log
 	touch $@
 
-.PHONY: synth floorplan place check-floorplan FORCE
+$(flow_stamps)/cts.done: $(flow_stamps)/place.done $(flow_stamps)/cts.sum
+	$(flow_orfs) clean_cts
+	$(flow_orfs) do-cts
+	touch $@
+
+$(flow_stamps)/grt.done: $(flow_stamps)/cts.done $(flow_stamps)/grt.sum
+	$(flow_orfs) clean_route
+	$(flow_orfs) do-grt
+	touch $@
+
+.PHONY: synth floorplan place cts grt check-floorplan check-clocks FORCE
 synth:     $(flow_stamps)/synth.done
 floorplan: $(flow_stamps)/floorplan.done
 place:     $(flow_stamps)/place.done
+cts:       $(flow_stamps)/cts.done
+grt:       $(flow_stamps)/grt.done
 
 check-floorplan: $(flow_stamps)/place.done
 	CHECK_PLACED=$(flow_results)/3_place.odb CHECK_FLOORPLAN=$(flow_results)/2_floorplan.odb \
 	    CHECK_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Clock tree figures of a stage's database, global route by default. The
+# database is not rebuilt here, and a missing one fails the check.
+CHECK_STAGE ?= 5_1_grt
+
+check-clocks:
+	CHECK_DB=$(flow_results)/$(CHECK_STAGE).odb $(flow_orfs) run \
+	    RUN_SCRIPT=$(abspath scripts/check_clock_tree.tcl) RUN_LOG_NAME_STEM=check_clock_tree
+	CHECK_DB=$(flow_results)/$(CHECK_STAGE).odb $(flow_orfs) run \
+	    RUN_SCRIPT=$(abspath scripts/check_hold_buffers.tcl) RUN_LOG_NAME_STEM=check_hold_buffers
 
 FORCE:

@@ -1,0 +1,352 @@
+# ============================================================================
+# cts.tcl                            Skew schedule and repair after the tree
+# ============================================================================
+
+source $::env(HSSYNC_SKEW_SCHEDULE)
+
+set ::skew_block  [ord::get_db_block]
+set ::skew_serial 0
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+proc refresh_timing {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+
+proc db_iterm {pin} {
+    return [sta::sta_to_db_pin $pin]
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc load_iterms {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+proc centroid {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found ix iy
+        incr x $ix
+        incr y $iy
+    }
+    set count [llength $iterms]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# New clock buffer on net from, driving the given sinks, placed at xy (dbu).
+proc add_clock_buffer {from iterms master xy} {
+    incr ::skew_serial
+    set name "skew_buf_$::skew_serial"
+    set inst [odb::dbInst_create $::skew_block [[ord::get_db] findMaster $master] $name]
+    set net  [odb::dbNet_create $::skew_block "skew_net_$::skew_serial"]
+    $net setSigType CLOCK
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach iterm [$inst getITerms] {
+        switch [[$iterm getMTerm] getIoType] {
+            INPUT  { $iterm connect $from }
+            OUTPUT { $iterm connect $net }
+        }
+    }
+    $inst setLocation {*}$xy
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Takes a buffer out again and returns its sinks to its input net.
+proc drop_clock_buffer {inst} {
+    set from ""
+    set to   ""
+    foreach iterm [$inst getITerms] {
+        switch [[$iterm getMTerm] getIoType] {
+            INPUT  { set from [$iterm getNet] }
+            OUTPUT { set to [$iterm getNet] }
+        }
+    }
+    set sinks [load_iterms $to]
+    odb::dbInst_destroy $inst
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $from
+    }
+    odb::dbNet_destroy $to
+    return $from
+}
+
+# Removes the buffers that drove a branch that has been moved away.
+proc prune_branch {net} {
+    while {![llength [load_iterms $net]]} {
+        set driver [driver_iterm $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# Buffers that setup repair strung into chains of at least the given
+# length, each driving only the next.
+proc rebuffer_chains {length} {
+    set next {}
+    set driven {}
+    foreach inst [$::skew_block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL"} continue
+        set loads [load_iterms [$output getNet]]
+        if {[llength $loads] != 1} continue
+        set load [[lindex $loads 0] getInst]
+        if {[string match rebuffer* [$load getName]]} {
+            dict set next [$inst getName] [$load getName]
+            dict set driven [$load getName] 1
+        }
+    }
+    set names {}
+    dict for {head following} $next {
+        if {[dict exists $driven $head]} continue
+        set chain [list $head]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        if {[llength $chain] >= $length} { lappend names {*}$chain }
+    }
+    return $names
+}
+
+# Nets above a net in the tree, nearest first, through buffers, inverters
+# and clock gates.
+proc tree_ancestors {net} {
+    set found {}
+    while {1} {
+        set driver [driver_iterm $net]
+        if {$driver eq ""} break
+        set inputs {}
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} break
+        set input [lindex $inputs 0]
+        set net [$input getNet]
+        lappend found [list $net $input]
+    }
+    return $found
+}
+
+proc sta_pins {iterms} {
+    set pins {}
+    foreach iterm $iterms {
+        lappend pins [get_pins [$iterm getName]]
+    }
+    return $pins
+}
+
+# Worst distance from the targets over both corners, and the offsets.
+proc offset_error {iterms targets base} {
+    set pins [sta_pins $iterms]
+    set worst 0.0
+    set offsets {}
+    foreach corner {slow fast} {
+        set offset [expr {[mean_arrival $pins $corner] - [dict get $base $corner]}]
+        dict set offsets $corner $offset
+        set worst [expr {max($worst, abs($offset - [dict get $targets $corner]))}]
+    }
+    return [list $worst $offsets]
+}
+
+# ----------------------------------------------------------------------------
+# Propagated clocks
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+refresh_timing
+
+# ----------------------------------------------------------------------------
+# Clock gate fanout
+# ----------------------------------------------------------------------------
+
+# A drive-1 gate (sg13g2_slgcp_1) loaded by more than five sinks misses the
+# clock-pin slew, so a clock buffer takes over its loads.
+set gate_buffers 0
+foreach inst [$::skew_block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL"} { error "[$inst getName] has no GCLK pin" }
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads [load_iterms $net]
+    if {[llength $loads] <= 5} continue
+    add_clock_buffer $net $loads sg13g2_buf_4 [centroid $loads]
+    incr gate_buffers
+}
+puts "Clock gates given a clock buffer: $gate_buffers"
+refresh_timing
+
+# ----------------------------------------------------------------------------
+# Skew schedule
+# ----------------------------------------------------------------------------
+
+set base {}
+set base_pins [skew_base_pins]
+foreach corner {slow fast} {
+    dict set base $corner [mean_arrival $base_pins $corner]
+}
+puts [format "Mean register arrival %s: slow %.3f ns, fast %.3f ns" $::skew_clock \
+    [dict get $base slow] [dict get $base fast]]
+
+foreach {group kind pattern slow fast} $::skew_groups {
+    set targets [dict create slow $slow fast $fast]
+    set pins [skew_group_pins $kind $pattern]
+    if {![llength $pins]} { error "skew group $group matches no clock pin" }
+
+    # Register sinks are taken a leaf net at a time, macros one by one.
+    set leaves {}
+    foreach pin $pins {
+        set iterm [db_iterm $pin]
+        if {$kind eq "macro"} {
+            dict lappend leaves [$iterm getName] $iterm
+        } else {
+            dict lappend leaves [[$iterm getNet] getName] $iterm
+        }
+    }
+    set start  {}
+    set errors {}
+    set offsets {}
+    dict for {leaf iterms} $leaves {
+        lassign [offset_error $iterms $targets $base] error offset
+        dict set start $leaf $offset
+    }
+
+    # A branch that is too late is moved to a tap higher in the tree, the
+    # lowest whose own arrival leaves room for the tap buffer.
+    set margin 0.15
+    set moved 0
+    dict for {leaf iterms} $leaves {
+        if {[dict get $start $leaf slow] <= [dict get $targets slow] + $::skew_tolerance / 2} continue
+        set want [expr {[dict get $base slow] + [dict get $targets slow] - $margin}]
+        set tap ""
+        foreach step [tree_ancestors [[lindex $iterms 0] getNet]] {
+            lassign $step net input
+            if {[clock_arrival [lindex [sta_pins [list $input]] 0] slow] <= $want} {
+                set tap $net
+                break
+            }
+        }
+        if {$tap eq ""} { error "skew group $group: no tap early enough for $leaf" }
+        set old [[lindex $iterms 0] getNet]
+        set driver [driver_iterm $tap]
+        if {$driver eq ""} {
+            set xy [centroid $iterms]
+        } else {
+            set xy [centroid [list $driver]]
+        }
+        add_clock_buffer $tap $iterms sg13g2_buf_8 $xy
+        prune_branch $old
+        incr moved
+    }
+    if {$moved} { refresh_timing }
+    dict for {leaf iterms} $leaves {
+        lassign [offset_error $iterms $targets $base] error offset
+        dict set errors $leaf $error
+        dict set offsets $leaf $offset
+    }
+
+    # Clock buffers in series then delay each branch while every one brings
+    # it nearer its targets. All branches of the group take a stage at once.
+    set active [dict keys $leaves]
+    for {set stage 0} {$stage < 12 && [llength $active]} {incr stage} {
+        set trials {}
+        foreach leaf $active {
+            set iterms [dict get $leaves $leaf]
+            set net [[lindex $iterms 0] getNet]
+            dict set trials $leaf [add_clock_buffer $net $iterms sg13g2_buf_2 [centroid $iterms]]
+        }
+        refresh_timing
+        set still {}
+        set dropped 0
+        foreach leaf $active {
+            lassign [offset_error [dict get $leaves $leaf] $targets $base] trial offset
+            if {$trial >= [dict get $errors $leaf]} {
+                drop_clock_buffer [dict get $trials $leaf]
+                incr dropped
+            } else {
+                dict set errors $leaf $trial
+                dict set offsets $leaf $offset
+                lappend still $leaf
+            }
+        }
+        if {$dropped} { refresh_timing }
+        set active $still
+    }
+    dict for {leaf iterms} $leaves {
+        puts [format "Skew group %-11s %-44s %2d sinks  slow %+.3f -> %+.3f (target %+.2f)  fast %+.3f -> %+.3f (target %+.2f)" \
+            $group $leaf [llength $iterms] \
+            [dict get $start $leaf slow] [dict get $offsets $leaf slow] [dict get $targets slow] \
+            [dict get $start $leaf fast] [dict get $offsets $leaf fast] [dict get $targets fast]]
+    }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets take their reference register from the built tree, so the
+# constraints are read again now.
+source $::env(HSSYNC_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# scan_en and test_mode are static in both modes, where case analysis holds
+# them, but the flow leaves them free. Their own budget now counts from the
+# tree's mean arrival and shows setup misses that neither mode has, so
+# paths from them are not repaired. Paths through the logic they select
+# are still timed.
+set_false_path -from [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair at both corners
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+# Setup repair can string dozens of rebuffer cells on a side path and then
+# fail on it. Such chains are taken out and setup is repaired once more.
+set chained [rebuffer_chains 4]
+puts "Buffers in rebuffer chains: [llength $chained]"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing_helper -setup
+}
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper -hold
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
