@@ -17,4 +17,6 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    R3    2026-12-20  placement     -0.008      -          -         -           -      -           first_placement.rst (ENGINES = 2)
    R4    2026-12-20  placement     +0.004      0.000      -         -           -      685,549     first_placement.rst (ENGINES = 1)
    R5    2026-12-20  placement     +0.022      0.000      -         -           -      696,098     first_placement.rst (pilot acquisition RTL)
+   R6    2026-12-20  global route  -1.013      -51.7      +0.049    0           -      791,029     first_clock_tree.rst (schedule 0.50 ns on C2)
+   R7    2026-12-20  global route  -0.681      -          -         -           -      -           first_clock_tree.rst (trial, C2 at 0.30 ns)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================

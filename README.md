@@ -21,18 +21,18 @@ correlator and accumulator banks (green) beside the SRAMs (dark), equalizer port
 
 ## Targets and results
 
-Figures come from commit `RESULTS_COMMIT` and the run named in each row
-(`runs/runs.rst`). The design is not signed off: routing, the clock tree and the
-full sign-off run are still to come.
+Figures come from commit `9086de5` and the run named in each row
+(`runs/runs.rst`). The design is not signed off: detailed routing and the whole
+sign-off run are still to come.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| Setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.022 ns after placement, ideal clocks | R5 | placed only |
-| Hold at slow and fast | - | - | open (clock tree) |
-| Insertion delay at most 2.7 ns | - | - | open (clock tree) |
-| Skew at most 0.6 ns beyond the schedule | - | - | open (clock tree) |
-| Scheduled offsets within 150 ps after routing | - | - | open (routing) |
-| Hold-fix buffers under 8% of cell area | - | - | open (clock tree) |
+| Setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.022 ns after placement (ideal clocks); -1.013 ns at global route | R5, R6 | missed at global route |
+| Hold at slow and fast | +0.215 ns slow, +0.049 ns fast at global route | R6 | met on estimates |
+| Insertion delay at most 2.7 ns | 2.592 ns slow, 1.249 ns fast at global route | R6 | met on estimates |
+| Skew at most 0.6 ns beyond the schedule | 0.297 ns clk_core, 0.030 clk_sample, 0.026 clk_ring (slow) | R6 | met on estimates |
+| Scheduled offsets within 150 ps after routing | worst miss 0.147 ns (C2, slow) at global route | R6 | open (not routed) |
+| Hold-fix buffers under 8% of cell area | 0.17% | R6 | met at global route |
 | Rectangle about 1.5:1, starting utilization 53% | 1.503:1, 53.3% (56.2% placed) | R5 | met |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set, nothing on TopMetal2 | R5 | met at placement |
 | Static IR drop at most 3% per rail | - | - | open (routing) |
@@ -56,9 +56,14 @@ Closed:
 
 Open:
 
-- Clock trees and the skew schedule, routing, GDS and the whole sign-off run,
-  so every target after placement is unmeasured. The design is not signed off.
-- Coverage is not yet measured or part of CI, and RTL freeze is not declared.
+- Clock trees with the first skew schedule are built and globally routed
+  (R6, no overflow), and the clock figures pass on the router's estimates, but
+  setup misses by 1.01 ns at global route: the plan's 0.5 ns late offset on the
+  carrier C2 registers takes the slack of C3, and the interpolator and
+  timing-loop paths are next (`runs/first_clock_tree.rst`). Detailed routing,
+  GDS and the whole sign-off run are not done, and the design is not signed off.
+- Coverage passes (97.9% of lines, 96.9% of branches) and runs in CI. RTL
+  freeze is not declared.
 - Carrier acquisition uses the pilot term for the phase error, and outer-level
   decisions drive only the lock detector. The specification asks for
   acquisition on outer-level decisions at high gain; that detector let the
