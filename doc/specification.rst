@@ -1058,13 +1058,13 @@ marks a figure that has not been measured yet.
    Logic cells after synthesis           about 33,000, at most 66,000         30,309 (R2)
    Core outline                          about 1.5:1 at 53%                   1,647.4 x 1,096.2 um, 1.503:1 (R5)
    Utilization at floorplan              53%                                  53.3% (R5)
-   Setup WNS, slow, func                 0 ns or more                         +0.022 ns placed (R5)
-   Hold WNS, slow and fast               0 ns or more                         —
-   clk_core insertion delay              at most 2.7 ns                       —
-   Skew beyond offsets                   at most 0.6 ns                       —
-   SRAM offset, slow / fast              -1.0 / -0.52 ns within 150 ps        —
-   C2 offset, slow / fast                +0.5 / +0.26 ns within 150 ps        —
-   Hold buffers                          under 8% of standard-cell area       —
+   Setup WNS, slow, func                 0 ns or more                         +0.022 ns placed (R5), -1.013 ns at global route (R6)
+   Hold WNS, slow and fast               0 ns or more                         +0.215 / +0.049 ns at global route (R6)
+   clk_core insertion delay              at most 2.7 ns                       2.592 ns at global route (R6)
+   Skew beyond offsets                   at most 0.6 ns                       0.297 ns at global route (R6)
+   SRAM offset, slow / fast              -1.0 / -0.52 ns within 150 ps        -0.997 / -0.446 ns at global route (R6)
+   C2 offset, slow / fast                +0.5 / +0.26 ns within 150 ps        +0.578 / +0.254 ns at global route (R6)
+   Hold buffers                          under 8% of standard-cell area       0.17% (R6)
    Static IR drop, VDD / VSS             at most 3% each                      —
    Lowest channel rate                   at least 10,750 ksymbol/s            10,762 ksymbol/s (workload)
    DRC, LVS                              clean                                —

@@ -21,7 +21,7 @@ correlator and accumulator banks (green) beside the SRAMs (dark), equalizer port
 
 ## Targets and results
 
-Figures come from commit `9086de5` and the run named in each row
+Figures come from commit `ec26990` (RTL unchanged since `ab994c0`) and the run named in each row
 (`runs/runs.rst`). The design is not signed off: detailed routing and the whole
 sign-off run are still to come.
 
