@@ -9,8 +9,8 @@ filter, finds the segment sync in SRAM accumulators, and delivers each channel's
 symbols to the equalizer at 10.762 Msymbol/s. The first synthesis set
 `ENGINES = 1`, so the block is one engine of four channels with four
 512x32 SRAMs, closed flat. Three clocks (core, sample, register ring) are
-asynchronous to each other. The specification is `doc/specification.rst`, the
-ports and registers are in `doc/interface.rst`.
+asynchronous to each other. The Huangshan-SYNC specification and interface
+specification in `doc/` describe the design, its ports and its registers.
 
 ![Placed layout, cells coloured by unit](doc/figures/hssync_placed.png)
 
@@ -22,7 +22,7 @@ correlator and accumulator banks (green) beside the SRAMs (dark), equalizer port
 ## Targets and results
 
 Figures come from commit `ec26990` (RTL unchanged since `ab994c0`) and the run named in each row
-(`runs/runs.rst`). The design is not signed off: detailed routing and the whole
+(the run table in `runs/`). The design is not signed off: detailed routing and the whole
 sign-off run are still to come.
 
 | Target (the specification's) | Measured | Run | State |
@@ -60,7 +60,7 @@ Open:
   (R6, no overflow), and the clock figures pass on the router's estimates, but
   setup misses by 1.01 ns at global route: the plan's 0.5 ns late offset on the
   carrier C2 registers takes the slack of C3, and the interpolator and
-  timing-loop paths are next (`runs/first_clock_tree.rst`). Detailed routing,
+  timing-loop paths are next (run record of R6 and R7 in `runs/`). Detailed routing,
   GDS and the whole sign-off run are not done, and the design is not signed off.
 - Coverage passes (97.9% of lines, 96.9% of branches) and runs in CI. RTL
   freeze is not declared.
@@ -84,5 +84,5 @@ Open:
   write hold on the FIFO storage enable, bit 14 of an early sum, bit 7 of a lock
   candidate, and the gear-down condition stuck at 1) and one of the twenty in
   control logic (the loss branch of the polarity counter) survive. The reasons
-  are listed in `tb/README.rst`; the gear-down mutant shows only with a loss
+  are listed in the bench's description in `tb/`; the gear-down mutant shows only with a loss
   count of zero, which no vector set uses yet.
