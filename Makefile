@@ -9,7 +9,8 @@ CORES   ?= 8
 
 include flow/flow.mk
 
-.PHONY: all bench mutants coverage vectors model early signoff ci ci-function ci-flow clean picture
+.PHONY: all bench mutants coverage vectors model early signoff signoff-run signoff-scripts ci ci-function \
+        ci-flow clean picture handoff scan-shift four-state
 
 all: place
 
@@ -57,8 +58,56 @@ ci-function:
 
 ci-flow: place check-floorplan early
 
-signoff:
-	signoff run $(CONFIG) -j $(CORES)
+# Every stage to GDS, the sign-off run and the project's own checks. The
+# checks run even when sign-off fails, and the target fails if either does.
+SIGNOFF_OUT   := build/signoff/full
+final_netlist := $(flow_results)/6_final.v
+
+signoff: finish
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -k signoff-scripts || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(CONFIG) -j $(CORES) --out $(SIGNOFF_OUT)
+
+signoff-scripts: check-floorplan four-state
+	$(MAKE) check-clocks CHECK_STAGE=6_final \
+	    CHECK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow.spef \
+	    CHECK_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast.spef
+	$(MAKE) scan-shift NETLIST=$(final_netlist)
+
+# ----------------------------------------------------------------------------
+# Scan shift and four-state simulations
+# ----------------------------------------------------------------------------
+
+NETLIST ?= $(final_netlist)
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(NETLIST)
+
+four-state:
+	$(PYTHON) scripts/four_state.py
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each timing view is written in a session of its own, since with several
+# corners loaded the fast view takes the slow corner's clock-to-output.
+HANDOFF := build/handoff
+
+handoff: finish
+	mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+	    $(flow_orfs) do-generate_abstract CORNERS=$$corner || exit 1; \
+	    cp $(flow_results)/hssync_$$corner.lib $(HANDOFF)/hssync_$$corner.lib || exit 1; \
+	done
+	cp $(flow_results)/hssync.lef $(flow_results)/6_final.gds $(final_netlist) $(HANDOFF)/
+	cp constraints/hssync_common.sdc constraints/hssync_func.sdc constraints/hssync_shift.sdc $(HANDOFF)/
+	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF)/
+	cp doc/skew_schedule.rst $(HANDOFF)/
 
 # ----------------------------------------------------------------------------
 # Layout picture for the README

@@ -43,6 +43,10 @@ export VERILOG_TOP_PARAMS     = $(if $(HSSYNC_ENGINES),ENGINES $(HSSYNC_ENGINES)
 export SYNTH_HIERARCHICAL     = 0
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 
+# The area script maps for delay with map -B. On the placed design it gave
+# 0.08 ns more slack and 6.5% less cell area than the default script.
+export ABC_AREA = 1
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -36,6 +36,7 @@ flow_place_inputs     = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
                         flow/report_place.tcl
 flow_cts_inputs       = flow/config.mk flow/cts.tcl flow/skew_schedule.tcl flow/hssync_flow.sdc
 flow_grt_inputs       = flow/global_route.tcl
+flow_route_inputs     = flow/config.mk
 
 $(flow_stamps)/synth.sum: FORCE
 	@mkdir -p $(@D)
@@ -62,6 +63,11 @@ $(flow_stamps)/cts.sum: FORCE
 $(flow_stamps)/grt.sum: FORCE
 	@mkdir -p $(@D)
 	@cat $(flow_grt_inputs) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(flow_stamps)/route.sum: FORCE
+	@mkdir -p $(@D)
+	@awk '/^# Routing/ { on = 1 } on { print }' $(flow_route_inputs) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------------
@@ -98,12 +104,28 @@ $(flow_stamps)/grt.done: $(flow_stamps)/cts.done $(flow_stamps)/grt.sum
 	$(flow_orfs) do-grt
 	touch $@
 
-.PHONY: synth floorplan place cts grt check-floorplan check-clocks FORCE
+# Detailed routing with antenna repair, then filler cells.
+$(flow_stamps)/route.done: $(flow_stamps)/grt.done $(flow_stamps)/route.sum
+	rm -f $(flow_results)/5_2_route.odb $(flow_results)/5_3_fillcell.odb \
+	    $(flow_results)/5_route.odb $(flow_results)/5_route.sdc
+	$(flow_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Metal fill, the final report with its netlist and parasitics, and GDS.
+$(flow_stamps)/finish.done: $(flow_stamps)/route.done
+	rm -f $(flow_results)/6_*
+	$(flow_orfs) do-finish
+	$(flow_orfs) do-gds
+	touch $@
+
+.PHONY: synth floorplan place cts grt route finish check-floorplan check-clocks FORCE
 synth:     $(flow_stamps)/synth.done
 floorplan: $(flow_stamps)/floorplan.done
 place:     $(flow_stamps)/place.done
 cts:       $(flow_stamps)/cts.done
 grt:       $(flow_stamps)/grt.done
+route:     $(flow_stamps)/route.done
+finish:    $(flow_stamps)/finish.done
 
 check-floorplan: $(flow_stamps)/place.done
 	CHECK_PLACED=$(flow_results)/3_place.odb CHECK_FLOORPLAN=$(flow_results)/2_floorplan.odb \

@@ -17,11 +17,12 @@ set ::skew_tolerance 0.150
 # SRAM clock pins are early for the macro access and the wire to the read
 # registers. Carrier C2 output registers are late, since the complex
 # multiply is the long stage of the recurrence. Their paths into C3 lose
-# the same time, so the late target is bounded by the C3 slack.
+# the same time, so the late target is bounded by the C3 slack. At 0.50 ns
+# C3 held the worst path after the tree, and at 0.30 ns it no longer did.
 #   group         sinks        instances                  slow    fast
 set ::skew_groups {
     sram_clock    macro        *                          -1.00   -0.52
-    carrier_c2    register     *.u_carrier.derotated_*     0.50    0.26
+    carrier_c2    register     *.u_carrier.derotated_*     0.25    0.13
 }
 
 # ----------------------------------------------------------------------------

@@ -149,6 +149,38 @@ foreach clock {clk_core clk_sample clk_ring} {
 set ::skew_clock clk_core
 
 # ----------------------------------------------------------------------------
+# Port register latency
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the port registers, so
+# that arrival is handed over, per corner, as the latency to which the chip
+# balances the neighbouring block's clock.
+foreach {interface clock ports direction} {
+    east_out   clk_core   {eq_sym_*}      output
+    east_in    clk_core   {eq_corr_*}     input
+    sample_in  clk_sample {sample_data*}  input
+    ring_in    clk_ring   {ring_in_*}     input
+    ring_out   clk_ring   {ring_out_*}    output
+} {
+    set ::skew_clock $clock
+    if {$direction eq "input"} {
+        set cells [all_fanout -from [get_ports $ports] -endpoints_only -only_cells]
+    } else {
+        set cells [all_fanin -to [get_ports $ports] -startpoints_only -only_cells]
+    }
+    set pins {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        if {[lsearch -exact $cells [$pin instance]] >= 0} { lappend pins $pin }
+    }
+    if {![llength $pins]} { give_up "no $clock register at the $interface ports" }
+    foreach corner {slow fast} {
+        if {[catch {mean_arrival $pins $corner} mean]} { give_up $mean }
+        puts [format "INFO  %-28s %3d registers  mean arrival %.3f ns" "latency $interface $corner" [llength $pins] $mean]
+    }
+}
+set ::skew_clock clk_core
+
+# ----------------------------------------------------------------------------
 # Clock gate fanout
 # ----------------------------------------------------------------------------
 
