@@ -155,6 +155,39 @@ set ::skew_clock clk_core
 # Port budgets count from the mean clock arrival at the port registers, so
 # that arrival is handed over, per corner, as the latency to which the chip
 # balances the neighbouring block's clock.
+# Registers are found from each port through at most four cells of logic,
+# such as the buffers, hold cells and the FIFO's write multiplexers.
+proc port_registers {pattern direction} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set nets [list [$bterm getNet]]
+        for {set depth 0} {$depth <= 4 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                if {$net eq "NULL"} continue
+                foreach iterm [$net getITerms] {
+                    set wanted [expr {$direction eq "input" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+                    if {!$wanted} continue
+                    set inst   [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[regexp {^sg13g2_s?df} [$master getName]]} {
+                        dict set found [$inst getName] 1
+                    } elseif {![$master isBlock]} {
+                        foreach other [$inst getITerms] {
+                            set onward [expr {$direction eq "input" ? [$other isOutputSignal] : [$other isInputSignal]}]
+                            if {$onward} { lappend next [$other getNet] }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return [dict keys $found]
+}
+
 foreach {interface clock ports direction} {
     east_out   clk_core   {eq_sym_*}      output
     east_in    clk_core   {eq_corr_*}     input
@@ -163,14 +196,11 @@ foreach {interface clock ports direction} {
     ring_out   clk_ring   {ring_out_*}    output
 } {
     set ::skew_clock $clock
-    if {$direction eq "input"} {
-        set cells [all_fanout -from [get_ports $ports] -endpoints_only -only_cells]
-    } else {
-        set cells [all_fanin -to [get_ports $ports] -startpoints_only -only_cells]
-    }
+    set names [port_registers $ports $direction]
     set pins {}
     foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
-        if {[lsearch -exact $cells [$pin instance]] >= 0} { lappend pins $pin }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[lsearch -exact $names [$inst getName]] >= 0} { lappend pins $pin }
     }
     if {![llength $pins]} { give_up "no $clock register at the $interface ports" }
     foreach corner {slow fast} {
