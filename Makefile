@@ -113,13 +113,13 @@ handoff: finish
 # Layout picture for the README
 # ----------------------------------------------------------------------------
 
-PICTURE_STAGE ?= 3_place
+PICTURE_STAGE ?= 6_final
 
-picture: place
+picture: finish
 	mkdir -p build/pictures
 	PICTURE_DB=$(flow_results)/$(PICTURE_STAGE).odb PICTURE_BOXES=build/pictures/$(PICTURE_STAGE).boxes \
 	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > build/pictures/$(PICTURE_STAGE).log
-	$(PYTHON) scripts/layout_picture.py build/pictures/$(PICTURE_STAGE).boxes doc/figures/hssync_placed.png
+	$(PYTHON) scripts/layout_picture.py build/pictures/$(PICTURE_STAGE).boxes doc/figures/hssync_layout.png
 
 clean:
 	rm -rf build/flow build/signoff

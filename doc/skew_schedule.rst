@@ -1,0 +1,105 @@
+==========================================
+Huangshan-SYNC skew schedule
+==========================================
+
+.. sectnum::
+   :depth: 1
+
+Offsets
+=======
+
+Two groups of clk_core sinks are clocked apart from the other registers on
+purpose. An offset is the mean clock arrival at a group's pins less the mean
+arrival at the unscheduled clk_core registers, positive when late. Offsets
+are built from clock buffers, whose delay scales with the corner, so each
+group has a target at the slow corner (1.08 V, 125 C) and one at the fast
+corner (1.32 V, -40 C), and each is met within 150 ps at its own corner.
+
+The groups, their reasons and their targets are listed below.
+
+.. table:: Table 1. Scheduled offsets
+
+   ==================  =====  ==========  ==========  ===========================================
+   Group               Sinks  Slow        Fast        Reason
+   ==================  =====  ==========  ==========  ===========================================
+   sram_clock          4      -1.00 ns    -0.52 ns    SRAM read access (6.38 to 6.69 ns at slow)
+                                                      plus the wire to the read registers; the
+                                                      early clock also covers the SRAM input
+                                                      hold of up to 0.91 ns
+   carrier_c2          24     +0.25 ns    +0.13 ns    the 10 x 10 complex multiply is the long
+                                                      stage of the four-cycle carrier recurrence;
+                                                      C3 gives up the same time
+   ==================  =====  ==========  ==========  ===========================================
+
+The sram_clock group holds the A_CLK pins of the four accumulator SRAMs
+(``u_engine0.g_bank[*].u_ram.u_sram``). The carrier_c2 group holds the C2
+output registers of the carrier loop (``u_engine0.u_carrier.derotated_*``:
+valid, channel, on-time flag, I and Q).
+
+The C2 target was first 0.50 ns at slow, as planned. The first clock tree
+showed that C3, which slices and forms the phase error from the C2 outputs,
+cannot give up 0.50 ns: the path from ``derotated_i`` to ``c3_slicer`` was
+then the worst in the block at -1.01 ns on global-route estimates (run R6),
+and at 0.30 ns the worst path moved elsewhere (run R7). The target was
+therefore set from placed timing to 0.25 ns at slow, within the 0.37 ns that
+C3 showed after placement in run R9, and to 0.13 ns at fast in the same
+ratio as the SRAM group.
+
+No other register carries an offset. Registers on port paths in particular
+are left at the mean arrival, from which the port budgets count. The
+clk_sample and clk_ring trees have no offsets.
+
+Construction
+============
+
+The tree is built by the clock-tree step with clusters of at most eight
+sinks. The schedule is then applied by ``flow/cts.tcl`` with the groups of
+``flow/skew_schedule.tcl``. A leaf net of a late group that arrives too late
+is moved to a higher tap of the tree, and a chain of clock buffers is then
+added ahead of each leaf net or SRAM clock pin, one buffer at a time, for as
+long as each buffer brings the branch nearer its targets at both corners.
+Setup and hold are repaired afterwards against the built tree. The hold
+buffers that the offsets call for at the fast corner stay under 8% of the
+standard-cell area.
+
+Results
+=======
+
+``scripts/check_clock_tree.tcl`` measures each group against its target at
+its own corner, and the skew beyond the offsets, on the routed database with
+the sign-off tool's extracted parasitics. The results are listed below.
+
+.. table:: Table 2. Offsets, targets and results
+
+   ==================  ======  ==========  ==================  ==================
+   Group               Corner  Target      Global route (R9)   Routed (R9)
+   ==================  ======  ==========  ==================  ==================
+   sram_clock          slow    -1.00 ns    -1.056 ns           —
+   sram_clock          fast    -0.52 ns    -0.479 ns           —
+   carrier_c2          slow    +0.25 ns    +0.264 ns           —
+   carrier_c2          fast    +0.13 ns    +0.107 ns           —
+   ==================  ======  ==========  ==================  ==================
+
+Each figure is the group's mean offset. The worst single sink missed its
+target by at most 0.075 ns at global route.
+
+Port-register latency
+=====================
+
+Port budgets count from the mean clock arrival at the port registers. The
+chip balances the clock of each neighbouring block to these arrivals, which
+are listed below for each corner.
+
+.. table:: Table 3. Mean clock arrival at the port registers
+
+   ==================  ==========  =========  ==================  ==================
+   Interface           Clock       Registers  Slow                Fast
+   ==================  ==========  =========  ==================  ==================
+   east outputs        clk_core    24         1.946 ns (R9 GR)    0.973 ns (R9 GR)
+   east inputs         clk_core    11         1.940 ns (R9 GR)    0.970 ns (R9 GR)
+   sample inputs       clk_sample  640        0.807 ns (R9 GR)    0.369 ns (R9 GR)
+   ring inputs         clk_ring    39         0.444 ns (R9 GR)    0.206 ns (R9 GR)
+   ring outputs        clk_ring    9          0.444 ns (R9 GR)    0.207 ns (R9 GR)
+   ==================  ==========  =========  ==================  ==================
+
+GR marks a figure on global-route estimates.
