@@ -74,8 +74,8 @@ signoff-run:
 
 signoff-scripts: check-floorplan four-state
 	$(MAKE) check-clocks CHECK_STAGE=6_final \
-	    CHECK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow.spef \
-	    CHECK_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast.spef
+	    CHECK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
+	    CHECK_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) scan-shift NETLIST=$(final_netlist)
 
 # ----------------------------------------------------------------------------

@@ -118,7 +118,31 @@ $(flow_stamps)/finish.done: $(flow_stamps)/route.done
 	$(flow_orfs) do-gds
 	touch $@
 
-.PHONY: synth floorplan place cts grt route finish check-floorplan check-clocks FORCE
+# ECO on the routed design, written as a variant of its own that the final
+# report and GDS steps then take up.
+eco_results := $(flow_work)/results/ihp-sg13g2/hssync/eco
+eco_reports := $(flow_work)/reports/ihp-sg13g2/hssync/eco
+eco_orfs     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(flow_orfs))
+
+$(flow_stamps)/eco.sum: FORCE
+	@mkdir -p $(@D)
+	@cat flow/eco.tcl | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(flow_stamps)/eco.done: $(flow_stamps)/finish.done $(flow_stamps)/eco.sum
+	rm -rf $(eco_results) $(eco_reports)
+	mkdir -p $(eco_results) $(eco_reports)
+	cp $(flow_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
+	ECO_INPUT=$(flow_results)/6_final.odb ECO_SDC=$(flow_results)/6_final.sdc \
+	    ECO_SPEF=$(flow_results)/6_final.spef ECO_OUTPUT=$(eco_results)/6_1_fill.odb \
+	    ECO_REPORTS=$(eco_reports) \
+	    $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(eco_results)/6_1_fill.odb
+	$(eco_orfs) do-6_report
+	$(eco_orfs) do-gds
+	touch $@
+
+.PHONY: synth floorplan place cts grt route finish eco check-floorplan check-clocks FORCE
 synth:     $(flow_stamps)/synth.done
 floorplan: $(flow_stamps)/floorplan.done
 place:     $(flow_stamps)/place.done
@@ -126,6 +150,7 @@ cts:       $(flow_stamps)/cts.done
 grt:       $(flow_stamps)/grt.done
 route:     $(flow_stamps)/route.done
 finish:    $(flow_stamps)/finish.done
+eco:       $(flow_stamps)/eco.done
 
 check-floorplan: $(flow_stamps)/place.done
 	CHECK_PLACED=$(flow_results)/3_place.odb CHECK_FLOORPLAN=$(flow_results)/2_floorplan.odb \

@@ -1,0 +1,166 @@
+# ============================================================================
+# eco.tcl                            Port buffers and SRAM input slew
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Routed design with its extracted parasitics
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(ECO_INPUT)
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate|antenna|tie)} [[$inst getMaster] getName]]
+}
+
+# SRAM inputs whose slew at slow comes within 16% of the macro's limit
+# (0.595 ns after sign-off's margin) get a buffer beside the pin, which then
+# drives only the pin and its antenna diode. The flow's extraction is
+# nominal, and sign-off's slow corner has 12% more capacitance.
+set slew_threshold 0.50
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        if {$slew > $slew_threshold} {
+            lappend sram_pins $iterm
+            puts [format "ECO slew  %-48s %.3f ns" [$iterm getName] $slew]
+        }
+    }
+}
+
+# Ports that meet logic directly get a buffer. Stitching connects the scan
+# ports to the chain ends after the flow has buffered the other ports.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        if {![is_buffer [$iterm getInst]]} {
+            lappend port_nets $bterm
+            puts "ECO port  [$bterm getName]"
+            break
+        }
+    }
+}
+
+# Fillers are taken out, and placed cells are locked so that legalization
+# moves only the new buffers.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2        0.65
+set_global_routing_layer_adjustment Metal3        0.50
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
+
+set serial 0
+set touched {}
+proc new_buffer {master x y} {
+    global block db serial
+    set inst [odb::dbInst_create $block [$db findMaster $master] "eco_buf_$serial"]
+    set net  [odb::dbNet_create $block "eco_net_$serial"]
+    incr serial
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return [list $inst $net]
+}
+
+# Buffer beside each slow SRAM pin, taking the pin and its diodes
+foreach iterm $sram_pins {
+    set old [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    lassign [new_buffer sg13g2_buf_4 $x $y] inst net
+    foreach load [$old getITerms] {
+        if {$load ne $iterm} {
+            if {![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} continue
+            lassign [$load getAvgXY] found load_x load_y
+            if {abs($load_x - $x) + abs($load_y - $y) > 20 * $dbu} continue
+        }
+        $load disconnect
+        $load connect $net
+    }
+    [$inst findITerm A] connect $old
+    [$inst findITerm X] connect $net
+    lappend touched $old $net
+}
+
+# Buffer beside each port that meets logic
+foreach bterm $port_nets {
+    set old [$bterm getNet]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [new_buffer sg13g2_buf_2 $x $y] inst net
+    if {[$bterm getIoType] eq "INPUT"} {
+        # Diodes go with the loads they were placed for, since one left on the
+        # port's net keeps its long wire there.
+        foreach load [$old getITerms] {
+            $load disconnect
+            $load connect $net
+        }
+        [$inst findITerm A] connect $old
+        [$inst findITerm X] connect $net
+    } else {
+        $bterm disconnect
+        $bterm connect $net
+        [$inst findITerm A] connect $old
+        [$inst findITerm X] connect $net
+    }
+    lappend touched $old $net
+}
+puts "ECO buffers: $serial ([llength $sram_pins] SRAM pins, [llength $port_nets] ports)"
+
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed routing, antennas and fill
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(ECO_OUTPUT)
