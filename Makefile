@@ -61,9 +61,9 @@ ci-flow: place check-floorplan early
 # Every stage to GDS, the sign-off run and the project's own checks. The
 # checks run even when sign-off fails, and the target fails if either does.
 SIGNOFF_OUT   := build/signoff/full
-final_netlist := $(flow_results)/6_final.v
+final_netlist := $(eco_results)/6_final.v
 
-signoff: finish
+signoff: eco
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k signoff-scripts || status=1; \
@@ -73,7 +73,7 @@ signoff-run:
 	signoff run $(CONFIG) -j $(CORES) --out $(SIGNOFF_OUT)
 
 signoff-scripts: check-floorplan four-state
-	$(MAKE) check-clocks CHECK_STAGE=6_final \
+	$(MAKE) check-clocks CHECK_DB=$(eco_results)/6_final.odb \
 	    CHECK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
 	    CHECK_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) scan-shift NETLIST=$(final_netlist)
@@ -98,13 +98,13 @@ four-state:
 # corners loaded the fast view takes the slow corner's clock-to-output.
 HANDOFF := build/handoff
 
-handoff: finish
+handoff: eco
 	mkdir -p $(HANDOFF)
 	for corner in slow typ fast; do \
-	    $(flow_orfs) do-generate_abstract CORNERS=$$corner || exit 1; \
-	    cp $(flow_results)/hssync_$$corner.lib $(HANDOFF)/hssync_$$corner.lib || exit 1; \
+	    $(eco_orfs) do-generate_abstract CORNERS=$$corner || exit 1; \
+	    cp $(eco_results)/hssync_$$corner.lib $(HANDOFF)/hssync_$$corner.lib || exit 1; \
 	done
-	cp $(flow_results)/hssync.lef $(flow_results)/6_final.gds $(final_netlist) $(HANDOFF)/
+	cp $(eco_results)/hssync.lef $(eco_results)/6_final.gds $(final_netlist) $(HANDOFF)/
 	cp constraints/hssync_common.sdc constraints/hssync_func.sdc constraints/hssync_shift.sdc $(HANDOFF)/
 	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF)/
 	cp doc/skew_schedule.rst $(HANDOFF)/
@@ -115,9 +115,9 @@ handoff: finish
 
 PICTURE_STAGE ?= 6_final
 
-picture: finish
+picture: eco
 	mkdir -p build/pictures
-	PICTURE_DB=$(flow_results)/$(PICTURE_STAGE).odb PICTURE_BOXES=build/pictures/$(PICTURE_STAGE).boxes \
+	PICTURE_DB=$(eco_results)/$(PICTURE_STAGE).odb PICTURE_BOXES=build/pictures/$(PICTURE_STAGE).boxes \
 	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > build/pictures/$(PICTURE_STAGE).log
 	$(PYTHON) scripts/layout_picture.py build/pictures/$(PICTURE_STAGE).boxes doc/figures/hssync_layout.png
 

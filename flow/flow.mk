@@ -160,10 +160,12 @@ check-floorplan: $(flow_stamps)/place.done
 # database is not rebuilt here, and a missing one fails the check.
 CHECK_STAGE ?= 5_1_grt
 
+CHECK_DB ?= $(flow_results)/$(CHECK_STAGE).odb
+
 check-clocks:
-	CHECK_DB=$(flow_results)/$(CHECK_STAGE).odb $(flow_orfs) run \
+	CHECK_DB=$(CHECK_DB) $(flow_orfs) run \
 	    RUN_SCRIPT=$(abspath scripts/check_clock_tree.tcl) RUN_LOG_NAME_STEM=check_clock_tree
-	CHECK_DB=$(flow_results)/$(CHECK_STAGE).odb $(flow_orfs) run \
+	CHECK_DB=$(CHECK_DB) $(flow_orfs) run \
 	    RUN_SCRIPT=$(abspath scripts/check_hold_buffers.tcl) RUN_LOG_NAME_STEM=check_hold_buffers
 
 FORCE:
