@@ -55,6 +55,7 @@ ci:
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/function
+	$(MAKE) four-state
 
 ci-flow: place check-floorplan early
 

@@ -71,17 +71,39 @@ the sign-off tool's extracted parasitics. The results are listed below.
 
 .. table:: Table 2. Offsets, targets and results
 
-   ==================  ======  ==========  ==================  ==================
-   Group               Corner  Target      Global route (R9)   Routed (R9)
-   ==================  ======  ==========  ==================  ==================
-   sram_clock          slow    -1.00 ns    -1.056 ns           —
-   sram_clock          fast    -0.52 ns    -0.479 ns           —
-   carrier_c2          slow    +0.25 ns    +0.264 ns           —
-   carrier_c2          fast    +0.13 ns    +0.107 ns           —
-   ==================  ======  ==========  ==================  ==================
+   ==================  ======  ==========  ==================  ==================  ==========
+   Group               Corner  Target      Global route (R9)   Routed (E2)         Worst sink
+   ==================  ======  ==========  ==================  ==================  ==========
+   sram_clock          slow    -1.00 ns    -1.056 ns           -1.015 ns           -0.044 ns
+   sram_clock          fast    -0.52 ns    -0.479 ns           -0.450 ns           +0.085 ns
+   carrier_c2          slow    +0.25 ns    +0.264 ns           +0.262 ns           +0.039 ns
+   carrier_c2          fast    +0.13 ns    +0.107 ns           +0.107 ns           -0.035 ns
+   ==================  ======  ==========  ==================  ==================  ==========
 
-Each figure is the group's mean offset. The worst single sink missed its
-target by at most 0.075 ns at global route.
+Each result is the group's mean offset, and the last column is the worst
+single sink's distance from its target on the routed design, within the
+150 ps tolerance at both corners. The routed figures use the sign-off
+tool's extracted parasitics of run E2 (the ECO of R9, which touched no
+clock net).
+
+The rest of the tree on the routed design is listed below.
+
+.. table:: Table 3. Insertion delay and skew, routed (E2)
+
+   ==========  ======  ==================  ==========================
+   Clock       Corner  Insertion, latest   Skew beyond the offsets
+   ==========  ======  ==================  ==========================
+   clk_core    slow    2.088 ns            0.414 ns over 4,835 sinks
+   clk_core    fast    0.923 ns            0.179 ns
+   clk_sample  slow    0.796 ns            0.154 ns over 710 sinks
+   clk_sample  fast    0.356 ns            0.070 ns
+   clk_ring    slow    0.416 ns            0.007 ns over 98 sinks
+   clk_ring    fast    0.184 ns            0.007 ns
+   ==========  ======  ==================  ==========================
+
+The limits are 2.7 ns of clk_core insertion delay and 0.6 ns of skew beyond
+the offsets. The hold buffers that the flow added cover 0.70% of the
+standard-cell area (318 cells, 5,193 um2), under the limit of 8%.
 
 Port-register latency
 =====================
@@ -90,16 +112,18 @@ Port budgets count from the mean clock arrival at the port registers. The
 chip balances the clock of each neighbouring block to these arrivals, which
 are listed below for each corner.
 
-.. table:: Table 3. Mean clock arrival at the port registers
+.. table:: Table 4. Mean clock arrival at the port registers, routed (E2)
 
-   ==================  ==========  =========  ==================  ==================
-   Interface           Clock       Registers  Slow                Fast
-   ==================  ==========  =========  ==================  ==================
-   east outputs        clk_core    24         1.946 ns (R9 GR)    0.973 ns (R9 GR)
-   east inputs         clk_core    11         1.940 ns (R9 GR)    0.970 ns (R9 GR)
-   sample inputs       clk_sample  640        0.807 ns (R9 GR)    0.369 ns (R9 GR)
-   ring inputs         clk_ring    39         0.444 ns (R9 GR)    0.206 ns (R9 GR)
-   ring outputs        clk_ring    9          0.444 ns (R9 GR)    0.207 ns (R9 GR)
-   ==================  ==========  =========  ==================  ==================
+   ==================  ==========  =========  ==========  ==========
+   Interface           Clock       Registers  Slow        Fast
+   ==================  ==========  =========  ==========  ==========
+   east outputs        clk_core    24         1.761 ns    0.785 ns
+   east inputs         clk_core    11         1.763 ns    0.786 ns
+   sample inputs       clk_sample  640        0.767 ns    0.339 ns
+   ring inputs         clk_ring    39         0.413 ns    0.182 ns
+   ring outputs        clk_ring    9          0.414 ns    0.184 ns
+   ==================  ==========  =========  ==========  ==========
 
-GR marks a figure on global-route estimates.
+The east-port budgets of 5.417 ns outside and 2.67 ns inside the block count
+from these arrivals. The equalizer's clock must arrive at its registers with
+the same latency at each corner, within the chip's own skew allowance.

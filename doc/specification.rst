@@ -895,12 +895,15 @@ and is checked at that corner (DR-10). The targets are listed below.
    ================================  ==========  ==========  ===============================================
    Group                             Slow        Fast        Reason
    ================================  ==========  ==========  ===============================================
-   SRAM clock pins                   -1.0 ns     -0.52 ns    SRAM access plus wire to the read registers
-   Carrier C2 output registers       +0.5 ns     +0.26 ns    complex multiply, the long stage of C1 to C4
+   SRAM clock pins                   -1.00 ns    -0.52 ns    SRAM access plus wire to the read registers
+   Carrier C2 output registers       +0.25 ns    +0.13 ns    complex multiply, the long stage of C1 to C4
    ================================  ==========  ==========  ===============================================
 
-A negative offset is an earlier clock. The final targets are set from placed
-timing and recorded with the routed results in section 9. Each offset moves
+A negative offset is an earlier clock. The targets were set from placed
+timing. The C2 target was first +0.5 ns, but C3 cannot give up that much,
+and +0.25 ns lies within the 0.37 ns that C3 has after placement. The skew
+schedule document records each offset with its reason, target and routed
+result. Each offset moves
 hold onto the short paths beside it at the fast corner, into the late C2
 registers and out of the early SRAMs, scan paths among them. These are
 mended at the fast corner with hold buffers, under 8% of the standard-cell
@@ -931,7 +934,7 @@ SRAM read path
 
 Carrier recurrence
    The 10 x 10 complex multiply of C2 takes about 5.8 ns at slow with OCV
-   against 8.08 ns. The C2 output registers clocked 0.5 ns late give C2 the
+   against 8.08 ns. The C2 output registers clocked 0.25 ns late give C2 the
    margin and take it from C3, which slices and forms the phase error from
    registered values. The whole recurrence is 4 x 8.333 = 33.3 ns, one slot of
    the channel, and no stage may be added.
@@ -1044,6 +1047,9 @@ LVS.
 Results
 =======
 
+The RTL is frozen at commit ``ab994c0``. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and is recorded with it.
+
 The figures below are filled in from synthesis, placement, routing and
 sign-off, each from the run named beside it (the runs are recorded with the
 design's run table). Setup after placement is read with ideal clocks. A dash
@@ -1055,19 +1061,19 @@ marks a figure that has not been measured yet.
    Item                                  Target                               Result
    ====================================  ===================================  ===============================
    ENGINES chosen                        nearest 33,000 cells                 1 (R1, R2)
-   Logic cells after synthesis           about 33,000, at most 66,000         30,309 (R2)
-   Core outline                          about 1.5:1 at 53%                   1,647.4 x 1,096.2 um, 1.503:1 (R5)
-   Utilization at floorplan              53%                                  53.3% (R5)
-   Setup WNS, slow, func                 0 ns or more                         +0.022 ns placed (R5), -1.013 ns at global route (R6)
-   Hold WNS, slow and fast               0 ns or more                         +0.215 / +0.049 ns at global route (R6)
-   clk_core insertion delay              at most 2.7 ns                       2.592 ns at global route (R6)
-   Skew beyond offsets                   at most 0.6 ns                       0.297 ns at global route (R6)
-   SRAM offset, slow / fast              -1.0 / -0.52 ns within 150 ps        -0.997 / -0.446 ns at global route (R6)
-   C2 offset, slow / fast                +0.5 / +0.26 ns within 150 ps        +0.578 / +0.254 ns at global route (R6)
-   Hold buffers                          under 8% of standard-cell area       0.17% (R6)
-   Static IR drop, VDD / VSS             at most 3% each                      —
+   Logic cells after synthesis           about 33,000, at most 66,000         30,309 (R2), 32,643 (R9)
+   Core outline                          about 1.5:1 at 53%                   1,619.0 x 1,077.3 um, 1.503:1 (R9)
+   Utilization at floorplan              53%                                  53.3% (R9)
+   Setup WNS, slow, both modes           0 ns or more                         +0.085 ns routed (E2)
+   Hold WNS, slow and fast, both modes   0 ns or more                         +0.028 ns routed (E2)
+   clk_core insertion delay              at most 2.7 ns                       2.088 ns routed (E2)
+   Skew beyond offsets                   at most 0.6 ns                       0.414 ns routed (E2)
+   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -1.015 / -0.450 ns routed (E2)
+   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.262 / +0.107 ns routed (E2)
+   Hold buffers                          under 8% of standard-cell area       0.70% (E2)
+   Static IR drop, VDD / VSS             at most 3% each                      0.05% / 0.06% (E2)
    Lowest channel rate                   at least 10,750 ksymbol/s            10,762 ksymbol/s (workload)
-   DRC, LVS                              clean                                —
+   DRC, LVS                              clean                                clean (E2)
    ====================================  ===================================  ===============================
 
 References

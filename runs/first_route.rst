@@ -93,8 +93,43 @@ antenna rule (ratio 728 on Metal3): its diode from the flow's repair had been
 left on the port's net, far from the port, and kept a long wire there. E2
 moves the diodes with the loads.
 
+Whole sign-off run of E2
+========================
+
+``signoff run signoff/hssync.toml -j 8 --record`` on E2, from a checkout of
+commit ``53e3d77`` beside the project, took 48 minutes (DRC 48 of them)
+and ended::
+
+   PASS  slack        39 of 39 items passed, 356 s
+   PASS  electrical   19 of 19 items passed, 355 s
+   PASS  antenna      1 of 1 items passed, 148 s
+   PASS  drc          3 of 3 items passed, 2864 s
+   PASS  lvs          10 of 10 items passed, 773 s
+   PASS  mutants      2 of 2 items passed, 1114 s
+   figures: ... setup_slack_ns=0.085425 hold_slack_ns=0.028482 ...
+   SIGNOFF PASS hssync: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock was not reachable from that checkout and was compared from the
+project's own checkout afterwards (``PASS lock 2 of 2``). The figures are
+in ``runs/signoff.csv``.
+
+.. table:: Table 2. R9 against E2 in sign-off
+
+   ==========================  ==================  ==================
+   Item                        R9                  E2
+   ==========================  ==================  ==================
+   Structure, crossings        failed              passed
+   SRAM input slew, slow       8 pins over         passed
+   Port buffers                15 ports            passed
+   Antennas                    passed              passed
+   Setup, worst                +0.085 ns           +0.085 ns
+   Hold, worst                 +0.026 ns           +0.028 ns
+   ==========================  ==================  ==================
+
 Not done
 ========
 
 The bench's new directed steps were not settled when R9 was signed off, so
 its bench, gate-level and mutant lines do not stand for the committed bench.
+DRC did not check metal density ("density was not checked"), and the flow
+inserts no metal fill.

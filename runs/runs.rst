@@ -19,4 +19,8 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    R5    2026-12-20  placement     +0.022      0.000      -         -           -      696,098     first_placement.rst (pilot acquisition RTL)
    R6    2026-12-20  global route  -1.013      -51.7      +0.049    0           -      791,029     first_clock_tree.rst (schedule 0.50 ns on C2)
    R7    2026-12-20  global route  -0.681      -          -         -           -      -           first_clock_tree.rst (trial, C2 at 0.30 ns)
+   R8    2026-12-20  placement     +0.103      0.000      -         -           -      650,577     first_route.rst (trial, ABC area script)
+   R9    2026-12-20  routed        +0.085      0.000      +0.026    0           0      746,386     first_route.rst (first whole sign-off run)
+   E1    2026-12-20  ECO           +0.085      0.000      +0.028    -           0      -           first_route.rst (one antenna miss)
+   E2    2026-12-20  ECO           +0.085      0.000      +0.028    -           0      746,771     first_route.rst, signoff.csv
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
