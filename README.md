@@ -103,5 +103,9 @@ Open:
 - The static IR drop is computed with ideal supplies over the TopMetal1 pins,
   not with the chip's bumps.
 - DRC did not check metal density, and the flow inserts no metal fill.
-- The directed tests of the second review of the plan are not all in the
-  bench yet.
+- The directed tests of the second review of the plan are not in the bench
+  yet. Working through them showed a weakness of segment lock: after a sample
+  reset while the broadcast goes on, lock can be declared one symbol before the
+  sync peak, or for up to four segments on a data position, since lock follows
+  K wins that may each be a neighbour of the candidate while the accumulators
+  are still small after the clear. The model behaves the same. It is not fixed.
