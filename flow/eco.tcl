@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl                            Port buffers and SRAM input slew
+# eco.tcl                  Setup repair, port buffers and SRAM input slew
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -15,13 +15,49 @@ foreach corner {slow fast} {
 read_db $::env(ECO_INPUT)
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
+
+# Parasitics from flow/eco_extract.tcl, as sign-off extracts them
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_REPORTS)/eco_$corner.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2        0.65
+set_global_routing_layer_adjustment Metal3        0.50
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
+remove_fillers
+
+# Cells that the repair adds or resizes are legalized with the new buffers
+# below, and their nets are routed again.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin 0.03 -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
+report_worst_slack -max
+report_worst_slack -min
+
+set repaired {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend repaired $inst
+    }
+}
+puts "ECO repair: [llength $repaired] cells added or resized"
 
 # ----------------------------------------------------------------------------
 # Edits
@@ -33,8 +69,7 @@ proc is_buffer {inst} {
 
 # SRAM inputs whose slew at slow comes within 16% of the macro's limit
 # (0.595 ns after sign-off's margin) get a buffer beside the pin, which then
-# drives only the pin and its antenna diode. The flow's extraction is
-# nominal, and sign-off's slow corner has 12% more capacitance.
+# drives only the pin and its antenna diode.
 set slew_threshold 0.50
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -64,25 +99,24 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Fillers are taken out, and placed cells are locked so that legalization
-# moves only the new buffers.
-remove_fillers
+# Placed cells are locked so that legalization moves only the new and
+# resized cells.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $repaired} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2        0.65
-set_global_routing_layer_adjustment Metal3        0.50
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -start_incremental
-
 set serial 0
 set touched {}
+foreach inst $repaired {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
+    }
+}
 proc new_buffer {master x y} {
     global block db serial
     set inst [odb::dbInst_create $block [$db findMaster $master] "eco_buf_$serial"]
@@ -142,7 +176,7 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
-foreach net $touched {
+foreach net [lsort -unique $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }

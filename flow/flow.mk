@@ -126,15 +126,17 @@ eco_orfs     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(flow_orfs
 
 $(flow_stamps)/eco.sum: FORCE
 	@mkdir -p $(@D)
-	@cat flow/eco.tcl | sha256sum > $@.new
+	@cat flow/eco_extract.tcl flow/eco.tcl | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(flow_stamps)/eco.done: $(flow_stamps)/finish.done $(flow_stamps)/eco.sum
 	rm -rf $(eco_results) $(eco_reports)
 	mkdir -p $(eco_results) $(eco_reports)
 	cp $(flow_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
+	ECO_INPUT=$(flow_results)/6_final.odb ECO_REPORTS=$(eco_reports) \
+	    $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=6_0_extract
 	ECO_INPUT=$(flow_results)/6_final.odb ECO_SDC=$(flow_results)/6_final.sdc \
-	    ECO_SPEF=$(flow_results)/6_final.spef ECO_OUTPUT=$(eco_results)/6_1_fill.odb \
+	    ECO_OUTPUT=$(eco_results)/6_1_fill.odb \
 	    ECO_REPORTS=$(eco_reports) \
 	    $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(eco_results)/6_1_fill.odb
