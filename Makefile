@@ -24,6 +24,8 @@ vectors:
 model:
 	$(PYTHON) model/check_lock_detector.py
 	$(PYTHON) model/check_accumulator.py
+	$(PYTHON) model/check_segment_lock.py
+	$(PYTHON) model/check_segment_lock.py --starts 96 --silent-ms 0.7
 
 # ----------------------------------------------------------------------------
 # Function

@@ -12,7 +12,8 @@ The plan of Huangshan-SYNC was worked through concrete cases before design
 work began: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Thirteen faults were shown, each with a failing case, and the plan
-was fixed for every one. The findings against the plan and their disposition
+was fixed for every one. A second review of the plan worked through five more
+cases (DR-14 to DR-18). The findings against the plan and their disposition
 are listed below, with the testbench run, model check, flow check or
 sign-off check that covers each.
 
@@ -166,6 +167,99 @@ sign-off check that covers each.
        channels and keep-outs), which accepts either value of ENGINES.
        ENGINES = 1 is the chosen value, so the two rows of two are the
        built floorplan.
+   * - DR-14
+     - high
+     - A carrier loop sent back to acquisition can relock half a turn off.
+       Segment lock holds through the disturbance, because the accumulators
+       use the correlation magnitude, so no angle seed follows. A
+       decision-directed detector is stable at 0 and 180 degrees. At 180
+       degrees a signed running mean of the in-phase part settles at -1.25
+       level units, the slicer then sees eight clean levels, and the lock
+       detector takes the loop to tracking with every symbol negated.
+     - Acquisition uses the pilot term alone, which has one stable point at
+       0 degrees, and the pilot weight makes 180 degrees unstable in
+       tracking. The pilot estimate comes from the mean of ``|I - pilot|``,
+       which has no sign. The polarity check runs while segment lock holds,
+       in either gear, and gives a half turn after three segments with a
+       negative CI at the peak.
+     - Run polarity, half_turn set: a half-turn step in tracking after the
+       seeds, with the default loss rule. Every channel leaves tracking and
+       returns on the pilot alone (no flip), segment starts stay 832 apart,
+       every symbol is exact and the pilot lies within 20 degrees at the
+       end. The polarity set covers a flip in tracking.
+   * - DR-15
+     - medium
+     - A register response and a forwarded packet can need the ring output
+       together. A read to this node, one idle cycle and a packet for a
+       later node leave the read's response ready while that packet is
+       still being forwarded.
+     - The master keeps one access outstanding. A packet that breaks this
+       meets the node's own rule: the response waits for a cycle with
+       input and output idle, a header in the first four cycles of a
+       response is dropped whole, and any other packet is forwarded one
+       cycle later.
+     - Run ring (a read, 1 to 10 idle cycles and packets of 1 to 9 bytes
+       for a later node, both packets whole and apart in the cycles the
+       rule gives). Every run checks that the bench's master sends nothing
+       while one of its requests is outstanding, outside steps that break
+       the rule on purpose.
+   * - DR-16
+     - high
+     - An asynchronous ring reset can write a corrupted configuration value.
+       With a complete write held in the parser, ``ring_rst_n`` falling a
+       few hundred picoseconds before the ``clk_ring`` edge that loads
+       address and data into the handshake can clear some of those bits and
+       load others. The FIFO write pointers under a sample reset have the
+       same exposure.
+     - The ring and sample resets reach the packet parser and the FIFO
+       write enables only through two retiming flip-flops, as a synchronous
+       clear at a clock edge. The handshake registers and the FIFO pointers
+       and storage are cleared by the core reset alone.
+     - Run reset_ring (ring reset 0.3 ns before edges L to L + 3 of a write
+       and 0.3 ns after L + 2, where the handshake loads: the write is done
+       whole exactly when the fall comes after edge L, and no other register
+       changes). Run reset_sample (sample reset 0.3 ns before an edge with
+       samples flowing: at most the words of edges 1 and 2 arrive, and every
+       symbol before the reset is exact). Recovery and removal at the
+       synchronizers are left to sign-off slack and crossings, since a
+       zero-delay simulation shows no metastability.
+   * - DR-17
+     - medium
+     - After a sample reset the segment start can be marked at the old
+       place. Samples stop for 10 us while the broadcast goes on, so the
+       stimulus resumes about 107 symbols later, and a position that stays
+       locked marks the wrong symbols.
+     - A sample reset drops segment lock, counts positions from 0 again,
+       sweeps the SRAM and clears for one whole segment, so
+       ``eq_sym_first`` stays low until segment lock is declared again.
+       Before lock a segment that does not count clears the wins and the
+       settling count. Wins count only after five counting segments in a
+       row, and the same position must then win K counting segments in a
+       row. A data position that leads while the accumulators are still
+       small, or a neighbour that alternates with the peak, therefore no
+       longer gets the lock, as they did at 0.757 ms under the first rule.
+     - Run reset_sample, half_turn set with a 10 us sample reset at 1.200
+       and at 1.204 ms: segment lock again by evaluation 12 on every
+       channel, no start before CHAN_STATUS shows it or before symbol 7,488
+       (evaluation K + 6) after the release, and the first three starts on
+       the sync pattern. Both points pass. Run silence still fails (open).
+       Noise at about the signal power counts as segments, so the settling
+       passes before the signal comes, and channels 1 and 2 lock on a
+       position that the noise left.
+   * - DR-18
+     - medium
+     - Port budgets that do not say from which clock arrival they count can
+       be met in the constraints and missed on the routed block. The clock
+       reaches the east port registers about 1.8 ns after the pin at slow
+       and 0.8 ns at fast, against 2.67 ns inside on those ports, and the
+       chip can only balance its neighbours to an arrival that is stated
+       for each corner.
+     - Every port budget counts from the mean arrival of its clock at the
+       registers behind the ports. Port registers carry no offset and lie
+       within 300 ps of that mean arrival.
+     - Sign-off timing (port budgets and port-register skew) and the
+       per-corner mean arrival at the port registers (Huangshan-SYNC skew
+       schedule, section 4).
 
 Checked and sound
 =================

@@ -351,7 +351,8 @@ to 3.9).
    SEGMENT      7:0     lock threshold         8        a segment counts when the winning value
                                                         has bits 15:8 above the threshold
                 11:8    K                      3        consecutive segments won by one position
-                                                        or its neighbours for segment lock
+                                                        for segment lock, counted after five
+                                                        counting segments in a row
                 15:12   loss segments          4        consecutive missed segments that end
                                                         segment lock
    ===========  ======  =====================  =======  ==============================================

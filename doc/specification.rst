@@ -536,15 +536,37 @@ The correlator keeps the best value and position of the current segment
 from the bank results, the earliest position winning a tie. The on-time
 symbol at position 0 closes the previous segment. The segment counts when
 bits 15:8 of its best value exceed the lock threshold (``SEGMENT[7:0]``,
-default 8, that is a value of at least 2,304). Before lock, a counting
-segment whose winner is the candidate position or one of its two neighbours
-adds a win, any other counting segment restarts the count at one, and the
-winner becomes the candidate. A segment that does not count clears the
-wins. Segment lock is declared at the last winner when the wins reach K
-(``SEGMENT[11:8]``, default 3). A neighbouring winner counts because the
-neighbours of the sync peak are only about 10% below it, so with noise the
-winner can alternate between two adjacent positions and an exact match
-would never reach K.
+default 8, that is a value of at least 2,304).
+
+Before lock, wins are counted only after five counting segments in a row.
+A segment that does not count clears the wins and this settling count, and
+so does a core reset, a sample reset or a loss of segment lock. Until the
+accumulators have built up, after a clear or after a silent input, a data
+position that happened to get one large magnitude can lead for several
+segments while the sync position builds up, and a lock on it would mark data
+as the segment start. Once five counting segments have passed, a counting
+segment won by the candidate position adds a win, any other counting segment
+restarts the count at one, and the winner becomes the candidate. Segment
+lock is declared at the winner when the wins reach K (``SEGMENT[11:8]``,
+default 3), so the same position must win K counting segments in a row.
+After a sample reset the evaluations at the first on-time symbol and at the
+end of the clearing segment never count, so lock comes at the earliest at
+evaluation K + 6.
+
+In 576 model starts (25 dB SNR, level 0.8 to 1.2, carrier offset up to
+30 kHz, up to 20 ppm, any symbol phase, seeds applied) this rule declared no
+lock on a data position and 6 locks one symbol beside the sync peak, against
+22 and 31 with the earlier rule, which counted a neighbour of the candidate
+as a win and had no settling count. The neighbour locks come from the
+timing loop still converging after the start, and the follow rule below
+moves them to the peak.
+
+The settling does not cover noise at about the signal power ahead of the
+signal. Such noise passes the threshold too, so the five counting segments
+pass before the signal arrives, and the largest noise values, which decay by
+only 1/16 a segment, can then win K segments in a row. In 96 model starts
+with 0.7 ms of such noise first, 50 declared lock on a noise position before
+the sync position took over. This is an open weakness of the design.
 
 While lock holds, a counting segment whose winner is the peak is a hit. A
 counting segment won by one of the peak's two neighbours is also a hit, and
@@ -556,10 +578,9 @@ in the loss count acts as 1.
 
 The peak is the position of the last of the four sync symbols. While segment
 lock holds, the on-time symbol at the peak less 3 (modulo 832) is marked as
-the first symbol of its segment (``eq_sym_first``). In the model's stimulus
-(25 dB SNR, level 0.8 to 1.2, any timing phase) segment lock comes after a
-median of 6 to 7 segments, and after 15 segments (1.2 ms) at worst in
-those runs.
+the first symbol of its segment (``eq_sym_first``). In those 576 starts
+segment lock came after a median of 12 segment evaluations (0.93 ms) and
+after 18 (1.39 ms) at worst.
 
 Accumulators
 ------------
@@ -660,7 +681,8 @@ The specification's text sets the following order of acquisition from a
 cold start:
 
 1. Segment lock. Both loops run in acquisition while the accumulators find
-   the sync position, after a median of 6 to 7 segments (about 0.5 ms).
+   the sync position, after a median of 12 segment evaluations (about
+   0.93 ms, section 3.9).
 2. Seeds. The carrier seed follows in the next segment, the timing seed
    after 8 segments.
 3. Carrier acquisition. The carrier loop pulls in on the pilot, with its
@@ -952,12 +974,17 @@ A bit-true reference model of one engine's four channels (``model/``) comes
 before the RTL. It writes the stimulus and the expected symbols and status
 that the testbench reads from ``tests/cases/``. The stimulus is 8-VSB with
 the pilot, 832-symbol segments, carrier frequency and phase offsets,
-symbol-clock offsets, noise and signal levels off nominal. There are five
-vector sets (workload, phases, pull-in, loss and silence). The pull-in set
-puts its channels at the stated limit (+30 kHz on even and -30 kHz on odd
-channels), and the workload set keeps offsets up to +/-50 kHz. The vector
-writer fails when any channel of any set ends without segment lock and
-tracking gear.
+symbol-clock offsets, noise and signal levels off nominal. There are eight
+vector sets (workload, phases, pull-in, loss, silence, polarity, half-turn and
+loss-zero). The pull-in set puts its channels at the stated limit (+30 kHz
+on even and -30 kHz on odd channels), and the workload set keeps offsets up
+to +/-50 kHz. The vector writer fails when any channel of any set ends
+without segment lock and tracking gear, except in the loss-zero set. That
+set runs with a loss count of 0 (``UNLOCK`` 0x0020). The loss limit is then
+0, since a loss count of 0 does not act as 1 as the counts of ``SEGMENT``
+do, so a channel leaves tracking at its first decided symbol after each
+change to it. The writer asks of that set only a change to tracking on every
+channel.
 
 The self-checking testbench (``tb/``) instantiates ``hssync`` once with its
 default of one engine and compares every output symbol bit for bit with the
@@ -966,8 +993,11 @@ model, in order. In every run it also checks the following:
 * The equalizer outputs are 0 in every cycle without a symbol. Each symbol
   comes in the cycle of its slot, and symbols of one channel are at least
   8 cycles apart.
-* Segment starts are 832 symbols apart, or at least two segments apart
-  after a loss of lock, and never come during a sample reset.
+* Segment starts are 832 symbols apart, or 831 or 833 where the peak moves
+  to a neighbour after at least K starts in place. After a loss of lock the
+  next start comes more than (K + 6) x 832 symbols after the last one, and no
+  start comes during a sample reset or before symbol (K + 6) x 832 after its
+  release.
 * The ring output is 0 whenever it is not valid, and every response is
   exact. On a free output byte 0 of an OK response comes in cycle ``L + 7``
   and that of a NOT_READY response in cycle ``L + 4``.
@@ -995,7 +1025,9 @@ The runs are listed below, and together they must finish within 40 seconds.
                  return
    phases        carrier phases over the whole circle, every symbol exact, segment lock on every
                  channel, pilot on the positive in-phase axis (no inverted channel)
-   silence       noise only, then signal, segment lock and tracking on every channel
+   silence       noise alone for 0.7 ms at about the signal power, then signal, every symbol
+                 exact, segment lock and tracking on every channel, and the first three starts
+                 of every segment lock on the sync pattern
    ring          every address read at its default, field masks, writes to read-only and
                  unmapped addresses, long and short runs, forwarding with the hop count one
                  cycle later, foreign responses, minimum gap, a response waiting for a forward,
@@ -1008,7 +1040,11 @@ The runs are listed below, and together they must finish within 40 seconds.
    reset_sample  sample reset alone at three phases of clk_sample in mid-traffic, no symbols
                  and no segment start during it, status back to acquisition, frequency held,
                  no stale sample, samples presented from the first edge after release, sweep
-                 started, segment lock found again
+                 started, segment lock found again, then two 10 us sample resets of the
+                 half_turn set at 1.200 and 1.204 ms with the broadcast going on, segment
+                 lock again by evaluation 18, no segment start before ``CHAN_STATUS`` shows
+                 it or before symbol (K + 6) x 832, and the first three starts on the sync
+                 pattern
    reset_ring    ring reset alone inside a packet whose tail looks like writes, during a write
                  in the handshake (write done, response lost), a packet in the first cycle
                  after release ignored, configuration kept
@@ -1019,9 +1055,14 @@ The runs are listed below, and together they must finish within 40 seconds.
    fifo          sample clock stopped four times in mid-stream with every symbol still exact,
                  sample clock at 40 MHz for 4 us with the sticky overflow flag set and symbols
                  continuing, the flag cleared only by a core reset
+   polarity      the polarity set (UNLOCK 0x80FF) with the seeds given in acquisition and a
+                 polarity flip after a 180 degree step, then the half_turn set with the
+                 default UNLOCK and a half turn in tracking after the seeds, every symbol
+                 exact, each channel out of tracking and back without a flip, the pilot within
+                 20 degrees at the end
    ============  ===============================================================================
 
-Two model checks stand beside the bench. ``model/check_lock_detector.py``
+Three model checks stand beside the bench. ``model/check_lock_detector.py``
 gives the median time to reach N against phase error for the phase-error
 detector and for the in-phase slicer-error detector, with the outer-level
 S-curve. It also runs closed-loop trials of the engine model, 50 random
@@ -1032,6 +1073,13 @@ never locks at 0 degrees, and when a trial start does not change gear within
 or has its pilot beyond 25 degrees over them. It does fail with
 ``--bound-review`` (the phase-error detector held to the bound), with
 ``--lock-detect 0x1048`` and with ``--offset 50e3``.
+``model/check_segment_lock.py`` starts one channel 576 times and compares
+where segment lock is declared with the sync peak of the settled output
+(section 3.9). It fails on a lock away from the peak, on more than 2% of
+locks beside it, on a start that does not lock and on a lock after
+evaluation 18, and does fail with ``--settle 0``. With ``--silent-ms 0.7``
+(noise alone before the signal) it fails on the design, as section 3.9 and
+the silence run show.
 ``model/check_accumulator.py`` shows that the leaky update never passes
 65,520 over every 16-bit state and magnitude, and compares the time for
 noise to saturate with and without the leak. It fails with

@@ -15,6 +15,7 @@ CHANNELS           = 4
 SEED_DELAY         = 6
 AVERAGE_SEGMENTS   = 8
 POLARITY_SEGMENTS  = 3
+SETTLE_SEGMENTS    = 5
 MAGNITUDE_LIMIT    = 4095
 ACCUMULATOR_LIMIT  = 65520
 CORDIC_ITERATIONS  = 8
@@ -92,6 +93,7 @@ class _Channel:
         self.best_value     = 0
         self.best_position  = 0
         self.candidate      = 0
+        self.settling       = 0
         self.wins           = 0
         self.locked         = False
         self.peak           = 0
@@ -145,6 +147,7 @@ class SegmentCorrelator:
             context = self.channels[number]
             context.position      = 0
             context.clearing      = True
+            context.settling      = 0
             context.locked        = False
             context.wins          = 0
             context.misses        = 0
@@ -260,18 +263,6 @@ class SegmentCorrelator:
             context.candidate = winner
             context.wins      = 1
 
-    @staticmethod
-    def _count_near_win(context, winner):
-        # A winner next to the candidate also counts: the sync peak of the
-        # one-sided VSB pulse is nearly as large one symbol either side.
-        before = (context.candidate - 1) % SEGMENT_LENGTH
-        after  = (context.candidate + 1) % SEGMENT_LENGTH
-        if winner in (context.candidate, before, after):
-            context.wins = min(context.wins + 1, 15)
-        else:
-            context.wins = 1
-        context.candidate = winner
-
     def _evaluate(self, context, threshold, wins_needed, misses_allowed):
         winner = context.best_position
         above  = (context.best_value >> 8) > threshold
@@ -300,13 +291,21 @@ class SegmentCorrelator:
                     context.negatives  = 0
                     context.seed_state = IDLE
                     context.clearing   = True
+                    context.settling   = 0
                     context.accumulators[:] = 0
             return
 
-        if above:
-            self._count_near_win(context, winner)
+        # Wins count only after SETTLE_SEGMENTS counting segments in a row,
+        # since a data position with one large magnitude can lead while the
+        # accumulators build up after a clear or after a silent input.
+        if not above:
+            context.settling = 0
+            context.wins     = 0
+        elif context.settling < SETTLE_SEGMENTS:
+            context.settling += 1
+            context.wins      = 0
         else:
-            context.wins = 0
+            self._count_win(context, winner)
         if above and context.wins >= wins_needed:
             context.wins           = 0
             context.locked         = True

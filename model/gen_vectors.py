@@ -48,23 +48,49 @@ def sets():
     jump = int(0.45e-3 * SAMPLE_RATE)
     loss = [channel((5e3, -5e3, 15e3, -15e3)[k % 4], (10, -10)[k % 2], 1.0,
                     jumps=[(jump, 120)] if k % 2 else []) for k in range(8)]
-    # One engine: seeds given in acquisition, then a polarity flip
-    noisy = int(1.4e-3 * SAMPLE_RATE)
-    flip = int(1.65e-3 * SAMPLE_RATE)
-    polarity = [channel(c, p, l, jumps=[(flip, 180)], noisy_until=noisy, noisy_snr_db=10.0)
-                for c, p, l in ((4e3, 10, 1.0), (-5e3, -10, 0.9), (8e3, 5, 1.1), (-2e3, -5, 0.95))]
-    quiet = int(0.15e-3 * SAMPLE_RATE)
+    # Noise alone for 0.7 ms at about the signal power. Its segments count,
+    # so the settling passes before the signal comes and the first wins meet
+    # what the noise left in the accumulators.
+    quiet = int(0.7e-3 * SAMPLE_RATE)
     silence = [channel((3e3, -8e3, 12e3, -20e3)[k % 4], (5, -5)[k % 2], (1.0, 0.9)[k % 2],
                        silent_until=quiet, noise_only_rms=4.5) for k in range(8)]
+    # One engine: seeds given in acquisition, then a polarity flip
+    noisy = int(1.75e-3 * SAMPLE_RATE)
+    flip = int(2.0e-3 * SAMPLE_RATE)
+    polarity = [channel(c, p, l, jumps=[(flip, 180)], noisy_until=noisy, noisy_snr_db=10.0)
+                for c, p, l in ((4e3, 10, 1.0), (-5e3, -10, 0.9), (8e3, 5, 1.1), (-2e3, -5, 0.95))]
+    # One engine: a half-turn step in tracking after the seeds, with the default
+    # loss rule, so that the carrier loop falls back to acquisition. The steps
+    # follow the end of the broadcast sample resets that the bench makes on
+    # this set (2.85 ms), which must find segment lock again on clean signal.
+    early = int(2.9e-3 * SAMPLE_RATE)
+    late = int(3.0e-3 * SAMPLE_RATE)
+    half_turn = [channel(c, p, l, jumps=[(at, 180)])
+                 for c, p, l, at in ((6e3, 10, 1.1, early), (-4e3, -10, 1.0, early),
+                                     (10e3, 5, 1.2, late), (-8e3, -5, 1.05, late))]
+    # One engine: loss count 0
+    loss_zero = [channel(c, p, l) for c, p, l in ((3e3, 5, 1.0), (-6e3, -5, 0.9), (9e3, 10, 1.1),
+                                                   (-2e3, -10, 1.0))]
     return {
-        "workload": (1.0e-3, workload),
-        "phases":   (0.75e-3, phases),
-        "pull_in":  (0.75e-3, pull_in),
-        "loss":     (0.8e-3, loss),
-        "silence":  (0.85e-3, silence),
-        "polarity": (2.0e-3, polarity, dict(unlock=0x80FF)),
+        "workload": (1.6e-3, workload),
+        "phases":   (1.2e-3, phases),
+        "pull_in":  (1.3e-3, pull_in),
+        "loss":     (1.2e-3, loss),
+        "silence":  (2.9e-3, silence),
+        "polarity": (2.35e-3, polarity, dict(unlock=0x80FF)),
+        "half_turn": (3.55e-3, half_turn),
+        "loss_zero": (0.5e-3, loss_zero, dict(unlock=0x0020)),
     }
 
+
+# With a loss count of 0 the tracking gear holds for one decided symbol, so
+# these sets need only a change to tracking on every channel.
+BOUNCING = ("loss_zero",)
+
+# Segment starts that every other channel must mark in its last segment lock,
+# so that the bench can check their spacing and their place
+FINAL_STARTS = 3
+SEGMENT = vsb_source.SEGMENT
 
 # Registers written before a set starts, in bench order
 CONFIG_FIELDS = (
@@ -113,6 +139,17 @@ def run_engine(job):
         engine.trace[slot] = []
         statuses.append(status)
     return name, engine_index, stimulus, outputs, statuses
+
+
+def final_starts(output):
+    """Segment starts of the last segment lock, which must last to the end."""
+    marks = [k for k, (first, _, _) in enumerate(output) if first]
+    if not marks or len(output) - marks[-1] > SEGMENT + 1:
+        return 0
+    count = 1
+    while count < len(marks) and abs(marks[-count] - marks[-count - 1] - SEGMENT) <= 1:
+        count += 1
+    return count
 
 
 def status_word(status):
@@ -196,10 +233,14 @@ def main():
         outputs, statuses = write_set(args.out, name, sorted(results, key=lambda r: r[0]), samples, config)
         for number in range(len(channels)):
             status = statuses[number]
-            ok = status["segment_lock"] and status["tracking"]
+            starts = final_starts(outputs[number])
+            if name in BOUNCING:
+                ok = status["since"] > 0
+            else:
+                ok = status["segment_lock"] and status["tracking"] and starts >= FINAL_STARTS
             failed |= not ok
             print(f"{name:9s} ch{number} symbols {len(outputs[number]):6d} segment_lock {status['segment_lock']}"
-                  f" tracking {status['tracking']} flipped {status['flipped']}"
+                  f" starts {starts:3d} tracking {status['tracking']} flipped {status['flipped']}"
                   f" position {status['position']:3d} gear since {status['since'] / SAMPLE_RATE * 1e6:6.1f} us"
                   f"{'' if ok else '  NOT LOCKED'}")
     return 1 if failed else 0

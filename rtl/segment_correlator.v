@@ -40,6 +40,7 @@ module segment_correlator (
   localparam [9:0] FIRST_OFFSET  = 10'd829;
   localparam [2:0] SEED_DELAY    = 3'd6;
   localparam [3:0] AVERAGE_LAST  = 4'd7;
+  localparam [2:0] FILL_LAST     = 3'd5;
 
   localparam [2:0] IDLE    = 3'd0;
   localparam [2:0] EARLY   = 3'd1;
@@ -60,6 +61,7 @@ module segment_correlator (
   wire [39:0]  peak_all;
   wire [39:0]  first_all;
   wire [39:0]  candidate_all;
+  wire [11:0]  fill_all;
   wire [15:0]  wins_all;
   wire [15:0]  misses_all;
   wire [7:0]   negatives_all;
@@ -147,6 +149,7 @@ module segment_correlator (
   wire [9:0]  winner        = best_position_all[10*p1_channel +: 10];
   wire [9:0]  candidate     = candidate_all[10*p1_channel +: 10];
   wire [3:0]  wins          = wins_all[4*p1_channel +: 4];
+  wire        filled        = fill_all[3*p1_channel +: 3] == FILL_LAST;
   wire [3:0]  misses        = misses_all[4*p1_channel +: 4];
   wire [9:0]  peak          = peak_all[10*p1_channel +: 10];
   wire        locked        = locked_all[p1_channel];
@@ -162,17 +165,11 @@ module segment_correlator (
   wire        neighbour     = above & ((winner == peak_before) | (winner == peak_after));
   wire        same          = winner == candidate;
 
-  // Before lock a winner next to the candidate also counts: the sync peak of
-  // the one-sided VSB pulse is nearly as large one symbol either side.
-  wire [9:0]  candidate_before = (candidate == 10'd0) ? LAST_POSITION : candidate - 10'd1;
-  wire [9:0]  candidate_after  = (candidate == LAST_POSITION) ? 10'd0 : candidate + 10'd1;
-  wire        near          = same | (winner == candidate_before) | (winner == candidate_after);
   wire [3:0]  wins_more     = (wins == 4'd15) ? wins : wins + 4'd1;
   wire [3:0]  misses_more   = (misses == 4'd15) ? misses : misses + 4'd1;
 
   wire [3:0]  evaluated_wins = ~above ? 4'd0 : same ? wins_more : 4'd1;
-  wire [3:0]  search_wins    = ~above ? 4'd0 : near ? wins_more : 4'd1;
-  wire        lock_now       = ~locked & above & (search_wins >= wins_needed);
+  wire        lock_now       = ~locked & filled & above & (evaluated_wins >= wins_needed);
   wire        follow         = neighbour & (evaluated_wins >= wins_needed);
   wire        loss           = locked & ~centred & ~neighbour & (misses_more >= misses_needed);
   wire [9:0]  winner_first   = (winner < 10'd3) ? winner + FIRST_OFFSET : winner - 10'd3;
@@ -441,6 +438,7 @@ module segment_correlator (
       reg [9:0] lock_first;
       reg [9:0] lock_candidate;
       reg [3:0] lock_wins;
+      reg [2:0] fill_count;
       reg [3:0] lock_misses;
       reg [1:0] lock_negatives;
       reg       clearing;
@@ -461,6 +459,7 @@ module segment_correlator (
           lock_first     <= 10'd0;
           lock_candidate <= 10'd0;
           lock_wins      <= 4'd0;
+          fill_count     <= 3'd0;
           lock_misses    <= 4'd0;
           lock_negatives <= 2'd0;
           clearing       <= 1'b0;
@@ -475,6 +474,7 @@ module segment_correlator (
           seed_state     <= IDLE;
           lock           <= 1'b0;
           lock_wins      <= 4'd0;
+          fill_count     <= 3'd0;
           lock_misses    <= 4'd0;
           lock_negatives <= 2'd0;
           clearing       <= 1'b1;
@@ -485,8 +485,13 @@ module segment_correlator (
           if (countdown == 3'd1 && seed_state == DELIVER)
             seed_state <= timing_pending ? EARLY : IDLE;
         end else if (select1) begin
-          if (!lock) begin
-            lock_wins      <= lock_now ? 4'd0 : search_wins;
+          // Wins count only after five counting segments in a row. Until the
+          // accumulators have built up, one large data magnitude can lead.
+          if (!lock && (!above || !filled)) begin
+            fill_count <= above ? fill_count + 3'd1 : 3'd0;
+            lock_wins  <= 4'd0;
+          end else if (!lock) begin
+            lock_wins      <= lock_now ? 4'd0 : evaluated_wins;
             lock_candidate <= above ? winner : lock_candidate;
             if (lock_now) begin
               lock           <= 1'b1;
@@ -514,6 +519,7 @@ module segment_correlator (
           end else if (loss) begin
             lock           <= 1'b0;
             lock_wins      <= 4'd0;
+            fill_count     <= 3'd0;
             lock_misses    <= 4'd0;
             lock_negatives <= 2'd0;
             seed_state     <= IDLE;
@@ -611,6 +617,7 @@ module segment_correlator (
       assign first_all[10*c +: 10]          = lock_first;
       assign candidate_all[10*c +: 10]      = lock_candidate;
       assign wins_all[4*c +: 4]             = lock_wins;
+      assign fill_all[3*c +: 3]             = fill_count;
       assign misses_all[4*c +: 4]           = lock_misses;
       assign negatives_all[2*c +: 2]        = lock_negatives;
       assign clearing_all[c]                = clearing;

@@ -19,13 +19,19 @@ module hssync_tb;
   localparam int     RING_TIMEOUT     = 64;
   localparam int     OK_DELAY         = 7;
   localparam int     NOT_READY_DELAY  = 4;
-  localparam int     MAX_WORDS        = 65536;
-  localparam int     MAX_SYMBOLS      = 32768;
+  localparam int     MAX_WORDS        = 131072;
+  localparam int     MAX_SYMBOLS      = 65536;
   localparam [15:0]  ID_VALUE         = 16'h4853;
   localparam [6:0]   ADDR_STATUS      = 7'h10;
   localparam [6:0]   ADDR_FREQ        = 7'h18;
   localparam [6:0]   ADDR_PHASE       = 7'h20;
   localparam [23:0]  NO_SYMBOL        = 24'hFFFFFF;
+
+  // One segment evaluation per 832 on-time symbols. After a clear, the
+  // evaluation closing the clearing segment finds nothing, and five counting
+  // segments in a row must pass before a win counts.
+  localparam int     SEGMENT          = 832;
+  localparam int     SETTLING         = 5;
 
   // --------------------------------------------------------------------------
   // Ports
@@ -194,6 +200,7 @@ module hssync_tb;
   bit           release_request = 0;
   bit           stop_clock_at_end = 1;
   longint       release_edge   = 0;
+  int           release_symbols [8];
   longint       first_play_edge = 0;
   real          last_play_time = 0.0;
   int unsigned  fill_seed      = 32'h1234_5678;
@@ -214,6 +221,7 @@ module hssync_tb;
       release_request = 0;
       sample_rst_n    = 1;
       release_edge    = sample_cycle;
+      release_symbols = symbol_total;
       if (play_state == PLAY_WAIT) play_wait = W_FIRST - 1;
     end else if (play_state == PLAY_WAIT && sample_rst_n) begin
       play_wait--;
@@ -271,6 +279,11 @@ module hssync_tb;
   bit          first_allowed = 1;
   int          symbols_forbidden = 0;
   bit          forbid_symbols = 0;
+  int          start_list [8][$];
+  real         start_time [8][$];
+  int          start_gaps [8];
+  int          starts_in_place [8];
+  bit          compare_data_only = 0;
 
   // Segment-start spacing restarts after a reset
   task automatic forget_segments();
@@ -286,6 +299,10 @@ module hssync_tb;
       first_count[c]      = 0;
       last_first_index[c] = -1;
       nonzero_count[c]    = 0;
+      start_gaps[c]       = 0;
+      starts_in_place[c]  = 0;
+      start_list[c].delete();
+      start_time[c].delete();
     end
   endtask
 
@@ -322,12 +339,30 @@ module hssync_tb;
             lock_time[channel]  = $realtime;
             lock_index[channel] = symbol_total[channel];
           end
-          // A new segment lock comes at least a segment after the loss of the old one
-          if (last_first_index[channel] >= 0 && symbol_total[channel] - last_first_index[channel] != 832
-              && symbol_total[channel] - last_first_index[channel] < 2 * 832)
-            fail($sformatf("channel %0d segment starts %0d symbols apart", channel,
-                           symbol_total[channel] - last_first_index[channel]));
+          // The peak follows a neighbour only after K wins in a row, and a new
+          // segment lock needs the empty segment, the settling and K wins
+          if (last_first_index[channel] >= 0) begin
+            automatic int gap = symbol_total[channel] - last_first_index[channel];
+            if (gap == SEGMENT) begin
+              starts_in_place[channel]++;
+            end else if (gap == SEGMENT - 1 || gap == SEGMENT + 1) begin
+              if (starts_in_place[channel] < segment_wins())
+                fail($sformatf("channel %0d segment start moved by one symbol after %0d starts in place, K is %0d",
+                               channel, starts_in_place[channel], segment_wins()));
+              starts_in_place[channel] = 1;
+            end else begin
+              start_gaps[channel]++;
+              if (gap <= lock_evaluation() * SEGMENT)
+                fail($sformatf("channel %0d segment starts %0d symbols apart, a new lock needs more than %0d",
+                               channel, gap, lock_evaluation() * SEGMENT));
+              starts_in_place[channel] = 1;
+            end
+          end else begin
+            starts_in_place[channel] = 1;
+          end
           last_first_index[channel] = symbol_total[channel];
+          start_list[channel].push_back(symbol_total[channel] - 1);
+          start_time[channel].push_back($realtime);
         end
         if (forbid_symbols) begin
           symbols_forbidden++;
@@ -338,7 +373,8 @@ module hssync_tb;
           if (index >= expected_count[channel]) begin
             fail($sformatf("channel %0d symbol %0d beyond the %0d expected", channel, index,
                            expected_count[channel]));
-          end else if ({3'b000, symbol} !== expected[channel * MAX_SYMBOLS + index]) begin
+          end else if ({3'b000, symbol} !== expected[channel * MAX_SYMBOLS + index]
+                       && !(compare_data_only && symbol[19:0] === expected[channel * MAX_SYMBOLS + index][19:0])) begin
             automatic logic [23:0] want = expected[channel * MAX_SYMBOLS + index];
             fail($sformatf("channel %0d symbol %0d: first %0d I %0d Q %0d, expected first %0d I %0d Q %0d",
                            channel, index, symbol[20], $signed(symbol[9:0]), $signed(symbol[19:10]),
@@ -450,6 +486,15 @@ module hssync_tb;
   logic [7:0]   tx_packet [0:31];
   int           tx_start_cycle = 0;
 
+  // Master rule: a request stays outstanding until a packet returns or
+  // RING_TIMEOUT cycles pass after its last byte, and nothing else is sent
+  // meanwhile. Steps that break the rule on purpose, to show what the node
+  // does then, set master_rule_waived; +ring_rule_strict ignores the waiver.
+  bit           master_rule_waived = 0;
+  bit           master_rule_strict = 0;
+  bit           access_open = 0;
+  int           access_last_cycle = 0;
+
   logic [255:0] rx_bytes [$];
   int           rx_length [$];
   int           rx_start [$];
@@ -473,6 +518,7 @@ module hssync_tb;
       if (ring_quiet_check && ring_out_data !== 8'h00)
         fail("ring_out_data not zero while ring_out_valid is low");
       if (rx_count != 0) begin
+        access_open = 0;
         rx_bytes.push_back(rx_current);
         rx_length.push_back(rx_count);
         rx_start.push_back(rx_first_cycle);
@@ -487,6 +533,10 @@ module hssync_tb;
 
   task automatic ring_send(input int length);
     @(negedge clk_ring);
+    if (access_open && ring_cycle - access_last_cycle < RING_TIMEOUT
+        && (!master_rule_waived || master_rule_strict))
+      fail($sformatf("ring master: packet %02h sent %0d cycles after a request still outstanding",
+                     tx_packet[0], ring_cycle - access_last_cycle));
     tx_start_cycle = ring_cycle + 1;
     for (int i = 0; i < length; i++) begin
       ring_in_valid = 1;
@@ -495,6 +545,10 @@ module hssync_tb;
     end
     ring_in_valid = 0;
     ring_in_data  = 8'h00;
+    if (!tx_packet[0][7]) begin
+      access_open       = 1;
+      access_last_cycle = ring_cycle;
+    end
   endtask
 
   // Nothing may leave the ring output for `cycles` cycles
@@ -719,6 +773,7 @@ module hssync_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
     if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 20;
+    master_rule_strict = $test$plusargs("ring_rule_strict");
     note($sformatf("run %s, clk_core period %0.3f ns", test_name, core_period));
     case (test_name)
       "workload":     run_workload();

@@ -66,14 +66,20 @@
   bit gear_watch_busy = 0;
   int gear_changes [8];
   int gear_index [8];
+  int gear_return_index [8];
+  int lock_drops [8];
 
   task automatic watch_gears();
     logic [15:0] data;
     bit          tracking [8];
+    bit          locked [8];
     for (int c = 0; c < 8; c++) begin
-      gear_changes[c] = 0;
-      gear_index[c]   = -1;
-      tracking[c]     = 0;
+      gear_changes[c]      = 0;
+      gear_index[c]        = -1;
+      gear_return_index[c] = -1;
+      lock_drops[c]        = 0;
+      tracking[c]          = 0;
+      locked[c]            = 0;
     end
     gear_watch_busy = 1;
     while (gear_watch_on) begin
@@ -83,7 +89,10 @@
           tracking[c] = data[1];
           gear_changes[c]++;
           if (data[1] && gear_index[c] < 0) gear_index[c] = symbol_total[c];
+          if (data[1]) gear_return_index[c] = symbol_total[c];
         end
+        if (locked[c] && data[0] !== 1'b1) lock_drops[c]++;
+        locked[c] = data[0];
       end
       ring_cycles(40);
     end
@@ -94,11 +103,14 @@
   // claims it, in tracking gear
   bit end_tracking [8];
 
+  // With a loss count of 0 tracking lasts one decided symbol, and that set
+  // is too short for segment lock; its end state is the model's alone.
   task automatic check_end_state(input string name);
     logic [15:0] data;
     for (int c = 0; c < CHANNELS; c++) begin
       reg_read(ADDR_STATUS + 7'(c), data);
       end_tracking[c] = data[1];
+      if (name == "loss_zero") continue;
       if (data[0] !== 1'b1 || (data[1] !== 1'b1 && name != "silence"))
         fail($sformatf("%s: channel %0d ends with status %04h", name, c, data));
     end
@@ -118,10 +130,28 @@
     gear_watch_on = 0;
     wait (!gear_watch_busy);
     check_compare_complete();
-    check_all_locked(name);
+    if (name != "loss_zero") check_all_locked(name);
     check_final_status(name);
     check_end_state(name);
     stop_compare();
+
+    // The polarity set declares segment lock at 10 dB SNR, where the peak
+    // can start beside the sync position and move, and loss_zero never locks
+    if (name != "polarity" && name != "loss_zero")
+      for (int c = 0; c < CHANNELS; c++) check_lock_starts(c, name);
+  endtask
+
+  // The first three starts of every segment lock in the played set must lie
+  // on the sync pattern. A new lock begins after any gap but 831 to 833.
+  task automatic check_lock_starts(input int channel, input string what);
+    int marks [$];
+    for (int k = 0; k < start_list[channel].size(); k++) begin
+      if (k == 0 || start_list[channel][k] - start_list[channel][k - 1] > SEGMENT + 1) begin
+        marks.delete();
+        for (int j = k; j < k + 3 && j < start_list[channel].size(); j++) marks.push_back(start_list[channel][j]);
+        check_segment_start(channel, marks, $sformatf("%s, lock from symbol %0d", what, marks[0]));
+      end
+    end
   endtask
 
   // Output rate of channel c from its first segment start to its last symbol
@@ -140,7 +170,7 @@
   task automatic run_workload();
     real lowest;
     int  lowest_channel;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 2.5e6;
     play_set("workload");
     for (int c = 0; c < CHANNELS; c++) check_pilot(c, symbol_total[c] - 2048, 2048, 20.0, "workload end");
     lowest         = 1.0e12;
@@ -163,7 +193,7 @@
   // --------------------------------------------------------------------------
 
   task automatic run_acquisition();
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 4.0e6;
     play_set("pull_in");
     for (int c = 0; c < CHANNELS; c++) begin
       if (gear_index[c] < 0) fail($sformatf("pull_in: channel %0d never in tracking gear", c));
@@ -179,6 +209,10 @@
       if (c % 2 == 0 && gear_changes[c] != 1) fail($sformatf("loss: channel %0d changed gear %0d times", c, gear_changes[c]));
       if (end_tracking[c]) check_pilot(c, symbol_total[c] - 1024, 1024, 25.0, "loss end");
     end
+
+    // Loss count 0: tracking ends at the first decided symbol after each
+    // change to it, too briefly for the status poll, so the symbols show it
+    play_set("loss_zero");
   endtask
 
   // --------------------------------------------------------------------------
@@ -196,7 +230,7 @@
   // --------------------------------------------------------------------------
 
   task automatic run_silence();
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 4.0e6;
     play_set("silence");
     for (int c = 0; c < CHANNELS; c++)
       if (end_tracking[c]) check_pilot(c, symbol_total[c] - 2048, 2048, 20.0, "silence end");
@@ -228,6 +262,80 @@
     for (int i = 1; i < length && i < 32; i++)
       if (rx_byte(bytes, i) != tx_packet[i])
         fail($sformatf("forwarded byte %0d is %02h, sent %02h", i, rx_byte(bytes, i), tx_packet[i]));
+  endtask
+
+  // A read to this node, `gap` idle cycles, then a packet of `length` bytes
+  // for a later node. This breaks the master rule, and the node's own rule
+  // decides: byte 0 of the response goes out in the first cycle c from
+  // L + 7 on that follows a cycle with ring_out_valid and ring_in_valid both
+  // low, a header in cycles c to c + 3 is dropped whole, and any other packet
+  // is forwarded one cycle later. Both must come out whole and apart.
+  localparam int MEET_LENGTHS [4] = '{1, 2, 5, 9};
+
+  task automatic ring_meet(input int gap, input int length);
+    logic [7:0] forward [0:15];
+    bit         in_valid [0:63];
+    bit         out_valid [0:63];
+    int         header;
+    int         response;
+    bit         forwarded;
+    int         expect_count;
+    int         base;
+    string      what;
+    what = $sformatf("read, %0d idle, %0d-byte forward", gap, length);
+    master_rule_waived = 1;
+    header = 2 + gap;
+    forward[0] = 8'h02;
+    for (int i = 1; i < length; i++) forward[i] = 8'($urandom);
+
+    // The node's rule, cycle by cycle from the read's header (cycle 0)
+    for (int t = 0; t < 64; t++) in_valid[t] = t < 2 || (t >= header && t < header + length);
+    response = 8;
+    forever begin
+      forwarded = header < response || header >= response + 4;
+      for (int t = 0; t < 64; t++) out_valid[t] = forwarded && t > header && t <= header + length;
+      if (!in_valid[response - 1] && !out_valid[response - 1]) break;
+      response++;
+    end
+    expect_count = forwarded ? 2 : 1;
+
+    // Stimulus
+    @(negedge clk_ring);
+    base = ring_cycle + 1;
+    for (int t = 0; t < header + length; t++) begin
+      ring_in_valid = in_valid[t];
+      ring_in_data  = t == 0 ? 8'h00 : t == 1 ? 8'h07 : in_valid[t] ? forward[t - header] : 8'h00;
+      @(negedge clk_ring);
+    end
+    ring_in_valid = 0;
+    ring_in_data  = 8'h00;
+    ring_cycles(24);
+
+    // Packets as the rule gives them
+    if (rx_bytes.size() != expect_count) begin
+      fail($sformatf("%s: %0d packets out, expected %0d", what, rx_bytes.size(), expect_count));
+    end else begin
+      for (int k = 0; k < expect_count; k++) begin
+        if (rx_byte(rx_bytes[k], 0)[7]) begin
+          if (rx_start[k] != base + response || rx_length[k] != 4 || rx_byte(rx_bytes[k], 0) != 8'h80
+              || rx_byte(rx_bytes[k], 1) != 8'h07 || {rx_byte(rx_bytes[k], 2), rx_byte(rx_bytes[k], 3)} != reg_expect[7])
+            fail($sformatf("%s: response in cycle %0d (expected %0d), %0d bytes, %02h %02h %02h %02h", what,
+                           rx_start[k] - base, response, rx_length[k], rx_byte(rx_bytes[k], 0),
+                           rx_byte(rx_bytes[k], 1), rx_byte(rx_bytes[k], 2), rx_byte(rx_bytes[k], 3)));
+        end else begin
+          if (!forwarded || rx_start[k] != base + header + 1 || rx_length[k] != length || rx_byte(rx_bytes[k], 0) != 8'h01)
+            fail($sformatf("%s: forward in cycle %0d (expected %0d), %0d bytes, header %02h", what,
+                           rx_start[k] - base, header + 1, rx_length[k], rx_byte(rx_bytes[k], 0)));
+          for (int i = 1; i < length; i++)
+            if (rx_byte(rx_bytes[k], i) != forward[i])
+              fail($sformatf("%s: forwarded byte %0d is %02h, sent %02h", what, i, rx_byte(rx_bytes[k], i), forward[i]));
+        end
+      end
+      if (!forwarded) note($sformatf("%s: header in the response's cycle %0d, dropped", what, header - response));
+    end
+    rx_bytes.delete();
+    rx_length.delete();
+    rx_start.delete();
   endtask
 
   task automatic run_ring();
@@ -306,6 +414,7 @@
     check_forward(8'h81, 1);
 
     // Back to back with the minimum gap
+    master_rule_waived = 1;
     tx_packet[0] = 8'h03;
     tx_packet[1] = 8'h55;
     ring_send(2);
@@ -324,6 +433,7 @@
     rx_bytes.delete();
     rx_length.delete();
     rx_start.delete();
+    master_rule_waived = 0;
 
     // Runs shorter than their command are dropped
     tx_packet[0] = 8'h00;
@@ -342,6 +452,7 @@
     reg_check(7'h04, reg_expect[4], "after short writes");
 
     // A response waits while a foreign packet passes
+    master_rule_waived = 1;
     tx_packet[0] = 8'h00;
     tx_packet[1] = 8'h07;
     ring_send(2);
@@ -401,9 +512,11 @@
       rx_length.delete();
       rx_start.delete();
     end
+    master_rule_waived = 0;
     reg_check(7'h02, reg_expect[2], "after a packet dropped during a response");
 
     // A header in the fifth cycle of a response is forwarded after one idle cycle
+    master_rule_waived = 1;
     tx_packet[0] = 8'h00;
     tx_packet[1] = 8'h00;
     ring_send(2);
@@ -421,6 +534,12 @@
     rx_length.delete();
     rx_start.delete();
 
+    // A read, idle cycles, then a packet for a later node while the read is
+    // answered; one idle cycle with a long packet is the plain case
+    for (int gap = 1; gap <= 10; gap++)
+      foreach (MEET_LENGTHS[k]) ring_meet(gap, MEET_LENGTHS[k]);
+    master_rule_waived = 0;
+
     // Every address once more
     for (int a = 0; a < 128; a++) reg_check(7'(a), reg_expect[a], "at the end");
   endtask
@@ -428,6 +547,52 @@
   // --------------------------------------------------------------------------
   // reset_ring: ring reset alone in mid-packet and mid-access
   // --------------------------------------------------------------------------
+
+  // A write to UNLOCK whose last byte is at edge L, with ring_rst_n falling
+  // `offset` ns from edge L + `after_last` (negative: before it). The handshake
+  // loads at edge L + 2, and the parser acts at the first two edges after
+  // the fall, so the write is done when the fall comes after edge L. Either
+  // way the register holds the old or the new value whole, no other
+  // register changes and the response is lost.
+  task automatic ring_reset_near_write(input int after_last, input real offset, input logic [15:0] value);
+    logic [7:0]  bytes [0:3];
+    logic [15:0] old_value;
+    logic [15:0] data;
+    int          last;
+    bit          done;
+    string       what;
+    what = $sformatf("ring reset %0.1f ns from edge L + %0d of a write", offset, after_last);
+    old_value = reg_expect[6];
+    bytes[0] = 8'h00;
+    bytes[1] = 8'h86;
+    bytes[2] = value[15:8];
+    bytes[3] = value[7:0];
+    @(negedge clk_ring);
+    last = ring_cycle + 4;
+    for (int t = 0; ring_rst_n; t++) begin
+      ring_in_valid = t < 4;
+      ring_in_data  = t < 4 ? bytes[t] : 8'h00;
+      if (ring_cycle + 1 == last + after_last) begin
+        wait_ns(ring_period / 2.0 + offset);
+        ring_rst_n = 0;
+      end
+      @(negedge clk_ring);
+    end
+    ring_in_valid = 0;
+    ring_in_data  = 8'h00;
+    ring_cycles(4);
+    ring_rst_n = 1;
+    expect_ring_silent(RING_TIMEOUT, what);
+
+    done = after_last > 0 || (after_last == 0 && offset >= 0.0);
+    reg_read(7'h06, data);
+    if (data !== value && data !== old_value)
+      fail($sformatf("%s: UNLOCK reads %04h, neither the old %04h nor the new %04h", what, data, old_value, value));
+    else if (data !== (done ? value : old_value))
+      fail($sformatf("%s: UNLOCK reads %04h, expected the %s value", what, data, done ? "new" : "old"));
+    reg_expect[6] = data;
+    check_config(what);
+  endtask
 
   task automatic run_reset_ring();
     int           previous [8];
@@ -549,6 +714,14 @@
     reg_write(7'h02, 16'h1357);
     reg_expect[2] = 16'h1357 & reg_writable[2];
     check_config("at the end");
+
+    // Ring reset close to the edge where a write loads the handshake
+    ring_reset_near_write(0, -0.3, 16'hA5C3);
+    ring_reset_near_write(1, -0.3, 16'h3CA5);
+    ring_reset_near_write(2, -0.3, 16'hC35A);
+    ring_reset_near_write(2, 0.3, 16'h5AC3);
+    ring_reset_near_write(3, -0.3, 16'h96E1);
+    check_config("after ring resets near a write");
   endtask
 
   // --------------------------------------------------------------------------
@@ -714,15 +887,293 @@
     first_allowed = 1;
   endtask
 
+  // Sample reset 0.3 ns before a clk_sample edge with zero words flowing.
+  // The words of edges 1 and 2 after the assertion may reach the engine or
+  // not, and the large words that follow up to edge 4 after the release
+  // never may. Among zeros, the first two give at most three non-zero
+  // symbols, none above 1.25 times their own magnitude (the interpolator's
+  // largest gain, on two equal samples).
+  task automatic edge_reset_round();
+    logic [159:0] edge_word;
+    int           from [8];
+    int           count;
+    real          level;
+    real          largest;
+    real          bound;
+    stop_compare();
+    play_state = PLAY_IDLE;
+    fill_mode  = FILL_CONSTANT;
+    fill_value = '0;
+    edge_word  = constant_word(60, -45);
+    wait_ns(3000.0);
+    for (int c = 0; c < 8; c++) from[c] = symbol_total[c];
+
+    // Edges 1 and 2 take edge_word; assertion 0.3 ns before edge 1
+    @(posedge clk_sample);
+    #1;
+    fill_value = edge_word;
+    wait_ns(sample_period - 1.3);
+    sample_rst_n = 0;
+    forget_segments();
+    @(negedge clk_sample);
+    #1;
+    fill_value = constant_word(-420, 400);
+    wait_ns(1000.0);
+    forbid_symbols = 1;
+    first_allowed  = 0;
+    wait_ns(1000.0);
+    forbid_symbols = 0;
+    release_sample_reset(0, 0, 0);
+    repeat (W_FIRST - 2) @(negedge clk_sample);
+    #1;
+    fill_value = '0;
+    wait_ns(4000.0);
+    first_allowed = 1;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      count   = 0;
+      largest = 0.0;
+      for (int k = from[c]; k < symbol_total[c] && k < MAX_SYMBOLS; k++) begin
+        level = symbol_magnitude(c, k);
+        if (level > 0.0) count++;
+        if (level > largest) largest = level;
+      end
+      bound = 1.25 * $sqrt(real'((60 + 31 * c) ** 2 + (45 + 23 * c) ** 2)) + 2.0;
+      note($sformatf("edge reset: channel %0d gave %0d non-zero symbols, largest %0.1f (bound %0.1f)",
+                     c, count, largest, bound));
+      if (count > 3 || largest > bound)
+        fail($sformatf("channel %0d gave %0d non-zero symbols up to %0.1f after a sample reset 0.3 ns before an edge",
+                       c, count, largest));
+    end
+  endtask
+
+  // Segment start check on the delivered symbols of channel c: the sync
+  // pattern (+5, -5, -5, +5) summed over the segments marked at `marks`
+  // must begin at the marked symbol, well above its neighbours. The level
+  // unit is taken as the mean |I| over 4.06, that of 8-level data with the
+  // pilot.
+  function automatic real pattern_sum(input int channel, input int marks [$], input int shift);
+    real sum;
+    sum = 0.0;
+    foreach (marks[k])
+      for (int j = 0; j < 4; j++)
+        sum += (j == 0 || j == 3 ? 1.0 : -1.0)
+               * real'($signed(received[channel * MAX_SYMBOLS + marks[k] + shift + j][9:0]));
+    return sum;
+  endfunction
+
+  task automatic check_segment_start(input int channel, input int marks [$], input string what);
+    real value;
+    real unit;
+    real at_mark;
+    real beside;
+    int  from;
+    int  to;
+    from = marks[0] - 2;
+    to   = marks[marks.size() - 1] + 6;
+    if (from < 0 || to > symbol_total[channel] || to > MAX_SYMBOLS) begin
+      fail($sformatf("%s: channel %0d has no symbols around its segment starts", what, channel));
+      return;
+    end
+    unit = 0.0;
+    for (int k = from; k < to; k++) begin
+      value = real'($signed(received[channel * MAX_SYMBOLS + k][9:0]));
+      unit += value < 0.0 ? -value : value;
+    end
+    unit = unit / real'(to - from) / 4.06;
+    at_mark = pattern_sum(channel, marks, 0);
+    beside  = -1.0e9;
+    for (int shift = -2; shift <= 2; shift++)
+      if (shift != 0 && pattern_sum(channel, marks, shift) > beside) beside = pattern_sum(channel, marks, shift);
+    note($sformatf("%s: channel %0d sync sum %0.0f at the marked symbol, %0.0f at most beside it (level unit %0.1f)",
+                   what, channel, at_mark, beside, unit));
+    if (at_mark < 12.0 * unit * marks.size() || at_mark < beside + 8.0 * unit * marks.size())
+      fail($sformatf("%s: channel %0d marks symbol %0d, not a true segment start (sync sum %0.0f there, %0.0f and %0.0f one symbol before and after)",
+                     what, channel, marks[0], at_mark, pattern_sum(channel, marks, -1), pattern_sum(channel, marks, 1)));
+  endtask
+
+  // K of SEGMENT as the channels use it
+  function automatic int segment_wins();
+    return reg_expect[7][11:8] == 0 ? 1 : int'(reg_expect[7][11:8]);
+  endfunction
+
+  // Earliest segment lock, in evaluations after a clear. Evaluation 0 is the
+  // first on-time symbol after a release or the losing evaluation, and
+  // evaluation 1 closes the clearing segment with a best value of 0.
+  function automatic int lock_evaluation();
+    return 1 + SETTLING + segment_wins();
+  endfunction
+
+  // With the default K every model start had segment lock by evaluation 18,
+  // which the bench takes as the latest.
+  localparam int LOCK_LATEST = 18;
+
+  function automatic int lock_earliest();
+    return lock_evaluation() * SEGMENT;
+  endfunction
+
+  function automatic int starts_after(input int channel, input int from);
+    int count;
+    count = 0;
+    foreach (start_list[channel][k])
+      if (start_list[channel][k] >= from) count++;
+    return count;
+  endfunction
+
+  // End the play at the next word, as at the end of the stimulus
+  task automatic stop_play();
+    if (play_state == PLAY_RUN) play_stop = play_index;
+    wait (play_state == PLAY_DONE);
+  endtask
+
+  // Poll CHAN_STATUS until every served channel shows segment lock, keeping
+  // the symbol count of each channel's last read without it. A channel still
+  // without it after evaluation `latest` since the last release fails.
+  task automatic await_segment_lock(input int latest, output int unlocked_index [8], input string what);
+    logic [15:0] data;
+    bit          locked [8];
+    int          remaining;
+    int          count_before;
+    for (int c = 0; c < 8; c++) begin
+      unlocked_index[c] = release_symbols[c];
+      locked[c]         = c >= CHANNELS;
+    end
+    remaining = CHANNELS;
+    while (remaining > 0 && play_state != PLAY_DONE) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (locked[c]) continue;
+        count_before = symbol_total[c];
+        reg_read(ADDR_STATUS + 7'(c), data);
+        if (data[0] === 1'b1) begin
+          locked[c] = 1;
+          remaining--;
+          note($sformatf("%s: channel %0d in segment lock %0d symbols after the release", what, c,
+                         symbol_total[c] - release_symbols[c]));
+        end else begin
+          unlocked_index[c] = count_before;
+          if (count_before - release_symbols[c] > latest * SEGMENT) begin
+            fail($sformatf("%s: channel %0d without segment lock %0d symbols after the release, past evaluation %0d",
+                           what, c, count_before - release_symbols[c], latest));
+            locked[c] = 1;
+            remaining--;
+          end
+        end
+      end
+      ring_cycles(40);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      if (!locked[c]) fail($sformatf("%s: channel %0d without segment lock at the end of the played words", what, c));
+  endtask
+
+  // Samples stop for 10 us while the broadcast goes on, from 0.3 ns before
+  // a clk_sample edge once the stimulus has reached word `reset_at`, with
+  // every channel in segment lock. No segment start may be marked before
+  // CHAN_STATUS shows segment lock again or before its earliest evaluation,
+  // and the first three after the release must be true segment starts of the
+  // broadcast. The play stops once every channel has marked them.
+  // BROADCAST_END (2.85 ms) leaves room after the later reset point for
+  // segment lock at evaluation 18 and three starts, and comes before the
+  // set's half-turn steps.
+  localparam int  BROADCAST_END = 71250;
+  localparam real SKIP_NS       = 10000.0;
+
+  task automatic broadcast_reset(input int reset_at);
+    logic [15:0] data;
+    int          release_index [8];
+    int          unlocked_index [8];
+    int          marks [$];
+    int          first;
+    bit          done;
+    real         asserted;
+    int          skipped;
+    load_set("half_turn");
+    start_up(1, 1, 0, BROADCAST_END);
+    start_compare();
+    wait (play_index >= reset_at);
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_read(ADDR_STATUS + 7'(c), data);
+      if (data[0] !== 1'b1) fail($sformatf("channel %0d status %04h before the broadcast's sample reset", c, data));
+      if (start_list[c].size() < 3) begin
+        fail($sformatf("channel %0d marked %0d segment starts before the broadcast's sample reset", c,
+                       start_list[c].size()));
+        continue;
+      end
+      marks.delete();
+      for (int k = start_list[c].size() - 3; k < start_list[c].size(); k++) marks.push_back(start_list[c][k]);
+      check_segment_start(c, marks, "before the sample reset");
+    end
+
+    // Assertion 0.3 ns before an edge; words in flight must still match
+    @(posedge clk_sample);
+    wait_ns(sample_period - 0.3);
+    sample_rst_n      = 0;
+    asserted          = $realtime;
+    skipped           = play_index + 1;
+    compare_data_only = 1;
+    forget_segments();
+    wait_ns(150.0);
+    first_allowed = 0;
+    wait_ns(1000.0);
+    stop_compare();
+    compare_data_only = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      if (compare_index[c] < reset_at * 10 / 25 - 50)
+        fail($sformatf("channel %0d gave %0d symbols before the sample reset", c, compare_index[c]));
+
+    // Release 10 us later, the broadcast still playing
+    wait_ns(SKIP_NS - ($realtime - asserted) - sample_period);
+    release_sample_reset(0, 0, 0);
+    first_allowed = 1;
+    release_index = release_symbols;
+    note($sformatf("broadcast: stimulus words %0d to %0d not written", skipped, play_index + W_FIRST - 3));
+    await_segment_lock(LOCK_LATEST, unlocked_index, "broadcast");
+
+    // Three starts on every channel, and the symbols after the last of them
+    done = 0;
+    while (!done && play_state != PLAY_DONE) begin
+      done = 1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (starts_after(c, release_index[c]) < 3) done = 0;
+      if (!done) wait_ns(1000.0);
+    end
+    wait_ns(2000.0);
+    stop_play();
+    wait_ns(3000.0);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      marks.delete();
+      foreach (start_list[c][k])
+        if (start_list[c][k] >= release_index[c] && marks.size() < 3) marks.push_back(start_list[c][k]);
+      if (marks.size() < 3) begin
+        fail($sformatf("channel %0d marked %0d segment starts after the sample reset", c, marks.size()));
+        continue;
+      end
+      first = marks[0] - release_index[c];
+      foreach (start_list[c][k])
+        if (start_list[c][k] == marks[0])
+          note($sformatf("broadcast: channel %0d first segment start %0d symbols after the release, at %0.1f ns",
+                         c, first, start_time[c][k]));
+      if (marks[0] < unlocked_index[c])
+        fail($sformatf("channel %0d marked symbol %0d after the release while CHAN_STATUS showed no segment lock up to symbol %0d",
+                       c, first, unlocked_index[c] - release_index[c]));
+      if (first <= lock_earliest())
+        fail($sformatf("channel %0d marked a segment start %0d symbols after the release, where the settling and K = %0d wins end at %0d",
+                       c, first, segment_wins(), lock_earliest()));
+      check_segment_start(c, marks, "after the sample reset");
+    end
+  endtask
+
   task automatic run_reset_sample();
     logic [15:0] data;
-    watchdog_ns = 3.0e6;
+    int          unlocked_index [8];
+    bit          marked;
+    watchdog_ns = 9.0e6;
     load_set("workload");
     start_up(1, 1, 0, stimulus_count);
     start_compare();
 
     // First reset once every channel holds segment lock
-    wait_ns(700000.0);
+    await_segment_lock(LOCK_LATEST, unlocked_index, "workload");
     for (int c = 0; c < 8; c++) begin
       reg_read(ADDR_STATUS + 7'(c), data);
       if (data[0] !== (c < CHANNELS)) fail($sformatf("channel %0d status %04h before the sample reset", c, data));
@@ -731,6 +1182,7 @@
     sample_reset_round(0, 17.9);
     sample_reset_round(1, 31.1);
     sample_reset_round(0, 38.7);
+    edge_reset_round();
 
     // Signal again: segment lock returns on every channel
     fill_mode = FILL_RANDOM;
@@ -738,8 +1190,19 @@
     play_state = PLAY_RUN;
     play_index = 0;
     play_stop  = stimulus_count;
-    wait (play_state == PLAY_DONE);
+    await_segment_lock(LOCK_LATEST, unlocked_index, "after the sample resets");
+    marked = 0;
+    while (!marked && play_state != PLAY_DONE) begin
+      marked = 1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (lock_time[c] < 0.0) marked = 0;
+      if (!marked) wait_ns(1000.0);
+    end
+    stop_play();
     check_all_locked("after the sample resets");
+
+    broadcast_reset(30000);
+    broadcast_reset(30100);
   endtask
 
   // --------------------------------------------------------------------------
@@ -866,7 +1329,7 @@
     logic [15:0] data;
     int          previous [8];
     real         pauses [4] = '{500.0, 3000.0, 12000.0, 41.0};
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 3.0e6;
     load_set("phases");
     start_up(1, 1, 0, stimulus_count);
     start_compare();
@@ -1000,12 +1463,35 @@
   // polarity: seeds in acquisition, polarity flip, the flag kept to the next lock
   // --------------------------------------------------------------------------
 
+  // A half turn of the carrier in tracking gear, after the seeds, with the
+  // default loss rule: the loop falls back to acquisition while segment
+  // lock holds and must return to the true polarity on its own.
+  localparam int HALF_TURN_BEFORE = 29000;
+
+  task automatic half_turn_step();
+    play_set("half_turn");
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("half_turn: channel %0d changed gear %0d times, segment starts %0d, lock drops seen %0d",
+                     c, gear_changes[c], start_list[c].size(), lock_drops[c]));
+      if (gear_changes[c] < 3)
+        fail($sformatf("half_turn: channel %0d did not leave tracking and return (%0d gear changes)", c, gear_changes[c]));
+      if (lock_drops[c] != 0 || start_gaps[c] != 0 || symbol_total[c] - last_first_index[c] > 832)
+        fail($sformatf("half_turn: channel %0d lost segment lock (%0d drops seen, %0d gaps between starts)",
+                       c, lock_drops[c], start_gaps[c]));
+      check_pilot(c, HALF_TURN_BEFORE, 1024, 20.0, "half_turn before the step");
+      if (gear_return_index[c] >= 0)
+        check_pilot(c, gear_return_index[c], 1024, 25.0, "half_turn after the return to tracking");
+      check_pilot(c, symbol_total[c] - 1024, 1024, 20.0, "half_turn end");
+    end
+  endtask
+
   task automatic run_polarity();
     logic [15:0] data;
     bit          flipped [8];
     bit          relocked [8];
     int          remaining;
-    watchdog_ns = 5.0e6;
+    int          first;
+    watchdog_ns = 10.0e6;
     play_set("polarity");
     for (int c = 0; c < CHANNELS; c++) check_pilot(c, symbol_total[c] - 512, 512, 20.0, "polarity end");
     for (int c = 0; c < 8; c++) begin
@@ -1028,9 +1514,12 @@
         fail($sformatf("channel %0d status %04h during the sample reset", c, data));
     end
 
-    // Segment lock again with K = 15; the flag clears where lock is declared
+    // Segment lock again with K = 15; the flag clears where lock is declared.
+    // The clean half_turn set is played, because 15 wins in a row at one
+    // position need not come within the polarity set at 10 dB SNR.
     reg_write(7'h07, 16'h4F08);
     reg_expect[7] = 16'h4F08;
+    load_set("half_turn");
     release_sample_reset(1, 0, stimulus_count);
     first_allowed = 1;
     remaining     = CHANNELS;
@@ -1051,4 +1540,21 @@
     end
     for (int c = 0; c < CHANNELS; c++)
       if (!relocked[c]) fail($sformatf("channel %0d not in segment lock again with K = 15", c));
+
+    // No start before the settling and 15 wins
+    for (int c = 0; c < CHANNELS; c++)
+      while (starts_after(c, release_symbols[c]) == 0 && play_state != PLAY_DONE) wait_ns(1000.0);
+    stop_play();
+    for (int c = 0; c < CHANNELS; c++) begin
+      first = -1;
+      foreach (start_list[c][k])
+        if (first < 0 && start_list[c][k] >= release_symbols[c]) first = start_list[c][k] - release_symbols[c];
+      note($sformatf("polarity: channel %0d first segment start with K = 15 %0d symbols after the release", c, first));
+      if (first < 0) fail($sformatf("channel %0d marked no segment start with K = 15", c));
+      else if (first <= lock_earliest())
+        fail($sformatf("channel %0d marked a segment start %0d symbols after the release with K = 15, before %0d",
+                       c, first, lock_earliest()));
+    end
+
+    half_turn_step();
   endtask
