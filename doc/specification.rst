@@ -1095,8 +1095,11 @@ LVS.
 Results
 =======
 
-The RTL is frozen at commit ``ab994c0``. A later change to ``rtl/`` needs a
-reason from a report, a review or a failing test, and is recorded with it.
+The RTL was frozen at commit ``ab994c0``. The segment lock rule changed
+after it, because a directed step of the second review (a sample reset while
+the broadcast goes on) failed, and the freeze moved to commit ``0cfcb81``.
+A later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and is recorded with it.
 
 The figures below are filled in from synthesis, placement, routing and
 sign-off, each from the run named beside it (the runs are recorded with the
@@ -1109,19 +1112,19 @@ marks a figure that has not been measured yet.
    Item                                  Target                               Result
    ====================================  ===================================  ===============================
    ENGINES chosen                        nearest 33,000 cells                 1 (R1, R2)
-   Logic cells after synthesis           about 33,000, at most 66,000         30,309 (R2), 32,643 (R9)
-   Core outline                          about 1.5:1 at 53%                   1,619.0 x 1,077.3 um, 1.503:1 (R9)
-   Utilization at floorplan              53%                                  53.3% (R9)
-   Setup WNS, slow, both modes           0 ns or more                         +0.085 ns routed (E2)
-   Hold WNS, slow and fast, both modes   0 ns or more                         +0.028 ns routed (E2)
-   clk_core insertion delay              at most 2.7 ns                       2.088 ns routed (E2)
-   Skew beyond offsets                   at most 0.6 ns                       0.414 ns routed (E2)
-   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -1.015 / -0.450 ns routed (E2)
-   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.262 / +0.107 ns routed (E2)
-   Hold buffers                          under 8% of standard-cell area       0.70% (E2)
-   Static IR drop, VDD / VSS             at most 3% each                      0.05% / 0.06% (E2)
+   Logic cells after synthesis           about 33,000, at most 66,000         30,309 (R2), 32,625 (R11)
+   Core outline                          about 1.5:1 at 53%                   1,619.0 x 1,077.3 um, 1.503:1 (R11)
+   Utilization at floorplan              53%                                  53.3% (R11)
+   Setup WNS, slow, both modes           0 ns or more                         +0.072 ns routed (E4)
+   Hold WNS, slow and fast, both modes   0 ns or more                         +0.050 ns routed (E4)
+   clk_core insertion delay              at most 2.7 ns                       2.116 ns routed (E4)
+   Skew beyond offsets                   at most 0.6 ns                       0.313 ns routed (E4)
+   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -1.022 / -0.458 ns routed (E4)
+   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.277 / +0.120 ns routed (E4)
+   Hold buffers                          under 8% of standard-cell area       0.35% (E4)
+   Static IR drop, VDD / VSS             at most 3% each                      0.08% / 0.05% (E4)
    Lowest channel rate                   at least 10,750 ksymbol/s            10,762 ksymbol/s (workload)
-   DRC, LVS                              clean                                clean (E2)
+   DRC, LVS                              clean                                clean (E4)
    ====================================  ===================================  ===============================
 
 References

@@ -23,4 +23,11 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    R9    2026-12-20  routed        +0.085      0.000      +0.026    0           0      746,386     first_route.rst (first whole sign-off run)
    E1    2026-12-20  ECO           +0.085      0.000      +0.028    -           0      -           first_route.rst (one antenna miss)
    E2    2026-12-20  ECO           +0.085      0.000      +0.028    -           0      746,771     first_route.rst, signoff.csv
+   R10   2026-12-20  routed        -0.087      -0.28      -         0           0      -           second_route.rst (ten settling evaluations)
+   E3    2026-12-20  ECO           +0.016      0.000      +0.042    -           -      743,940     second_route.rst (setup repair in the ECO)
+   R11   2026-12-20  global route  +0.02       0.000      -         0           0      -           second_route.rst (five counting segments)
+   E4    2026-12-20  ECO           +0.072      0.000      +0.050    -           0      744,015     second_route.rst, signoff.csv
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
+
+The change of the segment lock rule that R10 and R11 build is recorded in
+``segment_lock.rst`` (model run M1).
