@@ -51,8 +51,10 @@ export ABC_AREA = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export HSSYNC_UTILIZATION  = 53
-export HSSYNC_ASPECT_RATIO = 1.5
+# The outline is fixed at the RTL freeze, where the synthesized cells and
+# macros filled 53% of a 1.5:1 core.
+export HSSYNC_DIE_WIDTH    = 1640.00
+export HSSYNC_DIE_HEIGHT   = 1101.08
 export HSSYNC_CORE_MARGIN  = 10
 export HSSYNC_MACRO_CHANNEL = 30
 export HSSYNC_MACRO_HALO    = 10

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl                      Die and core from the synthesized area
+# floorplan.tcl                      Fixed die and core outline
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -40,20 +40,17 @@ foreach lib [$db getLibs] {
 }
 set site_width  [expr {[$site getWidth] / 1000.0}]
 set row_height  [expr {[$site getHeight] / 1000.0}]
-set utilization [expr {$::env(HSSYNC_UTILIZATION) / 100.0}]
-set aspect      $::env(HSSYNC_ASPECT_RATIO)
+set die_width   $::env(HSSYNC_DIE_WIDTH)
+set die_height  $::env(HSSYNC_DIE_HEIGHT)
 set margin      $::env(HSSYNC_CORE_MARGIN)
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+set core_width  [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $margin) / $row_height) * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
 utl::report [format "Floorplan: %d flip-flops, cells %.0f um2 with scan, macros %.0f um2" \
     $flops $cell_area $macro_area]
-utl::report [format "Floorplan: core %.2f x %.2f um at %.0f%%, die %.2f x %.2f um" \
+utl::report [format "Floorplan: core %.2f x %.2f um at %.1f%%, die %.2f x %.2f um" \
     $core_width $core_height [expr {100.0 * $utilization}] $die_width $die_height]

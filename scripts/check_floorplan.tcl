@@ -47,7 +47,7 @@ foreach line [split [read $config] "\n"] {
     }
 }
 close $config
-foreach name {HSSYNC_UTILIZATION HSSYNC_ASPECT_RATIO HSSYNC_MACRO_CHANNEL HSSYNC_MACRO_HALO
+foreach name {HSSYNC_DIE_WIDTH HSSYNC_DIE_HEIGHT HSSYNC_MACRO_CHANNEL HSSYNC_MACRO_HALO
               MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![dict exists $settings $name]} { give_up "$::env(CHECK_CONFIG) sets no $name" }
 }
@@ -74,8 +74,8 @@ if {[catch {odb::read_db $floorplan_db $::env(CHECK_FLOORPLAN)} message] || [$fl
     give_up "floorplan database $::env(CHECK_FLOORPLAN)"
 }
 set start [utilization [[$floorplan_db getChip] getBlock]]
-verdict utilization [expr {abs($start - 53.0) <= 2.0 && [dict get $settings HSSYNC_UTILIZATION] == 53}] \
-    [format "%.1f%% at the floorplan, setting %s%%, target 53%%" $start [dict get $settings HSSYNC_UTILIZATION]]
+verdict utilization [expr {abs($start - 53.0) <= 2.0}] \
+    [format "%.1f%% at the floorplan on the fixed outline, target 53%%" $start]
 
 # ----------------------------------------------------------------------------
 # Placed design
@@ -104,6 +104,11 @@ puts [format "INFO  %-22s %.1f%% placed" utilization [utilization $block]]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+
+set die_width  [dict get $settings HSSYNC_DIE_WIDTH]
+set die_height [dict get $settings HSSYNC_DIE_HEIGHT]
+verdict die [expr {abs([microns [$die dx]] - $die_width) < 0.01 && abs([microns [$die dy]] - $die_height) < 0.01}] \
+    [format "%.2f x %.2f um, fixed outline %s x %s um" [microns [$die dx]] [microns [$die dy]] $die_width $die_height]
 
 set ratio [expr {[$core dx] / double([$core dy])}]
 verdict aspect_ratio [expr {abs($ratio - 1.5) <= 0.05}] \

@@ -114,3 +114,20 @@ load_ff    = 20
 [[goal]]
 figure = "bench_channel_ksym_s"
 min    = 10750
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# Die from 53% starting utilization of cells and macros at about 1.5:1,
+# with a 10 um margin (1,639.52 x 1,101.08 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 1806000
+
+# Core rectangle about 1.5:1
+[[goal]]
+figure = "core_aspect"
+value  = "core_width_um / core_height_um"
+min    = 1.45
+max    = 1.55
