@@ -792,14 +792,17 @@ Floorplan
 Core outline
 ------------
 
-The core is sized at the specification's starting utilization of 53% and an
+The core was sized at the specification's starting utilization of 53% and an
 aspect ratio of about 1.5:1, wider than tall to follow the west-to-east data
-flow. The flow applies this rule to the synthesized area, with every
-flip-flop counted at the area of its scan twin, and rounds the outline to
-the site and row grid. The derivation from the planning estimate is given
-below for both values of ``ENGINES``. The planning estimate counts 9,400 scan
-flip-flops, more than one engine holds. The outline from synthesis is
-therefore smaller (section 9).
+flow. At the RTL freeze the synthesized cells, with every flip-flop counted at
+the area of its scan twin, and the four SRAMs filled 53.3% of a core of
+1,620.00 x 1,081.08 um on the site and row grid. This outline is now fixed:
+the die is 1,640.00 x 1,101.08 um (1.806 mm2) with a core margin of 10 um,
+whatever a later synthesis gives, and the floorplan reports the utilization
+that results. The derivation from the planning estimate is given below for
+both values of ``ENGINES``. The planning estimate counts 9,400 scan
+flip-flops, more than one engine holds, so the outline from synthesis is
+smaller (section 9).
 
 .. table:: Table 9. Core outline from the planning estimate
 
