@@ -13,7 +13,9 @@ work began: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Thirteen faults were shown, each with a failing case, and the plan
 was fixed for every one. A second review of the plan worked through five more
-cases (DR-14 to DR-18). The findings against the plan and their disposition
+cases (DR-14 to DR-18). A third review, of the changes to segment lock and
+carrier acquisition after the RTL freeze, worked through five more (DR-19 to
+DR-23). The findings against the plan and their disposition
 are listed below, with the testbench run, model check, flow check or
 sign-off check that covers each.
 
@@ -260,6 +262,64 @@ sign-off check that covers each.
      - Sign-off timing (port budgets and port-register skew) and the
        per-corner mean arrival at the port registers (Huangshan-SYNC skew
        schedule, section 4).
+   * - DR-19
+     - high
+     - After a timing slip of one symbol the bank keeps the old peak for
+       about ten segments, and every segment stays a hit. ``CI`` at the old
+       peak is the data symbol less 5, negative in six of eight cases, so
+       three negatives in a row come in about nine of ten slips and the
+       polarity check gives a half turn to a channel locked at 0 degrees. A
+       lock declared one symbol beside the peak gives a carrier seed 80 to
+       125 degrees off in the same way.
+     - A negative counts only when ``-CI`` exceeds ``|CQ|``, and the carrier
+       seed is 0 unless ``|CI|`` exceeds ``|CQ|``. At the sync peak ``CI`` is
+       about 20 level units with ``CQ`` small, at a neighbour ``CQ`` is large.
+     - ``model/check_recovery.py``: one-symbol slips either way in tracking,
+       8 starts each, stay in tracking with no flip and one move of the
+       segment start. Without the comparison all 16 slips took a wrong flip
+       (``tests/cases/recovery_without_guard.sh``).
+   * - DR-20
+     - medium
+     - The bounds of the testbench and of the plan still followed five
+       settling segments: no start before symbol (K + 6) x 832 after a
+       release and lock again by evaluation 18, where the new rule cannot
+       lock before evaluation 22. The numbering of evaluations was not
+       stated, so the earliest lock could be read as 1.62 or 1.70 ms.
+     - Evaluation n comes at on-time symbol n x 832 after the release,
+       evaluation 0 at the first symbol, so the earliest lock is evaluation
+       K + 19 (symbol 18,304 with K = 3, 1.70 ms). The bench bounds follow.
+     - Runs reset_sample, silence and polarity (no start before symbol
+       (K + 19) x 832 after a release, and after K = 15 before 34 x 832).
+   * - DR-21
+     - medium
+     - Noise alone passes the ratio in about one segment in a thousand at
+       evaluations 20 to 39, so with K of 1 (or 0, which acts as 1) a single
+       such segment declares lock on noise.
+     - The specification states that the immunity rests on K segments in a
+       row and that K must be 3 or more wherever noise alone can reach the
+       input. The default is 3. No hardware change.
+     - ``model/check_segment_lock.py --silent-ms 0.7`` (96 starts, K = 3)
+       and the recorded banks of 192 noise-only starts (no lock). No run
+       with K below 3 was made.
+   * - DR-22
+     - medium
+     - A zero input after some segments of signal keeps the bank's ratio
+       while it decays, so lock can be declared on the zero input. The
+       carrier seed is then the CORDIC angle of 0 + j0, about 100 degrees.
+     - The carrier seed is 0 unless ``|CI|`` exceeds ``|CQ|``, and the timing
+       seed is 0 when the early and late sums are equal, 0 and 0 included.
+       A lock on the decaying bank is on the sync position and ends after
+       the loss count of misses.
+     - ``model/check_recovery.py``, input muted at 1.2 ms in 8 starts: every
+       seed on the zero input is 0. Without the comparison the model gave a
+       carrier seed of 18,101 (99 degrees) in four of them.
+   * - DR-23
+     - low
+     - A lock detector length N of 0 changes gear on any decided symbol,
+       whatever its error, including the timing seed's own symbol.
+     - N = 0 acts as 1, as K and the loss count do.
+     - The model (``max(N, 1)``) and the RTL follow the specification. No
+       bench run sets N to 0.
 
 Checked and sound
 =================

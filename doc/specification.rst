@@ -382,40 +382,43 @@ left, off the recurrence (DR-03)::
              4 Q'          on-time, acquisition
              0             mid-symbol
 
-In acquisition the phase error is the pilot term alone, the quadrature
-output times a pilot weight of four level units on every on-time symbol.
-The loop is then a pilot PLL with a single stable point at 0 degrees. In
-tracking the decision is added to the same pilot weight. The weight lets
-the detector see the pilot, which does not depend on timing, and makes the
-point at 180 degrees unstable. Without it a timing error of 0.02 symbol
-acts like about 8 degrees of phase error, and the loop can sit at 180
-degrees for long stretches. The decided flag does not enter the phase
-error. It marks the interpolants that the lock and loss detectors count
-(section 3.8), the outer decisions in acquisition and every on-time symbol
-in tracking. The gear selects the eight candidate products on the
-quadrature side, which is early, so the slicer's index drives only the last
-multiplexer.
+Acquisition runs in two stages. Until the carrier seed has been applied the
+phase error is the pilot term alone, the quadrature output times a pilot
+weight of four level units on every on-time symbol. The loop is then a pilot
+PLL with a single stable point at 0 degrees, and it pulls in the carrier
+frequency while the correlator looks for segment lock.
 
-The specification's text asks for acquisition on outer-level decisions at
-high gain. This design acquires on the pilot and uses the outer-level
-decisions for the lock detector only. This is a deviation from the
-specification's text, and it awaits the block owner's acceptance. The
-reason was measured in the model. With an outer-level decision-directed
-detector in acquisition, the acquisition frequency integrator wandered by
-tens of kHz and often away from the true offset. Channels started at
--50 kHz, at -20 and -8 kHz, and at -5 kHz after a phase step ran to
-+80 kHz, to +40 to +60 kHz and to +35 kHz. The gear change then loaded a
-wrong frequency. In one start at -50 kHz the lock detector counted its N
-small errors at about -7 degrees, but the acquisition integrator had swung
-between -29 and -56 kHz within the 512 symbols of the history, so the mean
-it loaded was -41.4 kHz. The phase then ran away at 8.6 kHz until the loss
-rule dropped the channel. With the outer-level term added to a pilot weight
-of 4, 8 or 12, random starts at +/-50 kHz reached tracking within 0.6 ms in
-4 to 24 of 24 runs per sign and weight, against 44 and 49 of 50 per sign
-with the pilot alone. In the closed-loop trials of the lock detector check,
-outer-level acquisition without the settle condition acquired 52 of 100
-starts at +/-50 kHz and 67 of 100 at +/-30 kHz within 0.75 ms, and 15 and
-23 of the starts changed gear and then fell back to acquisition.
+Once the carrier seed has been applied, an outer decision adds its sliced
+level to the pilot weight, so the phase error is ``Q' (a + 4)`` on outer
+decisions and ``4 Q'`` on every other on-time symbol, at the acquisition
+gains. The loop then acquires on outer-level decisions from the seeded state.
+Tracking uses ``Q' (a + 4)`` on every on-time symbol. The weight lets the
+detector see the pilot, which does not depend on timing, and makes the point
+at 180 degrees unstable. Without it the lock point of the outer-level term
+moves with the timing error (a timing error of 0.02 symbol acts like about
+8 degrees of phase error), and because the timing integrator does not run in
+acquisition, the frequency integrator follows that movement. In the model
+this left the frequency loaded at the gear change up to 1.7 kHz off, and a
+wrong carrier seed let the integrator run away by tens of kHz (section 3.12).
+The decided flag does not enter the phase error. It marks the interpolants
+that the lock and loss detectors count (section 3.8), the outer decisions in
+acquisition and every on-time symbol in tracking.
+
+Each channel keeps two seed bits. ``carrier_seeded`` is set when the carrier
+seed is applied and selects the outer-level stage. ``timing_seeded`` is set
+when the timing seed is applied and enables the gear change. Both are
+cleared by a sample reset and in every on-time interpolant in which the
+channel is in acquisition without segment lock. In tracking they hold. The
+half-turn seed of the polarity check sets neither::
+
+   outer   = 4m >= (ACQ_TAU x M_int) >> 6
+   e       = Q' (a + 4)    on-time, tracking or (carrier_seeded and outer)    14 bits
+             4 Q'          on-time, otherwise
+             0             mid-symbol
+
+Both products are formed on the quadrature side, which is early. The select
+depends on the gear, ``carrier_seeded`` and the slicer's magnitude compare,
+so only the last multiplexer waits for the slicer.
 
 Stage C4 updates the phase and frequency with the shifts of the current gear
 (``CARRIER_ACQ`` or ``CARRIER_TRK``, ``P`` in bits 3:0, ``I`` in bits 7:4),
@@ -475,17 +478,22 @@ a row. The history and the settle count run in both gears. The gains and
 the gear change use the count as it stood before the current interpolant's
 push.
 
-For every decided on-time interpolant, with ``N = LOCK_DETECT[13:8]``::
+For every decided on-time interpolant, with ``N = LOCK_DETECT[13:8]`` (a
+value of 0 acts as 1)::
 
    acquisition:  count = count + 1 if s < small else 0
                  if count >= N:  count = 0
-                                 if settled:  tracking = 1, loss = 0,
-                                              f = (sum >> 3) << 12
+                                 if settled and timing_seeded:
+                                     tracking = 1, loss = 0, f = (sum >> 3) << 12
    tracking:     loss = loss + 3 if s >= large else max(loss - 2, 0)
                  if loss >= 3 x UNLOCK[15:8]:  tracking = 0, count = 0, loss = 0
 
 A sample without a decision leaves the count unchanged. A count that reaches
-N in a channel that has not settled starts again from 0. At the change to
+N in a channel that has not settled, or that has not had its timing seed,
+starts again from 0. The timing seed's own interpolant clears the count
+before it counts its own decision, so N small errors in a row after the seed
+are needed. Because the seeds are given only in acquisition and the gear
+change waits for them, both seeds act in every start. At the change to
 tracking the frequency integrator is loaded with the mean of the last eight
 frequency estimates, as in the average-mode-change circuit of "Design of
 Carrier Recovery Circuit for High-Order QAM, Part II", section II.5. The
@@ -500,13 +508,27 @@ Loss of lock trips when more than two fifths of the decisions have a large
 slicer error. Random decisions, as after a phase jump, give about one half,
 and the tracking gear's own rate is 0.12 to 0.17 on average. With the
 defaults the loss limit is 384, about 770 symbols of random decisions.
-After a 120 degree phase step in the model the channels leave tracking 36
-to 53 us after the step and are back in tracking 193 to 302 us after it. A
+After a 120 degree phase step in tracking, in eight model starts (step at
+3.5 ms, carrier offsets of 4 to 15 kHz), the channels left tracking 40 to
+53 us after the step and were back 148 to 268 us after it, with the pilot
+within 6.2 degrees. After a half-turn step they left tracking 46 to 68 us
+after it and were back 249 to 420 us after it at the right polarity, seven of
+eight on the pilot weight alone and one after a polarity flip. With the
+segment lock rule of the earlier freeze one start of the same kind, after a
+120 degree step, took a wrong polarity flip 1,172 us after the step while
+its pilot lay at 0 degrees. That case was not traced, and it is listed as an
+open weakness. A
 rule of one third (+2 and -1) dropped a locked channel in one of 200 starts
 at +/-30 kHz, because the rate of large errors rises while the coupled
-timing and carrier state wanders. A sample reset also returns every channel
-to acquisition (count and loss cleared) and keeps its frequency and phase,
-because the carrier offset has not changed.
+timing and carrier state wanders. A loss of carrier lock while segment lock holds
+returns the channel to the outer-level stage with its seed bits set, so the
+gear change is allowed again at once. A loss of segment lock in tracking
+changes nothing until carrier lock is lost too. A channel in acquisition
+without segment lock is in the pilot stage and waits for the seeds of the
+next declaration, so no state waits for seeds that cannot come. A sample
+reset returns every channel to acquisition, clears the count, the loss count
+and both seed bits, and keeps its frequency and phase, because the carrier
+offset has not changed.
 
 Segment correlator
 ------------------
@@ -533,40 +555,76 @@ position ``p`` updates the accumulator of ``p`` in the channel's bank,
 unless the channel is clearing.
 
 The correlator keeps the best value and position of the current segment
-from the bank results, the earliest position winning a tie. The on-time
-symbol at position 0 closes the previous segment. The segment counts when
-bits 15:8 of its best value exceed the lock threshold (``SEGMENT[7:0]``,
-default 8, that is a value of at least 2,304).
+from the bank results, the earliest position winning a tie, and a 26-bit sum
+of every value that the bank writes in the segment. The on-time symbol at
+position 0 closes the previous segment and clears both, and its own update
+goes into the new segment. A segment is above the threshold when bits 15:8
+of its best value exceed ``SEGMENT[7:0]`` (default 8, a value of at least
+2,304). It counts when it is above the threshold and its best value also
+stands clear of the bank's mean::
 
-Before lock, wins are counted only after five counting segments in a row.
-A segment that does not count clears the wins and this settling count, and
-so does a core reset, a sample reset or a loss of segment lock. Until the
-accumulators have built up, after a clear or after a silent input, a data
-position that happened to get one large magnitude can lead for several
-segments while the sync position builds up, and a lock on it would mark data
-as the segment start. Once five counting segments have passed, a counting
-segment won by the candidate position adds a win, any other counting segment
-restarts the count at one, and the winner becomes the candidate. Segment
-lock is declared at the winner when the wins reach K (``SEGMENT[11:8]``,
-default 3), so the same position must win K counting segments in a row.
-After a sample reset the evaluations at the first on-time symbol and at the
-end of the clearing segment never count, so lock comes at the earliest at
-evaluation K + 6.
+   above  = best[15:8] > SEGMENT[7:0]
+   counts = above and (best << 9) + (best << 4) + (best << 1) > sum
 
-In 576 model starts (25 dB SNR, level 0.8 to 1.2, carrier offset up to
-30 kHz, up to 20 ppm, any symbol phase, seeds applied) this rule declared no
-lock on a data position and 6 locks one symbol beside the sync peak, against
-22 and 31 with the earlier rule, which counted a neighbour of the candidate
-as a win and had no settling count. The neighbour locks come from the
-timing loop still converging after the start, and the follow rule below
-moves them to the peak.
+The best value must thus exceed 832 / 530 = 1.5698 times the mean of the 832
+values. The largest sum, 832 x 65,520, and the largest product, 530 x 65,520,
+both fit in 26 bits. No update is made while the channel is clearing, so the
+sum is 0 in the clearing segment and that segment never counts. The absolute
+threshold guards a zero input, where both sides of the ratio are 0.
 
-The settling does not cover noise at about the signal power ahead of the
-signal. Such noise passes the threshold too, so the five counting segments
-pass before the signal arrives, and the largest noise values, which decay by
-only 1/16 a segment, can then win K segments in a row. In 96 model starts
-with 0.7 ms of such noise first, 50 declared lock on a noise position before
-the sync position took over. This is an open weakness of the design.
+Before lock, wins are counted only once the bank has built up. A settling
+count rises by one with every segment above the threshold, up to 18, and a
+segment below it clears the settling count and the wins, as do a core reset,
+a sample reset and a loss of segment lock. Once the settling count is 18, a
+counting segment won by the candidate position adds a win, any other
+counting segment restarts the count at one with its winner as the
+candidate, and a segment that does not count clears the wins. Segment lock
+is declared at the winner when the wins reach K (``SEGMENT[11:8]``, default
+3), so the same position must win K counting segments in a row. After a
+sample reset evaluation n comes at on-time symbol n x 832 after the
+release, evaluation 0 at the first symbol. Evaluations 0 and 1 (the end of
+the clearing segment) have a best value of 0, evaluations 2 to 19 settle,
+and wins count from evaluation 20, so lock comes at the earliest at
+evaluation K + 19 (evaluation 22, symbol 18,304, 1.70 ms, with K = 3).
+
+The margin and the settling length come from the statistics of the bank in
+the model, measured with segment lock held off (so that no seed acts) at the
+specification's conditions: 25 dB SNR, level 0.8 to 1.2, carrier offset up to
+30 kHz, up to 20 ppm and any symbol phase, with noise alone at the signal
+power where it applies. The ratio of the sync peak to the mean hardly moves
+with the age of the bank, because the sync correlation is deterministic. The
+ratio of the largest noise or data value to the mean falls as the bank
+averages more segments. The margin is the geometric mean of the 99.9th
+percentile of noise alone in steady state and the 0.1th percentile of the
+sync peak, sqrt(1.504 x 1.638) = 1.5695, rounded to the nearest weight with
+three powers of two (530). The settling length is the age of the bank from
+which the 99th percentile of noise alone at each evaluation stays below the
+margin (1.572 at evaluation 19, 1.549 at 20). With five settling segments no
+margin exists, since at evaluation 7 that percentile is 2.03, above the
+largest sync ratio of 1.78. Single noise segments still pass the ratio after
+18 segments, but a lock needs the same position to win K segments in a row,
+and the rule declared no lock on the recorded banks of 192 noise-only starts
+of 4 ms (9,792 evaluations).
+
+.. table:: Table 7. Ratio of the largest value to the bank mean in the model, evaluation 20 on
+
+   ==============================================  =======  =======  =======  =======
+   Value                                           Samples  p0.1     p50      p99.9
+   ==============================================  =======  =======  =======  =======
+   Largest value, noise alone, steady state        2,304    1.261    1.336    1.504
+   Largest value, noise alone, evaluations 20-39   3,840    1.276    1.376    1.573
+   Largest value off the sync after 0.7 ms noise   2,112    1.227    1.323    1.500
+   Largest data value, signal from the start       1,248    1.247    1.337    1.550
+   Sync peak                                       1,248    1.638    1.710    1.769
+   ==============================================  =======  =======  =======  =======
+
+Evaluations in the table count as above, so evaluation 20 is the first at
+which a win counts. The margin lies 4.4% above the steady noise tail and
+4.3% below the sync tail. No run below 25 dB SNR was made, and a lower SNR
+moves the sync ratio toward the margin. The immunity to noise rests on K
+segments in a row. At evaluations 20 to 39 about one noise segment in a
+thousand passes the ratio, so with K of 1 or 2 noise can declare lock. K
+must be 3 or more wherever noise alone can reach the input.
 
 While lock holds, a counting segment whose winner is the peak is a hit. A
 counting segment won by one of the peak's two neighbours is also a hit, and
@@ -578,9 +636,28 @@ in the loss count acts as 1.
 
 The peak is the position of the last of the four sync symbols. While segment
 lock holds, the on-time symbol at the peak less 3 (modulo 832) is marked as
-the first symbol of its segment (``eq_sym_first``). In those 576 starts
-segment lock came after a median of 12 segment evaluations (0.93 ms) and
-after 18 (1.39 ms) at worst.
+the first symbol of its segment (``eq_sym_first``).
+
+The lock figures of the model over random starts under the same conditions
+are given below. Evaluations count from the first segment that holds signal.
+
+.. table:: Table 8. Segment lock in the model
+
+   ================================  ===========  =========  ========  ============  ============
+   Starts                            Data, noise  Neighbour  Unlocked  Median lock   Worst lock
+   ================================  ===========  =========  ========  ============  ============
+   576, signal from the start        0            0          0         25 (1.93 ms)  29 (2.24 ms)
+   96, noise alone for 0.7 ms first  0            1          0         16 (1.24 ms)  23 (1.78 ms)
+   ================================  ===========  =========  ========  ============  ============
+
+A neighbour lock comes from the timing loop slipping one symbol while it
+pulls in. The winner is then one neighbour for a run of segments and the
+peak for good, not alternating as a split peak would. The follow rule moves
+the peak once the new position wins K segments. The earlier rule, which
+counted a segment on the threshold alone after five settling segments,
+declared lock on a position that the noise had left in 49 of the 96 starts
+with noise first, and one symbol beside the peak in 6 of the 576 clean
+starts.
 
 Accumulators
 ------------
@@ -632,13 +709,20 @@ Two seeds follow each declaration of segment lock, each at most once:
   vectoring CORDIC with a residual error under 0.5 degree, and is added to
   bits 23:8 of the NCO phase. Since the derotator multiplies by
   exp(-j phase), this removes the measured residual rotation. The
-  single-segment angle has about 8 degrees rms of data noise.
+  single-segment angle has about 8 degrees rms of data noise. The seed is 0
+  unless ``|CI|`` exceeds ``|CQ|``. At the sync peak ``CI`` is about 20 level
+  units and ``CQ`` small, while at a neighbour of the peak ``CQ`` is large
+  (the vestigial quadrature part of the sync) and ``CI`` is the data symbol
+  less 5. The rule thus gives no seed from a lock one symbol beside the peak,
+  where the angle would lie 80 to 125 degrees off, and none from a zero
+  input, where the CORDIC would return about 100 degrees.
 * The timing seed comes from the early and late mid-symbol magnitudes
   ``E`` and ``Lt`` beside the peak symbol, each summed over the first
   8 segments after lock (the carrier seed's segment included) and divided
   by 8. It is delivered on its own, as a second seed in the eighth segment.
   Its value is ``min(floor(2048 |Lt - E| / (Lt + E)), 127)`` in 1/256
-  symbol, positive (strobe later) when ``Lt > E``, and it is added to the
+  symbol, positive (strobe later) when ``Lt > E`` and 0 when ``Lt = E``
+  (a zero input included), and it is added to the
   timing NCO where the Gardner error of the delivering interpolant is
   applied. Moving the strobe later by ``d`` symbols turns the derotated VSB
   data by ``d / 4`` turn, because the spectrum is centred a quarter of the
@@ -668,71 +752,74 @@ A decision-directed detector alone has stable points at 0 and 180 degrees.
 The pilot weight makes the point at 180 degrees unstable, and a polarity
 check guards against a lock there. The check starts in the segment after the timing
 seed's delivering interpolant, whether or not the seed was given, and runs
-while segment lock holds, in either gear. A negative CI at the peak symbol
-in three consecutive segments gives a polarity flip, a half-turn carrier
-seed (0x8000) delivered like a seed but in either gear. The pilot estimate
+while segment lock holds, in either gear. A CI at the peak symbol that is
+negative and larger than ``|CQ|``, in three consecutive segments, gives a
+polarity flip, a half-turn carrier seed (0x8000) delivered like a seed but
+in either gear. Any other segment restarts the run of negatives. After a
+timing slip of one symbol the bank keeps the old peak for about ten
+segments, and ``CI`` there is the data symbol less 5, negative in six of
+eight cases. The comparison with ``|CQ|`` keeps such a stale peak from
+giving a flip to a channel locked at 0 degrees. The pilot estimate
 comes from the level mean, which has no sign, and needs no change.
 ``CHAN_STATUS`` bit 4 records the flip until segment lock is next declared.
 
 Acquisition order
 -----------------
 
-The specification's text sets the following order of acquisition from a
-cold start:
+A channel acquires from a cold start in the order below, which follows the
+specification's text: the correlator's peak seeds both loops, and the carrier
+loop acquires on outer-level decisions from the seeded state.
 
-1. Segment lock. Both loops run in acquisition while the accumulators find
-   the sync position, after a median of 12 segment evaluations (about
-   0.93 ms, section 3.9).
-2. Seeds. The carrier seed follows in the next segment, the timing seed
-   after 8 segments.
-3. Carrier acquisition. The carrier loop pulls in on the pilot, with its
-   acquisition gains one step lower once the frequency history has begun
-   to settle.
-4. Tracking. The lock detector reaches N on outer decisions in a settled
+1. Frequency. The carrier loop runs the pilot stage from the first sample
+   and pulls in the carrier frequency, with its acquisition gains one step
+   lower once the frequency history has begun to settle.
+2. Segment lock. The accumulators find the sync position after a median of
+   25 segment evaluations (1.93 ms, section 3.9).
+3. Carrier seed. In the first segment after lock the carrier seed is added
+   to the NCO phase, and the carrier loop changes to the outer-level stage.
+4. Timing seed. It is added 8 segments after lock, restarts the lock
+   detector's count and enables the gear change.
+5. Tracking. The lock detector reaches N on outer decisions in a settled
    channel, and the loop loads the mean frequency estimate and changes to
    tracking gain on all eight levels.
 
-The carrier loop runs in acquisition from the first sample and does not wait
-for segment lock. With the pilot detector of section 3.7 its median first
-gear change (200 to 272 us in Table 7) comes before the median segment lock,
-so in most starts the loop reaches tracking before steps 1 and 2. The seeds
-are then not given, since they serve acquisition only. A polarity flip can
-still come later.
+Both seeds are therefore applied in every cold start. The restart of the
+count at the timing seed keeps the gear change away from the step that the
+seed gives. Without it, 2 of 200 model starts at +/-20 kHz changed gear on
+the timing seed's own interpolant, left tracking again 50 to 80 us later and
+changed gear a second time 130 to 330 us after the first.
 
 The stated pull-in limit is +/-30 kHz of carrier offset, with +/-20 ppm of
 symbol-clock offset, a level of 0.8 to 1.2 of nominal and any carrier and
-timing phase at 25 dB SNR. A start acquires when its first gear change comes
-within 0.75 ms of the first sample, its pilot stays within 25 degrees over
-the next 1,024 symbols and the channel does not return to acquisition in
-them. All 200 random starts of the two sets below acquired at +/-30 kHz. A
-third set, the closed-loop trials of the lock detector check run with 100
-starts per sign instead of 50, missed one
-start at -30 kHz, which made no gear change within 0.75 ms, so the limit
-holds in 399 of 400 starts. The results at the limit and beyond it are
-listed below. The counts come from two
-independent sets of 50 starts per offset and sign, and the times and angles
-from the set of the lock detector check (section 8).
+timing phase at 25 dB SNR. A start acquires when both seeds have been applied
+by its first gear change, the gear change comes within 3.5 ms of the first
+sample, its pilot stays within 25 degrees over the next 1,024 symbols and
+the channel does not return to acquisition in them. The lock detector check
+runs 100 random starts per offset and sign (section 8), and every start
+acquired, as listed below.
 
-.. table:: Table 7. Carrier acquisition in the model
+.. table:: Table 9. Carrier acquisition in the model
 
-   ========================================  =======  =======  =======  =======  =======  =======
-   Carrier offset                            +30 kHz  -30 kHz  +40 kHz  -40 kHz  +50 kHz  -50 kHz
-   ========================================  =======  =======  =======  =======  =======  =======
-   Starts acquired within 0.75 ms            100/100  100/100  100/100  98/100   100/100  92/100
-   Median first gear change (us)             200      210      235      250      252      272
-   Latest first gear change (us)             420      443      418      578      435      596
-   Worst pilot after the gear change (deg)   7.6      5.7      7.4      10.2     5.7      7.4
-   ========================================  =======  =======  =======  =======  =======  =======
+   ========================================  =======  =======  =======  =======
+   Carrier offset                            +20 kHz  -20 kHz  +30 kHz  -30 kHz
+   ========================================  =======  =======  =======  =======
+   Starts acquired within 3.5 ms             100/100  100/100  100/100  100/100
+   Starts with both seeds applied            100/100  100/100  100/100  100/100
+   Median first gear change (us)             2,586    2,591    2,581    2,580
+   Latest first gear change (us)             2,947    2,999    3,124    3,035
+   Worst pilot after the gear change (deg)   7.5      7.9      7.4      12.8
+   ========================================  =======  =======  =======  =======
 
-Beyond +/-30 kHz a few starts miss 0.75 ms. In some the frequency
-integrator of the pilot loop runs away from the offset, because the data
-gives the pilot detector a random walk of a few kHz per 100 symbols while
-the pull toward the pilot falls as the offset grows. The negative side is
-worse, because more of the vestigial data lies near the pilot there. In the
-others the loop is locked but the lock detector has not yet seen N small
-errors in a row. A channel that misses keeps acquiring and is only slower.
-The initial timing error of up to half a symbol does not limit acquisition.
-In tracking the phase jitter is about 1 to 2 degrees rms.
+The pilot stage alone reaches the frequency. Two other forms of the
+outer-level stage were tried in the model and missed starts within
++/-20 kHz. With the outer-level term and the pilot weight in the phase
+error from a cold start, 95 of 100 starts at -30 kHz acquired. With
+the seeded order but the outer-level term alone in the phase after the seed
+and the pilot term only in the frequency integrator, 96 and 97 of 100 starts
+at -20 and +20 kHz acquired, because the frequency loaded at the gear change
+lay up to 1.7 kHz off and in one start a carrier seed 74 degrees off let the
+integrator run away. The initial timing error of up to half a symbol does not
+limit acquisition. In tracking the phase jitter is about 1 to 2 degrees rms.
 
 Equalizer port
 --------------
@@ -772,7 +859,7 @@ clk_core flip-flops, well inside the nine core chains. Two engines would
 have 9,518, more than nine chains of 1,000 hold, so ``ENGINES = 2`` would
 need more core chains.
 
-.. table:: Table 8. Scan chains
+.. table:: Table 10. Scan chains
 
    ==========  ======  ==========
    Domain      Chains  Capacity
@@ -804,7 +891,7 @@ both values of ``ENGINES``. The planning estimate counts 9,400 scan
 flip-flops, more than one engine holds, so the outline from synthesis is
 smaller (section 9).
 
-.. table:: Table 9. Core outline from the planning estimate
+.. table:: Table 11. Core outline from the planning estimate
 
    ================================  ==========================================  ===============  ===============
    Item                              Derivation                                  ENGINES = 1      ENGINES = 2
@@ -848,7 +935,7 @@ Pins
 
 The pins are placed by interface as listed below.
 
-.. table:: Table 10. Pin placement
+.. table:: Table 12. Pin placement
 
    ================================================  ======  ===========================================
    Ports                                             Edge    Position
@@ -871,7 +958,7 @@ Power grid
 The grid uses Metal1, Metal5 and TopMetal1, with the straps listed below.
 VDDARRAY! of the SRAMs is joined to VDD.
 
-.. table:: Table 11. Power grid
+.. table:: Table 13. Power grid
 
    ==========  ===========  ==========  ==========  ==============================================
    Layer       Direction    Width       Pitch       Use
@@ -915,7 +1002,7 @@ hold within 150 ps at both corners (1.0 ns early at slow is about 0.52 ns at
 fast, a miss of 0.48 ns). Each offset therefore has a target for each corner
 and is checked at that corner (DR-10). The targets are listed below.
 
-.. table:: Table 12. Scheduled clock offsets
+.. table:: Table 14. Scheduled clock offsets
 
    ================================  ==========  ==========  ===============================================
    Group                             Slow        Fast        Reason
@@ -998,8 +1085,8 @@ model, in order. In every run it also checks the following:
   8 cycles apart.
 * Segment starts are 832 symbols apart, or 831 or 833 where the peak moves
   to a neighbour after at least K starts in place. After a loss of lock the
-  next start comes more than (K + 6) x 832 symbols after the last one, and no
-  start comes during a sample reset or before symbol (K + 6) x 832 after its
+  next start comes more than (K + 19) x 832 symbols after the last one, and no
+  start comes during a sample reset or before symbol (K + 19) x 832 after its
   release.
 * The ring output is 0 whenever it is not valid, and every response is
   exact. On a free output byte 0 of an OK response comes in cycle ``L + 7``
@@ -1013,7 +1100,7 @@ model, in order. In every run it also checks the following:
 
 The runs are listed below, and together they must finish within 40 seconds.
 
-.. table:: Table 13. Testbench runs
+.. table:: Table 15. Testbench runs
 
    ============  ===============================================================================
    Run           What it checks
@@ -1065,24 +1152,36 @@ The runs are listed below, and together they must finish within 40 seconds.
                  20 degrees at the end
    ============  ===============================================================================
 
-Three model checks stand beside the bench. ``model/check_lock_detector.py``
+Four model checks stand beside the bench. ``model/check_lock_detector.py``
 gives the median time to reach N against phase error for the phase-error
 detector and for the in-phase slicer-error detector, with the outer-level
-S-curve. It also runs closed-loop trials of the engine model, 50 random
+S-curve. It also runs closed-loop trials of the engine model, 100 random
 starts per sign at the pull-in limit. It fails when the chosen detector
 changes gear at 30 or 45 degrees more than once per 10,000 symbols, or
-never locks at 0 degrees, and when a trial start does not change gear within
-0.75 ms, falls back to acquisition within 1,024 symbols of the gear change
-or has its pilot beyond 25 degrees over them. It does fail with
-``--bound-review`` (the phase-error detector held to the bound), with
-``--lock-detect 0x1048`` and with ``--offset 50e3``.
+never locks at 0 degrees, and when a trial start has not applied both seeds
+by its first gear change, does not change gear within 3.5 ms, falls back to
+acquisition within 1,024 symbols of the gear change or has its pilot beyond
+25 degrees over them. It does fail with ``--bound-review`` (the phase-error
+detector held to the bound) and with ``--lock-detect 0x1048``.
 ``model/check_segment_lock.py`` starts one channel 576 times and compares
 where segment lock is declared with the sync peak of the settled output
-(section 3.9). It fails on a lock away from the peak, on more than 2% of
-locks beside it, on a start that does not lock and on a lock after
-evaluation 18, and does fail with ``--settle 0``. With ``--silent-ms 0.7``
-(noise alone before the signal) it fails on the design, as section 3.9 and
-the silence run show.
+(section 3.9). It fails on a lock away from the peak or before the signal,
+on more than 2% of locks beside it, on a start that does not lock, on a lock
+lost after it was declared and on a lock after evaluation 32. With
+``--silent-ms 0.7`` it runs 96 starts with noise alone first. It does fail
+on both with the earlier rule (``tests/cases/segment_lock_no_settling.sh``).
+``model/segment_statistics.py`` measures the ratios of Table 7, from which
+the margin and the settling length are derived. ``model/check_recovery.py``
+steps a channel in tracking, eight starts each, by 120 degrees and by a half
+turn of carrier phase and by one symbol of timing either way, and mutes the
+input during settling. It fails when a channel does not leave tracking after
+a carrier step or does not return within 1 ms at the right polarity, when a
+timing slip takes the channel out of tracking, gives a polarity flip or is
+not followed by exactly one move of the segment start, and when a seed on
+the zero input is not 0. It does fail on the model without the ``|CQ|``
+comparison of section 3.11 (``tests/cases/recovery_without_guard.sh``), with
+a wrong polarity flip in all 16 timing slips and a carrier seed of 99 degrees
+on the zero input.
 ``model/check_accumulator.py`` shows that the leaky update never passes
 65,520 over every 16-bit state and magnitude, and compares the time for
 noise to saturate with and without the leak. It fails with
@@ -1109,7 +1208,7 @@ sign-off, each from the run named beside it (the runs are recorded with the
 design's run table). Setup after placement is read with ideal clocks. A dash
 marks a figure that has not been measured yet.
 
-.. table:: Table 14. Targets and results
+.. table:: Table 16. Targets and results
 
    ====================================  ===================================  ===============================
    Item                                  Target                               Result

@@ -18,7 +18,8 @@ ANGLES = (0, 15, 30, 45)
 UNLOCKED_FROM = 30
 BOUND_PER_SYMBOL = 1e-4
 PULL_IN_HZ = 30e3
-TRIAL_SECONDS = 0.75e-3
+GEAR_SECONDS = 3.5e-3
+TRIAL_SECONDS = 3.7e-3
 PILOT_SYMBOLS = 1024
 PILOT_BOUND = 25.0
 
@@ -126,13 +127,15 @@ def closed_loop_trial(job):
                                                          phase_deg=phase, seed=70000 + trial,
                                                          timing_offset=timing)
     engine = sync_model.Engine(sync_model.Config(lock_detect=lock_detect, acq_tau=acq_tau))
-    engine.correlator.sample_reset()
+    engine.sample_reset()
     engine.run(0, in_phase, quadrature, trace=True)
     symbols = [entry for entry in engine.trace[0] if entry[1]]
     first = next((k for k in range(1, len(symbols)) if symbols[k][4] and not symbols[k - 1][4]), None)
-    result = dict(offset=offset, trial=trial, gear_us=None, angle=None, dropped=False)
+    result = dict(offset=offset, trial=trial, gear_us=None, angle=None, dropped=False, seeded=False)
     if first is None:
         return result
+    kinds = {entry[12] for entry in symbols[:first + 1]}
+    result["seeded"] = sync_model.SEED_CARRIER in kinds and sync_model.SEED_TIMING in kinds
     window = symbols[first:first + PILOT_SYMBOLS]
     result["gear_us"] = symbols[first][0] / vsb_source.SAMPLE_RATE * 1e6
     result["angle"] = math.degrees(math.atan2(sum(entry[3] for entry in window), sum(entry[2] for entry in window)))
@@ -146,24 +149,28 @@ def closed_loop(offsets, trials, seconds, jobs, lock_detect, acq_tau):
         results = pool.map(closed_loop_trial, work)
     failures = []
     print(f"Closed loop: first gear change and pilot angle over the next {PILOT_SYMBOLS} symbols")
-    print(f"{'offset':>8s} {'trials':>7s} {'median us':>10s} {'latest us':>10s} {'worst angle':>12s} {'failed':>7s}")
+    print(f"{'offset':>8s} {'trials':>7s} {'median us':>10s} {'latest us':>10s} {'worst angle':>12s} "
+          f"{'seeded':>7s} {'failed':>7s}")
     for offset in offsets:
         rows = [r for r in results if r["offset"] == offset]
         if not rows:
             failures.append(f"no closed-loop trial at {offset / 1e3:.0f} kHz")
-        bad = [r for r in rows if r["gear_us"] is None or r["dropped"] or abs(r["angle"]) > PILOT_BOUND]
+        bad = [r for r in rows if r["gear_us"] is None or r["gear_us"] > GEAR_SECONDS * 1e6 or r["dropped"]
+               or abs(r["angle"]) > PILOT_BOUND or not r["seeded"]]
+        seeded = sum(r["seeded"] for r in rows)
         times = sorted(r["gear_us"] for r in rows if r["gear_us"] is not None)
         angles = [abs(r["angle"]) for r in rows if r["angle"] is not None]
         median = f"{times[len(times) // 2]:10.0f}" if times else f"{'-':>10s}"
         latest = f"{times[-1]:10.0f}" if times else f"{'-':>10s}"
         worst = f"{max(angles):12.1f}" if angles else f"{'-':>12s}"
-        print(f"{offset / 1e3:6.0f}k {len(rows):7d} {median} {latest} {worst} {len(bad):7d}")
+        print(f"{offset / 1e3:6.0f}k {len(rows):7d} {median} {latest} {worst} {seeded:7d} {len(bad):7d}")
         for r in bad:
             if r["gear_us"] is None:
                 failures.append(f"{offset / 1e3:.0f} kHz trial {r['trial']}: no gear change in {seconds * 1e3:.2f} ms")
             else:
                 failures.append(f"{offset / 1e3:.0f} kHz trial {r['trial']}: gear change at {r['gear_us']:.0f} us, "
-                                f"pilot at {r['angle']:.1f} degrees{', back to acquisition' if r['dropped'] else ''}")
+                                f"pilot at {r['angle']:.1f} degrees{', back to acquisition' if r['dropped'] else ''}"
+                                f"{'' if r['seeded'] else ', seeds not both applied'}")
     print()
     return failures
 
@@ -177,7 +184,7 @@ def main():
     parser.add_argument("--bound-review", action="store_true",
                         help="apply the bound to the plan's phase-error detector instead")
     parser.add_argument("--offset", type=float, default=PULL_IN_HZ, help="carrier offset of the closed-loop trials")
-    parser.add_argument("--trials", type=int, default=50, help="closed-loop random starts per sign of the offset")
+    parser.add_argument("--trials", type=int, default=100, help="closed-loop random starts per sign of the offset")
     parser.add_argument("--seconds", type=float, default=TRIAL_SECONDS)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
@@ -212,8 +219,8 @@ def main():
     failures += closed_loop((args.offset, -args.offset), args.trials, args.seconds, args.jobs,
                             args.lock_detect, args.acq_tau)
     print(f"Bound: at {UNLOCKED_FROM} degrees and more, at most {BOUND_PER_SYMBOL:g} gear changes per symbol")
-    print(f"Bound: every closed-loop start changes gear within {args.seconds * 1e3:.2f} ms, stays in tracking "
-          f"and has its pilot within {PILOT_BOUND:g} degrees over the next {PILOT_SYMBOLS} symbols")
+    print(f"Bound: every closed-loop start applies both seeds, changes gear within {GEAR_SECONDS * 1e3:.2f} ms, "
+          f"stays in tracking and has its pilot within {PILOT_BOUND:g} degrees over the next {PILOT_SYMBOLS} symbols")
     if failures:
         for failure in failures:
             print("FAIL " + failure)

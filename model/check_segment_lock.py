@@ -17,9 +17,9 @@ SAMPLE_RATE = vsb_source.SAMPLE_RATE
 SEGMENT = vsb_source.SEGMENT
 SYNC = np.array(vsb_source.SYNC)
 TRIAL_SECONDS = 2.5e-3
-TRUTH_SEGMENTS = 8
+TRUTH_SEGMENTS = 16
 NOISE_RMS = 4.5
-LOCK_LIMIT = 18
+LOCK_LIMIT = 32
 NEIGHBOUR_LIMIT = 0.02
 
 
@@ -56,18 +56,21 @@ def start(job):
     outputs = engine.run(0, i, q)
     correlator.SegmentCorrelator._evaluate = evaluate
 
-    # Sync peak: the position whose sync pattern in the settled in-phase
-    # output is strongest over the last segments
-    in_phase = np.array([output[2] for output in outputs], dtype=float)
-    count = len(in_phase)
+    # Sync peak: the position whose in-phase sync correlation has the largest
+    # median size over the last segments. Each segment's sign is dropped
+    # because the carrier loop may not hold the phase yet after a late signal,
+    # and the median rejects a transient of a few segments.
+    symbols = np.array([complex(output[2], output[1]) for output in outputs])
+    count = len(symbols)
     first = count - TRUTH_SEGMENTS * SEGMENT
     strongest = None
     for position in range(SEGMENT):
         index = np.arange(first + (position - first) % SEGMENT, count, SEGMENT)
-        value = abs(sum(SYNC[k] * in_phase[index - 3 + k] for k in range(4)).mean())
+        value = np.median(np.abs(sum(SYNC[k] * symbols[index - 3 + k].real for k in range(4))))
         if strongest is None or value > strongest[0]:
             strongest = (value, position)
-    return number, strongest[1], evaluations
+    signal_evaluation = int(np.ceil(silent * vsb_source.SYMBOL_RATE / SAMPLE_RATE / SEGMENT))
+    return number, strongest[1], evaluations, signal_evaluation
 
 
 # ----------------------------------------------------------------------------
@@ -93,32 +96,40 @@ def main():
     beside = []
     unlocked = []
     moved = 0
-    for number, peak, evaluations in results:
+    lost = 0
+    for number, peak, evaluations, signal_evaluation in results:
         at = next((k for k, (locked, _) in enumerate(evaluations) if locked), None)
         if at is None:
             unlocked.append(number)
             continue
-        declared.append(at)
+        declared.append(at - signal_evaluation)
         offset = (evaluations[at][1] - peak) % SEGMENT
-        if offset in (1, SEGMENT - 1):
-            beside.append(number)
-        elif offset:
+        if at <= signal_evaluation or offset not in (0, 1, SEGMENT - 1):
             on_data.append(number)
+        elif offset:
+            beside.append(number)
         if any(locked and position != evaluations[at][1] for locked, position in evaluations[at:]):
             moved += 1
+        if not all(locked for locked, _ in evaluations[at:]):
+            lost += 1
 
+    # Evaluations count from the first segment that holds signal.
     declared.sort()
     median = declared[len(declared) // 2] if declared else -1
     worst = declared[-1] if declared else -1
     print(f"starts {args.starts}, settling segments {args.settle}, noise alone first {args.silent_ms} ms")
-    print(f"lock declared at evaluation: median {median} ({median * SEGMENT / 10.762e3:.2f} ms),"
-          f" worst {worst} ({worst * SEGMENT / 10.762e3:.2f} ms)")
-    print(f"on a data position {len(on_data)}, one symbol beside the peak {len(beside)},"
-          f" peak moved later {moved}, never locked {len(unlocked)}")
+    print(f"lock declared at evaluation after the signal: median {median}"
+          f" ({median * SEGMENT / 10.762e3:.2f} ms), worst {worst} ({worst * SEGMENT / 10.762e3:.2f} ms)")
+    print(f"on a noise or data position {len(on_data)}, one symbol beside the peak {len(beside)},"
+          f" peak moved later {moved}, lock lost later {lost}, never locked {len(unlocked)}")
     if on_data:
-        print(f"starts locked on data: {on_data}")
+        print(f"starts locked on noise or data: {on_data}")
+    if beside:
+        print(f"starts locked beside the peak: {beside}")
+    if unlocked:
+        print(f"starts never locked: {unlocked}")
 
-    failed = bool(on_data) or bool(unlocked) or worst > LOCK_LIMIT \
+    failed = bool(on_data) or bool(unlocked) or bool(lost) or worst > LOCK_LIMIT \
         or len(beside) > NEIGHBOUR_LIMIT * args.starts
     print("SEGMENT LOCK FAIL" if failed else "SEGMENT LOCK PASS")
     return 1 if failed else 0

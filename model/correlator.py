@@ -15,7 +15,8 @@ CHANNELS           = 4
 SEED_DELAY         = 6
 AVERAGE_SEGMENTS   = 8
 POLARITY_SEGMENTS  = 3
-SETTLE_SEGMENTS    = 5
+SETTLE_SEGMENTS    = 18
+PEAK_SHIFTS        = (9, 4, 1)
 MAGNITUDE_LIMIT    = 4095
 ACCUMULATOR_LIMIT  = 65520
 CORDIC_ITERATIONS  = 8
@@ -92,6 +93,7 @@ class _Channel:
         self.clearing       = False
         self.best_value     = 0
         self.best_position  = 0
+        self.segment_sum    = 0
         self.candidate      = 0
         self.settling       = 0
         self.wins           = 0
@@ -156,6 +158,7 @@ class SegmentCorrelator:
             context.countdown     = 0
             context.best_value    = 0
             context.best_position = 0
+            context.segment_sum   = 0
             context.accumulators[:] = 0
 
     def step(self, channel, ontime, i, q, tracking):
@@ -183,7 +186,7 @@ class SegmentCorrelator:
             if context.carrier_due:
                 ci, cq = context.center
                 context.carrier_due = False
-                context.seed_phase  = vector_angle(ci, cq)
+                context.seed_phase  = vector_angle(ci, cq) if abs(ci) > abs(cq) else 0
                 context.seed_timing = 0
             elif context.averaged == AVERAGE_SEGMENTS:
                 context.timing_due  = False
@@ -229,7 +232,7 @@ class SegmentCorrelator:
             context.center     = (ci, cq)
             context.seed_state = LATE
         elif at_peak and context.seed_state == IDLE:
-            if ci < 0:
+            if ci < 0 and -ci > abs(cq):
                 context.negatives += 1
             else:
                 context.negatives = 0
@@ -247,6 +250,7 @@ class SegmentCorrelator:
             value = leaky_update(int(context.accumulators[position]), level)
             context.accumulators[position] = value
             out["update"] = (position, level)
+            context.segment_sum += value
             if value > context.best_value:
                 context.best_value    = value
                 context.best_position = position
@@ -266,16 +270,19 @@ class SegmentCorrelator:
     def _evaluate(self, context, threshold, wins_needed, misses_allowed):
         winner = context.best_position
         above  = (context.best_value >> 8) > threshold
+        scaled = sum(context.best_value << shift for shift in PEAK_SHIFTS)
+        counts = above and scaled > context.segment_sum
         context.best_value    = 0
         context.best_position = 0
+        context.segment_sum   = 0
 
         if context.locked:
             before = (context.peak - 1) % SEGMENT_LENGTH
             after  = (context.peak + 1) % SEGMENT_LENGTH
-            if above and winner == context.peak:
+            if counts and winner == context.peak:
                 context.misses = 0
                 context.wins   = 0
-            elif above and winner in (before, after):
+            elif counts and winner in (before, after):
                 context.misses = 0
                 self._count_win(context, winner)
                 if context.wins >= wins_needed:
@@ -295,18 +302,21 @@ class SegmentCorrelator:
                     context.accumulators[:] = 0
             return
 
-        # Wins count only after SETTLE_SEGMENTS counting segments in a row,
-        # since a data position with one large magnitude can lead while the
-        # accumulators build up after a clear or after a silent input.
+        # The settling count follows the threshold alone and so gives the age
+        # of the bank. The largest noise value stands well above the mean
+        # until the bank has averaged SETTLE_SEGMENTS segments, so wins wait
+        # for that age. Noise ahead of the signal has passed it already.
         if not above:
             context.settling = 0
             context.wins     = 0
         elif context.settling < SETTLE_SEGMENTS:
             context.settling += 1
             context.wins      = 0
-        else:
+        elif counts:
             self._count_win(context, winner)
-        if above and context.wins >= wins_needed:
+        else:
+            context.wins = 0
+        if counts and context.wins >= wins_needed:
             context.wins           = 0
             context.locked         = True
             context.peak           = winner

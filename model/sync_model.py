@@ -37,6 +37,8 @@ PILOT_WEIGHT      = 4
 SETTLE_LIMIT      = 2048            # 2.6 kHz in history entries (2^-24 turn per interpolant)
 SETTLE_MAXIMUM    = 7
 STEP_PUSHES       = 2
+SEED_CARRIER      = 1
+SEED_TIMING       = 2
 
 
 def saturate(value, limit):
@@ -124,6 +126,15 @@ class Channel:
         self.history_sum = 0
         self.history_count = 0
         self.settle_count = 0
+        self.carrier_seeded = 0
+        self.timing_seeded = 0
+
+    def sample_reset(self):
+        self.tracking = 0
+        self.lock_count = 0
+        self.loss_count = 0
+        self.carrier_seeded = 0
+        self.timing_seeded = 0
 
     # ------------------------------------------------------------------------
     # One input sample: returns the interpolant or None
@@ -192,10 +203,11 @@ class Channel:
         decision = index if data >= 0 else -index
         slicer_error = abs(4 * data - decision * level)
         outer = (config.acq_tau & 1023) * level >> 6
-        decided = ontime and (self.tracking or 4 * magnitude >= outer)
+        outer_decision = ontime and 4 * magnitude >= outer
+        decided = ontime and (self.tracking or outer_decision)
         if not ontime:
             phase_error = 0
-        elif self.tracking:
+        elif self.tracking or (self.carrier_seeded and outer_decision):
             phase_error = q * (decision + PILOT_WEIGHT)
         else:
             phase_error = q * PILOT_WEIGHT
@@ -216,8 +228,18 @@ class Channel:
         self.phase = phase & 0xFFFFFF
         frequency = saturate(self.frequency + (phase_error << integral), FREQUENCY_LIMIT)
 
+        # seed bits
+        if seed['seed_apply'] and seed['seed_kind'] == SEED_CARRIER:
+            self.carrier_seeded = 1
+        if seed['seed_apply'] and seed['seed_kind'] == SEED_TIMING:
+            self.timing_seeded = 1
+            self.lock_count = 0
+        if not self.tracking and not seed['segment_lock']:
+            self.carrier_seeded = 0
+            self.timing_seeded = 0
+
         threshold = config.lock_detect & 255
-        needed = (config.lock_detect >> 8) & 63
+        needed = max((config.lock_detect >> 8) & 63, 1)
         loss_threshold = config.unlock & 255
         loss_limit = ((config.unlock >> 8) & 255) * LOSS_WEIGHT
         lock_limit = threshold * level >> 6
@@ -241,7 +263,7 @@ class Channel:
                     self.lock_count = 0
             if self.lock_count >= needed and decided:
                 self.lock_count = 0
-                if settled:
+                if settled and self.timing_seeded:
                     self.tracking = 1
                     self.loss_count = 0
                     frequency = history_mean << FREQUENCY_SHIFT
@@ -274,6 +296,7 @@ class Engine:
     def run(self, channel, samples_i, samples_q, trace=False):
         """Feed one channel's samples; return list of (first, q, i) on-time outputs."""
         state = self.channels[channel]
+        context = self.correlator.channels[channel]
         outputs = []
         log = self.trace[channel]
         for n in range(len(samples_i)):
@@ -284,6 +307,13 @@ class Engine:
             i, q = state.derotate(raw_i, raw_q)
             tracking = state.tracking
             seed = self.correlator.step(channel, ontime, i, q, tracking)
+
+            # The carrier seed leaves the timing seed pending, the timing seed does not.
+            seed['segment_lock'] = int(context.locked)
+            seed['seed_kind'] = 0
+            if seed['seed_apply'] and not seed['seed_flip']:
+                seed['seed_kind'] = SEED_CARRIER if context.timing_due else SEED_TIMING
+
             decided, phase_error, slicer_error = state.carrier_update(ontime, i, q, seed)
             timing_seed = seed['seed_timing'] if seed['seed_apply'] else 0
             state.timing_update(ontime, i, timing_seed, tracking)
@@ -291,8 +321,15 @@ class Engine:
                 outputs.append((seed['first'], q, i))
             if trace:
                 log.append((n, ontime, i, q, state.tracking, state.phase, state.frequency,
-                            state.step, decided, slicer_error, seed['seed_apply'], seed['first']))
+                            state.step, decided, slicer_error, seed['seed_apply'], seed['first'],
+                            seed['seed_kind'] if seed['seed_apply'] else 0,
+                            (seed['seed_phase'], seed['seed_timing']) if seed['seed_apply'] else None))
         return outputs
+
+    def sample_reset(self, channel=None):
+        self.correlator.sample_reset(channel)
+        for number in range(len(self.channels)) if channel is None else [channel]:
+            self.channels[number].sample_reset()
 
     def status(self, channel):
         state = self.channels[channel]

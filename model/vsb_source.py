@@ -72,10 +72,12 @@ def symbol_stream(count, rng, start_offset):
 
 def channel_samples(samples, carrier_hz=0.0, phase_deg=0.0, ppm=0.0, level=1.0,
                     snr_db=25.0, seed=1, start_offset=None, jumps=(), silent_until=0,
-                    noise_only_rms=None, timing_offset=None, noisy_until=0, noisy_snr_db=None):
+                    noise_only_rms=None, timing_offset=None, noisy_until=0, noisy_snr_db=None,
+                    slips=()):
     """Return (i, q, info) for one channel: 10-bit integer arrays at 25 Msample/s.
 
     jumps: list of (sample index, degrees) carrier phase steps.
+    slips: list of (sample index, symbols) steps of the symbol timing.
     silent_until: samples before this index carry noise only.
     noisy_until: samples before this index carry noise at noisy_snr_db.
     """
@@ -91,6 +93,8 @@ def channel_samples(samples, carrier_hz=0.0, phase_deg=0.0, ppm=0.0, level=1.0,
     first_symbol = -PULSE_SPAN
     signal = np.zeros(samples, dtype=complex)
     position = times / symbol_time - timing_offset
+    for at, symbols_slipped in slips:
+        position[at:] -= symbols_slipped
     for k in range(symbol_count):
         center = first_symbol + k
         low = np.searchsorted(position, center - PULSE_SPAN)

@@ -12,7 +12,7 @@ mkdir -p "$(dirname "$log")"
 python3 model/check_segment_lock.py --starts 144 --settle 0 --jobs "${JOBS:-4}" > "$log" 2>&1
 status=$?
 cat "$log"
-if [ $status -eq 1 ] && grep -q "^on a data position [1-9]" "$log"; then
+if [ $status -eq 1 ] && grep -q "^on a noise or data position [1-9]" "$log"; then
     echo "check_segment_lock rejected the rule without settling as expected"
     exit 0
 fi
