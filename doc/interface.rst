@@ -315,7 +315,7 @@ address. The map is given below.
    0x05       ACQ_TAU         RW      0x0080   outer-level threshold of the lock detector
    0x06       UNLOCK          RW      0x8020   loss-of-lock threshold and count
    0x07       SEGMENT         RW      0x4308   segment lock threshold and counts
-   0x10 + c   CHAN_STATUS c   RO      0x0004   lock, gear, sweep, overflow, polarity, position
+   0x10 + c   CHAN_STATUS c   RO      0x0004   lock, gear, sweep, overflow, polarity, position, seeded
    0x18 + c   CHAN_FREQ c     RO      0x0000   carrier frequency integrator, bits 28:13
    0x20 + c   CHAN_PHASE c    RO      0x0000   carrier NCO phase, bits 23:8
    =========  ==============  ======  =======  ============================================
@@ -343,21 +343,24 @@ to 3.9).
    LOCK_DETECT  7:0     Th                     32       slicer error below Th is small
                                                         (half a level unit)
                 13:8    N                      16       consecutive small errors for tracking,
-                                                        counted only in a settled channel
+                                                        counted only in a settled channel, from
+                                                        its timing seed on
    ACQ_TAU      9:0     tau                    128      outer decisions for the lock detector from
                                                         ``|I - pilot|`` of tau (2 level units)
    UNLOCK       7:0     loss threshold         32       slicer error at or above it is large
                 15:8    loss count             128      loss of lock at 3 x loss count (384)
    SEGMENT      7:0     lock threshold         8        a segment counts when the winning value
-                                                        has bits 15:8 above the threshold
+                                                        has bits 15:8 above the threshold and
+                                                        exceeds 1.5698 times the bank mean
                 11:8    K                      3        consecutive segments won by one position
-                                                        for segment lock, counted after five
-                                                        counting segments in a row
+                                                        for segment lock, counted once 18
+                                                        segments in a row have been above the
+                                                        threshold
                 15:12   loss segments          4        consecutive missed segments that end
                                                         segment lock
    ===========  ======  =====================  =======  ==============================================
 
-A value of 0 in K or in the loss segments acts as 1. Once a channel's
+A value of 0 in N, in K or in the loss segments acts as 1. Once a channel's
 settle count is 2 or more, both acquisition shifts are used one step lower
 (``P - 1`` and ``I - 1``, not below 0). The channel is settled when the
 count is 7, that is when seven pushes of its frequency history in a row
@@ -381,6 +384,10 @@ The status registers of channel ``c`` are listed below.
                                               was last declared
                   14:5    position            position of the first sync symbol, 0 to 831,
                                               held after loss of lock, 0 after core reset
+                  15      seeded              1 once the timing seed has been applied, which
+                                              enables the change to tracking gear. Held in
+                                              tracking gear, cleared in acquisition without
+                                              segment lock and by a sample reset
    CHAN_FREQ c    15:0    frequency           frequency f, bits 28:13, 2^-23 turn per
                                               interpolant
    CHAN_PHASE c   15:0    phase               NCO phase theta, bits 23:8, 2^-16 turn

@@ -27,6 +27,8 @@ module carrier_loop (
 
   input             seed_apply,
   input      [15:0] seed_phase,
+  input      [1:0]  seed_kind,
+  input             segment_lock,
   input      [3:0]  reacquire,
 
   output            take,
@@ -34,6 +36,7 @@ module carrier_loop (
   input      [10:0] take_value,
 
   output     [3:0]  tracking,
+  output     [3:0]  status_seeded,
   output     [63:0] status_freq,
   output     [63:0] status_phase
 );
@@ -55,6 +58,8 @@ module carrier_loop (
   wire [19:0] sum_all       [0:3];
   wire [16:0] oldest_all    [0:3];
   wire [2:0]  settle_all    [0:3];
+  wire [3:0]  carrier_seeded_all;
+  wire [3:0]  timing_seeded_all;
 
   // --------------------------------------------------------------------------
   // Stage C1: phase to sine and cosine
@@ -184,8 +189,10 @@ module carrier_loop (
   wire [12:0] level_five    = {1'b0, level_scale, 2'b00} + {3'd0, level_scale};
   wire [12:0] level_seven   = {level_scale, 3'b000} - {3'd0, level_scale};
 
-  wire       tracking_c2 = tracking[c1_channel];
-  wire [2:0] settle_c2   = settle_all[c1_channel];
+  wire       tracking_c2       = tracking[c1_channel];
+  wire       carrier_seeded_c2 = carrier_seeded_all[c1_channel];
+  wire       timing_seeded_c2  = timing_seeded_all[c1_channel];
+  wire [2:0] settle_c2         = settle_all[c1_channel];
 
   // Acquisition gains one step lower once the frequency history has settled
   wire [3:0] settled_proportional = (carrier_acq[3:0] == 4'd0) ? 4'd0 : carrier_acq[3:0] - 4'd1;
@@ -195,6 +202,8 @@ module carrier_loop (
   wire [7:0] gains_c2    = tracking_c2 ? carrier_trk : settled_step ? settled_gains : carrier_acq;
 
   reg        c2_tracking;
+  reg        c2_carrier_seeded;
+  reg        c2_timing_seeded;
   reg [3:0]  c2_proportional;
   reg [3:0]  c2_integral;
   reg [13:0] c2_older;
@@ -209,31 +218,35 @@ module carrier_loop (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c2_tracking     <= 1'b0;
-      c2_proportional <= 4'd0;
-      c2_integral     <= 4'd0;
-      c2_older        <= 14'd0;
-      c2_outer <= 14'd0;
-      c2_small <= 12'd0;
-      c2_large <= 12'd0;
-      c2_pilot <= 9'd0;
-      c2_level1 <= 10'd0;
-      c2_level3 <= 13'd0;
-      c2_level5 <= 13'd0;
-      c2_level7 <= 13'd0;
+      c2_tracking       <= 1'b0;
+      c2_carrier_seeded <= 1'b0;
+      c2_timing_seeded  <= 1'b0;
+      c2_proportional   <= 4'd0;
+      c2_integral       <= 4'd0;
+      c2_older          <= 14'd0;
+      c2_outer          <= 14'd0;
+      c2_small          <= 12'd0;
+      c2_large          <= 12'd0;
+      c2_pilot          <= 9'd0;
+      c2_level1         <= 10'd0;
+      c2_level3         <= 13'd0;
+      c2_level5         <= 13'd0;
+      c2_level7         <= 13'd0;
     end else begin
-      c2_tracking     <= tracking_c2;
-      c2_proportional <= gains_c2[3:0];
-      c2_integral     <= gains_c2[7:4];
-      c2_older        <= older_all[c1_channel];
-      c2_outer <= c1_outer;
-      c2_small <= c1_small;
-      c2_large <= c1_large;
-      c2_pilot <= c1_pilot;
-      c2_level1 <= level_scale;
-      c2_level3 <= level_triple;
-      c2_level5 <= level_five;
-      c2_level7 <= level_seven;
+      c2_tracking       <= tracking_c2;
+      c2_carrier_seeded <= carrier_seeded_c2;
+      c2_timing_seeded  <= timing_seeded_c2;
+      c2_proportional   <= gains_c2[3:0];
+      c2_integral       <= gains_c2[7:4];
+      c2_older          <= older_all[c1_channel];
+      c2_outer          <= c1_outer;
+      c2_small          <= c1_small;
+      c2_large          <= c1_large;
+      c2_pilot          <= c1_pilot;
+      c2_level1         <= level_scale;
+      c2_level3         <= level_triple;
+      c2_level5         <= level_five;
+      c2_level7         <= level_seven;
     end
   end
 
@@ -304,30 +317,25 @@ module carrier_loop (
   wire signed [13:0] q1n = -q1;
   wire signed [13:0] q3n = -q3;
 
-  // Pilot alone in acquisition. The gear selects the candidates on the early
-  // quadrature side, so the slicer's late index still drives only the last mux.
+  // Pilot alone until the carrier seed, then the decision is added on outer
+  // decisions, and on every symbol in tracking. The products come from the
+  // early quadrature side, so the slicer's index and outer compare drive
+  // only the last two multiplexers.
   wire               tracking_c3 = c2_tracking;
-  wire signed [13:0] weight_p1 = tracking_c3 ? q5  : q4;
-  wire signed [13:0] weight_p3 = tracking_c3 ? q7  : q4;
-  wire signed [13:0] weight_p5 = tracking_c3 ? q9  : q4;
-  wire signed [13:0] weight_p7 = tracking_c3 ? q11 : q4;
-  wire signed [13:0] weight_n1 = tracking_c3 ? q3  : q4;
-  wire signed [13:0] weight_n3 = tracking_c3 ? q1  : q4;
-  wire signed [13:0] weight_n5 = tracking_c3 ? q1n : q4;
-  wire signed [13:0] weight_n7 = tracking_c3 ? q3n : q4;
+  wire               seeded_c3   = c2_carrier_seeded;
 
-  reg signed [13:0] weighted;
+  reg signed [13:0] decision_weighted;
 
   always @(*) begin
     case ({negative, index})
-      4'b0_001: weighted = weight_p1;
-      4'b0_011: weighted = weight_p3;
-      4'b0_101: weighted = weight_p5;
-      4'b0_111: weighted = weight_p7;
-      4'b1_001: weighted = weight_n1;
-      4'b1_011: weighted = weight_n3;
-      4'b1_101: weighted = weight_n5;
-      default:  weighted = weight_n7;
+      4'b0_001: decision_weighted = q5;
+      4'b0_011: decision_weighted = q7;
+      4'b0_101: decision_weighted = q9;
+      4'b0_111: decision_weighted = q11;
+      4'b1_001: decision_weighted = q3;
+      4'b1_011: decision_weighted = q1;
+      4'b1_101: decision_weighted = q1n;
+      default:  decision_weighted = q3n;
     endcase
   end
 
@@ -341,6 +349,8 @@ module carrier_loop (
   wire [16:0]        advance_c3  = derotated_valid ? frequency_c3[28:12] : 17'd0;
   wire               outer       = magnitude4 >= c2_outer;
   wire               decided     = derotated_valid & derotated_ontime & (tracking_c3 | outer);
+  wire               sliced      = tracking_c3 | (seeded_c3 & outer);
+  wire signed [13:0] weighted    = sliced ? decision_weighted : q4;
   wire signed [14:0] slicer      = $signed({1'b0, magnitude4}) - $signed({1'b0, index_level});
 
   reg               c3_valid;
@@ -353,6 +363,8 @@ module carrier_loop (
   reg [11:0]        c3_small;
   reg [11:0]        c3_large;
   reg               c3_tracking;
+  reg               c3_carrier_seeded;
+  reg               c3_timing_seeded;
   reg [3:0]         c3_integral;
   reg [23:0]        c3_phase;
   reg [23:0]        c3_delayed;
@@ -368,62 +380,72 @@ module carrier_loop (
   reg               c3_settled;
   reg               c3_seed_apply;
   reg [15:0]        c3_seed_phase;
+  reg               c3_seed_carrier;
+  reg               c3_seed_timing;
 
   // Reset values equal the context reset values, because C4 writes these
   // back into channel 0 in the first cycles after reset.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c3_valid      <= 1'b0;
-      c3_channel    <= 2'd0;
-      c3_ontime     <= 1'b0;
-      c3_decided    <= 1'b0;
-      c3_error      <= 14'sd0;
-      c3_slicer     <= 15'sd0;
-      c3_magnitude  <= 12'd0;
-      c3_small      <= 12'd0;
-      c3_large      <= 12'd0;
-      c3_tracking   <= 1'b0;
-      c3_integral   <= 4'd0;
-      c3_phase      <= 24'd0;
-      c3_delayed    <= 24'd0;
-      c3_advance    <= 17'd0;
-      c3_frequency  <= 29'd0;
-      c3_lock       <= 6'd0;
-      c3_loss       <= 12'd0;
-      c3_level      <= 20'd131072;
-      c3_count      <= 6'd0;
-      c3_sum        <= 20'd0;
-      c3_oldest     <= 17'd0;
-      c3_settle     <= 3'd0;
-      c3_settled    <= 1'b0;
-      c3_seed_apply <= 1'b0;
-      c3_seed_phase <= 16'd0;
+      c3_valid          <= 1'b0;
+      c3_channel        <= 2'd0;
+      c3_ontime         <= 1'b0;
+      c3_decided        <= 1'b0;
+      c3_error          <= 14'sd0;
+      c3_slicer         <= 15'sd0;
+      c3_magnitude      <= 12'd0;
+      c3_small          <= 12'd0;
+      c3_large          <= 12'd0;
+      c3_tracking       <= 1'b0;
+      c3_carrier_seeded <= 1'b0;
+      c3_timing_seeded  <= 1'b0;
+      c3_integral       <= 4'd0;
+      c3_phase          <= 24'd0;
+      c3_delayed        <= 24'd0;
+      c3_advance        <= 17'd0;
+      c3_frequency      <= 29'd0;
+      c3_lock           <= 6'd0;
+      c3_loss           <= 12'd0;
+      c3_level          <= 20'd131072;
+      c3_count          <= 6'd0;
+      c3_sum            <= 20'd0;
+      c3_oldest         <= 17'd0;
+      c3_settle         <= 3'd0;
+      c3_settled        <= 1'b0;
+      c3_seed_apply     <= 1'b0;
+      c3_seed_phase     <= 16'd0;
+      c3_seed_carrier   <= 1'b0;
+      c3_seed_timing    <= 1'b0;
     end else begin
-      c3_valid      <= derotated_valid;
-      c3_channel    <= derotated_channel;
-      c3_ontime     <= derotated_ontime;
-      c3_decided    <= decided;
-      c3_error      <= symbol_c3 ? weighted : 14'sd0;
-      c3_slicer     <= slicer;
-      c3_magnitude  <= magnitude;
-      c3_small      <= c2_small;
-      c3_large      <= c2_large;
-      c3_tracking   <= tracking_c3;
-      c3_integral   <= c2_integral;
-      c3_phase      <= phase_all[c3_index_channel];
-      c3_delayed    <= delayed_c3;
-      c3_advance    <= advance_c3;
-      c3_frequency  <= frequency_c3;
-      c3_lock       <= lock_all[c3_index_channel];
-      c3_loss       <= loss_all[c3_index_channel];
-      c3_level      <= level_all[c3_index_channel];
-      c3_count      <= count_all[c3_index_channel];
-      c3_sum        <= sum_all[c3_index_channel];
-      c3_oldest     <= oldest_all[c3_index_channel];
-      c3_settle     <= settle_all[c3_index_channel];
-      c3_settled    <= settle_all[c3_index_channel] == 3'd7;
-      c3_seed_apply <= derotated_valid & seed_apply;
-      c3_seed_phase <= seed_phase;
+      c3_valid          <= derotated_valid;
+      c3_channel        <= derotated_channel;
+      c3_ontime         <= derotated_ontime;
+      c3_decided        <= decided;
+      c3_error          <= symbol_c3 ? weighted : 14'sd0;
+      c3_slicer         <= slicer;
+      c3_magnitude      <= magnitude;
+      c3_small          <= c2_small;
+      c3_large          <= c2_large;
+      c3_tracking       <= tracking_c3;
+      c3_carrier_seeded <= seeded_c3;
+      c3_timing_seeded  <= c2_timing_seeded;
+      c3_integral       <= c2_integral;
+      c3_phase          <= phase_all[c3_index_channel];
+      c3_delayed        <= delayed_c3;
+      c3_advance        <= advance_c3;
+      c3_frequency      <= frequency_c3;
+      c3_lock           <= lock_all[c3_index_channel];
+      c3_loss           <= loss_all[c3_index_channel];
+      c3_level          <= level_all[c3_index_channel];
+      c3_count          <= count_all[c3_index_channel];
+      c3_sum            <= sum_all[c3_index_channel];
+      c3_oldest         <= oldest_all[c3_index_channel];
+      c3_settle         <= settle_all[c3_index_channel];
+      c3_settled        <= settle_all[c3_index_channel] == 3'd7;
+      c3_seed_apply     <= derotated_valid & seed_apply;
+      c3_seed_phase     <= seed_phase;
+      c3_seed_carrier   <= derotated_valid & seed_kind[0];
+      c3_seed_timing    <= derotated_valid & seed_kind[1];
     end
   end
 
@@ -495,17 +517,23 @@ module carrier_loop (
   wire               settle_near       = (settle_difference > -18'sd2048) && (settle_difference < 18'sd2048);
   wire [2:0]         settle_next       = !settle_near ? 3'd0 : (push_settle == 3'd7) ? 3'd7 : push_settle + 3'd1;
 
-  // Lock and loss detectors
-  wire [5:0]  lock_needed    = lock_detect[13:8];
+  // Seed bits, cleared in acquisition whenever segment lock is missing
+  wire        restart             = reacquire[channel4];
+  wire        seed_hold           = !c3_valid || tracking_now || segment_lock;
+  wire        carrier_seeded_next = !restart && seed_hold && (c3_carrier_seeded || c3_seed_carrier);
+  wire        timing_seeded_next  = !restart && seed_hold && (c3_timing_seeded || c3_seed_timing);
+
+  // Lock and loss detectors. The timing seed restarts the lock count.
+  wire [5:0]  lock_needed    = (lock_detect[13:8] == 6'd0) ? 6'd1 : lock_detect[13:8];
   wire [7:0]  loss_needed    = unlock[15:8];
   wire [14:0] slicer_abs     = c3_slicer[14] ? -c3_slicer : c3_slicer;
   wire        small_error    = slicer_abs < {3'd0, c3_small};
   wire        large_error    = slicer_abs >= {3'd0, c3_large};
 
-  wire [5:0]  lock_now       = c3_lock;
+  wire [5:0]  lock_now       = c3_seed_timing ? 6'd0 : c3_lock;
   wire [5:0]  lock_counted   = !c3_decided ? lock_now : small_error ? lock_now + 6'd1 : 6'd0;
   wire        gear_armed     = !tracking_now && c3_decided && lock_counted >= lock_needed;
-  wire        gear_up        = gear_armed && c3_settled;
+  wire        gear_up        = gear_armed && c3_settled && timing_seeded_next;
 
   wire [11:0] loss_now       = c3_loss;
   wire [9:0]  loss_limit     = {1'b0, loss_needed, 1'b0} + {2'd0, loss_needed};
@@ -514,7 +542,6 @@ module carrier_loop (
                                (loss_now >= 12'd2) ? loss_now - 12'd2 : 12'd0;
   wire        gear_down      = tracking_now && c3_decided && loss_counted >= {2'd0, loss_limit};
 
-  wire        restart        = reacquire[channel4];
   wire        tracking_next  = !restart && (gear_up || (tracking_now && !gear_down));
   wire [5:0]  lock_next      = (restart || tracking_now || gear_armed) ? 6'd0 : lock_counted;
   wire [11:0] loss_next      = (restart || !tracking_now || gear_down) ? 12'd0 : loss_counted;
@@ -568,6 +595,8 @@ module carrier_loop (
       reg [13:0] older_reg;
       reg [19:0] level_reg;
       reg [5:0]  count_reg;
+      reg        carrier_seeded_reg;
+      reg        timing_seeded_reg;
 
       always @(posedge context_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -580,6 +609,8 @@ module carrier_loop (
           older_reg          <= 14'd0;
           level_reg          <= 20'd131072;
           count_reg          <= 6'd0;
+          carrier_seeded_reg <= 1'b0;
+          timing_seeded_reg  <= 1'b0;
         end else begin
           phase_reg          <= phase_next;
           tracking_reg       <= tracking_next;
@@ -587,6 +618,8 @@ module carrier_loop (
           loss_reg           <= loss_next;
           level_reg          <= level_next;
           count_reg          <= count_next;
+          carrier_seeded_reg <= carrier_seeded_next;
+          timing_seeded_reg  <= timing_seeded_next;
           if (c3_valid)
             frequency_reg <= frequency_next;
           if (symbol) begin
@@ -617,24 +650,27 @@ module carrier_loop (
         end
       end
 
-      assign phase_all[channel]     = phase_reg;
-      assign tracking_all[channel]  = tracking_reg;
-      assign frequency_all[channel] = frequency_reg;
-      assign lock_all[channel]      = lock_reg;
-      assign loss_all[channel]      = loss_reg;
-      assign recent_all[channel]    = recent_reg;
-      assign older_all[channel]     = older_reg;
-      assign level_all[channel]     = level_reg;
-      assign count_all[channel]     = count_reg;
-      assign sum_all[channel]       = sum_reg;
-      assign oldest_all[channel]    = history_reg[7];
-      assign settle_all[channel]    = settle_reg;
+      assign phase_all[channel]          = phase_reg;
+      assign tracking_all[channel]       = tracking_reg;
+      assign frequency_all[channel]      = frequency_reg;
+      assign lock_all[channel]           = lock_reg;
+      assign loss_all[channel]           = loss_reg;
+      assign recent_all[channel]         = recent_reg;
+      assign older_all[channel]          = older_reg;
+      assign level_all[channel]          = level_reg;
+      assign count_all[channel]          = count_reg;
+      assign sum_all[channel]            = sum_reg;
+      assign oldest_all[channel]         = history_reg[7];
+      assign settle_all[channel]         = settle_reg;
+      assign carrier_seeded_all[channel] = carrier_seeded_reg;
+      assign timing_seeded_all[channel]  = timing_seeded_reg;
 
       assign status_freq[16 * channel +: 16]  = frequency_reg[28:13];
       assign status_phase[16 * channel +: 16] = phase_reg[23:8];
     end
   endgenerate
 
-  assign tracking = tracking_all;
+  assign tracking      = tracking_all;
+  assign status_seeded = timing_seeded_all;
 
 endmodule

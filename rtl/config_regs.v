@@ -27,6 +27,7 @@ module config_regs (
   input  [7:0]   status_sweeping,
   input  [7:0]   status_overflow,
   input  [7:0]   status_flipped,
+  input  [7:0]   status_seeded,
   input  [79:0]  status_position,
   input  [127:0] status_freq,
   input  [127:0] status_phase
@@ -171,7 +172,7 @@ module config_regs (
 
   wire [2:0] channel = request_address[2:0];
 
-  wire [15:0] channel_status = {1'b0,
+  wire [15:0] channel_status = {status_seeded[channel],
                                 status_position[10*channel +: 10],
                                 status_flipped[channel],
                                 status_overflow[channel],

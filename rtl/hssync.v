@@ -143,6 +143,7 @@ module hssync #(
   wire [7:0]   status_sweeping;
   wire [7:0]   status_overflow;
   wire [7:0]   status_flipped;
+  wire [7:0]   status_seeded;
   wire [79:0]  status_position;
   wire [127:0] status_freq;
   wire [127:0] status_phase;
@@ -169,6 +170,7 @@ module hssync #(
     .status_sweeping     (status_sweeping),
     .status_overflow     (status_overflow),
     .status_flipped      (status_flipped),
+    .status_seeded       (status_seeded),
     .status_position     (status_position),
     .status_freq         (status_freq),
     .status_phase        (status_phase)
@@ -206,6 +208,7 @@ module hssync #(
     .status_sweeping     (status_sweeping[3:0]),
     .status_overflow     (status_overflow[3:0]),
     .status_flipped      (status_flipped[3:0]),
+    .status_seeded       (status_seeded[3:0]),
     .status_position     (status_position[39:0]),
     .status_freq         (status_freq[63:0]),
     .status_phase        (status_phase[63:0])
@@ -241,6 +244,7 @@ module hssync #(
         .status_sweeping     (status_sweeping[7:4]),
         .status_overflow     (status_overflow[7:4]),
         .status_flipped      (status_flipped[7:4]),
+        .status_seeded       (status_seeded[7:4]),
         .status_position     (status_position[79:40]),
         .status_freq         (status_freq[127:64]),
         .status_phase        (status_phase[127:64])
@@ -256,6 +260,7 @@ module hssync #(
       assign status_sweeping[7:4]        = 4'd0;
       assign status_overflow[7:4]        = 4'd0;
       assign status_flipped[7:4]         = 4'd0;
+      assign status_seeded[7:4]          = 4'd0;
       assign status_position[79:40]      = 40'd0;
       assign status_freq[127:64]         = 64'd0;
       assign status_phase[127:64]        = 64'd0;

@@ -32,6 +32,7 @@ module seed_calculator (
   reg         positive;
   reg         saturated;
   reg         zero;
+  reg         use_angle;
 
   // --------------------------------------------------------------------------
   // Operand preparation
@@ -43,6 +44,11 @@ module seed_calculator (
   wire [12:0] y_extended = {start_y[11], start_y};
   wire [12:0] x_folded   = left ? 13'd0 - x_extended : x_extended;
   wire [12:0] y_folded   = left ? 13'd0 - y_extended : y_extended;
+  wire [12:0] y_absolute = start_y[11] ? 13'd0 - y_extended : y_extended;
+
+  // The angle is kept only when the in-phase part dominates. Beside the sync
+  // peak or at a zero input the CORDIC angle is far off, so the seed is 0.
+  wire        keep_angle = x_folded > y_absolute;
 
   wire [12:0] difference = {1'b0, late} - {1'b0, early};
   wire [11:0] distance   = difference[12] ? 12'd0 - difference[11:0] : difference[11:0];
@@ -101,6 +107,7 @@ module seed_calculator (
       positive  <= 1'b0;
       saturated <= 1'b0;
       zero      <= 1'b0;
+      use_angle <= 1'b0;
     end else if (start && !active) begin
       active    <= 1'b1;
       step      <= 3'd0;
@@ -113,6 +120,7 @@ module seed_calculator (
       positive  <= ~difference[12];
       saturated <= scaled >= {3'b000, total};
       zero      <= distance == 12'd0;
+      use_angle <= keep_angle;
     end else if (active) begin
       step <= step + 3'd1;
       x    <= x_next;
@@ -134,7 +142,7 @@ module seed_calculator (
 
   assign busy   = active;
   assign done   = active & (step == LAST_STEP);
-  assign phase  = z_next;
+  assign phase  = use_angle ? z_next : 16'd0;
   assign timing = zero ? 8'd0 : signed_size;
 
 endmodule

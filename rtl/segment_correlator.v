@@ -29,6 +29,8 @@ module segment_correlator (
   output [15:0] seed_phase,
   output [7:0]  seed_timing,
   output        seed_flip,
+  output [1:0]  seed_kind,
+  output        segment_lock,
 
   output [3:0]  status_segment_lock,
   output [39:0] status_position,
@@ -40,7 +42,7 @@ module segment_correlator (
   localparam [9:0] FIRST_OFFSET  = 10'd829;
   localparam [2:0] SEED_DELAY    = 3'd6;
   localparam [3:0] AVERAGE_LAST  = 4'd7;
-  localparam [2:0] FILL_LAST     = 3'd5;
+  localparam [4:0] SETTLE_LAST   = 5'd18;
 
   localparam [2:0] IDLE    = 3'd0;
   localparam [2:0] EARLY   = 3'd1;
@@ -61,7 +63,7 @@ module segment_correlator (
   wire [39:0]  peak_all;
   wire [39:0]  first_all;
   wire [39:0]  candidate_all;
-  wire [11:0]  fill_all;
+  wire [19:0]  settle_all;
   wire [15:0]  wins_all;
   wire [15:0]  misses_all;
   wire [7:0]   negatives_all;
@@ -69,10 +71,12 @@ module segment_correlator (
   wire [3:0]   flipped_all;
   wire [63:0]  best_value_all;
   wire [39:0]  best_position_all;
+  wire [103:0] segment_sum_all;
   wire [59:0]  early_all;
   wire [59:0]  late_all;
   wire [15:0]  averaged_all;
   wire [3:0]   carrier_due_all;
+  wire [3:0]   timing_job_all;
   wire [95:0]  seed_word_all;
   wire [3:0]   first_due;
   wire [3:0]   seed_due;
@@ -100,6 +104,20 @@ module segment_correlator (
   assign seed_phase   = seed_word_all[24*channel+8 +: 16];
   assign seed_timing  = seed_word_all[24*channel +: 8];
 
+  // Seed kind for the carrier loop's seed bits, none for a polarity flip
+  wire seed_loop = seed_now & ~flip_all[channel] & ~channel_tracking[channel];
+
+  assign seed_kind = {seed_loop & timing_job_all[channel], seed_loop & ~timing_job_all[channel]};
+
+  // Peak against the bank mean, one stage ahead of the evaluation. The last
+  // update of the closing segment is in the sum seven cycles after its symbol
+  // entered stage 0, and the symbol at position 0 enters at least eight
+  // cycles after it, since a mid-symbol lies between.
+  wire [15:0] best_now    = best_value_all[16*channel +: 16];
+  wire [25:0] sum_now     = segment_sum_all[26*channel +: 26];
+  wire [25:0] peak_scaled = {1'b0, best_now, 9'd0} + {6'd0, best_now, 4'd0} + {9'd0, best_now, 1'b0};
+  wire        ratio       = peak_scaled > sum_now;
+
   reg         p1_valid;
   reg         p1_ontime;
   reg  [1:0]  p1_channel;
@@ -108,6 +126,7 @@ module segment_correlator (
   reg  [10:0] p1_sum_a_q;
   reg  [10:0] p1_sum_b_i;
   reg  [10:0] p1_sum_b_q;
+  reg         p1_ratio;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,6 +138,7 @@ module segment_correlator (
       p1_sum_a_q  <= 11'd0;
       p1_sum_b_i  <= 11'd0;
       p1_sum_b_q  <= 11'd0;
+      p1_ratio    <= 1'b0;
     end else begin
       p1_valid    <= accept;
       p1_ontime   <= interp_ontime;
@@ -128,6 +148,7 @@ module segment_correlator (
       p1_sum_a_q  <= sum_a_q;
       p1_sum_b_i  <= sum_b_i;
       p1_sum_b_q  <= sum_b_q;
+      p1_ratio    <= ratio;
     end
   end
 
@@ -142,6 +163,7 @@ module segment_correlator (
   wire        i_larger      = absolute_i >= absolute_q;
   wire [10:0] larger        = i_larger ? absolute_i[10:0] : absolute_q[10:0];
   wire [10:2] smaller       = i_larger ? absolute_q[10:2] : absolute_i[10:2];
+  wire        i_dominant    = absolute_i > absolute_q;
 
   // Evaluation of the segment that ends before position 0
   wire        evaluate      = p1_valid & p1_ontime & (p1_position == 10'd0) & ~sample_reset_active;
@@ -149,7 +171,7 @@ module segment_correlator (
   wire [9:0]  winner        = best_position_all[10*p1_channel +: 10];
   wire [9:0]  candidate     = candidate_all[10*p1_channel +: 10];
   wire [3:0]  wins          = wins_all[4*p1_channel +: 4];
-  wire        filled        = fill_all[3*p1_channel +: 3] == FILL_LAST;
+  wire        settled       = settle_all[5*p1_channel +: 5] == SETTLE_LAST;
   wire [3:0]  misses        = misses_all[4*p1_channel +: 4];
   wire [9:0]  peak          = peak_all[10*p1_channel +: 10];
   wire        locked        = locked_all[p1_channel];
@@ -161,18 +183,22 @@ module segment_correlator (
   wire [9:0]  peak_before   = (peak == 10'd0) ? LAST_POSITION : peak - 10'd1;
   wire [9:0]  peak_after    = (peak == LAST_POSITION) ? 10'd0 : peak + 10'd1;
   wire        above         = best_top > threshold;
-  wire        centred       = above & (winner == peak);
-  wire        neighbour     = above & ((winner == peak_before) | (winner == peak_after));
+  wire        counts        = above & p1_ratio;
+  wire        centred       = counts & (winner == peak);
+  wire        neighbour     = counts & ((winner == peak_before) | (winner == peak_after));
   wire        same          = winner == candidate;
 
   wire [3:0]  wins_more     = (wins == 4'd15) ? wins : wins + 4'd1;
   wire [3:0]  misses_more   = (misses == 4'd15) ? misses : misses + 4'd1;
 
-  wire [3:0]  evaluated_wins = ~above ? 4'd0 : same ? wins_more : 4'd1;
-  wire        lock_now       = ~locked & filled & above & (evaluated_wins >= wins_needed);
+  wire [3:0]  evaluated_wins = ~counts ? 4'd0 : same ? wins_more : 4'd1;
+  wire        lock_now       = ~locked & settled & counts & (evaluated_wins >= wins_needed);
   wire        follow         = neighbour & (evaluated_wins >= wins_needed);
   wire        loss           = locked & ~centred & ~neighbour & (misses_more >= misses_needed);
   wire [9:0]  winner_first   = (winner < 10'd3) ? winner + FIRST_OFFSET : winner - 10'd3;
+
+  // Lock as this interpolant leaves it, for its stage C4 in the carrier loop
+  assign segment_lock = evaluate ? (lock_now | (locked & ~loss)) : locked;
 
   reg         p2_valid;
   reg         p2_ontime;
@@ -182,6 +208,7 @@ module segment_correlator (
   reg  [11:0] p2_correlation_q;
   reg  [10:0] p2_larger;
   reg  [10:2] p2_smaller;
+  reg         p2_i_dominant;
   reg  [3:0]  sweep_start_reg;
   reg         sample_reset_seen;
 
@@ -195,6 +222,7 @@ module segment_correlator (
       p2_correlation_q <= 12'd0;
       p2_larger        <= 11'd0;
       p2_smaller       <= 9'd0;
+      p2_i_dominant    <= 1'b0;
     end else begin
       p2_valid         <= p1_valid & ~sample_reset_active;
       p2_ontime        <= p1_ontime;
@@ -204,6 +232,7 @@ module segment_correlator (
       p2_correlation_q <= correlation_q;
       p2_larger        <= larger;
       p2_smaller       <= smaller;
+      p2_i_dominant    <= i_dominant;
     end
   end
 
@@ -236,6 +265,7 @@ module segment_correlator (
   reg  [11:0] p3_correlation_i;
   reg  [11:0] p3_correlation_q;
   reg  [11:0] p3_magnitude;
+  reg         p3_i_dominant;
   reg  [3:0]  update_valid_reg;
 
   always @(posedge clk or negedge rst_n) begin
@@ -247,6 +277,7 @@ module segment_correlator (
       p3_correlation_i <= 12'd0;
       p3_correlation_q <= 12'd0;
       p3_magnitude     <= 12'd0;
+      p3_i_dominant    <= 1'b0;
       update_valid_reg <= 4'd0;
     end else begin
       p3_valid         <= p2_valid & ~sample_reset_active;
@@ -256,6 +287,7 @@ module segment_correlator (
       p3_correlation_i <= p2_correlation_i;
       p3_correlation_q <= p2_correlation_q;
       p3_magnitude     <= magnitude;
+      p3_i_dominant    <= p2_i_dominant;
       update_valid_reg <= {4{update}} & (4'd1 << p2_channel);
     end
   end
@@ -276,7 +308,7 @@ module segment_correlator (
 
   wire capture_center = p3_ontime & at_peak & (state == CENTER);
   wire check_polarity = p3_ontime & at_peak & (state == IDLE);
-  wire negative       = p3_correlation_i[11];
+  wire negative       = p3_correlation_i[11] & p3_i_dominant;
   wire flip_now       = check_polarity & negative & (negatives == 2'd2);
 
   wire [1:0] negatives_next = flip_now ? 2'd0 : negative ? negatives + 2'd1 : 2'd0;
@@ -438,7 +470,7 @@ module segment_correlator (
       reg [9:0] lock_first;
       reg [9:0] lock_candidate;
       reg [3:0] lock_wins;
-      reg [2:0] fill_count;
+      reg [4:0] settle_count;
       reg [3:0] lock_misses;
       reg [1:0] lock_negatives;
       reg       clearing;
@@ -459,7 +491,7 @@ module segment_correlator (
           lock_first     <= 10'd0;
           lock_candidate <= 10'd0;
           lock_wins      <= 4'd0;
-          fill_count     <= 3'd0;
+          settle_count   <= 5'd0;
           lock_misses    <= 4'd0;
           lock_negatives <= 2'd0;
           clearing       <= 1'b0;
@@ -474,7 +506,7 @@ module segment_correlator (
           seed_state     <= IDLE;
           lock           <= 1'b0;
           lock_wins      <= 4'd0;
-          fill_count     <= 3'd0;
+          settle_count   <= 5'd0;
           lock_misses    <= 4'd0;
           lock_negatives <= 2'd0;
           clearing       <= 1'b1;
@@ -485,14 +517,15 @@ module segment_correlator (
           if (countdown == 3'd1 && seed_state == DELIVER)
             seed_state <= timing_pending ? EARLY : IDLE;
         end else if (select1) begin
-          // Wins count only after five counting segments in a row. Until the
-          // accumulators have built up, one large data magnitude can lead.
-          if (!lock && (!above || !filled)) begin
-            fill_count <= above ? fill_count + 3'd1 : 3'd0;
-            lock_wins  <= 4'd0;
+          // The settling count follows the threshold alone, so it gives the
+          // age of the bank. Wins wait for 18 segments, because a young bank
+          // holds noise values far above its mean.
+          if (!lock && (!above || !settled)) begin
+            settle_count <= above ? settle_count + 5'd1 : 5'd0;
+            lock_wins    <= 4'd0;
           end else if (!lock) begin
             lock_wins      <= lock_now ? 4'd0 : evaluated_wins;
-            lock_candidate <= above ? winner : lock_candidate;
+            lock_candidate <= counts ? winner : lock_candidate;
             if (lock_now) begin
               lock           <= 1'b1;
               lock_peak      <= winner;
@@ -519,7 +552,7 @@ module segment_correlator (
           end else if (loss) begin
             lock           <= 1'b0;
             lock_wins      <= 4'd0;
-            fill_count     <= 3'd0;
+            settle_count   <= 5'd0;
             lock_misses    <= 4'd0;
             lock_negatives <= 2'd0;
             seed_state     <= IDLE;
@@ -557,20 +590,26 @@ module segment_correlator (
         end
       end
 
-      // Peak search over the current segment
+      // Peak search and bank sum over the current segment
       reg [15:0] best_value_reg;
       reg [9:0]  best_position_reg;
+      reg [25:0] segment_sum;
 
       always @(posedge search_clock or negedge rst_n) begin
         if (!rst_n) begin
           best_value_reg    <= 16'd0;
           best_position_reg <= 10'd0;
+          segment_sum       <= 26'd0;
         end else if (sample_reset_active || select1) begin
           best_value_reg    <= 16'd0;
           best_position_reg <= 10'd0;
-        end else if (result_valid[c] && result_value[16*c +: 16] > best_value_reg) begin
-          best_value_reg    <= result_value[16*c +: 16];
-          best_position_reg <= result_position[10*c +: 10];
+          segment_sum       <= 26'd0;
+        end else if (result_valid[c]) begin
+          segment_sum <= segment_sum + {10'd0, result_value[16*c +: 16]};
+          if (result_value[16*c +: 16] > best_value_reg) begin
+            best_value_reg    <= result_value[16*c +: 16];
+            best_position_reg <= result_position[10*c +: 10];
+          end
         end
       end
 
@@ -617,17 +656,19 @@ module segment_correlator (
       assign first_all[10*c +: 10]          = lock_first;
       assign candidate_all[10*c +: 10]      = lock_candidate;
       assign wins_all[4*c +: 4]             = lock_wins;
-      assign fill_all[3*c +: 3]             = fill_count;
+      assign settle_all[5*c +: 5]           = settle_count;
       assign misses_all[4*c +: 4]           = lock_misses;
       assign negatives_all[2*c +: 2]        = lock_negatives;
       assign clearing_all[c]                = clearing;
       assign flipped_all[c]                 = flipped;
       assign best_value_all[16*c +: 16]     = best_value_reg;
       assign best_position_all[10*c +: 10]  = best_position_reg;
+      assign segment_sum_all[26*c +: 26]    = segment_sum;
       assign early_all[15*c +: 15]          = early_sum;
       assign late_all[15*c +: 15]           = late_sum;
       assign averaged_all[4*c +: 4]         = average_count;
       assign carrier_due_all[c]             = carrier_pending;
+      assign timing_job_all[c]              = timing_job;
       assign seed_word_all[24*c +: 24]      = seed_word;
 
       assign first_due[c] = lock & (position == lock_first);

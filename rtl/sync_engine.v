@@ -34,6 +34,7 @@ module sync_engine (
   output [3:0]  status_sweeping,
   output [3:0]  status_overflow,
   output [3:0]  status_flipped,
+  output [3:0]  status_seeded,
   output [39:0] status_position,
   output [63:0] status_freq,
   output [63:0] status_phase
@@ -114,6 +115,8 @@ module sync_engine (
   wire        seed_apply;
   wire [15:0] seed_phase;
   wire [7:0]  seed_timing;
+  wire [1:0]  seed_kind;
+  wire        segment_lock;
 
   timing_loop u_timing (
     .clk             (clk),
@@ -181,11 +184,14 @@ module sync_engine (
     .derotated_q       (derotated_q),
     .seed_apply        (seed_apply),
     .seed_phase        (seed_phase),
+    .seed_kind         (seed_kind),
+    .segment_lock      (segment_lock),
     .reacquire         (reacquire),
     .take              (take),
     .take_channel      (take_channel),
     .take_value        (take_value),
     .tracking          (tracking),
+    .status_seeded     (status_seeded),
     .status_freq       (status_freq),
     .status_phase      (status_phase)
   );
@@ -229,6 +235,8 @@ module sync_engine (
     .seed_phase          (seed_phase),
     .seed_timing         (seed_timing),
     .seed_flip           (),               // half turn already in seed_phase
+    .seed_kind           (seed_kind),
+    .segment_lock        (segment_lock),
     .status_segment_lock (status_segment_lock),
     .status_position     (status_position),
     .status_flipped      (status_flipped),
