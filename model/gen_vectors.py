@@ -22,10 +22,25 @@ STROBE_PHASE = (-2 * vsb_source.SYMBOL_RATE / SAMPLE_RATE) % 1.0
 TIMING_SPREAD = 0.1
 PULL_IN_HZ = 30e3
 
+# Steps and slips, in ms from the first sample
+LOSS_STEP_MS = 2.95
+LOSS_SLIP_MS = 2.55
+POLARITY_GLITCH_MS = 2.9
+POLARITY_STEP_MS = 3.05
+HALF_TURN_STEPS_MS = (3.0, 3.1)
+
 
 # ----------------------------------------------------------------------------
 # Vector sets
 # ----------------------------------------------------------------------------
+
+def at_ms(milliseconds):
+    return int(round(milliseconds * 1e-3 * SAMPLE_RATE))
+
+
+def segments(count):
+    return int(round(count * vsb_source.SEGMENT * SAMPLE_RATE / vsb_source.SYMBOL_RATE))
+
 
 def channel(carrier, ppm, level, phase=None, **extra):
     return dict(carrier_hz=carrier, ppm=ppm, level=level, phase_deg=phase, **extra)
@@ -45,41 +60,59 @@ def sets():
     phases = [channel(2e3 if k % 2 else -2e3, 5 - k, 1.0, phase=45 * k) for k in range(8)]
     pull_in = [channel(PULL_IN_HZ if k % 2 == 0 else -PULL_IN_HZ, (-20, 20, 10, -10)[k % 4],
                        (1.0, 0.8, 1.2, 1.0)[k // 2]) for k in range(8)]
-    jump = int(0.45e-3 * SAMPLE_RATE)
+
+    # The step follows the gear change of every channel. The symbol timing of
+    # channel 0 slips by one symbol and back 9.5 segments later, so that the
+    # neighbour of the peak wins two segments in a row and no more.
+    jump = at_ms(LOSS_STEP_MS)
+    slip = at_ms(LOSS_SLIP_MS)
     loss = [channel((5e3, -5e3, 15e3, -15e3)[k % 4], (10, -10)[k % 2], 1.0,
-                    jumps=[(jump, 120)] if k % 2 else []) for k in range(8)]
+                    jumps=[(jump, 120)] if k % 2 else [],
+                    slips=[(slip, 1), (slip + segments(9.5), -1)] if k == 0 else []) for k in range(8)]
+
     # Noise alone for 0.7 ms at about the signal power. Its segments count,
-    # so the settling passes before the signal comes and the first wins meet
-    # what the noise left in the accumulators.
-    quiet = int(0.7e-3 * SAMPLE_RATE)
+    # so the settling has passed before the signal comes.
+    quiet = at_ms(0.7)
     silence = [channel((3e3, -8e3, 12e3, -20e3)[k % 4], (5, -5)[k % 2], (1.0, 0.9)[k % 2],
                        silent_until=quiet, noise_only_rms=4.5) for k in range(8)]
-    # One engine: seeds given in acquisition, then a polarity flip
-    noisy = int(1.75e-3 * SAMPLE_RATE)
-    flip = int(2.0e-3 * SAMPLE_RATE)
-    polarity = [channel(c, p, l, jumps=[(flip, 180)], noisy_until=noisy, noisy_snr_db=10.0)
+
+    # One engine: noise 10 dB below the signal at the start, then a polarity
+    # flip in tracking. A half turn lasting one segment comes first, so that
+    # one negative correlation at the peak is followed by a positive one
+    # before the three that flip.
+    noisy = at_ms(1.75)
+    glitch = at_ms(POLARITY_GLITCH_MS)
+    flip = at_ms(POLARITY_STEP_MS)
+    polarity = [channel(c, p, l, jumps=[(glitch, 180), (glitch + segments(1), -180), (flip, 180)],
+                        noisy_until=noisy, noisy_snr_db=10.0)
                 for c, p, l in ((4e3, 10, 1.0), (-5e3, -10, 0.9), (8e3, 5, 1.1), (-2e3, -5, 0.95))]
-    # One engine: a half-turn step in tracking after the seeds, with the default
-    # loss rule, so that the carrier loop falls back to acquisition. The steps
-    # follow the end of the broadcast sample resets that the bench makes on
-    # this set (2.85 ms), which must find segment lock again on clean signal.
-    early = int(2.9e-3 * SAMPLE_RATE)
-    late = int(3.0e-3 * SAMPLE_RATE)
+
+    # One engine: a half-turn step in tracking with the default loss rule, so
+    # that the carrier loop falls back to acquisition and returns on its own
+    early = at_ms(HALF_TURN_STEPS_MS[0])
+    late = at_ms(HALF_TURN_STEPS_MS[1])
     half_turn = [channel(c, p, l, jumps=[(at, 180)])
                  for c, p, l, at in ((6e3, 10, 1.1, early), (-4e3, -10, 1.0, early),
                                      (10e3, 5, 1.2, late), (-8e3, -5, 1.05, late))]
+
+    # One engine: clean signal for a segment lock, a sample reset and a
+    # second segment lock, or one lock with K = 15
+    relock = [channel(c, p, l) for c, p, l in ((7e3, -10, 1.0), (-9e3, 15, 0.9), (2e3, -5, 1.15),
+                                                (-12e3, 5, 1.05))]
+
     # One engine: loss count 0
     loss_zero = [channel(c, p, l) for c, p, l in ((3e3, 5, 1.0), (-6e3, -5, 0.9), (9e3, 10, 1.1),
                                                    (-2e3, -10, 1.0))]
     return {
-        "workload": (1.6e-3, workload),
-        "phases":   (1.2e-3, phases),
-        "pull_in":  (1.3e-3, pull_in),
-        "loss":     (1.2e-3, loss),
-        "silence":  (2.9e-3, silence),
-        "polarity": (2.35e-3, polarity, dict(unlock=0x80FF)),
-        "half_turn": (3.55e-3, half_turn),
-        "loss_zero": (0.5e-3, loss_zero, dict(unlock=0x0020)),
+        "workload":  (3.1e-3, workload),
+        "phases":    (3.1e-3, phases),
+        "pull_in":   (3.1e-3, pull_in),
+        "loss":      (3.6e-3, loss),
+        "silence":   (3.2e-3, silence),
+        "polarity":  (3.5e-3, polarity, dict(unlock=0x80FF)),
+        "half_turn": (3.75e-3, half_turn),
+        "relock":    (5.1e-3, relock),
+        "loss_zero": (2.75e-3, loss_zero, dict(unlock=0x0020)),
     }
 
 
@@ -91,6 +124,9 @@ BOUNCING = ("loss_zero",)
 # so that the bench can check their spacing and their place
 FINAL_STARTS = 3
 SEGMENT = vsb_source.SEGMENT
+
+# Symbol index of an event that never came
+NONE = 0xFFFFF
 
 # Registers written before a set starts, in bench order
 CONFIG_FIELDS = (
@@ -114,7 +150,7 @@ def run_engine(job):
 
     # Every set starts at the release of a sample reset, which leaves each
     # channel clearing for its first segment.
-    engine.correlator.sample_reset()
+    engine.sample_reset()
 
     outputs = []
     stimulus = []
@@ -130,15 +166,38 @@ def run_engine(job):
         stimulus.append((i, q))
         outputs.append(engine.run(slot, i, q, trace=True))
         status = engine.status(slot)
-        trace = engine.trace[slot]
-        status["since"] = 0
-        for k in range(len(trace) - 1, 0, -1):
-            if trace[k][4] != trace[k - 1][4]:
-                status["since"] = trace[k][0]
-                break
+        status["seeded"] = engine.channels[slot].timing_seeded
+        status.update(acquisition_events(engine.trace[slot]))
         engine.trace[slot] = []
         statuses.append(status)
     return name, engine_index, stimulus, outputs, statuses
+
+
+def acquisition_events(trace):
+    """Seed counts and the symbols of the first timing seed, first change to
+    tracking and first segment start; the sample of the last gear change."""
+    events = dict(carrier_seeds=0, timing_seeds=0, timing_symbol=NONE, tracking_symbol=NONE,
+                  since=0, first_start=NONE)
+    symbol = 0
+    tracking = 0
+    for entry in trace:
+        if not entry[1]:
+            continue
+        if entry[12] == sync_model.SEED_CARRIER:
+            events["carrier_seeds"] += 1
+        if entry[12] == sync_model.SEED_TIMING:
+            events["timing_seeds"] += 1
+            if events["timing_symbol"] == NONE:
+                events["timing_symbol"] = symbol
+        if entry[4] != tracking:
+            tracking = entry[4]
+            events["since"] = entry[0]
+            if tracking and events["tracking_symbol"] == NONE:
+                events["tracking_symbol"] = symbol
+        if entry[11] and events["first_start"] == NONE:
+            events["first_start"] = symbol
+        symbol += 1
+    return events
 
 
 def final_starts(output):
@@ -152,9 +211,13 @@ def final_starts(output):
     return count
 
 
+def symbol_ms(symbol):
+    return "    -   " if symbol == NONE else f"{symbol / vsb_source.SYMBOL_RATE * 1e3:5.3f} ms"
+
+
 def status_word(status):
     word = status["segment_lock"] | (status["tracking"] << 1) | (status["flipped"] << 4)
-    return word | (status["position"] << 5)
+    return word | (status["position"] << 5) | (status["seeded"] << 15)
 
 
 # ----------------------------------------------------------------------------
@@ -203,6 +266,13 @@ def write_set(directory, name, results, samples, config):
             status = statuses[number]
             handle.write(f"{status_word(status):04x} {status['frequency']:04x} {status['phase']:04x}\n")
 
+    with open(os.path.join(path, "seeds.hex"), "w") as handle:
+        handle.write(HEADER)
+        for number in range(count):
+            status = statuses[number]
+            handle.write(f"{status['carrier_seeds']:02x} {status['timing_seeds']:02x} {status['timing_symbol']:05x}"
+                         f" {status['tracking_symbol']:05x}\n")
+
     return outputs, statuses
 
 
@@ -238,11 +308,14 @@ def main():
                 ok = status["since"] > 0
             else:
                 ok = status["segment_lock"] and status["tracking"] and starts >= FINAL_STARTS
+            if status["tracking_symbol"] != NONE and status["timing_symbol"] > status["tracking_symbol"]:
+                ok = False
             failed |= not ok
-            print(f"{name:9s} ch{number} symbols {len(outputs[number]):6d} segment_lock {status['segment_lock']}"
-                  f" starts {starts:3d} tracking {status['tracking']} flipped {status['flipped']}"
-                  f" position {status['position']:3d} gear since {status['since'] / SAMPLE_RATE * 1e6:6.1f} us"
-                  f"{'' if ok else '  NOT LOCKED'}")
+            print(f"{name:9s} ch{number} symbols {len(outputs[number]):6d} first start {symbol_ms(status['first_start'])}"
+                  f" timing seed {symbol_ms(status['timing_symbol'])} tracking {symbol_ms(status['tracking_symbol'])}"
+                  f" seeds {status['carrier_seeds']}/{status['timing_seeds']} starts {starts:3d}"
+                  f" status {status_word(status):04x} gear since {status['since'] / SAMPLE_RATE * 1e3:5.3f} ms"
+                  f"{'' if ok else '  FAILED'}")
     return 1 if failed else 0
 
 

@@ -28,10 +28,10 @@ module hssync_tb;
   localparam [23:0]  NO_SYMBOL        = 24'hFFFFFF;
 
   // One segment evaluation per 832 on-time symbols. After a clear, the
-  // evaluation closing the clearing segment finds nothing, and five counting
-  // segments in a row must pass before a win counts.
+  // evaluation closing the clearing segment finds nothing, and 18 segments
+  // above the threshold must pass before a win counts.
   localparam int     SEGMENT          = 832;
-  localparam int     SETTLING         = 5;
+  localparam int     SETTLING         = 18;
 
   // --------------------------------------------------------------------------
   // Ports
@@ -631,6 +631,12 @@ module hssync_tb;
         fail($sformatf("write echo %04h, expected %04h at %02h", read_data, data, address));
       if (!write && not_ready && read_data != 16'h0000)
         fail($sformatf("NOT_READY read of %02h carries %04h", address, read_data));
+
+      // The gear change waits for the timing seed, and the seed bit holds in tracking
+      if (!write && !not_ready && address >= ADDR_STATUS && address < ADDR_STATUS + 7'd8
+          && read_data[1] && !read_data[15])
+        fail($sformatf("channel %0d in tracking without its timing seed, status %04h", address - ADDR_STATUS,
+                       read_data));
     end
   endtask
 

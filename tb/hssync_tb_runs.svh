@@ -61,30 +61,48 @@
                      sum_i / count, sum_q / count, angle));
   endtask
 
-  // Gear of every channel, polled over the ring while a set plays
+  // Gear and seed bit of every channel, polled over the ring while a set
+  // plays. Each event is bracketed by the symbol counts before the last read
+  // without it and after the first read with it.
   bit gear_watch_on   = 0;
   bit gear_watch_busy = 0;
   int gear_changes [8];
   int gear_index [8];
+  int gear_before [8];
   int gear_return_index [8];
   int lock_drops [8];
+  int seeded_first [8];
+  int seeded_before [8];
+  int seeded_index [8];
 
   task automatic watch_gears();
     logic [15:0] data;
     bit          tracking [8];
     bit          locked [8];
+    int          count_before;
     for (int c = 0; c < 8; c++) begin
       gear_changes[c]      = 0;
       gear_index[c]        = -1;
+      gear_before[c]       = 0;
       gear_return_index[c] = -1;
       lock_drops[c]        = 0;
+      seeded_first[c]      = -1;
+      seeded_before[c]     = 0;
+      seeded_index[c]      = -1;
       tracking[c]          = 0;
       locked[c]            = 0;
     end
     gear_watch_busy = 1;
     while (gear_watch_on) begin
       for (int c = 0; c < CHANNELS; c++) begin
+        count_before = symbol_total[c];
         reg_read(ADDR_STATUS + 7'(c), data);
+        if (seeded_first[c] < 0) seeded_first[c] = data[15];
+        if (seeded_index[c] < 0) begin
+          if (data[15] === 1'b1) seeded_index[c] = symbol_total[c];
+          else seeded_before[c] = count_before;
+        end
+        if (gear_index[c] < 0 && data[1] !== 1'b1) gear_before[c] = count_before;
         if (data[1] !== tracking[c]) begin
           tracking[c] = data[1];
           gear_changes[c]++;
@@ -99,19 +117,78 @@
     gear_watch_busy = 0;
   endtask
 
-  // Every set ends with every channel in segment lock and, where the set
-  // claims it, in tracking gear
+  // Seed events of the model, one line per channel: carrier seeds, timing
+  // seeds, the symbol of the first timing seed and of the first change to
+  // tracking (FFFFF where none came)
+  localparam int SEED_FIELDS  = 4;
+  localparam int NO_EVENT     = 20'hFFFFF;
+  localparam int SEED_SLACK   = 2;
+
+  logic [20:0] seed_events [0:8*SEED_FIELDS];
+
+  // Every cold start applies both seeds before its gear change. The seed bit
+  // reads 0 in the first poll after the release, and it rises between the
+  // polls that bracket the model's timing seed. With a loss count of 0 the
+  // poll sees tracking only by chance, so only its first sighting bounds the
+  // model's first change.
+  task automatic check_seeds(input string name);
+    string path;
+    int    carrier_seeds;
+    int    timing_seeds;
+    int    timing_symbol;
+    int    tracking_symbol;
+    for (int i = 0; i <= 8 * SEED_FIELDS; i++) seed_events[i] = 21'h100000;
+    path = $sformatf("%s/%s/seeds.hex", case_dir, name);
+    $readmemh(path, seed_events);
+    if (seed_events[SEED_FIELDS * set_channels - 1][20]) begin
+      fail($sformatf("no seed events read from %s", path));
+      return;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      carrier_seeds   = seed_events[SEED_FIELDS * c];
+      timing_seeds    = seed_events[SEED_FIELDS * c + 1];
+      timing_symbol   = seed_events[SEED_FIELDS * c + 2];
+      tracking_symbol = seed_events[SEED_FIELDS * c + 3];
+      note($sformatf("%s: channel %0d seeds %0d and %0d, seed bit read 0 up to symbol %0d and 1 from %0d (model %0d), tracking from %0d (model %0d)",
+                     name, c, carrier_seeds, timing_seeds, seeded_before[c], seeded_index[c],
+                     timing_symbol == NO_EVENT ? -1 : timing_symbol, gear_index[c],
+                     tracking_symbol == NO_EVENT ? -1 : tracking_symbol));
+      if (seeded_first[c] !== 0)
+        fail($sformatf("%s: channel %0d seed bit %0d in the first poll after the release", name, c, seeded_first[c]));
+      if (tracking_symbol != NO_EVENT && (carrier_seeds == 0 || timing_seeds == 0 || timing_symbol > tracking_symbol))
+        fail($sformatf("%s: model channel %0d in tracking from symbol %0d with %0d carrier and %0d timing seeds",
+                       name, c, tracking_symbol, carrier_seeds, timing_seeds));
+      if (timing_symbol == NO_EVENT) begin
+        if (seeded_index[c] >= 0)
+          fail($sformatf("%s: channel %0d seed bit set by symbol %0d, the model gives no timing seed", name, c,
+                         seeded_index[c]));
+      end else if (seeded_index[c] < 0) begin
+        fail($sformatf("%s: channel %0d seed bit never read 1, the model's timing seed is at symbol %0d", name, c,
+                       timing_symbol));
+      end else if (timing_symbol < seeded_before[c] - SEED_SLACK || timing_symbol > seeded_index[c] + SEED_SLACK) begin
+        fail($sformatf("%s: channel %0d seed bit rose between symbols %0d and %0d, the model's timing seed is at %0d",
+                       name, c, seeded_before[c], seeded_index[c], timing_symbol));
+      end
+      if (gear_index[c] >= 0 && tracking_symbol == NO_EVENT)
+        fail($sformatf("%s: channel %0d in tracking by symbol %0d, never in the model", name, c, gear_index[c]));
+      else if (gear_index[c] >= 0 && (tracking_symbol > gear_index[c] + SEED_SLACK
+                                      || (tracking_symbol < gear_before[c] - SEED_SLACK && name != "loss_zero")))
+        fail($sformatf("%s: channel %0d changed to tracking between symbols %0d and %0d, the model at %0d",
+                       name, c, gear_before[c], gear_index[c], tracking_symbol));
+    end
+  endtask
+
+  // Every set ends with every channel in segment lock and tracking gear.
+  // With a loss count of 0 tracking lasts one decided symbol, so that set
+  // ends in segment lock alone.
   bit end_tracking [8];
 
-  // With a loss count of 0 tracking lasts one decided symbol, and that set
-  // is too short for segment lock; its end state is the model's alone.
   task automatic check_end_state(input string name);
     logic [15:0] data;
     for (int c = 0; c < CHANNELS; c++) begin
       reg_read(ADDR_STATUS + 7'(c), data);
       end_tracking[c] = data[1];
-      if (name == "loss_zero") continue;
-      if (data[0] !== 1'b1 || (data[1] !== 1'b1 && name != "silence"))
+      if (data[0] !== 1'b1 || (data[1] !== 1'b1 && name != "loss_zero"))
         fail($sformatf("%s: channel %0d ends with status %04h", name, c, data));
     end
   endtask
@@ -130,14 +207,15 @@
     gear_watch_on = 0;
     wait (!gear_watch_busy);
     check_compare_complete();
-    if (name != "loss_zero") check_all_locked(name);
+    check_all_locked(name);
     check_final_status(name);
     check_end_state(name);
+    check_seeds(name);
     stop_compare();
 
-    // The polarity set declares segment lock at 10 dB SNR, where the peak
-    // can start beside the sync position and move, and loss_zero never locks
-    if (name != "polarity" && name != "loss_zero")
+    // The polarity set starts at 10 dB SNR, where the carrier loop may
+    // still wander when the first starts are marked
+    if (name != "polarity")
       for (int c = 0; c < CHANNELS; c++) check_lock_starts(c, name);
   endtask
 
@@ -170,7 +248,7 @@
   task automatic run_workload();
     real lowest;
     int  lowest_channel;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = 4.0e6;
     play_set("workload");
     for (int c = 0; c < CHANNELS; c++) check_pilot(c, symbol_total[c] - 2048, 2048, 20.0, "workload end");
     lowest         = 1.0e12;
@@ -193,7 +271,7 @@
   // --------------------------------------------------------------------------
 
   task automatic run_acquisition();
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 11.0e6;
     play_set("pull_in");
     for (int c = 0; c < CHANNELS; c++) begin
       if (gear_index[c] < 0) fail($sformatf("pull_in: channel %0d never in tracking gear", c));
@@ -220,7 +298,7 @@
   // --------------------------------------------------------------------------
 
   task automatic run_phases();
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 4.0e6;
     play_set("phases");
     for (int c = 0; c < CHANNELS; c++) check_pilot(c, symbol_total[c] - 2048, 2048, 20.0, "phases end");
   endtask
@@ -728,6 +806,9 @@
   // reset_core: core reset alone in mid-traffic and mid-access
   // --------------------------------------------------------------------------
 
+  // Words played after a fresh start that only needs to match the model
+  localparam int RESTART_WORDS = 10000;
+
   task automatic run_reset_core();
     bit          responded;
     bit          not_ready;
@@ -798,11 +879,11 @@
 
     // A fresh start must match the model again
     sample_clock_on = 1;
-    start_up(1, 1, 0, stimulus_count / 4);
+    start_up(1, 1, 0, RESTART_WORDS);
     start_compare();
     wait_drain();
     for (int c = 0; c < CHANNELS; c++)
-      if (compare_index[c] < stimulus_count / 4 * 10 / 25 - 40)
+      if (compare_index[c] < RESTART_WORDS * 10 / 25 - 40)
         fail($sformatf("channel %0d gave %0d symbols after the restart", c, compare_index[c]));
     stop_compare();
   endtask
@@ -848,7 +929,8 @@
     first_allowed  = 0;
     for (int c = 0; c < 8; c++) begin
       reg_read(ADDR_STATUS + 7'(c), data);
-      if (data[1:0] !== 2'b00) fail($sformatf("channel %0d status %04h during the sample reset", c, data));
+      if (data[1:0] !== 2'b00 || data[15] !== 1'b0)
+        fail($sformatf("channel %0d status %04h during the sample reset", c, data));
       reg_read(ADDR_FREQ + 7'(c), freq[c]);
       reg_read(ADDR_PHASE + 7'(c), phase[c]);
     end
@@ -1004,9 +1086,9 @@
     return 1 + SETTLING + segment_wins();
   endfunction
 
-  // With the default K every model start had segment lock by evaluation 18,
-  // which the bench takes as the latest.
-  localparam int LOCK_LATEST = 18;
+  // With the default K every clean model start had segment lock by
+  // evaluation 29, which the bench takes as the latest.
+  localparam int LOCK_LATEST = 29;
 
   function automatic int lock_earliest();
     return lock_evaluation() * SEGMENT;
@@ -1071,11 +1153,10 @@
   // CHAN_STATUS shows segment lock again or before its earliest evaluation,
   // and the first three after the release must be true segment starts of the
   // broadcast. The play stops once every channel has marked them.
-  // BROADCAST_END (2.85 ms) leaves room after the later reset point for
-  // segment lock at evaluation 18 and three starts, and comes before the
-  // set's half-turn steps.
-  localparam int  BROADCAST_END = 71250;
-  localparam real SKIP_NS       = 10000.0;
+  // BROADCAST_AT (2.52 ms) follows segment lock at evaluation 29 and three
+  // starts, and the relock set leaves room after it for the same again.
+  localparam int  BROADCAST_AT = 63000;
+  localparam real SKIP_NS      = 10000.0;
 
   task automatic broadcast_reset(input int reset_at);
     logic [15:0] data;
@@ -1086,9 +1167,6 @@
     bit          done;
     real         asserted;
     int          skipped;
-    load_set("half_turn");
-    start_up(1, 1, 0, BROADCAST_END);
-    start_compare();
     wait (play_index >= reset_at);
     for (int c = 0; c < CHANNELS; c++) begin
       reg_read(ADDR_STATUS + 7'(c), data);
@@ -1119,6 +1197,11 @@
     for (int c = 0; c < CHANNELS; c++)
       if (compare_index[c] < reset_at * 10 / 25 - 50)
         fail($sformatf("channel %0d gave %0d symbols before the sample reset", c, compare_index[c]));
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_read(ADDR_STATUS + 7'(c), data);
+      if (data[1:0] !== 2'b00 || data[15] !== 1'b0)
+        fail($sformatf("channel %0d status %04h during the broadcast's sample reset", c, data));
+    end
 
     // Release 10 us later, the broadcast still playing
     wait_ns(SKIP_NS - ($realtime - asserted) - sample_period);
@@ -1167,13 +1250,17 @@
     logic [15:0] data;
     int          unlocked_index [8];
     bit          marked;
-    watchdog_ns = 9.0e6;
-    load_set("workload");
+    watchdog_ns = 10.0e6;
+
+    // Broadcast reset once every channel holds segment lock, then lock again
+    load_set("relock");
     start_up(1, 1, 0, stimulus_count);
     start_compare();
+    broadcast_reset(BROADCAST_AT);
 
-    // First reset once every channel holds segment lock
-    await_segment_lock(LOCK_LATEST, unlocked_index, "workload");
+    // Sample resets of the held lock at several phases of clk_sample
+    sample_clock_on = 1;
+    play_state      = PLAY_IDLE;
     for (int c = 0; c < 8; c++) begin
       reg_read(ADDR_STATUS + 7'(c), data);
       if (data[0] !== (c < CHANNELS)) fail($sformatf("channel %0d status %04h before the sample reset", c, data));
@@ -1200,9 +1287,6 @@
     end
     stop_play();
     check_all_locked("after the sample resets");
-
-    broadcast_reset(30000);
-    broadcast_reset(30100);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1325,13 +1409,16 @@
   // fifo: empty FIFO in mid-stream, overflow with a fast sample clock
   // --------------------------------------------------------------------------
 
+  // The clock stops all fall within the first 0.2 ms of the set
+  localparam int FIFO_WORDS = 12500;
+
   task automatic run_fifo();
     logic [15:0] data;
     int          previous [8];
     real         pauses [4] = '{500.0, 3000.0, 12000.0, 41.0};
     watchdog_ns = 3.0e6;
     load_set("phases");
-    start_up(1, 1, 0, stimulus_count);
+    start_up(1, 1, 0, FIFO_WORDS);
     start_compare();
 
     // Sample clock stopped now and then; the symbols must not change
@@ -1346,7 +1433,9 @@
       sample_clock_on = 1;
     end
     wait_drain();
-    check_compare_complete();
+    for (int c = 0; c < CHANNELS; c++)
+      if (compare_index[c] < FIFO_WORDS * 10 / 25 - 40)
+        fail($sformatf("channel %0d gave %0d symbols with the clock stops", c, compare_index[c]));
     stop_compare();
     for (int c = 0; c < 8; c++) begin
       reg_read(ADDR_STATUS + 7'(c), data);
@@ -1357,7 +1446,7 @@
     sample_clock_on = 1;
     play_state = PLAY_RUN;
     play_index = 0;
-    play_stop  = stimulus_count;
+    play_stop  = FIFO_WORDS;
     sample_period = 25.0;
     wait_ns(4000.0);
     sample_period = 40.0;
@@ -1375,7 +1464,7 @@
     end
 
     // A fresh start clears the flag and matches the model again
-    start_up(1, 1, 0, stimulus_count / 4);
+    start_up(1, 1, 0, RESTART_WORDS);
     start_compare();
     wait_drain();
     stop_compare();
@@ -1465,8 +1554,9 @@
 
   // A half turn of the carrier in tracking gear, after the seeds, with the
   // default loss rule: the loop falls back to acquisition while segment
-  // lock holds and must return to the true polarity on its own.
-  localparam int HALF_TURN_BEFORE = 29000;
+  // lock holds and must return to the true polarity on its own. Every
+  // channel is in tracking from symbol 31,000 (2.88 ms) to the first step.
+  localparam int HALF_TURN_BEFORE = 31000;
 
   task automatic half_turn_step();
     play_set("half_turn");
@@ -1491,7 +1581,7 @@
     bit          relocked [8];
     int          remaining;
     int          first;
-    watchdog_ns = 10.0e6;
+    watchdog_ns = 13.0e6;
     play_set("polarity");
     for (int c = 0; c < CHANNELS; c++) check_pilot(c, symbol_total[c] - 512, 512, 20.0, "polarity end");
     for (int c = 0; c < 8; c++) begin
@@ -1510,16 +1600,16 @@
     wait_ns(1000.0);
     for (int c = 0; c < 8; c++) begin
       reg_read(ADDR_STATUS + 7'(c), data);
-      if (data[1:0] !== 2'b00 || data[4] !== flipped[c])
+      if (data[1:0] !== 2'b00 || data[4] !== flipped[c] || data[15] !== 1'b0)
         fail($sformatf("channel %0d status %04h during the sample reset", c, data));
     end
 
     // Segment lock again with K = 15; the flag clears where lock is declared.
-    // The clean half_turn set is played, because 15 wins in a row at one
-    // position need not come within the polarity set at 10 dB SNR.
+    // The clean relock set is played, which is long enough for the settling
+    // and 15 wins in a row.
     reg_write(7'h07, 16'h4F08);
     reg_expect[7] = 16'h4F08;
-    load_set("half_turn");
+    load_set("relock");
     release_sample_reset(1, 0, stimulus_count);
     first_allowed = 1;
     remaining     = CHANNELS;

@@ -4,8 +4,9 @@
 # ============================================================================
 
 # Copies the RTL with the follow rule of the segment correlator taking a
-# neighbour of the peak after one win instead of K, and expects the polarity
-# run to reject a segment start that moves before K starts in place.
+# neighbour of the peak after one win instead of K, and expects the
+# acquisition run to reject a segment start that moves before K starts in
+# place (the symbol slip of channel 0 in the loss set).
 set -u
 case_dir=${BENCH_BUILD:-build/bench}/cases/follow_one_win
 design=${SIGNOFF_OUT:-build/signoff/bench}
@@ -32,7 +33,7 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
     || { tail -20 "$case_dir/build.log"; echo "bench build failed"; exit 2; }
 
 # The marker errors of the early moves come first, so the error limit is lifted
-"$case_dir/obj/bench" +verilator+seed+1 +test=polarity +period_ns=8.333 +error_limit=100000 \
+"$case_dir/obj/bench" +verilator+seed+1 +test=acquisition +period_ns=8.333 +error_limit=100000 \
     > "$case_dir/run.log" 2>&1
 grep "^ERROR" "$case_dir/run.log" | grep -v "expected first" | head -20
 tail -1 "$case_dir/run.log"

@@ -4,8 +4,8 @@
 # ============================================================================
 
 # Copies the RTL with the settling count of the segment correlator cut from
-# five counting segments to one, and expects the reset_sample run to reject
-# the segment starts that the early locks mark after the broadcast resets.
+# 18 segments to one, and expects the reset_sample run to reject the segment
+# starts that the early lock marks after the broadcast reset.
 set -u
 case_dir=${BENCH_BUILD:-build/bench}/cases/settling_cut
 design=${SIGNOFF_OUT:-build/signoff/bench}
@@ -16,7 +16,7 @@ rm -rf "$case_dir"
 mkdir -p "$case_dir/rtl"
 cp rtl/*.v "$case_dir/rtl/"
 
-sed -i "s/FILL_LAST *= 3'd5;/FILL_LAST     = 3'd1;/" "$case_dir/rtl/segment_correlator.v"
+sed -i "s/SETTLE_LAST *= 5'd18;/SETTLE_LAST   = 5'd1;/" "$case_dir/rtl/segment_correlator.v"
 cmp -s rtl/segment_correlator.v "$case_dir/rtl/segment_correlator.v" && { echo "settling count not changed"; exit 2; }
 diff rtl/segment_correlator.v "$case_dir/rtl/segment_correlator.v"
 
@@ -35,7 +35,7 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
     > "$case_dir/run.log" 2>&1
 grep "^ERROR" "$case_dir/run.log" | grep -v "expected first" | head -20
 tail -1 "$case_dir/run.log"
-if grep -q "^ERROR .*segment start [0-9]* symbols after the release, where the settling and K = 3 wins end at 7488" "$case_dir/run.log"; then
+if grep -q "^ERROR .*segment start [0-9]* symbols after the release, where the settling and K = 3 wins end at 18304" "$case_dir/run.log"; then
     echo "bench rejected the one-segment settling as expected"
     exit 0
 fi
