@@ -26,6 +26,7 @@ model:
 	$(PYTHON) model/check_accumulator.py
 	$(PYTHON) model/check_segment_lock.py
 	$(PYTHON) model/check_segment_lock.py --starts 96 --silent-ms 0.7
+	cd model && $(PYTHON) check_recovery.py
 
 # ----------------------------------------------------------------------------
 # Function
@@ -97,20 +98,113 @@ four-state:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
+HANDOFF      ?= build/handoff
+HANDOFF_WORK ?= build/handoff-work
+HANDOFF_GDS  ?= $(eco_results)/6_final_filled.gds
+HANDOFF_DOC  ?= doc/generated
+HANDOFF_RUN  ?= E4
+
+handoff_corners := slow typ fast
+handoff_modes   := func shift
+handoff_db      := $(eco_results)/6_final.odb
+handoff_spef     = $(abspath $(SIGNOFF_OUT))/parasitics/$(signoff_corner_$(1)).spef
+handoff_libs     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(signoff_corner_$(1)).lib \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(sram_corner_$(1)).lib
+
+signoff_corner_slow := slow_1p08V_125C
+signoff_corner_typ  := typ_1p20V_25C
+signoff_corner_fast := fast_1p32V_m40C
+sram_corner_slow    := slow_1p08V_125C
+sram_corner_typ     := typ_1p20V_25C
+sram_corner_fast    := fast_1p32V_m55C
+PLATFORM_DIR        ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
 # Each timing view is written in a session of its own, since with several
-# corners loaded the fast view takes the slow corner's clock-to-output.
-HANDOFF := build/handoff
+# corners loaded the fast view takes the slow corner's clock-to-output. The
+# flow's abstract step runs in a work area of its own, where 6_final.spef is
+# the sign-off extraction of that corner, so the views never touch the
+# flow's results.
+handoff_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(HANDOFF_WORK)) NUM_CORES=1 \
+    HSSYNC_ENGINES=$(FLOW_ENGINES) HSSYNC_RTL="$(abspath $(FLOW_RTL))"
+
+.PHONY: handoff-views handoff-tables check-views
 
 handoff: eco
-	mkdir -p $(HANDOFF)
-	for corner in slow typ fast; do \
-	    $(eco_orfs) do-generate_abstract CORNERS=$$corner || exit 1; \
-	    cp $(eco_results)/hssync_$$corner.lib $(HANDOFF)/hssync_$$corner.lib || exit 1; \
+	$(MAKE) handoff-views
+
+handoff-views:
+	@for file in $(handoff_db) $(eco_results)/6_final.v $(eco_results)/6_1_fill.sdc \
+	    $(foreach corner,$(handoff_corners),$(call handoff_spef,$(corner))); do \
+	    test -s $$file || { echo "handoff: missing $$file"; exit 1; }; \
 	done
-	cp $(eco_results)/hssync.lef $(eco_results)/6_final.gds $(final_netlist) $(HANDOFF)/
-	cp constraints/hssync_common.sdc constraints/hssync_func.sdc constraints/hssync_shift.sdc $(HANDOFF)/
-	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF)/
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(MAKE) -j 3 $(addprefix handoff-corner-,$(handoff_corners))
+	cp $(HANDOFF_WORK)/results/ihp-sg13g2/hssync/slow/hssync.lef $(HANDOFF)/hssync.lef
+	if [ -s $(HANDOFF_GDS) ]; then \
+	    cp $(HANDOFF_GDS) $(HANDOFF)/hssync.gds; \
+	else \
+	    echo "handoff: no $(HANDOFF_GDS), the GDS is the unfilled 6_final.gds"; \
+	    cp $(eco_results)/6_final.gds $(HANDOFF)/hssync.gds; \
+	fi
+	cp $(eco_results)/6_final.v $(HANDOFF)/hssync.v
 	cp doc/skew_schedule.rst $(HANDOFF)/
+	$(MAKE) handoff-tables
+	cd $(HANDOFF) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
+
+# Liberty, SPEF and one SDC per mode for one corner.
+handoff-corner-%:
+	mkdir -p $(HANDOFF_WORK)/results/ihp-sg13g2/hssync/$*
+	ln -sf $(abspath $(handoff_db)) $(HANDOFF_WORK)/results/ihp-sg13g2/hssync/$*/6_final.odb
+	ln -sf $(abspath $(eco_results)/6_1_fill.sdc) $(HANDOFF_WORK)/results/ihp-sg13g2/hssync/$*/6_1_fill.sdc
+	ln -sf $(call handoff_spef,$*) $(HANDOFF_WORK)/results/ihp-sg13g2/hssync/$*/6_final.spef
+	$(handoff_orfs) FLOW_VARIANT=$* do-generate_abstract CORNERS=$* > $(HANDOFF_WORK)/abstract_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/abstract_$*.log; exit 1; }
+	cp $(HANDOFF_WORK)/results/ihp-sg13g2/hssync/$*/hssync_$*.lib $(HANDOFF)/hssync_$*.lib
+	cp $(call handoff_spef,$*) $(HANDOFF)/hssync_$(signoff_corner_$*).spef
+	for mode in $(handoff_modes); do \
+	    HANDOFF_DB=$(abspath $(handoff_db)) HANDOFF_SPEF=$(call handoff_spef,$*) \
+	    HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_MODE=$$mode HANDOFF_CORNER=$* \
+	    HANDOFF_OUT=$(abspath $(HANDOFF))/hssync_$${mode}_$*.sdc \
+	        openroad -no_init -no_splash -exit scripts/write_handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$${mode}_$*.log 2>&1 \
+	        || { tail -20 $(HANDOFF_WORK)/sdc_$${mode}_$*.log; exit 1; }; \
+	done
+
+# Pin, antenna, scan chain and power tables of the integration notes, from
+# the routed database and the sign-off report.
+handoff-tables:
+	mkdir -p $(HANDOFF_DOC)
+	HANDOFF_DB=$(abspath $(handoff_db)) HANDOFF_DOC=$(abspath $(HANDOFF_DOC)) HANDOFF=$(abspath $(HANDOFF)) \
+	HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" \
+	    openroad -no_init -no_splash -exit scripts/pin_table.tcl > $(HANDOFF_WORK)/pin_table.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/pin_table.log; exit 1; }
+	$(PYTHON) scripts/handoff_figures.py --report $(SIGNOFF_OUT)/report.json --handoff $(HANDOFF) \
+	    --out $(HANDOFF_DOC) --run $(HANDOFF_RUN)
+
+# Read-back of the views: the LEF in OpenROAD, each Liberty in OpenSTA
+# against the netlist's own timing with the sign-off parasitics, one corner
+# per session. A step that fails to run fails the target.
+CHECK_VIEWS   ?= $(HANDOFF)
+CHECK_OUT     ?= $(HANDOFF_WORK)/check
+CHECK_CORNERS ?= $(handoff_corners)
+
+check-views:
+	mkdir -p $(CHECK_OUT)
+	status=0; \
+	CHECK_STEP=lef CHECK_VIEWS=$(abspath $(CHECK_VIEWS)) CHECK_OUT=$(abspath $(CHECK_OUT)) \
+	    CHECK_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    openroad -no_init -no_splash -exit scripts/check_views.tcl || status=1; \
+	for corner in $(CHECK_CORNERS); do \
+	    for step in netlist:openroad liberty:sta compare:sta; do \
+	        CHECK_STEP=$${step%:*} CHECK_CORNER=$$corner CHECK_VIEWS=$(abspath $(CHECK_VIEWS)) \
+	        CHECK_OUT=$(abspath $(CHECK_OUT)) CHECK_ROOT=$(CURDIR) \
+	        CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_PDK=$(PDK_ROOT) \
+	            $${step#*:} -no_init -no_splash -exit scripts/check_views.tcl || status=1; \
+	    done; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout picture for the README

@@ -144,7 +144,38 @@ $(flow_stamps)/eco.done: $(flow_stamps)/finish.done $(flow_stamps)/eco.sum
 	$(eco_orfs) do-gds
 	touch $@
 
-.PHONY: synth floorplan place cts grt route finish eco check-floorplan check-clocks FORCE
+# Metal and Activ fill, added to the ECO's GDS alone. The database, its DEF
+# and the parasitics stay without fill.
+eco_logs    := $(flow_work)/logs/ihp-sg13g2/hssync/eco
+fill_macros := $(shell sed -n 's/^SRAM_NAME *= *//p' flow/config.mk)
+
+$(flow_stamps)/fill.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(fill_macros)"; cat flow/fill.py; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(flow_stamps)/fill.done: $(flow_stamps)/eco.done $(flow_stamps)/fill.sum
+	rm -f $(eco_results)/6_final_filled.gds
+	mkdir -p $(eco_logs)
+	klayout -b -r flow/fill.py -rd input_gds=$(eco_results)/6_final.gds \
+	    -rd output_gds=$(eco_results)/6_final_filled.gds -rd top_cell=hssync \
+	    -rd macros="$(fill_macros)" -rd front_end=1 > $(eco_logs)/6_2_fill.log
+	test -s $(eco_results)/6_final_filled.gds
+	touch $@
+
+# Density of every layer with the kit's deck, on the filled GDS. The table is
+# at the end of the log and the failing windows are in the report.
+density_deck = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+density_json = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+DENSITY_GDS ?= $(eco_results)/6_final_filled.gds
+
+fill-density: $(flow_stamps)/fill.done
+	klayout -b -r $(density_deck) -rd input=$(abspath $(DENSITY_GDS)) -rd topcell=hssync \
+	    -rd report=$(eco_reports)/6_2_density.lyrdb -rd run_mode=deep -rd threads=4 \
+	    -rd drc_json=$(density_json) > $(eco_reports)/6_2_density.log
+	grep -q "density table completed" $(eco_reports)/6_2_density.log
+
+.PHONY: synth floorplan place cts grt route finish eco fill fill-density check-floorplan check-clocks FORCE
 synth:     $(flow_stamps)/synth.done
 floorplan: $(flow_stamps)/floorplan.done
 place:     $(flow_stamps)/place.done
@@ -153,6 +184,7 @@ grt:       $(flow_stamps)/grt.done
 route:     $(flow_stamps)/route.done
 finish:    $(flow_stamps)/finish.done
 eco:       $(flow_stamps)/eco.done
+fill:      $(flow_stamps)/fill.done
 
 check-floorplan: $(flow_stamps)/place.done
 	CHECK_PLACED=$(flow_results)/3_place.odb CHECK_FLOORPLAN=$(flow_results)/2_floorplan.odb \

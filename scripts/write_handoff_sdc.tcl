@@ -1,0 +1,159 @@
+# ============================================================================
+# write_handoff_sdc.tcl              Stand-alone SDC for one mode and corner
+# ============================================================================
+
+# The project SDC places every port delay at the mean clock arrival of the
+# port registers through a reference pin. Here those delays are rewritten as
+# plain numbers against the ideal clock edge at the port, with the arrival at
+# the reference pin measured on the routed database and the sign-off
+# parasitics of one corner.
+
+foreach name {HANDOFF_DB HANDOFF_SPEF HANDOFF_LIBS HANDOFF_MODE HANDOFF_CORNER HANDOFF_OUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "Error: $name is not set"
+        exit 1
+    }
+}
+set mode   $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set root   [file normalize [file join [file dirname [info script]] ..]]
+
+# ----------------------------------------------------------------------------
+# Routed design at one corner
+# ----------------------------------------------------------------------------
+
+foreach library $::env(HANDOFF_LIBS) {
+    read_liberty $library
+}
+read_db $::env(HANDOFF_DB)
+read_spef $::env(HANDOFF_SPEF)
+
+# ----------------------------------------------------------------------------
+# Project constraints, with every port delay recorded
+# ----------------------------------------------------------------------------
+
+set port_delays {}
+foreach command {set_input_delay set_output_delay} {
+    rename ::$command ::handoff_$command
+    proc ::$command {args} [format {
+        lappend ::port_delays [list %1$s $args]
+        ::handoff_%1$s {*}$args
+    } $command]
+}
+
+set ::clock_tree_built 1
+source [file join $root constraints hssync_$mode.sdc]
+foreach command {set_input_delay set_output_delay} {
+    rename ::$command {}
+    rename ::handoff_$command ::$command
+}
+foreach clock [all_clocks] {
+    set_propagated_clock $clock
+}
+sta::worst_slack_cmd max
+
+# ----------------------------------------------------------------------------
+# Clock arrival at the reference pins
+# ----------------------------------------------------------------------------
+
+proc arrival {pin side} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+    if {$path eq "NULL" || $path eq ""} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {[$path arrival] * 1e9}]
+}
+
+# A whole bus is written as one pattern.
+proc port_list {ports} {
+    set buses {}
+    foreach port $ports {
+        set name [get_full_name $port]
+        set bus [regsub {\[\d+\]$} $name {}]
+        dict lappend buses $bus $name
+    }
+    set patterns {}
+    foreach bus [lsort -dictionary [dict keys $buses]] {
+        set names [dict get $buses $bus]
+        if {$bus ne [lindex $names 0] && [llength $names] == [llength [get_ports "$bus\[*\]"]]} {
+            lappend patterns "$bus\[*\]"
+        } else {
+            lappend patterns {*}[lsort -dictionary $names]
+        }
+    }
+    return "\[get_ports {[join $patterns]}\]"
+}
+
+# Each recorded call becomes one line for -max and one for -min. An input
+# delay adds the arrival of its own side, as the timer seeds it. An output
+# delay moves the capture edge, so the arrival is taken off the delay.
+set lines {}
+set references {}
+foreach call $port_delays {
+    lassign $call command arguments
+    unset -nocomplain keys flags
+    sta::parse_key_args $command arguments keys {-clock -reference_pin -clock_fall} flags {-max -min -add_delay -rise -fall}
+    lassign $arguments delay ports
+    set clock $keys(-clock)
+    set sides [expr {[info exists flags(-max)] ? "max" : [info exists flags(-min)] ? "min" : "max min"}]
+    foreach side $sides {
+        set offset 0.0
+        if {[info exists keys(-reference_pin)]} {
+            set pin $keys(-reference_pin)
+            set offset [arrival $pin $side]
+            dict set references "$clock [get_full_name $pin]" $side [format %.4f $offset]
+        }
+        set value [expr {$command eq "set_input_delay" ? $delay + $offset : $delay - $offset}]
+        lappend lines [format "%s -clock %s -%s -add_delay %.4f %s" $command $clock $side $value [port_list $ports]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+set constraints [file rootname $::env(HANDOFF_OUT)].full
+write_sdc -no_timestamp -digits 4 $constraints
+set input [open $constraints]
+set written [split [read $input] \n]
+close $input
+file delete $constraints
+
+set output [open $::env(HANDOFF_OUT) w]
+puts $output "# [string repeat = 76]"
+puts $output [format "# %-34s %s" [file tail $::env(HANDOFF_OUT)] "Stand-alone $mode mode, $corner corner"]
+puts $output "# [string repeat = 76]"
+puts $output ""
+puts $output "# Generated by scripts/write_handoff_sdc.tcl from [file tail $::env(HANDOFF_DB)] and"
+puts $output "# [file tail $::env(HANDOFF_SPEF)]. Do not edit."
+puts $output "#"
+puts $output "# The project constraints count each port budget from the mean clock"
+puts $output "# arrival at the port registers, through a reference pin near that mean."
+puts $output "# Here each budget is given against the ideal clock edge at the port. An"
+puts $output "# input delay is the budget plus the reference pin's clock arrival (late"
+puts $output "# for -max, early for -min), and an output delay is the budget less it."
+puts $output "# The arrivals hold for this corner only. Clocks must be propagated."
+puts $output "#"
+puts $output "# Reference pins and their clock arrival in ns (early, late):"
+dict for {key sides} $references {
+    lassign $key clock pin
+    set early [expr {[dict exists $sides min] ? [dict get $sides min] : "-"}]
+    set late  [expr {[dict exists $sides max] ? [dict get $sides max] : "-"}]
+    puts $output [format "#   %-11s %8s %8s  %s" $clock $early $late $pin]
+}
+puts $output ""
+foreach line $written {
+    if {[regexp {^(set_input_delay|set_output_delay)\s} $line]} continue
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    puts $output $line
+}
+puts $output ""
+puts $output "# [string repeat - 76]"
+puts $output "# Port budgets"
+puts $output "# [string repeat - 76]"
+puts $output ""
+foreach line $lines {
+    puts $output $line
+}
+close $output
+puts "Wrote $::env(HANDOFF_OUT) with [llength $lines] port delays"
