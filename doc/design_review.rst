@@ -45,9 +45,9 @@ sign-off check that covers each.
      - ``model/check_lock_detector.py``, with a median of 29 symbols to
        reach N at 0 degrees, no gear change at 15 and 30 degrees and one at
        45 degrees in 200,000 symbols. Its closed-loop trials of 50 random
-       starts per sign at the pull-in limit of +/-30 kHz must each change
-       gear within 0.75 ms, stay in tracking for 1,024 symbols and keep the
-       pilot within 25 degrees. Run acquisition (pull-in set at the limit,
+       starts per sign at the pull-in limit of +/-30 kHz must each apply
+       both seeds, change gear within 3.5 ms, stay in tracking for 1,024
+       symbols and keep the pilot within 25 degrees. Run acquisition (pull-in set at the limit,
        pilot angle after the gear change).
    * - DR-02
      - high
@@ -178,12 +178,13 @@ sign-off check that covers each.
        degrees a signed running mean of the in-phase part settles at -1.25
        level units, the slicer then sees eight clean levels, and the lock
        detector takes the loop to tracking with every symbol negated.
-     - Acquisition uses the pilot term alone, which has one stable point at
-       0 degrees, and the pilot weight makes 180 degrees unstable in
-       tracking. The pilot estimate comes from the mean of ``|I - pilot|``,
+     - Acquisition keeps the pilot weight in its phase error, in the pilot
+       stage alone and with the outer-level decisions after the carrier
+       seed, so 0 degrees is its one stable point, and the pilot weight makes
+       180 degrees unstable in tracking too. The pilot estimate comes from the mean of ``|I - pilot|``,
        which has no sign. The polarity check runs while segment lock holds,
        in either gear, and gives a half turn after three segments with a
-       negative CI at the peak.
+       negative CI at the peak that exceeds ``|CQ|``.
      - Run polarity, half_turn set: a half-turn step in tracking after the
        seeds, with the default loss rule. Every channel leaves tracking and
        returns on the pilot alone (no flip), segment starts stay 832 apart,
@@ -234,20 +235,19 @@ sign-off check that covers each.
      - A sample reset drops segment lock, counts positions from 0 again,
        sweeps the SRAM and clears for one whole segment, so
        ``eq_sym_first`` stays low until segment lock is declared again.
-       Before lock a segment that does not count clears the wins and the
-       settling count. Wins count only after five counting segments in a
-       row, and the same position must then win K counting segments in a
-       row. A data position that leads while the accumulators are still
-       small, or a neighbour that alternates with the peak, therefore no
-       longer gets the lock, as they did at 0.757 ms under the first rule.
-     - Run reset_sample, half_turn set with a 10 us sample reset at 1.200
-       and at 1.204 ms: segment lock again by evaluation 12 on every
-       channel, no start before CHAN_STATUS shows it or before symbol 7,488
-       (evaluation K + 6) after the release, and the first three starts on
-       the sync pattern. Both points pass. Run silence still fails (open).
-       Noise at about the signal power counts as segments, so the settling
-       passes before the signal comes, and channels 1 and 2 lock on a
-       position that the noise left.
+       Before lock a segment counts only when its best value exceeds 1.5698
+       times the bank mean, wins count only after 18 settling segments, and
+       the same position must win K counting segments in a row. A data
+       position that leads while the accumulators are still small, a
+       neighbour that alternates with the peak, or a position that noise
+       left in the accumulators therefore no longer gets the lock, as they
+       did under the earlier rules.
+     - Run reset_sample, relock set with a 10 us sample reset at 2.52 ms:
+       segment lock again by evaluation 29 on every channel, no start before
+       CHAN_STATUS shows it or before symbol (K + 19) x 832 after the
+       release, and the first three starts on the sync pattern. Run silence
+       (0.7 ms of noise at signal power first) and
+       ``model/check_segment_lock.py`` with and without that noise.
    * - DR-18
      - medium
      - Port budgets that do not say from which clock arrival they count can

@@ -1064,9 +1064,12 @@ A bit-true reference model of one engine's four channels (``model/``) comes
 before the RTL. It writes the stimulus and the expected symbols and status
 that the testbench reads from ``tests/cases/``. The stimulus is 8-VSB with
 the pilot, 832-symbol segments, carrier frequency and phase offsets,
-symbol-clock offsets, noise and signal levels off nominal. There are eight
-vector sets (workload, phases, pull-in, loss, silence, polarity, half-turn and
-loss-zero). The pull-in set puts its channels at the stated limit (+30 kHz
+symbol-clock offsets, noise and signal levels off nominal. There are nine
+vector sets (workload, phases, pull-in, loss, silence, polarity, half-turn,
+loss-zero and relock), each long enough for segment lock, both seeds and the
+gear change. The vector writer also lists each channel's seeds and its
+first change to tracking, and fails when a channel reaches tracking before
+its timing seed. The pull-in set puts its channels at the stated limit (+30 kHz
 on even and -30 kHz on odd channels), and the workload set keeps offsets up
 to +/-50 kHz. The vector writer fails when any channel of any set ends
 without segment lock and tracking gear, except in the loss-zero set. That
@@ -1110,9 +1113,11 @@ The runs are listed below, and together they must finish within 40 seconds.
                  channel's rate from its first segment start to its last symbol, the lowest
                  printed as ``FIGURE channel_ksym_s``, activity for power
    acquisition   the pull-in set at the stated limit, the gear change seen by polling
-                 ``CHAN_STATUS`` and the pilot angle over the 1,024 symbols after it, then the
-                 loss set with the phase jump on channels 1 and 3, which leave tracking and
-                 return
+                 ``CHAN_STATUS`` and the pilot angle over the 1,024 symbols after it, bit 15
+                 (both seeds applied) rising at the model's first timing seed and before
+                 tracking in every channel, then the loss set with the phase jump on
+                 channels 1 and 3, which leave tracking and return, and a one-symbol slip
+                 on channel 0, then the loss-zero set
    phases        carrier phases over the whole circle, every symbol exact, segment lock on every
                  channel, pilot on the positive in-phase axis (no inverted channel)
    silence       noise alone for 0.7 ms at about the signal power, then signal, every symbol
@@ -1127,14 +1132,14 @@ The runs are listed below, and together they must finish within 40 seconds.
                  forwarding and no symbols during it, defaults (no replayed write) and sweep
                  after it, an access with its header at the first ring edge after release,
                  symbols resuming, a fresh start exact again
-   reset_sample  sample reset alone at three phases of clk_sample in mid-traffic, no symbols
-                 and no segment start during it, status back to acquisition, frequency held,
-                 no stale sample, samples presented from the first edge after release, sweep
-                 started, segment lock found again, then two 10 us sample resets of the
-                 half_turn set at 1.200 and 1.204 ms with the broadcast going on, segment
-                 lock again by evaluation 18, no segment start before ``CHAN_STATUS`` shows
-                 it or before symbol (K + 6) x 832, and the first three starts on the sync
-                 pattern
+   reset_sample  a 10 us sample reset of the relock set at 2.52 ms while the broadcast goes
+                 on, segment lock again by evaluation 29, no segment start before
+                 ``CHAN_STATUS`` shows it or before symbol (K + 19) x 832, the first three
+                 starts on the sync pattern, then sample resets alone at four phases of
+                 clk_sample in mid-traffic, no symbols and no segment start during them,
+                 status back to acquisition with the seed bit clear, frequency held, no stale
+                 sample, samples presented from the first edge after release, sweep started,
+                 segment lock found again
    reset_ring    ring reset alone inside a packet whose tail looks like writes, during a write
                  in the handshake (write done, response lost), a packet in the first cycle
                  after release ignored, configuration kept
@@ -1145,10 +1150,11 @@ The runs are listed below, and together they must finish within 40 seconds.
    fifo          sample clock stopped four times in mid-stream with every symbol still exact,
                  sample clock at 40 MHz for 4 us with the sticky overflow flag set and symbols
                  continuing, the flag cleared only by a core reset
-   polarity      the polarity set (UNLOCK 0x80FF) with the seeds given in acquisition and a
-                 polarity flip after a 180 degree step, then the half_turn set with the
-                 default UNLOCK and a half turn in tracking after the seeds, every symbol
-                 exact, each channel out of tracking and back without a flip, the pilot within
+   polarity      the polarity set (UNLOCK 0x80FF) with a one-segment half turn in tracking
+                 and then a half-turn step that the polarity flip undoes, a sample reset,
+                 K = 15 on the relock set with no start before symbol 34 x 832, then the
+                 half_turn set with the default UNLOCK and a half turn in tracking, every
+                 symbol exact, each channel out of tracking and back, the pilot within
                  20 degrees at the end
    ============  ===============================================================================
 
@@ -1197,18 +1203,36 @@ LVS.
 Results
 =======
 
-The RTL was frozen at commit ``ab994c0``. The segment lock rule changed
-after it, because a directed step of the second review (a sample reset while
-the broadcast goes on) failed, and the freeze moved to commit ``0cfcb81``.
-A later change to ``rtl/`` needs a reason from a report, a review or a
-failing test, and is recorded with it.
+The RTL was first frozen at commit ``ab994c0``. Each later change to
+``rtl/`` had a reason from a failing test or from the specification's text,
+and moved the freeze:
+
+.. table:: Table 16. Changes after the RTL freeze
+
+   =========  ==============================================  ====================================
+   Freeze     Change                                          Reason
+   =========  ==============================================  ====================================
+   0cfcb81    segment lock waits for five counting segments   run reset_sample failed: lock on a
+              and exact wins (section 3.9)                    data position after a sample reset
+   34fb035    a segment counts against the bank mean after     run silence failed: lock on noise
+              18 settling segments (section 3.9)              left in the accumulators
+   34fb035    seeded outer-level acquisition, gear change     the specification's text: outer-level
+              after the timing seed (sections 3.7, 3.8,       decisions at high gain, the
+              3.12)                                           correlator's peak seeding both loops
+   34fb035    polarity check and carrier seed need            review findings DR-19 and DR-22
+              ``|CI| > |CQ|``, N = 0 acts as 1                (wrong flips after a timing slip,
+                                                              a seed on a zero input), DR-23
+   =========  ==============================================  ====================================
+
+The RTL is frozen at commit ``34fb035``. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and is recorded here.
 
 The figures below are filled in from synthesis, placement, routing and
 sign-off, each from the run named beside it (the runs are recorded with the
 design's run table). Setup after placement is read with ideal clocks. A dash
 marks a figure that has not been measured yet.
 
-.. table:: Table 16. Targets and results
+.. table:: Table 17. Targets and results
 
    ====================================  ===================================  ===============================
    Item                                  Target                               Result
