@@ -66,7 +66,8 @@ settle count gave the same pass and was not taken.
 4 Figures
 =========
 
-``model/check_lock_detector.py`` with the final model::
+``model/check_lock_detector.py`` with the final model (``make model``, which
+passes whole)::
 
      offset  trials  median us  latest us  worst angle  seeded  failed
        30k     100       2581       3124          7.4     100       0
@@ -82,6 +83,7 @@ were applied in all 400 starts. ``model/check_recovery.py``::
    half_turn        8    46 to    68   249 to   420        7.1      1       0
    slip_late        8             -             -        3.7      0       0
    slip_early       8             -             -        2.5      0       0
+   mute             8             -             -        0.0      0       0
    PASS
 
 Without the ``|CQ|`` comparison of the polarity check and the carrier seed
