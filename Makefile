@@ -73,8 +73,11 @@ signoff: eco
 	$(MAKE) -k signoff-scripts || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run $(CONFIG) -j $(CORES) --out $(SIGNOFF_OUT)
+	signoff run $(CONFIG) -j $(CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff-scripts: check-floorplan four-state
 	$(MAKE) check-clocks CHECK_DB=$(eco_results)/6_final.odb \
