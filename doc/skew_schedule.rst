@@ -72,38 +72,39 @@ the sign-off tool's extracted parasitics. The results are listed below.
 .. table:: Table 2. Offsets, targets and results
 
    ==================  ======  ==========  ==================  ==================  ==========
-   Group               Corner  Target      Global route (R9)   Routed (E4)         Worst sink
+   Group               Corner  Target      Global route (R9)   Routed (E5)         Worst sink
    ==================  ======  ==========  ==================  ==================  ==========
-   sram_clock          slow    -1.00 ns    -1.056 ns           -1.022 ns           -0.036 ns
-   sram_clock          fast    -0.52 ns    -0.479 ns           -0.458 ns           +0.071 ns
-   carrier_c2          slow    +0.25 ns    +0.264 ns           +0.277 ns           +0.079 ns
-   carrier_c2          fast    +0.13 ns    +0.107 ns           +0.120 ns           -0.025 ns
+   sram_clock          slow    -1.00 ns    -1.056 ns           -0.985 ns           +0.053 ns
+   sram_clock          fast    -0.52 ns    -0.479 ns           -0.440 ns           +0.098 ns
+   carrier_c2          slow    +0.25 ns    +0.264 ns           +0.280 ns           +0.057 ns
+   carrier_c2          fast    +0.13 ns    +0.107 ns           +0.117 ns           -0.037 ns
    ==================  ======  ==========  ==================  ==================  ==========
 
 Each result is the group's mean offset, and the last column is the worst
 single sink's distance from its target on the routed design, within the
 150 ps tolerance at both corners. The routed figures use the sign-off
-tool's extracted parasitics of run E4 (the ECO of R11, which touched no
-clock net). R11 was built with the same tree scripts as R9.
+tool's extracted parasitics of run E5, the clean build of the freeze at
+``34fb035`` (the ECO of R13, which touched no clock net). R13 was built with
+the same tree scripts as R9.
 
 The rest of the tree on the routed design is listed below.
 
-.. table:: Table 3. Insertion delay and skew, routed (E4)
+.. table:: Table 3. Insertion delay and skew, routed (E5)
 
    ==========  ======  ==================  ==========================
    Clock       Corner  Insertion, latest   Skew beyond the offsets
    ==========  ======  ==================  ==========================
-   clk_core    slow    2.116 ns            0.313 ns over 4,847 sinks
-   clk_core    fast    0.944 ns            0.141 ns
-   clk_sample  slow    0.899 ns            0.138 ns over 710 sinks
-   clk_sample  fast    0.403 ns            0.063 ns
-   clk_ring    slow    0.554 ns            0.036 ns over 98 sinks
-   clk_ring    fast    0.246 ns            0.017 ns
+   clk_core    slow    2.068 ns            0.336 ns over 4,977 sinks
+   clk_core    fast    0.923 ns            0.152 ns
+   clk_sample  slow    0.796 ns            0.139 ns over 710 sinks
+   clk_sample  fast    0.363 ns            0.065 ns
+   clk_ring    slow    0.542 ns            0.029 ns over 98 sinks
+   clk_ring    fast    0.239 ns            0.013 ns
    ==========  ======  ==================  ==========================
 
 The limits are 2.7 ns of clk_core insertion delay and 0.6 ns of skew beyond
 the offsets. The hold buffers that the flow added cover 0.35% of the
-standard-cell area (159 cells, 2,596 um2), under the limit of 8%.
+standard-cell area (162 cells, 2,645 um2), under the limit of 8%.
 
 Port-register latency
 =====================
@@ -112,16 +113,16 @@ Port budgets count from the mean clock arrival at the port registers. The
 chip balances the clock of each neighbouring block to these arrivals, which
 are listed below for each corner.
 
-.. table:: Table 4. Mean clock arrival at the port registers, routed (E4)
+.. table:: Table 4. Mean clock arrival at the port registers, routed (E5)
 
    ==================  ==========  =========  ==========  ==========
    Interface           Clock       Registers  Slow        Fast
    ==================  ==========  =========  ==========  ==========
-   east outputs        clk_core    24         1.771 ns    0.798 ns
-   east inputs         clk_core    11         1.775 ns    0.799 ns
-   sample inputs       clk_sample  640        0.880 ns    0.393 ns
-   ring inputs         clk_ring    37         0.522 ns    0.234 ns
-   ring outputs        clk_ring    9          0.520 ns    0.232 ns
+   east outputs        clk_core    24         1.806 ns    0.813 ns
+   east inputs         clk_core    11         1.812 ns    0.817 ns
+   sample inputs       clk_sample  640        0.782 ns    0.347 ns
+   ring inputs         clk_ring    37         0.521 ns    0.231 ns
+   ring outputs        clk_ring    9          0.524 ns    0.234 ns
    ==================  ==========  =========  ==========  ==========
 
 The east-port budgets of 5.417 ns outside and 2.67 ns inside the block count

@@ -1227,10 +1227,10 @@ and moved the freeze:
 The RTL is frozen at commit ``34fb035``. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded here.
 
-The figures below are filled in from synthesis, placement, routing and
-sign-off, each from the run named beside it (the runs are recorded with the
-design's run table). Setup after placement is read with ideal clocks. A dash
-marks a figure that has not been measured yet.
+The figures below come from synthesis, placement, routing and the sign-off
+run of the clean build (E5, SIGNOFF PASS), each from the run named beside
+it, as recorded in the design's run table. Setup after placement is read
+with ideal clocks.
 
 .. table:: Table 17. Targets and results
 
@@ -1238,19 +1238,23 @@ marks a figure that has not been measured yet.
    Item                                  Target                               Result
    ====================================  ===================================  ===============================
    ENGINES chosen                        nearest 33,000 cells                 1 (R1, R2)
-   Logic cells after synthesis           about 33,000, at most 66,000         30,309 (R2), 32,625 (R11)
-   Core outline                          about 1.5:1 at 53%                   1,619.0 x 1,077.3 um, 1.503:1 (R11)
-   Utilization at floorplan              53%                                  53.3% (R11)
-   Setup WNS, slow, both modes           0 ns or more                         +0.072 ns routed (E4)
-   Hold WNS, slow and fast, both modes   0 ns or more                         +0.050 ns routed (E4)
-   clk_core insertion delay              at most 2.7 ns                       2.116 ns routed (E4)
-   Skew beyond offsets                   at most 0.6 ns                       0.313 ns routed (E4)
-   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -1.022 / -0.458 ns routed (E4)
-   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.277 / +0.120 ns routed (E4)
-   Hold buffers                          under 8% of standard-cell area       0.35% (E4)
-   Static IR drop, VDD / VSS             at most 3% each                      0.08% / 0.05% (E4)
+   Logic cells after synthesis           about 33,000, at most 66,000         30,309 (R2), 33,828 (R13)
+   Die and core outline                  about 1.5:1 at 53%, die fixed        1,640.00 x 1,101.08 um die,
+                                                                              core 1,619.52 x 1,077.30 um,
+                                                                              1.503:1
+   Utilization at floorplan              53%                                  53.3% (R11), 54.3% (R13)
+   Setup WNS, slow, both modes           0 ns or more                         +0.045 ns routed (E5)
+   Hold WNS, slow and fast, both modes   0 ns or more                         +0.034 ns routed (E5)
+   clk_core insertion delay              at most 2.7 ns                       2.068 ns routed (E5)
+   Skew beyond offsets                   at most 0.6 ns                       0.336 ns routed (E5)
+   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -0.985 / -0.440 ns, worst sink
+                                                                              0.098 ns off (E5)
+   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.280 / +0.117 ns, worst sink
+                                                                              0.057 ns off (E5)
+   Hold buffers                          under 8% of standard-cell area       0.35% (E5)
+   Static IR drop, VDD / VSS             at most 3% each                      0.065% / 0.060% (E5)
    Lowest channel rate                   at least 10,750 ksymbol/s            10,762 ksymbol/s (workload)
-   DRC, LVS                              clean                                clean (E4)
+   DRC, LVS                              clean                                clean (E5)
    ====================================  ===================================  ===============================
 
 References

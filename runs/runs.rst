@@ -27,7 +27,13 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    E3    2026-12-20  ECO           +0.016      0.000      +0.042    -           -      743,940     second_route.rst (setup repair in the ECO)
    R11   2026-12-20  global route  +0.02       0.000      -         0           0      -           second_route.rst (five counting segments)
    E4    2026-12-20  ECO           +0.072      0.000      +0.050    -           0      744,015     second_route.rst, signoff.csv
+   R12   2026-12-20  ECO           -           -          -         -           -      -           third_route.rst (scratch folder, same figures as R13)
+   R13   2026-12-20  global route  -0.040      -0.04      +0.050    0           0      759,994     third_route.rst (clean build, fixed outline)
+   E5    2026-12-21  ECO           +0.045      0.000      +0.034    -           0      760,393     third_route.rst, signoff.csv (SIGNOFF PASS)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in
-``segment_lock.rst`` (model run M1).
+``segment_lock.rst`` (model run M1). R12 and R13 build the freeze of
+``34fb035``, whose model runs are recorded in ``lock_in_noise.rst`` (M2) and
+``carrier_acquisition.rst`` (M3). The DRC column of a global route row is that
+of the detailed route that followed it.

@@ -5,60 +5,78 @@ Huangshan-SYNC (`hssync`) is the carrier and symbol-timing synchronizer of an
 clock. It takes matched-filtered complex baseband channels at 25 Msample/s,
 interpolates them to two samples per symbol under a Gardner timing loop,
 derotates them in a four-stage decision-directed carrier loop with a gear-shift
-filter, finds the segment sync in SRAM accumulators, and delivers each channel's
-symbols to the equalizer at 10.762 Msymbol/s. The first synthesis set
-`ENGINES = 1`, so the block is one engine of four channels with four
-512x32 SRAMs, closed flat with a skew schedule. Three clocks (core, sample,
-register ring) are asynchronous to each other. The Huangshan-SYNC
-specification, the interface specification and the skew schedule in `doc/`
-describe the design, its ports, its registers and its clocking.
+filter, finds the segment sync in SRAM accumulators, seeds both loops from the
+sync peak, and delivers each channel's symbols to the equalizer at
+10.762 Msymbol/s. The first synthesis set `ENGINES = 1`, so the block is one
+engine of four channels with four 512x32 SRAMs, closed flat with a skew
+schedule. Three clocks (core, sample, register ring) are asynchronous to each
+other. The Huangshan-SYNC specification, the interface specification, the skew
+schedule and the integration notes in `doc/` describe the design, its ports,
+its registers, its clocking and its hand-off.
 
 ![Routed layout, cells coloured by unit](doc/figures/hssync_layout.png)
 
-The picture shows the routed design of run E4: sample FIFOs (yellow) on the
-west edge, interpolator (orange), timing loop (magenta), carrier loop (blue),
-correlator and accumulator banks (green) beside the SRAMs (dark), equalizer port
-(red) on the east edge, ring node and registers (violet) north of the centre.
+The picture shows the routed design of run E5, the clean build. Every colour
+in it is one of these:
 
-## Targets and results
+| Colour | What it shows |
+|---|---|
+| yellow | sample FIFOs, on the west edge |
+| orange | Farrow interpolator |
+| magenta | timing loop |
+| blue | carrier loop |
+| green | segment correlator |
+| yellow-green | accumulator banks, beside the SRAMs |
+| dark blue-grey blocks | the four SRAMs |
+| red | equalizer port, on the east edge |
+| violet | ring node and configuration registers, north of the centre |
+| grey | every other cell: clock tree, repair and hold buffers, reset synchronizers, the engine's slot logic, tap cells and antenna diodes |
+| white | filler cells or no cell |
+| black line | the die's outline |
 
-Figures come from the runs named in each row (the run table in `runs/`), made
-from commit `0cfcb81` with the RTL frozen at `0cfcb81`. Run E4 is the ECO of
-the routed run R11, and its whole sign-off run is recorded in
-`runs/signoff.csv`. That run ended in SIGNOFF OPEN, because the bench's silence run
-fails (see below), so the design is not signed off.
+## Sign-off
 
-| Target (the specification's) | Measured | Run | State |
-|---|---|---|---|
-| Setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty, both modes | worst +0.072 ns (extracted) | E4 | met |
-| Hold at slow and fast, both modes | worst +0.050 ns (extracted) | E4 | met |
-| Insertion delay at most 2.7 ns | 2.116 ns slow, 0.944 ns fast | E4 | met |
-| Skew at most 0.6 ns beyond the schedule | 0.313 ns clk_core, 0.138 ns clk_sample, 0.036 ns clk_ring (slow) | E4 | met |
-| Scheduled offsets within 150 ps after routing | worst sink 0.079 ns from its target (C2, slow) | E4 | met |
-| Hold-fix buffers under 8% of cell area | 0.35% (159 cells) | E4 | met |
-| Rectangle about 1.5:1, starting utilization 53% | core 1,619.0 x 1,077.3 um, 1.503:1, 53.3% at the floorplan | R11 | met |
-| Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set, nothing on TopMetal2 | R11 | met |
-| Static IR drop at most 3% per rail | 0.08% VDD, 0.05% VSS, fed at the TopMetal1 pins | E4 | met |
-| DRC and LVS clean, antennas | clean | E4 | met |
-| Throughput at least 10,750 ksymbol/s per channel | 10,762 ksymbol/s (lowest of channels 0 to 3) | bench run workload | met |
-| About 33,000 cells (ceiling 66,000) | 32,625 cells in the netlist (sign-off's count) | R11 | met |
-| Every bench run passes | 10 of 11 runs pass; silence fails | E4 | not met |
+The design is signed off: `make signoff` from a fresh clone of commit
+`d1c2aed` with an empty build folder gave **SIGNOFF PASS** for hssync, and
+the project's own checks passed on the same build. That run is recorded in
+`runs/signoff.csv` (run E5 of `runs/runs.rst`, record `runs/third_route.rst`).
+The RTL is frozen at `34fb035`. The figures below come from that run.
+
+| Target (the specification's) | Measured | State |
+|---|---|---|
+| Setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty, both modes | worst +0.045 ns (extracted) | met |
+| Hold at slow and fast, both modes | worst +0.034 ns (extracted) | met |
+| Insertion delay at most 2.7 ns | 2.068 ns slow, 0.923 ns fast (clk_core, latest sink) | met |
+| Skew at most 0.6 ns beyond the schedule | 0.336 ns clk_core, 0.139 ns clk_sample, 0.029 ns clk_ring (slow) | met |
+| Scheduled offsets within 150 ps after routing | worst sink 0.098 ns from its target (SRAM clock, fast); means -0.985 / -0.440 ns against -1.00 / -0.52 (SRAM), +0.280 / +0.117 ns against +0.25 / +0.13 (C2) | met |
+| Hold-fix buffers under 8% of cell area | 0.35% (162 cells, 2,645 um2) | met |
+| Rectangle about 1.5:1, starting utilization 53% | die 1,640.00 x 1,101.08 um fixed at the earlier freeze, core 1,619.52 x 1,077.30 um (1.503:1), 54.3% at the floorplan | met |
+| Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set, nothing on TopMetal2 | met |
+| Static IR drop at most 3% per rail | 0.065% VDD, 0.060% VSS, fed at the TopMetal1 pins | met |
+| DRC, LVS, antennas | clean (DRC without the density rules, see below) | met |
+| Throughput at least 10,750 ksymbol/s per channel | 10,762 ksymbol/s (lowest channel, bench run workload) | met |
+| About 33,000 cells | 33,828 logic cells in the synthesized netlist, sign-off's count without buffers and tie cells (43,194 with them; 42,454 placed in the routed design) | met |
+| Every bench run passes, on RTL and both netlists | 11 of 11 runs, mutants and coverage within their bars | met |
 
 ## Tools
 
 The project needs OpenROAD-flow-scripts with OpenROAD and Yosys, Icarus
-Verilog, Verilator, KLayout, the IHP SG13G2 kit, and the installed sign-off
-command `signoff`. Only its `SIGNOFF PASS` counts as signed off.
+Verilog, Verilator, KLayout, Python 3 with NumPy, the IHP SG13G2 kit, and the
+installed sign-off command `signoff`. Only its `SIGNOFF PASS` counts as signed
+off.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
+| `make model` | the reference model's checks (lock detector and pull-in, segment lock with and without noise first, recovery from steps, accumulator bound) |
 | `make place` | synthesis, floorplan with scan, placement |
 | `make eco` | clock tree, global and detailed routing, GDS, and the ECO on the routed design |
-| `make signoff` | everything to GDS, then `signoff run` and the own checks (floorplan, clock tree and hold buffers, scan shift, four-state) |
+| `make signoff` | everything to GDS, then `signoff run` and the own checks (floorplan, clock tree and hold buffers, scan shift, four-state); `SIGNOFF_FLAGS=--record` records the run |
 | `make ci` | the test command of CI: function checks beside the flow through placement |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, stand-alone SDC per mode and corner, skew schedule and pin tables in `build/handoff` |
+| `make check-views` | reads the hand-off views back and compares them with the netlist's own timing |
+| `make fill` | metal and Activ fill on the ECO's GDS (not yet part of sign-off) |
 
 `.ci/run` runs `make ci` and ends with `ci: N passed, M failed`.
 
@@ -66,57 +84,48 @@ command `signoff`. Only its `SIGNOFF PASS` counts as signed off.
 
 Closed:
 
-- Every physical and timing check of sign-off passes on E4 in both modes at
-  slow, typical and fast, and the own checks pass on it: clock tree and
-  offsets, hold buffers, scan shift through all twelve chains of the final
-  netlist, four-state reset simulation, floorplan and scan targets.
-- The cases of the second review of the plan (DR-14 to DR-18 in the design
-  review) have directed steps in the bench. The segment lock rule changed
-  after the RTL freeze of `ab994c0`, because the reset_sample run failed
-  (a sample reset while the broadcast goes on let a channel lock on a data
-  position or one symbol beside the sync peak). Before lock, wins now count
-  only after five counting segments in a row, and the same position must
-  win K segments in a row (specification, section 3.9; record in
-  `runs/segment_lock.rst`). The freeze moved to `0cfcb81`.
-- The ECO stage extracts the routed design with the kit's rules at sign-off's
-  RC corners and repairs setup and hold before placing its buffers
-  (`runs/second_route.rst`).
+- The block is signed off on a clean build (above), with every target of
+  the specification held and no pending row.
+- Segment lock in noise: a segment counts only when its best value exceeds
+  1.5698 times the bank's mean, and wins count after 18 settling segments,
+  both derived from the bank statistics of the model (specification,
+  section 3.9). The silence run passes on the RTL and both netlists. In the
+  model no start of 576 clean and 96 with 0.7 ms of noise first locked on
+  noise or data, and every clean start locked by 2.24 ms (median 1.93 ms).
+  The six neighbour locks of the earlier rule are gone in the clean starts,
+  and one of the 96 noisy starts locks beside the peak, after which the
+  follow rule moves it (`runs/lock_in_noise.rst`).
+- Carrier acquisition follows the specification's text: a pilot stage pulls
+  in the frequency, the correlator's peak seeds the carrier phase at segment
+  lock, the loop acquires on outer-level decisions at the acquisition gains,
+  and the gear change waits for the timing seed, so both seeds act in every
+  cold start (bench run acquisition checks it per channel). All 400 model
+  starts at +/-20 and +/-30 kHz acquired within 3.5 ms
+  (`runs/carrier_acquisition.rst`). The outer-level stage keeps the pilot
+  weight in its phase error, as tracking does.
+- The review of these changes (DR-19 to DR-23) found wrong polarity flips
+  after a one-symbol timing slip and a seed on a zero input, now fixed and
+  covered by `model/check_recovery.py`.
+- The die is fixed at the outline of the earlier freeze (1,640.00 x
+  1,101.08 um), and the floorplan check reports the utilization on it.
 
 Open:
 
-- The bench's silence run fails, and sign-off therefore does not score
-  mutants or coverage (rows in `signoff/pending`). With 0.7 ms of noise at
-  signal power before the signal, channels 1 and 2 declare segment lock on
-  positions that the noise left in the accumulators, since counting segments
-  occur in noise too. The earlier rules have the same weakness, which the
-  shorter noise of the old silence set did not reach. In 96 such model starts
-  50 locked on a noise position first (`make model` fails on it). A trial
-  rule that counts a segment only when its winner leads the best position
-  more than one symbol away by 25% removed every such lock in the model, but
-  then 45 of 144 clean starts did not lock within 2.5 ms
-  (`runs/segment_lock.rst`).
-  With the silence set's segment-start check left out, in a copy, the
-  mutants caught 27 of 30 and 19 of 20, and coverage was 99.3% of lines and
-  98.2% of branches.
-- Carrier acquisition uses the pilot term for the phase error, and outer-level
-  decisions drive only the lock detector. The specification asks for
-  acquisition on outer-level decisions at high gain; that detector let the
-  acquisition frequency wander by tens of kHz in the model (specification,
-  section 3.7). This deviation awaits the block owner's acceptance.
-- The stated pull-in limit is +/-30 kHz (399 of 400 model starts); beyond it
-  some starts miss 0.75 ms.
-- The gear change usually comes before segment lock, so the seeds are seldom
-  used, and the timing seed has a weak slope (specification, sections 3.11
-  and 3.12).
-- Six of 576 model starts still declare segment lock one symbol beside the
-  sync peak while the timing loop converges. The follow rule then moves the
-  peak, so two segment starts lie 831 or 833 symbols apart, and a lock one
-  symbol before the last sync symbol can give a wrong polarity flip.
-- Mutant survivors, in a copy with the silence run's segment-start check
-  left out: two of the thirty drawn over all modules (the sample write hold
-  on the FIFO storage enable, bit 14 of an early sum) and one of the twenty in
-  control logic (the loss branch of the polarity counter). The reasons are
-  listed in the bench's description in `tb/`.
-- The static IR drop is computed with ideal supplies over the TopMetal1 pins,
-  not with the chip's bumps.
-- DRC did not check metal density, and the flow inserts no metal fill.
+- Metal fill and density: the flow's fill stage is written, but sign-off
+  does not yet judge the density rules, and the signed-off GDS has no fill.
+  A trial on the earlier run E4 left six density rules unmet (Activ, Metal2
+  and Metal3 globally, Metal2 in two windows over SRAMs, TopMetal1 and
+  TopMetal2, which the block leaves to the chip), and an estimate of the
+  fill's coupling moved the worst setup path by -0.13 to -0.51 ns, which
+  sign-off's extraction does not see.
+- The hand-off views and integration notes still carry the figures of E4
+  where they are not regenerated from E5, and release 1.0 has not been made.
+- The margin of the segment lock rule is 4.3% below the sync peak's tail at
+  25 dB SNR, and no run below that SNR was made. The noise immunity needs
+  K of 3 or more.
+- Segment lock now takes about 2 ms and the first gear change 2.5 to 3.1 ms
+  from a cold start, against 0.9 and 0.2 to 0.6 ms before.
+- Mutant survivors 13, 26, 91 and 108 are equivalent, with the reasons in
+  the bench's description in `tb/`.
+- The static IR drop is computed with ideal supplies over the TopMetal1
+  pins, not with the chip's bumps.
