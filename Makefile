@@ -103,7 +103,9 @@ four-state:
 
 HANDOFF      ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
-HANDOFF_GDS  ?= $(eco_results)/6_final_filled.gds
+# The signed-off GDS has no fill yet: the filled one (6_final_filled.gds)
+# replaces it once sign-off judges the density rules on it.
+HANDOFF_GDS  ?= $(eco_results)/6_final.gds
 HANDOFF_DOC  ?= doc/generated
 HANDOFF_RUN  ?= E4
 

@@ -23,7 +23,7 @@ database, the stand-alone SDC and the sign-off report are generated into
    ===============================  ===================================================================
    File                             Contents
    ===============================  ===================================================================
-   ``hssync.gds``                   layout, filled once the fill stage exists (see section 7.1)
+   ``hssync.gds``                   layout of the signed-off design, without metal fill (section 7.1)
    ``hssync.lef``                   abstract: outline, pins, supply straps, obstructions
    ``hssync_slow.lib``              timing model at 1.08 V, 125 C
    ``hssync_typ.lib``               timing model at 1.20 V, 25 C
@@ -270,10 +270,39 @@ Fill, density and antennas
 Fill and density
 ----------------
 
-The routed design carries filler cells but no metal fill, and the hand-off
-GDS is the unfilled layout until the fill stage is in place. Sign-off DRC
-ran without density rules. The fill stage will add metal fill for the
-density rules of every layer and state the resulting density here.
+The signed-off design (run E5) carries filler cells but no metal fill, and
+sign-off's DRC ran without the kit's density rules. The flow's fill stage
+(``make fill``) adds fill shapes on Metal1 to Metal5 and Activ to the GDS
+alone, in the top cell, and leaves TopMetal1 to the grid and TopMetal2 to the
+chip. It has not yet passed sign-off's density rules. On the earlier layout
+of run E4 it reached the densities below, measured with the kit's density
+deck over the whole die.
+
+.. table:: Table 5. Density before and after fill, run E4
+
+   ==========  ===========  ========  =======
+   Layer       Rule         Before    After
+   ==========  ===========  ========  =======
+   Activ       at least 35%  31.87%   33.90%
+   GatPoly     at least 15%  18.49%   18.49%
+   Metal1      at least 35%  28.10%   35.71%
+   Metal2      at least 35%  12.78%   29.32%
+   Metal3      at least 35%  16.06%   31.02%
+   Metal4      at least 35%  11.27%   37.48%
+   Metal5      at least 35%  12.84%   39.34%
+   TopMetal1   at least 25%  10.27%   10.27%
+   TopMetal2   at least 25%  0.00%    0.00%
+   ==========  ===========  ========  =======
+
+Activ, Metal2 and Metal3 stay under their global rules, Metal2 also in two
+800 um windows over the western SRAMs, whose interior cannot be filled below
+Metal5, and TopMetal1 and TopMetal2 are left to the chip's own fill over the
+block. Extraction reads the database, which has no fill, so no sign-off
+timing includes it. An estimate from the fill beside and over the routed
+wires moved the worst setup path of E4 by -0.13 ns (floating fill, plate term
+alone) to -0.51 ns (grounded fill with fringe). Until the fill is in the
+extracted design, the chip should not fill inside the block's outline, and
+the hand-off GDS is the unfilled layout.
 
 Antennas
 --------
@@ -291,13 +320,11 @@ Checks not run and estimates
 
 The following checks were not run on the block, or rest on an estimate:
 
-* The design is not signed off. The sign-off run of E4 ended OPEN, because
-  the bench's silence run fails, and mutants and coverage were therefore not
-  scored.
+* The design is signed off on the clean build E5 (``SIGNOFF PASS``), but
+  without the kit's density rules and without metal fill (section 7.1).
 * The static IR drop is computed with ideal supplies at the TopMetal1 straps,
   not from the chip's bumps and grid. Dynamic IR drop and electromigration
   were not analysed.
-* DRC did not check metal density, and the layout has no metal fill.
 * Timing was signed off without crosstalk. The parasitics of the three
   corners are one extraction, with the capacitance scaled by 1.12 at slow and
   0.88 at fast and the resistance unscaled.

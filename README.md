@@ -118,8 +118,13 @@ Open:
   TopMetal2, which the block leaves to the chip), and an estimate of the
   fill's coupling moved the worst setup path by -0.13 to -0.51 ns, which
   sign-off's extraction does not see.
-- The hand-off views and integration notes still carry the figures of E4
-  where they are not regenerated from E5, and release 1.0 has not been made.
+- Hand-off: `make handoff` writes the views of E5 (GDS without fill, LEF,
+  Liberty at three corners timed with sign-off's extraction, netlist, SPEF,
+  stand-alone SDC per mode and corner, skew schedule), and
+  `make check-views` passes on them (LEF against the database, each Liberty
+  within its tolerance of sign-off's port timing). The integration notes
+  take their tables from E5. Release 1.0 has not been made, since the block
+  is to be delivered filled and the fill has not passed sign-off.
 - The margin of the segment lock rule is 4.3% below the sync peak's tail at
   25 dB SNR, and no run below that SNR was made. The noise immunity needs
   K of 3 or more.
