@@ -40,7 +40,10 @@ The design is signed off: `make signoff` from a fresh clone of commit
 `d1c2aed` with an empty build folder gave **SIGNOFF PASS** for hssync, and
 the project's own checks passed on the same build. That run is recorded in
 `runs/signoff.csv` (run E5 of `runs/runs.rst`, record `runs/third_route.rst`).
-The RTL is frozen at `34fb035`. The figures below come from that run.
+The first sign-off run of that build stopped on a crossing that the
+configuration did not name, fixed in `d1c2aed`, and the recorded run is the
+second, on the same build with no stage rebuilt. The RTL is frozen at
+`34fb035`. The figures below come from that run.
 
 | Target (the specification's) | Measured | State |
 |---|---|---|
