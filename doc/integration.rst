@@ -274,28 +274,28 @@ The signed-off design (run E5) carries filler cells but no metal fill, and
 sign-off's DRC ran without the kit's density rules. The flow's fill stage
 (``make fill``) adds fill shapes on Metal1 to Metal5 and Activ to the GDS
 alone, in the top cell, and leaves TopMetal1 to the grid and TopMetal2 to the
-chip. It has not yet passed sign-off's density rules. On the earlier layout
-of run E4 it reached the densities below, measured with the kit's density
-deck over the whole die.
+chip. It has not yet passed sign-off's density rules. On the signed-off
+layout (E5) it reaches the densities below, measured with the kit's density
+deck over the whole die (record ``runs/fill.rst``).
 
-.. table:: Table 5. Density before and after fill, run E4
+.. table:: Table 5. Density before and after fill, run E5
 
-   ==========  ===========  ========  =======
-   Layer       Rule         Before    After
-   ==========  ===========  ========  =======
-   Activ       at least 35%  31.87%   33.90%
-   GatPoly     at least 15%  18.49%   18.49%
-   Metal1      at least 35%  28.10%   35.71%
-   Metal2      at least 35%  12.78%   29.32%
-   Metal3      at least 35%  16.06%   31.02%
-   Metal4      at least 35%  11.27%   37.48%
-   Metal5      at least 35%  12.84%   39.34%
-   TopMetal1   at least 25%  10.27%   10.27%
-   TopMetal2   at least 25%  0.00%    0.00%
-   ==========  ===========  ========  =======
+   ==========  =============  ========  =======
+   Layer       Rule           Before    After
+   ==========  =============  ========  =======
+   Activ       at least 35%   32.04%    34.07%
+   GatPoly     at least 15%   18.40%    18.40%
+   Metal1      at least 35%   28.36%    35.81%
+   Metal2      at least 35%   12.97%    28.62%
+   Metal3      at least 35%   16.28%    30.38%
+   Metal4      at least 35%   11.34%    36.73%
+   Metal5      at least 35%   13.07%    38.52%
+   TopMetal1   at least 25%   10.27%    10.27%
+   TopMetal2   at least 25%   0.00%     0.00%
+   ==========  =============  ========  =======
 
-Activ, Metal2 and Metal3 stay under their global rules, Metal2 also in two
-800 um windows over the western SRAMs, whose interior cannot be filled below
+Activ, Metal2 and Metal3 stay under their global rules, Metal2 also in three
+800 um windows over the SRAMs, whose interior cannot be filled below
 Metal5, and TopMetal1 and TopMetal2 are left to the chip's own fill over the
 block. Extraction reads the database, which has no fill, so no sign-off
 timing includes it. An estimate from the fill beside and over the routed

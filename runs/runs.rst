@@ -30,6 +30,8 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    R12   2026-12-20  ECO           -           -          -         -           -      -           third_route.rst (scratch folder, same figures as R13)
    R13   2026-12-20  global route  -0.040      -0.04      +0.050    0           0      759,994     third_route.rst (clean build, fixed outline)
    E5    2026-12-21  ECO           +0.045      0.000      +0.034    -           0      760,393     third_route.rst, signoff.csv (SIGNOFF PASS)
+   F1    2026-12-20  fill (E4)     -           -          -         -           6      -           fill.rst (density rules on, trial)
+   F2    2026-12-21  fill (E5)     -           -          -         -           6      -           fill.rst (density deck)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in

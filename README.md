@@ -116,11 +116,11 @@ Open:
 
 - Metal fill and density: the flow's fill stage is written, but sign-off
   does not yet judge the density rules, and the signed-off GDS has no fill.
-  A trial on the earlier run E4 left six density rules unmet (Activ, Metal2
-  and Metal3 globally, Metal2 in two windows over SRAMs, TopMetal1 and
-  TopMetal2, which the block leaves to the chip), and an estimate of the
-  fill's coupling moved the worst setup path by -0.13 to -0.51 ns, which
-  sign-off's extraction does not see.
+  On E5 the fill leaves six density rules unmet (Activ at 34.07%, Metal2 at
+  28.62% and Metal3 at 30.38% against 35%, Metal2 in three windows over the
+  SRAMs, TopMetal1 and TopMetal2, which the block leaves to the chip), and an
+  estimate of the fill's coupling on E4 moved the worst setup path by -0.13
+  to -0.51 ns, which sign-off's extraction does not see (`runs/fill.rst`).
 - Hand-off: `make handoff` writes the views of E5 (GDS without fill, LEF,
   Liberty at three corners timed with sign-off's extraction, netlist, SPEF,
   stand-alone SDC per mode and corner, skew schedule), and
