@@ -65,9 +65,13 @@ F1, ``signoff run`` with ``--only drc,lvs -j 4``::
    PASS  lvs          10 of 10 items passed, 864 s
 
 The fill broke no rule of the main or extra decks, and the checks that the
-GDS matches the database passed. The same trial on F2 passed LVS (10 of 10
-items, 494 s). Its DRC had not ended when this record was written, so the
-rules that F2 breaks come from the density deck alone (section 2).
+GDS matches the database passed. F2, the same trial with ``-j 10``::
+
+   FAIL  drc          failed rule/AFil.g, rule/M2.j, rule/M2Fil.h (3 windows),
+                      rule/M3.j, rule/TM1.c, rule/TM2.c
+   PASS  lvs          10 of 10 items passed, 494 s
+
+Only the six density rules fail, so the fill on E5 breaks no other rule.
 
 4 Timing
 ========
