@@ -67,7 +67,7 @@ F1, ``signoff run`` with ``--only drc,lvs -j 4``::
 The fill broke no rule of the main or extra decks, and the checks that the
 GDS matches the database passed. F2, the same trial with ``-j 10``::
 
-   FAIL  drc          failed rule/AFil.g, rule/M2.j, rule/M2Fil.h (3 windows),
+   FAIL  drc          3 of 9 items passed, 2919 s: rule/AFil.g, rule/M2.j, rule/M2Fil.h (3 windows),
                       rule/M3.j, rule/TM1.c, rule/TM2.c
    PASS  lvs          10 of 10 items passed, 494 s
 
