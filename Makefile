@@ -67,7 +67,7 @@ ci-flow: place check-floorplan early
 SIGNOFF_OUT   := build/signoff/full
 final_netlist := $(eco_results)/6_final.v
 
-signoff: eco
+signoff: fill
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k signoff-scripts || status=1; \
@@ -79,11 +79,19 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(CONFIG) -j $(CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-signoff-scripts: check-floorplan four-state
+signoff-scripts: check-floorplan four-state fill-timing
 	$(MAKE) check-clocks CHECK_DB=$(eco_results)/6_final.odb \
 	    CHECK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
 	    CHECK_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) scan-shift NETLIST=$(final_netlist)
+
+# Setup and hold with the fill as grounded metal, every mode and corner, since
+# sign-off's extraction reads the database, which holds no fill.
+FILL_TIMING_DB    ?= $(eco_results)/6_final.odb
+FILL_TIMING_BOXES ?= $(fill_eco)/boxes.txt
+
+fill-timing:
+	$(PYTHON) scripts/fill_timing.py $(FILL_TIMING_DB) $(FILL_TIMING_BOXES) build/fill_timing --jobs 6
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state simulations
@@ -103,9 +111,8 @@ four-state:
 
 HANDOFF      ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
-# The signed-off GDS has no fill yet: the filled one (6_final_filled.gds)
-# replaces it once sign-off judges the density rules on it.
-HANDOFF_GDS  ?= $(eco_results)/6_final.gds
+# The filled GDS, which sign-off judges with the kit's density rules.
+HANDOFF_GDS  ?= $(eco_results)/6_final_filled.gds
 HANDOFF_DOC  ?= doc/generated
 HANDOFF_RUN  ?= E4
 

@@ -1,6 +1,17 @@
 # ============================================================================
 # fill.py                            Metal and front-end fill of the GDS
 # ============================================================================
+#
+# Two modes, run with klayout -b -r flow/fill.py:
+#
+#   mode=part  part=I parts=N   fills every N-th tile from tile I and writes
+#              input_gds clock=FILE  the fill alone to output_gds (top cell only)
+#   mode=merge parts_gds="A B"  adds the parts to the top cell of input_gds,
+#              input_gds         writes output_gds and, with boxes=FILE, the
+#                                metal fill as boxes in database units
+#
+# Each tile keeps half the fill space clear of its edge, so the parts are
+# independent and their union meets the fill spacing rules.
 
 import pya
 
@@ -8,26 +19,31 @@ import pya
 # Rules
 # ----------------------------------------------------------------------------
 
-# Each layer is filled with large boxes in the shapes of the platform's fill
-# rules, then the same shifted by half a pitch, then squares of the minimum
-# width in what is left. Boxes are (width, height, space between fills). The
-# space is 0.6 um rather than the platform's 1.2 um, since at 1.2 um Metal4
-# and Metal5 stayed under the 35% global density.
-LARGE_VERTICAL = (2.0, 5.0, 0.6)
-LARGE_HORIZONTAL = (5.0, 2.0, 0.6)
-SMALL = (1.0, 1.0, 0.6)
+# Fill is cut from the free area of each layer: the tile less the drawn
+# shapes grown by their keep-out, less the clock keep-out, in chunks on a grid
+# from the die's corner; what is narrower than the minimum fill width is then
+# removed by an opening. The kit's filler rules are width 1.0 to 5.0 um,
+# 0.42 um between fills, 0.42 um to drawn metal and 1.0 um to TRANS; for
+# Activ:filler 0.42 um to Activ, 1.1 um to GatPoly and Cont, 1.0 um to each
+# NWell edge and 1.5 um to PWell:block, and no 5 x 5 um square inside a fill.
+MIN_WIDTH = 1.0
 
-# layer: (large box, keep-out from drawn shapes)
-# The keep-out is the rule's 0.42 um on Metal1, which carries no routing,
-# 0.6 um on the dense Metal2 and Metal3, and 1.0 um on Metal4 and Metal5,
-# where the wider keep-out still meets the global density.
+# layer: (keep-out from the layer's drawn shapes, chunk, space between chunks),
+# in um. Metal2 and Metal3 carry most of the routing and take fill at the
+# rule's keep-out; the other layers have room to spare and take sparser fill,
+# which adds less capacitance to the wires beside, above and below it. Each
+# layer ends 3 to 6 points over the global minimum of 35%.
 METALS = {
-    8:  (LARGE_VERTICAL, 0.42),
-    10: (LARGE_HORIZONTAL, 0.6),
-    30: (LARGE_VERTICAL, 0.6),
-    50: (LARGE_HORIZONTAL, 1.0),
-    67: (LARGE_VERTICAL, 1.0),
+    8:  (0.6, 4.0, 2.0),
+    10: (0.42, 4.0, 0.6),
+    30: (0.42, 4.0, 0.6),
+    50: (0.6, 4.0, 1.6),
+    67: (0.6, 4.0, 2.0),
 }
+# Activ:filler in upright stripes 4.4 um wide, which never hold a 5 um square
+# and lose least of the 1.78 um bands between the well edges of the rows.
+ACTIV_CHUNK = (4.4, 1000000.0, 0.42)
+GDS_NAMES = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 FILL, NOFILL, SLIT, PIN = 22, 23, 24, 2
 TRANS_KEEPOUT = {(26, 0): 1.0}
 NO_METAL_FILL = {(160, 0): 0.0}
@@ -36,18 +52,20 @@ MACRO_KEEPOUT = 1.0
 TILE = 100.0
 TILE_BORDER = 8.0
 
-# Activ:filler with its spaces to drawn layers, 1.0 um clear of each well
-# edge. GatPoly meets its global density without fill.
-ACTIV = ((3.4, 3.4, 1.6), (1.0, 1.0, 0.6))
+# Clock wires keep fill farther away than the rule, on their own layer and on
+# the layers above and below, so that fill leaves the clock tree's delays and
+# the skew schedule as routed.
+CLOCK_SAME_LAYER = 1.5
+CLOCK_NEXT_LAYER = 0.5
+
 ACTIV_SPACES = {(1, 0): 0.42, (5, 0): 1.1, (6, 0): 1.1, (26, 0): 1.0, (46, 21): 1.5,
                 (1, NOFILL): 0.0}
 WELL_EDGE = 1.0
 
+mode = globals().get("mode", "part")
 input_gds = globals().get("input_gds")
 output_gds = globals().get("output_gds")
 top_name = globals().get("top_cell", "hssync")
-macro_names = globals().get("macros", "").split()
-front_end = globals().get("front_end", "0") == "1"
 if not input_gds or not output_gds:
     raise RuntimeError("fill.py needs -rd input_gds=FILE -rd output_gds=FILE")
 
@@ -63,6 +81,52 @@ def units(microns):
     return round(microns / dbu)
 
 
+def write(target):
+    options = pya.SaveLayoutOptions()
+    options.format = "GDS2"
+    target.write(output_gds, options)
+
+
+# ----------------------------------------------------------------------------
+# Merge
+# ----------------------------------------------------------------------------
+
+if mode == "merge":
+    parts = globals().get("parts_gds", "").split()
+    if not parts:
+        raise RuntimeError("fill.py: mode=merge needs -rd parts_gds=FILES")
+    for part in parts:
+        layout.read(part)
+    if len(layout.top_cells()) != 1:
+        raise RuntimeError(f"fill.py: merged layout has {len(layout.top_cells())} top cells")
+    die_area = top.bbox().area() * dbu * dbu
+    for number in list(METALS) + [1]:
+        index = layout.find_layer(number, FILL)
+        area = pya.Region(top.shapes(index)).area() * dbu * dbu if index is not None else 0.0
+        print(f"fill.py: {number}/{FILL} {area:.0f} um2, {100 * area / die_area:.2f}% of the die")
+    boxes = globals().get("boxes")
+    if boxes:
+        with open(boxes, "w") as out:
+            for name, number in GDS_NAMES.items():
+                index = layout.find_layer(number, FILL)
+                if index is None:
+                    continue
+                pieces = pya.Region(top.shapes(index)).decompose_trapezoids_to_region(pya.Polygon.TD_simple)
+                for polygon in pieces.each():
+                    box = polygon.bbox()
+                    out.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
+    write(layout)
+    raise SystemExit(0)
+
+if mode != "part":
+    raise RuntimeError(f"fill.py: unknown mode {mode}")
+
+part = int(globals().get("part", "0"))
+parts = int(globals().get("parts", "1"))
+macro_names = globals().get("macros", "").split()
+front_end = globals().get("front_end", "0") == "1"
+
+
 def drawn(layers, window):
     """Shapes of the layers near window, each grown by its space."""
     region = pya.Region()
@@ -74,54 +138,29 @@ def drawn(layers, window):
     return region
 
 
-def lattice(tile, width, height, space, offset):
-    """Boxes of the pitch whose lower left corner lies in tile and which lie in the die."""
-    step_x, step_y = units(width + space), units(height + space)
-    box_w, box_h = units(width), units(height)
-    origin_x, origin_y = inner.left + offset[0], inner.bottom + offset[1]
-    first_x = origin_x + max(0, -(-(tile.left - origin_x) // step_x)) * step_x
-    first_y = origin_y + max(0, -(-(tile.bottom - origin_y) // step_y)) * step_y
-    boxes = pya.Region()
-    for x in range(first_x, min(tile.right, inner.right - box_w + 1), step_x):
-        for y in range(first_y, min(tile.top, inner.top - box_h + 1), step_y):
-            boxes.insert(pya.Box(x, y, x + box_w, y + box_h))
-    return boxes
+def chunks(box, width, height, space):
+    """Chunks of width x height on a grid with space between them from the die's corner, over box."""
+    pitch_x, pitch_y = units(width + space), units(min(height, TILE) + space)
+    grid = pya.Region()
+    first_x = inner.left + ((box.left - inner.left) // pitch_x) * pitch_x
+    first_y = inner.bottom + ((box.bottom - inner.bottom) // pitch_y) * pitch_y
+    for x in range(first_x, box.right, pitch_x):
+        for y in range(first_y, box.top, pitch_y):
+            grid.insert(pya.Box(x, y, x + units(width), y + units(min(height, TILE))))
+    return grid
 
 
-def fill_layer(number, layers, blocked_everywhere, passes):
-    """Fill in tiles. Each box keeps its space to the boxes of earlier tiles and passes around it."""
-    placed = {}
-    reach = units(TILE_BORDER)
-    for column in range(columns):
-        for row in range(rows):
-            tile = pya.Box(inner.left + column * tile_size, inner.bottom + row * tile_size,
-                           inner.left + (column + 1) * tile_size, inner.bottom + (row + 1) * tile_size)
-            window = tile.enlarged(reach, reach)
-            # Merged once here, since a union made again for each pass takes most of the time.
-            blocked = (drawn(layers, window) + (blocked_everywhere & pya.Region(window))).merged()
-            shapes = pya.Region()
-            for near in ((column + i, row + j) for i in (-1, 0, 1) for j in (-1, 0, 1)):
-                shapes += placed.get(near, pya.Region())
-            for width, height, space in passes:
-                half = (units((width + space) / 2), units((height + space) / 2))
-                for offset in ((0, 0), half):
-                    found = lattice(tile, width, height, space, offset)
-                    found = found.not_interacting(blocked).not_interacting(shapes.sized(units(space)))
-                    placed[column, row] = placed.get((column, row), pya.Region()) + found
-                    shapes += found
-    total = pya.Region()
-    for shapes in placed.values():
-        total += shapes
-    top.shapes(layout.layer(number, FILL)).insert(total)
-    return total.area() * dbu * dbu
-
-
-def report(number, added):
-    print(f"fill.py: {number}/{FILL} {added:.0f} um2, {100 * added / (die.area() * dbu * dbu):.2f}% of the die")
+def fill_tile(tile, blocked, chunk):
+    """Fill of one tile: the free area in chunks, opened to the minimum width."""
+    half = units(chunk[2] / 2)
+    area = pya.Region(tile.enlarged(-half, -half) & inner)
+    free = (area - blocked) & chunks(tile, *chunk)
+    opened = free.sized(-units(MIN_WIDTH / 2)).sized(units(MIN_WIDTH / 2)) & free
+    return opened.merged()
 
 
 # ----------------------------------------------------------------------------
-# Outline and macros
+# Outline, macros and clock wires
 # ----------------------------------------------------------------------------
 
 die = top.bbox()
@@ -133,34 +172,72 @@ for instance in top.each_inst():
 if macro_names and macros.is_empty():
     raise RuntimeError(f"fill.py: none of {' '.join(macro_names)} is placed in {top_name}")
 
-tile_size = units(TILE)
-columns = -(-inner.width() // tile_size)
-rows = -(-inner.height() // tile_size)
+# Clock wires: lines "LAYER x1 y1 x2 y2" in database units of 1 nm.
+clock_file = globals().get("clock")
+clock_shapes = {number: pya.Region() for number in METALS}
+if clock_file:
+    count = 0
+    with open(clock_file) as wires:
+        for line in wires:
+            name, x1, y1, x2, y2 = line.split()
+            if name not in GDS_NAMES:
+                continue
+            scale = 0.001 / dbu
+            clock_shapes[GDS_NAMES[name]].insert(pya.Box(round(int(x1) * scale), round(int(y1) * scale),
+                                                  round(int(x2) * scale), round(int(y2) * scale)))
+            count += 1
+    if count == 0:
+        raise RuntimeError(f"fill.py: no clock wires in {clock_file}")
+order = list(METALS)
+clock_keepout = {}
+for position, number in enumerate(order):
+    region = clock_shapes[number].sized(units(CLOCK_SAME_LAYER))
+    for near in order[max(0, position - 1):position + 2]:
+        if near != number:
+            region += clock_shapes[near].sized(units(CLOCK_NEXT_LAYER))
+    clock_keepout[number] = region.merged()
 
-# ----------------------------------------------------------------------------
-# Metal1 to Metal5
-# ----------------------------------------------------------------------------
-
-for number, (large, distance) in METALS.items():
-    layers = {(number, 0): distance, (number, PIN): distance, (number, FILL): 0.6,
-              (number, NOFILL): 0.0, (number, SLIT): 0.0} | TRANS_KEEPOUT | NO_METAL_FILL
-    # The SRAMs leave Metal5 free, so it is filled over them.
-    blocked = macros if number != 67 else pya.Region()
-    report(number, fill_layer(number, layers, blocked, (large, SMALL)))
-
-# ----------------------------------------------------------------------------
-# Activ
-# ----------------------------------------------------------------------------
-
+wells = pya.Region()
 if front_end:
-    wells = pya.Region()
     for well in ((31, 0), (32, 0)):
         index = layout.find_layer(*well)
         if index is not None:
             wells.insert(top.begin_shapes_rec(index))
-    edges = wells.sized(units(WELL_EDGE)) - wells.sized(-units(WELL_EDGE))
-    report(1, fill_layer(1, ACTIV_SPACES, macros + edges, ACTIV))
+    wells.merge()
+    well_edges = wells.sized(units(WELL_EDGE)) - wells.sized(-units(WELL_EDGE))
 
-options = pya.SaveLayoutOptions()
-options.format = "GDS2"
-layout.write(output_gds, options)
+tile_size = units(TILE)
+columns = -(-inner.width() // tile_size)
+rows = -(-inner.height() // tile_size)
+reach = units(TILE_BORDER)
+
+# ----------------------------------------------------------------------------
+# Tiles of this part
+# ----------------------------------------------------------------------------
+
+result = pya.Layout()
+result.dbu = dbu
+result_top = result.create_cell(top_name)
+placed = {number: pya.Region() for number in list(METALS) + [1]}
+
+for index in range(part, columns * rows, parts):
+    column, row = index % columns, index // columns
+    tile = pya.Box(inner.left + column * tile_size, inner.bottom + row * tile_size,
+                   inner.left + (column + 1) * tile_size, inner.bottom + (row + 1) * tile_size)
+    window = tile.enlarged(reach, reach)
+    for number, (distance, *chunk) in METALS.items():
+        layers = {(number, 0): distance, (number, PIN): distance, (number, NOFILL): 0.0,
+                  (number, SLIT): 0.0} | TRANS_KEEPOUT | NO_METAL_FILL
+        blocked = drawn(layers, window) + (clock_keepout[number] & pya.Region(window))
+        # The SRAMs leave Metal5 free, so it is filled over them.
+        if number != 67:
+            blocked += macros & pya.Region(window)
+        placed[number] += fill_tile(tile, blocked.merged(), (chunk[0], chunk[0], chunk[1]))
+    if front_end:
+        blocked = drawn(ACTIV_SPACES, window) + ((macros + well_edges) & pya.Region(window))
+        placed[1] += fill_tile(tile, blocked.merged(), ACTIV_CHUNK)
+
+for number, region in placed.items():
+    result_top.shapes(result.layer(number, FILL)).insert(region)
+    print(f"fill.py: part {part}/{parts} {number}/{FILL} {region.area() * dbu * dbu:.0f} um2")
+write(result)
