@@ -5,7 +5,7 @@
 # Two modes, run with klayout -b -r flow/fill.py:
 #
 #   mode=part  part=I parts=N   fills every N-th tile from tile I and writes
-#              input_gds clock=FILE  the fill alone to output_gds (top cell only)
+#              input_gds protect=F   the fill alone to output_gds (top cell only)
 #   mode=merge parts_gds="A B"  adds the parts to the top cell of input_gds,
 #              input_gds         writes output_gds and, with boxes=FILE, the
 #                                metal fill as boxes in database units
@@ -20,7 +20,7 @@ import pya
 # ----------------------------------------------------------------------------
 
 # Fill is cut from the free area of each layer: the tile less the drawn
-# shapes grown by their keep-out, less the clock keep-out, in chunks on a grid
+# shapes grown by their keep-out, less the protected wires' keep-out, in chunks on a grid
 # from the die's corner; what is narrower than the minimum fill width is then
 # removed by an opening. The kit's filler rules are width 1.0 to 5.0 um,
 # 0.42 um between fills, 0.42 um to drawn metal and 1.0 um to TRANS; for
@@ -52,11 +52,12 @@ MACRO_KEEPOUT = 1.0
 TILE = 100.0
 TILE_BORDER = 8.0
 
-# Clock wires keep fill farther away than the rule, on their own layer and on
-# the layers above and below, so that fill leaves the clock tree's delays and
-# the skew schedule as routed.
-CLOCK_SAME_LAYER = 1.5
-CLOCK_NEXT_LAYER = 0.5
+# The wires of the clock nets and of the setup-critical nets
+# (flow/critical_nets.tcl) keep fill farther away than the rule, on their own
+# layer and on the layers above and below, so that fill leaves the clock
+# tree's delays, the skew schedule and the critical paths nearly as routed.
+PROTECT_SAME_LAYER = 1.5
+PROTECT_NEXT_LAYER = 0.5
 
 ACTIV_SPACES = {(1, 0): 0.42, (5, 0): 1.1, (6, 0): 1.1, (26, 0): 1.0, (46, 21): 1.5,
                 (1, NOFILL): 0.0}
@@ -160,7 +161,7 @@ def fill_tile(tile, blocked, chunk):
 
 
 # ----------------------------------------------------------------------------
-# Outline, macros and clock wires
+# Outline, macros and protected wires
 # ----------------------------------------------------------------------------
 
 die = top.bbox()
@@ -172,30 +173,30 @@ for instance in top.each_inst():
 if macro_names and macros.is_empty():
     raise RuntimeError(f"fill.py: none of {' '.join(macro_names)} is placed in {top_name}")
 
-# Clock wires: lines "LAYER x1 y1 x2 y2" in database units of 1 nm.
-clock_file = globals().get("clock")
-clock_shapes = {number: pya.Region() for number in METALS}
-if clock_file:
+# Protected wires: lines "LAYER x1 y1 x2 y2" in database units of 1 nm.
+protect_file = globals().get("protect")
+protect_shapes = {number: pya.Region() for number in METALS}
+if protect_file:
     count = 0
-    with open(clock_file) as wires:
+    with open(protect_file) as wires:
         for line in wires:
             name, x1, y1, x2, y2 = line.split()
             if name not in GDS_NAMES:
                 continue
             scale = 0.001 / dbu
-            clock_shapes[GDS_NAMES[name]].insert(pya.Box(round(int(x1) * scale), round(int(y1) * scale),
+            protect_shapes[GDS_NAMES[name]].insert(pya.Box(round(int(x1) * scale), round(int(y1) * scale),
                                                   round(int(x2) * scale), round(int(y2) * scale)))
             count += 1
     if count == 0:
-        raise RuntimeError(f"fill.py: no clock wires in {clock_file}")
+        raise RuntimeError(f"fill.py: no protected wires in {protect_file}")
 order = list(METALS)
-clock_keepout = {}
+protect_keepout = {}
 for position, number in enumerate(order):
-    region = clock_shapes[number].sized(units(CLOCK_SAME_LAYER))
+    region = protect_shapes[number].sized(units(PROTECT_SAME_LAYER))
     for near in order[max(0, position - 1):position + 2]:
         if near != number:
-            region += clock_shapes[near].sized(units(CLOCK_NEXT_LAYER))
-    clock_keepout[number] = region.merged()
+            region += protect_shapes[near].sized(units(PROTECT_NEXT_LAYER))
+    protect_keepout[number] = region.merged()
 
 wells = pya.Region()
 if front_end:
@@ -228,7 +229,7 @@ for index in range(part, columns * rows, parts):
     for number, (distance, *chunk) in METALS.items():
         layers = {(number, 0): distance, (number, PIN): distance, (number, NOFILL): 0.0,
                   (number, SLIT): 0.0} | TRANS_KEEPOUT | NO_METAL_FILL
-        blocked = drawn(layers, window) + (clock_keepout[number] & pya.Region(window))
+        blocked = drawn(layers, window) + (protect_keepout[number] & pya.Region(window))
         # The SRAMs leave Metal5 free, so it is filled over them.
         if number != 67:
             blocked += macros & pya.Region(window)

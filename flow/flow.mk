@@ -124,35 +124,16 @@ eco_results := $(flow_work)/results/ihp-sg13g2/hssync/eco
 eco_reports := $(flow_work)/reports/ihp-sg13g2/hssync/eco
 eco_orfs     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(flow_orfs))
 
-# The fill and its clock keep-out, run in FILL_PARTS parts side by side.
-FILL_PARTS  ?= 8
-fill_macros := $(shell sed -n 's/^SRAM_NAME *= *//p' flow/config.mk)
-fill_base    := $(flow_work)/fill/$(FLOW_VARIANT)
-fill_eco     := $(flow_work)/fill/eco
-
-$(flow_stamps)/fill.sum: FORCE
-	@mkdir -p $(@D)
-	@{ echo "$(fill_macros)"; cat flow/fill.py flow/fill.sh flow/clock_wires.py; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# The routed design is filled before the ECO, whose extraction at the slow
-# corner then holds the fill as grounded metal, so that setup repair covers
-# the capacitance that fill adds. The fill is made again on the ECO's GDS.
-$(flow_stamps)/base_fill.done: $(flow_stamps)/finish.done $(flow_stamps)/fill.sum
-	flow/fill.sh $(flow_results)/6_final.gds $(flow_results)/6_final.odb $(fill_base) \
-	    $(flow_results)/6_final_filled.gds $(FILL_PARTS) "$(fill_macros)"
-	touch $@
-
 $(flow_stamps)/eco.sum: FORCE
 	@mkdir -p $(@D)
 	@cat flow/eco_extract.tcl flow/eco.tcl | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(flow_stamps)/eco.done: $(flow_stamps)/base_fill.done $(flow_stamps)/eco.sum
+$(flow_stamps)/eco.done: $(flow_stamps)/finish.done $(flow_stamps)/eco.sum
 	rm -rf $(eco_results) $(eco_reports)
 	mkdir -p $(eco_results) $(eco_reports)
 	cp $(flow_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
-	ECO_INPUT=$(flow_results)/6_final.odb ECO_REPORTS=$(eco_reports) ECO_FILL=$(fill_base)/boxes.txt \
+	ECO_INPUT=$(flow_results)/6_final.odb ECO_REPORTS=$(eco_reports) \
 	    $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=6_0_extract
 	ECO_INPUT=$(flow_results)/6_final.odb ECO_SDC=$(flow_results)/6_final.sdc \
 	    ECO_OUTPUT=$(eco_results)/6_1_fill.odb \
@@ -163,11 +144,25 @@ $(flow_stamps)/eco.done: $(flow_stamps)/base_fill.done $(flow_stamps)/eco.sum
 	$(eco_orfs) do-gds
 	touch $@
 
-# Metal and Activ fill of the ECO's GDS. The database, its DEF and sign-off's
-# parasitics stay without fill; scripts/fill_timing.py times the design with it.
+# Metal and Activ fill of the ECO's GDS, in FILL_PARTS parts side by side.
+# Nets on paths with less than FILL_SLACK ns of setup slack at the slow corner
+# and the clock nets keep the fill at a wider space. The database, its DEF
+# and sign-off's parasitics stay without fill; scripts/fill_timing.py times
+# the design with it.
+FILL_PARTS  ?= 8
+FILL_SLACK  := 0.4
+fill_macros := $(shell sed -n 's/^SRAM_NAME *= *//p' flow/config.mk)
+fill_eco    := $(flow_work)/fill/eco
+
+$(flow_stamps)/fill.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(fill_macros) $(FILL_SLACK)"; cat flow/fill.py flow/fill.sh flow/critical_nets.tcl \
+	    flow/protect_wires.py constraints/*.sdc; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(flow_stamps)/fill.done: $(flow_stamps)/eco.done $(flow_stamps)/fill.sum
 	flow/fill.sh $(eco_results)/6_final.gds $(eco_results)/6_final.odb $(fill_eco) \
-	    $(eco_results)/6_final_filled.gds $(FILL_PARTS) "$(fill_macros)"
+	    $(eco_results)/6_final_filled.gds $(FILL_PARTS) "$(fill_macros)" $(FILL_SLACK)
 	touch $@
 
 # Density of every layer with the kit's deck, on the filled GDS. The table is

@@ -9,7 +9,12 @@ patience = 4
 [files]
 synth = "build/flow/results/ihp-sg13g2/hssync/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/hssync/eco/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/hssync/eco/6_final.gds"
+# The GDS with the block's metal and Activ fill (flow/fill.py), judged with the
+# kit's density rules.
+gds   = "build/flow/results/ihp-sg13g2/hssync/eco/6_final_filled.gds"
+
+[decks]
+density = true
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
