@@ -9,8 +9,9 @@
 # OpenRCX rules, the technology LEF's cut resistances, capacitance at 1.12 of
 # nominal), times the func mode with the committed SDC, and writes the name
 # of each signal net whose driver's worst setup slack is under CRITICAL_SLACK
-# ns, one a line. Every net of a path with less slack than that is listed, so
-# the fill keeps its wider space from the whole path.
+# ns, one a line, drivers held constant left out. Every net of a path with
+# less slack than that is listed, so the fill keeps its wider space from the
+# whole path.
 
 foreach name {CRITICAL_DB CRITICAL_NETS CRITICAL_SLACK} {
     if {![info exists ::env($name)]} { puts "critical_nets: $name is not set"; exit 1 }
@@ -48,10 +49,12 @@ foreach net [$block getNets] {
         if {[$iterm isOutputSignal]} { lappend drivers [get_pins -quiet [$iterm getName]] }
     }
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { lappend drivers [get_ports -quiet [$bterm getName]] }
+        if {[$bterm getIoType] eq "INPUT"} { lappend drivers [sta::get_port_pin [get_ports [$bterm getName]]] }
     }
     foreach driver $drivers {
-        if {$driver eq ""} continue
+        # A pin held constant by case analysis (test_mode, scan_en in func)
+        # has no path, though the timer gives it a slack.
+        if {$driver eq "" || [sta::pin_sim_logic_value $driver] in {0 1}} continue
         set slack [get_property $driver slack_max]
         if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack < $::env(CRITICAL_SLACK)} {
             puts $out [$net getName]
