@@ -33,6 +33,17 @@ CORNERS = {
 MODES = {"func": ["constraints/hssync_func.sdc"], "shift": ["constraints/hssync_shift.sdc"]}
 
 
+def net_caps(text):
+    """Total capacitance of each net of a SPEF, in pF at nominal, by net name."""
+    names = dict(re.findall(r"^(\*\d+) (\S+)$", text.split("*PORTS")[0].split("*NAME_MAP")[-1], re.M))
+    caps = {}
+    for key, value in re.findall(r"^\*D_NET (\S+) (\S+)$", text, re.M):
+        caps[names.get(key, key).replace("\\", "")] = float(value)
+    if not caps:
+        sys.exit("fill_timing: no *D_NET in a SPEF")
+    return caps
+
+
 def run(env, log):
     with open(log, "w") as out:
         done = subprocess.run(["openroad", "-exit", "-no_init", str(TCL)], cwd=ROOT, env=os.environ | env,
@@ -53,16 +64,19 @@ def main():
         if not Path(path).is_file():
             sys.exit(f"fill_timing: no file {path}")
 
-    raw = out / "nominal.spef"
+    raw, bare = out / "nominal.spef", out / "bare.spef"
     if run({"FILL_STEP": "extract", "FILL_DB": str(Path(args.db).resolve()), "FILL_BOXES": str(Path(args.boxes).resolve()),
-            "FILL_SPEF": str(raw)}, out / "extract.log") != 0 or not raw.is_file():
+            "FILL_SPEF": str(raw), "FILL_SPEF_BARE": str(bare)}, out / "extract.log") != 0 \
+            or not raw.is_file() or not bare.is_file():
         sys.exit(f"fill_timing: extraction failed, see {out / 'extract.log'}")
     text = raw.read_text()
     if not re.search(r"^\*C_UNIT 1 PF$", text, re.M):
         sys.exit("fill_timing: the SPEF header has no '*C_UNIT 1 PF'")
     for corner, (_, scale, _) in CORNERS.items():
         (out / f"{corner}.spef").write_text(re.sub(r"^\*C_UNIT 1 PF$", f"*C_UNIT {scale} PF", text, count=1, flags=re.M))
+    filled_caps, bare_caps = net_caps(text), net_caps(bare.read_text())
     raw.unlink()
+    bare.unlink()
 
     jobs = []
     for mode, sdc in MODES.items():
@@ -78,10 +92,14 @@ def main():
         codes = list(pool.map(lambda job: run(job[3], job[4]), jobs))
 
     failed = False
+    worst_path = None
     print(f"{'mode':6} {'corner':16} {'check':6} {'slack ns':>9} {'tns ns':>9}  endpoint")
     for (mode, corner, report, _, log), code in zip(jobs, codes):
         lines = report.read_text().splitlines() if report.is_file() else []
-        if code != 0 or len(lines) != 2:
+        nets = [line.split()[1:] for line in lines if line.startswith("nets ")]
+        lines = [line for line in lines if not line.startswith("nets ")]
+        path_run = mode == "func" and corner == "slow_1p08V_125C"
+        if code != 0 or len(lines) != 2 or len(nets) != (1 if path_run else 0):
             print(f"{mode:6} {corner:16} failed: see {log}")
             failed = True
             continue
@@ -94,6 +112,21 @@ def main():
             slack, tns = float(fields[3]), float(fields[4])
             print(f"{mode:6} {corner:16} {fields[2]:6} {slack:9.4f} {tns:9.4f}  {fields[5]}")
             failed |= slack < 0
+        if path_run:
+            path_nets = [name.replace("\\", "") for name in nets[0]]
+            unknown = [name for name in path_nets if name not in bare_caps or name not in filled_caps]
+            if unknown:
+                print(f"fill_timing: {len(unknown)} nets of the worst path are not in the SPEF, such as {unknown[0]}")
+                failed = True
+            else:
+                before = 1000 * sum(bare_caps[name] for name in path_nets)
+                after = 1000 * sum(filled_caps[name] for name in path_nets)
+                worst_path = (len(path_nets), before, after)
+    if worst_path:
+        count, before, after = worst_path
+        print(f"fill_timing: worst setup path of func at slow: {count} nets, wire capacitance {before:.1f} fF "
+              f"without fill, {after:.1f} fF with it as grounded metal (+{after - before:.1f} fF, "
+              f"{100 * (after - before) / before:+.1f}%, at nominal)")
     print("fill_timing: FAIL" if failed else "fill_timing: PASS")
     sys.exit(1 if failed else 0)
 

@@ -34,6 +34,10 @@ if {$step eq "extract"} {
     dict for {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
         [$tech findLayer $layer] setResistance $ohms
     }
+    # The routed wires alone first, for the comparison on the worst path.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef [need FILL_SPEF_BARE]
     set net [odb::dbNet_create $block FILL_GROUNDED]
     $net setSpecial
     $net setSigType GROUND
@@ -65,7 +69,8 @@ if {$step eq "extract"} {
     }
     puts "fill_timing: $boxes fill boxes on [dict keys $layers]"
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    extract_parasitics -ext_model_file $rules
     write_spef [need FILL_SPEF]
     puts "fill_timing: extracted"
     exit 0
@@ -94,6 +99,18 @@ foreach {kind side} {setup max hold min} {
         set tns [expr {$tns + [get_property $path slack]}]
     }
     puts $report [format "%s %s %s %s %.4f %s" $::env(FILL_MODE) $::env(FILL_CORNER) $kind $slack $tns $end]
+    # The data nets of the worst setup path of func at slow, for the
+    # capacitance that fill adds to it.
+    if {$kind eq "setup" && $::env(FILL_MODE) eq "func" && $::env(FILL_ROLE) eq "slow" && [llength $paths]} {
+        set nets {}
+        foreach pin [[[lindex $paths 0] path] pins] {
+            if {[catch {get_nets -of_objects $pin} net] || $net in {"" NULL}} continue
+            set db_net [sta::sta_to_db_net $net]
+            if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} continue
+            lappend nets [get_full_name $net]
+        }
+        puts $report "nets [join [lsort -unique $nets] { }]"
+    }
 }
 close $report
 puts "fill_timing: timed"
