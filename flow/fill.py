@@ -27,6 +27,7 @@ import pya
 # Activ:filler 0.42 um to Activ, 1.1 um to GatPoly and Cont, 1.0 um to each
 # NWell edge and 1.5 um to PWell:block, and no 5 x 5 um square inside a fill.
 MIN_WIDTH = 1.0
+MIN_SPACE = 0.42
 
 # layer: (keep-out from the layer's drawn shapes, chunk, space between chunks),
 # in um. Metal2 and Metal3 carry most of the routing and take fill at the
@@ -156,8 +157,12 @@ def fill_tile(tile, blocked, chunk):
     half = units(chunk[2] / 2)
     area = pya.Region(tile.enlarged(-half, -half) & inner)
     free = (area - blocked) & chunks(tile, *chunk)
-    opened = free.sized(-units(MIN_WIDTH / 2)).sized(units(MIN_WIDTH / 2)) & free
-    return opened.merged()
+    opened = (free.sized(-units(MIN_WIDTH / 2)).sized(units(MIN_WIDTH / 2)) & free).merged()
+    # Where two squares of the opening meet at a corner they leave a neck
+    # under the minimum width and notches under the minimum space. Every fill
+    # polygon that the kit's filler width or space check would flag is left out.
+    flagged = opened.width_check(units(MIN_WIDTH)).polygons(1) + opened.space_check(units(MIN_SPACE)).polygons(1)
+    return opened - opened.interacting(flagged)
 
 
 # ----------------------------------------------------------------------------
