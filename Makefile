@@ -9,7 +9,7 @@ CORES   ?= 8
 
 include flow/flow.mk
 
-.PHONY: all bench mutants coverage vectors model early signoff signoff-run signoff-scripts ci ci-function \
+.PHONY: all bench mutants coverage vectors model early signoff signoff-run signoff-scripts release fill-timing ci ci-function \
         ci-flow clean picture handoff scan-shift four-state
 
 all: place
@@ -79,6 +79,10 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(CONFIG) -j $(CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
+# The release bars on the built design; nothing may be open.
+release: fill
+	signoff run $(CONFIG) --release -j $(CORES) --out build/signoff/release $(SIGNOFF_FLAGS)
+
 signoff-scripts: check-floorplan four-state fill-timing
 	$(MAKE) check-clocks CHECK_DB=$(eco_results)/6_final.odb \
 	    CHECK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
@@ -114,7 +118,7 @@ HANDOFF_WORK ?= build/handoff-work
 # The filled GDS, which sign-off judges with the kit's density rules.
 HANDOFF_GDS  ?= $(eco_results)/6_final_filled.gds
 HANDOFF_DOC  ?= doc/generated
-HANDOFF_RUN  ?= E4
+HANDOFF_RUN  ?= E6
 
 handoff_corners := slow typ fast
 handoff_modes   := func shift
@@ -142,11 +146,11 @@ handoff_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: handoff-views handoff-tables check-views
 
-handoff: eco
+handoff: fill
 	$(MAKE) handoff-views
 
 handoff-views:
-	@for file in $(handoff_db) $(eco_results)/6_final.v $(eco_results)/6_1_fill.sdc \
+	@for file in $(handoff_db) $(HANDOFF_GDS) $(eco_results)/6_final.v $(eco_results)/6_1_fill.sdc \
 	    $(foreach corner,$(handoff_corners),$(call handoff_spef,$(corner))); do \
 	    test -s $$file || { echo "handoff: missing $$file"; exit 1; }; \
 	done
@@ -154,12 +158,7 @@ handoff-views:
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(MAKE) -j 3 $(addprefix handoff-corner-,$(handoff_corners))
 	cp $(HANDOFF_WORK)/results/ihp-sg13g2/hssync/slow/hssync.lef $(HANDOFF)/hssync.lef
-	if [ -s $(HANDOFF_GDS) ]; then \
-	    cp $(HANDOFF_GDS) $(HANDOFF)/hssync.gds; \
-	else \
-	    echo "handoff: no $(HANDOFF_GDS), the GDS is the unfilled 6_final.gds"; \
-	    cp $(eco_results)/6_final.gds $(HANDOFF)/hssync.gds; \
-	fi
+	cp $(HANDOFF_GDS) $(HANDOFF)/hssync.gds
 	cp $(eco_results)/6_final.v $(HANDOFF)/hssync.v
 	cp doc/skew_schedule.rst $(HANDOFF)/
 	$(MAKE) handoff-tables
