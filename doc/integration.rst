@@ -23,7 +23,7 @@ database, the stand-alone SDC and the sign-off report are generated into
    ===============================  ===================================================================
    File                             Contents
    ===============================  ===================================================================
-   ``hssync.gds``                   layout of the signed-off design, without metal fill (section 7.1)
+   ``hssync.gds``                   layout of the block with its metal and Activ fill (section 7.1)
    ``hssync.lef``                   abstract: outline, pins, supply straps, obstructions
    ``hssync_slow.lib``              timing model at 1.08 V, 125 C
    ``hssync_typ.lib``               timing model at 1.20 V, 25 C
@@ -270,39 +270,46 @@ Fill, density and antennas
 Fill and density
 ----------------
 
-The signed-off design (run E5) carries filler cells but no metal fill, and
-sign-off's DRC ran without the kit's density rules. The flow's fill stage
-(``make fill``) adds fill shapes on Metal1 to Metal5 and Activ to the GDS
-alone, in the top cell, and leaves TopMetal1 to the grid and TopMetal2 to the
-chip. It has not yet passed sign-off's density rules. On the signed-off
-layout (E5) it reaches the densities below, measured with the kit's density
-deck over the whole die (record ``runs/fill.rst``).
+The block is delivered filled. The flow's fill stage (``make fill``) adds
+fill shapes on the filler datatype of Activ and Metal1 to Metal5 to the GDS,
+in the top cell only, with the kit's filler rules: at least 0.42 um from
+drawn metal, 1.0 um from TRANS, 1.0 um around the SRAMs below Metal5, and
+1.5 um from the clock wires and the wires of setup-critical paths on their
+own layer (0.5 um on the layers beside). TopMetal1 is left to the grid and
+TopMetal2 to the chip. Sign-off judged the filled GDS with the kit's density
+rules (run E6, record ``runs/fill.rst``), and the densities below were
+measured with the kit's density deck over the whole die.
 
-.. table:: Table 5. Density before and after fill, run E5
+.. table:: Table 5. Density before and after fill, run E6
 
    ==========  =============  ========  =======
    Layer       Rule           Before    After
    ==========  =============  ========  =======
-   Activ       at least 35%   32.04%    34.07%
+   Activ       at least 35%   32.04%    36.20%
    GatPoly     at least 15%   18.40%    18.40%
-   Metal1      at least 35%   28.36%    35.81%
-   Metal2      at least 35%   12.97%    28.62%
-   Metal3      at least 35%   16.28%    30.38%
-   Metal4      at least 35%   11.34%    36.73%
+   Metal1      at least 35%   28.36%    36.52%
+   Metal2      at least 35%   12.97%    39.59%
+   Metal3      at least 35%   16.28%    40.01%
+   Metal4      at least 35%   11.34%    37.36%
    Metal5      at least 35%   13.07%    38.52%
    TopMetal1   at least 25%   10.27%    10.27%
    TopMetal2   at least 25%   0.00%     0.00%
    ==========  =============  ========  =======
 
-Activ, Metal2 and Metal3 stay under their global rules, Metal2 also in three
-800 um windows over the SRAMs, whose interior cannot be filled below
-Metal5, and TopMetal1 and TopMetal2 are left to the chip's own fill over the
-block. Extraction reads the database, which has no fill, so no sign-off
-timing includes it. An estimate from the fill beside and over the routed
-wires moved the worst setup path of E4 by -0.13 ns (floating fill, plate term
-alone) to -0.51 ns (grounded fill with fringe). Until the fill is in the
-extracted design, the chip should not fill inside the block's outline, and
-the hand-off GDS is the unfilled layout.
+Every 800 um window of every layer is within the kit's bounds. The global
+rules of TopMetal1 (TM1.c) and TopMetal2 (TM2.c) are the chip's: the chip's
+fill must bring TopMetal1 to 25% by filling between the block's straps (at
+least 3 um from them, as rule TM1Fil.c asks) and TopMetal2 to 25% over the
+block with its straps and fill. The block must not be filled below
+TopMetal1 by the chip, since its own fill is in place.
+
+Sign-off's extraction reads the routed database, which holds no fill, so
+the signed-off timing does not include it. ``make fill-timing`` times the
+design with the fill added to the extraction as grounded metal, which bounds
+the floating fill from above: the worst setup slack at slow is +0.016 ns
+against +0.045 ns without fill, hold is unchanged, and the fill adds 4.1 fF (1.3%)
+of wire capacitance on the worst setup path. The Liberty views carry the
+timing without fill.
 
 Antennas
 --------
@@ -320,8 +327,11 @@ Checks not run and estimates
 
 The following checks were not run on the block, or rest on an estimate:
 
-* The design is signed off on the clean build E5 (``SIGNOFF PASS``), but
-  without the kit's density rules and without metal fill (section 7.1).
+* Sign-off's verdict on the clean build E6 is ``SIGNOFF OPEN``: every check
+  passes but the global TopMetal1 and TopMetal2 density rules, which are the
+  chip's (section 7.1).
+* Sign-off's timing and power do not include the fill. Its effect on timing
+  is bounded by an extraction with the fill as grounded metal (section 7.1).
 * The static IR drop is computed with ideal supplies at the TopMetal1 straps,
   not from the chip's bumps and grid. Dynamic IR drop and electromigration
   were not analysed.

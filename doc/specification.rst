@@ -1228,8 +1228,10 @@ The RTL is frozen at commit ``34fb035``. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded here.
 
 The figures below come from synthesis, placement, routing and the sign-off
-run of the clean build (E5, SIGNOFF PASS), each from the run named beside
-it, as recorded in the design's run table. Setup after placement is read
+runs of the clean builds E5 (SIGNOFF PASS, without the density rules) and E6
+(the same routed design with its fill, SIGNOFF OPEN on the TopMetal density
+rules, which are the chip's), each from the run named beside it, as recorded
+in the design's run table. Setup after placement is read
 with ideal clocks.
 
 .. table:: Table 17. Targets and results
@@ -1255,6 +1257,10 @@ with ideal clocks.
    Static IR drop, VDD / VSS             at most 3% each                      0.065% / 0.060% (E5)
    Lowest channel rate                   at least 10,750 ksymbol/s            10,762 ksymbol/s (workload)
    DRC, LVS                              clean                                clean (E5)
+   Density with fill, Activ and          kit's rules, global and per window   met, 36.20 to 40.01% (E6)
+   Metal1 to Metal5
+   Density, TopMetal1 / TopMetal2        25% global (kit's rule)              10.27% / 0%, left to the chip (E6)
+   Setup with fill as grounded metal     0 ns or more                         +0.016 ns (E6)
    ====================================  ===================================  ===============================
 
 References

@@ -32,10 +32,15 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    E5    2026-12-21  ECO           +0.045      0.000      +0.034    -           0      760,393     third_route.rst, signoff.csv (SIGNOFF PASS)
    F1    2026-12-20  fill (E4)     -           -          -         -           6      -           fill.rst (density rules on, trial)
    F2    2026-12-21  fill (E5)     -           -          -         -           6      -           fill.rst (density deck)
+   F3    2026-12-21  fill (E5)     +0.016      0.000      +0.035    -           -      -           fill.rst (trials, slack with the fill as grounded metal)
+   E6    2026-12-21  ECO           +0.045      0.000      +0.034    -           0      760,393     fill.rst, signoff.csv (clean build, layout of E5)
+   F4    2026-12-21  fill (E6)     +0.016      0.000      +0.035    -           2      -           fill.rst, release.rst (SIGNOFF OPEN, release FAIL)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in
 ``segment_lock.rst`` (model run M1). R12 and R13 build the freeze of
 ``34fb035``, whose model runs are recorded in ``lock_in_noise.rst`` (M2) and
 ``carrier_acquisition.rst`` (M3). The DRC column of a global route row is that
-of the detailed route that followed it.
+of the detailed route that followed it. The slack of a fill row is read with
+the fill extracted as grounded metal (``make fill-timing``), and its DRC
+column counts the failing rules.

@@ -16,8 +16,9 @@ its registers, its clocking and its hand-off.
 
 ![Routed layout, cells coloured by unit](doc/figures/hssync_layout.png)
 
-The picture shows the routed design of run E5, the clean build. Every colour
-in it is one of these:
+The picture shows the routed design of run E6, the clean build (its layout
+is E5's, byte for byte), without the metal fill. Every colour in it is one of
+these:
 
 | Colour | What it shows |
 |---|---|
@@ -34,21 +35,38 @@ in it is one of these:
 | white | filler cells or no cell |
 | black line | the die's outline |
 
-## Sign-off
+## Sign-off and release
 
-The design is signed off: `make signoff` from a fresh clone of commit
-`d1c2aed` with an empty build folder gave **SIGNOFF PASS** for hssync, and
-the project's own checks passed on the same build. That run is recorded in
-`runs/signoff.csv` (run E5 of `runs/runs.rst`, record `runs/third_route.rst`).
-The first sign-off run of that build stopped on a crossing that the
-configuration did not name, fixed in `d1c2aed`, and the recorded run is the
-second, on the same build with no stage rebuilt. The RTL is frozen at
-`34fb035`. The figures below come from that run.
+**The design is not signed off.** `make signoff` in a fresh clone with an
+empty build folder (run E6: the flow built at `1ac5fe5`, the fill stage made
+again and sign-off run at `b683d55`) gave **SIGNOFF OPEN** for hssync: every check passes except two of the kit's density rules in
+`drc`, which stand in `signoff/pending`. They are the global minimum
+densities of TopMetal1 (TM1.c, 10.27% against 25%) and TopMetal2 (TM2.c,
+0% against 25%). The requirements keep TopMetal1 for the block's grid and
+give TopMetal2 to the chip, so both rules are met only by the chip's fill
+over the block (integration notes, section 7.1). The project's own checks
+passed on the same build. The run is recorded in `runs/signoff.csv`
+(record `runs/fill.rst`, where the first sign-off run of this build, which
+failed the kit's filler width and space rules, is also recorded). E6's
+routed design is E5's, byte for byte, and its figures equal E5's. The RTL is
+frozen at `34fb035`. The figures below come from that run unless the row
+says otherwise.
+
+**Release 1.0** (tag `v1.0`): `make release` (`signoff run --release`) on
+the same build at commit `b683d55` gave **SIGNOFF FAIL**: 29 checks passed
+and `drc` failed on the same two TopMetal density rules, since a release
+allows nothing open (`runs/release.rst`). Release 1.0 is made from this
+build as it stands, with that verdict: the views of `make handoff` (filled
+GDS, LEF, Liberty, netlist, SPEF, stand-alone SDC, skew schedule) are those
+of E6, and `make check-views` passes on them. The block is not signed off
+until the chip-level TopMetal rules are accepted or met. The tag is on the
+commit that records this run, which changes only documents and records
+after `b683d55`.
 
 | Target (the specification's) | Measured | State |
 |---|---|---|
-| Setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty, both modes | worst +0.045 ns (extracted) | met |
-| Hold at slow and fast, both modes | worst +0.034 ns (extracted) | met |
+| Setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty, both modes | worst +0.045 ns (extracted, without fill); +0.016 ns with the fill as grounded metal (`make fill-timing`) | met |
+| Hold at slow and fast, both modes | worst +0.034 ns (extracted); +0.035 ns with the fill | met |
 | Insertion delay at most 2.7 ns | 2.068 ns slow, 0.923 ns fast (clk_core, latest sink) | met |
 | Skew at most 0.6 ns beyond the schedule | 0.336 ns clk_core, 0.139 ns clk_sample, 0.029 ns clk_ring (slow) | met |
 | Scheduled offsets within 150 ps after routing | worst sink 0.098 ns from its target (SRAM clock, fast); means -0.985 / -0.440 ns against -1.00 / -0.52 (SRAM), +0.280 / +0.117 ns against +0.25 / +0.13 (C2) | met |
@@ -56,10 +74,13 @@ second, on the same build with no stage rebuilt. The RTL is frozen at
 | Rectangle about 1.5:1, starting utilization 53% | die 1,640.00 x 1,101.08 um fixed at the earlier freeze, core 1,619.52 x 1,077.30 um (1.503:1), 54.3% at the floorplan | met |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set, nothing on TopMetal2 | met |
 | Static IR drop at most 3% per rail | 0.065% VDD, 0.060% VSS, fed at the TopMetal1 pins | met |
-| DRC, LVS, antennas | clean (DRC without the density rules, see below) | met |
+| DRC, LVS, antennas, with fill | LVS and antennas clean; DRC clean but TM1.c and TM2.c (the chip's, above); Activ and Metal1 to Metal5 36.20 to 40.01% after fill | open |
 | Throughput at least 10,750 ksymbol/s per channel | 10,762 ksymbol/s (lowest channel, bench run workload) | met |
 | About 33,000 cells | 33,828 logic cells in the synthesized netlist, sign-off's count without buffers and tie cells (43,194 with them; 42,454 placed in the routed design) | met |
 | Every bench run passes, on RTL and both netlists | 11 of 11 runs, mutants and coverage within their bars | met |
+
+The clock figures (insertion, skew, offsets) and the hold-buffer and
+floorplan figures are the own scripts' on E6, which equal E5's.
 
 ## Tools
 
@@ -75,11 +96,14 @@ off.
 | `make model` | the reference model's checks (lock detector and pull-in, segment lock with and without noise first, recovery from steps, accumulator bound) |
 | `make place` | synthesis, floorplan with scan, placement |
 | `make eco` | clock tree, global and detailed routing, GDS, and the ECO on the routed design |
-| `make signoff` | everything to GDS, then `signoff run` and the own checks (floorplan, clock tree and hold buffers, scan shift, four-state); `SIGNOFF_FLAGS=--record` records the run |
+| `make signoff` | everything to GDS and fill, then `signoff run` and the own checks (floorplan, clock tree and hold buffers, scan shift, four-state, timing with fill); `SIGNOFF_FLAGS=--record` records the run |
 | `make ci` | the test command of CI: function checks beside the flow through placement |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, stand-alone SDC per mode and corner, skew schedule and pin tables in `build/handoff` |
 | `make check-views` | reads the hand-off views back and compares them with the netlist's own timing |
-| `make fill` | metal and Activ fill on the ECO's GDS (not yet part of sign-off) |
+| `make fill` | metal and Activ fill of the ECO's GDS, sparing clock and setup-critical wires (`6_final_filled.gds`, which sign-off judges) |
+| `make fill-density` | the kit's density deck on the filled GDS |
+| `make fill-timing` | setup and hold of every mode and corner with the fill extracted as grounded metal |
+| `make release` | `signoff run --release` on the built design, into `build/signoff/release` |
 
 `.ci/run` runs `make ci` and ends with `ci: N passed, M failed`.
 
@@ -87,47 +111,35 @@ off.
 
 Closed:
 
-- The block is signed off on a clean build (above), with every target of
-  the specification held and no pending row.
-- Segment lock in noise: a segment counts only when its best value exceeds
-  1.5698 times the bank's mean, and wins count after 18 settling segments,
-  both derived from the bank statistics of the model (specification,
-  section 3.9). The silence run passes on the RTL and both netlists. In the
-  model no start of 576 clean and 96 with 0.7 ms of noise first locked on
-  noise or data, and every clean start locked by 2.24 ms (median 1.93 ms).
-  The six neighbour locks of the earlier rule are gone in the clean starts,
-  and one of the 96 noisy starts locks beside the peak, after which the
-  follow rule moves it (`runs/lock_in_noise.rst`).
-- Carrier acquisition follows the specification's text: a pilot stage pulls
-  in the frequency, the correlator's peak seeds the carrier phase at segment
-  lock, the loop acquires on outer-level decisions at the acquisition gains,
-  and the gear change waits for the timing seed, so both seeds act in every
-  cold start (bench run acquisition checks it per channel). All 400 model
-  starts at +/-20 and +/-30 kHz acquired within 3.5 ms
-  (`runs/carrier_acquisition.rst`). The outer-level stage keeps the pilot
-  weight in its phase error, as tracking does.
-- The review of these changes (DR-19 to DR-23) found wrong polarity flips
-  after a one-symbol timing slip and a seed on a zero input, now fixed and
-  covered by `model/check_recovery.py`.
+- Fill and density: the block is delivered filled (Activ and Metal1 to
+  Metal5, in the top cell), and sign-off judges the filled GDS with the kit's
+  density rules. Every density rule of Activ, GatPoly and Metal1 to Metal5
+  passes, globally and in every 800 um window, and DRC, LVS and routing are
+  clean with the fill in place. The fill keeps 1.5 um from the clock wires
+  and from the wires of the 460 nets on paths with less than 0.4 ns of setup
+  slack, so that with the fill extracted as grounded metal setup at slow is
+  +0.016 ns (without fill +0.045 ns) and hold is unchanged
+  (`runs/fill.rst`).
+- Hand-off: `make handoff` writes the views of E6 (filled GDS, LEF, Liberty
+  at three corners timed with sign-off's extraction, netlist, SPEF at the
+  three corners, stand-alone SDC per mode and corner, skew schedule, pin and
+  antenna tables), and `make check-views` reads them back. The integration
+  notes take their tables from E6.
+- Segment lock in noise, carrier acquisition on outer-level decisions and
+  the review of those changes (DR-19 to DR-23), as recorded in
+  `runs/lock_in_noise.rst` and `runs/carrier_acquisition.rst`.
 - The die is fixed at the outline of the earlier freeze (1,640.00 x
   1,101.08 um), and the floorplan check reports the utilization on it.
 
 Open:
 
-- Metal fill and density: the flow's fill stage is written, but sign-off
-  does not yet judge the density rules, and the signed-off GDS has no fill.
-  On E5 the fill leaves six density rules unmet (Activ at 34.07%, Metal2 at
-  28.62% and Metal3 at 30.38% against 35%, Metal2 in three windows over the
-  SRAMs, TopMetal1 and TopMetal2, which the block leaves to the chip), and an
-  estimate of the fill's coupling on E4 moved the worst setup path by -0.13
-  to -0.51 ns, which sign-off's extraction does not see (`runs/fill.rst`).
-- Hand-off: `make handoff` writes the views of E5 (GDS without fill, LEF,
-  Liberty at three corners timed with sign-off's extraction, netlist, SPEF,
-  stand-alone SDC per mode and corner, skew schedule), and
-  `make check-views` passes on them (LEF against the database, each Liberty
-  within its tolerance of sign-off's port timing). The integration notes
-  take their tables from E5. Release 1.0 has not been made, since the block
-  is to be delivered filled and the fill has not passed sign-off.
+- Sign-off is OPEN, not PASS, on the global density rules of TopMetal1
+  (TM1.c) and TopMetal2 (TM2.c), which the block leaves to the chip (above,
+  `signoff/pending`). The release run reports the same.
+- Sign-off's extraction reads the database, which holds no fill, so its
+  timing and power leave the fill out; the bound of `make fill-timing`
+  stands in for the timing. A fill-aware ECO, whose extraction held the fill,
+  stopped in OpenROAD's timing repair (RSZ-0074) and was not used.
 - The margin of the segment lock rule is 4.3% below the sync peak's tail at
   25 dB SNR, and no run below that SNR was made. The noise immunity needs
   K of 3 or more.
@@ -137,3 +149,4 @@ Open:
   the bench's description in `tb/`.
 - The static IR drop is computed with ideal supplies over the TopMetal1
   pins, not with the chip's bumps.
+- The bench run time in sign-off's build is 42.9 s, over the advised 40 s.
