@@ -10,7 +10,7 @@ CORES   ?= 8
 include flow/flow.mk
 
 .PHONY: all bench mutants coverage vectors model early signoff signoff-run signoff-scripts release fill-timing ci ci-function \
-        ci-flow clean picture handoff scan-shift four-state power-sources
+        ci-flow clean picture handoff scan-shift four-state power-sources setup-margin
 
 all: place
 
@@ -79,11 +79,20 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(CONFIG) -j $(CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
+# End points of func at slow below the setup target, on sign-off's
+# parasitics, with the clock paths of the worst ten. It fails below the
+# target.
+setup-margin:
+	MARGIN_DB=$(eco_results)/6_final.odb MARGIN_TARGET=$(MARGIN_TARGET) MARGIN_REQUIRE=1 \
+	    MARGIN_PARASITICS=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
+	    MARGIN_REPORT=build/setup_margin.txt \
+	    openroad -no_init -no_splash -threads $(CORES) -exit scripts/setup_margin.tcl
+
 # The release bars on the built design; nothing may be open.
 release: fill
 	signoff run $(CONFIG) --release -j $(CORES) --out build/signoff/release $(SIGNOFF_FLAGS)
 
-signoff-scripts: check-floorplan four-state fill-timing
+signoff-scripts: check-floorplan four-state fill-timing setup-margin
 	$(MAKE) check-clocks CHECK_DB=$(eco_results)/6_final.odb \
 	    CHECK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
 	    CHECK_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef

@@ -3,6 +3,11 @@
 # ============================================================================
 
 FLOW_BUILD   ?= build/flow
+NUM_CORES    ?= 8
+
+# Setup target in func at slow, counted at placement, global route and
+# sign-off by scripts/setup_margin.tcl.
+MARGIN_TARGET ?= 0.25
 # An empty FLOW_ENGINES keeps the RTL's own ENGINES; a value overrides it and
 # builds in a variant of its own (engines1, engines2).
 FLOW_ENGINES ?=
@@ -32,8 +37,8 @@ flow_synth_inputs     = $(FLOW_RTL) $(wildcard constraints/*.sdc) flow/hssync_fl
                         flow/synth_units.tcl
 flow_floorplan_inputs = flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
                         flow/tapcell.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-flow_place_inputs     = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
-                        flow/report_place.tcl
+flow_place_inputs     = flow/pins.tcl flow/recurrence.tcl flow/fence.tcl flow/global_place_done.tcl \
+                        flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl
 flow_cts_inputs       = flow/config.mk flow/cts.tcl flow/skew_schedule.tcl flow/hssync_flow.sdc
 flow_grt_inputs       = flow/global_route.tcl
 flow_route_inputs     = flow/config.mk
@@ -92,6 +97,11 @@ $(flow_stamps)/place.done: $(flow_stamps)/floorplan.done $(flow_stamps)/place.su
 	$(flow_orfs) do-place
 	HSSYNC_ODB=$(flow_results)/3_place.odb HSSYNC_REPORT=$(flow_reports)/place_func_slow.txt \
 	    $(flow_orfs) run RUN_SCRIPT=$(abspath flow/report_place.tcl) > $(flow_logs)/3_6_report_place.log
+	MARGIN_DB=$(flow_results)/3_place.odb MARGIN_PARASITICS=placement MARGIN_CLOCKS=ideal \
+	    MARGIN_TARGET=$(MARGIN_TARGET) \
+	    MARGIN_REPORT=$(flow_reports)/place_margin.txt \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/setup_margin.tcl \
+	    > $(flow_logs)/3_7_place_margin.log
 	touch $@
 
 $(flow_stamps)/cts.done: $(flow_stamps)/place.done $(flow_stamps)/cts.sum
@@ -102,6 +112,11 @@ $(flow_stamps)/cts.done: $(flow_stamps)/place.done $(flow_stamps)/cts.sum
 $(flow_stamps)/grt.done: $(flow_stamps)/cts.done $(flow_stamps)/grt.sum
 	$(flow_orfs) clean_route
 	$(flow_orfs) do-grt
+	MARGIN_DB=$(flow_results)/5_1_grt.odb MARGIN_PARASITICS=global_routing \
+	    MARGIN_GUIDES=$(flow_results)/route.guide MARGIN_TARGET=$(MARGIN_TARGET) \
+	    MARGIN_REPORT=$(flow_reports)/grt_margin.txt \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/setup_margin.tcl \
+	    > $(flow_logs)/5_4_grt_margin.log
 	touch $@
 
 # Detailed routing with antenna repair, then filler cells.
