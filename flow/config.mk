@@ -79,10 +79,23 @@ export MAX_ROUTING_LAYER = Metal5
 # ----------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL   = $(HSSYNC_FLOW)/pins.tcl
-export POST_GLOBAL_PLACE_TCL  = $(HSSYNC_FLOW)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(HSSYNC_FLOW)/fence.tcl
+export POST_GLOBAL_PLACE_TCL  = $(HSSYNC_FLOW)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL  = $(HSSYNC_FLOW)/place_repair.tcl
 
 export PLACE_DENSITY          = 0.62
+
+# The carrier recurrence is fenced for global placement in a square at half
+# density, its east edge at the west ends of the SRAM rows and centred
+# between them, beside the correlator that the C2 outputs feed.
+export HSSYNC_FENCE_DENSITY   = 0.50
+export HSSYNC_FENCE_EAST      = 1000
+export HSSYNC_FENCE_MIDDLE    = 550
+
+# With the fence, the first timing-driven round at the stock overflow of 64%
+# buffers a net whose fenced pins are still stacked, and the resizer stops
+# (RSZ-2008). The rounds are taken later instead.
+export GLOBAL_PLACEMENT_ARGS  = -timing_driven_net_reweight_overflow {45 20}
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN     = 0.05
