@@ -18,7 +18,11 @@ CLASSES = [
     ("sample FIFOs", "yellow", (235, 205, 30), r"u_engine\d+\.g_fifo", None),
     ("Farrow interpolator", "orange", (240, 125, 30), r"u_engine\d+\.u_farrow", None),
     ("timing loop", "magenta", (205, 50, 170), r"u_engine\d+\.u_timing", None),
-    ("carrier loop", "blue", (40, 130, 225), r"u_engine\d+\.u_carrier", None),
+    ("carrier frequency history", "light blue", (140, 200, 250),
+     r"u_engine\d+\.u_carrier\.(push_|c3_oldest|c3_settle\\?\[|"
+     r"g_channel\\?\[\d+\\?\]\.(history_reg|sum_reg|settle_reg|u_gate_history))",
+     None),
+    ("carrier recurrence", "blue", (25, 90, 200), r"u_engine\d+\.u_carrier", None),
     ("segment correlator", "green", (40, 160, 70), r"u_engine\d+\.u_correlator", None),
     ("accumulator banks", "yellow-green", (170, 220, 90), r"u_engine\d+\.g_bank", None),
     ("equalizer port", "red", (225, 35, 35), r"u_engine\d+\.u_eq_port", r"eq_"),
@@ -29,7 +33,7 @@ CLASSES = [
     ("clock tree", "brown", (120, 65, 20), None, None),
     ("antenna diodes", "light grey", (205, 205, 205), None, None),
 ]
-SCAN, CLOCK, PHYSICAL = 8, 10, 11
+SCAN, CLOCK, PHYSICAL = 9, 11, 12
 MACRO = (70, 70, 90)
 BACKGROUND = (255, 255, 255)
 ROUNDING = 0.05
