@@ -125,5 +125,15 @@ export HSSYNC_FLOW_SDC        = $(HSSYNC_FLOW)/hssync_flow.sdc
 # reads the floorplan's own.
 export PRE_GLOBAL_ROUTE_TCL = $(HSSYNC_FLOW)/global_route.tcl
 
+# Timing is repaired in the hook, where buffer chains from setup repair are
+# taken out and setup is repaired again by sizing alone. Antennas are
+# repaired there too, after the new buffers, since the router's jumpers stop
+# a later repair_design (EST-0104). The setup margin is that of the block's
+# setup target at sign-off.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
+export POST_GLOBAL_ROUTE_TCL   = $(HSSYNC_FLOW)/grt_repair.tcl
+export HSSYNC_GRT_SETUP_MARGIN = 0.30
+
 # Decap cells are left out of the fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -40,7 +40,7 @@ flow_floorplan_inputs = flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl
 flow_place_inputs     = flow/pins.tcl flow/recurrence.tcl flow/fence.tcl flow/global_place_done.tcl \
                         flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl
 flow_cts_inputs       = flow/config.mk flow/cts.tcl flow/skew_schedule.tcl flow/hssync_flow.sdc
-flow_grt_inputs       = flow/global_route.tcl
+flow_grt_inputs       = flow/global_route.tcl flow/grt_repair.tcl
 flow_route_inputs     = flow/config.mk
 
 $(flow_stamps)/synth.sum: FORCE
@@ -79,6 +79,11 @@ $(flow_stamps)/route.sum: FORCE
 # Stages
 # ----------------------------------------------------------------------------
 
+# Series buffer chains that an optimization step left in a stage's database.
+# The stage fails on a chain longer than the limit in scripts/buffer_chains.tcl.
+check_chains = CHAIN_DB=$(1) CHAIN_REPORT=$(2)/buffer_chains_$(3).txt \
+    openroad -no_init -no_splash -exit scripts/buffer_chains.tcl > $(4)/buffer_chains_$(3).log
+
 $(flow_stamps)/synth.done: $(flow_stamps)/synth.sum
 	$(flow_orfs) clean_synth
 	$(flow_orfs) synth
@@ -102,11 +107,13 @@ $(flow_stamps)/place.done: $(flow_stamps)/floorplan.done $(flow_stamps)/place.su
 	    MARGIN_REPORT=$(flow_reports)/place_margin.txt \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/setup_margin.tcl \
 	    > $(flow_logs)/3_7_place_margin.log
+	$(call check_chains,$(flow_results)/3_place.odb,$(flow_reports),3_place,$(flow_logs))
 	touch $@
 
 $(flow_stamps)/cts.done: $(flow_stamps)/place.done $(flow_stamps)/cts.sum
 	$(flow_orfs) clean_cts
 	$(flow_orfs) do-cts
+	$(call check_chains,$(flow_results)/4_cts.odb,$(flow_reports),4_cts,$(flow_logs))
 	touch $@
 
 $(flow_stamps)/grt.done: $(flow_stamps)/cts.done $(flow_stamps)/grt.sum
@@ -117,6 +124,7 @@ $(flow_stamps)/grt.done: $(flow_stamps)/cts.done $(flow_stamps)/grt.sum
 	    MARGIN_REPORT=$(flow_reports)/grt_margin.txt \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/setup_margin.tcl \
 	    > $(flow_logs)/5_4_grt_margin.log
+	$(call check_chains,$(flow_results)/5_1_grt.odb,$(flow_reports),5_1_grt,$(flow_logs))
 	touch $@
 
 # Detailed routing with antenna repair, then filler cells.
@@ -124,6 +132,7 @@ $(flow_stamps)/route.done: $(flow_stamps)/grt.done $(flow_stamps)/route.sum
 	rm -f $(flow_results)/5_2_route.odb $(flow_results)/5_3_fillcell.odb \
 	    $(flow_results)/5_route.odb $(flow_results)/5_route.sdc
 	$(flow_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call check_chains,$(flow_results)/5_route.odb,$(flow_reports),5_route,$(flow_logs))
 	touch $@
 
 # Metal fill, the final report with its netlist and parasitics, and GDS.
@@ -157,6 +166,7 @@ $(flow_stamps)/eco.done: $(flow_stamps)/finish.done $(flow_stamps)/eco.sum
 	test -s $(eco_results)/6_1_fill.odb
 	$(eco_orfs) do-6_report
 	$(eco_orfs) do-gds
+	$(call check_chains,$(eco_results)/6_final.odb,$(eco_reports),6_final,$(eco_reports))
 	touch $@
 
 # Metal and Activ fill of the ECO's GDS, in FILL_PARTS parts side by side.

@@ -20,7 +20,7 @@ foreach pattern {
 }
 
 proc sequential {master} {
-    regexp {^sg13g2_(s?df|dl|s?lgcp)} [$master getName]
+    regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [$master getName]
 }
 
 proc recurrence_register {inst} {
