@@ -46,8 +46,9 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 # Setup is repaired to the block's target at sign-off, 0.25 ns, with 0.05 ns
-# for the difference between this extraction and sign-off's.
-repair_timing -setup -setup_margin 0.30 -skip_gate_cloning -verbose
+# for the difference between this extraction and sign-off's. Sizing alone
+# cannot grow the buffer chains that a stalled repair leaves.
+repair_timing -setup -setup_margin 0.30 -skip_gate_cloning -skip_buffering -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
 report_worst_slack -max
 report_worst_slack -min
