@@ -38,6 +38,13 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    F5    2026-12-21  fill (E6)     +0.015      0.000      +0.035    -           -      -           fill.rst (TopMetal1 fill), ir.rst (runs I1 to I8)
    E7    2026-12-21  ECO           +0.045      0.000      +0.034    -           0      760,393     release.rst, signoff.csv (clean build, layout of E6)
    F6    2026-12-21  fill (E7)     +0.015      0.000      +0.035    -           1      -           release.rst (SIGNOFF OPEN, release FAIL, TM2.c)
+   G1    2026-12-21  placement     -0.497      -5.286     -         -           -      673,899     setup_margin.rst (fence with SRAM boxes, stopped)
+   G2    2026-12-21  global route  +0.163      0.000      -         0           -      788,656     setup_margin.rst (fence, kept)
+   G3    2026-12-21  global route  -0.006      -0.006     -         0           -      763,975     setup_margin.rst (fence, other rounds)
+   G4    2026-12-21  global route  +0.025      0.000      -         0           -      791,247     setup_margin.rst (clock trunk)
+   G5    2026-12-21  global route  +0.163      0.000      -         0           -      788,612     setup_margin.rst (repair hook, margin 0.05)
+   G6    2026-12-21  global route  +0.25       0.000      -         0           -      790,361     setup_margin.rst (repair hook, margin 0.30, kept)
+   G7    2026-12-21  global route  -           -          -         -           -      -           setup_margin.rst (clock trunk, margin 0.30, stopped)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in

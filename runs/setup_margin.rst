@@ -206,10 +206,12 @@ sign-off's extraction. G7 is G4 (with the trunk) at 0.30 ns.
    G4    yes    0.05   +0.025      141         11.97       791,247      -           0
    G5    no     0.05   +0.163      16          0.61        788,612      3           0
    G6    no     0.30   >= +0.25    0           0           790,361      3           0
-   G7    yes    0.30   G7_WNS      G7_COUNT    G7_SHORT    G7_AREA      -           0
+   G7    yes    0.30   -           -           -           -            -           -
    ====  =====  =====  ==========  ==========  ==========  ===========  ==========  =======
 
-G6 meets the target at global route. Its setup repair inserted 190 buffers
+G7 was stopped in its setup repair, where the flow's own worst slack had
+stalled at +0.094 ns for 60 passes (G6's repair reached +0.147 ns before the
+chains came out and +0.251 ns after). G6 meets the target at global route. Its setup repair inserted 190 buffers
 and resized 401 cells, took out 43 buffers in chains and resized 14 more,
 and its clock tree passes the project's checks there: insertion 2.299 ns,
 0.467 ns of skew beyond the schedule, SRAM clock pins 1.024 ns early and C2
