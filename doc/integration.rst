@@ -37,6 +37,25 @@ database, the stand-alone SDC and the sign-off report are generated into
    ``SHA256SUMS``                   digests of the files above
    ===============================  ===================================================================
 
+Release 1.1 (run E8) replaces release 1.0.1 (run E7). For the chip, it
+changes the following:
+
+* The LEF's outline and pins are release 1.0.1's. The LEF of E8 and the
+  pins of E7's database after pin placement, where they are fixed, give the
+  same size and the same 324 pin shapes (name, direction, layer and
+  rectangle, supply pins included); the SRAMs keep their size and place.
+  The obstructions and the inside of the block changed.
+* The clock arrivals at the port registers moved by up to 71 ps (sample
+  inputs 0.711 ns at slow, 71 ps earlier; ring ports 40 ps later; east
+  ports 29 to 40 ps earlier), so the chip must balance the neighbours'
+  clocks to the new figures (Huangshan-SYNC skew schedule, section 4).
+  The port budgets are unchanged.
+* Power at the bench workload is 50.61 mW (E7 48.86 mW), of it 18.47 mW in
+  the clock network, and the static drop is 0.86 mV on each rail (E7 0.83
+  and 0.74 mV).
+* The Liberty views, the netlist, the SPEF and the stand-alone SDC are new
+  and must replace all of release 1.0.1's; their timing differs.
+
 Each Liberty view is written by the flow's abstract step in a session of
 its own, from the routed database with the sign-off parasitics of its
 corner. The models carry no on-chip variation derate (section 4.4).
@@ -290,21 +309,25 @@ left to the chip. Sign-off judged the filled GDS with the kit's density
 rules, and the densities below were measured with the kit's density deck
 over the whole die.
 
-.. table:: Table 5. Density before and after fill, run E7
+.. table:: Table 5. Density before and after fill, run E8
 
    ==========  =============  ========  =======
    Layer       Rule           Before    After
    ==========  =============  ========  =======
-   Activ       at least 35%   32.04%    36.20%
-   GatPoly     at least 15%   18.40%    18.40%
-   Metal1      at least 35%   28.36%    36.52%
-   Metal2      at least 35%   12.97%    39.59%
-   Metal3      at least 35%   16.28%    40.01%
-   Metal4      at least 35%   11.34%    37.36%
-   Metal5      at least 35%   13.07%    38.52%
-   TopMetal1   25% to 70%     10.27%    28.08%
+   Activ       at least 35%   32.47%    36.63%
+   GatPoly     at least 15%   18.30%    18.30%
+   Metal1      at least 35%   28.87%    36.72%
+   Metal2      at least 35%   13.25%    39.32%
+   Metal3      at least 35%   16.18%    40.25%
+   Metal4      at least 35%   12.40%    36.10%
+   Metal5      at least 35%   13.48%    37.83%
+   TopMetal1   25% to 70%     10.27%    28.09%
    TopMetal2   25% to 70%     0.00%     0.00%
    ==========  =============  ========  =======
+
+The figures come from ``make fill-density`` (the kit's density deck) on
+E8's GDS without and with the fill. The recorded sign-off run of E8 judged
+the filled GDS with the kit's density rules as well.
 
 The block meets every density rule of the kit but the global TopMetal2 rule
 (TM2.c), and every 800 um window of every layer is within the kit's bounds.
@@ -319,9 +342,11 @@ obstructs Metal1 to TopMetal1.
 Sign-off's extraction reads the routed database, which holds no fill, so
 the signed-off timing does not include it. ``make fill-timing`` times the
 design with the fill added to the extraction as grounded metal, which bounds
-the floating fill from above. On E7 the worst setup slack at slow is
-+0.015 ns against +0.045 ns without fill, hold is unchanged, and the fill
-adds 4.1 fF (1.3%) of wire capacitance on the worst setup path.
+the floating fill from above. On E8 the worst setup slack at slow is
++0.247 ns (``u_carrier.c3_oldest[9]``) against +0.406 ns without fill,
+hold is +0.031 ns with and without fill, and the fill adds 52.3 fF (8.0%) of
+wire capacitance on the worst setup path. Setup and hold with the fill are
+non-negative in both modes at every corner.
 The Liberty views carry the timing without fill.
 
 Antennas
@@ -340,9 +365,11 @@ Checks not run and estimates
 
 The following checks were not run on the block, or rest on an estimate:
 
-* Sign-off's verdict on the clean build E7 is ``SIGNOFF OPEN``: every check
+* Sign-off's verdict on the clean build E8 is ``SIGNOFF OPEN``: every check
   passes but the global TopMetal2 density rule, which is the chip's
-  (section 7.1).
+  (section 7.1). The release run fails on that rule alone.
+* Power at the bench workload is 3.6% above release 1.0.1's, over the
+  release's bound of 2%.
 * Sign-off's timing and power do not include the fill. Its effect on timing
   is bounded by an extraction with the fill as grounded metal (section 7.1).
 * The static IR drop is computed with ideal supplies at the crossings of the

@@ -67,44 +67,48 @@ Results
 
 ``scripts/check_clock_tree.tcl`` measures each group against its target at
 its own corner, and the skew beyond the offsets, on the routed database with
-the sign-off tool's extracted parasitics. The results are listed below.
+the sign-off tool's extracted parasitics. The results of release 1.1 (run
+E8) are listed below beside those of release 1.0.1 (run E7, whose routed
+design is E5's).
 
 .. table:: Table 2. Offsets, targets and results
 
-   ==================  ======  ==========  ==================  ==================  ==========
-   Group               Corner  Target      Global route (R9)   Routed (E5)         Worst sink
-   ==================  ======  ==========  ==================  ==================  ==========
-   sram_clock          slow    -1.00 ns    -1.056 ns           -0.985 ns           +0.053 ns
-   sram_clock          fast    -0.52 ns    -0.479 ns           -0.440 ns           +0.098 ns
-   carrier_c2          slow    +0.25 ns    +0.264 ns           +0.280 ns           +0.057 ns
-   carrier_c2          fast    +0.13 ns    +0.107 ns           +0.117 ns           -0.037 ns
-   ==================  ======  ==========  ==================  ==================  ==========
+   ==================  ======  ==========  ==========  ==========  ==========
+   Group               Corner  Target      Routed      Routed      Worst sink
+                                           (E7)        (E8)        (E8)
+   ==================  ======  ==========  ==========  ==========  ==========
+   sram_clock          slow    -1.00 ns    -0.985 ns   -1.003 ns   -0.035 ns
+   sram_clock          fast    -0.52 ns    -0.440 ns   -0.447 ns   +0.086 ns
+   carrier_c2          slow    +0.25 ns    +0.280 ns   +0.256 ns   +0.059 ns
+   carrier_c2          fast    +0.13 ns    +0.117 ns   +0.104 ns   -0.050 ns
+   ==================  ======  ==========  ==========  ==========  ==========
 
 Each result is the group's mean offset, and the last column is the worst
-single sink's distance from its target on the routed design, within the
-150 ps tolerance at both corners. The routed figures use the sign-off
-tool's extracted parasitics of run E5, the clean build of the freeze at
-``34fb035`` (the ECO of R13, which touched no clock net). R13 was built with
-the same tree scripts as R9.
+single sink's distance from its target on E8's routed design, within the
+150 ps tolerance at both corners (E7: 0.098 ns at worst). E8 is the clean
+build of the code commit of release 1.1, with the same tree scripts as E7;
+its placement differs (the carrier recurrence is fenced), so the tree was
+built again.
 
 The rest of the tree on the routed design is listed below.
 
-.. table:: Table 3. Insertion delay and skew, routed (E5)
+.. table:: Table 3. Insertion delay and skew, routed (E8)
 
-   ==========  ======  ==================  ==========================
-   Clock       Corner  Insertion, latest   Skew beyond the offsets
-   ==========  ======  ==================  ==========================
-   clk_core    slow    2.068 ns            0.336 ns over 4,977 sinks
-   clk_core    fast    0.923 ns            0.152 ns
-   clk_sample  slow    0.796 ns            0.139 ns over 710 sinks
-   clk_sample  fast    0.363 ns            0.065 ns
-   clk_ring    slow    0.542 ns            0.029 ns over 98 sinks
-   clk_ring    fast    0.239 ns            0.013 ns
-   ==========  ======  ==================  ==========================
+   ==========  ======  ==================  ==========================  ==========
+   Clock       Corner  Insertion, latest   Skew beyond the offsets     E7 skew
+   ==========  ======  ==================  ==========================  ==========
+   clk_core    slow    2.086 ns            0.474 ns over 4,977 sinks   0.336 ns
+   clk_core    fast    0.923 ns            0.205 ns                    0.152 ns
+   clk_sample  slow    0.726 ns            0.137 ns over 710 sinks     0.139 ns
+   clk_sample  fast    0.324 ns            0.066 ns                    0.065 ns
+   clk_ring    slow    0.592 ns            0.040 ns over 98 sinks      0.029 ns
+   clk_ring    fast    0.267 ns            0.017 ns                    0.013 ns
+   ==========  ======  ==================  ==========================  ==========
 
 The limits are 2.7 ns of clk_core insertion delay and 0.6 ns of skew beyond
-the offsets. The hold buffers that the flow added cover 0.35% of the
-standard-cell area (162 cells, 2,645 um2), under the limit of 8%.
+the offsets. E7's clk_core insertion was 2.068 ns at slow and 0.923 ns at
+fast. The hold buffers that the flow added cover 0.47% of the
+standard-cell area (226 cells, 3,690 um2; E7 0.35%), under the limit of 8%.
 
 Port-register latency
 =====================
@@ -113,17 +117,17 @@ Port budgets count from the mean clock arrival at the port registers. The
 chip balances the clock of each neighbouring block to these arrivals, which
 are listed below for each corner.
 
-.. table:: Table 4. Mean clock arrival at the port registers, routed (E5)
+.. table:: Table 4. Mean clock arrival at the port registers, routed (E8)
 
-   ==================  ==========  =========  ==========  ==========
-   Interface           Clock       Registers  Slow        Fast
-   ==================  ==========  =========  ==========  ==========
-   east outputs        clk_core    24         1.806 ns    0.813 ns
-   east inputs         clk_core    11         1.812 ns    0.817 ns
-   sample inputs       clk_sample  640        0.782 ns    0.347 ns
-   ring inputs         clk_ring    37         0.521 ns    0.231 ns
-   ring outputs        clk_ring    9          0.524 ns    0.234 ns
-   ==================  ==========  =========  ==========  ==========
+   ==================  ==========  =========  ==========  ==========  ==================
+   Interface           Clock       Registers  Slow        Fast        E7 slow / fast
+   ==================  ==========  =========  ==========  ==========  ==================
+   east outputs        clk_core    24         1.766 ns    0.790 ns    1.806 / 0.813 ns
+   east inputs         clk_core    11         1.783 ns    0.799 ns    1.812 / 0.817 ns
+   sample inputs       clk_sample  640        0.711 ns    0.313 ns    0.782 / 0.347 ns
+   ring inputs         clk_ring    37         0.561 ns    0.256 ns    0.521 / 0.231 ns
+   ring outputs        clk_ring    9          0.565 ns    0.260 ns    0.524 / 0.234 ns
+   ==================  ==========  =========  ==========  ==========  ==================
 
 The east-port budgets of 5.417 ns outside and 2.67 ns inside the block count
 from these arrivals. The equalizer's clock must arrive at its registers with

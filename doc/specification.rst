@@ -1228,11 +1228,11 @@ The RTL is frozen at commit ``34fb035``. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded here.
 
 The figures below come from synthesis, placement, routing and the sign-off
-runs of the clean builds E5 (SIGNOFF PASS, without the density rules), E6
-(the same routed design with its fill) and E7 (the same routed design with
-TopMetal1 fill as well, SIGNOFF OPEN on the TopMetal2 density rule, which is
-the chip's), each from the run named beside it, as recorded in the design's
-run table. Setup after placement is read with ideal clocks.
+runs of the clean builds up to E8, the build of release 1.1 (SIGNOFF OPEN on
+the TopMetal2 density rule, which is the chip's), each from the run named
+beside it, as recorded in the design's run table. Release 1.1 adds a setup
+target of +0.25 ns in func at slow and bounds power at 2% above release
+1.0.1's (E7). Setup after placement is read with ideal clocks.
 
 .. table:: Table 17. Targets and results
 
@@ -1245,24 +1245,26 @@ run table. Setup after placement is read with ideal clocks.
                                                                               core 1,619.52 x 1,077.30 um,
                                                                               1.503:1
    Utilization at floorplan              53%                                  53.3% (R11), 54.3% (R13)
-   Setup WNS, slow, both modes           0 ns or more                         +0.045 ns routed (E7)
-   Hold WNS, slow and fast, both modes   0 ns or more                         +0.034 ns routed (E7)
-   clk_core insertion delay              at most 2.7 ns                       2.068 ns routed (E7)
-   Skew beyond offsets                   at most 0.6 ns                       0.336 ns routed (E7)
-   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -0.985 / -0.440 ns, worst sink
-                                                                              0.098 ns off (E7)
-   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.280 / +0.117 ns, worst sink
-                                                                              0.057 ns off (E7)
-   Hold buffers                          under 8% of standard-cell area       0.35% (E7)
-   Static IR drop, VDD / VSS             at most 3% each                      0.069% / 0.062%, chip's straps
-                                                                              200 um apart (E7)
+   Setup WNS, slow, both modes           0 ns or more; +0.25 ns in func       +0.406 ns routed (E8)
+                                         from release 1.1
+   Hold WNS, slow and fast, both modes   0 ns or more                         +0.031 ns routed (E8)
+   clk_core insertion delay              at most 2.7 ns                       2.086 ns routed (E8)
+   Skew beyond offsets                   at most 0.6 ns                       0.474 ns routed (E8)
+   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -1.003 / -0.447 ns, worst sink
+                                                                              0.086 ns off (E8)
+   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.256 / +0.104 ns, worst sink
+                                                                              0.059 ns off (E8)
+   Hold buffers                          under 8% of standard-cell area       0.47% (E8)
+   Static IR drop, VDD / VSS             at most 3% each                      0.072% / 0.072%, chip's straps
+                                                                              200 um apart (E8)
    Lowest channel rate                   at least 10,750 ksymbol/s            10,762 ksymbol/s (workload)
-   DRC, LVS                              clean                                clean but TM2.c, the chip's (E7)
-   Density with fill, Activ and          kit's rules, global and per window   met, 36.20 to 40.01% (E7)
+   DRC, LVS                              clean                                clean but TM2.c, the chip's (E8)
+   Density with fill, Activ and          kit's rules, global and per window   met, 36.10 to 40.25% (E8)
    Metal1 to Metal5
-   Density, TopMetal1                    25% to 70% global (kit's rule)       28.08% with fill (E7)
-   Density, TopMetal2                    25% global (kit's rule)              0%, the chip's layer (E7)
-   Setup with fill as grounded metal     0 ns or more                         +0.015 ns (E7)
+   Density, TopMetal1                    25% to 70% global (kit's rule)       28.09% with fill (E8)
+   Density, TopMetal2                    25% global (kit's rule)              0%, the chip's layer (E8)
+   Setup with fill as grounded metal     0 ns or more                         +0.247 ns (E8)
+   Power at the bench workload           at most 2% above E7 (49.84 mW)       50.61 mW, missed (E8)
    ====================================  ===================================  ===============================
 
 References

@@ -45,6 +45,8 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    G5    2026-12-21  global route  +0.163      0.000      -         0           -      788,612     setup_margin.rst (repair hook, margin 0.05)
    G6    2026-12-21  global route  +0.25       0.000      -         0           -      790,361     setup_margin.rst (repair hook, margin 0.30, kept)
    G7    2026-12-21  global route  -           -          -         -           -      -           setup_margin.rst (clock trunk, margin 0.30, stopped)
+   E8    2026-12-21  ECO           +0.406      0.000      +0.031    0           0      790,674     setup_margin.rst, release.rst, signoff.csv (release 1.1)
+   F7    2026-12-21  fill (E8)     +0.247      0.000      +0.031    -           1      -           release.rst (SIGNOFF OPEN, release FAIL, TM2.c)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in

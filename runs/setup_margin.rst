@@ -108,10 +108,11 @@ spread. The timing loop's east piece (``last_mid_reg`` and
 ``last_ontime_reg``, 80 registers) follows the C2 outputs that load it
 (11 fan-in registers, ``derotated_i``) and feeds the 20 ``t1_product``
 registers through the T1 multiplier; in E7 it stood at (1335, 513) um,
-beside the equalizer port, 800 um from ``t1_product``, and in G2 it lies at
-the fence's east edge. The correlator stays between the SRAM rows, beside
-the accumulator banks that it feeds and the C2 outputs that feed it.
-Counts come from ``scripts/register_neighbours.tcl``.
+beside the equalizer port, 800 um from ``t1_product``. The fence moves its
+fan-in, not the piece itself (section 6 gives E8's positions). The
+correlator stays between the SRAM rows, beside the accumulator banks that
+it feeds and the C2 outputs that feed it. Counts come from
+``scripts/register_neighbours.tcl``.
 
 The fence costs cells: the timing-driven round of global placement kept
 27,000 um2 more buffers than E7's (cell area 695,062 um2 against 668,019 um2
@@ -205,11 +206,14 @@ sign-off's extraction. G7 is G4 (with the trunk) at 0.30 ns.
    E7    no     0.05   +0.087      155         8.52        759,994      11          0
    G4    yes    0.05   +0.025      141         11.97       791,247      -           0
    G5    no     0.05   +0.163      16          0.61        788,612      3           0
-   G6    no     0.30   >= +0.25    0           0           790,361      3           0
+   G6    no     0.30   +0.374      0           0           790,361      3           0
    G7    yes    0.30   -           -           -           -            -           -
    ====  =====  =====  ==========  ==========  ==========  ===========  ==========  =======
 
-G7 was stopped in its setup repair, where the flow's own worst slack had
+G6's worst slack was read on E8's global-route database, which is built
+from G6's configuration (section 6); G6's own report, at the target of
++0.25 ns, found no end point below it. G7 was stopped in its setup repair,
+where the flow's own worst slack had
 stalled at +0.094 ns for 60 passes (G6's repair reached +0.147 ns before the
 chains came out and +0.251 ns after). G6 meets the target at global route. Its setup repair inserted 190 buffers
 and resized 401 cells, took out 43 buffers in chains and resized 14 more,
@@ -217,3 +221,225 @@ and its clock tree passes the project's checks there: insertion 2.299 ns,
 0.467 ns of skew beyond the schedule, SRAM clock pins 1.024 ns early and C2
 outputs 0.256 ns late at slow (worst misses 38 ps and 80 ps), and hold
 buffers 0.47% of the cell area.
+
+6 Release build (E8)
+====================
+
+E8 is the clean build of release 1.1, 2026-12-21: a fresh clone of
+``4ef19a4`` with an empty build folder, ``make signoff CORES=8
+SIGNOFF_FLAGS=--record`` (flow to the filled GDS in 117 minutes at eight
+threads, then sign-off and the project's checks). Its configuration is
+G6's: the fence of section 2, the global-route hook at 0.30 ns of section 5
+and the chain check of section 3, without the clock trunk.
+
+The synthesized netlist is E7's. E7's synthesis and floorplan were run
+again from its release commit in a second clone, and the two netlists
+``1_2_yosys.v`` were compared with their ``(* src = ... *)`` attributes,
+which hold the clone's path, and blank lines taken out::
+
+   sed -E 's/\(\* src = "[^"]*" \*\)//g' 1_2_yosys.v | grep -v '^\s*$' | sha256sum
+   a951be2de4236deb15aa739b00ae3ed7951bbce33dfc8b30756939dfa72c356e  (E7 and E8)
+
+The floorplan databases ``2_1_floorplan.odb`` are equal byte for byte, and
+after pin placement (``3_2_place_iop.odb``) the die area and all 324 pin
+shapes (name, direction, layer and rectangle, supply pins included) are the
+same in both. The outline, the pins and the SRAMs are therefore release
+1.0.1's.
+
+.. table:: Table 4. E7 and E8 by stage (func, slow)
+
+   ============  ==========  ==========  ==========  ==========  ==========  ==========
+   Stage         E7 WNS      E7 below    E7 short    E8 WNS      E8 below    E8 short
+                 (ns)        0.25        of 0.25     (ns)        0.25        of 0.25
+                                         (ns)                                (ns)
+   ============  ==========  ==========  ==========  ==========  ==========  ==========
+   Placement     +0.296      0           0           +0.351      0           0
+   Clock tree    +0.061      154         10.08       -0.063      63          5.01
+   Global route  +0.087      155         8.52        +0.374      0           0
+   Sign-off      +0.045      91          8.78        +0.406      0           0
+   ============  ==========  ==========  ==========  ==========  ==========  ==========
+
+The E8 figures come from ``scripts/setup_margin.tcl`` with targets of
++0.6 ns (placement, global route and sign-off, to read the worst slack) and
++0.25 ns (clock tree) on the stage databases, and ``make setup-margin``
+passed at +0.25 ns on the sign-off SPEF. After the clock tree, on placement
+parasitics and before the global-route repair, the worst end points are two
+correlator sums launched from the scheduled C2 output ``derotated_channel``
+and the timing loop's ``position_reg``; the hook's repair takes them above
+the target at global route.
+
+At sign-off no end point of func at slow is below +0.25 ns, against 91 end
+points and 8.78 ns in E7, and 21 end points are below +0.6 ns (1.311 ns in
+all: 15 in the timing loop, 4 in the carrier loop and 2 in the correlator).
+The worst path (sign-off's ``timing/func/slow_1p08V_125C/setup.rpt``) runs
+from ``u_carrier.derotated_channel[1]`` to ``u_correlator.p1_sum_b_i[9]``
+at +0.406 ns. Its launch clock carries three ``skew_buf`` cells of the C2
+offset (+0.31 ns), and the channel select it drives reaches its 332 loads
+through a buffer tree of ten levels (``place10250`` to ``place10238``,
+3.74 ns). No carrier frequency register is among the worst ten.
+
+Recurrence and the other units
+------------------------------
+
+.. table:: Table 5. The carrier recurrence, routed (E7 and E8)
+
+   ===========================  =============================  =============================
+   Figure                       E7                             E8
+   ===========================  =============================  =============================
+   Registers                    1,005                          1,005
+   Bounding box (um)            243 to 1382 by 285 to 917      467 to 994 by 282 to 815
+   Size (um)                    1,139 x 631                    527 x 533
+   Longest connection (um)      1,222 (``derotated_channel``   842 (``c3_error[2]`` to
+                                to ``c3_sum``)                 ``frequency_reg[15]``)
+   Colour in the picture        blue, in three pieces          blue, one square
+   ===========================  =============================  =============================
+
+``scripts/recurrence_span.tcl`` gives the box of the registers' cell centres
+and the longest Manhattan distance between a register and a register that it
+feeds. In E8 the longest connection runs across the square's diagonal, from
+the C3 error at its east edge to a frequency register at its west corner;
+it no longer sets the block's slack (the worst carrier end point,
+``c3_oldest[9]``, has +0.521 ns).
+
+.. figure:: ../doc/figures/hssync_layout_e7.png
+
+   E7, routed, cells coloured by unit (``scripts/layout_picture.py``, the
+   classes of this release). The carrier recurrence (blue) lies in three
+   pieces, the frequency history (light blue) in the north-west.
+
+.. figure:: ../doc/figures/hssync_layout.png
+
+   E8, routed, with the same classes. The recurrence is one square west of
+   the SRAM channel, the frequency history north-west of it.
+
+``scripts/register_neighbours.tcl`` on E8's routed database gives the other
+two units:
+
+* The timing loop's east piece (``last_mid_reg``, ``last_ontime_reg``, 80
+  registers) is still between the SRAM rows, at (1313, 416) um against
+  (1335, 513) um in E7. Its fan-in registers, the C2 outputs
+  ``derotated_i``, moved into the fence, to (947, 363) um, and its fan-out,
+  the 20 ``t1_product`` registers, lies in the timing loop at (232, 526) um,
+  1,080 um away (800 um in E7). The fence moved its neighbours, not the
+  piece, and no region was given to it. Its paths are not limiting
+  (``t1_product[18]`` has +0.543 ns, the tenth worst end point), but the
+  piece stays split from its unit; this is listed as open.
+* The correlator (1,491 registers) stays between the SRAM rows, the
+  centres of its register families at x = 1,000 to 1,452 um. Its fan-in is
+  the accumulator banks' results (108 registers, x = 1,016 to 1,337 um),
+  24 C2 outputs in the fence (x = 499 to 979 um), 5 timing loop registers
+  at the fence's east edge, 16 configuration registers and one status
+  register; its fan-out is the banks and SRAMs, 146 carrier seed, frequency
+  and tracking registers in the fence and 8 timing seeds. Both sides are
+  where its data flow puts them, and it was left unfenced. Its two sums
+  ``p1_sum_b_i[9]`` and ``[10]`` are the two worst end points of the block,
+  launched from the C2 outputs.
+
+Buffer chains
+-------------
+
+``scripts/buffer_chains.tcl`` after each stage of E8 (limit three):
+
+.. table:: Table 6. Series buffer chains of E8
+
+   ============  =========  =======  ================================================
+   Stage         Chains     Longest  Longest chain
+   ============  =========  =======  ================================================
+   Placement     6          2        ``place9700`` to ``fanout12435``, 274 um
+   Clock tree    17         2        the same
+   Global route  52         3        ``rebuffer12706`` to ``place5690``, 28 um
+   Routing       52         3        the same, 74 um of routed wire
+   ECO           61         3        the same; 24 ECO buffers (11 SRAM pins, 13 scan
+                                     ports) make nine more chains of two
+   ============  =========  =======  ================================================
+
+Clock
+-----
+
+E8's clk_core tree is built by the same clock-tree step and scripts as
+E7's: the register tree behind ``delaybuf_55_clk_core`` and the macro tree
+with the SRAMs and the 63 clock gates, split at the root. The trunk of
+section 4 was not kept, so the restructuring asked for is open. The figures
+below are the project's clock check (``scripts/check_clock_tree.tcl``) and
+``scripts/setup_margin.tcl`` on sign-off's SPEF, the picture's legend for
+the clock-tree cells and sign-off's power report.
+
+.. table:: Table 7. clk_core before and after (routed, slow unless stated)
+
+   =================================  ============================  ============================
+   Figure                             E7                            E8
+   =================================  ============================  ============================
+   Worst ten setup paths, shared      clock port only (0.095 ns),   0.511 to 0.867 ns, credit
+   clock path and credit              no credit                     0.049 to 0.083 ns
+   Worst ten, launch and capture      carrier frequency registers,  ungated registers of the
+                                      captured behind the context   correlator, timing loop and
+                                      gates                         carrier, both on the
+                                                                    register tree
+   Worst gated end point in the       ``frequency_reg[23]``,        ``frequency_reg[25]``,
+   carrier loop                       +0.045 ns, capture 0.268 ns   +0.766 ns, capture 0.219 ns
+                                      before launch                 before launch, port shared
+   Insertion, latest sink             2.068 ns (fast 0.923 ns)      2.086 ns (fast 0.923 ns)
+   Skew beyond the offsets            0.336 ns (fast 0.152 ns)      0.474 ns (fast 0.205 ns)
+   Offsets, worst sink off target     0.098 ns                      0.086 ns
+   Clock-tree cells                   2,163, 11.1% of the cell      2,230, 10.9% of the cell
+                                      area (about 84,400 um2)       area (about 86,200 um2)
+   Clock power                        17.91 mW                      18.47 mW
+   =================================  ============================  ============================
+
+The worst ten paths now share most of their clock path only because they
+run between ungated registers. A path into a gated register still shares
+only the clock port: the worst one into a carrier frequency register,
+launched from ``u_timing.t1_channel[1]``, is captured 0.219 ns before its
+launch and has +0.766 ns, which the placement, not the clock, gave it. The
+skew beyond the offsets grew from 0.336 to 0.474 ns at slow and stays
+within 0.6 ns, and the skew schedule is met within 0.086 ns at both
+corners (skew schedule, "Results").
+
+Power
+-----
+
+Power at the bench workload is 50.61 mW, 1.75 mW (3.6%) above E7's
+48.86 mW, against the bound of 2% (49.84 mW): the target is **missed**. The
+clock network takes 18.47 mW (E7 17.91 mW), so 0.56 mW of the rise is in
+the clock, from 67 more clock-tree cells and the longer wires to the moved
+registers. The rest follows the data path's added cells and wire: the cell
+area grew by 30,281 um2 (4.0%) and the wire by 142,931 um (8.2%), from the
+fence's timing-driven placement (27,000 um2 more buffers at placement) and
+the global-route repair at 0.30 ns (190 buffers inserted, 401 cells
+upsized). Internal power is 35.38 mW, switching 15.23 mW and leakage
+0.012 mW in E8; E7's split was not kept. No power recovery (downsizing off
+the critical paths) was run after the repairs, although E8 has 0.156 ns of
+slack above the target; it is the next step and is open.
+
+7 Targets and what is open
+==========================
+
+.. table:: Table 8. Release 1.1 targets on E8
+
+   ===============================================  =========================  ======
+   Target                                           E8                         State
+   ===============================================  =========================  ======
+   Setup in func at slow at least +0.25 ns          +0.406 ns, 0 below +0.25   met
+   Hold at slow and fast, both modes                +0.031 ns                  met
+   Insertion at most 2.7 ns                         2.086 ns                   met
+   Skew at most 0.6 ns beyond the schedule          0.474 ns                   met
+   Offsets within 150 ps                            0.086 ns                   met
+   Hold buffers under 8% of cell area               0.47%                      met
+   Static IR drop at most 3% per rail               0.072%                     met
+   DRC, LVS, antennas, densities                    TM2.c alone open           open
+   Timing with fill non-negative                    +0.247 ns, +0.031 ns       met
+   Scan shift, throughput, size                     pass                       met
+   Power at most 2% above E7                        +3.6% (50.61 mW)           missed
+   Common clock trunk (part 3 of the job)           not built                  open
+   ===============================================  =========================  ======
+
+Open, with their reasons:
+
+* Power is 1.6 points over its bound (above).
+* The clock trunk that would let gated captures share the register tree was
+  tried twice and made global route worse (section 4); gated captures still
+  share only the clock port.
+* The timing loop's east piece stays between the SRAM rows, 1,080 um from
+  the registers it feeds (section 6).
+* With the fill as grounded metal the worst setup slack at slow is
+  +0.247 ns, 3 ps below the target; sign-off's extraction holds no fill.
