@@ -1,6 +1,6 @@
-=================================
-Release runs (E6 and E7)
-=================================
+==================================
+Release runs (E6, E7 and E8)
+==================================
 
 Release 1.0 (E6)
 ================
@@ -398,3 +398,223 @@ numbering and was not reproduced. The slack with the chain disabled comes
 from cutting its arcs, not from a rebuilt design. The clock arrivals and the
 chain figures come from a timing run on the sign-off parasitics of the slow
 corner and are not sign-off results. Port paths were not timed in that run.
+
+Release 1.1 (E8)
+================
+
+E8 is the clean build of release 1.1, 2026-12-21: a fresh clone of the code
+commit ``4ef19a4`` with an empty build folder, ``make signoff CORES=8
+SIGNOFF_FLAGS=--record`` (flow to the filled GDS in 117 minutes, sign-off
+86 minutes, then the project's checks), followed on the same build by ``make
+release CORES=7``, ``make handoff`` and ``make check-views``. Sign-off
+1.6d. Its configuration adds the carrier recurrence's fence, the
+global-route repair hook and the buffer chain check to E7's (record "Setup
+margin of release 1.1", sections 2, 3, 5 and 6). The RTL is frozen at
+``34fb035`` and the synthesized netlist is E7's (same record, section 6).
+
+Recorded sign-off run::
+
+   PASS  slack        39 of 39 items passed, 528 s
+   PASS  lvs          10 of 10 items passed, 1602 s
+   PASS  power        5 of 5 items passed, 1958 s
+   PASS  ir           2 of 2 items passed, 2150 s
+   OPEN  drc          3 of 4 items passed, 4925 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (820.00, 550.54) in hssync [open: ...]
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN hssync (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check but ``drc`` passed, among them antenna, routing, equiv, bench
+(16 of 16), gatesim (22 of 22), mutants, coverage, crossings, clocks and
+constrained. The ``drc`` run of 82 minutes includes the kit's extra rules,
+which passed; the single extra-rule deck took 78 minutes on one thread.
+
+.. table:: Table 6. Sign-off figures of E7 and E8
+
+   ===========================  ==============  ==============
+   Figure                       E7              E8
+   ===========================  ==============  ==============
+   Setup slack (worst)          +0.045 ns       +0.406 ns
+   Hold slack (worst)           +0.034 ns       +0.031 ns
+   Power                        48.86 mW        50.61 mW
+   Clock power                  17.91 mW        18.47 mW
+   Cell area                    760,393 um2     790,674 um2
+   Placed cells                 42,454          45,127
+   Utilisation with the SRAMs   61.9%           63.6%
+   Wire length                  1,748,944 um    1,891,875 um
+   Vias                         298,082         315,475
+   Static IR drop, VDD          0.069%          0.072%
+                                (0.83 mV)       (0.86 mV)
+   Static IR drop, VSS          0.062%          0.072%
+                                (0.74 mV)       (0.86 mV)
+   Timed end points             35,383          35,385
+   Excepted end points          14,242          14,246
+   RTL bench time               52.7 s          51.8 s
+   ===========================  ==============  ==============
+
+Power exceeds E7's by 3.6%, against the bound of 2% (49.84 mW). The clock
+network takes 0.56 mW of the 1.75 mW, and the rest follows the added cells
+and wire: the fence's timing-driven placement kept more buffers (27,000 um2
+at placement), and the global-route repair at 0.30 ns inserted 190 buffers
+and upsized 401 cells (record "Setup margin of release 1.1", sections 2 and
+5). No power recovery was run after the repair; with 0.16 ns of slack above
+the target, downsizing off the critical paths is the way to win it back,
+and it is open.
+
+The project's own checks on E8 (``make signoff`` runs them after sign-off):
+
+.. table:: Table 7. Own checks on E8
+
+   ======================  ====================================================
+   Check                   Result
+   ======================  ====================================================
+   Floorplan               pass: 54.3% at the floorplan, 58.1% placed, 1.503:1,
+                           12 chains, pins and macros as required
+   Clock tree              pass: insertion 2.086 ns (slow), skew 0.474 ns
+                           beyond the offsets, offsets within 0.086 ns
+   Hold buffers            pass: 226 cells, 0.47% of the cell area
+   Setup margin            pass: no end point of func at slow below +0.25 ns
+   Four-state              pass: no unknown on the checked outputs
+   Scan shift              pass: 12 chains, 128 bits through each unchanged
+   Timing with fill        pass: setup +0.247 ns (func, slow), hold +0.031 ns
+                           (fast), +52.3 fF on the worst setup path
+   ======================  ====================================================
+
+With the fill extracted as grounded metal, which bounds the floating fill
+from above, the worst setup end point is ``u_carrier.c3_oldest[9]`` at
++0.247 ns, 3 ps below the release's target of +0.25 ns; sign-off's
+extraction holds no fill (integration notes, section 7.1). The target is
+met on sign-off's figure, and the bound is recorded here as a shortfall of
+the fill-aware figure.
+
+Release run (``make release CORES=7``, after the recorded run)::
+
+   FAIL  drc          3 of 4 items passed, 1895 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (820.00, 550.54) in hssync [open: ...]
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL hssync (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+
+The release run took 38 minutes and fails on TM2.c alone, as expected: a
+release allows nothing open, and TopMetal2 is the chip's layer. Its record
+check compared 17 figures with the row that the recorded run wrote to
+``runs/signoff.csv``, and every other check passed. Nothing else failed in
+either run; the miss of release 1.1 is the power bound above, which neither
+run judges.
+
+``make handoff`` then wrote the views of E8, and ``make check-views``
+passed on them: the LEF's size, 280 signal pins, supply pins on TopMetal1
+and obstructions, and at each corner the Liberty's 280 ports and 230
+figures within tolerance of the netlist's own timing (largest difference
+3.2 ps) and of sign-off (largest 0.147 ns at slow, on the
+``eq_sym_valid[0]`` output), and 554 port delays of each stand-alone SDC.
+The generated tables of the integration notes were written from
+E8. The LEF's outline and pins equal release 1.0.1's: the
+LEF of E8 was reduced to its SIZE and the rectangles of every PIN (name,
+direction, layer, corners in nm), and E7's database after pin placement,
+``3_2_place_iop.odb`` from the second clone of section 6 of the setup margin
+record, where the pins are fixed and which the release 1.0.1 LEF was
+written from after routing, to its die area and the same fields of every
+pin shape. The two lists of 324 lines, sorted, are equal (``diff`` exit 0;
+a list with one corner changed gives exit 1). E8's own database after pin
+placement and after the ECO gives the same list, so no pin moved in E8's
+flow either.
+
+Worst paths of E8
+-----------------
+
+The worst setup and hold path of each mode at the slow and fast corners of
+the recorded sign-off run of E8 are listed below.
+
+.. table:: Table 8. Worst paths of E8
+
+   =====  ======  ======  ==============================================  =====================================================  =========
+   Mode   Check   Corner  Start point                                     End point                                              Slack
+   =====  ======  ======  ==============================================  =====================================================  =========
+   func   setup   slow    ``u_carrier.derotated_channel[1]``              ``u_correlator.p1_sum_b_i[9]``                         +0.406 ns
+   func   setup   fast    port ``eq_corr_chan[0]``                        ``u_eq_port.in_channel[0]``                            +2.132 ns
+   shift  setup   slow    ``g_fifo[2].u_fifo.storage[94]`` (clk_sample)   ``u_farrow.f2_slope_q[12]``                            +2.559 ns
+   shift  setup   fast    ``g_fifo[2].u_fifo.storage[62]`` (clk_sample)   ``u_farrow.f2_slope_i[12]``                            +6.092 ns
+   both   hold    slow    ``u_correlator.slot[2].mid_history[17]``        ``u_correlator.slot[3].mid_history[37]`` (SCD)         +0.185 ns
+   both   hold    fast    ``u_carrier.g_channel[0].history_reg[22]``      ``u_carrier.g_channel[3].history_reg[5]`` (SCD)        +0.031 ns
+   =====  ======  ======  ==============================================  =====================================================  =========
+
+All registers lie in ``u_engine0``. Each report line is cut to its
+increment, arrival time and pin, and left-out lines are marked ``...``.
+
+Setup, func, slow. The launch register is a C2 output, whose clock the skew
+schedule delays by three ``skew_buf`` cells. It drives the channel select of
+the correlator's first stage, 332 loads reached through a buffer tree of ten
+levels::
+
+   0.1429    1.8571 ^ clkbuf_leaf_117_clk_core_regs/X (sg13g2_buf_16)
+   0.1042    1.9613 ^ skew_buf_9/X (sg13g2_buf_2)
+   0.0987    2.0600 ^ skew_buf_19/X (sg13g2_buf_2)
+   0.1097    2.1697 ^ skew_buf_29/X (sg13g2_buf_2)
+   0.0002    2.1700 ^ u_engine0.u_carrier.derotated_channel[1]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+   0.3666    2.5365 ^ u_engine0.u_carrier.derotated_channel[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   0.0972    2.6337 v _36581_/Y (sg13g2_inv_2)
+   0.1121    2.7458 ^ _36594_/Y (sg13g2_nor2_2)
+   0.1901    2.9359 ^ place10250/X (sg13g2_buf_8)
+   0.4484    3.3844 ^ place10249/X (sg13g2_buf_2)
+   ...                 place10248 to place10239, 7 buffers driving 8 loads each
+   0.4656    6.4851 ^ place10238/X (sg13g2_buf_1)
+   0.2138    6.6989 v _44111_/Y (sg13g2_nand2_1)
+   ...                 12 cells of the sum
+   0.1732    9.0955 ^ _44191_/X (sg13g2_xor2_1)
+   0.0003    9.0958 ^ u_engine0.u_correlator.p1_sum_b_i[9]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+   8.3330    8.3330   clock clk_core (rise edge)
+   ...                 the same register tree to clkbuf_1_1_2_clk_core_regs, then 8 buffers
+   0.0014   10.0137 ^ u_engine0.u_correlator.p1_sum_b_i[9]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+  -0.2500    9.7637   clock uncertainty
+   0.0825    9.8462   clock reconvergence pessimism
+  -0.3446    9.5016   library setup time
+             0.4058   slack (MET)
+
+Launch and capture share the register tree down to
+``clkbuf_1_1_2_clk_core_regs`` (0.867 ns), which gives 0.083 ns of
+reconvergence credit. The 332-load select and the C2 offset limit it; the
+carrier loop's worst end point, ``c3_oldest[9]``, has +0.521 ns.
+
+Setup, func, fast. As in E6, the equalizer input budgeted 5.417 ns outside
+the block, then a hold delay cell and the input buffer::
+
+   5.4170    6.2516 v input external delay
+   0.2613    6.5146 v hold12487/X (sg13g2_dlygate4sd3_1)
+   0.0601    6.5747 v input419/X (sg13g2_buf_1)
+   0.0010    6.5757 v u_engine0.u_eq_port.in_channel[0]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+   0.0009    9.0926 ^ u_engine0.u_eq_port.in_channel[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+  -0.2500    8.8426   clock uncertainty
+  -0.1346    8.7080   library setup time
+             2.1324   slack (MET)
+
+Setup, shift, slow. The FIFO read data under the crossing bound of one core
+period, through the read multiplexer and the slope adder's carry chain::
+
+   0.5823    0.5823 v u_engine0.g_fifo[2].u_fifo.storage[94]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+   ...                 21 cells
+   0.1782    5.3917 v _62623_/Y (sg13g2_a21oi_1)
+   0.0009    5.3926 v u_engine0.u_farrow.f2_slope_q[12]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+   8.3330    8.3330   max_delay
+  -0.3812    7.9518   library setup time
+             2.5592   slack (MET)
+
+Hold, both modes, fast. A scan hop with no cell between Q and SCD, from the
+frequency history of channel 0 to that of channel 3, each behind its own
+history clock gate; the capture branch arrives 0.171 ns after the launch::
+
+   0.0916    0.4751 ^ u_engine0.u_carrier.g_channel[0].u_gate_history.u_cell/GCLK (sg13g2_slgcp_1)
+   ...                 4 history_clk buffers
+   0.0022    0.7050 ^ u_engine0.u_carrier.g_channel[0].history_reg[22]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+   0.1316    0.8366 v u_engine0.u_carrier.g_channel[0].history_reg[22]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   0.0007    0.8373 v u_engine0.u_carrier.g_channel[3].history_reg[5]$_DFF_PN0_/SCD (sg13g2_sdfrbpq_1)
+   0.0981    0.6032 ^ u_engine0.u_carrier.g_channel[3].u_gate_history.u_cell/GCLK (sg13g2_slgcp_1)
+   ...                 4 history_clk buffers
+   0.0024    0.8756 ^ u_engine0.u_carrier.g_channel[3].history_reg[5]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+   0.0500    0.9256   clock uncertainty
+  -0.0230    0.9026   clock reconvergence pessimism
+  -0.0958    0.8068   library hold time
+             0.0305   slack (MET)
+
+Hold, both modes, slow. Again a scan hop, between the mid histories of
+correlator slots 2 and 3, whose capture branch carries two more delay
+buffers of the clock-tree step (+0.185 ns).

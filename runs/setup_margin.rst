@@ -199,16 +199,16 @@ sign-off's extraction. G7 is G4 (with the trunk) at 0.30 ns.
 
 .. table:: Table 3. Global route of G4 to G7 (func, slow)
 
-   ====  =====  =====  ==========  ==========  ==========  ===========  ==========  =======
-   Run   Trunk  Margin WNS (ns)    Below 0.25  Short of    Cell area    Longest     Over-
-                (ns)               (count)     0.25 (ns)   (um2)        chain       flow
-   ====  =====  =====  ==========  ==========  ==========  ===========  ==========  =======
-   E7    no     0.05   +0.087      155         8.52        759,994      11          0
-   G4    yes    0.05   +0.025      141         11.97       791,247      -           0
-   G5    no     0.05   +0.163      16          0.61        788,612      3           0
-   G6    no     0.30   +0.374      0           0           790,361      3           0
-   G7    yes    0.30   -           -           -           -            -           -
-   ====  =====  =====  ==========  ==========  ==========  ===========  ==========  =======
+   ====  =====  ======  ==========  ==========  ==========  ===========  ==========  =======
+   Run   Trunk  Margin  WNS (ns)    Below 0.25  Short of    Cell area    Longest     Over-
+                (ns)                (count)     0.25 (ns)   (um2)        chain       flow
+   ====  =====  ======  ==========  ==========  ==========  ===========  ==========  =======
+   E7    no     0.05    +0.087      155         8.52        759,994      11          0
+   G4    yes    0.05    +0.025      141         11.97       791,247      -           0
+   G5    no     0.05    +0.163      16          0.61        788,612      3           0
+   G6    no     0.30    +0.374      0           0           790,361      3           0
+   G7    yes    0.30    -           -           -           -            -           -
+   ====  =====  ======  ==========  ==========  ==========  ===========  ==========  =======
 
 G6's worst slack was read on E8's global-route database, which is built
 from G6's configuration (section 6); G6's own report, at the target of

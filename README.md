@@ -61,7 +61,13 @@ chip's TopMetal2 straps and fill must cover 25% to 70% of the block's
 outline (integration notes, section 7.1). The release run (`make release`,
 `signoff run --release`) gave **SIGNOFF FAIL** on TM2.c alone, since a
 release allows nothing open. `make handoff` wrote the views of E8, and `make
-check-views` passes on them: the LEF's size, 280 signal pins, supply pins on TopMetal1 and obstructions, and at each corner the Liberty's 280 ports and 230 figures within tolerance of the netlist's own timing and of sign-off, and 554 port delays of each stand-alone SDC. The LEF's outline and its 324 pin shapes equal release 1.0.1's (`runs/release.rst`). The project's own checks passed on E8.
+check-views` passes on them: the LEF's size, 280 signal pins, supply pins on
+TopMetal1 and obstructions, and at each corner the Liberty's 280 ports and
+230 figures within tolerance of the netlist's own timing and of sign-off,
+and 554 port delays of each stand-alone SDC. The LEF's outline and its 324
+pin shapes equal release 1.0.1's (`runs/release.rst`). The project's own
+checks passed on E8. The tag is on the commit that records these runs, which
+changes only documents and records after `4ef19a4`.
 
 Release 1.1 moves the setup margin in func at slow from +0.045 ns (E7) to
 +0.406 ns, with no end point below +0.25 ns (91 in E7, 8.78 ns short in
