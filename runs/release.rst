@@ -543,8 +543,8 @@ increment, arrival time and pin, and left-out lines are marked ``...``.
 
 Setup, func, slow. The launch register is a C2 output, whose clock the skew
 schedule delays by three ``skew_buf`` cells. It drives the channel select of
-the correlator's first stage, 332 loads reached through a buffer tree of ten
-levels::
+the correlator's first stage (``_36594_/Y``), 336 gate inputs reached through
+a tree of 58 buffers, ten of them on this path::
 
    0.1429    1.8571 ^ clkbuf_leaf_117_clk_core_regs/X (sg13g2_buf_16)
    0.1042    1.9613 ^ skew_buf_9/X (sg13g2_buf_2)
@@ -572,7 +572,7 @@ levels::
 
 Launch and capture share the register tree down to
 ``clkbuf_1_1_2_clk_core_regs`` (0.867 ns), which gives 0.083 ns of
-reconvergence credit. The 332-load select and the C2 offset limit it; the
+reconvergence credit. The 336-input select and the C2 offset limit it; the
 carrier loop's worst end point, ``c3_oldest[9]``, has +0.521 ns.
 
 Setup, func, fast. As in E6, the equalizer input budgeted 5.417 ns outside

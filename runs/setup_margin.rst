@@ -274,9 +274,9 @@ all: 15 in the timing loop, 4 in the carrier loop and 2 in the correlator).
 The worst path (sign-off's ``timing/func/slow_1p08V_125C/setup.rpt``) runs
 from ``u_carrier.derotated_channel[1]`` to ``u_correlator.p1_sum_b_i[9]``
 at +0.406 ns. Its launch clock carries three ``skew_buf`` cells of the C2
-offset (+0.31 ns), and the channel select it drives reaches its 332 loads
-through a buffer tree of ten levels (``place10250`` to ``place10238``,
-3.74 ns). No carrier frequency register is among the worst ten.
+offset (+0.31 ns), and the channel select that it drives (``_36594_/Y``)
+reaches 336 gate inputs through a tree of 58 buffers, ten of them on this
+path (``place10250`` to ``place10238``, 3.74 ns). No carrier frequency register is among the worst ten.
 
 Recurrence and the other units
 ------------------------------
@@ -320,10 +320,11 @@ two units:
   (1335, 513) um in E7. Its fan-in registers, the C2 outputs
   ``derotated_i``, moved into the fence, to (947, 363) um, and its fan-out,
   the 20 ``t1_product`` registers, lies in the timing loop at (232, 526) um,
-  1,080 um away (800 um in E7). The fence moved its neighbours, not the
-  piece, and no region was given to it. Its paths are not limiting
-  (``t1_product[18]`` has +0.543 ns, the tenth worst end point), but the
-  piece stays split from its unit; this is listed as open.
+  1,080 um further west (785 um in E7). The fence moved its neighbours, not
+  the piece, and no region was given to it. The registers it feeds are not
+  limiting (the worst, ``t1_product[18]``, has +0.543 ns, launched from
+  ``derotated_channel[0]``), but the piece stays split from its unit; this
+  is listed as open.
 * The correlator (1,491 registers) stays between the SRAM rows, the
   centres of its register families at x = 1,000 to 1,452 um. Its fan-in is
   the accumulator banks' results (108 registers, x = 1,016 to 1,337 um),

@@ -125,8 +125,8 @@ margin"). Release 1.1 treats them as follows (`runs/setup_margin.rst`):
   ungated registers and share 0.51 to 0.87 ns of clock path.
 
 E8's worst path is limited by the scheduled +0.31 ns of the C2 output that
-launches it and by a ten-level buffer tree on the 332-load channel select
-(3.74 ns), not by the carrier loop, whose worst end point has +0.521 ns.
+launches it and by the buffer tree of the channel select that it drives
+(336 gate inputs, ten buffers and 3.74 ns on this path), not by the carrier loop, whose worst end point has +0.521 ns.
 
 ## Tools
 
@@ -195,7 +195,7 @@ Open:
   G7) and was not kept, and the gated branches are still balanced in whole
   `sg13g2_buf_16` stages.
 - The timing loop's east piece (80 registers) stays between the SRAM rows,
-  1,080 um from the `t1_product` registers it feeds; its paths have
+  1,080 um east of the `t1_product` registers it feeds, which have
   +0.543 ns and more.
 - With the fill extracted as grounded metal, setup at slow is +0.247 ns,
   3 ps below the target; sign-off's extraction reads the database, which
