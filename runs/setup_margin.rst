@@ -431,7 +431,7 @@ slack above the target; it is the next step and is open.
    Timing with fill non-negative                    +0.247 ns, +0.031 ns       met
    Scan shift, throughput, size                     pass                       met
    Power at most 2% above E7                        +3.6% (50.61 mW)           missed
-   Common clock trunk (part 3 of the job)           not built                  open
+   Common clock trunk for launch and capture        not built                  open
    ===============================================  =========================  ======
 
 Open, with their reasons:
