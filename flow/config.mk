@@ -106,15 +106,24 @@ export TNS_END_PERCENT        = 100
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 binds the tree, at its leaves and its root.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The Liberty fanout limit of 8 binds the tree, at its leaves and its root
+# (clusters of eight sinks, a buffer every 100 um). The tree is built of
+# buf_4 and buf_8 under a buf_16 root: the builder's own choice, a buf_16
+# at every level, drove eight sinks from each leaf buffer and took 18.5 mW
+# of E8's 50.6 mW. Without the insertion-delay split (-no_insertion_delay)
+# the builder makes one tree of the free registers, the clock gates and the
+# SRAMs; flow/clock_trunk.tcl then balances each gate's branch on that
+# trunk, and the skew schedule moves the SRAMs up it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                  -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+                  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 -no_insertion_delay
 
 # Timing is repaired in the hook, after the skew schedule and once the
 # constraints have been read against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HSSYNC_FLOW)/cts.tcl
 export HSSYNC_SKEW_SCHEDULE   = $(HSSYNC_FLOW)/skew_schedule.tcl
+export HSSYNC_CLOCK_TRUNK     = $(HSSYNC_FLOW)/clock_trunk.tcl
 export HSSYNC_FLOW_SDC        = $(HSSYNC_FLOW)/hssync_flow.sdc
 
 # ----------------------------------------------------------------------------

@@ -132,13 +132,15 @@ proc rebuffer_chains {length} {
     return $names
 }
 
-# Nets above a net in the tree, nearest first, through buffers, inverters
-# and clock gates.
+# Nets above a net in the tree, nearest first, through buffers and
+# inverters. The walk stops below a clock gate, so that no branch is moved
+# past the gate that enables it.
 proc tree_ancestors {net} {
     set found {}
     while {1} {
         set driver [driver_iterm $net]
         if {$driver eq ""} break
+        if {[string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]} break
         set inputs {}
         foreach iterm [[$driver getInst] getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -204,6 +206,12 @@ puts "Clock gates given a clock buffer: $gate_buffers"
 refresh_timing
 
 # ----------------------------------------------------------------------------
+# Clock gates on the common trunk
+# ----------------------------------------------------------------------------
+
+source $::env(HSSYNC_CLOCK_TRUNK)
+
+# ----------------------------------------------------------------------------
 # Skew schedule
 # ----------------------------------------------------------------------------
 
@@ -242,6 +250,7 @@ foreach {group kind pattern slow fast} $::skew_groups {
     # lowest whose own arrival leaves room for the tap buffer.
     set margin 0.15
     set moved 0
+    set tap_of {}
     dict for {leaf iterms} $leaves {
         if {[dict get $start $leaf slow] <= [dict get $targets slow] + $::skew_tolerance / 2} continue
         set want [expr {[dict get $base slow] + [dict get $targets slow] - $margin}]
@@ -261,11 +270,38 @@ foreach {group kind pattern slow fast} $::skew_groups {
         } else {
             set xy [centroid [list $driver]]
         }
-        add_clock_buffer $tap $iterms sg13g2_buf_8 $xy
+        dict set tap_of $leaf [add_clock_buffer $tap $iterms sg13g2_buf_8 $xy]
         prune_branch $old
         incr moved
     }
     if {$moved} { refresh_timing }
+
+    # The tap buffer and its wire can leave a moved branch late at both
+    # corners, where the stages below, which only add delay, cannot help.
+    # Such a branch climbs one net more, up to three times.
+    for {set climb 0} {$climb < 3 && [dict size $tap_of]} {incr climb} {
+        set climbed 0
+        dict for {leaf buffer} $tap_of {
+            lassign [offset_error [dict get $leaves $leaf] $targets $base] error offset
+            if {[dict get $offset slow] <= [dict get $targets slow] + 0.03} continue
+            if {[dict get $offset fast] <= [dict get $targets fast] + 0.03} continue
+            set input [$buffer findITerm A]
+            set path [tree_ancestors [$input getNet]]
+            if {![llength $path]} continue
+            lassign [lindex $path 0] net pin
+            set old [$input getNet]
+            $input disconnect
+            $input connect $net
+            set driver [driver_iterm $net]
+            if {$driver eq ""} { set driver $pin }
+            $buffer setLocation {*}[centroid [list $driver]]
+            prune_branch $old
+            incr climbed
+        }
+        if {!$climbed} break
+        refresh_timing
+        puts "Skew group $group: $climbed branches moved one net higher"
+    }
     dict for {leaf iterms} $leaves {
         lassign [offset_error $iterms $targets $base] error offset
         dict set errors $leaf $error

@@ -1,0 +1,220 @@
+# ============================================================================
+# clock_trunk.tcl                    Clock gates balanced on the common trunk
+# ============================================================================
+
+# The tree builder is run without its insertion-delay split, so it builds
+# one tree for the free registers, the clock gates and the SRAMs, and each
+# gate hangs from a leaf net of the trunk that the free registers use. A
+# gated branch then ends later than the free registers by the gate and its
+# own subtree. Each gate is moved up its own path of the trunk to the
+# deepest net from which its branch can still reach the free registers' mean
+# arrival, and is then delayed to it by buf_2 and buf_1 stages, so launch and
+# capture share the trunk down to that net. Sourced by flow/cts.tcl, whose
+# procedures it uses, before the skew schedule.
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+
+proc is_clock_gate {inst} {
+    return [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+}
+
+proc is_tree_cell {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match sg13g2_slgcp_* $name]}]
+}
+
+# Clock pins of the registers and macros below a net, through buffers,
+# inverters and clock gates.
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [load_iterms $net] {
+        set inst [$iterm getInst]
+        if {[is_tree_cell $inst]} {
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend sinks {*}[tree_sinks [$output getNet]]
+            }
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# The branch's offset from the free registers, less its target, per corner.
+proc branch_offsets {pins reference} {
+    set offsets {}
+    foreach corner {slow fast} {
+        dict set offsets $corner [expr {[mean_arrival $pins $corner] - [dict get $reference $corner]}]
+    }
+    return $offsets
+}
+
+proc branch_error {offsets} {
+    return [expr {max(abs([dict get $offsets slow]), abs([dict get $offsets fast]))}]
+}
+
+# Nets of the trunk above a gate's clock pin, its own net first, each with
+# the pin on it that leads down to the gate.
+proc trunk_path {clock} {
+    return [concat [list [list [$clock getNet] $clock]] [tree_ancestors [$clock getNet]]]
+}
+
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+
+set grouped {}
+foreach {group kind pattern slow fast} $::skew_groups {
+    foreach pin [skew_group_pins $kind $pattern] { dict set grouped [get_full_name $pin] 1 }
+}
+
+# A branch is a clock gate whose clock does not come through another gate,
+# measured at the registers below it that the schedule leaves free.
+set branches {}
+set gated {}
+foreach inst [$::skew_block getInsts] {
+    if {![is_clock_gate $inst]} continue
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] eq "NULL" || [[$clock getNet] getSigType] ne "CLOCK"} continue
+    set nested 0
+    foreach step [tree_ancestors [$clock getNet]] {
+        lassign $step net input
+        if {[is_clock_gate [$input getInst]]} { set nested 1 }
+    }
+    set driver [driver_iterm [$clock getNet]]
+    if {$driver ne "" && [is_clock_gate [$driver getInst]]} { set nested 1 }
+    if {$nested} continue
+    set pins {}
+    foreach pin [sta_pins [tree_sinks [[$inst findITerm GCLK] getNet]]] {
+        dict set gated [get_full_name $pin] 1
+        if {![dict exists $grouped [get_full_name $pin]]} { lappend pins $pin }
+    }
+    if {![llength $pins]} continue
+    lappend branches [$inst getName] $clock $pins
+}
+
+# The free registers: clk_core registers outside the schedule's groups with
+# no clock gate above them.
+set free_pins {}
+foreach pin [skew_group_pins register *] {
+    set name [get_full_name $pin]
+    if {![dict exists $grouped $name] && ![dict exists $gated $name]} { lappend free_pins $pin }
+}
+proc free_reference {} {
+    set reference {}
+    foreach corner {slow fast} {
+        dict set reference $corner [mean_arrival $::trunk_free_pins $corner]
+    }
+    return $reference
+}
+set ::trunk_free_pins $free_pins
+set reference [free_reference]
+puts [format "Clock trunk: %d gated branches, %d free registers at slow %.3f ns, fast %.3f ns" \
+    [expr {[llength $branches] / 3}] [llength $free_pins] [dict get $reference slow] [dict get $reference fast]]
+
+set start {}
+foreach {name clock pins} $branches {
+    dict set start $name [branch_offsets $pins $reference]
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# A late branch hangs from a buf_4 tap at the net of its trunk path whose
+# arrival leaves the branch just early, counting 0.10 ns for the tap buffer
+# and its wire, so that the stages below only add delay. The tap buffer
+# stands at the pin of that net that leads down to the gate. A branch still
+# late after a round climbs one net more, up to three times.
+set taps {}
+for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    foreach {name clock pins} $branches {
+        set offsets [branch_offsets $pins $reference]
+        if {[dict get $offsets slow] <= 0.0 && [dict get $offsets fast] <= 0.0} continue
+        if {[dict exists $taps $name]} {
+            # Climb one net from the tap's own.
+            set tap_buffer [dict get $taps $name]
+            set input [$tap_buffer findITerm A]
+            set path [tree_ancestors [$input getNet]]
+            if {![llength $path]} continue
+            lassign [lindex $path 0] net pin
+            set old [$input getNet]
+            $input disconnect
+            $input connect $net
+            $tap_buffer setLocation {*}[centroid [list $pin]]
+            prune_branch $old
+        } else {
+            set late [dict get $offsets slow]
+            set want [expr {[clock_arrival [lindex [sta_pins [list $clock]] 0] slow] - $late - 0.10}]
+            set choice ""
+            foreach step [lrange [trunk_path $clock] 1 end] {
+                lassign $step net pin
+                set choice $step
+                if {[clock_arrival [lindex [sta_pins [list $pin]] 0] slow] <= $want} break
+            }
+            if {$choice eq ""} { error "clock trunk: no net above $name" }
+            lassign $choice net pin
+            set old [$clock getNet]
+            dict set taps $name [add_clock_buffer $net [list $clock] sg13g2_buf_4 [centroid [list $pin]]]
+            prune_branch $old
+        }
+        incr moved
+    }
+    if {!$moved} break
+    refresh_timing
+    set reference [free_reference]
+    puts [format "Clock trunk tap round %d: %d branches moved, free registers at slow %.3f ns" \
+        $round $moved [dict get $reference slow]]
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Each branch takes one buffer ahead of its gate at a time, buf_2 stages
+# first and then buf_1, kept while it brings the branch nearer the free
+# registers at both corners.
+set errors {}
+foreach {name clock pins} $branches {
+    dict set errors $name [branch_error [branch_offsets $pins $reference]]
+}
+foreach cell {sg13g2_buf_2 sg13g2_buf_1} {
+    set active $branches
+    for {set stage 0} {$stage < 12 && [llength $active]} {incr stage} {
+        set trials {}
+        foreach {name clock pins} $active {
+            dict set trials $name [add_clock_buffer [$clock getNet] [list $clock] $cell [centroid [list $clock]]]
+        }
+        refresh_timing
+        set still {}
+        set dropped 0
+        foreach {name clock pins} $active {
+            set error [branch_error [branch_offsets $pins $reference]]
+            if {$error >= [dict get $errors $name]} {
+                drop_clock_buffer [dict get $trials $name]
+                incr dropped
+            } else {
+                dict set errors $name $error
+                lappend still $name $clock $pins
+            }
+        }
+        if {$dropped} { refresh_timing }
+        set active $still
+    }
+}
+
+set reference [free_reference]
+set worst 0.0
+foreach {name clock pins} $branches {
+    set offsets [branch_offsets $pins $reference]
+    set worst [expr {max($worst, [branch_error $offsets])}]
+    puts [format "Clock branch %-64s %4d sinks  slow %+.3f -> %+.3f  fast %+.3f -> %+.3f" \
+        $name [llength $pins] [dict get $start $name slow] [dict get $offsets slow] \
+        [dict get $start $name fast] [dict get $offsets fast]]
+}
+puts [format "Clock trunk: %d gated branches balanced, worst off the free registers %.3f ns" \
+    [expr {[llength $branches] / 3}] $worst]
