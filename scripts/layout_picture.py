@@ -99,7 +99,7 @@ def classify(ports, insts):
     physical = {name for name, inst in insts.items() if inst["master"].startswith("sg13g2_antenna")}
     owners = registers | gates | macros
 
-    # Clock tree: every driver back from a clock pin, and every load on those nets
+    # Clock tree: every driver back from a clock pin, every load on those nets
     clock_nets, clock_cells = set(), set(gates)
     pending = [net for name in owners for pin, _, net in insts[name]["pins"] if pin.endswith("CLK")]
     while pending:
@@ -111,8 +111,19 @@ def classify(ports, insts):
         if driver and driver not in owners and not insts[driver]["master"].startswith("sg13g2_tie"):
             clock_cells.add(driver)
             pending += [net for pin, direction, net in insts[driver]["pins"] if direction == "input"]
-    for net in clock_nets:
-        clock_cells |= {name for name, _ in loads[net] if name and name not in owners | physical}
+    # and, forward from those, every cell on a net that a clock cell drives,
+    # so that a branch left with only a dummy load is clock tree too
+    pending = list(clock_nets)
+    while pending:
+        net = pending.pop()
+        for name, _ in loads[net]:
+            if not name or name in owners | physical or name in clock_cells:
+                continue
+            clock_cells.add(name)
+            for _, direction, output in insts[name]["pins"]:
+                if direction == "output" and output not in clock_nets:
+                    clock_nets.add(output)
+                    pending.append(output)
 
     # One bit per register, clock gate, macro and output port, one for scan pins
     output_ports = [name for name, direction, _ in ports if direction == "output"]
