@@ -126,26 +126,60 @@ foreach {name clock pins} $branches {
 
 # A late branch hangs from a buf_4 tap at the net of its trunk path whose
 # arrival leaves the branch just early, counting 0.10 ns for the tap buffer
-# and its wire, so that the stages below only add delay. The tap buffer
+# and its wire, so that the stages below only add delay. A net that holds
+# the fanout limit of 8 already shares the nearest of its taps that has
+# room, or passes the tap on to the next net up with room. The tap buffer
 # stands at the pin of that net that leads down to the gate. A branch still
 # late after a round climbs one net more, up to three times.
-set taps {}
+set hung {}
+set ::trunk_taps {}
+proc trunk_tap {net clock pin} {
+    set buffer [add_clock_buffer $net [list $clock] sg13g2_buf_4 [centroid [list $pin]]]
+    dict set ::trunk_taps [$buffer getName] 1
+    return $buffer
+}
+# The trunk's tap buffer on a full net whose own net has room and lies
+# nearest the gate, or none.
+proc shared_tap {net clock} {
+    lassign [$clock getAvgXY] found x y
+    set best ""
+    set best_distance 1e18
+    foreach iterm [load_iterms $net] {
+        set inst [$iterm getInst]
+        if {![dict exists $::trunk_taps [$inst getName]]} continue
+        set output [[$inst getFirstOutput] getNet]
+        if {![has_room $output]} continue
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$distance < $best_distance} {
+            set best $output
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+# The first net above a net with room for one more load.
+proc room_above {net} {
+    foreach step [tree_ancestors $net] {
+        if {[has_room [lindex $step 0]]} { return $step }
+    }
+    return ""
+}
+
 for {set round 0} {$round < 4} {incr round} {
     set moved 0
     foreach {name clock pins} $branches {
         set offsets [branch_offsets $pins $reference]
         if {[dict get $offsets slow] <= 0.0 && [dict get $offsets fast] <= 0.0} continue
-        if {[dict exists $taps $name]} {
-            # Climb one net from the tap's own.
-            set tap_buffer [dict get $taps $name]
-            set input [$tap_buffer findITerm A]
-            set path [tree_ancestors [$input getNet]]
-            if {![llength $path]} continue
-            lassign [lindex $path 0] net pin
-            set old [$input getNet]
-            $input disconnect
-            $input connect $net
-            $tap_buffer setLocation {*}[centroid [list $pin]]
+        set old [$clock getNet]
+        if {[dict exists $hung $name]} {
+            # Climb: an own tap on the first net with room above the tap
+            # the gate hangs from, shared or not.
+            set above [[[[driver_iterm $old] getInst] findITerm A] getNet]
+            set step [room_above $above]
+            if {$step eq ""} continue
+            lassign $step net pin
+            trunk_tap $net $clock $pin
             prune_branch $old
         } else {
             set late [dict get $offsets slow]
@@ -158,9 +192,19 @@ for {set round 0} {$round < 4} {incr round} {
             }
             if {$choice eq ""} { error "clock trunk: no net above $name" }
             lassign $choice net pin
-            set old [$clock getNet]
-            dict set taps $name [add_clock_buffer $net [list $clock] sg13g2_buf_4 [centroid [list $pin]]]
+            if {[has_room $net]} {
+                trunk_tap $net $clock $pin
+            } elseif {[set shared [shared_tap $net $clock]] ne ""} {
+                $clock disconnect
+                $clock connect $shared
+            } else {
+                set step [room_above $net]
+                if {$step eq ""} { error "clock trunk: no net with room above $name" }
+                lassign $step net pin
+                trunk_tap $net $clock $pin
+            }
             prune_branch $old
+            dict set hung $name 1
         }
         incr moved
     }

@@ -89,9 +89,28 @@ proc drop_clock_buffer {inst} {
     return $from
 }
 
-# Removes the buffers that drove a branch that has been moved away.
+# Loads of a net other than the tree step's dummy loads, which only
+# balance a level's capacitance and drive nothing.
+proc real_loads {net} {
+    set loads {}
+    foreach iterm [load_iterms $net] {
+        if {![string match clkload* [[$iterm getInst] getName]]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+# Clock nets take at most the Liberty's fanout limit of loads, dummy loads
+# included; a tap goes to a net with room.
+set ::clock_fanout 8
+proc has_room {net} {
+    return [expr {[llength [load_iterms $net]] < $::clock_fanout}]
+}
+
+# Removes the buffers that drove a branch that has been moved away, with
+# the dummy loads of a net left with nothing else.
 proc prune_branch {net} {
-    while {![llength [load_iterms $net]]} {
+    while {![llength [real_loads $net]]} {
+        foreach iterm [load_iterms $net] { odb::dbInst_destroy [$iterm getInst] }
         set driver [driver_iterm $net]
         if {$driver eq ""} break
         set inst [$driver getInst]
@@ -257,6 +276,7 @@ foreach {group kind pattern slow fast} $::skew_groups {
         set tap ""
         foreach step [tree_ancestors [[lindex $iterms 0] getNet]] {
             lassign $step net input
+            if {![has_room $net]} continue
             if {[clock_arrival [lindex [sta_pins [list $input]] 0] slow] <= $want} {
                 set tap $net
                 break
@@ -286,9 +306,14 @@ foreach {group kind pattern slow fast} $::skew_groups {
             if {[dict get $offset slow] <= [dict get $targets slow] + 0.03} continue
             if {[dict get $offset fast] <= [dict get $targets fast] + 0.03} continue
             set input [$buffer findITerm A]
-            set path [tree_ancestors [$input getNet]]
-            if {![llength $path]} continue
-            lassign [lindex $path 0] net pin
+            set net ""
+            foreach step [tree_ancestors [$input getNet]] {
+                if {[has_room [lindex $step 0]]} {
+                    lassign $step net pin
+                    break
+                }
+            }
+            if {$net eq ""} continue
             set old [$input getNet]
             $input disconnect
             $input connect $net

@@ -237,6 +237,37 @@ if {!$gates} { give_up "no clock gate (sg13g2_slgcp_1) found" }
 verdict "clock gate fanout" [expr {$widest <= $gate_limit}] \
     [format "%d gates, widest drives %d (limit %d) %s" $gates $widest $gate_limit $widest_gate]
 
+# ----------------------------------------------------------------------------
+# Clock net fanout
+# ----------------------------------------------------------------------------
+
+# Every clock net drives at most the Liberty's fanout limit of 8 loads, as
+# sign-off's electrical check counts them: antenna diodes are capacitance,
+# not fanout. Taps that the tree scripts add can crowd a trunk net.
+set net_limit 8
+set clock_nets 0
+set over 0
+set widest 0
+set widest_net ""
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    incr clock_nets
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+        incr loads
+    }
+    if {$loads > $net_limit} { incr over }
+    if {$loads > $widest} {
+        set widest $loads
+        set widest_net [$net getName]
+    }
+}
+if {!$clock_nets} { give_up "no clock net found" }
+verdict "clock net fanout" [expr {$over == 0}] \
+    [format "%d clock nets, %d over the limit, widest drives %d (limit %d) %s" $clock_nets $over $widest $net_limit $widest_net]
+
 if {$failures} {
     puts "CLOCK TREE CHECK FAILED: $failed_items"
     exit 1
