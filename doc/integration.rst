@@ -56,6 +56,16 @@ changes the following:
 * The Liberty views, the netlist, the SPEF and the stand-alone SDC are new
   and must replace all of release 1.0.1's; their timing differs.
 
+A later clean build, E9 (code commit ``13c5159``), is not released and
+its views are not delivered: its sign-off fails on six clock-tree nets over
+the Liberty's fanout limit. It builds clk_core as one trunk for the free
+registers, the clock gates and the SRAMs with smaller clock buffers, and
+its power at the bench workload is 42.52 mW, of it 10.61 mW in the clock
+network. A release built from that tree would keep the outline, pins and
+SRAMs, and would move the clock arrivals at the east ports 52 to 59 ps
+earlier and at the sample inputs 56 ps later at slow (Huangshan-SYNC skew
+schedule, section 4, as it stands after E9).
+
 Each Liberty view is written by the flow's abstract step in a session of
 its own, from the routed database with the sign-off parasitics of its
 corner. The models carry no on-chip variation derate (section 4.4).

@@ -52,63 +52,89 @@ clk_sample and clk_ring trees have no offsets.
 Construction
 ============
 
-The tree is built by the clock-tree step with clusters of at most eight
-sinks. The schedule is then applied by ``flow/cts.tcl`` with the groups of
-``flow/skew_schedule.tcl``. A leaf net of a late group that arrives too late
-is moved to a higher tap of the tree, and a chain of clock buffers is then
-added ahead of each leaf net or SRAM clock pin, one buffer at a time, for as
-long as each buffer brings the branch nearer its targets at both corners.
-Setup and hold are repaired afterwards against the built tree. The hold
-buffers that the offsets call for at the fast corner stay under 8% of the
-standard-cell area.
+The clock-tree step builds one tree for each clock with clusters of at most
+eight sinks, ``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8`` above them and
+an ``sg13g2_buf_16`` at the root. For clk_core it is run without its
+insertion-delay split (``-no_insertion_delay``), so the free registers, the
+63 clock gates and the four SRAMs hang from one trunk, and the registers
+behind each gate from a subtree of their own below it.
+
+``flow/clock_trunk.tcl`` then balances the gated branches on that trunk.
+A gate's registers end later than the free registers by the gate and its
+subtree, so each gate is moved up its own path of the trunk to the deepest
+net from which its branch can still reach the free registers' mean arrival
+(through an ``sg13g2_buf_4`` tap), and ``sg13g2_buf_2`` and then
+``sg13g2_buf_1`` stages are added ahead of the gate, one at a time, for as
+long as each brings the branch nearer the free registers at both corners.
+A path between a free and a gated register thus shares the trunk down to
+the gate's tap, and the reconvergence credit of the shared part applies.
+
+The schedule is then applied by ``flow/cts.tcl`` with the groups of
+``flow/skew_schedule.tcl``. A leaf net or SRAM clock pin of a group that
+arrives too late is moved to a higher tap of the tree, one net higher again
+while it stays late at both corners, and a chain of clock buffers is then
+added ahead of it, one buffer at a time, for as long as each buffer brings
+the branch nearer its targets at both corners. No move passes a clock
+gate. Setup and hold are repaired afterwards against the built tree. The
+hold buffers that the offsets call for at the fast corner stay under 8% of
+the standard-cell area.
+
+Up to release 1.1 (E8) the tree was split at its root into a
+tree of the SRAMs and the clock gates and a tree of the free registers
+behind delay buffers, all of ``sg13g2_buf_16``, so that a path into a gated
+register shared only the clock port. The record "Setup margin of release
+1.1", section 7, gives the change and its figures.
 
 Results
 =======
 
 ``scripts/check_clock_tree.tcl`` measures each group against its target at
 its own corner, and the skew beyond the offsets, on the routed database with
-the sign-off tool's extracted parasitics. The results of release 1.1 (run
-E8) are listed below beside those of release 1.0.1 (run E7, whose routed
-design is E5's).
+the sign-off tool's extracted parasitics. The results of build E9, the
+clean build of the tree described above (code commit ``13c5159``), are
+listed below beside those of release 1.1 (run E8), whose hand-off carries
+this document as it stood for E8. E9 is not released: its sign-off fails
+on the fanout of six trunk nets that the clock gates' taps crowd (14, 11
+and four at 9 loads against the Liberty's limit of 8).
 
 .. table:: Table 2. Offsets, targets and results
 
    ==================  ======  ==========  ==========  ==========  ==========
    Group               Corner  Target      Routed      Routed      Worst sink
-                                           (E7)        (E8)        (E8)
+                                           (E8)        (E9)        (E9)
    ==================  ======  ==========  ==========  ==========  ==========
-   sram_clock          slow    -1.00 ns    -0.985 ns   -1.003 ns   -0.035 ns
-   sram_clock          fast    -0.52 ns    -0.440 ns   -0.447 ns   +0.086 ns
-   carrier_c2          slow    +0.25 ns    +0.280 ns   +0.256 ns   +0.059 ns
-   carrier_c2          fast    +0.13 ns    +0.117 ns   +0.104 ns   -0.050 ns
+   sram_clock          slow    -1.00 ns    -1.003 ns   -1.069 ns   -0.085 ns
+   sram_clock          fast    -0.52 ns    -0.447 ns   -0.452 ns   +0.079 ns
+   carrier_c2          slow    +0.25 ns    +0.256 ns   +0.240 ns   -0.037 ns
+   carrier_c2          fast    +0.13 ns    +0.104 ns   +0.099 ns   -0.040 ns
    ==================  ======  ==========  ==========  ==========  ==========
 
 Each result is the group's mean offset, and the last column is the worst
-single sink's distance from its target on E8's routed design, within the
-150 ps tolerance at both corners (E7: 0.098 ns at worst). E8 is the clean
-build of the code commit of release 1.1, with the same tree scripts as E7;
-its placement differs (the carrier recurrence is fenced), so the tree was
-built again.
+single sink's distance from its target on E9's routed design, within the
+150 ps tolerance at both corners (E8: 0.086 ns at worst, E7: 0.098 ns).
 
 The rest of the tree on the routed design is listed below.
 
-.. table:: Table 3. Insertion delay and skew, routed (E8)
+.. table:: Table 3. Insertion delay and skew, routed (E9)
 
    ==========  ======  ==================  ==========================  ==========
-   Clock       Corner  Insertion, latest   Skew beyond the offsets     E7 skew
+   Clock       Corner  Insertion, latest   Skew beyond the offsets     E8 skew
    ==========  ======  ==================  ==========================  ==========
-   clk_core    slow    2.086 ns            0.474 ns over 4,977 sinks   0.336 ns
-   clk_core    fast    0.923 ns            0.205 ns                    0.152 ns
-   clk_sample  slow    0.726 ns            0.137 ns over 710 sinks     0.139 ns
-   clk_sample  fast    0.324 ns            0.066 ns                    0.065 ns
-   clk_ring    slow    0.592 ns            0.040 ns over 98 sinks      0.029 ns
-   clk_ring    fast    0.267 ns            0.017 ns                    0.013 ns
+   clk_core    slow    2.015 ns            0.323 ns over 4,977 sinks   0.474 ns
+   clk_core    fast    0.847 ns            0.163 ns                    0.205 ns
+   clk_sample  slow    0.793 ns            0.196 ns over 710 sinks     0.137 ns
+   clk_sample  fast    0.329 ns            0.080 ns                    0.066 ns
+   clk_ring    slow    0.638 ns            0.067 ns over 98 sinks      0.040 ns
+   clk_ring    fast    0.270 ns            0.025 ns                    0.017 ns
    ==========  ======  ==================  ==========================  ==========
 
 The limits are 2.7 ns of clk_core insertion delay and 0.6 ns of skew beyond
-the offsets. E7's clk_core insertion was 2.068 ns at slow and 0.923 ns at
-fast. The hold buffers that the flow added cover 0.47% of the
-standard-cell area (226 cells, 3,690 um2; E7 0.35%), under the limit of 8%.
+the offsets. E8's clk_core insertion was 2.086 ns at slow and 0.923 ns at
+fast. The 63 gated branches ended within 53 ps of the free registers' mean
+arrival at the tree step (placement parasitics), against whole
+``sg13g2_buf_16`` stages before. The hold buffers that the flow added cover
+0.04% of the standard-cell area (20 cells, 327 um2; E8 0.47%), under the
+limit of 8%.
 
 Port-register latency
 =====================
@@ -117,17 +143,21 @@ Port budgets count from the mean clock arrival at the port registers. The
 chip balances the clock of each neighbouring block to these arrivals, which
 are listed below for each corner.
 
-.. table:: Table 4. Mean clock arrival at the port registers, routed (E8)
+.. table:: Table 4. Mean clock arrival at the port registers, routed (E9)
 
    ==================  ==========  =========  ==========  ==========  ==================
-   Interface           Clock       Registers  Slow        Fast        E7 slow / fast
+   Interface           Clock       Registers  Slow        Fast        E8 slow / fast
    ==================  ==========  =========  ==========  ==========  ==================
-   east outputs        clk_core    24         1.766 ns    0.790 ns    1.806 / 0.813 ns
-   east inputs         clk_core    11         1.783 ns    0.799 ns    1.812 / 0.817 ns
-   sample inputs       clk_sample  640        0.711 ns    0.313 ns    0.782 / 0.347 ns
-   ring inputs         clk_ring    37         0.561 ns    0.256 ns    0.521 / 0.231 ns
-   ring outputs        clk_ring    9          0.565 ns    0.260 ns    0.524 / 0.234 ns
+   east outputs        clk_core    24         1.714 ns    0.729 ns    1.766 / 0.790 ns
+   east inputs         clk_core    11         1.724 ns    0.731 ns    1.783 / 0.799 ns
+   sample inputs       clk_sample  640        0.767 ns    0.319 ns    0.711 / 0.313 ns
+   ring inputs         clk_ring    37         0.581 ns    0.249 ns    0.561 / 0.256 ns
+   ring outputs        clk_ring    9          0.577 ns    0.248 ns    0.565 / 0.260 ns
    ==================  ==========  =========  ==========  ==========  ==================
+
+The figures of release 1.1 are E8's; a release of the E9 tree would move
+the east ports 52 to 59 ps earlier at slow and the sample inputs 56 ps
+later, and the chip would balance the neighbours' clocks to those.
 
 The east-port budgets of 5.417 ns outside and 2.67 ns inside the block count
 from these arrivals. The equalizer's clock must arrive at its registers with

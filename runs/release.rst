@@ -1,6 +1,6 @@
-==================================
-Release runs (E6, E7 and E8)
-==================================
+==========================================
+Release runs (E6, E7, E8 and E9)
+==========================================
 
 Release 1.0 (E6)
 ================
@@ -618,3 +618,172 @@ history clock gate; the capture branch arrives 0.171 ns after the launch::
 Hold, both modes, slow. Again a scan hop, between the mid histories of
 correlator slots 2 and 3, whose capture branch carries two more delay
 buffers of the clock-tree step (+0.185 ns).
+
+Build E9 (not released)
+=======================
+
+E9 is a clean build of the code commit ``13c5159``, 2026-12-21, made as the
+release procedure asks: a fresh clone with an empty build folder, ``make
+signoff CORES=8 SIGNOFF_FLAGS=--record`` (flow to the filled GDS in 115
+minutes, sign-off 74 minutes, then the project's checks), followed on the
+same build by ``make release CORES=7``. Sign-off 1.6d. It adds to E8's
+configuration the clock tree of one trunk with buf_4 and buf_8 buffers and
+the clock gates balanced on it (record "Setup margin of release 1.1",
+sections 8 and 9). Its netlist, floorplan and placement are E8's. Release
+1.1 stays E8 (tag ``v1.1.0``): E9 fails sign-off on a check that E8
+passes, and is not released.
+
+Recorded sign-off run::
+
+   FAIL  electrical   13 of 19 items passed, 609 s
+           fail fanout/func/slow_1p08V_125C: 6 pins over; worst clkbuf_2_3_1_clk_core/X 14 (at most 8), clkbuf_1_0_2_clk_core/X 11 (at most 8)
+           ... the same six pins in func and shift at each of the three corners
+           note: antenna diodes count as capacitance, and not as fanout
+   PASS  power        5 of 5 items passed, 1210 s
+   PASS  ir           2 of 2 items passed, 1467 s
+   OPEN  drc          3 of 4 items passed, 4442 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (820.00, 550.54) in hssync [open: ...]
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL hssync (not signed off): 27 passed; failed: electrical; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, among them slack, antenna, routing, lvs, equiv,
+bench (16 of 16), gatesim (22 of 22), mutants, coverage, crossings, clocks
+and constrained; ``drc`` ran the kit's extra rules as well, which passed.
+The six outputs over the fanout limit are trunk nets of clk_core that the
+clock gates' taps crowd (record "Setup margin of release 1.1", section 9);
+their slew and capacitance are within the limits.
+
+.. table:: Table 9. Sign-off figures of E7, E8 and E9
+
+   ===========================  ==============  ==============  ==============
+   Figure                       E7              E8              E9
+   ===========================  ==============  ==============  ==============
+   Setup slack (worst)          +0.045 ns       +0.406 ns       +0.446 ns
+   Hold slack (worst)           +0.034 ns       +0.031 ns       +0.061 ns
+   Power                        48.86 mW        50.61 mW        42.52 mW
+   Clock power                  17.91 mW        18.47 mW        10.61 mW
+   Cell area                    760,393 um2     790,674 um2     759,580 um2
+   Placed cells                 42,454          45,127          45,012
+   Utilisation with the SRAMs   61.9%           63.6%           61.8%
+   Wire length                  1,748,944 um    1,891,875 um    1,874,643 um
+   Vias                         298,082         315,475         312,562
+   Static IR drop, VDD          0.069%          0.072%          0.069%
+                                (0.83 mV)       (0.86 mV)       (0.83 mV)
+   Static IR drop, VSS          0.062%          0.072%          0.065%
+                                (0.74 mV)       (0.86 mV)       (0.79 mV)
+   Timed end points             35,383          35,385          35,383
+   Excepted end points          14,242          14,246          14,242
+   RTL bench time               52.7 s          51.8 s          54 s
+   ===========================  ==============  ==============  ==============
+
+Power is 13.0% below E7's, within release 1.1's bound of 2% above it.
+
+.. table:: Table 10. Own checks on E9
+
+   ======================  ====================================================
+   Check                   Result
+   ======================  ====================================================
+   Floorplan               pass: 54.3% at the floorplan, 58.1% placed, 1.503:1,
+                           12 chains, pins and macros as required
+   Clock tree              pass: insertion 2.015 ns (slow), skew 0.323 ns
+                           beyond the offsets, offsets within 0.085 ns
+   Hold buffers            pass: 20 cells, 0.04% of the cell area
+   Setup margin            pass: no end point of func at slow below +0.25 ns
+   Four-state              pass: no unknown on the checked outputs
+   Scan shift              pass: 12 chains, 128 bits through each unchanged
+   Timing with fill        pass: setup +0.2775 ns (func, slow), hold +0.061 ns
+                           (fast), +35.0 fF on the worst setup path
+   ======================  ====================================================
+
+The clock check that ran in E9 had no item for the fanout of clock nets; the
+item added after it (``clock net fanout``, limit 8, antenna diodes left
+out) fails on E9's routed database with the same six nets::
+
+   FAIL  clock net fanout             1894 clock nets, 6 over the limit, widest drives 14 (limit 8) clknet_2_3_1_clk_core
+
+Release run (``make release CORES=7``, after the recorded run, 37 minutes)::
+
+   FAIL  electrical   13 of 19 items passed, 1383 s
+           fail fanout/func/slow_1p08V_125C: 6 pins over; worst clkbuf_2_3_1_clk_core/X 14 (at most 8), clkbuf_1_0_2_clk_core/X 11 (at most 8)
+           ... the same six pins in func and shift at each corner
+   FAIL  drc          3 of 4 items passed, 1613 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (820.00, 550.54) in hssync [open: ...]
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL hssync (not signed off): 28 passed; failed: drc, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The release run fails on TM2.c, as every release of the block does, and on
+the fanout of the six trunk nets, which is a miss of E9. Its record check
+compared 17 figures with the row that the recorded run wrote to
+``runs/signoff.csv``. Release 1.1 therefore stays E8.
+
+``make handoff HANDOFF_RUN=E9`` then wrote E9's views in the build folder,
+and ``make check-views`` passed on them (16 items): the LEF's size, 280
+signal pins, supply pins on TopMetal1 and obstructions, and at each corner
+the Liberty's 280 ports and 230 figures within tolerance of the netlist's
+own timing (largest difference 2.8 ps) and of sign-off (largest 0.148 ns
+at slow, on the ``eq_sym_valid[0]`` output), and 554 port delays of each
+stand-alone SDC. These views are not delivered, and the skew schedule in
+them is the document as it stood at ``13c5159``; the integration notes and
+the generated tables stay E8's. The LEF's outline and pins equal release
+1.0.1's and E8's: E9's LEF reduced to its SIZE and the rectangles of every
+PIN, in the way of the E8 comparison above, gives the same 324 sorted
+lines.
+
+Worst paths of E9
+-----------------
+
+.. table:: Table 11. Worst paths of E9
+
+   =====  ======  ======  ==============================================  =====================================================  =========
+   Mode   Check   Corner  Start point                                     End point                                              Slack
+   =====  ======  ======  ==============================================  =====================================================  =========
+   func   setup   slow    ``u_carrier.derotated_channel[1]``              ``u_correlator.p1_sum_b_i[10]``                        +0.446 ns
+   func   setup   fast    port ``eq_corr_valid[0]``                       ``u_eq_port.in_valid``                                 +2.130 ns
+   shift  setup   slow    ``g_fifo[2].u_fifo.storage[62]`` (clk_sample)   ``u_farrow.f2_slope_i[12]``                            +2.536 ns
+   shift  setup   fast    ``g_fifo[2].u_fifo.storage[62]`` (clk_sample)   ``u_farrow.f2_slope_i[12]``                            +6.051 ns
+   both   hold    slow    ``u_timing.g_channel[1].integral_reg[27]``      ``u_timing.integral[27]`` (SCD)                        +0.219 ns
+   both   hold    fast    ``u_timing.g_channel[1].integral_reg[27]``      ``u_timing.integral[27]`` (SCD)                        +0.061 ns
+   =====  ======  ======  ==============================================  =====================================================  =========
+
+All registers lie in ``u_engine0``. Setup, func, slow: E8's worst path, with
+the launch clock on the trunk and two ``skew_buf`` stages of the C2 offset,
+and the shared trunk down to ``clkbuf_1_1_2_clk_core``::
+
+   0.1548    0.2455 ^ clkbuf_0_clk_core/X (sg13g2_buf_16)
+   ...                 4 trunk buffers (sg13g2_buf_8)
+   0.1817    0.9889 ^ clkbuf_2_3_1_clk_core/X (sg13g2_buf_8)        14 loads, over the fanout limit
+   ...                 5 trunk buffers (sg13g2_buf_8)
+   0.1917    1.8668 ^ clkbuf_leaf_125_clk_core/X (sg13g2_buf_4)
+   0.1306    1.9974 ^ skew_buf_245/X (sg13g2_buf_2)
+   0.1122    2.1095 ^ skew_buf_255/X (sg13g2_buf_2)
+   0.3742    2.4840 ^ u_engine0.u_carrier.derotated_channel[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   ...                 the channel select and ten buffers, place10250 to place10238
+   0.3607    6.5325 ^ place10238/X (sg13g2_buf_2)
+   ...                 14 cells of the sum
+   0.0002    9.0468 ^ u_engine0.u_correlator.p1_sum_b_i[10]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+   8.3330    8.3330   clock clk_core (rise edge)
+   ...                 the same trunk to clkbuf_1_1_2_clk_core, then 8 buffers
+   0.0016    9.9971 ^ u_engine0.u_correlator.p1_sum_b_i[10]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+  -0.2500    9.7471   clock uncertainty
+   0.0634    9.8104   clock reconvergence pessimism
+  -0.3181    9.4923   library setup time
+             0.4455   slack (MET)
+
+Hold, both modes, fast: a scan hop with no cell between Q and SCD from a
+register behind the timing loop's update gate, whose tap sits on the trunk
+after ``clkbuf_1_0_2_clk_core``, to a free register of the same loop; the
+capture branch arrives 0.140 ns after the launch::
+
+   0.0689    0.2695 ^ clkbuf_1_0_2_clk_core/X (sg13g2_buf_8)
+   0.0726    0.3421 ^ skew_buf_55/X (sg13g2_buf_4)               the gate's tap
+   0.0982    0.4403 ^ u_engine0.u_timing.g_channel[1].u_gate_update.u_cell/GCLK (sg13g2_slgcp_1)
+   ...                 4 gated_clk buffers
+   0.0024    0.6675 ^ u_engine0.u_timing.g_channel[1].integral_reg[27]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+   0.1295    0.7970 v u_engine0.u_timing.g_channel[1].integral_reg[27]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   0.0005    0.7976 v u_engine0.u_timing.integral[27]$_DFF_PN0_/SCD (sg13g2_sdfrbpq_1)
+   ...                 the trunk to clkbuf_1_0_2_clk_core, then 8 buffers
+   0.0021    0.8073 ^ u_engine0.u_timing.integral[27]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+   0.0500    0.8573   clock uncertainty
+  -0.0284    0.8290   clock reconvergence pessimism
+  -0.0920    0.7369   library hold time
+             0.0606   slack (MET)

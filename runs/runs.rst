@@ -47,6 +47,14 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    G7    2026-12-21  global route  -           -          -         -           -      -           setup_margin.rst (clock trunk, margin 0.30, stopped)
    E8    2026-12-21  ECO           +0.406      0.000      +0.031    0           0      790,674     setup_margin.rst, release.rst, signoff.csv (release 1.1)
    F7    2026-12-21  fill (E8)     +0.247      0.000      +0.031    -           1      -           release.rst (SIGNOFF OPEN, release FAIL, TM2.c)
+   H1    2026-12-21  global route  +0.342      0.000      -         0           -      761,498     setup_margin.rst (buf_4/buf_8 clock tree, split kept)
+   H2    2026-12-21  global route  +0.339      0.000      -         0           -      764,719     setup_margin.rst (buf_8 clock tree, split kept)
+   H3    2026-12-21  global route  +0.334      0.000      -         0           -      759,207     setup_margin.rst (one clock trunk, gates balanced on it)
+   E9    2026-12-21  ECO           +0.446      0.000      +0.061    0           0      759,580     setup_margin.rst, release.rst, signoff.csv (clean build of 13c5159, not released: fanout)
+   F8    2026-12-21  fill (E9)     +0.278      0.000      +0.061    -           1      -           release.rst (SIGNOFF FAIL: electrical, TM2.c)
+   H4    2026-12-21  global route  +0.252      0.000      -         0           -      760,259     setup_margin.rst (taps held to 8 loads a net)
+   H5    2026-12-21  global route  +0.276      0.000      -         0           -      760,016     setup_margin.rst (taps shared on a full net)
+   H6    2026-12-21  global route  +0.334      0.000      -         0           -      -           setup_margin.rst (taps shared at every level, SRAM offset missed)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in

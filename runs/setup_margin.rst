@@ -1,6 +1,6 @@
-===============================================
-Setup margin of release 1.1 (G1 to G7, E8)
-===============================================
+=========================================================
+Setup margin of release 1.1 (G1 to G7, E8, H1 to H3, E9)
+=========================================================
 
 Release 1.0.1 (build E7) met setup in func at slow by +0.045 ns, and its
 release record traced the figure to a buffer chain from the global-route
@@ -307,7 +307,7 @@ it no longer sets the block's slack (the worst carrier end point,
    classes of this release). The carrier recurrence (blue) lies in three
    pieces, the frequency history (light blue) in the north-west.
 
-.. figure:: ../doc/figures/hssync_layout.png
+.. figure:: ../doc/figures/hssync_layout_e8.png
 
    E8, routed, with the same classes. The recurrence is one square west of
    the SRAM channel, the frequency history north-west of it.
@@ -412,8 +412,8 @@ upsized). Internal power is 35.38 mW, switching 15.23 mW and leakage
 the critical paths) was run after the repairs, although E8 has 0.156 ns of
 slack above the target; it is the next step and is open.
 
-7 Targets and what is open
-==========================
+7 Targets on E8
+===============
 
 .. table:: Table 8. Release 1.1 targets on E8
 
@@ -444,3 +444,301 @@ Open, with their reasons:
   the registers it feeds (section 6).
 * With the fill as grounded metal the worst setup slack at slow is
   +0.247 ns, 3 ps below the target; sign-off's extraction holds no fill.
+
+8 Clock trunk and clock power (H1 to H3)
+========================================
+
+E8 left two targets open: the clock trunk of section 4 and power, 3.6%
+above E7's. Sign-off's power table of E8 (``power/instances.tsv``) gives
+the cause of both in one place: 1,822 ``sg13g2_buf_16`` took 17.69 mW of
+the 50.61 mW, and all but 54 of them are clock-tree buffers, 412 of them
+leaf buffers driving eight register clock pins each (7.54 mW). The clock
+builder picks the largest buffer of the library for every level when it is
+given no list. The same builder puts every clock gate with the SRAMs,
+since a gate's clock pin is not a register clock, and splits the root into
+that tree and the register tree behind delay buffers; only its
+``-no_insertion_delay`` option keeps one tree.
+
+Runs H1 to H3 (2026-12-21) restart from E8's placement (``3_place.odb`` of
+the release build, synthesis, floorplan and placement unchanged) and were
+judged at global route against E8's figures there, by
+``scripts/setup_margin.tcl`` and the project's clock checks, with power
+estimated on the global-route database at the typical corner with E8's
+workload activity from sign-off (the pins of new clock buffers take
+propagated activity). That estimate reads 51.23 mW for E8 at global route,
+against sign-off's 50.61 mW on its extraction.
+
+* H1: leaf buffers ``sg13g2_buf_4``, tree buffers ``sg13g2_buf_4`` and
+  ``sg13g2_buf_8``, root ``sg13g2_buf_16``; the split kept.
+* H2: ``sg13g2_buf_8`` at the leaves and in the tree, root
+  ``sg13g2_buf_16``; the split kept.
+* H3: H1's buffers, one tree (``-no_insertion_delay``), and
+  ``flow/clock_trunk.tcl``: each of the 63 gates moved up its own trunk
+  path through an ``sg13g2_buf_4`` tap to the deepest net from which its
+  branch reaches the free registers' mean arrival, then balanced by
+  ``sg13g2_buf_2`` and ``sg13g2_buf_1`` stages. The SRAM taps of the
+  schedule climb one net more while late at both corners, and no move of
+  the schedule passes a clock gate.
+
+H3's tree step reports the gated branches 0.33 to 1.03 ns late before the
+taps (slow) and at most 53 ps from the free registers after the stages (the
+carrier's context branches from +1.02 to -0.03 ns), in three tap rounds.
+
+.. table:: Table 9. Global route of E8 and H1 to H3 (func, slow)
+
+   ====  ===========  ==========  ===========  ==========  ==========  ===========  ==========  =========  ==========
+   Run   Tree         WNS (ns)    Below 0.6    Insertion   Skew        SRAM worst   Hold        Cell area  Power
+                                  (count)      slow (ns)   beyond      miss (ns)    buffers     (um2)      estimate,
+                                                           (ns)                                            clock (mW)
+   ====  ===========  ==========  ===========  ==========  ==========  ===========  ==========  =========  ==========
+   E8    buf_16,      +0.374      165          2.299       0.467       0.038        226         790,361    51.23,
+         split                                                                                             18.6
+   H1    buf_4/8,     +0.342      207          2.529       0.486       0.100        113         761,498    43.48,
+         split                                                                                             11.0
+   H2    buf_8,       +0.339      149          2.455       0.334       0.088        87          764,719    45.14,
+         split                                                                                             12.7
+   H3    buf_4/8,     +0.334      186          2.253       0.303       0.131        20          759,207    43.12,
+         one trunk                                                                                         10.7
+   ====  ===========  ==========  ===========  ==========  ==========  ===========  ==========  =========  ==========
+
+None of the three has an end point below +0.25 ns at global route, and
+none has overflow. The smaller buffers cut the clock's estimated power from
+18.6 to 10.7 to 12.7 mW and the cell area by 26,000 to 29,000 um2, since
+the setup repair now needs fewer upsized cells. H3 keeps H1's power and
+shortens the tree (insertion 2.253 ns against 2.529 ns, skew 0.303 ns
+against 0.486 ns), because the gated branches no longer wait behind the
+SRAM tree and the register tree's delay buffers; its hold repair adds 20
+buffers instead of 226. Its SRAM offset misses its target by 0.131 ns at
+slow at global route (early; 0.150 ns allowed), the largest of the four
+runs: the placement estimate of the tree step put it 70 ps early, and the
+global-route parasitics slow the buffer trees of the registers more than
+the SRAMs' single tap wire.
+
+H3's worst ten setup paths at global route (``setup_margin.tcl`` at
++0.6 ns; launch and capture clock arrival, shared clock path and its
+credit)::
+
+   +0.3335  u_farrow.interp_i[7]/D                   1.9020 1.5557 1.7195 0.1638  shared to clkbuf_6_8_0_clk_core/X
+   +0.3624  u_timing.g_channel[0].control_pending_reg[0]/D  1.9048 1.6323 0.8727 0.0831  shared to clkbuf_1_0_2_clk_core/X
+   +0.3680  u_timing.g_channel[0].control_pending_reg[10]/D 1.9048 1.6286 0.8727 0.0831  shared to clkbuf_1_0_2_clk_core/X
+   ...
+   +0.3955  u_timing.g_channel[1].control_pending_reg[10]/D 1.9048 1.6581 0.8727 0.0831  shared to clkbuf_1_0_2_clk_core/X
+
+The timing loop's ``control_pending_reg`` registers are gated (the update
+gate of each channel) and launched by the free register ``t2_increment[1]``.
+In E8 at global route the same end points shared only the clock port
+(0.171 ns to ``clk_core``, no credit); in H3 they share 0.873 ns of trunk
+and get 0.083 ns of credit. H3 was kept: it builds the trunk that section 4
+could not, at H1's power, with the shortest tree and the fewest hold
+buffers, and the target still within reach (+0.334 ns at global route,
+against +0.374 ns for E8, whose sign-off read +0.406 ns).
+
+9 Clean build E9
+================
+
+E9 is a clean build of the code commit ``13c5159`` (H3's configuration
+and ``scripts/power_estimate.tcl``), made as the release procedure asks:
+a fresh clone with an empty build folder, ``make signoff CORES=8
+SIGNOFF_FLAGS=--record`` (flow to the filled GDS in 115 minutes at eight
+threads, then sign-off and the project's checks), then ``make release``.
+Its synthesized netlist equals E8's and E7's (SHA-256 ``a951be2d...`` with
+the source attributes taken out, as in section 6), and its floorplan and
+placement databases (``2_1_floorplan.odb``, ``3_3_place_gp.odb``,
+``3_4_place_resized.odb`` and ``3_place.odb``) equal E8's byte for byte, so
+H1 to H3 started from E9's own placement, and its global route gave H3's figures to the last digit
+(+0.3335 ns, 186 end points below +0.6 ns).
+
+Sign-off of E9 fails, on one check that E8 passed: ``electrical`` finds six
+clock-tree outputs over the Liberty's fanout limit of 8 in both modes at
+every corner. Sign-off's ``timing/func/slow_1p08V_125C/max_fanout.rpt``::
+
+   Pin                                   Limit Fanout  Slack
+   clkbuf_2_3_1_clk_core/X                   8     14     -6 (VIOLATED)
+   clkbuf_1_0_2_clk_core/X                   8     11     -3 (VIOLATED)
+   clkbuf_1_0_1_clk_core/X                   8      9        (VIOLATED)
+   clkbuf_2_1_1_clk_core/X                   8      9        (VIOLATED)
+   clkbuf_2_2_0_clk_core/X                   8      9        (VIOLATED)
+   clkbuf_2_3_0_clk_core/X                   8      9        (VIOLATED)
+
+(two data buffers listed there at 10 loads count two antenna diodes each,
+which sign-off counts as capacitance, not fanout). The cause is
+``flow/clock_trunk.tcl``: it hangs each gate's tap on the deepest trunk
+net that can reach the free registers' mean, without a bound on the loads
+of that net, and the gates of one region of the die all choose the same
+upper trunk nets (``clknet_2_3_1_clk_core`` took 12 taps beside its two
+tree buffers). Slew and capacitance stay within their limits on these nets.
+Neither the tree step's own report nor the project's clock check counted
+the loads of a trunk net, so the miss was first seen at sign-off; the clock
+check now does (section 10). The same script leaves five leaf buffers
+driving only the tree step's dummy load, where a gate moved off a leaf net
+with a dummy load on it and the pruning stopped at that load (five
+``sg13g2_buf_4`` and five dummy loads that drive nothing).
+
+.. table:: Table 10. E8 and E9 by stage (func, slow)
+
+   ============  ==========  ==========  ==========  ==========  ==========  ==========
+   Stage         E8 WNS      E8 below    E8 short    E9 WNS      E9 below    E9 short
+                 (ns)        0.25        of 0.25     (ns)        0.25        of 0.25
+                                         (ns)                                (ns)
+   ============  ==========  ==========  ==========  ==========  ==========  ==========
+   Placement     +0.351      0           0           +0.351      0           0
+   Clock tree    -0.063      63          5.01        +0.051      32          3.50
+   Global route  +0.374      0           0           +0.334      0           0
+   Sign-off      +0.406      0           0           +0.446      0           0
+   ============  ==========  ==========  ==========  ==========  ==========  ==========
+
+At sign-off 5 end points of func at slow are below +0.6 ns (0.391 ns in
+all), against 21 in E8. The worst path is E8's, from the C2 output
+``u_carrier.derotated_channel[1]`` through the 336-input channel select
+(ten buffers) to ``u_correlator.p1_sum_b_i[10]``, now at +0.4455 ns: the
+C2 offset is two ``skew_buf`` stages (0.24 ns), and launch and capture
+share the trunk to ``clkbuf_1_1_2_clk_core`` (0.665 ns, credit 0.063 ns).
+
+.. table:: Table 11. clk_core before and after (routed, slow unless stated)
+
+   =================================  ============================  ============================  ============================
+   Figure                             E7                            E8                            E9
+   =================================  ============================  ============================  ============================
+   Tree                               split at the root, buf_16     split at the root, buf_16     one trunk, buf_4 leaves,
+                                                                                                  buf_8 tree, buf_16 root
+   Worst ten setup paths, shared      clock port only (0.095 ns),   0.511 to 0.867 ns, credit     0.246 to 0.989 ns, credit
+   clock path and credit              no credit                     0.049 to 0.083 ns             0.023 to 0.094 ns
+   Worst ten, unshared clock path     all but the port              1.30 to 1.66 ns (launch)      1.12 to 1.86 ns (launch)
+   Gated end point, worst into a      ``frequency_reg[23]``,        ``frequency_reg[25]``,        ``frequency_reg[21]``,
+   carrier frequency register         +0.045 ns, port shared        +0.766 ns, port shared        +0.695 ns, trunk shared to
+                                                                                                  ``clkbuf_0_clk_core``
+                                                                                                  (0.246 ns)
+   Insertion, latest sink             2.068 ns (fast 0.923 ns)      2.086 ns (fast 0.923 ns)      2.015 ns (fast 0.847 ns)
+   Skew beyond the offsets            0.336 ns (fast 0.152 ns)      0.474 ns (fast 0.205 ns)      0.323 ns (fast 0.163 ns)
+   Offsets, worst sink off target     0.098 ns                      0.086 ns                      0.085 ns
+   Clock-tree cells, share of the     2,163, 11.1%                  2,230, 10.9%                  2,311, 7.7%
+   cell area                          (about 84,400 um2)            (about 86,200 um2)            (about 58,500 um2)
+   Hold buffers                       162 cells, 0.35%              226 cells, 0.47%              20 cells, 0.04%
+   Clock power                        17.91 mW                      18.47 mW                      10.61 mW
+   =================================  ============================  ============================  ============================
+
+The worst ten of E9 (``setup_margin.tcl`` at +0.7 ns on sign-off's SPEF)
+are the two correlator sums above, three ``t1_product`` and four
+``c3_oldest`` registers launched from the C2 outputs, which share the
+trunk only to the root buffer (0.246 ns) since the C2 outputs and their
+loads hang from different halves of the tree, and ``p1_ratio`` (0.989 ns
+shared). The carrier recurrence's own paths share more than in E8 but not
+most of their clock path: ``c3_error[0]`` to the gated
+``frequency_reg[3]`` (+0.929 ns) shares 0.246 ns, and ``phase_reg[14]`` to
+``c1_sine[7]`` 0.52 ns (credit 0.050 ns). The recurrence's square (x = 467
+to 994 um) straddles the tree's first split at the middle of the die, so
+a path that crosses it meets the other path at the root, and the context
+gates of the carrier loop tap the trunk at its first level, 0.52 ns from
+the port, to reach the free registers' arrival at all.
+
+Power at the bench workload is 42.52 mW (internal 28.33 mW, switching
+14.18 mW, leakage 0.011 mW), of it 10.61 mW in the clock network: 13.0%
+below E7's 48.86 mW and within the bound of 2% above it (49.84 mW), and
+16.0% below E8's 50.61 mW. The clock network gave 7.86 mW of the 8.09 mW
+that E9 saves against E8, and the cell area fell by 31,094 um2 to
+759,580 um2 (E7 760,393 um2).
+
+.. figure:: ../doc/figures/hssync_layout.png
+
+   E9, routed, with the same classes as E7's and E8's pictures. The
+   placement is E8's; the clock tree (brown) now takes 7.7% of the cell
+   area against 10.9%.
+
+The project's checks on E9 passed: floorplan, clock tree (offsets, insertion,
+skew and gate fanout as above), hold buffers (20 cells, 327 um2, 0.04%),
+setup margin (no end point below +0.25 ns), four-state, scan shift (12
+chains, 128 bits through each) and timing with the fill as grounded metal:
+setup +0.2775 ns at slow (``u_correlator.p1_sum_b_i[9]``, +35.0 fF on its
+path) and hold +0.061 ns at fast, both non-negative in both modes at every
+corner, and at or above +0.25 ns this time (E8: +0.247 ns).
+
+10 Clock net fanout (H4 to H6)
+==============================
+
+``scripts/check_clock_tree.tcl`` now has an item ``clock net fanout``: every
+net of the clock tree drives at most 8 loads, antenna diodes left out as
+sign-off leaves them. On E9's routed database it fails::
+
+   FAIL  clock net fanout             1894 clock nets, 6 over the limit, widest drives 14 (limit 8) clknet_2_3_1_clk_core
+
+Runs H4 to H6 (2026-12-21) restart from E9's placement at eight threads and
+change only the taps of ``flow/clock_trunk.tcl`` and the schedule's SRAM
+taps in ``flow/cts.tcl``, which now take a net only while it has fewer
+than 8 loads; a branch whose pruning leaves a leaf net with only a dummy
+load now removes the dummy load and the leaf buffer too.
+
+* H4: a full net passes the tap on to the next net up with room.
+* H5: a full net first shares the nearest of the trunk's taps on it whose
+  own net has room (the gate hangs from that tap's output), and only then
+  passes it up.
+* H6: as H5, and a tap passed up shares a tap at every level it climbs
+  through before it takes a net with room.
+
+.. table:: Table 12. Global route of E9 and H4 to H6 (func, slow)
+
+   ====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ==========
+   Run   WNS (ns)    Below 0.6    Insertion   Skew        SRAM worst   Widest      Hold       Power
+                     (count)      slow (ns)   beyond      miss (ns)    clock net   buffers    estimate
+                                              (ns)                     (loads)                (mW)
+   ====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ==========
+   E9    +0.334      186          2.253       0.303       0.131        14          20         43.12
+   H4    +0.252      192          2.257       0.322       0.130        8           57         43.36
+   H5    +0.276      196          2.274       0.344       0.126        8           39         43.36
+   H6    +0.334      222          2.226       0.314       0.210        8           -          42.85
+   ====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ==========
+
+No run has an end point below +0.25 ns at global route or any overflow.
+In H4 the timing loop's update gates, whose trunk nets were full, climbed to
+the net of the root buffer: their worst capture, ``control_pending_reg[16]``
+of channel 3, shares only 0.41 ns of clock path with its launch and has
++0.252 ns. H5 keeps more gates at their own level and reads +0.276 ns,
+with the same end point worst (0.42 ns shared). H6 brings the worst slack
+back to E9's (+0.334 ns, ``u_farrow.interp_i[7]``), but one SRAM's clock
+pin ends 0.210 ns early at slow, over the schedule's 150 ps tolerance, and
+the clock check fails on it; its tree step had put the SRAMs within 60 ps
+on placement parasitics, so the SRAM tap was not moved further than in
+H5, and the miss comes from the global-route parasitics of a longer tap
+wire. H5 was kept (commit ``d20c314``): every clock check passes at global
+route, no clock net drives more than 8 loads, and the target is met with
+26 ps to spare there (E9 gained 0.112 ns from global route to sign-off).
+It has not been built clean, routed or signed off.
+
+11 Targets and what is open
+===========================
+
+.. table:: Table 13. Release 1.1 targets on E9 (and E8, the release)
+
+   ===============================================  =========================  =========================  ======
+   Target                                           E9                         E8 (release 1.1)           E9
+   ===============================================  =========================  =========================  ======
+   Setup in func at slow at least +0.25 ns          +0.446 ns, 0 below +0.25   +0.406 ns, 0 below +0.25   met
+   Hold at slow and fast, both modes                +0.061 ns                  +0.031 ns                  met
+   Insertion at most 2.7 ns                         2.015 ns                   2.086 ns                   met
+   Skew at most 0.6 ns beyond the schedule          0.323 ns                   0.474 ns                   met
+   Offsets within 150 ps                            0.085 ns                   0.086 ns                   met
+   Hold buffers under 8% of cell area               0.04%                      0.47%                      met
+   Static IR drop at most 3% per rail               0.069%                     0.072%                     met
+   DRC, LVS, antennas, densities                    TM2.c alone open           TM2.c alone open           open
+   Electrical rules (sign-off)                      fanout of 6 clock nets     pass                       missed
+   Timing with fill non-negative                    +0.278 ns, +0.061 ns       +0.247 ns, +0.031 ns       met
+   Scan shift, throughput, size                     pass                       pass                       met
+   Power at most 2% above E7                        -13.0% (42.52 mW)          +3.6% (50.61 mW)           met
+   Common clock trunk for launch and capture        one trunk, gates balanced  not built                  built
+   Credit over most of the recurrence's clock path  0.25 to 0.52 ns shared     port only                  open
+   ===============================================  =========================  =========================  ======
+
+Open, with their reasons:
+
+* E9 misses sign-off's electrical check on the fanout of six trunk nets,
+  so release 1.1 stays E8, which misses the power bound and has no common
+  trunk. The fix (H5, ``d20c314``) is judged at global route only; a clean
+  build of it, its sign-off, release run and views are the next step.
+* The carrier recurrence shares 0.25 to 0.52 ns of its clock path between
+  launch and capture in E9 (section 9), not most of it: its square
+  straddles the tree's first split, and its context gates tap the trunk at
+  its first level.
+* The timing loop's east piece stays between the SRAM rows, 1,080 um from
+  the registers it feeds (section 6).
+* The SRAM offsets are built on placement parasitics, and their worst sink
+  ends 0.126 to 0.210 ns early at slow at global route in H3 to H6, against
+  0.085 ns routed in E9; the margin to the 150 ps tolerance is small.
