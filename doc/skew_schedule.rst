@@ -68,6 +68,10 @@ net from which its branch can still reach the free registers' mean arrival
 long as each brings the branch nearer the free registers at both corners.
 A path between a free and a gated register thus shares the trunk down to
 the gate's tap, and the reconvergence credit of the shared part applies.
+A tap takes a trunk net only while the net drives fewer than the Liberty's
+limit of 8 loads; a gate whose net is full hangs from the nearest tap on it
+with room, or else from the next net up with room. Build E9 was made
+before that bound (``d20c314``) and has six trunk nets over it.
 
 The schedule is then applied by ``flow/cts.tcl`` with the groups of
 ``flow/skew_schedule.tcl``. A leaf net or SRAM clock pin of a group that
