@@ -137,7 +137,7 @@ HANDOFF_WORK ?= build/handoff-work
 # The filled GDS, which sign-off judges with the kit's density rules.
 HANDOFF_GDS  ?= $(eco_results)/6_final_filled.gds
 HANDOFF_DOC  ?= doc/generated
-HANDOFF_RUN  ?= E8
+HANDOFF_RUN  ?= E10
 
 handoff_corners := slow typ fast
 handoff_modes   := func shift
@@ -178,7 +178,9 @@ handoff-views:
 	$(MAKE) -j 3 $(addprefix handoff-corner-,$(handoff_corners))
 	cp $(HANDOFF_WORK)/results/ihp-sg13g2/hssync/slow/hssync.lef $(HANDOFF)/hssync.lef
 	cp $(HANDOFF_GDS) $(HANDOFF)/hssync.gds
-	cp $(eco_results)/6_final.v $(HANDOFF)/hssync.v
+	NETLIST_DB=$(handoff_db) NETLIST_OUT=$(HANDOFF)/hssync.v \
+	    openroad -no_init -no_splash -exit scripts/write_handoff_netlist.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
 	cp doc/skew_schedule.rst $(HANDOFF)/
 	$(MAKE) handoff-tables
 	cd $(HANDOFF) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
@@ -241,7 +243,7 @@ check-views:
 # ----------------------------------------------------------------------------
 
 PICTURE_STAGE ?= 6_final
-PICTURE_RUN   ?= E8
+PICTURE_RUN   ?= E10
 
 picture: eco
 	mkdir -p build/pictures
