@@ -70,8 +70,7 @@ A path between a free and a gated register thus shares the trunk down to
 the gate's tap, and the reconvergence credit of the shared part applies.
 A tap takes a trunk net only while the net drives fewer than the Liberty's
 limit of 8 loads; a gate whose net is full hangs from the nearest tap on it
-with room, or else from the next net up with room. Build E9 was made
-before that bound (``d20c314``) and has six trunk nets over it.
+with room, or else from the next net up with room.
 
 The schedule is then applied by ``flow/cts.tcl`` with the groups of
 ``flow/skew_schedule.tcl``. A leaf net or SRAM clock pin of a group that
@@ -94,51 +93,48 @@ Results
 
 ``scripts/check_clock_tree.tcl`` measures each group against its target at
 its own corner, and the skew beyond the offsets, on the routed database with
-the sign-off tool's extracted parasitics. The results of build E9, the
-clean build of the tree described above (code commit ``13c5159``), are
-listed below beside those of release 1.1 (run E8), whose hand-off carries
-this document as it stood for E8. E9 is not released: its sign-off fails
-on the fanout of six trunk nets that the clock gates' taps crowd (14, 11
-and four at 9 loads against the Liberty's limit of 8).
+the sign-off tool's extracted parasitics. The results of release 1.1.1
+(run E10, code commit ``1f6d420``), the clean build of the tree described
+above, are listed below beside those of release 1.1 (run E8).
 
 .. table:: Table 2. Offsets, targets and results
 
    ==================  ======  ==========  ==========  ==========  ==========
    Group               Corner  Target      Routed      Routed      Worst sink
-                                           (E8)        (E9)        (E9)
+                                           (E8)        (E10)       (E10)
    ==================  ======  ==========  ==========  ==========  ==========
-   sram_clock          slow    -1.00 ns    -1.003 ns   -1.069 ns   -0.085 ns
-   sram_clock          fast    -0.52 ns    -0.447 ns   -0.452 ns   +0.079 ns
-   carrier_c2          slow    +0.25 ns    +0.256 ns   +0.240 ns   -0.037 ns
-   carrier_c2          fast    +0.13 ns    +0.104 ns   +0.099 ns   -0.040 ns
+   sram_clock          slow    -1.00 ns    -1.003 ns   -1.050 ns   -0.083 ns
+   sram_clock          fast    -0.52 ns    -0.447 ns   -0.446 ns   +0.099 ns
+   carrier_c2          slow    +0.25 ns    +0.256 ns   +0.238 ns   -0.039 ns
+   carrier_c2          fast    +0.13 ns    +0.104 ns   +0.098 ns   -0.041 ns
    ==================  ======  ==========  ==========  ==========  ==========
 
 Each result is the group's mean offset, and the last column is the worst
-single sink's distance from its target on E9's routed design, within the
+single sink's distance from its target on E10's routed design, within the
 150 ps tolerance at both corners (E8: 0.086 ns at worst, E7: 0.098 ns).
 
 The rest of the tree on the routed design is listed below.
 
-.. table:: Table 3. Insertion delay and skew, routed (E9)
+.. table:: Table 3. Insertion delay and skew, routed (E10)
 
    ==========  ======  ==================  ==========================  ==========
    Clock       Corner  Insertion, latest   Skew beyond the offsets     E8 skew
    ==========  ======  ==================  ==========================  ==========
-   clk_core    slow    2.015 ns            0.323 ns over 4,977 sinks   0.474 ns
-   clk_core    fast    0.847 ns            0.163 ns                    0.205 ns
-   clk_sample  slow    0.793 ns            0.196 ns over 710 sinks     0.137 ns
+   clk_core    slow    2.044 ns            0.323 ns over 4,977 sinks   0.474 ns
+   clk_core    fast    0.859 ns            0.179 ns                    0.205 ns
+   clk_sample  slow    0.794 ns            0.197 ns over 710 sinks     0.137 ns
    clk_sample  fast    0.329 ns            0.080 ns                    0.066 ns
-   clk_ring    slow    0.638 ns            0.067 ns over 98 sinks      0.040 ns
-   clk_ring    fast    0.270 ns            0.025 ns                    0.017 ns
+   clk_ring    slow    0.647 ns            0.081 ns over 98 sinks      0.040 ns
+   clk_ring    fast    0.274 ns            0.030 ns                    0.017 ns
    ==========  ======  ==================  ==========================  ==========
 
 The limits are 2.7 ns of clk_core insertion delay and 0.6 ns of skew beyond
 the offsets. E8's clk_core insertion was 2.086 ns at slow and 0.923 ns at
-fast. The 63 gated branches ended within 53 ps of the free registers' mean
+fast. The 63 gated branches ended within 49 ps of the free registers' mean
 arrival at the tree step (placement parasitics), against whole
-``sg13g2_buf_16`` stages before. The hold buffers that the flow added cover
-0.04% of the standard-cell area (20 cells, 327 um2; E8 0.47%), under the
-limit of 8%.
+``sg13g2_buf_16`` stages before, and no clock net drives more than 8
+loads (1,949 nets). The hold buffers that the flow added cover 0.08% of the
+standard-cell area (39 cells, 637 um2; E8 0.47%), under the limit of 8%.
 
 Port-register latency
 =====================
@@ -147,21 +143,22 @@ Port budgets count from the mean clock arrival at the port registers. The
 chip balances the clock of each neighbouring block to these arrivals, which
 are listed below for each corner.
 
-.. table:: Table 4. Mean clock arrival at the port registers, routed (E9)
+.. table:: Table 4. Mean clock arrival at the port registers, routed (E10)
 
    ==================  ==========  =========  ==========  ==========  ==================
    Interface           Clock       Registers  Slow        Fast        E8 slow / fast
    ==================  ==========  =========  ==========  ==========  ==================
-   east outputs        clk_core    24         1.714 ns    0.729 ns    1.766 / 0.790 ns
-   east inputs         clk_core    11         1.724 ns    0.731 ns    1.783 / 0.799 ns
-   sample inputs       clk_sample  640        0.767 ns    0.319 ns    0.711 / 0.313 ns
-   ring inputs         clk_ring    37         0.581 ns    0.249 ns    0.561 / 0.256 ns
-   ring outputs        clk_ring    9          0.577 ns    0.248 ns    0.565 / 0.260 ns
+   east outputs        clk_core    24         1.748 ns    0.742 ns    1.766 / 0.790 ns
+   east inputs         clk_core    11         1.755 ns    0.744 ns    1.783 / 0.799 ns
+   sample inputs       clk_sample  640        0.768 ns    0.319 ns    0.711 / 0.313 ns
+   ring inputs         clk_ring    37         0.580 ns    0.249 ns    0.561 / 0.256 ns
+   ring outputs        clk_ring    9          0.577 ns    0.249 ns    0.565 / 0.260 ns
    ==================  ==========  =========  ==========  ==========  ==================
 
-The figures of release 1.1 are E8's; a release of the E9 tree would move
-the east ports 52 to 59 ps earlier at slow and the sample inputs 56 ps
-later, and the chip would balance the neighbours' clocks to those.
+Against release 1.1 the east ports move 18 to 28 ps earlier at slow and 48
+to 55 ps earlier at fast, the sample inputs 57 ps later at slow, and the
+ring ports 12 to 19 ps later at slow; the chip balances the neighbours'
+clocks to the new figures.
 
 The east-port budgets of 5.417 ns outside and 2.67 ns inside the block count
 from these arrivals. The equalizer's clock must arrive at its registers with
