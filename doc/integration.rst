@@ -28,7 +28,7 @@ database, the stand-alone SDC and the sign-off report are generated into
    ``hssync_slow.lib``              timing model at 1.08 V, 125 C
    ``hssync_typ.lib``               timing model at 1.20 V, 25 C
    ``hssync_fast.lib``              timing model at 1.32 V, -40 C
-   ``hssync.v``                     final netlist
+   ``hssync.v``                     final netlist with the antenna diodes, without fillers and decaps
    ``hssync_<corner>.spef``         sign-off parasitics at slow_1p08V_125C, typ_1p20V_25C and
                                     fast_1p32V_m40C
    ``hssync_<mode>_<corner>.sdc``   stand-alone constraints for func and shift at each corner
@@ -37,34 +37,26 @@ database, the stand-alone SDC and the sign-off report are generated into
    ``SHA256SUMS``                   digests of the files above
    ===============================  ===================================================================
 
-Release 1.1 (run E8) replaces release 1.0.1 (run E7). For the chip, it
-changes the following:
+Release 1.1.1 (run E10) replaces release 1.1 (run E8) and release 1.0.1
+(run E7). For the chip, it changes the following:
 
-* The LEF's outline and pins are release 1.0.1's. The LEF of E8 and the
-  pins of E7's database after pin placement, where they are fixed, give the
-  same size and the same 324 pin shapes (name, direction, layer and
-  rectangle, supply pins included); the SRAMs keep their size and place.
-  The obstructions and the inside of the block changed.
-* The clock arrivals at the port registers moved by up to 71 ps (sample
-  inputs 0.711 ns at slow, 71 ps earlier; ring ports 40 ps later; east
-  ports 29 to 40 ps earlier), so the chip must balance the neighbours'
-  clocks to the new figures (Huangshan-SYNC skew schedule, section 4).
-  The port budgets are unchanged.
-* Power at the bench workload is 50.61 mW (E7 48.86 mW), of it 18.47 mW in
-  the clock network, and the static drop is 0.86 mV on each rail (E7 0.83
-  and 0.74 mV).
+* The LEF's outline and pins are release 1.0.1's and 1.1's. The LEF of E10
+  reduced to its size and the rectangles of every pin gives the same 324
+  pin shapes (name, direction, layer and rectangle, supply pins included)
+  as E9's and E8's, and the SRAMs keep their size and place. The
+  obstructions and the inside of the block changed.
+* clk_core is built as one trunk for the free registers, the clock gates
+  and the SRAMs. The clock arrivals at the port registers moved against
+  release 1.1: the east ports 18 to 28 ps earlier at slow and 48 to 55 ps
+  earlier at fast, the sample inputs 57 ps later at slow, the ring ports
+  12 to 19 ps later at slow (Huangshan-SYNC skew schedule, section 4). The
+  chip must balance the neighbours' clocks to the new figures. The port
+  budgets are unchanged.
+* Power at the bench workload is 42.76 mW (release 1.1 50.61 mW, release
+  1.0.1 48.86 mW), of it 10.83 mW in the clock network, and the static
+  drop is 0.85 mV on VDD and 0.79 mV on VSS.
 * The Liberty views, the netlist, the SPEF and the stand-alone SDC are new
-  and must replace all of release 1.0.1's; their timing differs.
-
-A later clean build, E9 (code commit ``13c5159``), is not released and
-its views are not delivered: its sign-off fails on six clock-tree nets over
-the Liberty's fanout limit. It builds clk_core as one trunk for the free
-registers, the clock gates and the SRAMs with smaller clock buffers, and
-its power at the bench workload is 42.52 mW, of it 10.61 mW in the clock
-network. A release built from that tree would keep the outline, pins and
-SRAMs, and would move the clock arrivals at the east ports 52 to 59 ps
-earlier and at the sample inputs 56 ps later at slow (Huangshan-SYNC skew
-schedule, section 4, as it stands after E9).
+  and must replace all of release 1.1's; their timing differs.
 
 Each Liberty view is written by the flow's abstract step in a session of
 its own, from the routed database with the sign-off parasitics of its
@@ -319,24 +311,24 @@ left to the chip. Sign-off judged the filled GDS with the kit's density
 rules, and the densities below were measured with the kit's density deck
 over the whole die.
 
-.. table:: Table 5. Density before and after fill, run E8
+.. table:: Table 5. Density before and after fill, run E10
 
    ==========  =============  ========  =======
    Layer       Rule           Before    After
    ==========  =============  ========  =======
-   Activ       at least 35%   32.47%    36.63%
-   GatPoly     at least 15%   18.30%    18.30%
-   Metal1      at least 35%   28.87%    36.72%
-   Metal2      at least 35%   13.25%    39.32%
-   Metal3      at least 35%   16.18%    40.25%
-   Metal4      at least 35%   12.40%    36.10%
-   Metal5      at least 35%   13.48%    37.83%
-   TopMetal1   25% to 70%     10.27%    28.09%
+   Activ       at least 35%   31.90%    36.05%
+   GatPoly     at least 15%   18.25%    18.25%
+   Metal1      at least 35%   28.30%    36.46%
+   Metal2      at least 35%   13.19%    39.56%
+   Metal3      at least 35%   16.14%    40.26%
+   Metal4      at least 35%   12.36%    36.06%
+   Metal5      at least 35%   13.47%    37.72%
+   TopMetal1   25% to 70%     10.27%    27.37%
    TopMetal2   25% to 70%     0.00%     0.00%
    ==========  =============  ========  =======
 
 The figures come from ``make fill-density`` (the kit's density deck) on
-E8's GDS without and with the fill. The recorded sign-off run of E8 judged
+E10's GDS without and with the fill. The recorded sign-off run of E10 judged
 the filled GDS with the kit's density rules as well.
 
 The block meets every density rule of the kit but the global TopMetal2 rule
@@ -352,11 +344,11 @@ obstructs Metal1 to TopMetal1.
 Sign-off's extraction reads the routed database, which holds no fill, so
 the signed-off timing does not include it. ``make fill-timing`` times the
 design with the fill added to the extraction as grounded metal, which bounds
-the floating fill from above. On E8 the worst setup slack at slow is
-+0.247 ns (``u_carrier.c3_oldest[9]``) against +0.406 ns without fill,
-hold is +0.031 ns with and without fill, and the fill adds 52.3 fF (8.0%) of
-wire capacitance on the worst setup path. Setup and hold with the fill are
-non-negative in both modes at every corner.
+the floating fill from above. On E10 the worst setup slack at slow is
++0.291 ns (``u_correlator.p1_sum_b_i[10]``) against +0.328 ns without fill,
+hold is +0.061 ns with fill against +0.058 ns without, and the fill adds
+7.0 fF (1.3%) of wire capacitance on the worst setup path. Setup and hold
+with the fill are non-negative in both modes at every corner.
 The Liberty views carry the timing without fill.
 
 Antennas
@@ -375,11 +367,9 @@ Checks not run and estimates
 
 The following checks were not run on the block, or rest on an estimate:
 
-* Sign-off's verdict on the clean build E8 is ``SIGNOFF OPEN``: every check
-  passes but the global TopMetal2 density rule, which is the chip's
+* Sign-off's verdict on the clean build E10 is ``SIGNOFF OPEN``: every
+  check passes but the global TopMetal2 density rule, which is the chip's
   (section 7.1). The release run fails on that rule alone.
-* Power at the bench workload is 3.6% above release 1.0.1's, over the
-  release's bound of 2%.
 * Sign-off's timing and power do not include the fill. Its effect on timing
   is bounded by an extraction with the fill as grounded metal (section 7.1).
 * The static IR drop is computed with ideal supplies at the crossings of the

@@ -1228,8 +1228,8 @@ The RTL is frozen at commit ``34fb035``. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded here.
 
 The figures below come from synthesis, placement, routing and the sign-off
-runs of the clean builds up to E8, the build of release 1.1 (SIGNOFF OPEN on
-the TopMetal2 density rule, which is the chip's), each from the run named
+runs of the clean builds up to E10, the build of release 1.1.1 (SIGNOFF OPEN
+on the TopMetal2 density rule, which is the chip's), each from the run named
 beside it, as recorded in the design's run table. Release 1.1 adds a setup
 target of +0.25 ns in func at slow and bounds power at 2% above release
 1.0.1's (E7). Setup after placement is read with ideal clocks.
@@ -1245,26 +1245,26 @@ target of +0.25 ns in func at slow and bounds power at 2% above release
                                                                               core 1,619.52 x 1,077.30 um,
                                                                               1.503:1
    Utilization at floorplan              53%                                  53.3% (R11), 54.3% (R13)
-   Setup WNS, slow, both modes           0 ns or more; +0.25 ns in func       +0.406 ns routed (E8)
+   Setup WNS, slow, both modes           0 ns or more; +0.25 ns in func       +0.328 ns routed (E10)
                                          from release 1.1
-   Hold WNS, slow and fast, both modes   0 ns or more                         +0.031 ns routed (E8)
-   clk_core insertion delay              at most 2.7 ns                       2.086 ns routed (E8)
-   Skew beyond offsets                   at most 0.6 ns                       0.474 ns routed (E8)
-   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -1.003 / -0.447 ns, worst sink
-                                                                              0.086 ns off (E8)
-   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.256 / +0.104 ns, worst sink
-                                                                              0.059 ns off (E8)
-   Hold buffers                          under 8% of standard-cell area       0.47% (E8)
-   Static IR drop, VDD / VSS             at most 3% each                      0.072% / 0.072%, chip's straps
-                                                                              200 um apart (E8)
+   Hold WNS, slow and fast, both modes   0 ns or more                         +0.058 ns routed (E10)
+   clk_core insertion delay              at most 2.7 ns                       2.044 ns routed (E10)
+   Skew beyond offsets                   at most 0.6 ns                       0.323 ns routed (E10)
+   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -1.050 / -0.446 ns, worst sink
+                                                                              0.099 ns off (E10)
+   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.238 / +0.098 ns, worst sink
+                                                                              0.041 ns off (E10)
+   Hold buffers                          under 8% of standard-cell area       0.08% (E10)
+   Static IR drop, VDD / VSS             at most 3% each                      0.071% / 0.066%, chip's straps
+                                                                              200 um apart (E10)
    Lowest channel rate                   at least 10,750 ksymbol/s            10,762 ksymbol/s (workload)
-   DRC, LVS                              clean                                clean but TM2.c, the chip's (E8)
-   Density with fill, Activ and          kit's rules, global and per window   met, 36.10 to 40.25% (E8)
+   DRC, LVS                              clean                                clean but TM2.c, the chip's (E10)
+   Density with fill, Activ and          kit's rules, global and per window   met, 36.05 to 40.26% (E10)
    Metal1 to Metal5
-   Density, TopMetal1                    25% to 70% global (kit's rule)       28.09% with fill (E8)
-   Density, TopMetal2                    25% global (kit's rule)              0%, the chip's layer (E8)
-   Setup with fill as grounded metal     0 ns or more                         +0.247 ns (E8)
-   Power at the bench workload           at most 2% above E7 (49.84 mW)       50.61 mW, missed (E8)
+   Density, TopMetal1                    25% to 70% global (kit's rule)       27.37% with fill (E10)
+   Density, TopMetal2                    25% global (kit's rule)              0%, the chip's layer (E10)
+   Setup with fill as grounded metal     0 ns or more                         +0.291 ns (E10)
+   Power at the bench workload           at most 2% above E7 (49.84 mW)       42.76 mW (E10)
    ====================================  ===================================  ===============================
 
 References

@@ -16,141 +16,143 @@ its registers, its clocking and its hand-off.
 
 ![Routed layout, cells coloured by unit](doc/figures/hssync_layout.png)
 
-The picture shows the routed design of build E9 (code commit `13c5159`,
-not released, below) without the fill. Every standard cell is coloured by
+The picture shows the routed design of build E10 (code commit `1f6d420`,
+release 1.1.1, below) without the fill. Every standard cell is coloured by
 its unit. A cell without a unit in its name takes the unit of the
 registers it feeds, or of the registers that feed it when it feeds none
-(`scripts/layout_picture.py`). The area shares below are of the 759,580 um2
-of standard cells (antenna diodes included, filler cells left out). E8, the
-build of release 1.1, and E7, that of release 1.0.1, are drawn with the
-same classes in `doc/figures/hssync_layout_e8.png` and
+(`scripts/layout_picture.py`). The area shares below are of the 760,341 um2
+of standard cells (antenna diodes included, filler cells left out). E9,
+E8 (release 1.1) and E7 (release 1.0.1) are drawn with the same classes in
+`doc/figures/hssync_layout_e9.png`, `doc/figures/hssync_layout_e8.png` and
 `doc/figures/hssync_layout_e7.png`.
 
 | Colour | What it shows | Cells | Area share |
 |---|---|---:|---:|
 | yellow | sample FIFOs, on the west edge | 2,928 | 8.8 % |
 | orange | Farrow interpolator | 6,060 | 10.7 % |
-| magenta | timing loop | 5,729 | 12.7 % |
+| magenta | timing loop | 5,736 | 12.7 % |
 | light blue | carrier frequency history, its sums and settle counts, north-west | 1,296 | 6.7 % |
-| blue | carrier recurrence (C1 to C4 and the loop state), one square west of the SRAM channel | 11,316 | 20.8 % |
-| green | segment correlator | 9,466 | 21.8 % |
-| yellow-green | accumulator banks, beside the SRAMs | 2,320 | 5.0 % |
+| blue | carrier recurrence (C1 to C4 and the loop state), one square west of the SRAM channel | 11,314 | 20.7 % |
+| green | segment correlator | 9,464 | 21.8 % |
+| yellow-green | accumulator banks, beside the SRAMs | 2,317 | 5.0 % |
 | red | equalizer port | 618 | 1.3 % |
 | violet | ring node and configuration registers, north of the centre | 1,090 | 2.7 % |
-| cyan | scan-only logic: the scan enable tree, scan path buffers and scan port buffers | 1,032 | 1.1 % |
-| pink | reset synchronizers, sample write hold and slot counter | 32 | 0.2 % |
-| brown | clock tree: clock buffers, dummy loads and clock gates | 2,311 | 7.7 % |
-| light grey | antenna diodes | 814 | 0.6 % |
+| cyan | scan-only logic: the scan enable tree, scan path buffers and scan port buffers | 1,050 | 1.1 % |
+| pink | reset synchronizers, sample write hold and slot counter | 32 | 0.1 % |
+| brown | clock tree: clock buffers, dummy loads and clock gates | 2,361 | 7.7 % |
+| light grey | antenna diodes | 810 | 0.6 % |
 | dark blue-grey blocks | the four SRAMs (318,880 um2) | 4 | |
 | white | filler cells or no cell | | |
 | black line | the die's outline | | |
 
 ## Sign-off and release
 
-**Release 1.1** (tag `v1.1.0`) is build E8 of the code commit `4ef19a4`:
-a fresh clone of that commit with an emptied build folder, `make signoff
-CORES=8 SIGNOFF_FLAGS=--record`, then `make release`, `make handoff` and
-`make check-views` on the same build, 2026-12-21 (`runs/release.rst`,
-`runs/setup_margin.rst`). Sign-off gave **SIGNOFF OPEN** for hssync: 28
-checks passed, and `drc` is open on the kit's global TopMetal2 density rule
-(TM2.c, 0% against 25%) alone, which stands in `signoff/pending`. TopMetal2
-is the chip's layer (requirements, physical targets), and the chip's
-TopMetal2 straps and fill must cover 25% to 70% of the block's outline
-(integration notes, section 7.1). The release run gave **SIGNOFF FAIL** on
-TM2.c alone, since a release allows nothing open. Its views, the
-integration notes and the generated tables in `doc/generated` (the
-picture's legend aside) are E8's. E8 moved setup in func at slow from
-+0.045 ns (E7) to +0.406 ns with no end point below +0.25 ns, but it
-missed the power bound (50.61 mW, 3.6% above E7's 48.86 mW, against 2%),
-and its clk_core tree was still split at the root, so that paths into
-gated registers shared only the clock port.
+**Release 1.1.1** (tag `v1.1.1`) is build E10 of the code commit
+`1f6d420`: a fresh clone of that commit with an emptied build folder,
+`make signoff CORES=8 SIGNOFF_FLAGS=--record`, then `make release
+CORES=7`, `make handoff HANDOFF_RUN=E10` and `make check-views` on the same
+build, 2026-12-22 (`runs/release.rst`, `runs/setup_margin.rst`). Sign-off
+gave **SIGNOFF OPEN** for hssync: 28 checks passed, and `drc` is open on
+the kit's global TopMetal2 density rule (TM2.c, 0% against 25%) alone,
+which stands in `signoff/pending`. TopMetal2 is the chip's layer
+(requirements, physical targets), and the chip's TopMetal2 straps and fill
+must cover 25% to 70% of the block's outline (integration notes, section
+7.1). The release run gave **SIGNOFF FAIL** on TM2.c alone, since a
+release allows nothing open, with its record check passed against E10's
+own row of `runs/signoff.csv` (a first release run, started beside the
+recorded one, compared with E9's row and is not counted). The design is therefore not signed off.
+Its views, the integration notes and the generated tables in
+`doc/generated` are E10's.
 
-**Build E9** is a clean build of the later code commit `13c5159`, made the
-same way (fresh clone, emptied build folder, `make signoff CORES=8
-SIGNOFF_FLAGS=--record`, then `make release` on the same build). It builds
-clk_core as one trunk for the free registers, the 63 clock gates and the
-SRAMs, balances each gate's branch on it in `sg13g2_buf_2` and
-`sg13g2_buf_1` stages (`flow/clock_trunk.tcl`), and uses `sg13g2_buf_4`
-and `sg13g2_buf_8` in the tree instead of `sg13g2_buf_16` everywhere. Power
-at the bench workload falls to 42.52 mW (clock 10.61 mW), 13.0% below E7's,
-and setup in func at slow is +0.446 ns. **E9 is not released, and the
-design is not signed off**: sign-off gave **SIGNOFF FAIL** for hssync, 27
-checks passed, `electrical` failed on six clk_core trunk outputs over the
-Liberty's fanout limit of 8 (the worst, `clkbuf_2_3_1_clk_core/X`, drives
-14), which the clock gates' taps crowd, and `drc` is open on TM2.c as
-before. The release run on E9 (`make release`) gave **SIGNOFF FAIL** on
-the same fanout and on TM2.c, with the other 28 checks passed. The fix,
-taps held to the fanout limit with a shared tap where a trunk net is full
-(`d20c314`), was judged at global route only (runs H4 to H6, H5 kept,
-`runs/setup_margin.rst`, section 10); it needs a new clean build, which is
-open.
+E10 keeps release 1.1's netlist, floorplan and placement (the synthesized
+netlist equals E7's, E8's and E9's by SHA-256 with the source-path
+attributes taken out, and the floorplan and placement databases equal E9's
+byte for byte) and builds clk_core as one trunk for the free registers, the
+63 clock gates and the SRAMs, with `sg13g2_buf_4` leaves and an
+`sg13g2_buf_8` tree under an `sg13g2_buf_16` root. `flow/clock_trunk.tcl`
+moves each gate up the trunk and balances it in `sg13g2_buf_2` and
+`sg13g2_buf_1` stages, and no trunk net drives more than the Liberty's
+fanout limit of 8. E10 meets every target of release 1.1 except TM2.c
+(above) and the deeper share of the carrier recurrence's clock path, which
+is open (below).
 
-The RTL is frozen at `34fb035`, and the synthesized netlists of E7, E8 and
-E9 are equal (compared by SHA-256 with the source-path attributes taken
-out); E9's floorplan and placement databases equal E8's byte for byte.
-E9's figures are those of `13c5159`. The commits after it change documents
-and records, the layout picture's generator (`1f0ed12`, which no stage
-uses), and in `d20c314` the clock-tree scripts and the project's clock
-check for the next build.
+Release 1.1 (tag `v1.1.0`, build E8 of `4ef19a4`) stays as it was
+delivered. It met setup by +0.406 ns but missed the power bound (50.61 mW,
+3.6% above E7's 48.86 mW) and split clk_core at the root. Build E9
+(`13c5159`) first built the trunk and met power, but failed sign-off's
+electrical check on six trunk nets over the fanout limit, and was not
+released; E10 is the clean build of its fix (`d20c314`).
 
-The table gives E9's figures, with those of E8 (release 1.1) and E7
-beside the ones that moved. The state is E9's.
+E10's figures are those of `1f6d420`. The commits after it hold records and
+documents, the Makefile's default run names, the measuring script
+`scripts/recurrence_clock.tcl`, and the hand-off's netlist writer
+(`a3df019`): the first `make check-views` on E10 failed on the stand-alone
+SDC at slow by 2.9 ps, because the flow's final netlist leaves out the
+antenna diodes, two of which load a clk_ring net. The views were written
+again from the same build with the diodes in `hssync.v`, and
+`make check-views` passed on them (16 items). No stage of the flow uses
+these scripts.
 
-| Target (the specification's, and release 1.1's) | E9 | E8 (release 1.1) | E7 | State (E9) |
+The table gives E10's figures, with those of E8 (release 1.1) and E7
+(release 1.0.1) beside the ones that moved. E9's are in `runs/release.rst`.
+
+| Target (the specification's, and release 1.1's) | E10 (release 1.1.1) | E8 (release 1.1) | E7 | State (E10) |
 |---|---|---|---|---|
-| Setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty, both modes, at least +0.25 ns in func | worst +0.446 ns (func, `derotated_channel[1]` to `u_correlator.p1_sum_b_i[10]`), 0 end points below +0.25 ns (5 below +0.6 ns); with the fill as grounded metal +0.278 ns (`make fill-timing`) | +0.406 ns, 0 below +0.25 ns (21 below +0.6 ns); +0.247 ns with fill | +0.045 ns, 91 end points and 8.78 ns below +0.25 ns; +0.015 ns with fill | met |
-| Hold at slow and fast, both modes | worst +0.061 ns (fast, a scan hop in the timing loop); +0.061 ns with the fill | +0.031 ns | +0.034 ns | met |
-| Insertion delay at most 2.7 ns | 2.015 ns slow, 0.847 ns fast (clk_core, latest sink) | 2.086 ns, 0.923 ns | 2.068 ns slow | met |
-| Skew at most 0.6 ns beyond the schedule | 0.323 ns clk_core, 0.196 ns clk_sample, 0.067 ns clk_ring (slow) | 0.474, 0.137, 0.040 ns | 0.336, 0.139, 0.029 ns | met |
-| Scheduled offsets within 150 ps after routing | worst sink 0.085 ns from its target (SRAM clock, slow); means -1.069 / -0.452 ns against -1.00 / -0.52 (SRAM), +0.240 / +0.099 ns against +0.25 / +0.13 (C2) | 0.086 ns; -1.003 / -0.447, +0.256 / +0.104 ns | 0.098 ns | met |
-| Hold-fix buffers under 8% of cell area | 0.04% (20 cells, 327 um2) | 0.47% (226 cells) | 0.35% (162 cells) | met |
-| Power at the bench workload at most 2% above E7 (49.84 mW) | 42.52 mW, of it 10.61 mW in the clock network (-13.0% and -40.8%) | 50.61 mW, 18.47 mW clock (+3.6%, missed) | 48.86 mW, 17.91 mW clock | met |
-| Common clock trunk for launch and capture, its credit covering most of the recurrence's clock path | one trunk; gated branches balanced within 53 ps at the tree step; worst ten setup paths share 0.246 to 0.989 ns of clock path; the carrier recurrence's paths 0.25 to 0.52 ns of about 1.9 ns | split at the root; gated captures share the port only | split at the root | trunk built; the recurrence's share **open** |
-| Electrical rules (slew, capacitance, fanout) at every mode and corner | fanout: six clk_core trunk outputs over 8 (14, 11 and four at 9); slew and capacitance met | met | met | **missed** |
-| Rectangle about 1.5:1, starting utilization 53% | die 1,640.00 x 1,101.08 um (release 1.0.1's outline, pins and SRAMs), core 1.503:1, 54.3% at the floorplan, 61.8% with the SRAMs at sign-off | 63.6% | 61.9% | met |
+| Setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty, both modes, at least +0.25 ns in func | worst +0.328 ns (func, `derotated_channel[1]` to `u_correlator.p1_sum_b_i[10]`), 0 end points below +0.25 ns (8 below +0.6 ns); with the fill as grounded metal +0.291 ns (`make fill-timing`) | +0.406 ns, 0 below +0.25 ns (21 below +0.6 ns); +0.247 ns with fill | +0.045 ns, 91 end points and 8.78 ns below +0.25 ns; +0.015 ns with fill | met |
+| Hold at slow and fast, both modes | worst +0.058 ns (fast, a scan hop in the timing loop); +0.061 ns with the fill | +0.031 ns | +0.034 ns | met |
+| Insertion delay at most 2.7 ns | 2.044 ns slow, 0.859 ns fast (clk_core, latest sink) | 2.086 ns, 0.923 ns | 2.068 ns slow | met |
+| Skew at most 0.6 ns beyond the schedule | 0.323 ns clk_core, 0.197 ns clk_sample, 0.081 ns clk_ring (slow) | 0.474, 0.137, 0.040 ns | 0.336, 0.139, 0.029 ns | met |
+| Scheduled offsets within 150 ps after routing | worst sink 0.099 ns from its target (SRAM clock, fast); means -1.050 / -0.446 ns against -1.00 / -0.52 (SRAM), +0.238 / +0.098 ns against +0.25 / +0.13 (C2) | 0.086 ns; -1.003 / -0.447, +0.256 / +0.104 ns | 0.098 ns | met |
+| Hold-fix buffers under 8% of cell area | 0.08% (39 cells, 637 um2) | 0.47% (226 cells) | 0.35% (162 cells) | met |
+| Power at the bench workload at most 2% above E7 (49.84 mW) | 42.76 mW, of it 10.83 mW in the clock network (-12.5% and -39.5%) | 50.61 mW, 18.47 mW clock (+3.6%, missed) | 48.86 mW, 17.91 mW clock | met |
+| Common clock trunk for launch and capture, its credit covering most of the recurrence's clock path | one trunk, every clock net at 8 loads or fewer; gated branches balanced within 49 ps at the tree step; worst ten setup paths share 0.251 to 1.000 ns of clock path; the carrier recurrence's paths 0.25 to 0.56 ns of about 1.9 ns, its worst ten (into gated registers) the root buffer only | split at the root; gated captures share the port only | split at the root | trunk built; the recurrence's share **open** |
+| Electrical rules (slew, capacitance, fanout) at every mode and corner | met (19 of 19 items) | met | met | met |
+| Rectangle about 1.5:1, starting utilization 53% | die 1,640.00 x 1,101.08 um (release 1.0.1's outline, pins and SRAMs), core 1.503:1, 54.3% at the floorplan, 61.9% with the SRAMs at sign-off | 63.6% | 61.9% | met |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set, nothing on TopMetal2 | | | met |
-| Static IR drop at most 3% per rail, at the chip's TopVia2 feed | 0.069% VDD (0.83 mV), 0.065% VSS (0.79 mV) | 0.072%, 0.072% | 0.069%, 0.062% | met |
-| DRC (main and extra rules), LVS, antennas, with fill | LVS and antennas clean; DRC clean but TM2.c (the chip's, above); after fill Activ 36.04%, GatPoly 18.25%, Metal1 to Metal5 36.03 to 40.39%, TopMetal1 27.84% (`make fill-density`) | Metal1 to Metal5 36.10 to 40.25%, TopMetal1 28.09% after fill | | open |
+| Static IR drop at most 3% per rail, at the chip's TopVia2 feed | 0.071% VDD (0.85 mV), 0.066% VSS (0.79 mV) | 0.072%, 0.072% | 0.069%, 0.062% | met |
+| DRC (main and extra rules), LVS, antennas, with fill | LVS and antennas clean; DRC clean but TM2.c (the chip's, above); after fill Activ 36.05%, GatPoly 18.25%, Metal1 to Metal5 36.06 to 40.26%, TopMetal1 27.37% (`make fill-density`) | Metal1 to Metal5 36.10 to 40.25%, TopMetal1 28.09% after fill | | open |
 | Throughput at least 10,750 ksymbol/s per channel | 10,762 ksymbol/s (lowest channel, bench run workload) | | | met |
-| About 33,000 cells | 33,828 logic cells in the synthesized netlist (43,194 with buffers and tie cells; 45,012 placed, cell area 759,580 um2) | 45,127 placed, 790,674 um2 | 42,454 placed, 760,393 um2 | met |
+| About 33,000 cells | 33,828 logic cells in the synthesized netlist (43,194 with buffers and tie cells; 45,076 placed, cell area 760,341 um2) | 45,127 placed, 790,674 um2 | 42,454 placed, 760,393 um2 | met |
 | Every bench run passes, on RTL and both netlists; scan shift through every chain | bench 16 of 16, gate-level 22 of 22, mutants and coverage within their bars; 12 chains shift 128 bits through unchanged | | | met |
 
-The clock figures (insertion, skew, offsets), the hold-buffer, floorplan,
-fill-timing and setup-margin figures are the project's own scripts' on E9
-(`make signoff` runs them after sign-off); the rest are sign-off's.
+The clock figures (insertion, skew, offsets, clock-net fanout), the
+hold-buffer, floorplan, fill-timing and setup-margin figures are the
+project's own scripts' on E10 (`make signoff` runs them after sign-off);
+the rest are sign-off's.
 
 ### Setup margin and clock
 
 E7's worst path had three causes (release record, "Limits on setup
-margin"). Release 1.1 and build E9 treat them as follows
-(`runs/setup_margin.rst`):
+margin"). Release 1.1.1 treats them as follows (`runs/setup_margin.rst`):
 
-- Carrier recurrence placed by its data flow (closed in E8, kept in E9):
-  `flow/fence.tcl` fences the recurrence's 1,005 registers (C1 to C4 and
-  the loop state) and their fan-in cones for global placement in a square
-  west of the SRAM channel, between the C2 outputs and the correlator. Its
-  registers lie in 527 x 533 um (E7: 1,139 x 631 um in three pieces), and
-  its longest register-to-register connection is 842 um inside the square
-  (E7: 1,222 um). The frequency history stays in the north-west, where
+- Carrier recurrence placed by its data flow (since E8): `flow/fence.tcl`
+  fences the recurrence's 1,005 registers (C1 to C4 and the loop state) and
+  their fan-in cones for global placement in a square west of the SRAM
+  channel, between the C2 outputs and the correlator. Its registers lie in
+  527 x 533 um (E7: 1,139 x 631 um in three pieces), and its longest
+  register-to-register connection is 842 um inside the square (E7:
+  1,222 um). The frequency history stays in the north-west, where
   `push_entry` feeds it.
-- Buffer chains (closed in E8, kept in E9): the global-route repair runs in
-  the project's hook (`flow/grt_repair.tcl`), takes out chains of four or
-  more buffers and repairs again by sizing, and the ECO sizes only.
+- Buffer chains (since E8): the global-route repair runs in the project's
+  hook (`flow/grt_repair.tcl`), takes out chains of four or more buffers and
+  repairs again by sizing, and the ECO sizes only.
   `scripts/buffer_chains.tcl` counts series buffer chains after placement,
   clock tree, global route, routing and the ECO and stops the flow on one
-  longer than three; E9's longest is three (E7: eleven).
-- Common clock trunk (built in E9, with a fanout miss): the tree step runs
-  without its insertion-delay split, so the clock gates hang from the
-  registers' trunk, and `flow/clock_trunk.tcl` moves each gate up its
-  trunk path to the deepest net from which its branch reaches the free
-  registers' mean arrival and balances it in buf_2 and buf_1 stages. Paths
-  into gated registers now share the trunk down to the gate's tap, but the
-  taps crowd six upper trunk nets past the fanout limit. The carrier
-  recurrence's paths share 0.25 to 0.52 ns of their clock path, since its
-  square straddles the tree's first split and its context gates tap the
-  trunk at the first level.
+  longer than three; E10's longest is three (E7: eleven).
+- Common clock trunk (E10): the tree step runs without its insertion-delay
+  split, so the clock gates hang from the registers' trunk, and
+  `flow/clock_trunk.tcl` moves each gate up its trunk path to the deepest
+  net from which its branch reaches the free registers' mean arrival,
+  shares a tap where that net already drives 8 loads, and balances the
+  branch in buf_2 and buf_1 stages. The carrier recurrence's own paths
+  share 0.25 to 0.56 ns of their clock path routed: its square
+  straddles the tree's first split, and a gate with its own tree is 1.3 ns
+  deep, so its tap must sit near the root. A subtree of its own for the
+  recurrence (run H7) raised the share of free-to-free paths to 1.25 ns but
+  left gated captures at the root, cost 0.9 mW and 79 ps on the
+  recurrence's worst path, and was not kept.
 
-E9's worst path is E8's, limited by the scheduled +0.24 ns of the C2 output
+E10's worst path is E8's, limited by the scheduled +0.24 ns of the C2 output
 that launches it and by the buffer tree of the channel select that it
 drives (336 gate inputs, ten buffers on this path), not by the carrier
 loop.
@@ -183,18 +185,20 @@ off.
 
 `scripts/power_estimate.tcl` estimates the power of a stage database at the
 typical corner with the pin activity of an earlier sign-off run's workload
-(its header gives the call); it judged the clock trees H1 to H6 at global
-route.
+(its header gives the call); it judged the clock trees H1 to H7 at global
+route. `scripts/recurrence_clock.tcl` lists the shared clock path and the
+reconvergence credit of the carrier recurrence's worst setup paths on a
+stage database, with placement, global-route or sign-off parasitics.
 
 `.ci/run` runs `make ci` and ends with `ci: N passed, M failed`.
 
 ## What is closed and what is open
 
-Closed in release 1.1 (E8) and kept in build E9:
+Closed in release 1.1.1 (E10):
 
-- Setup margin: +0.406 ns in E8 and +0.446 ns in E9 in func at slow on
-  sign-off's extraction, with no end point below the target of +0.25 ns
-  (E7: +0.045 ns, 91 end points) (`runs/setup_margin.rst`).
+- Setup margin: +0.328 ns in func at slow on sign-off's extraction, with no
+  end point below the target of +0.25 ns (E7: +0.045 ns, 91 end points;
+  E8 +0.406 ns) (`runs/setup_margin.rst`).
 - Carrier recurrence placement: one fenced square of 527 x 533 um, its
   longest register-to-register connection 842 um (E7: 1,139 x 631 um in
   three pieces, 1,222 um), with the outline, pins and SRAMs of release
@@ -203,47 +207,45 @@ Closed in release 1.1 (E8) and kept in build E9:
   by `scripts/buffer_chains.tcl`, which stops the flow on a longer one and
   is seen failing on E7's global-route database (eleven) and on a stacked
   chain (`tests/cases/buffer_chains_long_chain.sh`).
-- Hold, clock tree and schedule, hold buffers, IR drop, LVS, antennas,
-  densities but TM2.c, fill timing, scan shift, throughput, size.
-- Hand-off: `make handoff` wrote the views of E8, and `make check-views`
-  read them back; the integration notes and the pin tables take their
-  figures from E8.
-
-Closed in build E9 only, which is not released:
-
-- Power at the bench workload: 42.52 mW, 13.0% below E7's 48.86 mW (E8:
+- Power at the bench workload: 42.76 mW, 12.5% below E7's 48.86 mW (E8:
   50.61 mW, over the bound of 2% above E7). The clock network takes
-  10.61 mW (E8 18.47 mW): the tree step's own choice of `sg13g2_buf_16` at
-  every level, eight register clock pins on each leaf buffer, took 7.5 mW
-  at the leaves alone (`runs/setup_margin.rst`, section 8).
+  10.83 mW (E8 18.47 mW): the tree step's own choice of `sg13g2_buf_16` at
+  every level took 7.5 mW at the leaves alone in E8
+  (`runs/setup_margin.rst`, section 8).
 - Common clock trunk: one tree for the free registers, the clock gates and
-  the SRAMs, the gates balanced on it within 53 ps, insertion 2.015 ns and
-  skew 0.323 ns beyond the schedule at slow (E8: 2.086 ns and 0.474 ns),
-  hold buffers 20 cells (E8 226).
+  the SRAMs, the gates balanced on it within 49 ps at the tree step,
+  insertion 2.044 ns and skew 0.323 ns beyond the schedule at slow (E8:
+  2.086 ns and 0.474 ns), hold buffers 39 cells (E8 226), every clock net
+  at 8 loads or fewer (E9 had six over).
+- Hold, clock schedule, hold buffers, electrical rules, IR drop, LVS,
+  antennas, densities but TM2.c, fill timing, scan shift, throughput, size.
+- Hand-off: `make handoff` wrote the views of E10, and `make check-views`
+  read them back; the integration notes and the pin tables take their
+  figures from E10.
 
 Open:
 
-- E9 fails sign-off's electrical check: six trunk outputs of clk_core drive
-  more than the Liberty's fanout limit of 8 (14, 11 and four at 9), crowded
-  by the clock gates' taps. The project's clock check now counts the loads
-  of every clock net and fails on E9's routed database. The fix in
-  `flow/clock_trunk.tcl` and `flow/cts.tcl` (`d20c314`) was judged at
-  global route only (H4 to H6); a clean build of it, its sign-off and a
-  release from it are open, so release 1.1 remains E8 with its power miss.
-- E9 leaves five leaf buffers of clk_core driving only the tree step's
-  dummy load (the pruning of the trunk script stopped at the dummy load);
-  the fix removes them.
 - Sign-off is not PASS for any build: the global density rule of
   TopMetal2 (TM2.c), the chip's layer, stays open (above,
   `signoff/pending`), and every release run fails on it.
-- The carrier recurrence's launch and capture share 0.25 to 0.52 ns of
-  their clock path in E9, not most of it: its square straddles the tree's
-  first split, and its context gates tap the trunk at the first level.
+- The carrier recurrence's launch and capture share 0.25 to 0.56 ns of
+  their clock path routed in E10 (E9: 0.25 to 0.67 ns), not most of
+  it: its square straddles the tree's first split, and the gated registers' branches,
+  gate and own tree 1.3 ns deep, tap the trunk near its root. The
+  recurrence's own subtree (H7) did not change that for gated captures and
+  was not kept; gates cloned for each leaf cluster were not tried. With 5%
+  early and late derates, the reconvergence credit is a tenth of the shared
+  path in any case.
+- The timing loop's update gates tap the trunk on the root buffer's net,
+  so the worst hold path (+0.058 ns, fast), a scan hop from one of their
+  registers into the loop's NCO branch, shares only the root buffer.
 - The timing loop's east piece (80 registers) stays between the SRAM rows,
   1,080 um east of the `t1_product` registers it feeds.
+- The SRAM offsets are built on placement parasitics; their worst sink ends
+  0.099 ns from its target routed (fast), against the tolerance of 150 ps.
 - Sign-off's extraction reads the database, which holds no fill, so its
   timing and power leave the fill out; `make fill-timing` bounds it
-  (E9: +0.278 ns setup, E8: +0.247 ns, 3 ps below the target).
+  (E10: +0.291 ns setup, +0.061 ns hold).
 - The static IR drop leaves out the chip's own TopMetal2, TopVia2 and
   bumps, and dynamic drop and electromigration were not analysed.
 - The margin of the segment lock rule is 4.3% below the sync peak's tail at
@@ -253,5 +255,5 @@ Open:
   from a cold start, against 0.9 and 0.2 to 0.6 ms before.
 - Mutant survivors 13, 26, 91 and 108 are equivalent, with the reasons in
   the bench's description in `tb/`.
-- The RTL bench run in sign-off's build takes over the advised 40 s: 54 s
-  in the recorded run of E9 (51.8 s in E8's).
+- The RTL bench run in sign-off's build takes over the advised 40 s: 52.6 s
+  in the recorded run of E10 (54 s in E9's).
