@@ -150,7 +150,9 @@ margin"). Release 1.1.1 treats them as follows (`runs/setup_margin.rst`):
   deep, so its tap must sit near the root. A subtree of its own for the
   recurrence (run H7) raised the share of free-to-free paths to 1.25 ns but
   left gated captures at the root, cost 0.9 mW and 79 ps on the
-  recurrence's worst path, and was not kept.
+  recurrence's worst path, and was not kept. Copies of every clock gate
+  at its registers (run H8) failed skew and an SRAM offset and met at the
+  root all the same.
 
 E10's worst path is E8's, limited by the scheduled +0.24 ns of the C2 output
 that launches it and by the buffer tree of the channel select that it
@@ -232,10 +234,12 @@ Open:
   their clock path routed in E10 (E9: 0.25 to 0.67 ns), not most of
   it: its square straddles the tree's first split, and the gated registers' branches,
   gate and own tree 1.3 ns deep, tap the trunk near its root. The
-  recurrence's own subtree (H7) did not change that for gated captures and
-  was not kept; gates cloned for each leaf cluster were not tried. With 5%
-  early and late derates, the reconvergence credit is a tenth of the shared
-  path in any case.
+  recurrence's own subtree (H7) did not change that for gated captures,
+  and copies of every gate at its registers (H8) still met at the root,
+  since the tree's first split cuts the recurrence's square; H8 also
+  failed skew and an SRAM offset. Neither was kept, and the two together
+  were not built clean. With 5% early and late derates, the reconvergence
+  credit is a tenth of the shared path in any case.
 - The timing loop's update gates tap the trunk on the root buffer's net,
   so the worst hold path (+0.058 ns, fast), a scan hop from one of their
   registers into the loop's NCO branch, shares only the root buffer.
