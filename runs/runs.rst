@@ -59,6 +59,7 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    E10   2026-12-22  ECO           +0.328      0.000      +0.058    0           0      760,341     setup_margin.rst, release.rst, signoff.csv (clean build of 1f6d420, release 1.1.1)
    F9    2026-12-22  fill (E10)    +0.291      0.000      +0.061    -           1      -           release.rst (SIGNOFF OPEN, release FAIL, TM2.c)
    H8    2026-12-22  global route  +0.311      0.000      -         0           -      743,100     setup_margin.rst (clock gate copies, skew and SRAM offset missed)
+   H9    2026-12-22  global route  +0.290      0.000      -         0           -      -           setup_margin.rst (recurrence subtree with gate copies, skew missed by 2 ps)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in

@@ -237,8 +237,10 @@ Open:
   recurrence's own subtree (H7) did not change that for gated captures,
   and copies of every gate at its registers (H8) still met at the root,
   since the tree's first split cuts the recurrence's square; H8 also
-  failed skew and an SRAM offset. Neither was kept, and the two together
-  were not built clean. With 5% early and late derates, the reconvergence
+  failed skew and an SRAM offset. Both together for the recurrence alone
+  (H9) raised the gated share to 0.94 ns at global route but missed the
+  skew limit by 2 ps, since late gate copies could not climb past full
+  trunk nets. None was kept or built clean. With 5% early and late derates, the reconvergence
   credit is a tenth of the shared path in any case.
 - The timing loop's update gates tap the trunk on the root buffer's net,
   so the worst hold path (+0.058 ns, fast), a scan hop from one of their
