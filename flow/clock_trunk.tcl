@@ -11,6 +11,12 @@
 # arrival, and is then delayed to it by buf_2 and buf_1 stages, so launch and
 # capture share the trunk down to that net. Sourced by flow/cts.tcl, whose
 # procedures it uses, before the skew schedule.
+#
+# The carrier recurrence has a subtree of its own under recurrence_root
+# (flow/recurrence_clones.tcl), with the clones of its clock gates among its
+# registers. The root is a branch of the trunk, measured at the recurrence
+# registers without a gate, and the clones are then delayed to the free
+# registers inside the subtree.
 
 # ----------------------------------------------------------------------------
 # Procedures
@@ -73,7 +79,14 @@ foreach {group kind pattern slow fast} $::skew_groups {
 
 # A branch is a clock gate whose clock does not come through another gate,
 # measured at the registers below it that the schedule leaves free.
+# Branches whose trunk path ends at the recurrence root's net are the
+# clones, inner branches of the root.
+set root [$::skew_block findInst recurrence_root]
+set root_net ""
+if {$root ne "NULL"} { set root_net [[$root findITerm X] getNet] }
+
 set branches {}
+set inner {}
 set gated {}
 foreach inst [$::skew_block getInsts] {
     if {![is_clock_gate $inst]} continue
@@ -88,12 +101,27 @@ foreach inst [$::skew_block getInsts] {
     if {$driver ne "" && [is_clock_gate [$driver getInst]]} { set nested 1 }
     if {$nested} continue
     set pins {}
-    foreach pin [sta_pins [tree_sinks [[$inst findITerm GCLK] getNet]]] {
+    foreach pin [sta_pins [tree_sinks [[$inst getFirstOutput] getNet]]] {
         dict set gated [get_full_name $pin] 1
         if {![dict exists $grouped [get_full_name $pin]]} { lappend pins $pin }
     }
     if {![llength $pins]} continue
-    lappend branches [$inst getName] $clock $pins
+    if {$root_net ne "" && [lindex [trunk_path $clock] end 0] eq $root_net} {
+        lappend inner [$inst getName] $clock $pins
+    } else {
+        lappend branches [$inst getName] $clock $pins
+    }
+}
+
+# Recurrence registers without a gate
+set root_pins {}
+if {$root_net ne ""} {
+    foreach pin [sta_pins [tree_sinks $root_net]] {
+        set name [get_full_name $pin]
+        if {[dict exists $gated $name]} continue
+        dict set gated $name 1
+        if {![dict exists $grouped $name]} { lappend root_pins $pin }
+    }
 }
 
 # The free registers: clk_core registers outside the schedule's groups with
@@ -112,12 +140,22 @@ proc free_reference {} {
 }
 set ::trunk_free_pins $free_pins
 set reference [free_reference]
-puts [format "Clock trunk: %d gated branches, %d free registers at slow %.3f ns, fast %.3f ns" \
-    [expr {[llength $branches] / 3}] [llength $free_pins] [dict get $reference slow] [dict get $reference fast]]
+puts [format "Clock trunk: %d trunk branches, %d inner branches, %d free registers at slow %.3f ns, fast %.3f ns" \
+    [expr {[llength $branches] / 3}] [expr {[llength $inner] / 3}] [llength $free_pins] \
+    [dict get $reference slow] [dict get $reference fast]]
 
 set start {}
-foreach {name clock pins} $branches {
+foreach {name clock pins} [concat $branches $inner] {
     dict set start $name [branch_offsets $pins $reference]
+}
+
+# Recurrence root
+if {$root_net ne ""} {
+    if {![llength $root_pins]} { error "clock trunk: no free register below recurrence_root" }
+    lappend branches recurrence_root [$root findITerm A] $root_pins
+    dict set start recurrence_root [branch_offsets $root_pins $reference]
+    puts [format "Clock trunk: recurrence root over %d registers and %d clones" \
+        [llength $root_pins] [expr {[llength $inner] / 3}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -221,44 +259,112 @@ for {set round 0} {$round < 4} {incr round} {
 
 # Each branch takes one buffer ahead of its gate at a time, buf_2 stages
 # first and then buf_1, kept while it brings the branch nearer the free
-# registers at both corners.
-set errors {}
-foreach {name clock pins} $branches {
-    dict set errors $name [branch_error [branch_offsets $pins $reference]]
-}
-foreach cell {sg13g2_buf_2 sg13g2_buf_1} {
-    set active $branches
-    for {set stage 0} {$stage < 12 && [llength $active]} {incr stage} {
-        set trials {}
-        foreach {name clock pins} $active {
-            dict set trials $name [add_clock_buffer [$clock getNet] [list $clock] $cell [centroid [list $clock]]]
+# registers at both corners. The inner branches follow once the root is
+# balanced, since every stage ahead of the root moves them too.
+proc balance_branches {branches} {
+    set reference [free_reference]
+    set errors {}
+    foreach {name clock pins} $branches {
+        dict set errors $name [branch_error [branch_offsets $pins $reference]]
+    }
+    foreach cell {sg13g2_buf_2 sg13g2_buf_1} {
+        set active $branches
+        for {set stage 0} {$stage < 12 && [llength $active]} {incr stage} {
+            set trials {}
+            foreach {name clock pins} $active {
+                dict set trials $name [add_clock_buffer [$clock getNet] [list $clock] $cell [centroid [list $clock]]]
+            }
+            refresh_timing
+            set still {}
+            set dropped 0
+            foreach {name clock pins} $active {
+                set error [branch_error [branch_offsets $pins $reference]]
+                if {$error >= [dict get $errors $name]} {
+                    drop_clock_buffer [dict get $trials $name]
+                    incr dropped
+                } else {
+                    dict set errors $name $error
+                    lappend still $name $clock $pins
+                }
+            }
+            if {$dropped} { refresh_timing }
+            set active $still
         }
+    }
+}
+balance_branches $branches
+
+# Clones
+# A clone on a leaf net ends a gate delay later than the registers beside
+# it, which no stage can take back. A clone still late at slow climbs its
+# path in the subtree, one net a round, passing nets that are full, to the
+# nearest net above that has room; it never climbs onto the root's own net,
+# so every recurrence path still meets below the root. A climb is kept when
+# it leaves the clone no later than the free registers or nearer to them:
+# the stages below then add what is early. Up to six rounds.
+if {[llength $inner]} {
+    set raised 0
+    set returned 0
+    for {set round 0} {$round < 6} {incr round} {
+        set reference [free_reference]
+        set trials {}
+        foreach {name clock pins} $inner {
+            set offsets [branch_offsets $pins $reference]
+            if {[dict get $offsets slow] <= 0.03} continue
+            set old [$clock getNet]
+            set above ""
+            foreach step [tree_ancestors $old] {
+                set net [lindex $step 0]
+                if {$net eq $root_net} break
+                if {[has_room $net]} { set above $net; break }
+            }
+            if {$above eq ""} continue
+            dict set trials $name [list $old [branch_error $offsets]]
+            $clock disconnect
+            $clock connect $above
+        }
+        if {![dict size $trials]} break
         refresh_timing
-        set still {}
-        set dropped 0
-        foreach {name clock pins} $active {
-            set error [branch_error [branch_offsets $pins $reference]]
-            if {$error >= [dict get $errors $name]} {
-                drop_clock_buffer [dict get $trials $name]
-                incr dropped
+        set left {}
+        set kept 0
+        set back 0
+        foreach {name clock pins} $inner {
+            if {![dict exists $trials $name]} continue
+            lassign [dict get $trials $name] old before
+            set offsets [branch_offsets $pins $reference]
+            if {[dict get $offsets slow] <= 0.03 || [branch_error $offsets] < $before} {
+                dict set left [$old getName] 1
+                incr kept
             } else {
-                dict set errors $name $error
-                lappend still $name $clock $pins
+                $clock disconnect
+                $clock connect $old
+                incr back
             }
         }
-        if {$dropped} { refresh_timing }
-        set active $still
+        # A leaf net can go with the pruning of another, so each is found
+        # again by name.
+        foreach name [dict keys $left] {
+            set net [$::skew_block findNet $name]
+            if {$net ne "NULL"} { prune_branch $net }
+        }
+        refresh_timing
+        incr raised $kept
+        incr returned $back
+        puts "Clock trunk: round $round, $kept clones moved up their path, $back left where they were"
+        if {!$kept} break
     }
+    puts "Clock trunk: $raised clone climbs kept, $returned undone"
+    balance_branches $inner
 }
 
 set reference [free_reference]
 set worst 0.0
-foreach {name clock pins} $branches {
+foreach {name clock pins} [concat $branches $inner] {
     set offsets [branch_offsets $pins $reference]
     set worst [expr {max($worst, [branch_error $offsets])}]
     puts [format "Clock branch %-64s %4d sinks  slow %+.3f -> %+.3f  fast %+.3f -> %+.3f" \
         $name [llength $pins] [dict get $start $name slow] [dict get $offsets slow] \
         [dict get $start $name fast] [dict get $offsets fast]]
 }
-puts [format "Clock trunk: %d gated branches balanced, worst off the free registers %.3f ns" \
-    [expr {[llength $branches] / 3}] $worst]
+puts [format "Clock trunk: %d branches balanced, worst off the free registers %.3f ns" \
+    [expr {([llength $branches] + [llength $inner]) / 3}] $worst]

@@ -118,6 +118,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
                   -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
                   -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 -no_insertion_delay
 
+# The carrier recurrence takes its own clock root before the tree is built,
+# and its clock gates are cloned per cluster of registers below that root,
+# so that the builder makes one subtree over its free and gated registers.
+export PRE_CTS_TCL            = $(HSSYNC_FLOW)/recurrence_clones.tcl
+
 # Timing is repaired in the hook, after the skew schedule and once the
 # constraints have been read against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

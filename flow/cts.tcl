@@ -153,13 +153,15 @@ proc rebuffer_chains {length} {
 
 # Nets above a net in the tree, nearest first, through buffers and
 # inverters. The walk stops below a clock gate, so that no branch is moved
-# past the gate that enables it.
+# past the gate that enables it, and below the recurrence root, so that no
+# recurrence sink leaves its subtree.
 proc tree_ancestors {net} {
     set found {}
     while {1} {
         set driver [driver_iterm $net]
         if {$driver eq ""} break
         if {[string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]} break
+        if {[[$driver getInst] getName] eq "recurrence_root"} break
         set inputs {}
         foreach iterm [[$driver getInst] getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -202,6 +204,114 @@ proc offset_error {iterms targets base} {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 refresh_timing
+
+# ----------------------------------------------------------------------------
+# Recurrence clones
+# ----------------------------------------------------------------------------
+
+# The tree step gives each clone's GCLK net a buf_16 root of its own. A
+# clone drives its cluster of at most five registers directly instead.
+set clone_cells 0
+foreach inst [$::skew_block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    if {![string match *_clone* [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    set cells {}
+    set below {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach level $nets {
+            foreach iterm [load_iterms $level] {
+                set cell [$iterm getInst]
+                if {[string match sg13g2_buf_* [[$cell getMaster] getName]] || [string match clkload* [$cell getName]]} {
+                    lappend cells $cell
+                    set output [$cell getFirstOutput]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                        lappend below [$output getNet]
+                    }
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        set nets $next
+    }
+    foreach cell $cells { odb::dbInst_destroy $cell }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach level $below { odb::dbNet_destroy $level }
+    incr clone_cells [llength $cells]
+}
+puts "Recurrence clone tree cells removed: $clone_cells"
+refresh_timing
+
+# ----------------------------------------------------------------------------
+# Recurrence subtree levels
+# ----------------------------------------------------------------------------
+
+# The builder splits the recurrence subtree in two at each of its five
+# levels, so that two of its registers far apart part a level below the
+# root, five buffer stages above the leaves. The subtree's first net takes
+# over the loads of the buffers it drives, dummy loads dropped, while they
+# are eight or fewer together, so it splits eight ways and the levels it
+# saves move above that split, where the recurrence's paths share them.
+# The levels below stay binary: their nets keep room for the gate clones,
+# which must hang two or three levels above their registers (run H10,
+# which also took out the fourth level, left 19 clones with no net to
+# climb to and 0.45 ns late).
+proc collapse_level {net} {
+    set children [load_iterms $net]
+    if {![llength $children]} { return 0 }
+    set below 0
+    foreach iterm $children {
+        set inst [$iterm getInst]
+        if {[string match clkload* [$inst getName]]} continue
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return 0 }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+        incr below [llength [real_loads [$output getNet]]]
+    }
+    if {$below > $::clock_fanout} { return 0 }
+    foreach iterm $children {
+        set inst [$iterm getInst]
+        if {[string match clkload* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+            continue
+        }
+        set output [[$inst getFirstOutput] getNet]
+        foreach load [load_iterms $output] {
+            if {[string match clkload* [[$load getInst] getName]]} {
+                odb::dbInst_destroy [$load getInst]
+                continue
+            }
+            $load disconnect
+            $load connect $net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    return 1
+}
+proc collapse_subtree {net} {
+    set levels 0
+    while {[collapse_level $net]} { incr levels }
+    return $levels
+}
+set recurrence_root [$::skew_block findInst recurrence_root]
+if {$recurrence_root ne "NULL"} {
+    set top [load_iterms [[$recurrence_root findITerm X] getNet]]
+    if {[llength $top] != 1} { error "recurrence_root drives [llength $top] loads, not the subtree's one root buffer" }
+    set first [[[lindex $top 0] getInst] getFirstOutput]
+    set before [llength [$::skew_block getInsts]]
+    set levels [collapse_subtree [$first getNet]]
+    puts "Recurrence subtree: $levels levels taken out below its first net, [expr {$before - [llength [$::skew_block getInsts]]}] cells removed"
+    refresh_timing
+}
 
 # ----------------------------------------------------------------------------
 # Clock gate fanout
@@ -298,9 +408,13 @@ foreach {group kind pattern slow fast} $::skew_groups {
 
     # The tap buffer and its wire can leave a moved branch late at both
     # corners, where the stages below, which only add delay, cannot help.
-    # Such a branch climbs one net more, up to three times.
+    # Such a branch climbs one net more, up to three times. A climb is kept
+    # only when it brings the slow offset nearer its target: after global
+    # route the SRAMs sit about 0.1 ns earlier at slow than in the placement
+    # estimate here (H5 0.08 ns, H6 0.09 ns on their mean), so a climb that
+    # overshoots early at slow misses the schedule there.
     for {set climb 0} {$climb < 3 && [dict size $tap_of]} {incr climb} {
-        set climbed 0
+        set climbs {}
         dict for {leaf buffer} $tap_of {
             lassign [offset_error [dict get $leaves $leaf] $targets $base] error offset
             if {[dict get $offset slow] <= [dict get $targets slow] + 0.03} continue
@@ -315,17 +429,36 @@ foreach {group kind pattern slow fast} $::skew_groups {
             }
             if {$net eq ""} continue
             set old [$input getNet]
+            dict set climbs $leaf [list $old [$buffer getLocation] \
+                [expr {abs([dict get $offset slow] - [dict get $targets slow])}]]
             $input disconnect
             $input connect $net
             set driver [driver_iterm $net]
             if {$driver eq ""} { set driver $pin }
             $buffer setLocation {*}[centroid [list $driver]]
-            prune_branch $old
-            incr climbed
         }
-        if {!$climbed} break
+        if {![dict size $climbs]} break
         refresh_timing
-        puts "Skew group $group: $climbed branches moved one net higher"
+        set climbed 0
+        set returned 0
+        dict for {leaf move} $climbs {
+            lassign $move old xy before
+            lassign [offset_error [dict get $leaves $leaf] $targets $base] error offset
+            set buffer [dict get $tap_of $leaf]
+            set input [$buffer findITerm A]
+            if {abs([dict get $offset slow] - [dict get $targets slow]) < $before || ![has_room $old]} {
+                prune_branch $old
+                incr climbed
+                continue
+            }
+            $input disconnect
+            $input connect $old
+            $buffer setLocation {*}$xy
+            dict unset tap_of $leaf
+            incr returned
+        }
+        if {$returned} { refresh_timing }
+        puts "Skew group $group: $climbed branches moved one net higher, $returned left where they were"
     }
     dict for {leaf iterms} $leaves {
         lassign [offset_error $iterms $targets $base] error offset
