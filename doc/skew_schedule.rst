@@ -72,6 +72,24 @@ A tap takes a trunk net only while the net drives fewer than the Liberty's
 limit of 8 loads; a gate whose net is full hangs from the nearest tap on it
 with room, or else from the next net up with room.
 
+The carrier recurrence (its 489 registers in the fenced square) has a
+subtree of its own. Before the tree is built, ``flow/recurrence_clones.tcl``
+moves its registers from clk_core onto an ``sg13g2_buf_8``,
+``recurrence_root``, at the square's centre, and replaces each of the four
+``u_gate_context`` clock gates by copies, one for each group of at most
+five of its registers (117 copies), on the root's net beside their
+registers. The builder then makes one subtree over free and gated
+recurrence registers alike. After the tree step, ``flow/cts.tcl`` takes the
+copies' own trees out (each copy drives its registers directly) and lets
+the subtree's first net take over the two binary levels below it, so that
+it splits eight ways. ``flow/clock_trunk.tcl`` balances the root on the
+trunk as a branch over the free recurrence registers, then lets each copy
+that is still late climb its path in the subtree past full nets (never onto
+the root's own net) and delays the early ones in ``sg13g2_buf_2`` and
+``sg13g2_buf_1`` stages. Every path of the recurrence, free or gated, so
+shares the clock path down to the subtree's first split. The other 59 gates
+stay on the trunk as above.
+
 The schedule is then applied by ``flow/cts.tcl`` with the groups of
 ``flow/skew_schedule.tcl``. A leaf net or SRAM clock pin of a group that
 arrives too late is moved to a higher tap of the tree, one net higher again

@@ -60,6 +60,10 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    F9    2026-12-22  fill (E10)    +0.291      0.000      +0.061    -           1      -           release.rst (SIGNOFF OPEN, release FAIL, TM2.c)
    H8    2026-12-22  global route  +0.311      0.000      -         0           -      743,100     setup_margin.rst (clock gate copies, skew and SRAM offset missed)
    H9    2026-12-22  global route  +0.290      0.000      -         0           -      -           setup_margin.rst (recurrence subtree with gate copies, skew missed by 2 ps)
+   H10   2026-12-22  clock tree    -           -          -         -           -      -           setup_margin.rst (subtree levels taken out everywhere, stopped)
+   H11   2026-12-22  global route  +0.285      0.000      -         0           -      -           setup_margin.rst (gate copies climb, skew and SRAM offset missed)
+   H12   2026-12-22  global route  +0.299      0.000      -         0           -      757,409     setup_margin.rst (first split eight ways, copies climb, kept)
+   H13   2026-12-22  global route  +0.313      0.000      -         0           -      -           setup_margin.rst (copies also take nets beside their path, not built)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in

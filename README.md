@@ -93,6 +93,13 @@ again from the same build with the diodes in `hssync.v`, and
 `make check-views` passed on them (16 items). No stage of the flow uses
 these scripts.
 
+The code on `main` from `0e77c9f` on is newer than E10's: the carrier
+recurrence has a clock subtree of its own with copies of its four context
+clock gates, and every recurrence path shares 1.058 ns of its clock path
+at global route (run H12, `runs/setup_margin.rst`, section 15). Its clean
+build is E11; until its record lands here, the released figures below are
+E10's and E11 is not released.
+
 The table gives E10's figures, with those of E8 (release 1.1) and E7
 (release 1.0.1) beside the ones that moved. E9's are in `runs/release.rst`.
 
