@@ -847,7 +847,7 @@ which load only on a write to their own address. A gate drives at most five flip
 directly, or a clock buffer follows it. A drive-1 gate on eight flip-flops
 gives a 0.183 ns clock-pin rise at the typical corner, over the 150 ps limit
 (DR-11). The flow adds no clock gates of its own, but from code commit
-``0e77c9f`` (build E11) it replaces each of the four carrier context gates (``u_gate_context`` of
+``0e77c9f`` (build E11, not released) it replaces each of the four carrier context gates (``u_gate_context`` of
 each channel) by copies with the same enable, test enable and clock, one
 for each group of at most five of its registers, so that the carrier
 recurrence's registers share their clock path (Huangshan-SYNC skew

@@ -64,6 +64,7 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    H11   2026-12-22  global route  +0.285      0.000      -         0           -      -           setup_margin.rst (gate copies climb, skew and SRAM offset missed)
    H12   2026-12-22  global route  +0.299      0.000      -         0           -      757,409     setup_margin.rst (first split eight ways, copies climb, kept)
    H13   2026-12-22  global route  +0.313      0.000      -         0           -      -           setup_margin.rst (copies also take nets beside their path, not built)
+   E11   2026-12-22  ECO           +0.397      0.000      +0.021    0           0      757,822     setup_margin.rst (clean build of 0e77c9f, SIGNOFF FAIL: clock slew at typical, not released)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in

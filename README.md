@@ -97,8 +97,13 @@ The code on `main` from `0e77c9f` on is newer than E10's: the carrier
 recurrence has a clock subtree of its own with copies of its four context
 clock gates, and every recurrence path shares 1.058 ns of its clock path
 at global route (run H12, `runs/setup_margin.rst`, section 15). Its clean
-build is E11; until its record lands here, the released figures below are
-E10's and E11 is not released.
+build E11 shares 1.184 ns of a 1.818 ns launch path on the recurrence's
+worst ten routed (reconvergence credit 0.113 ns) and meets setup by
++0.397 ns, but gave **SIGNOFF FAIL**: the clock-pin slew at typical is
+181.5 ps against 150 ps on 75 pins behind the gate copies, each an
+`sg13g2_slgcp_1` driving up to five registers over up to 200 um
+(`runs/setup_margin.rst`, section 16). E11 is not released; the released
+figures below stay E10's.
 
 The table gives E10's figures, with those of E8 (release 1.1) and E7
 (release 1.0.1) beside the ones that moved. E9's are in `runs/release.rst`.
@@ -247,7 +252,10 @@ Open:
   failed skew and an SRAM offset. Both together for the recurrence alone
   (H9) raised the gated share to 0.94 ns at global route but missed the
   skew limit by 2 ps, since late gate copies could not climb past full
-  trunk nets. None was kept or built clean. With 5% early and late derates, the reconvergence
+  trunk nets. H12 (code `0e77c9f`) adds the climb and an eight-way first
+  split; its clean build E11 shares 1.184 ns routed but fails the
+  clock-pin slew at typical behind the gate copies (181.5 ps, 75 pins), so
+  no release carries it. With 5% early and late derates, the reconvergence
   credit is a tenth of the shared path in any case.
 - The timing loop's update gates tap the trunk on the root buffer's net,
   so the worst hold path (+0.058 ns, fast), a scan hop from one of their
