@@ -318,7 +318,30 @@ if {$recurrence_root ne "NULL"} {
 # ----------------------------------------------------------------------------
 
 # A drive-1 gate (sg13g2_slgcp_1) loaded by more than five sinks misses the
-# clock-pin slew, so a clock buffer takes over its loads.
+# clock-pin slew, so a clock buffer takes over its loads. So does a gate
+# whose wire makes its load too large: the clock-pin slew limit is 150 ps at
+# the typical corner, which the sg13g2_slgcp_1 table there meets up to about
+# 34 fF (0.105 ns at 23.4 fF, 0.167 ns at 39 fF, input slew 0.1 ns); 28 fF
+# keeps about 30 ps of margin. The load is the sinks' clock pins (2.94 fF
+# each at typical) and the wire, taken as 1.5 times the half perimeter of
+# the gate and its sinks at the platform's clock wire capacitance of
+# 0.145 fF/um. Build E11 left gate copies on clusters up to 200 um wide
+# without a buffer and failed the limit at sign-off (181.5 ps, 75 pins).
+proc gate_load {output loads} {
+    set dbu [$::skew_block getDbUnitsPerMicron]
+    lassign [$output getAvgXY] found x0 y0
+    set x1 $x0
+    set y1 $y0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    set extent [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+    return [expr {[llength $loads] * 2.94 + 1.5 * 0.145 * $extent}]
+}
 set gate_buffers 0
 foreach inst [$::skew_block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
@@ -327,7 +350,7 @@ foreach inst [$::skew_block getInsts] {
     set net [$output getNet]
     if {$net eq "NULL"} continue
     set loads [load_iterms $net]
-    if {[llength $loads] <= 5} continue
+    if {[llength $loads] <= 5 && [gate_load $output $loads] <= 28.0} continue
     add_clock_buffer $net $loads sg13g2_buf_4 [centroid $loads]
     incr gate_buffers
 }
