@@ -65,6 +65,9 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    H12   2026-12-22  global route  +0.299      0.000      -         0           -      757,409     setup_margin.rst (first split eight ways, copies climb, kept)
    H13   2026-12-22  global route  +0.313      0.000      -         0           -      -           setup_margin.rst (copies also take nets beside their path, not built)
    E11   2026-12-22  ECO           +0.397      0.000      +0.021    0           0      757,822     setup_margin.rst (clean build of 0e77c9f, SIGNOFF FAIL: clock slew at typical, not released)
+   H14   2026-12-22  global route  +0.255      0.000      -         0           -      -           setup_margin.rst (gate copies cut by load, slew met, skew 1 ps inside)
+   H15   2026-12-22  global route  +0.291      0.000      -         0           -      -           setup_margin.rst (looser load budget, 60 pins over the slew limit)
+   H16   2026-12-22  global route  +0.299      0.000      -         0           -      -           setup_margin.rst (buf_4 behind gates over 28 fF, kept)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in
