@@ -844,7 +844,9 @@ Gating covers the per-channel context registers of every stage, which load
 only when that channel's data passes the stage, the eight-deep frequency
 history, the correlator's channel contexts, and the configuration registers,
 which load only on a write to their own address. A gate drives at most five flip-flops
-directly, or a clock buffer follows it. A drive-1 gate on eight flip-flops
+directly, or a clock buffer follows it; from code commit ``fa354e6`` a
+gate whose estimated load (its clock pins and 1.5 times the half
+perimeter of its wire) passes 28 fF also takes one. A drive-1 gate on eight flip-flops
 gives a 0.183 ns clock-pin rise at the typical corner, over the 150 ps limit
 (DR-11). The flow adds no clock gates of its own, but from code commit
 ``0e77c9f`` (build E11, not released) it replaces each of the four carrier context gates (``u_gate_context`` of

@@ -103,7 +103,11 @@ worst ten routed (reconvergence credit 0.113 ns) and meets setup by
 181.5 ps against 150 ps on 75 pins behind the gate copies, each an
 `sg13g2_slgcp_1` driving up to five registers over up to 200 um
 (`runs/setup_margin.rst`, section 16). E11 is not released; the released
-figures below stay E10's.
+figures below stay E10's. Code commit `fa354e6` gives every clock gate
+whose estimated load passes 28 fF a `sg13g2_buf_4` (run H16, section 17:
+worst clock-pin slew at typical 0.123 ns at global route, skew 0.516 ns,
+1.285 ns of the recurrence's clock path shared); its clean build is E12,
+and until its record lands here it is not released.
 
 The table gives E10's figures, with those of E8 (release 1.1) and E7
 (release 1.0.1) beside the ones that moved. E9's are in `runs/release.rst`.
