@@ -111,48 +111,54 @@ Results
 
 ``scripts/check_clock_tree.tcl`` measures each group against its target at
 its own corner, and the skew beyond the offsets, on the routed database with
-the sign-off tool's extracted parasitics. The results of release 1.1.1
-(run E10, code commit ``1f6d420``), the clean build of the tree described
-above, are listed below beside those of release 1.1 (run E8).
+the sign-off tool's extracted parasitics. The results of release 1.1.2
+(run E12, code commit ``fa354e6``), the clean build of the tree described
+above with the carrier recurrence's subtree and gate copies, are listed
+below beside those of release 1.1.1 (run E10).
 
 .. table:: Table 2. Offsets, targets and results
 
    ==================  ======  ==========  ==========  ==========  ==========
    Group               Corner  Target      Routed      Routed      Worst sink
-                                           (E8)        (E10)       (E10)
+                                           (E10)       (E12)       (E12)
    ==================  ======  ==========  ==========  ==========  ==========
-   sram_clock          slow    -1.00 ns    -1.003 ns   -1.050 ns   -0.083 ns
-   sram_clock          fast    -0.52 ns    -0.447 ns   -0.446 ns   +0.099 ns
-   carrier_c2          slow    +0.25 ns    +0.256 ns   +0.238 ns   -0.039 ns
-   carrier_c2          fast    +0.13 ns    +0.104 ns   +0.098 ns   -0.041 ns
+   sram_clock          slow    -1.00 ns    -1.050 ns   -1.083 ns   -0.102 ns
+   sram_clock          fast    -0.52 ns    -0.446 ns   -0.458 ns   +0.074 ns
+   carrier_c2          slow    +0.25 ns    +0.238 ns   +0.256 ns   +0.082 ns
+   carrier_c2          fast    +0.13 ns    +0.098 ns   +0.101 ns   -0.043 ns
    ==================  ======  ==========  ==========  ==========  ==========
 
 Each result is the group's mean offset, and the last column is the worst
-single sink's distance from its target on E10's routed design, within the
-150 ps tolerance at both corners (E8: 0.086 ns at worst, E7: 0.098 ns).
+single sink's distance from its target on E12's routed design, within the
+150 ps tolerance at both corners (E10: 0.099 ns at worst).
 
 The rest of the tree on the routed design is listed below.
 
-.. table:: Table 3. Insertion delay and skew, routed (E10)
+.. table:: Table 3. Insertion delay and skew, routed (E12)
 
    ==========  ======  ==================  ==========================  ==========
-   Clock       Corner  Insertion, latest   Skew beyond the offsets     E8 skew
+   Clock       Corner  Insertion, latest   Skew beyond the offsets     E10 skew
    ==========  ======  ==================  ==========================  ==========
-   clk_core    slow    2.044 ns            0.323 ns over 4,977 sinks   0.474 ns
-   clk_core    fast    0.859 ns            0.179 ns                    0.205 ns
-   clk_sample  slow    0.794 ns            0.197 ns over 710 sinks     0.137 ns
-   clk_sample  fast    0.329 ns            0.080 ns                    0.066 ns
-   clk_ring    slow    0.647 ns            0.081 ns over 98 sinks      0.040 ns
-   clk_ring    fast    0.274 ns            0.030 ns                    0.017 ns
+   clk_core    slow    2.102 ns            0.562 ns over 4,977 sinks   0.323 ns
+   clk_core    fast    0.882 ns            0.215 ns                    0.179 ns
+   clk_sample  slow    0.791 ns            0.194 ns over 710 sinks     0.197 ns
+   clk_sample  fast    0.328 ns            0.079 ns                    0.080 ns
+   clk_ring    slow    0.640 ns            0.073 ns over 98 sinks      0.081 ns
+   clk_ring    fast    0.271 ns            0.028 ns                    0.030 ns
    ==========  ======  ==================  ==========================  ==========
 
 The limits are 2.7 ns of clk_core insertion delay and 0.6 ns of skew beyond
-the offsets. E8's clk_core insertion was 2.086 ns at slow and 0.923 ns at
-fast. The 63 gated branches ended within 49 ps of the free registers' mean
-arrival at the tree step (placement parasitics), against whole
-``sg13g2_buf_16`` stages before, and no clock net drives more than 8
-loads (1,949 nets). The hold buffers that the flow added cover 0.08% of the
-standard-cell area (39 cells, 637 um2; E8 0.47%), under the limit of 8%.
+the offsets. E10's clk_core insertion was 2.044 ns at slow and 0.859 ns at
+fast. The clk_core skew of E12 is 38 ps inside its limit: its latest sink,
+``g_channel[2].loss_reg[5]``, sits behind a buffered copy of its channel's
+context gate, and its earliest, ``push_sum[7]``, is a free register outside
+the recurrence. Every recurrence path meets at the subtree's first split
+(``clkbuf_0_recurrence_root_clock``), 1.210 ns into its launch clock path
+(``scripts/recurrence_clock.tcl`` on the slow SPEF). No clock net drives
+more than 8 loads (1,984 nets), the worst clock-pin slew at typical is
+104.6 ps against 150 ps (sign-off), and the hold buffers that the flow
+added cover 0.06% of the standard-cell area (30 cells, 490 um2; E10
+0.08%), under the limit of 8%.
 
 Port-register latency
 =====================
@@ -161,22 +167,22 @@ Port budgets count from the mean clock arrival at the port registers. The
 chip balances the clock of each neighbouring block to these arrivals, which
 are listed below for each corner.
 
-.. table:: Table 4. Mean clock arrival at the port registers, routed (E10)
+.. table:: Table 4. Mean clock arrival at the port registers, routed (E12)
 
    ==================  ==========  =========  ==========  ==========  ==================
-   Interface           Clock       Registers  Slow        Fast        E8 slow / fast
+   Interface           Clock       Registers  Slow        Fast        E10 slow / fast
    ==================  ==========  =========  ==========  ==========  ==================
-   east outputs        clk_core    24         1.748 ns    0.742 ns    1.766 / 0.790 ns
-   east inputs         clk_core    11         1.755 ns    0.744 ns    1.783 / 0.799 ns
-   sample inputs       clk_sample  640        0.768 ns    0.319 ns    0.711 / 0.313 ns
-   ring inputs         clk_ring    37         0.580 ns    0.249 ns    0.561 / 0.256 ns
-   ring outputs        clk_ring    9          0.577 ns    0.249 ns    0.565 / 0.260 ns
+   east outputs        clk_core    24         1.737 ns    0.743 ns    1.748 / 0.742 ns
+   east inputs         clk_core    11         1.805 ns    0.770 ns    1.755 / 0.744 ns
+   sample inputs       clk_sample  640        0.770 ns    0.320 ns    0.768 / 0.319 ns
+   ring inputs         clk_ring    37         0.580 ns    0.248 ns    0.580 / 0.249 ns
+   ring outputs        clk_ring    9          0.577 ns    0.248 ns    0.577 / 0.249 ns
    ==================  ==========  =========  ==========  ==========  ==================
 
-Against release 1.1 the east ports move 18 to 28 ps earlier at slow and 48
-to 55 ps earlier at fast, the sample inputs 57 ps later at slow, and the
-ring ports 12 to 19 ps later at slow; the chip balances the neighbours'
-clocks to the new figures.
+Against release 1.1.1 the east outputs move 11 ps earlier at slow and the
+east inputs 50 ps later at slow and 26 ps later at fast; the sample and
+ring ports move by 2 ps or less. The chip balances the neighbours' clocks
+to the new figures.
 
 The east-port budgets of 5.417 ns outside and 2.67 ns inside the block count
 from these arrivals. The equalizer's clock must arrive at its registers with
