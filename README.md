@@ -16,12 +16,13 @@ its registers, its clocking and its hand-off.
 
 ![Routed layout, cells coloured by unit](doc/figures/hssync_layout.png)
 
-The picture shows the routed design of build E10 (code commit `1f6d420`,
-release 1.1.1, below) without the fill. Every standard cell is coloured by
+The picture shows the routed design of build E12 (code commit `fa354e6`,
+release 1.1.2, below) without the fill. Every standard cell is coloured by
 its unit. A cell without a unit in its name takes the unit of the
 registers it feeds, or of the registers that feed it when it feeds none
-(`scripts/layout_picture.py`). The area shares below are of the 760,341 um2
-of standard cells (antenna diodes included, filler cells left out). E9,
+(`scripts/layout_picture.py`). The area shares below are of the 759,408 um2
+of standard cells (antenna diodes included, filler cells left out). E10's
+classes differ by 60 cells at most. E9,
 E8 (release 1.1) and E7 (release 1.0.1) are drawn with the same classes in
 `doc/figures/hssync_layout_e9.png`, `doc/figures/hssync_layout_e8.png` and
 `doc/figures/hssync_layout_e7.png`.
@@ -29,23 +30,63 @@ E8 (release 1.1) and E7 (release 1.0.1) are drawn with the same classes in
 | Colour | What it shows | Cells | Area share |
 |---|---|---:|---:|
 | yellow | sample FIFOs, on the west edge | 2,928 | 8.8 % |
-| orange | Farrow interpolator | 6,060 | 10.7 % |
-| magenta | timing loop | 5,736 | 12.7 % |
+| orange | Farrow interpolator | 6,061 | 10.7 % |
+| magenta | timing loop | 5,732 | 12.7 % |
 | light blue | carrier frequency history, its sums and settle counts, north-west | 1,296 | 6.7 % |
-| blue | carrier recurrence (C1 to C4 and the loop state), one square west of the SRAM channel | 11,314 | 20.7 % |
-| green | segment correlator | 9,464 | 21.8 % |
-| yellow-green | accumulator banks, beside the SRAMs | 2,317 | 5.0 % |
+| blue | carrier recurrence (C1 to C4 and the loop state), one square west of the SRAM channel | 11,339 | 20.8 % |
+| green | segment correlator | 9,472 | 21.8 % |
+| yellow-green | accumulator banks, beside the SRAMs | 2,319 | 5.0 % |
 | red | equalizer port | 618 | 1.3 % |
-| violet | ring node and configuration registers, north of the centre | 1,090 | 2.7 % |
-| cyan | scan-only logic: the scan enable tree, scan path buffers and scan port buffers | 1,050 | 1.1 % |
-| pink | reset synchronizers, sample write hold and slot counter | 32 | 0.1 % |
-| brown | clock tree: clock buffers, dummy loads and clock gates | 2,361 | 7.7 % |
-| light grey | antenna diodes | 810 | 0.6 % |
+| violet | ring node and configuration registers, north of the centre | 1,093 | 2.7 % |
+| cyan | scan-only logic: the scan enable tree, scan path buffers and scan port buffers | 1,057 | 1.1 % |
+| pink | reset synchronizers, sample write hold and slot counter | 32 | 0.2 % |
+| brown | clock tree: clock buffers, dummy loads and clock gates | 2,421 | 7.6 % |
+| light grey | antenna diodes | 816 | 0.6 % |
 | dark blue-grey blocks | the four SRAMs (318,880 um2) | 4 | |
 | white | filler cells or no cell | | |
 | black line | the die's outline | | |
 
 ## Sign-off and release
+
+**Release 1.1.2** (tag `v1.1.2`) is build E12 of the code commit
+`fa354e6`, 2026-12-22: a fresh clone with an emptied build folder placed
+the design at `41c2ba9`, whose flow files equal those of `0e77c9f`, was
+moved to `fa354e6`, which changes only the clock-tree step, and ran
+`make fill CORES=8` and `make signoff CORES=12 SIGNOFF_FLAGS=--record`,
+then `make release CORES=7`, `make handoff HANDOFF_RUN=E12` and `make
+check-views` on the same build (`runs/setup_margin.rst`, section 18;
+`runs/release.rst`). Synthesis, floorplan and placement were thus kept
+from the first commit, since their inputs' content is the same; that is
+one step away from a single-commit build and is stated here for that
+reason. Sign-off gave **SIGNOFF OPEN** for hssync: 28 checks passed, and
+`drc` is open on TM2.c alone (below). The release run gave
+**SIGNOFF FAIL** on TM2.c alone (29 passed), since a release allows
+nothing open, with its record check passed (17 of 17 figures equal to
+E12's row of `runs/signoff.csv`). `make check-views` passed on E12's views
+(16 items). The design is not signed off. The integration notes'
+generated tables, the skew schedule, the picture and `runs/signoff.csv`
+are E12's.
+
+| Figure (func at slow unless stated) | E12 (release 1.1.2) | E10 (release 1.1.1) | E7 (release 1.0.1) |
+|---|---|---|---|
+| Worst setup slack, at least +0.25 ns | +0.426 ns (`derotated_channel[1]` to `u_correlator.p1_sum_b_i[10]`); +0.267 ns with the fill as grounded metal | +0.328 ns; +0.291 ns with fill | +0.045 ns |
+| End points below +0.25 ns / +0.6 ns | 0 / 14 | 0 / 8 | 91 (8.78 ns) / - |
+| Hold, worst, both modes | +0.020 ns (fast, into `u_carrier.c1_i[7]`) | +0.058 ns | +0.034 ns |
+| Carrier recurrence's worst paths, shared clock path | 1.210 ns of 1.86 to 1.96 ns (credit 0.115 ns) | 0.251 ns, the root buffer (credit 0.024 ns) | the clock port |
+| Clock-pin slew at typical, at most 150 ps | 104.6 ps, 0 of 5,781 pins over | passed | passed |
+| Insertion, clk_core (slow / fast), at most 2.7 ns | 2.102 / 0.882 ns | 2.044 / 0.859 ns | 2.068 ns slow |
+| Skew beyond the offsets, at most 0.6 ns | 0.562 / 0.215 ns | 0.323 / 0.179 ns | - |
+| Offsets, worst sink, within 150 ps | SRAM 0.102 ns, C2 0.082 ns | 0.099 ns | 0.098 ns |
+| Hold buffers, under 8% | 30 cells, 490 um2, 0.06% | 0.08% | - |
+| Power at the bench workload, at most 2% above E7 | 43.77 mW (-10.4%), clock 11.69 mW | 42.76 mW, clock 10.83 mW | 48.86 mW, clock 17.91 mW |
+| Static IR drop, at most 3% | 0.071% | 0.071% | 0.069% |
+| Cell area, placed cells | 759,408 um2, 45,184 | 760,341 um2, 45,076 | 760,393 um2, 42,454 |
+| Densities after fill | Activ 36.00%, GatPoly 18.22%, Metal1 to Metal5 35.88 to 40.33%, TopMetal1 27.82%, TopMetal2 0% (chip's) | Metal1 to Metal5 36.06 to 40.26% | - |
+
+E12 adds to E10 the carrier recurrence's own clock subtree with copies of
+its four context gates, each copy over 28 fF of estimated load followed by
+an `sg13g2_buf_4` (runs H12 and H16). Its skew is 38 ps inside the limit and
+its hold 20 ps positive, both thinner than E10's.
 
 **Release 1.1.1** (tag `v1.1.1`) is build E10 of the code commit
 `1f6d420`: a fresh clone of that commit with an emptied build folder,
@@ -246,7 +287,9 @@ Open:
 - Sign-off is not PASS for any build: the global density rule of
   TopMetal2 (TM2.c), the chip's layer, stays open (above,
   `signoff/pending`), and every release run fails on it.
-- The carrier recurrence's launch and capture share 0.25 to 0.56 ns of
+- Closed in E12: the carrier recurrence's launch and capture share 1.210 ns
+  of a 1.86 to 1.96 ns clock path routed (credit 0.115 ns). What follows
+  is how it stood in E10 and E11. The carrier recurrence's launch and capture share 0.25 to 0.56 ns of
   their clock path routed in E10 (E9: 0.25 to 0.67 ns), not most of
   it: its square straddles the tree's first split, and the gated registers' branches,
   gate and own tree 1.3 ns deep, tap the trunk near its root. The
