@@ -253,6 +253,20 @@ stage database, with placement, global-route or sign-off parasitics.
 
 ## What is closed and what is open
 
+Closed in release 1.1.2 (E12, code `fa354e6`, figures from its recorded
+sign-off run, tag `v1.1.2`):
+
+- Everything listed for release 1.1.1 below holds in E12 with the figures
+  of the table under "Sign-off and release": setup +0.426 ns (0 end points
+  below +0.25 ns), hold +0.020 ns, insertion 2.102 ns, skew 0.562 ns,
+  offsets within 0.102 ns, hold buffers 0.06%, 43.77 mW, IR 0.071%,
+  densities but TM2.c, fill timing (+0.267 ns, +0.024 ns), scan shift;
+  `make check-views` passed on E12's views.
+- The carrier recurrence's shared clock path: its worst paths meet at the
+  recurrence subtree's first split, 1.210 ns into a 1.86 to 1.96 ns launch
+  path, with the clock-pin slew at typical 104.6 ps (E11, without the
+  copies' buffers, failed at 181.5 ps).
+
 Closed in release 1.1.1 (E10):
 
 - Setup margin: +0.328 ns in func at slow on sign-off's extraction, with no
