@@ -137,7 +137,7 @@ HANDOFF_WORK ?= build/handoff-work
 # The filled GDS, which sign-off judges with the kit's density rules.
 HANDOFF_GDS  ?= $(eco_results)/6_final_filled.gds
 HANDOFF_DOC  ?= doc/generated
-HANDOFF_RUN  ?= E12
+HANDOFF_RUN  ?= E13
 
 handoff_corners := slow typ fast
 handoff_modes   := func shift
@@ -243,7 +243,7 @@ check-views:
 # ----------------------------------------------------------------------------
 
 PICTURE_STAGE ?= 6_final
-PICTURE_RUN   ?= E12
+PICTURE_RUN   ?= E13
 
 picture: eco
 	mkdir -p build/pictures
