@@ -70,6 +70,8 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    H16   2026-12-22  global route  +0.299      0.000      -         0           -      -           setup_margin.rst (buf_4 behind gates over 28 fF, kept)
    E12   2026-12-22  ECO           +0.426      0.000      +0.020    0           0      759,408     setup_margin.rst, release.rst, signoff.csv (build of fa354e6, release 1.1.2)
    F10   2026-12-22  fill (E12)    +0.267      0.000      +0.024    -           1      -           release.rst (SIGNOFF OPEN, release FAIL, TM2.c)
+   E13   2026-12-22  ECO           +0.426      0.000      +0.020    0           0      759,408     release.rst, signoff.csv (single-commit build of c8d11b1, release 1.1.3, equal to E12)
+   F11   2026-12-22  fill (E13)    +0.267      0.000      +0.024    -           1      -           release.rst (SIGNOFF OPEN, release FAIL, TM2.c)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in

@@ -16,8 +16,9 @@ its registers, its clocking and its hand-off.
 
 ![Routed layout, cells coloured by unit](doc/figures/hssync_layout.png)
 
-The picture shows the routed design of build E12 (code commit `fa354e6`,
-release 1.1.2, below) without the fill. Every standard cell is coloured by
+The picture shows the routed design of build E13 (commit `c8d11b1`,
+release 1.1.3, below; the picture of E12 is equal to it byte for byte)
+without the fill. Every standard cell is coloured by
 its unit. A cell without a unit in its name takes the unit of the
 registers it feeds, or of the registers that feed it when it feeds none
 (`scripts/layout_picture.py`). The area shares below are of the 759,408 um2
@@ -48,6 +49,31 @@ E8 (release 1.1) and E7 (release 1.0.1) are drawn with the same classes in
 
 ## Sign-off and release
 
+**Release 1.1.3** (tag `v1.1.3`) is build E13 of commit `c8d11b1`,
+2026-12-22, the single-commit build of release 1.1.2's code: a fresh clone
+of `c8d11b1` with `build` linked to a new, empty folder, then `make fill
+CORES=8`, `make signoff CORES=12 SIGNOFF_FLAGS=--record`, `make release
+CORES=14`, `make handoff`, `make check-views`, `make picture` and `make
+fill-density` on that one build (`runs/release.rst`, "Release 1.1.3
+(E13)"). `c8d11b1` holds the code of `fa354e6`; it changes only the
+Makefile's default run names for the hand-off tables and the picture. The
+commits after it change only documents and records. Sign-off gave
+**SIGNOFF OPEN** for hssync: 28 checks passed, and `drc` is open on TM2.c
+alone (below). The release run gave **SIGNOFF FAIL** on TM2.c alone (29
+passed), since a release allows nothing open, with its record check passed
+(17 of 17). No other check failed. `make check-views` passed on E13's views
+(16 items). The design is not signed off.
+
+E13 equals E12: the recorded run wrote to `runs/signoff.csv` the same 15
+figures as E12's row, byte for byte; the worst path of every mode and
+corner, the project's clock-tree, hold-buffer, setup-margin and
+fill-timing figures, the generated tables (but the run's name) and the
+picture are the same. So the table below, headed E12, gives E13's figures
+too. The LEF's outline and pins equal release 1.0.1's (324 lines: the size,
+280 signal pins and 43 supply straps, compared with release 1.0.1's
+database after pin placement, rebuilt from its tag), and the views carry
+the committed skew schedule.
+
 **Release 1.1.2** (tag `v1.1.2`) is build E12 of the code commit
 `fa354e6`, 2026-12-22: a fresh clone with an emptied build folder placed
 the design at `41c2ba9`, whose flow files equal those of `0e77c9f`, was
@@ -67,7 +93,7 @@ E12's row of `runs/signoff.csv`). `make check-views` passed on E12's views
 generated tables, the skew schedule, the picture and `runs/signoff.csv`
 are E12's.
 
-| Figure (func at slow unless stated) | E12 (release 1.1.2) | E10 (release 1.1.1) | E7 (release 1.0.1) |
+| Figure (func at slow unless stated) | E12 (release 1.1.2) and E13 (release 1.1.3) | E10 (release 1.1.1) | E7 (release 1.0.1) |
 |---|---|---|---|
 | Worst setup slack, at least +0.25 ns | +0.426 ns (`derotated_channel[1]` to `u_correlator.p1_sum_b_i[10]`); +0.267 ns with the fill as grounded metal | +0.328 ns; +0.291 ns with fill | +0.045 ns |
 | End points below +0.25 ns / +0.6 ns | 0 / 14 | 0 / 8 | 91 (8.78 ns) / - |
@@ -147,8 +173,8 @@ worst ten routed (reconvergence credit 0.113 ns) and meets setup by
 figures below stay E10's. Code commit `fa354e6` gives every clock gate
 whose estimated load passes 28 fF a `sg13g2_buf_4` (run H16, section 17:
 worst clock-pin slew at typical 0.123 ns at global route, skew 0.516 ns,
-1.285 ns of the recurrence's clock path shared); its clean build is E12,
-and until its record lands here it is not released.
+1.285 ns of the recurrence's clock path shared); its builds E12 and E13
+are releases 1.1.2 and 1.1.3 (above).
 
 The table gives E10's figures, with those of E8 (release 1.1) and E7
 (release 1.0.1) beside the ones that moved. E9's are in `runs/release.rst`.
@@ -253,6 +279,16 @@ stage database, with placement, global-route or sign-off parasitics.
 
 ## What is closed and what is open
 
+Closed in release 1.1.3 (E13, commit `c8d11b1`, figures from its recorded
+sign-off run, tag `v1.1.3`):
+
+- The single-commit build: every stage from synthesis to the views ran in
+  one fresh clone of one commit with an empty build folder, and gave E12's
+  figures.
+- The LEF's outline and pins equal release 1.0.1's, compared line by line.
+- The release record lists E13's worst paths, the two binding ones in
+  full, and the views carry the skew schedule as committed.
+
 Closed in release 1.1.2 (E12, code `fa354e6`, figures from its recorded
 sign-off run, tag `v1.1.2`):
 
@@ -318,16 +354,21 @@ Open:
   clock-pin slew at typical behind the gate copies (181.5 ps, 75 pins), so
   no release carries it. With 5% early and late derates, the reconvergence
   credit is a tenth of the shared path in any case.
-- The timing loop's update gates tap the trunk on the root buffer's net,
-  so the worst hold path (+0.058 ns, fast), a scan hop from one of their
-  registers into the loop's NCO branch, shares only the root buffer.
+- Hold is met but thin: the worst hold path of E12 and E13 is +0.020 ns
+  at fast, from the Farrow output `interp_i[7]` on the registers' trunk
+  straight into the carrier loop's `c1_i[7]` behind the recurrence's
+  subtree and the C2 offset, whose capture clock comes 0.18 ns after the
+  launch clock (full listing in `runs/release.rst`). In E10 it was
+  +0.058 ns, a scan hop from the timing loop's update gates, which tap the
+  trunk on the root buffer's net.
 - The timing loop's east piece (80 registers) stays between the SRAM rows,
   1,080 um east of the `t1_product` registers it feeds.
 - The SRAM offsets are built on placement parasitics; their worst sink ends
-  0.099 ns from its target routed (fast), against the tolerance of 150 ps.
+  0.102 ns from its target routed in E13 (slow; E10 0.099 ns), against the
+  tolerance of 150 ps.
 - Sign-off's extraction reads the database, which holds no fill, so its
   timing and power leave the fill out; `make fill-timing` bounds it
-  (E10: +0.291 ns setup, +0.061 ns hold).
+  (E13: +0.267 ns setup, +0.024 ns hold; E10: +0.291 ns, +0.061 ns).
 - The static IR drop leaves out the chip's own TopMetal2, TopVia2 and
   bumps, and dynamic drop and electromigration were not analysed.
 - The margin of the segment lock rule is 4.3% below the sync peak's tail at
@@ -337,5 +378,5 @@ Open:
   from a cold start, against 0.9 and 0.2 to 0.6 ms before.
 - Mutant survivors 13, 26, 91 and 108 are equivalent, with the reasons in
   the bench's description in `tb/`.
-- The RTL bench run in sign-off's build takes over the advised 40 s: 52.6 s
-  in the recorded run of E10 (54 s in E9's).
+- The RTL bench run in sign-off's build takes over the advised 40 s: 56 s
+  in the recorded run of E13 and 58 s in its release run (52.6 s in E10's).
