@@ -9,7 +9,7 @@ CORES   ?= 8
 
 include flow/flow.mk
 
-.PHONY: all bench mutants coverage vectors model early signoff signoff-run signoff-scripts release fill-timing ci ci-function \
+.PHONY: all bench mutants coverage vectors model early signoff signoff-run signoff-scripts release density fill-timing ci ci-function \
         ci-flow clean picture handoff scan-shift four-state power-sources setup-margin
 
 all: place
@@ -92,6 +92,16 @@ setup-margin:
 release: fill
 	signoff run $(CONFIG) --release -j $(CORES) --out build/signoff/release $(SIGNOFF_FLAGS)
 
+# The kit's density rules on the same filled GDS with the same locked limits,
+# in a run of their own (signoff/hssync_density.toml, output in
+# build/signoff/density). They are the chip's rules and not part of the
+# block's sign-off; the run adds no judgement of its own. TopMetal2 is the
+# chip's layer and empty in the block, so rule TM2.c is expected to fail.
+DENSITY_CONFIG := signoff/hssync_density.toml
+
+density: fill
+	signoff run $(DENSITY_CONFIG) --only lock,drc -v -j $(CORES) --out build/signoff/density
+
 signoff-scripts: check-floorplan four-state fill-timing setup-margin
 	$(MAKE) check-clocks CHECK_DB=$(eco_results)/6_final.odb \
 	    CHECK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
@@ -137,7 +147,7 @@ HANDOFF_WORK ?= build/handoff-work
 # The filled GDS, which sign-off judges with the kit's density rules.
 HANDOFF_GDS  ?= $(eco_results)/6_final_filled.gds
 HANDOFF_DOC  ?= doc/generated
-HANDOFF_RUN  ?= E13
+HANDOFF_RUN  ?= E14
 
 handoff_corners := slow typ fast
 handoff_modes   := func shift
@@ -243,7 +253,7 @@ check-views:
 # ----------------------------------------------------------------------------
 
 PICTURE_STAGE ?= 6_final
-PICTURE_RUN   ?= E13
+PICTURE_RUN   ?= E14
 
 picture: eco
 	mkdir -p build/pictures

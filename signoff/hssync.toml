@@ -11,12 +11,12 @@ patience = 4
 [files]
 synth = "build/flow/results/ihp-sg13g2/hssync/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/hssync/eco/6_final.odb"
-# The GDS with the block's metal and Activ fill (flow/fill.py), judged with the
-# kit's density rules.
+# The GDS with the block's metal and Activ fill (flow/fill.py). drc judges it
+# with the kit's main and extra rules, so the fill's widths and spacings are
+# judged with the block. The kit's density rules are chip rules (a global
+# density of the chip, or coverage of any 800 x 800 um2 chip area) and run in
+# a configuration of their own, hssync_density.toml ('make density').
 gds   = "build/flow/results/ihp-sg13g2/hssync/eco/6_final_filled.gds"
-
-[decks]
-density = true
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
