@@ -173,7 +173,7 @@ handoff_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(HANDOFF_WORK)) NUM_CORES=1 \
     HSSYNC_ENGINES=$(FLOW_ENGINES) HSSYNC_RTL="$(abspath $(FLOW_RTL))"
 
-.PHONY: handoff-views handoff-tables check-views
+.PHONY: handoff-views handoff-tables check-views check-pins
 
 handoff: fill
 	$(MAKE) handoff-views
@@ -224,6 +224,23 @@ handoff-tables:
 	    || { tail -20 $(HANDOFF_WORK)/pin_table.log; exit 1; }
 	$(PYTHON) scripts/handoff_figures.py --report $(SIGNOFF_OUT)/report.json --handoff $(HANDOFF) \
 	    --out $(HANDOFF_DOC) --run $(HANDOFF_RUN)
+
+# The LEF's outline and pins against a placed database, such as release
+# 1.0.1's after pin placement (3_2_place_iop.odb of a build of tag v1.0.1):
+# both reduced to the die size and every pin rectangle in nanometres, sorted,
+# and compared line by line. Fails on any difference and on a missing input.
+PINS_LEF ?= $(HANDOFF)/hssync.lef
+PINS_REF ?=
+PINS_OUT ?= $(HANDOFF_WORK)/pins
+
+check-pins:
+	@test -n "$(PINS_REF)" || { echo "check-pins: PINS_REF names no database"; exit 1; }
+	mkdir -p $(PINS_OUT)
+	$(PYTHON) scripts/lef_pins.py $(PINS_LEF) > $(PINS_OUT)/lef.txt
+	ODB_PINS_DB=$(abspath $(PINS_REF)) openroad -no_init -no_splash -exit scripts/odb_pins.tcl > $(PINS_OUT)/ref.log
+	grep -E '^(SIZE|PIN) ' $(PINS_OUT)/ref.log > $(PINS_OUT)/ref.txt
+	diff $(PINS_OUT)/ref.txt $(PINS_OUT)/lef.txt
+	@echo "check-pins: $$(wc -l < $(PINS_OUT)/lef.txt) lines equal (size and pin rectangles)"
 
 # Read-back of the views: the LEF in OpenROAD, each Liberty in OpenSTA
 # against the netlist's own timing with the sign-off parasitics, one corner
