@@ -1236,11 +1236,13 @@ The RTL is frozen at commit ``34fb035``. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded here.
 
 The figures below come from synthesis, placement, routing and the sign-off
-runs of the clean builds up to E10, the build of release 1.1.1 (SIGNOFF OPEN
-on the TopMetal2 density rule, which is the chip's), each from the run named
-beside it, as recorded in the design's run table. Release 1.1 adds a setup
-target of +0.25 ns in func at slow and bounds power at 2% above release
-1.0.1's (E7). Setup after placement is read with ideal clocks.
+runs of the clean builds up to E14, the build of release 1.1.4, each from
+the run named beside it, as recorded in the design's run table. Release 1.1
+adds a setup target of +0.25 ns in func at slow and bounds power at 2% above
+release 1.0.1's (E7). Setup after placement is read with ideal clocks. The
+kit's density rules are the chip's, and sign-off judges them in a run of
+their own on the block's filled GDS (Huangshan-SYNC integration, section
+7.1); they are not part of the block's sign-off.
 
 .. table:: Table 17. Targets and results
 
@@ -1253,26 +1255,26 @@ target of +0.25 ns in func at slow and bounds power at 2% above release
                                                                               core 1,619.52 x 1,077.30 um,
                                                                               1.503:1
    Utilization at floorplan              53%                                  53.3% (R11), 54.3% (R13)
-   Setup WNS, slow, both modes           0 ns or more; +0.25 ns in func       +0.328 ns routed (E10)
+   Setup WNS, slow, both modes           0 ns or more; +0.25 ns in func       +0.426 ns routed (E14)
                                          from release 1.1
-   Hold WNS, slow and fast, both modes   0 ns or more                         +0.058 ns routed (E10)
-   clk_core insertion delay              at most 2.7 ns                       2.044 ns routed (E10)
-   Skew beyond offsets                   at most 0.6 ns                       0.323 ns routed (E10)
-   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -1.050 / -0.446 ns, worst sink
-                                                                              0.099 ns off (E10)
-   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.238 / +0.098 ns, worst sink
-                                                                              0.041 ns off (E10)
-   Hold buffers                          under 8% of standard-cell area       0.08% (E10)
-   Static IR drop, VDD / VSS             at most 3% each                      0.071% / 0.066%, chip's straps
-                                                                              200 um apart (E10)
+   Hold WNS, slow and fast, both modes   0 ns or more                         +0.020 ns routed (E14)
+   clk_core insertion delay              at most 2.7 ns                       2.102 ns routed (E14)
+   Skew beyond offsets                   at most 0.6 ns                       0.562 ns routed (E14)
+   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -1.083 / -0.458 ns, worst sink
+                                                                              0.102 ns off (E14)
+   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.256 / +0.101 ns, worst sink
+                                                                              0.082 ns off (E14)
+   Hold buffers                          under 8% of standard-cell area       0.06% (E14)
+   Static IR drop                        at most 3% each rail                 0.071%, chip's straps 200 um
+                                                                              apart (E14)
    Lowest channel rate                   at least 10,750 ksymbol/s            10,762 ksymbol/s (workload)
-   DRC, LVS                              clean                                clean but TM2.c, the chip's (E10)
-   Density with fill, Activ and          kit's rules, global and per window   met, 36.05 to 40.26% (E10)
-   Metal1 to Metal5
-   Density, TopMetal1                    25% to 70% global (kit's rule)       27.37% with fill (E10)
-   Density, TopMetal2                    25% global (kit's rule)              0%, the chip's layer (E10)
-   Setup with fill as grounded metal     0 ns or more                         +0.291 ns (E10)
-   Power at the bench workload           at most 2% above E7 (49.84 mW)       42.76 mW (E10)
+   DRC (main and extra rules), LVS       clean                                clean (E14)
+   Density with fill, Activ and          kit's rules, global and per window   met, 35.88 to 40.33% (E14,
+   Metal1 to Metal5                      (the chip's, run of their own)       density run)
+   Density, TopMetal1                    25% to 70% global (kit's rule)       27.82% with fill (E14)
+   Density, TopMetal2                    25% global (kit's rule)              0%, the chip's layer (E14)
+   Setup with fill as grounded metal     0 ns or more                         +0.267 ns (E14)
+   Power at the bench workload           at most 2% above E7 (49.84 mW)       43.77 mW (E14)
    ====================================  ===================================  ===============================
 
 References

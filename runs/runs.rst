@@ -72,6 +72,8 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    F10   2026-12-22  fill (E12)    +0.267      0.000      +0.024    -           1      -           release.rst (SIGNOFF OPEN, release FAIL, TM2.c)
    E13   2026-12-22  ECO           +0.426      0.000      +0.020    0           0      759,408     release.rst, signoff.csv (single-commit build of c8d11b1, release 1.1.3, equal to E12)
    F11   2026-12-22  fill (E13)    +0.267      0.000      +0.024    -           1      -           release.rst (SIGNOFF OPEN, release FAIL, TM2.c)
+   E14   2026-12-23  ECO           +0.426      0.000      +0.020    0           0      759,408     release.rst, signoff.csv (single-commit build of 1d90c8a, release 1.1.4, equal to E13)
+   F12   2026-12-23  fill (E14)    +0.267      0.000      +0.024    -           0      -           release.rst (SIGNOFF PASS, release PASS; density run FAIL on TM2.c alone)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in
@@ -80,4 +82,5 @@ The change of the segment lock rule that R10 and R11 build is recorded in
 ``carrier_acquisition.rst`` (M3). The DRC column of a global route row is that
 of the detailed route that followed it. The slack of a fill row is read with
 the fill extracted as grounded metal (``make fill-timing``), and its DRC
-column counts the failing rules.
+column counts the failing rules of the block's sign-off run; from F12 on the
+kit's density rules are not part of it and run in a density run of their own.
