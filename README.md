@@ -77,6 +77,17 @@ chip's TopMetal2 straps and fill over the block must supply it
 (Huangshan-SYNC integration, section 7.2). No density rule of a layer that
 the block owns fails, globally or in an 800 um window.
 
+Closed in release 1.1.4 (figures from E14, commit `1d90c8a`):
+
+- The block is signed off: `SIGNOFF PASS` from the recorded sign-off run
+  and from the release run, with nothing pending.
+- The kit's density rules run in a sign-off run of their own on the same
+  GDS, where every rule of the block's layers passes (release record,
+  Table 16), and the integration notes list what the chip owes for density.
+- The build is one commit's, equal to E13 in its netlist, layout and
+  timing, and its LEF's outline and pins equal release 1.0.1's
+  (`make check-pins`, 324 lines).
+
 Open, none of them a target of this release:
 
 - TopMetal2 density (TM2.c) is the chip's: its straps and fill over the
