@@ -1,0 +1,74 @@
+# ============================================================================
+# hssync8.toml                   Eight-channel derivative sign-off configuration
+# ============================================================================
+
+include  = ["signoff/hssync8.limits.toml"]
+design   = "designs/hssync8.json"
+patience = 8
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/hssync8/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/hssync8/eco/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/hssync8/eco/6_final_filled.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hssync_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hssync_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan, inserted by the flow
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan; the RTL declares the scan ports only"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_hssync.u_engine0.g_fifo[*].u_fifo.write_gray", "u_hssync.u_engine0.g_fifo[*].u_fifo.write_binary",
+          "u_hssync.u_engine0.g_fifo[*].u_fifo.read_gray", "u_hssync.u_engine0.g_fifo[*].u_fifo.read_binary",
+          "u_hssync.u_engine0.g_fifo[*].u_fifo.overflow",
+          "u_hssync.g_engine1.u_engine1.g_fifo[*].u_fifo.write_gray", "u_hssync.g_engine1.u_engine1.g_fifo[*].u_fifo.write_binary",
+          "u_hssync.g_engine1.u_engine1.g_fifo[*].u_fifo.read_gray", "u_hssync.g_engine1.u_engine1.g_fifo[*].u_fifo.read_binary",
+          "u_hssync.g_engine1.u_engine1.g_fifo[*].u_fifo.overflow",
+          "u_hssync.u_ring_node.request_toggle", "u_hssync.u_config_regs.acknowledge", "u_hssync.write_hold"]
+reason = "Gray FIFO pointers (synthesis merges the top bits of the binary and Gray counts, whose values are equal, on the write side and in some FIFOs on the read side), the sticky overflow flag and the sample-reset level, each through a two-stage sync_bit; request and acknowledge toggles of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_hssync.u_engine0.g_fifo[*].u_fifo.storage", "u_hssync.g_engine1.u_engine1.g_fifo[*].u_fifo.storage"]
+reason = "FIFO words are read only behind the synchronized write pointer, and a word is not written again until the read pointer has come back through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_hssync.u_ring_node.request_address", "u_hssync.u_ring_node.request_data",
+          "u_hssync.u_ring_node.request_write"]
+reason = "held by the ring node from the request toggle until the acknowledge toggle returns; the core uses them only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_hssync.u_config_regs.read_data"]
+reason = "read data is held in the core from the request until the ring node's next request, and the ring node takes it only after the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "sample_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through the two-stage reset synchronizers of each domain"
