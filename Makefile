@@ -3,9 +3,14 @@
 # ============================================================================
 
 SHELL   := /bin/bash
-CONFIG  := signoff/hssync.toml
 PYTHON  ?= python3
 CORES   ?= 8
+
+# The level built and signed off: hssync, the released block with one
+# engine, or hssync8, the derivative with two (make LEVEL=hssync8 ...).
+LEVEL   ?= hssync
+CONFIG  := signoff/$(LEVEL).toml
+OUT     := build/signoff/$(LEVEL)
 
 include flow/flow.mk
 
@@ -33,20 +38,20 @@ model:
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench -j $(CORES) --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench -j $(CORES) --out $(OUT)/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(CORES) --out build/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(CORES) --out $(OUT)/mutants
 
 coverage:
-	signoff run $(CONFIG) --only coverage -j $(CORES) --out build/signoff/coverage
+	signoff run $(CONFIG) --only coverage -j $(CORES) --out $(OUT)/coverage
 
 # ----------------------------------------------------------------------------
 # Constraints before routing
 # ----------------------------------------------------------------------------
 
 early: place
-	signoff run $(CONFIG) --early $(flow_results)/3_place.odb -j $(CORES) --out build/signoff/early
+	signoff run $(CONFIG) --early $(flow_results)/3_place.odb -j $(CORES) --out $(OUT)/early
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -57,14 +62,14 @@ ci:
 	$(MAKE) -j 2 ci-function ci-flow
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 7 --out $(OUT)/function
 	$(MAKE) four-state
 
 ci-flow: place check-floorplan early
 
 # Every stage to GDS, the sign-off run and the project's own checks. The
 # checks run even when sign-off fails, and the target fails if either does.
-SIGNOFF_OUT   := build/signoff/full
+SIGNOFF_OUT   := $(OUT)/full
 final_netlist := $(eco_results)/6_final.v
 
 signoff: fill
@@ -90,17 +95,17 @@ setup-margin:
 
 # The release bars on the built design; nothing may be open.
 release: fill
-	signoff run $(CONFIG) --release -j $(CORES) --out build/signoff/release $(SIGNOFF_FLAGS)
+	signoff run $(CONFIG) --release -j $(CORES) --out $(OUT)/release $(SIGNOFF_FLAGS)
 
 # The kit's density rules on the same filled GDS with the same locked limits,
 # in a run of their own (signoff/hssync_density.toml, output in
 # build/signoff/density). They are the chip's rules and not part of the
 # block's sign-off; the run adds no judgement of its own. TopMetal2 is the
 # chip's layer and empty in the block, so rule TM2.c is expected to fail.
-DENSITY_CONFIG := signoff/hssync_density.toml
+DENSITY_CONFIG := signoff/$(LEVEL)_density.toml
 
 density: fill
-	signoff run $(DENSITY_CONFIG) --only lock,drc -v -j $(CORES) --out build/signoff/density
+	signoff run $(DENSITY_CONFIG) --only lock,drc -v -j $(CORES) --out $(OUT)/density
 
 signoff-scripts: check-floorplan four-state fill-timing setup-margin
 	$(MAKE) check-clocks CHECK_DB=$(eco_results)/6_final.odb \
@@ -115,8 +120,8 @@ POWER_PITCH     ?= 200
 POWER_FIRST_VDD ?= 6.12
 
 power-sources:
-	$(PYTHON) scripts/power_sources.py $(FLOW_BUILD)/results/ihp-sg13g2/hssync/eco/6_final.def \
-	    --pitch $(POWER_PITCH) --first-vdd $(POWER_FIRST_VDD) -o signoff/hssync.sources.toml
+	$(PYTHON) scripts/power_sources.py $(FLOW_BUILD)/results/ihp-sg13g2/$(LEVEL)/eco/6_final.def \
+	    --pitch $(POWER_PITCH) --first-vdd $(POWER_FIRST_VDD) -o signoff/$(LEVEL).sources.toml
 
 # Setup and hold with the fill as grounded metal, every mode and corner, since
 # sign-off's extraction reads the database, which holds no fill.
@@ -142,11 +147,11 @@ four-state:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF      ?= build/handoff
-HANDOFF_WORK ?= build/handoff-work
+HANDOFF      ?= build/handoff/$(LEVEL)
+HANDOFF_WORK ?= build/handoff-work/$(LEVEL)
 # The filled GDS, which sign-off judges with the kit's density rules.
 HANDOFF_GDS  ?= $(eco_results)/6_final_filled.gds
-HANDOFF_DOC  ?= doc/generated
+HANDOFF_DOC  ?= doc/generated$(if $(filter-out hssync,$(LEVEL)),/$(LEVEL))
 HANDOFF_RUN  ?= E14
 
 handoff_corners := slow typ fast
@@ -171,7 +176,7 @@ PLATFORM_DIR        ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 # flow's results.
 handoff_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(HANDOFF_WORK)) NUM_CORES=1 \
-    HSSYNC_ENGINES=$(FLOW_ENGINES) HSSYNC_RTL="$(abspath $(FLOW_RTL))"
+    HSSYNC_LEVEL=$(LEVEL) HSSYNC_ENGINES=$(FLOW_ENGINES) HSSYNC_RTL="$(abspath $(FLOW_RTL))"
 
 .PHONY: handoff-views handoff-tables check-views check-pins
 
@@ -186,9 +191,9 @@ handoff-views:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(MAKE) -j 3 $(addprefix handoff-corner-,$(handoff_corners))
-	cp $(HANDOFF_WORK)/results/ihp-sg13g2/hssync/slow/hssync.lef $(HANDOFF)/hssync.lef
-	cp $(HANDOFF_GDS) $(HANDOFF)/hssync.gds
-	NETLIST_DB=$(handoff_db) NETLIST_OUT=$(HANDOFF)/hssync.v \
+	cp $(HANDOFF_WORK)/results/ihp-sg13g2/$(LEVEL)/slow/$(LEVEL).lef $(HANDOFF)/$(LEVEL).lef
+	cp $(HANDOFF_GDS) $(HANDOFF)/$(LEVEL).gds
+	NETLIST_DB=$(handoff_db) NETLIST_OUT=$(HANDOFF)/$(LEVEL).v \
 	    openroad -no_init -no_splash -exit scripts/write_handoff_netlist.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
 	cp doc/skew_schedule.rst $(HANDOFF)/
@@ -197,18 +202,18 @@ handoff-views:
 
 # Liberty, SPEF and one SDC per mode for one corner.
 handoff-corner-%:
-	mkdir -p $(HANDOFF_WORK)/results/ihp-sg13g2/hssync/$*
-	ln -sf $(abspath $(handoff_db)) $(HANDOFF_WORK)/results/ihp-sg13g2/hssync/$*/6_final.odb
-	ln -sf $(abspath $(eco_results)/6_1_fill.sdc) $(HANDOFF_WORK)/results/ihp-sg13g2/hssync/$*/6_1_fill.sdc
-	ln -sf $(call handoff_spef,$*) $(HANDOFF_WORK)/results/ihp-sg13g2/hssync/$*/6_final.spef
+	mkdir -p $(HANDOFF_WORK)/results/ihp-sg13g2/$(LEVEL)/$*
+	ln -sf $(abspath $(handoff_db)) $(HANDOFF_WORK)/results/ihp-sg13g2/$(LEVEL)/$*/6_final.odb
+	ln -sf $(abspath $(eco_results)/6_1_fill.sdc) $(HANDOFF_WORK)/results/ihp-sg13g2/$(LEVEL)/$*/6_1_fill.sdc
+	ln -sf $(call handoff_spef,$*) $(HANDOFF_WORK)/results/ihp-sg13g2/$(LEVEL)/$*/6_final.spef
 	$(handoff_orfs) FLOW_VARIANT=$* do-generate_abstract CORNERS=$* > $(HANDOFF_WORK)/abstract_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/abstract_$*.log; exit 1; }
-	cp $(HANDOFF_WORK)/results/ihp-sg13g2/hssync/$*/hssync_$*.lib $(HANDOFF)/hssync_$*.lib
-	cp $(call handoff_spef,$*) $(HANDOFF)/hssync_$(signoff_corner_$*).spef
+	cp $(HANDOFF_WORK)/results/ihp-sg13g2/$(LEVEL)/$*/$(LEVEL)_$*.lib $(HANDOFF)/$(LEVEL)_$*.lib
+	cp $(call handoff_spef,$*) $(HANDOFF)/$(LEVEL)_$(signoff_corner_$*).spef
 	for mode in $(handoff_modes); do \
 	    HANDOFF_DB=$(abspath $(handoff_db)) HANDOFF_SPEF=$(call handoff_spef,$*) \
 	    HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_MODE=$$mode HANDOFF_CORNER=$* \
-	    HANDOFF_OUT=$(abspath $(HANDOFF))/hssync_$${mode}_$*.sdc \
+	    HANDOFF_OUT=$(abspath $(HANDOFF))/$(LEVEL)_$${mode}_$*.sdc \
 	        openroad -no_init -no_splash -exit scripts/write_handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$${mode}_$*.log 2>&1 \
 	        || { tail -20 $(HANDOFF_WORK)/sdc_$${mode}_$*.log; exit 1; }; \
 	done
@@ -229,7 +234,7 @@ handoff-tables:
 # 1.0.1's after pin placement (3_2_place_iop.odb of a build of tag v1.0.1):
 # both reduced to the die size and every pin rectangle in nanometres, sorted,
 # and compared line by line. Fails on any difference and on a missing input.
-PINS_LEF ?= $(HANDOFF)/hssync.lef
+PINS_LEF ?= $(HANDOFF)/$(LEVEL).lef
 PINS_REF ?=
 PINS_OUT ?= $(HANDOFF_WORK)/pins
 
@@ -276,8 +281,8 @@ picture: eco
 	mkdir -p build/pictures
 	PICTURE_DB=$(eco_results)/$(PICTURE_STAGE).odb PICTURE_BOXES=build/pictures/$(PICTURE_STAGE).boxes \
 	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > build/pictures/$(PICTURE_STAGE).log
-	$(PYTHON) scripts/layout_picture.py build/pictures/$(PICTURE_STAGE).boxes doc/figures/hssync_layout.png \
-	    --legend doc/generated/picture_legend.rst --run $(PICTURE_RUN)
+	$(PYTHON) scripts/layout_picture.py build/pictures/$(PICTURE_STAGE).boxes doc/figures/$(LEVEL)_layout.png \
+	    --legend $(HANDOFF_DOC)/picture_legend.rst --run $(PICTURE_RUN)
 
 clean:
 	rm -rf build/flow build/signoff

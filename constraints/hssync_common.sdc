@@ -100,13 +100,11 @@ set_output_delay {*}$outside -min 0.0          $ring_outputs
 # Test ports
 # ----------------------------------------------------------------------------
 
-# Chains 0 to 8 shift on clk_core, 9 and 10 on clk_sample, 11 on clk_ring.
-set chain_clocks {
-    clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core
-    clk_sample clk_sample
-    clk_ring
-}
-for {set chain 0} {$chain < 12} {incr chain} {
+# The last three chains shift on clk_sample, clk_sample and clk_ring, every
+# other chain on clk_core: 9 of 12 in hssync, 13 of 16 in hssync8.
+set chains [llength [get_ports scan_in*]]
+set chain_clocks [concat [lrepeat [expr {$chains - 3}] clk_core] clk_sample clk_sample clk_ring]
+for {set chain 0} {$chain < $chains} {incr chain} {
     set clock   [lindex $chain_clocks $chain]
     set budget  [expr {ceil(0.5 * [get_property [get_clocks $clock] period] * 1000.0) / 1000.0}]
     set outside [at_mean_arrival $clock]

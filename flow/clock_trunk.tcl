@@ -79,11 +79,17 @@ foreach {group kind pattern slow fast} $::skew_groups {
 
 # A branch is a clock gate whose clock does not come through another gate,
 # measured at the registers below it that the schedule leaves free.
-# Branches whose trunk path ends at the recurrence root's net are the
-# clones, inner branches of the root.
-set root [$::skew_block findInst recurrence_root]
-set root_net ""
-if {$root ne "NULL"} { set root_net [[$root findITerm X] getNet] }
+# Branches whose trunk path ends at a recurrence root's net are the
+# clones, inner branches of that root. Each engine has its own root.
+set roots {}
+foreach inst [$::skew_block getInsts] {
+    if {[regexp {^recurrence_root\d*$} [$inst getName]]} { lappend roots [$inst getName] }
+}
+set roots [lsort -dictionary $roots]
+set root_nets {}
+foreach name $roots {
+    lappend root_nets [[[$::skew_block findInst $name] findITerm X] getNet]
+}
 
 set branches {}
 set inner {}
@@ -106,7 +112,7 @@ foreach inst [$::skew_block getInsts] {
         if {![dict exists $grouped [get_full_name $pin]]} { lappend pins $pin }
     }
     if {![llength $pins]} continue
-    if {$root_net ne "" && [lindex [trunk_path $clock] end 0] eq $root_net} {
+    if {[lindex [trunk_path $clock] end 0] in $root_nets} {
         lappend inner [$inst getName] $clock $pins
     } else {
         lappend branches [$inst getName] $clock $pins
@@ -115,12 +121,13 @@ foreach inst [$::skew_block getInsts] {
 
 # Recurrence registers without a gate
 set root_pins {}
-if {$root_net ne ""} {
+foreach root $roots root_net $root_nets {
+    dict set root_pins $root {}
     foreach pin [sta_pins [tree_sinks $root_net]] {
         set name [get_full_name $pin]
         if {[dict exists $gated $name]} continue
         dict set gated $name 1
-        if {![dict exists $grouped $name]} { lappend root_pins $pin }
+        if {![dict exists $grouped $name]} { dict lappend root_pins $root $pin }
     }
 }
 
@@ -149,13 +156,16 @@ foreach {name clock pins} [concat $branches $inner] {
     dict set start $name [branch_offsets $pins $reference]
 }
 
-# Recurrence root
-if {$root_net ne ""} {
-    if {![llength $root_pins]} { error "clock trunk: no free register below recurrence_root" }
-    lappend branches recurrence_root [$root findITerm A] $root_pins
-    dict set start recurrence_root [branch_offsets $root_pins $reference]
-    puts [format "Clock trunk: recurrence root over %d registers and %d clones" \
-        [llength $root_pins] [expr {[llength $inner] / 3}]]
+# Recurrence roots
+foreach root $roots {
+    set pins [dict get $root_pins $root]
+    if {![llength $pins]} { error "clock trunk: no free register below $root" }
+    lappend branches $root [[$::skew_block findInst $root] findITerm A] $pins
+    dict set start $root [branch_offsets $pins $reference]
+    puts [format "Clock trunk: %s over %d registers" $root [llength $pins]]
+}
+if {[llength $roots]} {
+    puts [format "Clock trunk: %d clones below %d recurrence roots" [expr {[llength $inner] / 3}] [llength $roots]]
 }
 
 # ----------------------------------------------------------------------------
@@ -315,7 +325,7 @@ if {[llength $inner]} {
             set above ""
             foreach step [tree_ancestors $old] {
                 set net [lindex $step 0]
-                if {$net eq $root_net} break
+                if {$net in $root_nets} break
                 if {[has_room $net]} { set above $net; break }
             }
             if {$above eq ""} continue

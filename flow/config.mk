@@ -1,13 +1,17 @@
 # ============================================================================
-# config.mk                          OpenROAD flow settings for hssync
+# config.mk                          OpenROAD flow settings by level
 # ============================================================================
 
 export HSSYNC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 HSSYNC_FLOW := $(HSSYNC_ROOT)/flow
 
+# The released block hssync (one engine) or the derivative hssync8, whose
+# top holds hssync with two engines.
+export HSSYNC_LEVEL ?= hssync
+
 export PLATFORM        = ihp-sg13g2
-export DESIGN_NAME     = hssync
-export DESIGN_NICKNAME = hssync
+export DESIGN_NAME     = $(HSSYNC_LEVEL)
+export DESIGN_NICKNAME = $(HSSYNC_LEVEL)
 export NUM_CORES       = 8
 
 # ----------------------------------------------------------------------------
@@ -15,7 +19,8 @@ export NUM_CORES       = 8
 # ----------------------------------------------------------------------------
 
 export HSSYNC_ENGINES ?=
-export HSSYNC_RTL     ?= $(wildcard $(HSSYNC_ROOT)/rtl/*.v)
+export HSSYNC_RTL     ?= $(wildcard $(HSSYNC_ROOT)/rtl/*.v) \
+                         $(if $(filter hssync8,$(HSSYNC_LEVEL)),$(HSSYNC_ROOT)/rtl/hssync8/hssync8.v)
 export VERILOG_FILES   = $(HSSYNC_RTL)
 export SDC_FILE        = $(HSSYNC_FLOW)/hssync_flow.sdc
 export HSSYNC_CONSTRAINTS = $(HSSYNC_ROOT)/constraints
@@ -51,10 +56,10 @@ export ABC_AREA = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is fixed at the RTL freeze, where the synthesized cells and
-# macros filled 53% of a 1.5:1 core.
-export HSSYNC_DIE_WIDTH    = 1640.00
-export HSSYNC_DIE_HEIGHT   = 1101.08
+# The outline and the recurrence fences of each level are set in its own
+# file, flow/hssync.mk or flow/hssync8.mk.
+include $(HSSYNC_FLOW)/$(HSSYNC_LEVEL).mk
+
 export HSSYNC_CORE_MARGIN  = 10
 export HSSYNC_MACRO_CHANNEL = 30
 export HSSYNC_MACRO_HALO    = 10
@@ -85,12 +90,9 @@ export POST_DETAIL_PLACE_TCL  = $(HSSYNC_FLOW)/place_repair.tcl
 
 export PLACE_DENSITY          = 0.62
 
-# The carrier recurrence is fenced for global placement in a square at half
-# density, its east edge at the west ends of the SRAM rows and centred
-# between them, beside the correlator that the C2 outputs feed.
+# Each engine's carrier recurrence is fenced for global placement in a
+# square at half density, placed by the level's file.
 export HSSYNC_FENCE_DENSITY   = 0.50
-export HSSYNC_FENCE_EAST      = 1000
-export HSSYNC_FENCE_MIDDLE    = 550
 
 # With the fence, the first timing-driven round at the stock overflow of 64%
 # buffers a net whose fenced pins are still stacked, and the resizer stops

@@ -161,7 +161,7 @@ proc tree_ancestors {net} {
         set driver [driver_iterm $net]
         if {$driver eq ""} break
         if {[string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]} break
-        if {[[$driver getInst] getName] eq "recurrence_root"} break
+        if {[regexp {^recurrence_root\d*$} [[$driver getInst] getName]]} break
         set inputs {}
         foreach iterm [[$driver getInst] getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -302,14 +302,18 @@ proc collapse_subtree {net} {
     while {[collapse_level $net]} { incr levels }
     return $levels
 }
-set recurrence_root [$::skew_block findInst recurrence_root]
-if {$recurrence_root ne "NULL"} {
+set recurrence_roots {}
+foreach inst [$::skew_block getInsts] {
+    if {[regexp {^recurrence_root\d*$} [$inst getName]]} { lappend recurrence_roots [$inst getName] }
+}
+foreach name [lsort -dictionary $recurrence_roots] {
+    set recurrence_root [$::skew_block findInst $name]
     set top [load_iterms [[$recurrence_root findITerm X] getNet]]
-    if {[llength $top] != 1} { error "recurrence_root drives [llength $top] loads, not the subtree's one root buffer" }
+    if {[llength $top] != 1} { error "$name drives [llength $top] loads, not the subtree's one root buffer" }
     set first [[[lindex $top 0] getInst] getFirstOutput]
     set before [llength [$::skew_block getInsts]]
     set levels [collapse_subtree [$first getNet]]
-    puts "Recurrence subtree: $levels levels taken out below its first net, [expr {$before - [llength [$::skew_block getInsts]]}] cells removed"
+    puts "Recurrence subtree of $name: $levels levels taken out below its first net, [expr {$before - [llength [$::skew_block getInsts]]}] cells removed"
     refresh_timing
 }
 

@@ -5,24 +5,27 @@
 FLOW_BUILD   ?= build/flow
 NUM_CORES    ?= 8
 
+# The level built: hssync (released, one engine) or hssync8 (two engines).
+LEVEL        ?= hssync
+
 # Setup target in func at slow, counted at placement, global route and
 # sign-off by scripts/setup_margin.tcl.
 MARGIN_TARGET ?= 0.25
 # An empty FLOW_ENGINES keeps the RTL's own ENGINES; a value overrides it and
 # builds in a variant of its own (engines1, engines2).
 FLOW_ENGINES ?=
-FLOW_RTL     ?= $(wildcard rtl/*.v)
+FLOW_RTL     ?= $(wildcard rtl/*.v) $(if $(filter hssync8,$(LEVEL)),rtl/hssync8/hssync8.v)
 FLOW_VARIANT ?= $(if $(FLOW_ENGINES),engines$(FLOW_ENGINES),base)
 
 flow_work    := $(abspath $(FLOW_BUILD))
-flow_stamps  := $(flow_work)/stamps/$(FLOW_VARIANT)
-flow_results := $(flow_work)/results/ihp-sg13g2/hssync/$(FLOW_VARIANT)
-flow_reports := $(flow_work)/reports/ihp-sg13g2/hssync/$(FLOW_VARIANT)
-flow_logs    := $(flow_work)/logs/ihp-sg13g2/hssync/$(FLOW_VARIANT)
+flow_stamps  := $(flow_work)/stamps/$(LEVEL)/$(FLOW_VARIANT)
+flow_results := $(flow_work)/results/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT)
+flow_reports := $(flow_work)/reports/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT)
+flow_logs    := $(flow_work)/logs/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT)
 
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_work) \
-    FLOW_VARIANT=$(FLOW_VARIANT) HSSYNC_ENGINES=$(FLOW_ENGINES) \
+    FLOW_VARIANT=$(FLOW_VARIANT) HSSYNC_LEVEL=$(LEVEL) HSSYNC_ENGINES=$(FLOW_ENGINES) \
     HSSYNC_RTL="$(abspath $(FLOW_RTL))"
 
 # ----------------------------------------------------------------------------
@@ -35,9 +38,9 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # placement only the part above the clock tree settings.
 flow_synth_inputs     = $(FLOW_RTL) $(wildcard constraints/*.sdc) flow/hssync_flow.sdc \
                         flow/synth_units.tcl
-flow_floorplan_inputs = flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
+flow_floorplan_inputs = flow/$(LEVEL).mk flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
                         flow/tapcell.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-flow_place_inputs     = flow/pins.tcl flow/recurrence.tcl flow/fence.tcl flow/global_place_done.tcl \
+flow_place_inputs     = flow/$(LEVEL).mk flow/pins.tcl flow/recurrence.tcl flow/fence.tcl flow/global_place_done.tcl \
                         flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl
 flow_cts_inputs       = flow/config.mk flow/recurrence.tcl flow/recurrence_clones.tcl flow/cts.tcl flow/clock_trunk.tcl \
                         flow/skew_schedule.tcl flow/hssync_flow.sdc
@@ -46,7 +49,7 @@ flow_route_inputs     = flow/config.mk
 
 $(flow_stamps)/synth.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(FLOW_ENGINES) $(FLOW_RTL)"; cat $(flow_synth_inputs); \
+	@{ echo "$(LEVEL) $(FLOW_ENGINES) $(FLOW_RTL)"; cat $(flow_synth_inputs); \
 	    awk '/^# Floorplan/ { exit } { print }' flow/config.mk; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -88,7 +91,7 @@ check_chains = CHAIN_DB=$(1) CHAIN_REPORT=$(2)/buffer_chains_$(3).txt \
 $(flow_stamps)/synth.done: $(flow_stamps)/synth.sum
 	$(flow_orfs) clean_synth
 	$(flow_orfs) synth
-	HSSYNC_ENGINES=$(FLOW_ENGINES) HSSYNC_RTL="$(abspath $(FLOW_RTL))" \
+	HSSYNC_LEVEL=$(LEVEL) HSSYNC_ENGINES=$(FLOW_ENGINES) HSSYNC_RTL="$(abspath $(FLOW_RTL))" \
 	    HSSYNC_REPORT=$(flow_reports)/synth_units.txt \
 	    yosys -q -c flow/synth_units.tcl > $(flow_logs)/1_3_synth_units.log
 	touch $@
@@ -145,8 +148,8 @@ $(flow_stamps)/finish.done: $(flow_stamps)/route.done
 
 # ECO on the routed design, written as a variant of its own that the final
 # report and GDS steps then take up.
-eco_results := $(flow_work)/results/ihp-sg13g2/hssync/eco
-eco_reports := $(flow_work)/reports/ihp-sg13g2/hssync/eco
+eco_results := $(flow_work)/results/ihp-sg13g2/$(LEVEL)/eco
+eco_reports := $(flow_work)/reports/ihp-sg13g2/$(LEVEL)/eco
 eco_orfs     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(flow_orfs))
 
 $(flow_stamps)/eco.sum: FORCE
@@ -178,7 +181,7 @@ $(flow_stamps)/eco.done: $(flow_stamps)/finish.done $(flow_stamps)/eco.sum
 FILL_PARTS  ?= 8
 FILL_SLACK  := 0.4
 fill_macros := $(shell sed -n 's/^SRAM_NAME *= *//p' flow/config.mk)
-fill_eco    := $(flow_work)/fill/eco
+fill_eco    := $(flow_work)/fill/$(LEVEL)/eco
 
 $(flow_stamps)/fill.sum: FORCE
 	@mkdir -p $(@D)
@@ -188,7 +191,7 @@ $(flow_stamps)/fill.sum: FORCE
 
 $(flow_stamps)/fill.done: $(flow_stamps)/eco.done $(flow_stamps)/fill.sum
 	flow/fill.sh $(eco_results)/6_final.gds $(eco_results)/6_final.odb $(fill_eco) \
-	    $(eco_results)/6_final_filled.gds $(FILL_PARTS) "$(fill_macros)" $(FILL_SLACK)
+	    $(eco_results)/6_final_filled.gds $(FILL_PARTS) "$(fill_macros)" $(FILL_SLACK) $(LEVEL)
 	touch $@
 
 # Density of every layer with the kit's deck, on the filled GDS. The table is
@@ -198,7 +201,7 @@ density_json = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib
 DENSITY_GDS ?= $(eco_results)/6_final_filled.gds
 
 fill-density: $(flow_stamps)/fill.done
-	klayout -b -r $(density_deck) -rd input=$(abspath $(DENSITY_GDS)) -rd topcell=hssync \
+	klayout -b -r $(density_deck) -rd input=$(abspath $(DENSITY_GDS)) -rd topcell=$(LEVEL) \
 	    -rd report=$(eco_reports)/6_2_density.lyrdb -rd run_mode=deep -rd threads=4 \
 	    -rd drc_json=$(density_json) > $(eco_reports)/6_2_density.log
 	grep -q "density table completed" $(eco_reports)/6_2_density.log
@@ -216,7 +219,7 @@ fill:      $(flow_stamps)/fill.done
 
 check-floorplan: $(flow_stamps)/place.done
 	CHECK_PLACED=$(flow_results)/3_place.odb CHECK_FLOORPLAN=$(flow_results)/2_floorplan.odb \
-	    CHECK_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	    CHECK_CONFIG="flow/config.mk flow/$(LEVEL).mk" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Clock tree figures of a stage's database, global route by default. The
 # database is not rebuilt here, and a missing one fails the check.

@@ -34,10 +34,27 @@ set band_mid  [expr {($band_low + $band_high) / 2.0}]
 set strip_south [expr {[microns [lindex $south 0 0]] - $halo}]
 set strip_north [expr {[microns [lindex $north 0 0]] - $halo}]
 
-# The clock root enters between the middle two macros of the south row.
-set gap [expr {[llength $south] / 2}]
-set channel_low  [microns [lindex $south [expr {$gap - 1}] 1]]
-set channel_high [microns [lindex $south $gap 0]]
+# The clock enters through the channel of the south row nearest the centroid
+# of the clk_core sinks, as global placement has left them.
+set sum 0.0
+set sinks 0
+foreach iterm [[$block findNet clk_core] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set sum [expr {$sum + $x}]
+    incr sinks
+}
+if {!$sinks} { utl::error FLW 904 "pins: no placed clk_core sink" }
+set centroid [microns [expr {$sum / $sinks}]]
+set channel_low  ""
+for {set gap 1} {$gap < [llength $south]} {incr gap} {
+    set low  [microns [lindex $south [expr {$gap - 1}] 1]]
+    set high [microns [lindex $south $gap 0]]
+    if {$channel_low eq "" || abs(($low + $high) / 2.0 - $centroid) < abs(($channel_low + $channel_high) / 2.0 - $centroid)} {
+        set channel_low  $low
+        set channel_high $high
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Pins by engine
@@ -97,5 +114,5 @@ set_io_pin_constraint -region "bottom:$channel_low-$channel_high" -pin_names {cl
 set_io_pin_constraint -region "bottom:[microns [$core xMin]]-$strip_south" \
     -pin_names [concat [port_names scan_*] test_mode]
 
-utl::report [format "Pins: band %.1f to %.1f um, west strip to %.1f um, clock channel %.1f to %.1f um" \
-    $band_low $band_high $strip_south $channel_low $channel_high]
+utl::report [format "Pins: band %.1f to %.1f um, west strip to %.1f um, clock channel %.1f to %.1f um, sink centroid at x = %.1f um" \
+    $band_low $band_high $strip_south $channel_low $channel_high $centroid]

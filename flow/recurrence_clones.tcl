@@ -34,70 +34,6 @@ proc recurrence_centroid {iterms} {
     return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# ----------------------------------------------------------------------------
-# Sinks
-# ----------------------------------------------------------------------------
-
-# A clock gate joins when most of the registers it clocks are recurrence
-# registers.
-set registers {}
-set gates {}
-foreach iterm [recurrence_loads $clock] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated eq "NULL"} continue
-        set loads [recurrence_loads $gated]
-        set inside 0
-        foreach load $loads {
-            if {[recurrence_register [$load getInst]]} { incr inside }
-        }
-        if {[llength $loads] && 2 * $inside > [llength $loads]} { lappend gates $inst }
-    } elseif {[recurrence_register $inst]} {
-        lappend registers $iterm
-    }
-}
-if {![llength $registers]} { utl::error FLW 921 "recurrence root: no recurrence register on clk_core" }
-
-# ----------------------------------------------------------------------------
-# Root
-# ----------------------------------------------------------------------------
-
-# A buf_8 at the centre of the registers' bounding box.
-set x0 1e18
-set y0 1e18
-set x1 -1e18
-set y1 -1e18
-foreach iterm $registers {
-    lassign [$iterm getAvgXY] found x y
-    set x0 [expr {min($x0, $x)}]
-    set y0 [expr {min($y0, $y)}]
-    set x1 [expr {max($x1, $x)}]
-    set y1 [expr {max($y1, $y)}]
-}
-set centre [list [expr {round(($x0 + $x1) / 2)}] [expr {round(($y0 + $y1) / 2)}]]
-
-set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] recurrence_root]
-set root_net [odb::dbNet_create $block recurrence_root_clock]
-$root_net setSigType CLOCK
-foreach iterm $registers {
-    $iterm disconnect
-    $iterm connect $root_net
-}
-[$root findITerm A] connect $clock
-[$root findITerm X] connect $root_net
-$root setLocation {*}$centre
-$root setPlacementStatus PLACED
-
-# ----------------------------------------------------------------------------
-# Clones
-# ----------------------------------------------------------------------------
-
-# Clusters of at most five: a drive-1 gate with more loads takes a buf_4
-# behind it in flow/cts.tcl, one more stage than the free registers have.
-set clone_size 5
-set clone_span [expr {200 * [$block getDbUnitsPerMicron]}]
-
 # Recursive bisection across the longer side of the pins' box. Each cut
 # keeps its share of the clusters, and a cluster wider than the span is cut
 # once more.
@@ -122,45 +58,107 @@ proc clone_clusters {iterms size span} {
                    [clone_clusters [lrange $sorted $cut end] $size $span]]
 }
 
-set clone_total 0
-foreach gate $gates {
-    set name   [$gate getName]
-    set master [$gate getMaster]
-    set output [[$gate findITerm GCLK] getNet]
-    set sinks  [recurrence_loads $output]
-    set inputs {}
-    foreach pin {GATE SCE} {
-        dict set inputs $pin [[$gate findITerm $pin] getNet]
-    }
-    dict set inputs CLK $root_net
+# Clusters of at most five: a drive-1 gate with more loads takes a buf_4
+# behind it in flow/cts.tcl, one more stage than the free registers have.
+set clone_size 5
+set clone_span [expr {200 * [$block getDbUnitsPerMicron]}]
 
-    set serial 0
-    foreach cluster [clone_clusters $sinks $clone_size $clone_span] {
-        set clone [odb::dbInst_create $block $master "${name}_clone$serial"]
-        set net [odb::dbNet_create $block "[$output getName]_clone$serial"]
-        $net setSigType CLOCK
-        dict for {pin from} $inputs {
-            if {$from ne "NULL"} { [$clone findITerm $pin] connect $from }
-        }
-        [$clone findITerm GCLK] connect $net
-        foreach iterm $cluster {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        $clone setLocation {*}[recurrence_centroid $cluster]
-        $clone setPlacementStatus PLACED
-        incr serial
-    }
-    odb::dbInst_destroy $gate
-    odb::dbNet_destroy $output
-    utl::report [format "Recurrence clones %-60s %4d sinks  %3d clones" $name [llength $sinks] $serial]
-    incr clone_total $serial
-}
+# ----------------------------------------------------------------------------
+# One root for each engine's recurrence
+# ----------------------------------------------------------------------------
 
 set dbu [$block getDbUnitsPerMicron]
-utl::report [format "Recurrence root: %d registers, %d clock gates in %d clones, box %.1f %.1f %.1f %.1f, root at %.1f %.1f" \
-    [llength $registers] [llength $gates] $clone_total [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] \
-    [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] {*}[lmap value $centre { expr {$value / double($dbu)} }]]
+for {set engine 0} {$engine < [llength [recurrence_prefixes]]} {incr engine} {
+    # Sinks
+    # A clock gate joins when most of the registers it clocks are recurrence
+    # registers.
+    set registers {}
+    set gates {}
+    foreach iterm [recurrence_loads $clock] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+            set gated [[$inst findITerm GCLK] getNet]
+            if {$gated eq "NULL"} continue
+            set loads [recurrence_loads $gated]
+            set inside 0
+            foreach load $loads {
+                if {[recurrence_engine [$load getInst]] == $engine} { incr inside }
+            }
+            if {[llength $loads] && 2 * $inside > [llength $loads]} { lappend gates $inst }
+        } elseif {[recurrence_engine $inst] == $engine} {
+            lappend registers $iterm
+        }
+    }
+    if {![llength $registers]} { utl::error FLW 921 "recurrence root: no engine $engine recurrence register on clk_core" }
+
+    # Root buffer
+    # A buf_8 at the centre of the registers' bounding box.
+    set x0 1e18
+    set y0 1e18
+    set x1 -1e18
+    set y1 -1e18
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    set centre [list [expr {round(($x0 + $x1) / 2)}] [expr {round(($y0 + $y1) / 2)}]]
+
+    set root_name [expr {$engine ? "recurrence_root$engine" : "recurrence_root"}]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $root_name]
+    set root_net [odb::dbNet_create $block ${root_name}_clock]
+    $root_net setSigType CLOCK
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    [$root findITerm A] connect $clock
+    [$root findITerm X] connect $root_net
+    $root setLocation {*}$centre
+    $root setPlacementStatus PLACED
+
+    # Clones
+    set clone_total 0
+    foreach gate $gates {
+        set name   [$gate getName]
+        set master [$gate getMaster]
+        set output [[$gate findITerm GCLK] getNet]
+        set sinks  [recurrence_loads $output]
+        set inputs {}
+        foreach pin {GATE SCE} {
+            dict set inputs $pin [[$gate findITerm $pin] getNet]
+        }
+        dict set inputs CLK $root_net
+
+        set serial 0
+        foreach cluster [clone_clusters $sinks $clone_size $clone_span] {
+            set clone [odb::dbInst_create $block $master "${name}_clone$serial"]
+            set net [odb::dbNet_create $block "[$output getName]_clone$serial"]
+            $net setSigType CLOCK
+            dict for {pin from} $inputs {
+                if {$from ne "NULL"} { [$clone findITerm $pin] connect $from }
+            }
+            [$clone findITerm GCLK] connect $net
+            foreach iterm $cluster {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $clone setLocation {*}[recurrence_centroid $cluster]
+            $clone setPlacementStatus PLACED
+            incr serial
+        }
+        odb::dbInst_destroy $gate
+        odb::dbNet_destroy $output
+        utl::report [format "Recurrence clones %-60s %4d sinks  %3d clones" $name [llength $sinks] $serial]
+        incr clone_total $serial
+    }
+
+    utl::report [format "Recurrence root %s: %d registers, %d clock gates in %d clones, box %.1f %.1f %.1f %.1f, root at %.1f %.1f" \
+        $root_name [llength $registers] [llength $gates] $clone_total [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] \
+        [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] {*}[lmap value $centre { expr {$value / double($dbu)} }]]
+}
 
 # Enable nets
 # Each enable now reaches every clone of its gate. The tree step's detailed

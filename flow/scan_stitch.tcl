@@ -1,12 +1,18 @@
 # ============================================================================
-# scan_stitch.tcl                    Stitch twelve scan chains by location
+# scan_stitch.tcl                    Stitch the scan chains by location
 # ============================================================================
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Chains 0 to 8 shift on clk_core, 9 and 10 on clk_sample, 11 on clk_ring.
-set chain_clocks  {clk_core 9 clk_sample 2 clk_ring 1}
+# One chain for each scan_in port. The last three shift on clk_sample,
+# clk_sample and clk_ring, the others on clk_core (9 of 12 in hssync, 13 of
+# 16 in hssync8).
+set chain_count 0
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in\[* [$bterm getName]]} { incr chain_count }
+}
+set chain_clocks  [list clk_core [expr {$chain_count - 3}] clk_sample 2 clk_ring 1]
 set chain_limit   1000
 set stripe_height [expr {20 * $dbu}]
 

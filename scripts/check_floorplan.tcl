@@ -5,7 +5,7 @@
 # Usage: openroad -no_init -exit scripts/check_floorplan.tcl with
 #   CHECK_PLACED     placed database (.odb) or DEF
 #   CHECK_FLOORPLAN  database after the floorplan, for the starting utilization
-#   CHECK_CONFIG     flow/config.mk
+#   CHECK_CONFIG     flow/config.mk and the level's file (flow/hssync.mk)
 # Exits with status 1 on any miss, and on anything that cannot be read.
 
 set failures 0
@@ -34,20 +34,23 @@ proc microns {value} {
 # ----------------------------------------------------------------------------
 
 foreach name {CHECK_PLACED CHECK_FLOORPLAN CHECK_CONFIG} {
-    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-        give_up "$name is not set to a readable file"
+    if {![info exists ::env($name)] || ![llength $::env($name)]} { give_up "$name is not set" }
+    foreach file $::env($name) {
+        if {![file readable $file]} { give_up "$name: $file is not a readable file" }
     }
 }
 
 set settings [dict create]
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(\S.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach file $::env(CHECK_CONFIG) {
+    set config [open $file]
+    foreach line [split [read $config] "\n"] {
+        if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(\S.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
 }
-close $config
-foreach name {HSSYNC_DIE_WIDTH HSSYNC_DIE_HEIGHT HSSYNC_MACRO_CHANNEL HSSYNC_MACRO_HALO
+foreach name {HSSYNC_DIE_WIDTH HSSYNC_DIE_HEIGHT HSSYNC_MACRO_CHANNEL HSSYNC_MACRO_HALO HSSYNC_SCAN_CHAINS
               MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![dict exists $settings $name]} { give_up "$::env(CHECK_CONFIG) sets no $name" }
 }
@@ -303,7 +306,9 @@ foreach inst [$block getInsts] {
 set per_clock [dict create]
 set chained 0
 set chain_problems {}
-for {set index 0} {$index < 12} {incr index} {
+lassign [dict get $settings HSSYNC_SCAN_CHAINS] core_chains sample_chains ring_chains
+set chain_total [expr {$core_chains + $sample_chains + $ring_chains}]
+for {set index 0} {$index < $chain_total} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         lappend chain_problems "scan_in\[$index\] missing"
@@ -350,7 +355,7 @@ for {set index 0} {$index < 12} {incr index} {
     incr chained $length
     puts [format "INFO  chain %-16s %4d flops on %s" $index $length [join $clocks ,]]
 }
-set expected {clk_core 9 clk_sample 2 clk_ring 1}
+set expected [list clk_core $core_chains clk_sample $sample_chains clk_ring $ring_chains]
 foreach {clock count} $expected {
     if {![dict exists $per_clock $clock] || [dict get $per_clock $clock] != $count} {
         lappend chain_problems "$clock has [expr {[dict exists $per_clock $clock] ? [dict get $per_clock $clock] : 0}] chains, not $count"
@@ -358,7 +363,7 @@ foreach {clock count} $expected {
 }
 if {$chained != $scan_flops} { lappend chain_problems "$chained of $scan_flops scan flops are on chains" }
 verdict scan_chains [expr {![llength $chain_problems]}] \
-    [expr {[llength $chain_problems] ? [join $chain_problems "; "] : "12 chains, $chained flops, 9/2/1 by clock, at most 1000 each"}]
+    [expr {[llength $chain_problems] ? [join $chain_problems "; "] : "$chain_total chains, $chained flops, [join [list $core_chains $sample_chains $ring_chains] /] by clock, at most 1000 each"}]
 
 # ----------------------------------------------------------------------------
 # Layers

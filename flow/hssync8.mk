@@ -1,0 +1,19 @@
+# ============================================================================
+# hssync8.mk                         Outline and fences of hssync8
+# ============================================================================
+
+# The outline is fixed from the first synthesis of hssync8, where the
+# synthesized cells and macros filled 53% of a 1.5:1 core.
+export HSSYNC_DIE_WIDTH    = 2328.00
+export HSSYNC_DIE_HEIGHT   = 1562.00
+
+# One recurrence square for each engine, centred in its half of the band
+# (engine 0 south, 211 to 779 um, engine 1 north, 779 to 1347 um). The
+# squares lie west of the middle of the SRAM rows, about 540 um east of the
+# rows' west end, where the correlator that the C2 outputs feed is placed.
+export HSSYNC_FENCE_EAST   = 1100 1100
+export HSSYNC_FENCE_MIDDLE = 495 1063
+
+# Scan chains on clk_core, clk_sample and clk_ring, as the specification
+# gives them; scripts/check_floorplan.tcl holds the stitched chains to it.
+export HSSYNC_SCAN_CHAINS  = 13 2 1
