@@ -141,7 +141,7 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(NETLIST)
 
 four-state:
-	$(PYTHON) scripts/four_state.py
+	$(PYTHON) scripts/four_state.py --level $(LEVEL)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -14,9 +14,10 @@ from pathlib import Path
 
 root = Path(__file__).resolve().parent.parent
 
-parser = argparse.ArgumentParser(description="Run tb/four_state_tb.sv on the RTL in Icarus.")
+parser = argparse.ArgumentParser(description="Run the four-state bench of a level on the RTL in Icarus.")
+parser.add_argument("--level", default="hssync", choices=["hssync", "hssync8"], help="top level to simulate")
 parser.add_argument("--rtl", default=str(root / "rtl"), help="folder of the RTL to simulate")
-parser.add_argument("--build", default=str(root / "build/dft/four_state"), help="own build folder")
+parser.add_argument("--build", help="own build folder (build/dft/four_state, for hssync8 build/dft/hssync8/four_state)")
 # The accumulator SRAMs are first read one segment (77 us) after the clear
 # sweep, so a shorter run leaves their read path unchecked.
 parser.add_argument("--run-ns", type=float, default=120000.0, help="simulated time")
@@ -39,15 +40,24 @@ sram = Path(pdk, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 cells = Path(pdk, "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog")
 models = [sram / "RM_IHPSG13_1P_512x32_c2_bm_bist.v", sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
           cells / "sg13g2_stdcell.v", cells / "sg13g2_udp.v"]
+# A derivative's top module is in a folder of its own below the block's RTL.
 rtl = sorted(glob.glob(os.path.join(args.rtl, "*.v")))
 bench = root / "tb/four_state_tb.sv"
+build = Path(args.build or root / "build/dft/four_state")
+if args.level != "hssync":
+    top = sorted(glob.glob(os.path.join(args.rtl, args.level, "*.v")))
+    if not top:
+        error(f"no RTL in {os.path.join(args.rtl, args.level)}")
+    rtl += top
+    bench = root / "tb" / args.level / "four_state_tb.sv"
+    build = Path(args.build or root / "build/dft" / args.level / "four_state")
 for path in [bench, *models]:
     if not path.is_file():
         error(f"{path} is missing")
 if not rtl:
     error(f"no RTL in {args.rtl}")
 
-build = Path(args.build).resolve()
+build = build.resolve()
 build.mkdir(parents=True, exist_ok=True)
 
 # ----------------------------------------------------------------------------
