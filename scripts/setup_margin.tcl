@@ -81,10 +81,16 @@ foreach end $ends {
     set slack [get_property $end slack]
     set pin   [get_full_name [get_property $end endpoint]]
     set total [expr {$total + $target - $slack}]
-    set unit  [lindex [split $pin .] 0]
-    if {$unit eq "u_engine0"} { set unit [join [lrange [split $pin .] 0 1] .] }
-    if {[regexp {^(u_engine0\.)?(g_\w+)\[} $unit]} { set unit [regsub {\[\d+\]} $unit {[*]}] }
-    dict incr units $unit
+    # A unit is named below the block and, in an engine, one level further
+    # down. In hssync8 the block is u_hssync and engine 1 is g_engine1.u_engine1.
+    regexp {^(u_hssync\.)?(.*)$} $pin -> top name
+    set parts [split $name .]
+    set depth 1
+    if {[lindex $parts 0] eq "u_engine0"} { set depth 2 }
+    if {[regexp {^g_engine\d+$} [lindex $parts 0]]} { set depth 3 }
+    set unit  [join [lrange $parts 0 [expr {$depth - 1}]] .]
+    if {[regexp {^((g_engine\d+\.)?u_engine\d+\.)?(g_\w+)\[} $unit]} { set unit [regsub {\[\d+\]} $unit {[*]}] }
+    dict incr units $top$unit
     lappend rows [list $slack $pin [get_full_name [get_property $end startpoint]]]
 }
 set rows [lsort -real -index 0 $rows]
