@@ -104,6 +104,10 @@ def main():
         fail(f"missing {arguments.report}")
     report = json.loads(arguments.report.read_text())
     figures = report["figures"]
+    # The hand-off views are named after the design that sign-off judged.
+    design = report.get("top")
+    if not design:
+        fail(f"no top module in {arguments.report}")
 
     # ------------------------------------------------------------------------
     # Static IR drop
@@ -146,7 +150,7 @@ def main():
     latency_rows = []
     budget_rows = {mode: {} for mode in MODES}
     for corner, signoff_corner in CORNERS:
-        references, _ = read_sdc(arguments.handoff / f"hssync_func_{corner}.sdc")
+        references, _ = read_sdc(arguments.handoff / f"{design}_func_{corner}.sdc")
         for clock in ("clk_core", "clk_sample", "clk_ring"):
             key = f"clock_arrival_{clock}_func_{signoff_corner}_ns"
             if key not in figures or clock not in references:
@@ -154,7 +158,7 @@ def main():
             early, late, pin = references[clock]
             latency_rows.append([clock, corner, f"{figures[key]:.3f}", f"{early:.3f}", f"{late:.3f}"])
         for mode in MODES:
-            _, budgets = read_sdc(arguments.handoff / f"hssync_{mode}_{corner}.sdc")
+            _, budgets = read_sdc(arguments.handoff / f"{design}_{mode}_{corner}.sdc")
             for direction, clock, side, value, ports in budgets:
                 label = "``" + ports.replace(" ", "``, ``") + "``"
                 row = budget_rows[mode].setdefault((label, clock, direction), {})
