@@ -3,6 +3,9 @@
 
     python3 scripts/lef_pins.py hssync.lef [MACRO] > lef_pins.txt
 
+MACRO defaults to the LEF's only macro (hssync in hssync.lef, hssync8 in
+hssync8.lef).
+
 Prints "SIZE w h" and one "PIN name direction layer x1 y1 x2 y2" line per
 rectangle, in nanometres, sorted. scripts/odb_pins.tcl prints the same
 lines from a database, so a diff of the two compares a LEF's outline and
@@ -20,7 +23,13 @@ def nm(text):
 def main():
     if len(sys.argv) not in (2, 3):
         sys.exit("usage: lef_pins.py LEF [MACRO]")
-    macro = sys.argv[2] if len(sys.argv) == 3 else "hssync"
+    if len(sys.argv) == 3:
+        macro = sys.argv[2]
+    else:
+        macros = [raw.split()[1] for raw in open(sys.argv[1]) if raw.split()[:1] == ["MACRO"] and len(raw.split()) > 1]
+        if len(macros) != 1:
+            sys.exit("lef_pins: %d macros in %s, name the one to read" % (len(macros), sys.argv[1]))
+        macro = macros[0]
     lines = []
     size = None
     in_macro = False
