@@ -111,7 +111,7 @@ def main():
     parser.add_argument("def_file", help="routed DEF")
     parser.add_argument("--pitch", type=float, required=True, help="chip TopMetal2 pitch of each net, um")
     parser.add_argument("--first-vdd", type=float, help="y of a chip VDD strap, um (default: pitch/4)")
-    parser.add_argument("-o", "--output", default="signoff/hssync.sources.toml")
+    parser.add_argument("-o", "--output", help="default: signoff/<DEF design>.sources.toml")
     args = parser.parse_args()
 
     if args.pitch <= 0:
@@ -120,8 +120,15 @@ def main():
 
     straps = read_straps(args.def_file)
     points = crossings(straps, args.pitch, first_y)
+    output = args.output
+    if output is None:
+        with open(args.def_file) as lines:
+            design = next((line.split()[1] for line in lines if line.startswith("DESIGN ")), None)
+        if design is None:
+            fail(f"no DESIGN line in {args.def_file}")
+        output = f"signoff/{design}.sources.toml"
     command = "scripts/power_sources.py " + " ".join(shlex.quote(word) for word in sys.argv[1:])
-    write_toml(Path(args.output), points, command)
+    write_toml(Path(output), points, command)
     for net in NETS:
         print(f"{net}: {len(straps[net])} straps, {len(points[net])} feed points")
 
