@@ -57,13 +57,15 @@ early: place
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-# The function checks and the flow run side by side.
+# The function checks and the flow run side by side, one level after the
+# other.
 ci:
-	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) -j 2 ci-function ci-flow LEVEL=hssync
+	$(MAKE) -j 2 ci-function ci-flow LEVEL=hssync8
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 7 --out $(OUT)/function
-	$(MAKE) four-state
+	$(MAKE) four-state LEVEL=$(LEVEL)
 
 ci-flow: place check-floorplan early
 

@@ -10,7 +10,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # 16 in hssync8).
 set chain_count 0
 foreach bterm [$block getBTerms] {
-    if {[string match scan_in\[* [$bterm getName]]} { incr chain_count }
+    if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} { incr chain_count }
 }
 set chain_clocks  [list clk_core [expr {$chain_count - 3}] clk_sample 2 clk_ring 1]
 set chain_limit   1000
