@@ -159,26 +159,32 @@ foreach end_pin $end_pins {
     measure "worst $index" $clock_pins $end_pin
 }
 
+# The two named paths of each engine's recurrence
 puts $out ""
-foreach {label from to} {
-    "c3_error[0] to frequency_reg[3]" *c3_error\\\[0\\\]* *frequency_reg\\\[3\\\]*
-    "phase_reg[14] to c1_sine[7]"     *phase_reg\\\[14\\\]* *c1_sine\\\[7\\\]*
-} {
-    set froms {}
-    foreach pin $clock_pins { if {[string match $from [get_full_name $pin]]} { lappend froms $pin } }
-    set tos {}
-    foreach pin $data_pins { if {[string match $to [get_full_name $pin]]} { lappend tos $pin } }
-    if {![llength $froms] || ![llength $tos]} {
-        puts $out "$label: no pins ([llength $froms] from, [llength $tos] to)"
-        continue
+set prefixes [recurrence_prefixes]
+foreach prefix $prefixes {
+    set engine [expr {[llength $prefixes] > 1 ? "engine [lsearch -exact $prefixes $prefix]: " : ""}]
+    foreach {label from to} {
+        "c3_error[0] to frequency_reg[3]" *c3_error\\\[0\\\]* *frequency_reg\\\[3\\\]*
+        "phase_reg[14] to c1_sine[7]"     *phase_reg\\\[14\\\]* *c1_sine\\\[7\\\]*
+    } {
+        set label $engine$label
+        set froms {}
+        foreach pin $clock_pins { if {[string match $prefix.$from [get_full_name $pin]]} { lappend froms $pin } }
+        set tos {}
+        foreach pin $data_pins { if {[string match $prefix.$to [get_full_name $pin]]} { lappend tos $pin } }
+        if {![llength $froms] || ![llength $tos]} {
+            puts $out "$label: no pins ([llength $froms] from, [llength $tos] to)"
+            continue
+        }
+        set ends [find_timing_paths -path_delay max -from $froms -to $tos -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} {
+            puts $out "$label: no path"
+            continue
+        }
+        set end_pin [[lindex $ends 0] pin]
+        measure $label $froms $end_pin
     }
-    set ends [find_timing_paths -path_delay max -from $froms -to $tos -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $ends]} {
-        puts $out "$label: no path"
-        continue
-    }
-    set end_pin [[lindex $ends 0] pin]
-    measure $label $froms $end_pin
 }
 close $paths_out
 close $out
