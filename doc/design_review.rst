@@ -17,7 +17,8 @@ cases (DR-14 to DR-18). A third review, of the changes to segment lock and
 carrier acquisition after the RTL freeze, worked through five more (DR-19 to
 DR-23). The findings against the plan and their disposition
 are listed below, with the testbench run, model check, flow check or
-sign-off check that covers each.
+sign-off check that covers each. The findings on the eight-channel derivative
+hssync8 are given in section 3.
 
 .. list-table:: Table 1. Findings and disposition
    :header-rows: 1
@@ -337,3 +338,90 @@ Twelve scan chains of at most 1,000 flip-flops held against the estimate of
 about 7,850 clk_core and 1,570 clk_sample flip-flops. The first synthesis of
 two engines has 9,518 clk_core flip-flops, more than nine chains hold. The
 chosen single engine has about 4,800, within them.
+
+Eight-channel derivative
+========================
+
+The plan of the derivative ``hssync8`` (two engines, eight channels, eight
+SRAMs and sixteen scan chains) was worked through against the frozen RTL,
+the released skew schedule, its own outline and limits, and the time that
+its testbench and flow take. Five cases (DR-24 to DR-28) showed faults or
+doubts, listed below with their disposition. An outcome marked pending
+awaits the run named in the row.
+
+.. list-table:: Table 2. Findings on hssync8 and disposition
+   :header-rows: 1
+   :widths: 7 8 30 25 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Outcome
+   * - DR-24
+     - high
+     - hssync8 cannot be built from the frozen RTL as first planned. The RTL
+       has only ``hssync``, whose parameter ``ENGINES`` defaults to 1 and
+       whose scan ports are ``scan_in[11:0]``. A design file cannot set a
+       parameter. About 9,950 clk_core flip-flops need at least ten chains
+       of 1,000, and with the three chains of the other domains that makes
+       13 chains against 12 ports.
+     - A new top module ``hssync8``, outside hssync's file list, holds
+       ``hssync`` with ``ENGINES = 2`` and has sixteen scan ports. hssync's
+       defaults stay as they are. The flow's name patterns cover engine 1
+       (``u_hssync.g_engine1.u_engine1``).
+     - SHA-256 of hssync's synthesized netlist against release 1.1.4's.
+       Sign-off of hssync8 (design, rtl, equiv) and scan shift through all
+       16 chains.
+     - Netlist equal (``a951be2d...``, synthesis of hssync at ``7cb45b2``
+       with the source attributes taken out). D1 stitched 16 chains, 9,840
+       clk_core flip-flops in 13 of at most 757. Sign-off and scan shift
+       pending.
+   * - DR-25
+     - high
+     - The first plan's C2 offset, 0.5 ns late at slow, is the one that
+       hssync's first clock tree found failing. At +0.578 ns the path from
+       the C2 outputs into the C3 slicer read -1.01 ns at global route (run
+       R6), and C3 keeps only about 0.37 ns after placement.
+     - Start from the released targets of +0.25 ns at slow and +0.13 ns at
+       fast, and reset each engine's C2 targets from hssync8's placed timing
+       at the clock-tree stage.
+     - The skew schedule of hssync8 with both engines' targets and routed
+       results, and the slack into C3 at slow.
+     - pending
+   * - DR-26
+     - medium
+     - A draft die ceiling of 3,630,000 um2 lay below the plan's own die.
+       A core of 2,307.7 x 1,538.5 um with the released snapped margins gives a
+       die of 2,328.2 x 1,562.3 um, 3,637,300 um2.
+     - Ceiling of 3,710,000 um2, 2% above the plan's die. The outline is
+       taken from the first synthesis at 53% and checked by the floorplan
+       script.
+     - ``flow/floorplan.tcl`` (utilization at the floorplan) and the locked
+       goals die_area_um2 and core_aspect at sign-off.
+     - Die 2,328.00 x 1,562.00 um, 3,636,336 um2, core 2,307.84 x
+       1,538.46 um (aspect 1.500), 53.1% at the floorplan (D1).
+   * - DR-27
+     - medium
+     - The cell limit reads loose. ``cells`` of 132,000 is twice the
+       estimate, and sign-off admits 1.5 times it.
+     - None. ``cells`` stays at twice the level's estimate, as for hssync,
+       because synthesis settings alone move the count by half. The size
+       against the estimate is recorded in the project's own records.
+     - First synthesis by unit (record "First synthesis and floorplan of
+       hssync8").
+     - 66,944 logic cells, 1.4% above the estimate (D1). The two engines
+       are 0.15% above twice the released engine.
+   * - DR-28
+     - medium
+     - Every released testbench run on eight channels at the released
+       lengths would take about 115 s, against the 40 s that gate-level
+       simulation and mutants assume. The released bench already takes
+       58 s. A clean build of hssync8, estimated at about 404 minutes, is
+       longer than the six hours allowed for one run of the flow.
+     - hssync8's testbench runs together within 40 s, with the run lengths
+       cut and any run that cannot be cut listed. The flow is run stage by
+       stage from the kept databases.
+     - hssync8's testbench time in sign-off (bench, gatesim, mutants).
+     - pending

@@ -84,3 +84,15 @@ of the detailed route that followed it. The slack of a fill row is read with
 the fill extracted as grounded metal (``make fill-timing``), and its DRC
 column counts the failing rules of the block's sign-off run; from F12 on the
 kit's density rules are not part of it and run in a density run of their own.
+
+The runs of the eight-channel derivative hssync8 are listed below in the
+same form.
+
+.. table:: Table 2. Runs of hssync8
+
+   ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================
+   Run   Date        Stage                    WNS (ns)    TNS (ns)   Hold      Overflow    DRC    Cell area   Record
+                                                                     (ns)                         (um2)
+   ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================
+   D1    2026-12-23  synthesis and floorplan  -           -          -         -           -      1,246,271   hssync8_first_synthesis.rst (cell area with scan twins)
+   ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================
