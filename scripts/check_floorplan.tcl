@@ -183,9 +183,30 @@ set north_row [lindex $rows 5]
 set strip_south [tcl::mathfunc::min {*}[lmap inst $south_row {[$inst getBBox] xMin}]]
 set strip_north [tcl::mathfunc::min {*}[lmap inst $north_row {[$inst getBBox] xMin}]]
 set south_edges [lsort -integer [concat {*}[lmap inst $south_row {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]]]
-set middle [expr {[llength $south_row] / 2}]
-set channel_low  [lindex $south_edges [expr {2 * $middle - 1}]]
-set channel_high [lindex $south_edges [expr {2 * $middle}]]
+
+# The core clock enters through the channel of the south row nearest the
+# centroid of the clk_core sinks.
+set clock_net [$block findNet clk_core]
+if {$clock_net eq "NULL"} { give_up "no net clk_core" }
+set sum 0.0
+set sinks 0
+foreach iterm [$clock_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set sum [expr {$sum + $x}]
+    incr sinks
+}
+if {!$sinks} { give_up "no placed clk_core sink" }
+set centroid [expr {$sum / $sinks}]
+set channel_low ""
+for {set gap 1} {$gap < [llength $south_row]} {incr gap} {
+    set low  [lindex $south_edges [expr {2 * $gap - 1}]]
+    set high [lindex $south_edges [expr {2 * $gap}]]
+    if {$channel_low eq "" || abs(($low + $high) / 2.0 - $centroid) < abs(($channel_low + $channel_high) / 2.0 - $centroid)} {
+        set channel_low  $low
+        set channel_high $high
+    }
+}
 
 # Edge and position along it of a pin's centre.
 proc pin_side {bterm} {
@@ -231,7 +252,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 verdict pin_sides [expr {![llength $misplaced] && $counted > 0}] \
-    [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] "; "] : "$counted pins on their edges"}]
+    [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] "; "] : [format "%d pins on their edges, clock channel %.1f to %.1f um, sink centroid at x = %.1f um" \
+        $counted [microns $channel_low] [microns $channel_high] [microns $centroid]]}]
 
 # ----------------------------------------------------------------------------
 # Scan chains
