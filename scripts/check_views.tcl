@@ -42,10 +42,19 @@ proc read_lines {file} {
     return $lines
 }
 
-need {CHECK_STEP CHECK_OUT}
+need {CHECK_STEP CHECK_OUT CHECK_VIEWS}
 set step $::env(CHECK_STEP)
 set out  $::env(CHECK_OUT)
 file mkdir $out
+
+# Every view is named after the design, whose LEF is the only one in the
+# folder (hssync.lef or hssync8.lef).
+set lefs [glob -nocomplain -directory $::env(CHECK_VIEWS) *.lef]
+if {[llength $lefs] != 1} {
+    puts "FAIL  [llength $lefs] LEF files in $::env(CHECK_VIEWS), not one"
+    exit 1
+}
+set design [file rootname [file tail [lindex $lefs 0]]]
 
 # ----------------------------------------------------------------------------
 # LEF abstract
@@ -55,14 +64,14 @@ if {$step eq "lef"} {
     need {CHECK_VIEWS CHECK_TECH_LEF}
     set views $::env(CHECK_VIEWS)
     read_lef $::env(CHECK_TECH_LEF)
-    read_lef -library $views/hssync.lef
+    read_lef -library $views/$design.lef
     set master ""
     foreach library [[ord::get_db] getLibs] {
-        set found [$library findMaster hssync]
+        set found [$library findMaster $design]
         if {$found ne "NULL"} { set master $found }
     }
     if {$master eq ""} {
-        verdict lef_macro 0 "no macro hssync in $views/hssync.lef"
+        verdict lef_macro 0 "no macro $design in $views/$design.lef"
         finish
     }
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -73,7 +82,7 @@ if {$step eq "lef"} {
     # Outline and pins as the database has them
     set expected {}
     set outline ""
-    foreach line [read_lines $views/hssync_pins.csv] {
+    foreach line [read_lines $views/${design}_pins.csv] {
         if {[string match pin,* $line]} continue
         if {[regexp {^die,([0-9.]+),([0-9.]+)$} $line -> die_width die_height]} {
             set outline [list $die_width $die_height]
@@ -87,7 +96,7 @@ if {$step eq "lef"} {
         dict set expected [lindex $fields 0] [lrange $fields 1 5]
     }
     if {$outline eq "" || ![dict size $expected]} {
-        verdict pins_csv 0 "no outline or no pins in hssync_pins.csv"
+        verdict pins_csv 0 "no outline or no pins in ${design}_pins.csv"
         finish
     }
     lassign $outline die_width die_height
@@ -148,7 +157,7 @@ if {$step eq "lef"} {
     verdict lef_obstructions [expr {![llength $missing] && "TopMetal2" ni $blocked}] \
         "obstructions on [join $blocked {, }][expr {[llength $missing] ? ", missing $missing" : ""}]"
 
-    set input [open $views/hssync.lef]
+    set input [open $views/$design.lef]
     set antenna [regexp -all {ANTENNA} [read $input]]
     close $input
     puts "INFO  LEF antenna statements: $antenna (the pin table of the integration notes gives the areas)"
@@ -182,9 +191,9 @@ if {$step eq "netlist"} {
     read_lef $sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
     read_liberty $::env(CHECK_PLATFORM)/lib/sg13g2_stdcell_$signoff_corner.lib
     read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib
-    read_verilog $views/hssync.v
-    link_design hssync
-    read_spef $views/hssync_$signoff_corner.spef
+    read_verilog $views/$design.v
+    link_design $design
+    read_spef $views/${design}_$signoff_corner.spef
 
     # Port delays are recorded to find the reference pin behind each.
     set port_delays {}
@@ -313,7 +322,7 @@ if {$step eq "liberty"} {
         lappend declarations "  [expr {$direction eq "input" ? "input " : "output"}] $flat;"
         lappend connections "$flat $name"
     }
-    puts $wrapper "module hssync_wrapper ([join $names {, }]);"
+    puts $wrapper "module ${design}_wrapper ([join $names {, }]);"
     puts $wrapper [join $declarations \n]
     set buses {}
     foreach connection $connections {
@@ -334,17 +343,17 @@ if {$step eq "liberty"} {
             if {[llength [dict keys $bits]] != $high + 1} { verdict wrapper 0 "$bus has gaps" }
         }
     }
-    puts $wrapper "  hssync u_block (\n[join $pins ,\n]\n  );"
+    puts $wrapper "  $design u_block (\n[join $pins ,\n]\n  );"
     puts $wrapper "endmodule"
     close $wrapper
 
-    if {[catch {read_liberty $views/hssync_$corner.lib} message]} {
+    if {[catch {read_liberty $views/${design}_$corner.lib} message]} {
         verdict liberty_read 0 $message
         finish
     }
-    set cell [sta::find_liberty_cell hssync]
+    set cell [sta::find_liberty_cell $design]
     if {$cell eq "NULL" || $cell eq ""} {
-        verdict liberty_cell 0 "no cell hssync in hssync_$corner.lib"
+        verdict liberty_cell 0 "no cell $design in ${design}_$corner.lib"
         finish
     }
 
@@ -388,7 +397,7 @@ if {$step eq "liberty"} {
         [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "[llength $ports] ports and directions as in the netlist"}]
 
     read_verilog $out/wrapper_$corner.v
-    link_design hssync_wrapper
+    link_design ${design}_wrapper
 
     # Zero port delays, so that each check margin and each output arrival is
     # the model's own figure. The clocks are propagated, because with ideal
@@ -492,7 +501,7 @@ if {$step eq "compare"} {
     # Port delays of the stand-alone SDC against those the project SDC applies
     set problems {}
     set covered {}
-    foreach line [read_lines $::env(CHECK_VIEWS)/hssync_func_$corner.sdc] {
+    foreach line [read_lines $::env(CHECK_VIEWS)/${design}_func_$corner.sdc] {
         if {![regexp {^set_(input|output)_delay } $line]} continue
         if {![regexp {^set_(?:input|output)_delay -clock (\S+) -(max|min) -add_delay (-?[0-9.]+) \[get_ports \{([^\}]*)\}\]$} \
                 $line -> clock side value patterns]} {
