@@ -15,13 +15,14 @@ root = Path(__file__).resolve().parent.parent
 
 parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and shift through them in Icarus.")
 parser.add_argument("netlist", nargs="?", default=str(root / "build/flow/results/ihp-sg13g2/hssync/base/6_final.v"))
-parser.add_argument("--build", default=str(root / "build/dft/scan_shift"), help="own build folder")
+parser.add_argument("--build", help="own build folder (build/dft/scan_shift, for hssync8 build/dft/hssync8/scan_shift)")
 parser.add_argument("--pattern", type=int, default=128, help="bits checked at each scan output")
 args = parser.parse_args()
 
-CHAINS       = 12
-CHAIN_LIMIT  = 1000
-CHAIN_CLOCKS = ["clk_core"] * 9 + ["clk_sample"] * 2 + ["clk_ring"]
+CHAIN_LIMIT = 1000
+
+# Bench and chain count of each level
+BENCHES = {"hssync": ("tb/scan_shift_tb.sv", 12), "hssync8": ("tb/hssync8/scan_shift_tb.sv", 16)}
 
 
 def error(message):
@@ -43,9 +44,8 @@ cells = Path(pdk, "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog")
 sram = Path(pdk, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 models = [cells / "sg13g2_stdcell.v", cells / "sg13g2_udp.v",
           sram / "RM_IHPSG13_1P_512x32_c2_bm_bist.v", sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-bench = root / "tb/scan_shift_tb.sv"
 netlist = Path(args.netlist)
-for path in [netlist, bench, *models]:
+for path in [netlist, *models]:
     if not path.is_file():
         error(f"{path} is missing")
 
@@ -108,7 +108,15 @@ def expression(position):
     return bits_of(word), position + 1
 
 
+if "module" not in tokens:
+    error(f"no module in {netlist}")
 position = tokens.index("module")
+top = tokens[position + 1]
+if top not in BENCHES:
+    error(f"no scan shift bench for module {top}")
+bench = root / BENCHES[top][0]
+if not bench.is_file():
+    error(f"{bench} is missing")
 while tokens[position] != ";":
     position += 1
 position += 1
@@ -147,6 +155,13 @@ while position < len(tokens) and tokens[position] != "endmodule":
 
 if not instances:
     error(f"no instance found in {netlist}")
+
+# The last three chains shift on clk_sample, clk_sample and clk_ring, the
+# others on clk_core.
+CHAINS = BENCHES[top][1]
+if widths.get("scan_in") != (CHAINS - 1, 0) or widths.get("scan_out") != (CHAINS - 1, 0):
+    error(f"{top} needs scan_in and scan_out of {CHAINS} bits")
+CHAIN_CLOCKS = ["clk_core"] * (CHAINS - 3) + ["clk_sample"] * 2 + ["clk_ring"]
 
 # One name for every bit joined by an assign
 parent = {}
@@ -294,7 +309,7 @@ if off_chain:
 # Every flip-flop gets a 100 ps clock-to-Q delay through a wrapper. With the
 # kit's zero-delay models a flop behind more clock buffers would otherwise
 # take its neighbour's new value at the same edge.
-build = Path(args.build).resolve()
+build = Path(args.build or root / ("build/dft" if top == "hssync" else f"build/dft/{top}") / "scan_shift").resolve()
 build.mkdir(parents=True, exist_ok=True)
 flop_cells = sorted({cell for cell, pins in instances.values() if re.fullmatch(r"sg13g2_s?df\w+", cell)})
 wrappers = ["`timescale 1ns/10ps"]
