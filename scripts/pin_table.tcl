@@ -84,7 +84,7 @@ proc edge_of {box} {
 
 set pins {}
 set antenna_rows {}
-set csv [open [file join $::env(HANDOFF) hssync_pins.csv] w]
+set csv [open [file join $::env(HANDOFF) [$block getName]_pins.csv] w]
 puts $csv "pin,direction,edge,layer,x_um,y_um,gate_area_um2,diff_area_um2"
 puts $csv [format "die,%.3f,%.3f" [um [$die dx]] [um [$die dy]]]
 foreach bterm [$block getBTerms] {
@@ -253,8 +253,17 @@ proc clock_of {inst} {
     return ""
 }
 
+# One chain for each scan_in port
+set chains 0
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} { incr chains }
+}
+if {!$chains} {
+    puts "Error: no scan_in port"
+    exit 1
+}
 set chain_rows {}
-for {set index 0} {$index < 12} {incr index} {
+for {set index 0} {$index < $chains} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         puts "Error: scan_in\[$index\] is missing"
