@@ -38,6 +38,11 @@ MACRO = (70, 70, 90)
 BACKGROUND = (255, 255, 255)
 ROUNDING = 0.05
 
+# In hssync8 every instance of the block lies under u_hssync, and engine 1
+# under g_engine1, so the class patterns are matched after these prefixes.
+INSTANCE_PREFIX = r"(?:u_hssync\.)?(?:g_engine\d+\.)?"
+COUNTS = {4: "four", 8: "eight"}
+
 
 def fail(text):
     print(f"layout_picture: {text}", file=sys.stderr)
@@ -46,7 +51,8 @@ def fail(text):
 
 def match(name, field):
     for index, entry in enumerate(CLASSES):
-        if entry[field] and re.match(entry[field], name):
+        pattern = entry[field] and (INSTANCE_PREFIX + f"(?:{entry[field]})" if field == 3 else entry[field])
+        if pattern and re.match(pattern, name):
             return index
     return None
 
@@ -210,6 +216,7 @@ def legend(insts, classes, shared, tied, run):
     if missing:
         fail(f"{len(missing)} cells without a class, first {missing[0]}")
     total = sum(area(insts[name]["box"]) for name in cells)
+    macro_count = sum(inst["kind"] == "macro" for inst in insts.values())
     macros = sum(area(inst["box"]) for inst in insts.values() if inst["kind"] == "macro")
     rows = []
     for index, (name, colour, _, _, _) in enumerate(CLASSES):
@@ -230,7 +237,8 @@ def legend(insts, classes, shared, tied, run):
              for row in [header] + rows]
     intro = (f"The layout picture of run {run} colours every standard cell by one of the classes below. "
              f"The area shares are of the standard-cell area, {total:.0f} um2 with the antenna diodes and "
-             f"without the filler cells. The four SRAM macros ({macros:.0f} um2) are drawn in dark blue-grey.")
+             f"without the filler cells. The {COUNTS.get(macro_count, macro_count)} SRAM macros ({macros:.0f} um2) "
+             f"are drawn in dark blue-grey.")
     shares = (f"Of the cells traced to their unit, {len(shared)} ({shared_share:.1f} % of the area) feed the "
               f"registers of more than one unit. For {len(tied)} of them the fan-in settled a tie.")
     return "\n".join([
