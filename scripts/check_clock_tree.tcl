@@ -96,16 +96,29 @@ foreach {group kind pattern slow fast} $::skew_groups {
         set target [expr {$corner eq "slow" ? $slow : $fast}]
         set worst 0.0
         set sum 0.0
+        set engines [dict create]
         foreach pin $pins {
             set offset [expr {[clock_arrival $pin $corner] - [dict get $base $corner]}]
             dict set scheduled [get_full_name $pin] $corner $target
             set sum [expr {$sum + $offset}]
             if {abs($offset - $target) > abs($worst)} { set worst [expr {$offset - $target}] }
+            if {[regexp {(?:^|\.)u_engine(\d+)\.} [get_full_name $pin] -> engine]} { dict lappend engines $engine $offset }
         }
         set mean [expr {$sum / [llength $pins]}]
         verdict "offset $group $corner" [expr {abs($worst) <= $::skew_tolerance}] \
             [format "%2d sinks  mean %+.3f ns  target %+.2f ns  worst miss %+.3f ns (limit %.3f)" \
                 [llength $pins] $mean $target $worst $::skew_tolerance]
+
+        # Each engine's recurrence has a clock subtree of its own, so a group
+        # that spans engines is also given by engine.
+        if {[dict size $engines] > 1} {
+            foreach engine [lsort -integer [dict keys $engines]] {
+                set offsets [dict get $engines $engine]
+                puts [format "INFO  %-28s %2d sinks  mean %+.3f ns  from %+.3f to %+.3f ns" "offset $group $corner engine $engine" \
+                    [llength $offsets] [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] \
+                    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+            }
+        }
     }
 }
 
