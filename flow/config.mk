@@ -109,7 +109,8 @@ export TNS_END_PERCENT        = 100
 # ----------------------------------------------------------------------------
 
 # The Liberty fanout limit of 8 binds the tree, at its leaves and its root
-# (clusters of eight sinks, a buffer every 100 um). The tree is built of
+# (clusters of eight sinks, a buffer every HSSYNC_CTS_BUFFER_DISTANCE um,
+# set by the level). The tree is built of
 # buf_4 and buf_8 under a buf_16 root: the builder's own choice, a buf_16
 # at every level, drove eight sinks from each leaf buffer and took 18.5 mW
 # of E8's 50.6 mW. Without the insertion-delay split (-no_insertion_delay)
@@ -117,7 +118,7 @@ export TNS_END_PERCENT        = 100
 # SRAMs; flow/clock_trunk.tcl then balances each gate's branch on that
 # trunk, and the skew schedule moves the SRAMs up it.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-                  -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+                  -distance_between_buffers $(HSSYNC_CTS_BUFFER_DISTANCE) -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
                   -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 -no_insertion_delay
 
 # The carrier recurrence takes its own clock root before the tree is built,

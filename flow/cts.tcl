@@ -362,6 +362,55 @@ puts "Clock gates given a clock buffer: $gate_buffers"
 refresh_timing
 
 # ----------------------------------------------------------------------------
+# Early macro taps
+# ----------------------------------------------------------------------------
+
+# With two engines the trunk takes every free load of the nets above the
+# leaves, and an SRAM clock pin then finds no net early enough with room
+# (build D2: its taps fell to the clock port's net). Where the level sets
+# HSSYNC_EARLY_MACRO_TAPS, each macro of the schedule takes its tap before
+# the trunk is balanced, that many ns earlier than its slow target, for the
+# rise of the mean that balancing brings and for the macro's wire. The
+# schedule below then delays it to its targets at both corners.
+if {[info exists ::env(HSSYNC_EARLY_MACRO_TAPS)] && $::env(HSSYNC_EARLY_MACRO_TAPS) ne ""} {
+    # The reference is the registers with no clock gate above them, to which
+    # the trunk brings the gated branches.
+    set lead $::env(HSSYNC_EARLY_MACRO_TAPS)
+    set free {}
+    foreach pin [skew_base_pins] {
+        set top [lindex [tree_ancestors [[db_iterm $pin] getNet]] end 0]
+        if {$top eq ""} { set top [[db_iterm $pin] getNet] }
+        set driver [driver_iterm $top]
+        if {$driver eq "" || ![string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]} { lappend free $pin }
+    }
+    set early_base [mean_arrival $free slow]
+    puts [format "Early macro taps: %d free registers at slow %.3f ns" [llength $free] $early_base]
+    foreach {group kind pattern slow fast} $::skew_groups {
+        if {$kind ne "macro"} continue
+        foreach pin [skew_group_pins $kind $pattern] {
+            set iterm [db_iterm $pin]
+            set want [expr {$early_base + $slow - $lead}]
+            set tap ""
+            foreach step [tree_ancestors [$iterm getNet]] {
+                lassign $step net input
+                if {![has_room $net] || [driver_iterm $net] eq ""} continue
+                set arrival [clock_arrival [lindex [sta_pins [list $input]] 0] slow]
+                if {$arrival <= $want} {
+                    set tap $net
+                    break
+                }
+            }
+            if {$tap eq ""} { error "early macro tap: no net with room at or before $want ns for [get_full_name $pin]" }
+            set old [$iterm getNet]
+            add_clock_buffer $tap [list $iterm] sg13g2_buf_8 [centroid [list [driver_iterm $tap]]]
+            prune_branch $old
+            puts [format "Early macro tap %-60s on %s at %.3f ns (slow)" [get_full_name $pin] [$tap getName] $arrival]
+        }
+    }
+    refresh_timing
+}
+
+# ----------------------------------------------------------------------------
 # Clock gates on the common trunk
 # ----------------------------------------------------------------------------
 

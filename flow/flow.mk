@@ -35,14 +35,15 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A stage runs again only when the digest of its inputs changes, so a new
 # timestamp on an unchanged file rebuilds nothing. Synthesis reads only the
 # part of flow/config.mk above its floorplan settings, and floorplan and
-# placement only the part above the clock tree settings.
+# placement only the parts of flow/config.mk and the level's file above the
+# clock tree settings.
 flow_synth_inputs     = $(FLOW_RTL) $(wildcard constraints/*.sdc) flow/hssync_flow.sdc \
                         flow/synth_units.tcl
-flow_floorplan_inputs = flow/$(LEVEL).mk flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
+flow_floorplan_inputs = flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
                         flow/tapcell.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-flow_place_inputs     = flow/$(LEVEL).mk flow/pins.tcl flow/recurrence.tcl flow/fence.tcl flow/global_place_done.tcl \
+flow_place_inputs     = flow/pins.tcl flow/recurrence.tcl flow/fence.tcl flow/global_place_done.tcl \
                         flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl
-flow_cts_inputs       = flow/config.mk flow/recurrence.tcl flow/recurrence_clones.tcl flow/cts.tcl flow/clock_trunk.tcl \
+flow_cts_inputs       = flow/config.mk flow/$(LEVEL).mk flow/recurrence.tcl flow/recurrence_clones.tcl flow/cts.tcl flow/clock_trunk.tcl \
                         flow/skew_schedule.tcl flow/hssync_flow.sdc
 flow_grt_inputs       = flow/global_route.tcl flow/grt_repair.tcl
 flow_route_inputs     = flow/config.mk
@@ -55,13 +56,13 @@ $(flow_stamps)/synth.sum: FORCE
 
 $(flow_stamps)/floorplan.sum: FORCE
 	@mkdir -p $(@D)
-	@{ awk '/^# Clock tree/ { exit } { print }' flow/config.mk | head -n -2; \
+	@{ awk 'FNR == 1 { on = 1 } /^# Clock tree/ { on = 0 } on' flow/config.mk flow/$(LEVEL).mk; \
 	    cat $(flow_floorplan_inputs); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(flow_stamps)/place.sum: FORCE
 	@mkdir -p $(@D)
-	@cat $(flow_place_inputs) | sha256sum > $@.new
+	@{ awk '/^# Clock tree/ { exit } { print }' flow/$(LEVEL).mk; cat $(flow_place_inputs); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(flow_stamps)/cts.sum: FORCE

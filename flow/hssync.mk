@@ -16,3 +16,10 @@ export HSSYNC_FENCE_MIDDLE = 550
 # Scan chains on clk_core, clk_sample and clk_ring, as the specification
 # gives them; scripts/check_floorplan.tcl holds the stitched chains to it.
 export HSSYNC_SCAN_CHAINS  = 9 2 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# A buffer every 100 um along the tree's wires.
+export HSSYNC_CTS_BUFFER_DISTANCE = 100

@@ -17,3 +17,15 @@ export HSSYNC_FENCE_MIDDLE = 495 1063
 # Scan chains on clk_core, clk_sample and clk_ring, as the specification
 # gives them; scripts/check_floorplan.tcl holds the stitched chains to it.
 export HSSYNC_SCAN_CHAINS  = 13 2 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The core is 1.42 times wider than hssync's, so a buffer every
+# 100 um made a tree of 12 stages and 2.67 ns at the latest register (slow,
+# run D2); every 200 um took 0.09 ns off it. The trunk then takes every free
+# load of the upper nets, so the SRAMs take their taps before it, 0.35 ns
+# ahead of their slow target (flow/cts.tcl).
+export HSSYNC_CTS_BUFFER_DISTANCE = 200
+export HSSYNC_EARLY_MACRO_TAPS    = 0.35
