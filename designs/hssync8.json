@@ -45,7 +45,8 @@
       "tb/hssync8/hssync8_tb.sv"
     ],
     "inc": [
-      "tb/hssync8"
+      "tb/hssync8",
+      "tb"
     ],
     "data": [
       "tests/cases/hssync8"
@@ -53,7 +54,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=acquisition",
+      "+test=polarity",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=corrections",
+      "+test=fifo"
     ]
   },
   "spec": "doc/specification.rst",
