@@ -318,6 +318,61 @@ foreach name [lsort -dictionary $recurrence_roots] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock net fanout
+# ----------------------------------------------------------------------------
+
+# With a buffer every 200 um the builder gave 26 gated subtrees of hssync8 a
+# first net of 16 loads (build D4), over the Liberty's fanout limit. Such a
+# net's driver buffer is copied onto its own input net, one copy for each
+# group of at most eight loads cut by location, so that no stage is added.
+proc split_clock_net {net} {
+    set loads  [load_iterms $net]
+    set driver [driver_iterm $net]
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return 0 }
+    set input [[$inst findITerm A] getNet]
+    set groups [expr {([llength $loads] + $::clock_fanout - 1) / $::clock_fanout}]
+    if {[llength [load_iterms $input]] + $groups - 1 > $::clock_fanout} {
+        error "clock net [$net getName]: [llength $loads] loads, and its driver's input net has no room for a copy"
+    }
+    set points {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]] - [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]]}]
+    set height [expr {[tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]] - [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]}]
+    set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points] {lindex $point 2}]
+    set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+        set iterms [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set copy [odb::dbInst_create $::skew_block [$inst getMaster] "[$inst getName]_split$group"]
+        set split [odb::dbNet_create $::skew_block "[$net getName]_split$group"]
+        $split setSigType CLOCK
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $split
+        }
+        [$copy findITerm A] connect $input
+        [$copy getFirstOutput] connect $split
+        $copy setLocation {*}[centroid $iterms]
+        $copy setPlacementStatus PLACED
+    }
+    return [expr {$groups - 1}]
+}
+set split_copies 0
+foreach net [$::skew_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {[llength [load_iterms $net]] <= $::clock_fanout} continue
+    incr split_copies [split_clock_net $net]
+}
+if {$split_copies} {
+    puts "Clock nets over the fanout limit: $split_copies driver copies added"
+    refresh_timing
+}
+
+# ----------------------------------------------------------------------------
 # Clock gate fanout
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,112 @@
+===================================
+Placement and clock tree of hssync8
+===================================
+
+Runs D2 and D3, and trials T1 and T2, 2026-12-23. D2 is the first whole
+placement of hssync8 (``make place LEVEL=hssync8`` at commit ``16af818``),
+D3 the first clock tree stage on it (``make cts LEVEL=hssync8``). T1 and T2
+repeat D3's tree and trunk on the same placement outside the flow, up to the
+skew schedule, and write their databases for study. The build folders are
+not in the repository.
+
+Placement (D2)
+==============
+
+The placement holds the outline of run D1 and every floorplan and scan item
+of the project's check (``make check-floorplan LEVEL=hssync8``)::
+
+   PASS  utilization            53.3% at the floorplan on the fixed outline, target 53%
+   PASS  aspect_ratio           core 2307.4 x 1534.7 um, 1.503:1, target 1.5:1 wider than tall
+   PASS  macros_south           4 in MX, 30 um channels, keep-outs, east end
+   PASS  macros_north           4 in R0, 30 um channels, keep-outs, east end
+   PASS  pin_sides              288 pins on their edges, clock channel 977.3 to 1007.3 um, sink centroid at x = 1149.2 um
+   PASS  scan_chains            16 chains, 11352 flops, 13/2/1 by clock, at most 1000 each
+
+Timing at placement, with ideal clocks and placement parasitics, is given
+below (``place_func_slow.txt``).
+
+.. table:: Table 1. Placement D2, mode func at slow
+
+   ==================================  ==============================
+   Item                                D2
+   ==================================  ==============================
+   Standard cells                      83,797, 1,398,462 um2
+   Utilization with the SRAMs          57.5%
+   Worst setup slack                   +0.341 ns, TNS 0
+   End points below +0.25 ns           0
+   Worst path                          ``u_engine0.slot[1]`` to the timing loop's ``position_reg[25]``
+   Buffer chains over three            none
+   ==================================  ==============================
+
+The worst paths are the slot counter's fanout into the timing loop of
+engine 0 and the C2 outputs of engine 1 into its correlator
+(``derotated_channel[0]`` to ``p1_sum_b_q[9]``, +0.414 ns). Each recurrence
+fills its square west of the SRAM rows, and each correlator lies along its
+SRAM row's pin edge east of it. The east end of the band between the rows
+(about 1,850 to 2,310 um) holds only the equalizer port registers and a few
+accumulator bank cells. Fifteen of the sixteen ``eq_corr_phase`` registers
+and the ring node lie well inside the band, beside the carrier loops and the
+configuration registers that they feed.
+
+Clock tree (D3)
+===============
+
+The stage stopped in the skew schedule::
+
+   Skew group sram_clock  u_hssync.g_engine1.u_engine1.g_bank\[3\].u_ram.u_sram/A_CLK  1 sinks  slow -0.030 -> -0.688 (target -1.00)  fast -0.023 -> -0.018 (target -0.52)
+   Skew group sram_clock  u_hssync.u_engine0.g_bank\[3\].u_ram.u_sram/A_CLK  1 sinks  slow -0.017 -> -0.701 (target -1.00)  fast -0.008 -> -0.030 (target -0.52)
+   Error: cts.tcl, 90 skew group carrier_c2: no tap early enough for clknet_5_15__leaf_recurrence_root1_clock
+
+The tree of the builder has its root buffer at the centroid of the clk_core
+sinks (1,166, 761 um), fed straight from the clock pin 935 um away, and
+twelve buffer stages to the leaves, a buffer every 100 um of its wires.
+Trial T1 reads the database before the schedule. Its registers arrive at a
+mean of 2.333 ns at slow and the latest at 2.671 ns, against the limit of
+2.7 ns. The trunk had moved 323 gated branches up the tree, and every net
+above 1.1 ns at slow was full (eight loads, the Liberty limit). Each SRAM
+then found room only on the clock port's own net. The tap buffers were
+placed at the SRAMs, so that net carried eight wires of up to 2,000 um. The
+two east SRAMs of each row stayed late, and the extra load made the whole
+tree later. The carrier C2 leaves of engine 1 then lay more than +0.325 ns
+late against the mean taken before the taps, and their subtree had no
+earlier net.
+
+In T1 itself, before the schedule, every C2 leaf lies between -0.15 and
++0.17 ns of the mean at slow, so the C2 targets need only delay. The SRAMs
+are the fault, together with the full upper nets.
+
+Trial T2 builds the tree with a buffer every 200 um. Its register mean is
+2.252 ns and its latest register 2.584 ns at slow, 0.09 ns earlier, with
+the same full upper nets.
+
+.. table:: Table 2. Clock tree before the skew schedule, at slow
+
+   ============================  ==================  ==================
+   Item                          T1 (100 um)         T2 (200 um)
+   ============================  ==================  ==================
+   Free registers before trunk   2.134 ns            1.965 ns
+   Register mean after trunk     2.333 ns            2.252 ns
+   Latest register               2.671 ns            2.584 ns
+   C2 leaves against the mean    -0.15 to +0.17 ns   -0.11 to +0.14 ns
+   ============================  ==================  ==================
+
+Fix
+===
+
+Two changes went into the flow (commit ``119844f``), for hssync8 only, by
+settings in its level file:
+
+* A buffer every 200 um of the tree's wires (``HSSYNC_CTS_BUFFER_DISTANCE``),
+  for the 0.09 ns of T2 at the latest register.
+* Each SRAM takes its tap before the trunk is balanced
+  (``HSSYNC_EARLY_MACRO_TAPS``), on the lowest net with room that arrives
+  0.35 ns ahead of its slow target against the free registers' mean, with
+  the tap buffer at that net's driver. The schedule then delays each SRAM
+  to its targets at both corners with its series stages, as for hssync.
+
+hssync keeps a buffer every 100 um and takes no early taps, so its clock
+tree stage is unchanged (its tree through ``4_cts.odb`` was byte-equal to
+E14's with the flow by level). The fast targets of the east SRAMs may not
+be reachable together with the slow ones, because their clock runs through
+up to 1,000 um of wire, whose delay scales less with the corner than a
+cell's. Run D4 will show it.
