@@ -110,3 +110,52 @@ E14's with the flow by level). The fast targets of the east SRAMs may not
 be reachable together with the slow ones, because their clock runs through
 up to 1,000 um of wire, whose delay scales less with the corner than a
 cell's. Run D4 will show it.
+
+Clock tree with early SRAM taps (D4)
+====================================
+
+Run D4 (commit ``119844f``) rebuilt the placement, equal to D2 in every
+figure above, and ran the clock tree stage through its repair. The SRAMs
+took their taps on two level-one nets of the tree at 0.75 ns (slow), 0.35 ns
+ahead of their target against the free registers' mean of 2.178 ns. The
+schedule then met every target within its tolerance, as the lines of the
+last SRAM show::
+
+   Early macro tap u_hssync.u_engine0.g_bank[3].u_ram.u_sram/A_CLK  on clknet_1_1_1_clk_core at 0.749 ns (slow)
+   Skew group sram_clock  u_hssync.u_engine0.g_bank\[3\].u_ram.u_sram/A_CLK  1 sinks  slow -1.019 -> -1.019 (target -1.00)  fast -0.420 -> -0.420 (target -0.52)
+
+The project's clock tree check on ``4_cts.odb`` (``make check-clocks
+LEVEL=hssync8 CHECK_STAGE=4_cts``, placement parasitics) gives the figures
+below.
+
+.. table:: Table 3. Clock tree D4, placement parasitics
+
+   ==================================  ======================================  ===========
+   Item                                D4                                      Limit
+   ==================================  ======================================  ===========
+   Insertion, clk_core, slow           latest 2.646 ns, mean 2.311 ns          2.7 ns
+   Insertion, clk_core, fast           latest 1.385 ns, mean 1.217 ns          2.7 ns
+   Skew beyond offsets, clk_core       0.580 ns slow, 0.302 ns fast            0.6 ns
+   Skew, clk_sample and clk_ring       0.098 and 0.075 ns slow                 0.6 ns
+   SRAM offsets (8), slow              mean -1.021 ns, worst miss 0.043 ns     0.150 ns
+   SRAM offsets (8), fast              mean -0.444 ns, worst miss 0.104 ns     0.150 ns
+   C2 offsets (48), slow               mean +0.248 ns, worst miss 0.055 ns     0.150 ns
+   C2 offsets (48), fast               mean +0.118 ns, worst miss 0.064 ns     0.150 ns
+   Clock gate fanout                   widest 5                                5
+   Clock net fanout                    26 nets of 16 loads                     8
+   Setup and hold after repair         +0.05 ns margins met, 430 hold buffers  -
+   ==================================  ======================================  ===========
+
+Each engine's C2 registers lie within 0.09 ns of the target, engine 0 at a
+mean of +0.260 ns and engine 1 at +0.235 ns (slow). The fast SRAM offsets
+end about 0.08 ns short of -0.52 ns, because a quarter of each SRAM's clock
+path is the wire from its tap, whose delay scales less with the corner.
+
+The clock net fanout fails. All 26 nets are first nets of gated subtrees
+(the carrier frequency histories, the correlator's slot clocks, the Farrow
+histories), each driving two groups of eight. T1's tree, with a buffer
+every 100 um, has none, and T2's, with 200 um, has the same 26. The builder
+drops the level that split them when its wires need no repeater. A step of
+the tree script (``flow/cts.tcl``, section "Clock net fanout") copies such a net's driver onto its
+input net, one copy for each group of eight loads, so that no stage is
+added. Run D5 rebuilds the clock tree with it.

@@ -95,4 +95,7 @@ same form.
                                                                      (ns)                         (um2)
    ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================
    D1    2026-12-23  synthesis and floorplan  -           -          -         -           -      1,246,271   hssync8_first_synthesis.rst (cell area with scan twins)
+   D2    2026-12-23  placement                +0.341      0.000      -         -           -      1,398,462   hssync8_clock_tree.rst (ideal clocks)
+   D3    2026-12-23  clock tree               -           -          -         -           -      -           hssync8_clock_tree.rst (stopped in the skew schedule)
+   D4    2026-12-23  clock tree               +0.05       0.000      +0.05     -           -      -           hssync8_clock_tree.rst (early SRAM taps; clock net fanout 16)
    ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================
