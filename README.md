@@ -1,12 +1,65 @@
 # Huangshan-SYNC
 
-Huangshan-SYNC (`hssync`) is the carrier and symbol-timing synchronizer of an
-8-VSB headend demodulator in IHP SG13G2 at a 120 MHz core clock: one engine
-of four channels (`ENGINES = 1`) with four 512x32 SRAMs, three asynchronous
-clocks (`clk_core`, `clk_sample`, `clk_ring`), closed flat with a skew
-schedule.
+Huangshan-SYNC is the carrier and symbol-timing synchronizer of an 8-VSB
+headend demodulator in IHP SG13G2 at a 120 MHz core clock, with three
+asynchronous clocks (`clk_core`, `clk_sample`, `clk_ring`), closed flat with
+a skew schedule. One RTL is built at two levels:
 
-## Release 1.1.4
+| Level | What it is | Release | Build, of commit | Sign-off / release run |
+|---|---|---|---|---|
+| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4, tag `v1.1.4` | E14, `1d90c8a` | PASS / PASS |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight SRAMs, the whole 160-bit sample bus, 16 scan chains | none yet (2.0 in progress) | D5 through the clock tree and global route, `cb86d07` | not run yet |
+
+Each level has its own design file, locked limits, sign-off configuration
+and flow settings (`design.json` and `designs/hssync8.json`,
+`signoff/hssync*.toml`, `flow/hssync.mk` and `flow/hssync8.mk`), and every
+`make` target takes `LEVEL=hssync` (the default) or `LEVEL=hssync8`.
+
+## hssync8, toward release 2.0
+
+hssync8 is built stage by stage from kept databases, since its flow and
+sign-off take longer than one working run. The figures below are of build
+D5 (commit `cb86d07`), which has reached global route; detailed routing,
+the ECO, fill, sign-off and hand-off are still to be run, so nothing of
+hssync8 is signed off yet. The derivative's data sheet is
+`doc/hssync8.rst`, and its runs are recorded in `runs/hssync8_*.rst`
+(runs D1 to D5).
+
+| Target (the specification's) | hssync8, figure and run | hssync E14 |
+|---|---|---|
+| Setup at slow with 5% OCV, at least +0.25 ns in func | +0.193 ns at global route (D5), 9 end points below +0.25 ns, all in engine 0's timing loop; placement +0.341 ns (D2, ideal clocks) | +0.426 ns signed off |
+| Hold at slow and fast | repaired at the tree (459 hold buffers, +0.05 ns margin) and at global route (133 more), D5, estimates | +0.020 ns |
+| clk_core insertion delay at most 2.7 ns | 2.694 ns latest at slow after the tree (D5, placement parasitics); D4 2.646 ns | 2.102 ns |
+| Skew at most 0.6 ns beyond the offsets | 0.629 ns at slow after the tree (D5): missed by 29 ps; D4 0.580 ns | 0.562 ns |
+| Offsets within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns) | SRAM mean -1.026 / -0.446 ns, C2 +0.246 / +0.119 ns, worst miss 0.100 ns (D5, placement parasitics) | worst 0.102 ns routed |
+| Clock net fanout at most 8 | 8 (D5); D4 had 26 nets of 16 | 8 |
+| Routing overflow | 0 at global route (D5), Metal2 51.5%, Metal3 47.3% | 0 |
+| Rectangle about 1.5:1, 53% at the floorplan; die at most 3,710,000 um2, core 1.45 to 1.55 | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.3% at the floorplan (D1, check-floorplan on D2) | 1,640.00 x 1,101.08 um, 54.3% |
+| Scan: 16 chains (13/2/1), at most 1,000 flip-flops | 12 x 757 + 756, 2 x 707, 98 (D2); all 16 shift through (`scripts/scan_shift.py` on D2's placed netlist) | 12 chains |
+| Cells (locked 132,000, sign-off admits 1.5 times) | 66,925 logic cells by sign-off's size check, first synthesis (D1) | 33,828 |
+| Throughput, lowest of eight channels at least 10,750 ksymbol/s | 10,762 ksymbol/s (`FIGURE channel_ksym_s`, hssync8 bench, 8 runs in 35.7 s) | 10,761.9 |
+| Equivalence, crossings, structure, DRC, LVS, IR drop, power | not run: they need the routed and filled layout | passed |
+
+Closed so far: the level, its top module and names; the locked limits and
+configuration (`signoff lock` passes, `signoff run --only lock,design`
+passes, `--early` on D2's placement passes lock, sdc, constrained and
+exceptions); the first synthesis and the fixed outline; the floorplan and
+scan checks; a clock tree with every offset inside its tolerance and no
+net over the fanout limit; global route with no overflow; the bench on all
+eight channels within 40 s. hssync still builds: its synthesized netlist
+keeps release 1.1.4's SHA-256 `a951be2d...`, and its databases through the
+clock tree (`4_cts.odb`) are byte-equal to E14's with the flow by level,
+although its stage keys changed, so release 2.0 rebuilds it and signs it
+off again.
+
+Open: clk_core skew after D5's tree (0.629 ns against 0.6 ns) with the
+insertion delay 6 ps under its limit, both on placement parasitics; the
+nine timing-loop end points under the +0.25 ns setup target at global
+route; detailed routing, ECO, fill, sign-off, hand-off views and release
+2.0; the mutant bar of hssync8's bench (the latest run fails it; see
+`tb/hssync8/README.rst`).
+
+## hssync, release 1.1.4
 
 **Release 1.1.4** (tag `v1.1.4`) is build E14 of commit `1d90c8a`,
 2026-12-23. A fresh clone of `1d90c8a` with `build` linked to a new, empty
