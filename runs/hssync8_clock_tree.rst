@@ -159,3 +159,61 @@ drops the level that split them when its wires need no repeater. A step of
 the tree script (``flow/cts.tcl``, section "Clock net fanout") copies such a net's driver onto its
 input net, one copy for each group of eight loads, so that no stage is
 added. Run D5 rebuilds the clock tree with it.
+
+Clock tree and global route (D5)
+================================
+
+Run D5 (commit ``cb86d07``) rebuilt the clock tree with the driver copies
+and went on to global route (``make grt LEVEL=hssync8``). The tree step
+added 26 copies and left no clock net over eight loads. Global route ended
+with no overflow::
+
+   Metal2          250962        129187           51.48%             0 /  0 /  0
+   Metal3          464338        219825           47.34%             0 /  0 /  0
+   Metal4          614156         86816           14.14%             0 /  0 /  0
+   Metal5          756453        116992           15.47%             0 /  0 /  0
+   Total          2085909        552820           26.50%             0 /  0 /  0
+
+The setup margin count at global route (``grt_margin.txt``) gives a worst
+slack of +0.193 ns in func at slow, with nine end points below the +0.25 ns
+target, all in engine 0's timing loop (``integral[6]`` to
+``g_channel[0].control_pending_reg[19]``). The tree step inserted 459 hold
+buffers and global route 133 more.
+
+The project's clock tree check was run on both databases. Its figures are
+listed below, with skew counted beyond the scheduled offsets.
+
+.. table:: Table 4. Clock tree D5
+
+   ==================================  ===========================  ===========================  ===========
+   Item                                4_cts (placement estimate)   5_1_grt (global route)       Limit
+   ==================================  ===========================  ===========================  ===========
+   Insertion, clk_core, slow           latest 2.694 ns              latest 2.644 ns              2.7 ns
+   Skew, clk_core, slow                0.629 ns (fail)              0.670 ns (fail)              0.6 ns
+   Skew, clk_core, fast                0.378 ns                     0.314 ns                     0.6 ns
+   SRAM offsets, slow                  mean -1.026, miss 0.047 ns   mean -1.105, miss 0.198 ns   0.150 ns
+   SRAM offsets, fast                  mean -0.446, miss 0.100 ns   mean -0.491, miss 0.112 ns   0.150 ns
+   C2 offsets, slow                    mean +0.246, miss 0.069 ns   mean +0.263, miss 0.076 ns   0.150 ns
+   C2 offsets, fast                    mean +0.119, miss 0.063 ns   mean +0.122, miss 0.043 ns   0.150 ns
+   Clock net fanout                    widest 8                     widest 8                     8
+   ==================================  ===========================  ===========================  ===========
+
+Two targets of the clock are open at D5, and detailed routing was not
+started:
+
+* Skew at slow is 0.670 ns at global route. The latest sink is a carrier
+  frequency history register of engine 0 (``g_channel[2].frequency_reg``,
+  behind a gate and its copied first net), the earliest a correlator
+  position register of engine 1 at 1.083 ns, far ahead of the registers'
+  mean of 2.281 ns. The driver copies add load to their input nets, which
+  moved the latest registers 0.05 ns later than in D4.
+* The SRAMs sit 0.08 ns earlier at slow on global-route parasitics than on
+  the placement estimate that the schedule builds with, and the worst one
+  misses its slow target by 0.198 ns. hssync's schedule met its SRAM
+  targets routed with the same bias (release record, E14), because its
+  taps hang lower in the tree.
+
+The next clock tree run aims the SRAMs' slow target 0.08 ns later at the
+placement estimate, takes the earliest registers off the tap nets that they
+share with the SRAMs, and keeps the latest gated branches inside the
+0.6 ns window.

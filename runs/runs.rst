@@ -98,4 +98,5 @@ same form.
    D2    2026-12-23  placement                +0.341      0.000      -         -           -      1,398,462   hssync8_clock_tree.rst (ideal clocks)
    D3    2026-12-23  clock tree               -           -          -         -           -      -           hssync8_clock_tree.rst (stopped in the skew schedule)
    D4    2026-12-23  clock tree               +0.05       0.000      +0.05     -           -      -           hssync8_clock_tree.rst (early SRAM taps; clock net fanout 16)
+   D5    2026-12-23  global route             +0.193      0.000      -         0           -      -           hssync8_clock_tree.rst (skew 0.670 ns and one SRAM offset open)
    ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================

@@ -29,9 +29,9 @@ hssync8 is signed off yet. The derivative's data sheet is
 |---|---|---|
 | Setup at slow with 5% OCV, at least +0.25 ns in func | +0.193 ns at global route (D5), 9 end points below +0.25 ns, all in engine 0's timing loop; placement +0.341 ns (D2, ideal clocks) | +0.426 ns signed off |
 | Hold at slow and fast | repaired at the tree (459 hold buffers, +0.05 ns margin) and at global route (133 more), D5, estimates | +0.020 ns |
-| clk_core insertion delay at most 2.7 ns | 2.694 ns latest at slow after the tree (D5, placement parasitics); D4 2.646 ns | 2.102 ns |
-| Skew at most 0.6 ns beyond the offsets | 0.629 ns at slow after the tree (D5): missed by 29 ps; D4 0.580 ns | 0.562 ns |
-| Offsets within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns) | SRAM mean -1.026 / -0.446 ns, C2 +0.246 / +0.119 ns, worst miss 0.100 ns (D5, placement parasitics) | worst 0.102 ns routed |
+| clk_core insertion delay at most 2.7 ns | 2.644 ns latest at slow at global route (D5); 2.694 ns after the tree | 2.102 ns |
+| Skew at most 0.6 ns beyond the offsets | 0.670 ns at slow at global route (D5), 0.629 ns after the tree: open; 0.314 ns at fast | 0.562 ns |
+| Offsets within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns) | at global route (D5): SRAM mean -1.105 / -0.491 ns, worst miss 0.198 ns at slow (open); C2 +0.263 / +0.122 ns, worst miss 0.076 ns | worst 0.102 ns routed |
 | Clock net fanout at most 8 | 8 (D5); D4 had 26 nets of 16 | 8 |
 | Routing overflow | 0 at global route (D5), Metal2 51.5%, Metal3 47.3% | 0 |
 | Rectangle about 1.5:1, 53% at the floorplan; die at most 3,710,000 um2, core 1.45 to 1.55 | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.3% at the floorplan (D1, check-floorplan on D2) | 1,640.00 x 1,101.08 um, 54.3% |
@@ -44,17 +44,18 @@ Closed so far: the level, its top module and names; the locked limits and
 configuration (`signoff lock` passes, `signoff run --only lock,design`
 passes, `--early` on D2's placement passes lock, sdc, constrained and
 exceptions); the first synthesis and the fixed outline; the floorplan and
-scan checks; a clock tree with every offset inside its tolerance and no
-net over the fanout limit; global route with no overflow; the bench on all
+scan checks; a clock tree whose C2 offsets hold and with no clock net
+over the fanout limit; global route with no overflow; the bench on all
 eight channels within 40 s. hssync still builds: its synthesized netlist
 keeps release 1.1.4's SHA-256 `a951be2d...`, and its databases through the
 clock tree (`4_cts.odb`) are byte-equal to E14's with the flow by level,
 although its stage keys changed, so release 2.0 rebuilds it and signs it
 off again.
 
-Open: clk_core skew after D5's tree (0.629 ns against 0.6 ns) with the
-insertion delay 6 ps under its limit, both on placement parasitics; the
-nine timing-loop end points under the +0.25 ns setup target at global
+Open: clk_core skew at D5's global route (0.670 ns against 0.6 ns) and one
+SRAM's slow offset (0.198 ns off its target, the SRAMs 0.08 ns earlier on
+global-route parasitics than on the estimate the schedule uses), with the
+insertion delay 56 ps under its limit; the nine timing-loop end points under the +0.25 ns setup target at global
 route; detailed routing, ECO, fill, sign-off, hand-off views and release
 2.0; the mutant bar of hssync8's bench (the latest run fails it; see
 `tb/hssync8/README.rst`).
