@@ -175,6 +175,62 @@
       reg_read(ADDR_STATUS + 7'(c), data);
       if (data[0] !== 1'b1) fail($sformatf("acquisition: channel %0d ends with status %04h", c, data));
     end
+    lose_segment_lock();
+  endtask
+
+  // Noise alone with a loss count of 1: segment lock ends at the first
+  // missed segment, the position is held and no start is marked after it.
+  // The model lost lock 9 segments into such noise with the default count.
+  // A neighbour of the peak can win K segments of the noise first, so the
+  // position read at the loss may lie one away from the set's final one.
+  localparam int LOSS_LATEST = 12;
+
+  task automatic lose_segment_lock();
+    logic [15:0] data;
+    bit          lost [8];
+    int          from [8];
+    int          lost_index [8];
+    logic [9:0]  position [8];
+    int          remaining;
+    reg_write(7'h07, 16'h1308);
+    reg_expect[7] = 16'h1308;
+    fill_mode       = FILL_RANDOM;
+    play_state      = PLAY_IDLE;
+    sample_clock_on = 1;
+    from            = symbol_total;
+    lost            = '{default: 0};
+    remaining       = CHANNELS;
+    while (remaining > 0) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (lost[c]) continue;
+        reg_read(ADDR_STATUS + 7'(c), data);
+        if (data[0] === 1'b0) begin
+          lost[c]       = 1;
+          lost_index[c] = symbol_total[c];
+          remaining--;
+          note($sformatf("noise: channel %0d out of segment lock %0d symbols in, status %04h", c,
+                         symbol_total[c] - from[c], data));
+          position[c]   = data[14:5];
+          if (!((int'(data[14:5]) - int'(final_status[3*c][14:5]) + SEGMENT + 1) % SEGMENT inside {0, 1, 2}))
+            fail($sformatf("channel %0d position %0d at the loss of segment lock, %0d at the end of the set", c,
+                           data[14:5], final_status[3*c][14:5]));
+        end else if (symbol_total[c] - from[c] > LOSS_LATEST * SEGMENT) begin
+          fail($sformatf("channel %0d still in segment lock %0d segments into noise", c, LOSS_LATEST));
+          lost[c]       = 1;
+          lost_index[c] = symbol_total[c];
+          remaining--;
+        end
+      end
+      ring_cycles(40);
+    end
+    wait_ns(20000.0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (starts_after(c, lost_index[c]) != 0) fail($sformatf("channel %0d marked a start after losing segment lock", c));
+      reg_read(ADDR_STATUS + 7'(c), data);
+      if (data[14:5] !== position[c])
+        fail($sformatf("channel %0d position %0d after the loss of segment lock, %0d at the loss", c, data[14:5],
+                       position[c]));
+    end
   endtask
 
   // --------------------------------------------------------------------------
