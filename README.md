@@ -37,7 +37,7 @@ hssync8 is signed off yet. The derivative's data sheet is
 | Rectangle about 1.5:1, 53% at the floorplan; die at most 3,710,000 um2, core 1.45 to 1.55 | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.3% at the floorplan (D1, check-floorplan on D2) | 1,640.00 x 1,101.08 um, 54.3% |
 | Scan: 16 chains (13/2/1), at most 1,000 flip-flops | 12 x 757 + 756, 2 x 707, 98 (D2); all 16 shift through (`scripts/scan_shift.py` on D2's placed netlist) | 12 chains |
 | Cells (locked 132,000, sign-off admits 1.5 times) | 66,925 logic cells by sign-off's size check, first synthesis (D1) | 33,828 |
-| Throughput, lowest of eight channels at least 10,750 ksymbol/s | 10,762 ksymbol/s (`FIGURE channel_ksym_s`, hssync8 bench, 8 runs in 35.7 s) | 10,761.9 |
+| Throughput, lowest of eight channels at least 10,750 ksymbol/s | 10,761.9 ksymbol/s (`FIGURE channel_ksym_s`, hssync8 bench, 8 runs, 35.7 s on `c62b0e3`; 37.4 s estimated with the loss step of `2733bc6`, 47 s measured under load) | 10,761.9 |
 | Equivalence, crossings, structure, DRC, LVS, IR drop, power | not run: they need the routed and filled layout | passed |
 
 Closed so far: the level, its top module and names; the locked limits and
@@ -57,8 +57,12 @@ SRAM's slow offset (0.198 ns off its target, the SRAMs 0.08 ns earlier on
 global-route parasitics than on the estimate the schedule uses), with the
 insertion delay 56 ps under its limit; the nine timing-loop end points under the +0.25 ns setup target at global
 route; detailed routing, ECO, fill, sign-off, hand-off views and release
-2.0; the mutant bar of hssync8's bench (the latest run fails it; see
-`tb/hssync8/README.rst`).
+2.0. hssync8's bench reaches 98.5% of lines and 98.0% of branches, and its
+mutants 26 of 30 and 18 of 20 in control (run on `2733bc6`, bars 26 and 14);
+the CI run on `4af757c`, before that commit's loss step, caught 25 of 30
+and failed (`ci: 3 passed, 1 failed`), and CI has not yet been run again on
+the later commits. The bench's 40 s bound rests on an estimate with the
+loss step (37.4 s) and was 47 s on a loaded machine.
 
 ## hssync, release 1.1.4
 
