@@ -36,16 +36,18 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # timestamp on an unchanged file rebuilds nothing. Synthesis reads only the
 # part of flow/config.mk above its floorplan settings, and floorplan and
 # placement only the parts of flow/config.mk and the level's file above the
-# clock tree settings.
+# clock tree settings. The clock tree reads the level's file above its
+# routing settings, which global routing reads.
 flow_synth_inputs     = $(FLOW_RTL) $(wildcard constraints/*.sdc) flow/hssync_flow.sdc \
                         flow/synth_units.tcl
 flow_floorplan_inputs = flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
                         flow/tapcell.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 flow_place_inputs     = flow/pins.tcl flow/recurrence.tcl flow/fence.tcl flow/global_place_done.tcl \
                         flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl
-flow_cts_inputs       = flow/config.mk flow/$(LEVEL).mk flow/recurrence.tcl flow/recurrence_clones.tcl flow/cts.tcl flow/clock_trunk.tcl \
+flow_cts_inputs       = flow/recurrence.tcl flow/recurrence_clones.tcl flow/cts.tcl flow/clock_trunk.tcl \
                         flow/skew_schedule.tcl flow/hssync_flow.sdc
-flow_grt_inputs       = flow/global_route.tcl flow/grt_repair.tcl
+flow_grt_inputs       = flow/global_route.tcl flow/grt_repair.tcl \
+                        $(if $(filter hssync8,$(LEVEL)),flow/clock_rebalance.tcl)
 flow_route_inputs     = flow/config.mk
 
 $(flow_stamps)/synth.sum: FORCE
@@ -67,12 +69,14 @@ $(flow_stamps)/place.sum: FORCE
 
 $(flow_stamps)/cts.sum: FORCE
 	@mkdir -p $(@D)
-	@cat $(flow_cts_inputs) | sha256sum > $@.new
+	@{ cat flow/config.mk; awk '/^# Routing/ { exit } { line[++n] = $$0 } \
+	    END { while (n && line[n] ~ /^(# -+)?$$/) n--; for (i = 1; i <= n; i++) print line[i] }' flow/$(LEVEL).mk; \
+	    cat $(flow_cts_inputs); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(flow_stamps)/grt.sum: FORCE
 	@mkdir -p $(@D)
-	@cat $(flow_grt_inputs) | sha256sum > $@.new
+	@{ cat $(flow_grt_inputs); awk '/^# Routing/ { on = 1 } on' flow/$(LEVEL).mk; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(flow_stamps)/route.sum: FORCE

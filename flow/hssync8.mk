@@ -29,3 +29,18 @@ export HSSYNC_SCAN_CHAINS  = 13 2 1
 # ahead of their slow target (flow/cts.tcl).
 export HSSYNC_CTS_BUFFER_DISTANCE = 200
 export HSSYNC_EARLY_MACRO_TAPS    = 0.35
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routes moved single clock branches of hssync8 by up to 0.2 ns
+# against the placement estimate that the tree was balanced on (run D5), so
+# the hook after global routing first measures the clock on global-route
+# parasitics and holds the SRAM offsets and the registers inside a window
+# of +-0.25 ns around their mean at slow (flow/clock_rebalance.tcl), then
+# repairs timing as for every level. The window leaves 0.1 ns of the
+# 0.6 ns skew limit for detailed routing and extraction. The platform's
+# setting of the hook in flow/config.mk is overridden for this level only.
+override export POST_GLOBAL_ROUTE_TCL = $(HSSYNC_FLOW)/clock_rebalance.tcl
+export HSSYNC_REBALANCE_WINDOW = 0.25
