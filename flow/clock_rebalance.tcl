@@ -21,7 +21,9 @@
 #    nearer the window without taking its latest register out of it;
 #  * takes out, for each leaf whose latest register lies more than the
 #    window after the mean, the nearest series stage above it, when every
-#    register below that stage stays inside the window.
+#    register below that stage stays inside the window, or else gives the
+#    leaf's own buffer the next drive strength, kept while it brings the
+#    leaf's latest register earlier.
 #
 # The timing repair of every level (flow/grt_repair.tcl) follows.
 
@@ -222,9 +224,17 @@ proc rb_summary {label} {
 
 # Distance of a trial's sinks from their target: for a macro its worst
 # corner, for a leaf how far its earliest register lies before the window,
-# or a large number once its latest lies after it.
+# or a large number once its latest lies after it, and for a larger leaf
+# buffer the latest register's offset.
 proc rb_trial_error {inst kind targets base} {
     set output [[$inst findITerm X] getNet]
+    if {$kind eq "size"} {
+        set high -1e9
+        foreach iterm [rb_loads $output] {
+            set high [expr {max($high, [rb_arrival $iterm slow] - [dict get $base slow])}]
+        }
+        return $high
+    }
     if {$kind eq "macro"} {
         return [lindex [rb_macro_error [lindex [rb_loads $output] 0] $targets $base] 0]
     }
@@ -248,6 +258,7 @@ foreach {group kind pattern slow fast} $::skew_groups {
     foreach pin [skew_group_pins $kind $pattern] { dict set grouped [[sta::sta_to_db_pin $pin] getName] 1 }
 }
 
+set ::rb_larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set window $::rebalance_window
 set trials {}
 set barred {}
@@ -258,17 +269,23 @@ for {set round 0} {$round < 5} {incr round} {
     set drops {}
     set adds {}
 
+    set resize_undo {}
     dict for {name trial} $trials {
         lassign $trial kind before targets key
         set inst [$::skew_block findInst $name]
-        if {[rb_trial_error $inst $kind $targets $base] >= $before} {
-            lappend undo $inst
+        if {[rb_trial_error $inst $kind $targets $base] >= $before - 0.005} {
+            if {$kind eq "size"} {
+                lappend resize_undo $inst $targets
+            } else {
+                lappend undo $inst
+            }
             dict set barred $key 1
         } else {
             incr kept
         }
     }
     set trials {}
+    set resizes {}
 
     # Macros of the schedule
     foreach {group kind pattern slow fast} $::skew_groups {
@@ -314,23 +331,40 @@ for {set round 0} {$round < 5} {incr round} {
         } elseif {$high > $window} {
             set net [$::skew_block findNet $netname]
             set stage [rb_series_stage $net 12]
-            if {$stage eq "" || [dict exists $chosen [$stage getName]]} continue
-            set delay [expr {[rb_arrival [$stage findITerm X] slow] - [rb_arrival [$stage findITerm A] slow]}]
-            # Every sink below the stage must be an unscheduled register
-            # and stay inside the window.
-            set lowest 1e9
-            foreach sink [rb_sinks [[$stage findITerm X] getNet]] {
-                if {[dict exists $grouped [$sink getName]]} { set lowest -1e9; break }
-                set lowest [expr {min($lowest, [rb_arrival $sink slow] - [dict get $base slow])}]
+            if {$stage ne "" && ![dict exists $chosen [$stage getName]]} {
+                set delay [expr {[rb_arrival [$stage findITerm X] slow] - [rb_arrival [$stage findITerm A] slow]}]
+                # Every sink below the stage must be an unscheduled register
+                # and stay inside the window.
+                set lowest 1e9
+                foreach sink [rb_sinks [[$stage findITerm X] getNet]] {
+                    if {[dict exists $grouped [$sink getName]]} { set lowest -1e9; break }
+                    set lowest [expr {min($lowest, [rb_arrival $sink slow] - [dict get $base slow])}]
+                }
+                if {$lowest - $delay >= -$window} {
+                    dict set chosen [$stage getName] 1
+                    lappend drops $stage
+                    continue
+                }
             }
-            if {$lowest - $delay < -$window} continue
-            dict set chosen [$stage getName] 1
-            lappend drops $stage
+            # Else the leaf's own buffer one drive strength up
+            set driver [rb_driver $net]
+            if {$driver eq "" || [dict exists $barred $key]} continue
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![dict exists $::rb_larger $master] || [dict exists $chosen [$inst getName]]} continue
+            dict set chosen [$inst getName] 1
+            lappend resizes [list $inst $master [dict get $::rb_larger $master] $high $key]
         }
     }
 
-    if {![llength $undo] && ![llength $drops] && ![llength $adds]} break
+    if {![llength $undo] && ![llength $drops] && ![llength $adds] && ![llength $resizes] && ![llength $resize_undo]} break
     global_route -start_incremental
+    foreach {inst master} $resize_undo { $inst swapMaster [[ord::get_db] findMaster $master] }
+    foreach resize $resizes {
+        lassign $resize inst master larger high key
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        dict set trials [$inst getName] [list size $high $master $key]
+    }
     foreach inst $undo { rb_drop_stage $inst }
     foreach inst $drops { rb_drop_stage $inst }
     foreach add $adds {
@@ -341,32 +375,44 @@ for {set round 0} {$round < 5} {incr round} {
     detailed_placement
     global_route -end_incremental
     rebalance_refresh
-    puts "Clock rebalance round $round: [llength $adds] stages added, [llength $drops] taken out, [llength $undo] trials undone"
+    puts "Clock rebalance round $round: [llength $adds] stages added, [llength $drops] taken out, [llength $resizes] leaf buffers enlarged, [expr {[llength $undo] + [llength $resize_undo] / 2}] trials undone"
 }
 
 # Trials of the last round are judged once more.
 if {[dict size $trials]} {
     set base [rb_base]
     set undo {}
+    set resize_undo {}
     dict for {name trial} $trials {
         lassign $trial kind before targets key
         set inst [$::skew_block findInst $name]
-        if {[rb_trial_error $inst $kind $targets $base] >= $before} {
-            lappend undo $inst
+        if {[rb_trial_error $inst $kind $targets $base] >= $before - 0.005} {
+            if {$kind eq "size"} {
+                lappend resize_undo $inst $targets
+            } else {
+                lappend undo $inst
+            }
         } else {
             incr kept
         }
     }
-    if {[llength $undo]} {
+    if {[llength $undo] || [llength $resize_undo]} {
         global_route -start_incremental
+        foreach {inst master} $resize_undo { $inst swapMaster [[ord::get_db] findMaster $master] }
         foreach inst $undo { rb_drop_stage $inst }
         detailed_placement
         global_route -end_incremental
         rebalance_refresh
     }
-    puts "Clock rebalance: [llength $undo] trials of the last round undone"
+    puts "Clock rebalance: [expr {[llength $undo] + [llength $resize_undo] / 2}] trials of the last round undone"
 }
-puts "Clock rebalance: $kept added stages kept"
+puts "Clock rebalance: $kept trials kept"
 rb_summary "after"
+
+# The edits leave the parasitics estimator with nets it counts as changed,
+# which only a placement estimate clears; without it the repair below stops
+# (EST-0104). The global-route estimate is then made again.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 
 source $::env(HSSYNC_ROOT)/flow/grt_repair.tcl
