@@ -12,9 +12,10 @@
 # routing, this step measures every clk_core sink on global-route
 # parasitics and, in rounds, each followed by an incremental global route:
 #
-#  * brings each macro of the schedule towards its targets at both corners,
-#    a series buf_2 stage at its pin while it is early at slow, a series
-#    stage above it taken out while it is late;
+#  * brings each macro of the schedule, and each leaf net of a register
+#    group, towards its targets at both corners, a series buf_2 stage at its
+#    pins while it is early at slow, a series stage above them taken out
+#    while it is late;
 #  * delays each leaf net of unscheduled registers whose earliest register
 #    lies more than HSSYNC_REBALANCE_WINDOW before their mean at slow, by a
 #    series stage that drives its registers, kept while it brings the leaf
@@ -22,8 +23,8 @@
 #  * takes out, for each leaf whose latest register lies more than the
 #    window after the mean, the nearest series stage above it, when every
 #    register below that stage stays inside the window, or else gives the
-#    leaf's own buffer the next drive strength, kept while it brings the
-#    leaf's latest register earlier.
+#    buffer of the largest stage delay on the leaf's path the next drive
+#    strength, kept while it brings the latest register below it earlier.
 #
 # The timing repair of every level (flow/grt_repair.tcl) follows.
 
@@ -189,6 +190,31 @@ proc rb_macro_error {iterm targets base} {
     return [list $worst $offsets]
 }
 
+# Worst distance of the mean of a set of clock pins from its targets over
+# both corners, and the offsets.
+proc rb_group_error {iterms targets base} {
+    set worst 0.0
+    set offsets {}
+    foreach corner {slow fast} {
+        set sum 0.0
+        foreach iterm $iterms { set sum [expr {$sum + [rb_arrival $iterm $corner]}] }
+        set offset [expr {$sum / [llength $iterms] - [dict get $base $corner]}]
+        dict set offsets $corner $offset
+        set worst [expr {max($worst, abs($offset - [dict get $targets $corner]))}]
+    }
+    return [list $worst $offsets]
+}
+
+# Latest offset at slow of the unscheduled registers below a net.
+proc rb_latest_below {net base} {
+    set high -1e9
+    foreach sink [rb_sinks $net] {
+        if {[dict exists $::rb_grouped [$sink getName]]} continue
+        set high [expr {max($high, [rb_arrival $sink slow] - [dict get $base slow])}]
+    }
+    return $high
+}
+
 proc rb_summary {label} {
     set base [rb_base]
     set low 1e9
@@ -229,14 +255,10 @@ proc rb_summary {label} {
 proc rb_trial_error {inst kind targets base} {
     set output [[$inst findITerm X] getNet]
     if {$kind eq "size"} {
-        set high -1e9
-        foreach iterm [rb_loads $output] {
-            set high [expr {max($high, [rb_arrival $iterm slow] - [dict get $base slow])}]
-        }
-        return $high
+        return [rb_latest_below $output $base]
     }
-    if {$kind eq "macro"} {
-        return [lindex [rb_macro_error [lindex [rb_loads $output] 0] $targets $base] 0]
+    if {$kind eq "group"} {
+        return [lindex [rb_group_error [rb_loads $output] $targets $base] 0]
     }
     set low 1e9
     set high -1e9
@@ -257,6 +279,7 @@ set grouped {}
 foreach {group kind pattern slow fast} $::skew_groups {
     foreach pin [skew_group_pins $kind $pattern] { dict set grouped [[sta::sta_to_db_pin $pin] getName] 1 }
 }
+set ::rb_grouped $grouped
 
 set ::rb_larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set window $::rebalance_window
@@ -287,22 +310,31 @@ for {set round 0} {$round < 5} {incr round} {
     set trials {}
     set resizes {}
 
-    # Macros of the schedule
+    # Groups of the schedule: each macro pin, and each leaf net of a
+    # register group, towards its targets.
     foreach {group kind pattern slow fast} $::skew_groups {
-        if {$kind ne "macro"} continue
         set targets [dict create slow $slow fast $fast]
+        set sets {}
         foreach pin [skew_group_pins $kind $pattern] {
             set iterm [sta::sta_to_db_pin $pin]
-            set key [$iterm getName]
+            if {$kind eq "macro"} {
+                dict lappend sets [$iterm getName] $iterm
+            } else {
+                dict lappend sets [[$iterm getNet] getName] $iterm
+            }
+        }
+        dict for {name iterms} $sets {
+            set key [[lindex $iterms 0] getName]
             if {[dict exists $barred $key]} continue
-            lassign [rb_macro_error $iterm $targets $base] error offsets
+            lassign [rb_group_error $iterms $targets $base] error offsets
             if {$error <= 0.05} continue
             set late [expr {[dict get $offsets slow] - $slow}]
             if {$late < -0.05} {
-                lappend adds [list macro [list $iterm] $error $targets $key]
+                lappend adds [list group $iterms $error $targets $key]
             } elseif {$late > 0.05} {
-                set stage [rb_series_stage [$iterm getNet] 1]
+                set stage [rb_series_stage [[lindex $iterms 0] getNet] 1]
                 if {$stage eq "" || [[$stage getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+                if {[llength [rb_sinks [[$stage findITerm X] getNet]]] != [llength $iterms]} continue
                 set delay [expr {[rb_arrival [$stage findITerm X] slow] - [rb_arrival [$stage findITerm A] slow]}]
                 if {abs($late - $delay) < abs($late)} {
                     lappend drops $stage
@@ -314,6 +346,7 @@ for {set round 0} {$round < 5} {incr round} {
 
     # Register leaves
     set chosen {}
+    set lowest_below {}
     dict for {netname entries} [rb_leaves $base] {
         set low 1e9
         set high -1e9
@@ -346,14 +379,44 @@ for {set round 0} {$round < 5} {incr round} {
                     continue
                 }
             }
-            # Else the leaf's own buffer one drive strength up
-            set driver [rb_driver $net]
-            if {$driver eq "" || [dict exists $barred $key]} continue
-            set inst [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {![dict exists $::rb_larger $master] || [dict exists $chosen [$inst getName]]} continue
-            dict set chosen [$inst getName] 1
-            lappend resizes [list $inst $master [dict get $::rb_larger $master] $high $key]
+            # Else the buffer of the largest stage delay on the leaf's path,
+            # up to twelve stages, one drive strength up, where every
+            # register below it can come 0.08 ns earlier inside the window.
+            if {[dict exists $barred $key]} continue
+            set best ""
+            set best_delay 0.0
+            set walk $net
+            for {set level 0} {$level < 12} {incr level} {
+                set driver [rb_driver $walk]
+                if {$driver eq ""} break
+                set inst [$driver getInst]
+                set input [rb_clock_input $inst]
+                if {$input eq ""} break
+                set master [[$inst getMaster] getName]
+                if {[dict exists $::rb_larger $master] && ![dict exists $chosen [$inst getName]]} {
+                    set delay [expr {[rb_arrival $driver slow] - [rb_arrival $input slow]}]
+                    if {$delay > $best_delay} {
+                        if {![dict exists $lowest_below [$inst getName]]} {
+                            set lowest 1e9
+                            foreach sink [rb_sinks $walk] {
+                                if {[dict exists $grouped [$sink getName]]} continue
+                                set lowest [expr {min($lowest, [rb_arrival $sink slow] - [dict get $base slow])}]
+                            }
+                            dict set lowest_below [$inst getName] $lowest
+                        }
+                        if {[dict get $lowest_below [$inst getName]] - 0.08 >= -$window} {
+                            set best $inst
+                            set best_delay $delay
+                        }
+                    }
+                }
+                set walk [$input getNet]
+            }
+            if {$best eq ""} continue
+            set master [[$best getMaster] getName]
+            dict set chosen [$best getName] 1
+            lappend resizes [list $best $master [dict get $::rb_larger $master] \
+                [rb_latest_below [[$best findITerm X] getNet] $base] $key]
         }
     }
 
