@@ -157,18 +157,34 @@ eco_results := $(flow_work)/results/ihp-sg13g2/$(LEVEL)/eco
 eco_reports := $(flow_work)/reports/ihp-sg13g2/$(LEVEL)/eco
 eco_orfs     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(flow_orfs))
 
+# hssync8 first holds its scheduled offsets on the routed clock
+# (flow/clock_eco.tcl), with parasitics extracted as below, and the ECO then
+# starts from that database.
+eco_clock := $(if $(filter hssync8,$(LEVEL)),flow/clock_eco.tcl)
+eco_input := $(if $(eco_clock),$(eco_results)/6_0_clock.odb,$(flow_results)/6_final.odb)
+
+define eco_clock_steps
+ECO_INPUT=$(flow_results)/6_final.odb ECO_REPORTS=$(eco_reports) \
+    $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=6_0_clock_extract
+ECO_INPUT=$(flow_results)/6_final.odb ECO_SDC=$(flow_results)/6_final.sdc \
+    ECO_OUTPUT=$(eco_input) ECO_REPORTS=$(eco_reports) \
+    $(eco_orfs) run RUN_SCRIPT=$(abspath $(eco_clock)) RUN_LOG_NAME_STEM=6_0_clock_eco
+test -s $(eco_input)
+endef
+
 $(flow_stamps)/eco.sum: FORCE
 	@mkdir -p $(@D)
-	@cat flow/eco_extract.tcl flow/eco.tcl | sha256sum > $@.new
+	@cat flow/eco_extract.tcl flow/eco.tcl $(eco_clock) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(flow_stamps)/eco.done: $(flow_stamps)/finish.done $(flow_stamps)/eco.sum
 	rm -rf $(eco_results) $(eco_reports)
 	mkdir -p $(eco_results) $(eco_reports)
 	cp $(flow_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
-	ECO_INPUT=$(flow_results)/6_final.odb ECO_REPORTS=$(eco_reports) \
+	$(if $(eco_clock),$(eco_clock_steps))
+	ECO_INPUT=$(eco_input) ECO_REPORTS=$(eco_reports) \
 	    $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=6_0_extract
-	ECO_INPUT=$(flow_results)/6_final.odb ECO_SDC=$(flow_results)/6_final.sdc \
+	ECO_INPUT=$(eco_input) ECO_SDC=$(flow_results)/6_final.sdc \
 	    ECO_OUTPUT=$(eco_results)/6_1_fill.odb \
 	    ECO_REPORTS=$(eco_reports) \
 	    $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco

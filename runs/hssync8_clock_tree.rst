@@ -203,10 +203,13 @@ started:
 
 * Skew at slow is 0.670 ns at global route. The latest sink is a carrier
   frequency history register of engine 0 (``g_channel[2].frequency_reg``,
-  behind a gate and its copied first net), the earliest a correlator
-  position register of engine 1 at 1.083 ns, far ahead of the registers'
-  mean of 2.281 ns. The driver copies add load to their input nets, which
-  moved the latest registers 0.05 ns later than in D4.
+  behind a recurrence gate clone), +0.364 ns from the registers' mean of
+  2.281 ns, the earliest beyond the offsets a correlator position register
+  of engine 1 behind its slot's control gate, -0.306 ns from it. (The
+  check's "earliest 1.083 ns" is the earliest clock pin of all, an SRAM,
+  before its scheduled offset is taken off.) The driver copies add load to
+  their input nets, which moved the latest registers 0.05 ns later than in
+  D4.
 * The SRAMs sit 0.08 ns earlier at slow on global-route parasitics than on
   the placement estimate that the schedule builds with, and the worst one
   misses its slow target by 0.198 ns. hssync's schedule met its SRAM
@@ -217,3 +220,81 @@ The next clock tree run aims the SRAMs' slow target 0.08 ns later at the
 placement estimate, takes the earliest registers off the tap nets that they
 share with the SRAMs, and keeps the latest gated branches inside the
 0.6 ns window.
+
+Clock sinks of D5 by branch
+===========================
+
+Every clk_core sink of D5 was measured on both databases, with the
+arrival method of the project's check (rising arrival midway between early
+and late, less its scheduled target, against the mean of the unscheduled
+registers). On the placement estimate the registers spread over 0.629 ns
+(-0.251 to +0.378 ns), on global routes over 0.670 ns (-0.306 to
++0.364 ns). The branches move against each other between the two by up to
+0.2 ns, which a tree balanced on the placement estimate cannot foresee:
+
+.. table:: Table 5. Branch means against the registers' mean at slow, D5
+
+   ==================================================  ===========  ===========
+   Branch (registers)                                  4_cts        5_1_grt
+   ==================================================  ===========  ===========
+   Engine 1 correlator slot control gates (288)        -0.029 ns    -0.227 ns
+   Engine 0 Farrow history gates (240)                 +0.303 ns    +0.152 ns
+   Engine 0 carrier recurrence clones (512)            +0.160 ns    +0.169 ns
+   Engine 1 carrier recurrence clones (512)            +0.107 ns    +0.122 ns
+   Engine 1 timing sample gates (80)                   +0.031 ns    +0.106 ns
+   Engine 0 carrier history gates (636)                -0.023 ns    -0.087 ns
+   ==================================================  ===========  ===========
+
+The latest registers on global routes are engine 0's carrier recurrence
+clones (up to +0.364 ns), the earliest engine 1's correlator control
+registers (down to -0.306 ns). The SRAMs move by -0.02 to -0.16 ns at slow
+(banks 1 and 3 of engine 1 and bank 1 of engine 0 most), each by the wire
+from its early tap.
+
+Clock rebalance on global routes (D6)
+=====================================
+
+Run D6 (commits ``df871b6`` to ``aa5b47c``) keeps D5's clock tree stage
+(rebuilt from unchanged inputs after its database was removed, with D5's
+schedule results to the last digit) and adds a step to the hook after global routing, for hssync8
+only (``flow/clock_rebalance.tcl``, set in ``flow/hssync8.mk``). The step
+measures every clk_core sink on global-route parasitics and, in rounds
+each followed by an incremental global route, holds the SRAMs and the C2
+leaves to their targets at both corners with series buf_2 stages, delays
+each register leaf whose earliest register lies more than 0.25 ns before
+the registers' mean at slow, and gives the buffer of the largest stage
+delay on the path of each leaf more than 0.25 ns late the next drive
+strength; each edit is judged in the next round and undone if it did not
+help. hssync's stage keys are unchanged.
+
+Two trials went before it on the same tree, both stopped after the step:
+
+* Trial 1 delayed the early leaves only. The registers' spread fell from
+  0.670 to 0.591 ns (-0.228 to +0.363 ns), the SRAMs came within 0.10 ns
+  at slow, and the late side was unchanged: the latest registers, engine
+  0's carrier recurrence clones, have no series stage above them that
+  could go. The timing repair then stopped (EST-0104): the estimator kept
+  the edited nets as changed, which only a placement estimate clears.
+* Trial 2 gave the late leaves' own buffers the next drive strength. The
+  latest register moved by 0.014 ns (spread 0.603 ns): the larger buffer
+  loads the weak clock gate clone above it, which then slows down.
+
+The path of the latest register showed where the time goes (slow, global
+route): the recurrence root's trunk tap, a buf_4 driving five loads over
+about 200 um, takes 0.273 ns, each buf_8 level of the subtree about
+0.22 ns, the gate clone 0.177 ns and the buf_4 below it 0.206 ns. D6
+enlarges the buffer of the largest stage delay on the path, where every
+register below it can come 0.08 ns earlier inside the window:
+
+   Clock rebalance before: registers at slow -0.305 to +0.365 ns of their mean 2.280 ns, spread 0.670 ns
+   Clock rebalance round 0: 50 stages added, 1 taken out, 41 leaf buffers enlarged, 0 trials undone
+   Clock rebalance round 1: 14 stages added, 0 taken out, 1 leaf buffers enlarged, 5 trials undone
+   Clock rebalance round 2: 3 stages added, 0 taken out, 0 leaf buffers enlarged, 3 trials undone
+   Clock rebalance after: registers at slow -0.241 to +0.209 ns of their mean 2.246 ns, spread 0.450 ns
+
+The global route stage took 35.5 minutes with the step and its repair,
+with no overflow. The setup margin count (``grt_margin.txt``) gives a worst
+slack of +0.228 ns in func at slow, with seven end points below the
++0.25 ns target, all in engine 0's timing loop (``t2_proportional[1]`` to
+``control_pending_reg``), against +0.193 ns and nine in D5. The repair
+inserted 128 hold buffers at global route.
