@@ -155,7 +155,7 @@ puts "Clock ECO: [llength $edits] sets of sinks to delay"
 
 if {![llength $edits]} {
     write_db $::env(ECO_OUTPUT)
-    return
+    exit 0
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
