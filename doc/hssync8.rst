@@ -330,6 +330,26 @@ limits are those of hssync: insertion delay at most 2.7 ns, skew within each
 clock at most 0.6 ns beyond the scheduled offsets, and each offset met within
 150 ps after routing.
 
+hssync8's tree differs from hssync's in four steps, each set in its level
+file (``flow/hssync8.mk``), so that hssync's tree is unchanged:
+
+* a buffer every 200 um of the tree's wires instead of 100 um, which took
+  0.09 ns off the latest register;
+* each SRAM takes its tap before the trunk is balanced, 0.35 ns ahead of its
+  slow target, since the trunk otherwise fills every upper net;
+* after global routing, every clk_core sink is measured on global-route
+  parasitics, and the SRAMs, the C2 leaves and the register leaves are
+  brought back to their targets and into a window of +-0.25 ns around the
+  registers' mean at slow (``flow/clock_rebalance.tcl``): global routes moved
+  single branches by up to 0.2 ns against the placement estimate on which
+  the tree is balanced (runs D5 and D6);
+* before the ECO of the routed design, SRAM pins, C2 leaves and early
+  register leaves that lie off their targets on extracted parasitics take
+  series buf_2 stages (``flow/clock_eco.tcl``).
+
+The runs and their figures are recorded in the runs record "Placement and
+clock tree of hssync8".
+
 Skew schedule
 -------------
 

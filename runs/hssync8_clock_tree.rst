@@ -298,3 +298,40 @@ slack of +0.228 ns in func at slow, with seven end points below the
 +0.25 ns target, all in engine 0's timing loop (``t2_proportional[1]`` to
 ``control_pending_reg``), against +0.193 ns and nine in D5. The repair
 inserted 128 hold buffers at global route.
+
+The project's clock check on D6's global route (``make check-clocks
+LEVEL=hssync8``) gives:
+
+.. table:: Table 6. Clock tree D6 at global route, against D5
+
+   ==================================  ===========================  ===========================  ===========
+   Item                                D5, 5_1_grt                  D6, 5_1_grt                  Limit
+   ==================================  ===========================  ===========================  ===========
+   Insertion, clk_core, slow           latest 2.644 ns              latest 2.540 ns              2.7 ns
+   Skew, clk_core, slow                0.670 ns (fail)              0.461 ns                     0.6 ns
+   Skew, clk_core, fast                0.314 ns                     0.225 ns                     0.6 ns
+   SRAM offsets, slow                  mean -1.105, miss 0.198 ns   mean -1.021, miss 0.057 ns   0.150 ns
+   SRAM offsets, fast                  mean -0.491, miss 0.112 ns   mean -0.452, miss 0.125 ns   0.150 ns
+   C2 offsets, slow                    mean +0.263, miss 0.076 ns   mean +0.247, miss 0.196 ns   0.150 ns
+   C2 offsets, fast                    mean +0.122, miss 0.043 ns   mean +0.117, miss 0.082 ns   0.150 ns
+   Clock net fanout                    widest 8                     widest 8                     8
+   ==================================  ===========================  ===========================  ===========
+
+One C2 register of engine 0 (``derotated_q[6]``, alone on its leaf) ended
+0.196 ns early at slow: the step enlarged the recurrence subtree's trunk
+tap in its first round, which moved all of engine 0's recurrence earlier;
+the C2 stage that the second round added was judged in the third together
+with a further enlargement, found no better and taken out, and the leaf was
+then barred from other trials. This is a weakness of the step (a trial is
+judged against moves made beside it in the same round), listed here; the
+step itself was kept, since a new global route would have meant a new
+detailed route. The offset is mended after routing by the clock ECO
+(``flow/clock_eco.tcl``, commit ``3f38ab7``), which delays SRAM pins, C2
+leaves and early register leaves by series buf_2 stages on extracted
+parasitics before the ECO of every level. Its first run, on hssync's routed
+E14 database with a window of 0.15 ns to make it act, added 29 stages on 23
+leaves and routed them with no violation and no antenna; with the 0.25 ns
+window of hssync8 it found nothing to delay on hssync.
+
+Detailed routing of D6 (``make route LEVEL=hssync8``) took 80 minutes, 60 of
+them its first pass, and ended with no violation.

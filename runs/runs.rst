@@ -99,4 +99,5 @@ same form.
    D3    2026-12-23  clock tree               -           -          -         -           -      -           hssync8_clock_tree.rst (stopped in the skew schedule)
    D4    2026-12-23  clock tree               +0.05       0.000      +0.05     -           -      -           hssync8_clock_tree.rst (early SRAM taps; clock net fanout 16)
    D5    2026-12-23  global route             +0.193      0.000      -         0           -      -           hssync8_clock_tree.rst (skew 0.670 ns and one SRAM offset open)
+   D6    2026-12-23  global route, routing    +0.228      0.000      -         0           0      -           hssync8_clock_tree.rst (clock rebalance: skew 0.461 ns; one C2 sink 0.196 ns early)
    ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================

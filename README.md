@@ -8,7 +8,7 @@ a skew schedule. One RTL is built at two levels:
 | Level | What it is | Release | Build, of commit | Sign-off / release run |
 |---|---|---|---|---|
 | `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4, tag `v1.1.4` | E14, `1d90c8a` | PASS / PASS |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight SRAMs, the whole 160-bit sample bus, 16 scan chains | none yet (2.0 in progress) | D5 through the clock tree and global route, `cb86d07` | not run yet |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight SRAMs, the whole 160-bit sample bus, 16 scan chains | none yet (2.0 in progress) | D6 through detailed routing, `aa5b47c` (flow), `3f38ab7` (clock ECO) | not run yet |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
@@ -19,50 +19,62 @@ and flow settings (`design.json` and `designs/hssync8.json`,
 
 hssync8 is built stage by stage from kept databases, since its flow and
 sign-off take longer than one working run. The figures below are of build
-D5 (commit `cb86d07`), which has reached global route; detailed routing,
-the ECO, fill, sign-off and hand-off are still to be run, so nothing of
-hssync8 is signed off yet. The derivative's data sheet is
-`doc/hssync8.rst`, and its runs are recorded in `runs/hssync8_*.rst`
-(runs D1 to D5).
+D6 (flow commit `aa5b47c`), which has been detailed-routed with no
+violation; the ECO (with the clock ECO of commit `3f38ab7`), fill,
+sign-off and hand-off are still to be run, so nothing of hssync8 is signed
+off yet. The derivative's data sheet is `doc/hssync8.rst`, and its runs are
+recorded in `runs/hssync8_*.rst` (runs D1 to D6).
 
 | Target (the specification's) | hssync8, figure and run | hssync E14 |
 |---|---|---|
-| Setup at slow with 5% OCV, at least +0.25 ns in func | +0.193 ns at global route (D5), 9 end points below +0.25 ns, all in engine 0's timing loop; placement +0.341 ns (D2, ideal clocks) | +0.426 ns signed off |
-| Hold at slow and fast | repaired at the tree (459 hold buffers, +0.05 ns margin) and at global route (133 more), D5, estimates | +0.020 ns |
-| clk_core insertion delay at most 2.7 ns | 2.644 ns latest at slow at global route (D5); 2.694 ns after the tree | 2.102 ns |
-| Skew at most 0.6 ns beyond the offsets | 0.670 ns at slow at global route (D5), 0.629 ns after the tree: open; 0.314 ns at fast | 0.562 ns |
-| Offsets within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns) | at global route (D5): SRAM mean -1.105 / -0.491 ns, worst miss 0.198 ns at slow (open); C2 +0.263 / +0.122 ns, worst miss 0.076 ns | worst 0.102 ns routed |
-| Clock net fanout at most 8 | 8 (D5); D4 had 26 nets of 16 | 8 |
-| Routing overflow | 0 at global route (D5), Metal2 51.5%, Metal3 47.3% | 0 |
+| Setup at slow with 5% OCV, at least +0.25 ns in func | +0.228 ns at global route (D6), 7 end points below +0.25 ns, all in engine 0's timing loop; D5 +0.193 ns; placement +0.341 ns (D2, ideal clocks) | +0.426 ns signed off |
+| Hold at slow and fast | repaired at the tree and at global route (+0.05 ns margin, 128 buffers at global route), D6, estimates | +0.020 ns |
+| clk_core insertion delay at most 2.7 ns | 2.540 ns latest at slow at global route (D6); D5 2.644 ns | 2.102 ns |
+| Skew at most 0.6 ns beyond the offsets | 0.461 ns at slow, 0.225 ns at fast, at global route (D6, clock rebalance after global routing); D5 0.670 ns | 0.562 ns |
+| Offsets within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns) | at global route (D6): SRAM mean -1.021 / -0.452 ns, worst miss 0.057 / 0.125 ns; C2 +0.247 / +0.117 ns, one C2 register 0.196 ns early at slow (open, for the clock ECO after routing) | worst 0.102 ns routed |
+| Clock net fanout at most 8 | 8 (D6) | 8 |
+| Routing | 0 overflow at global route; detailed route with no violation in 80 minutes (D6) | 0 |
 | Rectangle about 1.5:1, 53% at the floorplan; die at most 3,710,000 um2, core 1.45 to 1.55 | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.3% at the floorplan (D1, check-floorplan on D2) | 1,640.00 x 1,101.08 um, 54.3% |
 | Scan: 16 chains (13/2/1), at most 1,000 flip-flops | 12 x 757 + 756, 2 x 707, 98 (D2); all 16 shift through (`scripts/scan_shift.py` on D2's placed netlist) | 12 chains |
 | Cells (locked 132,000, sign-off admits 1.5 times) | 66,925 logic cells by sign-off's size check, first synthesis (D1) | 33,828 |
 | Throughput, lowest of eight channels at least 10,750 ksymbol/s | 10,761.9 ksymbol/s (`FIGURE channel_ksym_s`, hssync8 bench, 8 runs, 35.7 s on `c62b0e3`; 37.4 s estimated with the loss step of `2733bc6`, 47 s measured under load) | 10,761.9 |
-| Equivalence, crossings, structure, DRC, LVS, IR drop, power | not run: they need the routed and filled layout | passed |
+| Equivalence, crossings, structure, DRC, LVS, IR drop, power | not run: they need the filled layout | passed |
 
 Closed so far: the level, its top module and names; the locked limits and
 configuration (`signoff lock` passes, `signoff run --only lock,design`
 passes, `--early` on D2's placement passes lock, sdc, constrained and
 exceptions); the first synthesis and the fixed outline; the floorplan and
-scan checks; a clock tree whose C2 offsets hold and with no clock net
-over the fanout limit; global route with no overflow; the bench on all
-eight channels within 40 s. hssync still builds: its synthesized netlist
-keeps release 1.1.4's SHA-256 `a951be2d...`, and its databases through the
-clock tree (`4_cts.odb`) are byte-equal to E14's with the flow by level,
-although its stage keys changed, so release 2.0 rebuilds it and signs it
-off again.
+scan checks; a clock tree within its insertion, skew and SRAM limits at
+global route, with no clock net over the fanout limit; global and detailed
+route with no overflow and no violation; the bench on all eight channels.
 
-Open: clk_core skew at D5's global route (0.670 ns against 0.6 ns) and one
-SRAM's slow offset (0.198 ns off its target, the SRAMs 0.08 ns earlier on
-global-route parasitics than on the estimate the schedule uses), with the
-insertion delay 56 ps under its limit; the nine timing-loop end points under the +0.25 ns setup target at global
-route; detailed routing, ECO, fill, sign-off, hand-off views and release
-2.0. hssync8's bench reaches 98.5% of lines and 98.0% of branches, and its
-mutants 26 of 30 and 18 of 20 in control (run on `2733bc6`, bars 26 and 14);
-the CI run on `4af757c`, before that commit's loss step, caught 25 of 30
-and failed (`ci: 3 passed, 1 failed`), and CI has not yet been run again on
-the later commits. The bench's 40 s bound rests on an estimate with the
-loss step (37.4 s) and was 47 s on a loaded machine.
+hssync still builds to release 1.1.4: its synthesized netlist keeps the
+SHA-256 `a951be2d...` (source attributes taken out, as for every release),
+and its stage keys changed with the flow by level, so it was rebuilt. A
+fresh clone of `baa2703` with an empty build folder, given the databases of
+a rebuild through the clock tree whose stage keys equal those of that
+commit, built global route to fill (`make fill`), and after the clone was
+brought to `aa5b47c`, whose hssync stage keys are the same, `make signoff
+CORES=6` printed:
+
+    SIGNOFF PASS hssync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with the record check passing (17 of 17 figures within 2% of E14's rows)
+and every project check passing. Its `5_route.odb` and final netlist
+`6_final.v` are byte-equal to E14's. (The lock check is not applicable in a
+clone outside the project's working tree, where the locked copy is not
+beside it.)
+
+Open: one C2 register 0.196 ns early at global route (the clock ECO is to
+mend it after routing); the seven timing-loop end points under the +0.25 ns
+setup target at global route; ECO, fill, sign-off of hssync8, hand-off
+views and release 2.0. hssync8's bench reaches 98.5% of lines and 98.0% of
+branches, and its mutants 26 of 30 and 18 of 20 in control (run on
+`2733bc6`, bars 26 and 14); the CI run on `4af757c`, before that commit's
+loss step, caught 25 of 30 and failed (`ci: 3 passed, 1 failed`), and CI
+has not yet been run again on the later commits. The bench's 40 s bound
+rests on an estimate with the loss step (37.4 s) and was 47 s on a loaded
+machine.
 
 ## hssync, release 1.1.4
 
