@@ -13,8 +13,10 @@
 # takes series buf_2 stages at its pins: as many as bring it nearest its
 # targets at both corners, or into the window, counting each stage at the
 # delay that the schedule's own single-load buf_2 stages show on the routed
-# design. Late sinks are left: taking clock cells out of a routed tree is not
-# done here. The new stages are placed, routed and checked for antennas, and
+# design. A macro or group leaf late at slow by more than a third of the
+# tolerance loses the series buf_1 or buf_2 stage that drives it alone, where
+# that brings it nearer its targets (build D6: one SRAM 0.121 ns late at slow
+# and 0.153 ns at fast after the first clock ECO). The new stages are placed, routed and checked for antennas, and
 # the design is written for flow/eco.tcl.
 
 define_corners slow fast
@@ -90,8 +92,10 @@ set base_pins [skew_base_pins]
 foreach corner {slow fast} { dict set base $corner [mean_arrival $base_pins $corner] }
 puts [format "Clock ECO: registers' mean %.3f ns slow, %.3f ns fast" [dict get $base slow] [dict get $base fast]]
 
-# Each entry: the pins, and the number of stages they take.
+# Each entry: the pins, and the number of stages they take; and the series
+# stages taken out.
 set edits {}
+set drops {}
 set grouped {}
 foreach {group kind pattern slow fast} $::skew_groups {
     set sets {}
@@ -108,6 +112,29 @@ foreach {group kind pattern slow fast} $::skew_groups {
         set offset {}
         foreach corner {slow fast} {
             dict set offset $corner [expr {[ce_mean $iterms $corner] - [dict get $base $corner]}]
+        }
+        set error [expr {max(abs([dict get $offset slow] - $slow), abs([dict get $offset fast] - $fast))}]
+        if {[dict get $offset slow] > $slow + $::skew_tolerance / 3 && $error > $::skew_tolerance / 3} {
+            # Late: the series buf_1 or buf_2 stage that drives these pins
+            # alone is taken out, where that brings them nearer.
+            set net [[lindex $iterms 0] getNet]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq "" || [llength [ce_loads $net]] != [llength $iterms]} continue
+            set inst [$driver getInst]
+            if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+            set after 0.0
+            foreach corner {slow fast} target [list $slow $fast] {
+                set delay [expr {[ce_arrival [$inst findITerm X] $corner] - [ce_arrival [$inst findITerm A] $corner]}]
+                set after [expr {max($after, abs([dict get $offset $corner] - $delay - $target))}]
+            }
+            puts [format "Clock ECO: %-60s slow %+.3f fast %+.3f (targets %+.2f %+.2f), late, stage %s %s, %.3f ns off after" \
+                $name [dict get $offset slow] [dict get $offset fast] $slow $fast [$inst getName] \
+                [expr {$after < $error ? "taken out" : "kept"}] [expr {min($after, $error)}]]
+            if {$after < $error} { lappend drops $inst }
+            continue
         }
         if {[dict get $offset slow] >= $slow - $::skew_tolerance / 3} continue
         set best 0
@@ -147,13 +174,13 @@ dict for {name entries} $leaves {
     puts [format "Clock ECO: leaf %-60s %+.3f to %+.3f ns, %d stages" $name $low $high $count]
     if {$count} { lappend edits [list $iterms $count] }
 }
-puts "Clock ECO: [llength $edits] sets of sinks to delay"
+puts "Clock ECO: [llength $edits] sets of sinks to delay, [llength $drops] stages to take out"
 
 # ----------------------------------------------------------------------------
 # Edits, placement and routing
 # ----------------------------------------------------------------------------
 
-if {![llength $edits]} {
+if {![llength $edits] && ![llength $drops]} {
     write_db $::env(ECO_OUTPUT)
     exit 0
 }
@@ -203,7 +230,19 @@ foreach edit $edits {
         lappend touched $from $net
     }
 }
-puts "Clock ECO: $serial buf_2 stages added"
+foreach inst $drops {
+    set from [[$inst findITerm A] getNet]
+    set to   [[$inst findITerm X] getNet]
+    set loads [ce_loads $to]
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $from
+    }
+    odb::dbNet_destroy $to
+    lappend touched $from
+}
+puts "Clock ECO: $serial buf_2 stages added, [llength $drops] taken out"
 
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
