@@ -372,11 +372,13 @@ which the clock-tree stage starts are listed below.
 A negative offset is an earlier clock. The C2 targets are the released ones.
 The first plan's +0.5 ns at slow is the value that hssync's first clock tree
 showed to fail on the path from the C2 outputs into the C3 slicer
-(Huangshan-SYNC design review, DR-25). The final targets are reset from the
-placed timing of hssync8 at the clock-tree stage, each engine's C2 target
-within the slack that its C3 shows. They are recorded with the routed
-results in the skew schedule of hssync8 once the clock tree and routing have
-run.
+(Huangshan-SYNC design review, DR-25). The targets were then checked
+against hssync8's own timing rather than changed: at placement (D2) and at
+global route (D6) none of the end points below the +0.25 ns setup target
+lies in a carrier C3 stage, so each engine's C3 has the slack that the
+released +0.25 ns C2 target needs, and both engines keep the released
+targets. The routed results are given in the runs record "Placement and
+clock tree of hssync8" and, once signed off, in Table 11.
 
 Budgets
 -------
@@ -409,12 +411,14 @@ run.
                                          1,000 flip-flops each                (D1, global placement)
    Setup WNS, slow, both modes, 5% OCV   0 ns or more, +0.25 ns in func       pending (routing)
    Hold WNS, slow and fast, both modes   0 ns or more                         pending (routing)
-   clk_core insertion delay              at most 2.7 ns                       pending (clock tree)
-   Skew beyond offsets, each clock       at most 0.6 ns                       pending (routing)
-   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       pending (routing)
-                                         after routing
-   C2 offset of each engine,             +0.25 / +0.13 ns to start, reset     pending (clock tree, routing)
-   slow / fast                           from placed timing, within 150 ps
+   clk_core insertion delay              at most 2.7 ns                       2.272 ns at slow after the clock
+                                                                              ECO, ECO extraction (D6)
+   Skew beyond offsets, each clock       at most 0.6 ns                       clk_core 0.502 ns at slow, ECO
+                                                                              extraction (D6); sign-off pending
+   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       worst 0.121 / 0.153 ns off, ECO
+                                         after routing                        extraction (D6): open
+   C2 offset of each engine,             +0.25 / +0.13 ns to start, reset     +0.25 / +0.13 ns kept; worst
+   slow / fast                           from placed timing, within 150 ps    0.056 ns off, ECO extraction (D6)
    Hold buffers                          under 8% of standard-cell area       pending (routing)
    Routing layers                        signals on Metal1 to Metal5, grid    pending (routing)
                                          on Metal5 and TopMetal1, nothing
@@ -422,7 +426,7 @@ run.
    Static IR drop                        at most 3% each rail, fed at the     pending (sign-off)
                                          chip's TopMetal2 crossings every
                                          200 um
-   Lowest channel rate of the eight      at least 10,750 ksymbol/s            pending (testbench)
+   Lowest channel rate of the eight      at least 10,750 ksymbol/s            10,761.9 ksymbol/s (hssync8 bench)
    ====================================  ===================================  ===============================
 
 The power grid is that of hssync (Huangshan-SYNC specification, section 6),

@@ -201,6 +201,7 @@ foreach inst [$block getInsts] {
 }
 
 set serial 0
+set added  0
 set touched {}
 foreach edit $edits {
     lassign $edit iterms count
@@ -215,9 +216,12 @@ foreach edit $edits {
     set y [expr {$y / [llength $iterms]}]
     for {set i 0} {$i < $count} {incr i} {
         set from [[lindex $iterms 0] getNet]
+        # Names stay unique when the step runs on its own output again.
+        while {[$block findInst clock_eco_buf_$serial] ne "NULL" || [$block findNet clock_eco_net_$serial] ne "NULL"} { incr serial }
         set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "clock_eco_buf_$serial"]
         set net  [odb::dbNet_create $block "clock_eco_net_$serial"]
         incr serial
+        incr added
         $net setSigType CLOCK
         foreach iterm $iterms {
             $iterm disconnect
@@ -242,7 +246,7 @@ foreach inst $drops {
     odb::dbNet_destroy $to
     lappend touched $from
 }
-puts "Clock ECO: $serial buf_2 stages added, [llength $drops] taken out"
+puts "Clock ECO: $added buf_2 stages added, [llength $drops] taken out"
 
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }

@@ -335,3 +335,55 @@ window of hssync8 it found nothing to delay on hssync.
 
 Detailed routing of D6 (``make route LEVEL=hssync8``) took 80 minutes, 60 of
 them its first pass, and ended with no violation.
+
+Clock ECO and ECO of D6
+=======================
+
+``make eco LEVEL=hssync8`` ran the final report of the routed design, then
+the clock ECO of commit ``3f38ab7`` on parasitics extracted as for the ECO
+(``flow/eco_extract.tcl``). It measured a buf_2 stage at 0.110 ns at slow
+and 0.046 ns at fast (median of the schedule's 77 single-load stages) and
+delayed five C2 leaves, ``derotated_q[6]`` of engine 0 by two stages::
+
+   Clock ECO: skew_net_1276   slow +0.063 fast +0.052 (targets +0.25 +0.13), 2 stages, 0.033 ns off after
+   Clock ECO: 5 sets of sinks to delay
+   Clock ECO: 6 buf_2 stages added
+
+The project's clock check on the clock ECO's database, with the ECO's
+extraction of it (``make check-clocks LEVEL=hssync8
+CHECK_DB=.../eco/6_0_clock.odb CHECK_SPEF_SLOW=.../eco_slow.spef
+CHECK_SPEF_FAST=.../eco_fast.spef``), gives:
+
+.. table:: Table 7. Clock tree D6 after the clock ECO, ECO extraction
+
+   ==================================  ======================================  ===========
+   Item                                D6, 6_0_clock                           Limit
+   ==================================  ======================================  ===========
+   Insertion, clk_core, slow           latest 2.272 ns, mean 1.991 ns          2.7 ns
+   Skew, clk_core, slow / fast         0.502 / 0.246 ns                        0.6 ns
+   SRAM offsets, slow                  mean -0.981 ns, worst miss +0.121 ns    0.150 ns
+   SRAM offsets, fast                  mean -0.414 ns, worst miss +0.153 ns    0.150 ns (fail)
+   C2 offsets, slow                    mean +0.234 ns, worst miss -0.056 ns    0.150 ns
+   C2 offsets, fast                    mean +0.115 ns, worst miss -0.039 ns    0.150 ns
+   clk_sample, clk_ring skew, slow     0.054, 0.057 ns                         0.6 ns
+   ==================================  ======================================  ===========
+
+The C2 offsets are mended. Bank 1 of each engine now lies late at both
+corners (engine 1: -0.879 ns at slow, -0.367 ns at fast), 0.153 ns off at
+fast: the stage that the rebalance added to it at global route, where it
+lay 0.19 ns early, is more than the extracted wires need, since global
+routes read these long SRAM clock wires slower than the extraction does.
+The clock ECO delayed only, so it left them. Commit ``3610d3c`` lets it take
+out the series stage that drives a late macro or leaf alone where that
+brings it nearer its targets. Its trial on this database, outside the flow,
+chose to take out the rebalance stage of both bank 1 SRAMs (0.081 and
+0.079 ns off their targets after, by the stages' own delays) and to add one
+stage to a C2 leaf, then stopped: the new stage's name was already taken by
+the first clock ECO's stages in that database, which the flow never gives
+it. Commit ``3610d3c``'s successor keeps new names unique, and the trial was
+started again; the ECO stage of hssync8 is to be run again with it.
+
+The ECO of every level then repaired setup on the clock ECO's database
+(+0.08 ns before, at slow on the ECO's extraction, +0.36 ns after; hold
++0.01 ns before, +0.03 ns after, with 5 cells added or resized) and added
+35 SRAM pin buffers and 18 port buffers.

@@ -8,7 +8,7 @@ a skew schedule. One RTL is built at two levels:
 | Level | What it is | Release | Build, of commit | Sign-off / release run |
 |---|---|---|---|---|
 | `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4, tag `v1.1.4` | E14, `1d90c8a` | PASS / PASS |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight SRAMs, the whole 160-bit sample bus, 16 scan chains | none yet (2.0 in progress) | D6 through detailed routing, `aa5b47c` (flow), `3f38ab7` (clock ECO) | not run yet |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight SRAMs, the whole 160-bit sample bus, 16 scan chains | none yet (2.0 in progress) | D6, detailed-routed, flow commit `aa5b47c`, clock ECO `3f38ab7` | not run yet |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
@@ -20,24 +20,25 @@ and flow settings (`design.json` and `designs/hssync8.json`,
 hssync8 is built stage by stage from kept databases, since its flow and
 sign-off take longer than one working run. The figures below are of build
 D6 (flow commit `aa5b47c`), which has been detailed-routed with no
-violation; the ECO (with the clock ECO of commit `3f38ab7`), fill,
-sign-off and hand-off are still to be run, so nothing of hssync8 is signed
-off yet. The derivative's data sheet is `doc/hssync8.rst`, and its runs are
-recorded in `runs/hssync8_*.rst` (runs D1 to D6).
+violation and has run its clock ECO (commit `3f38ab7`); its ECO stage is to
+be run again with the clock ECO of commit `3610d3c`, and fill, sign-off and
+hand-off are still to be run, so nothing of hssync8 is signed off yet. The
+derivative's data sheet is `doc/hssync8.rst`, and its runs are recorded in
+`runs/hssync8_*.rst` (runs D1 to D6).
 
 | Target (the specification's) | hssync8, figure and run | hssync E14 |
 |---|---|---|
-| Setup at slow with 5% OCV, at least +0.25 ns in func | +0.228 ns at global route (D6), 7 end points below +0.25 ns, all in engine 0's timing loop; D5 +0.193 ns; placement +0.341 ns (D2, ideal clocks) | +0.426 ns signed off |
-| Hold at slow and fast | repaired at the tree and at global route (+0.05 ns margin, 128 buffers at global route), D6, estimates | +0.020 ns |
-| clk_core insertion delay at most 2.7 ns | 2.540 ns latest at slow at global route (D6); D5 2.644 ns | 2.102 ns |
-| Skew at most 0.6 ns beyond the offsets | 0.461 ns at slow, 0.225 ns at fast, at global route (D6, clock rebalance after global routing); D5 0.670 ns | 0.562 ns |
-| Offsets within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns) | at global route (D6): SRAM mean -1.021 / -0.452 ns, worst miss 0.057 / 0.125 ns; C2 +0.247 / +0.117 ns, one C2 register 0.196 ns early at slow (open, for the clock ECO after routing) | worst 0.102 ns routed |
+| Setup at slow with 5% OCV, at least +0.25 ns in func | +0.228 ns at global route (D6), 7 end points below +0.25 ns, all in engine 0's timing loop; +0.36 ns after the ECO's repair on its own extraction (D6); placement +0.341 ns (D2, ideal clocks) | +0.426 ns signed off |
+| Hold at slow and fast | repaired at the tree and at global route (+0.05 ns margin, 128 buffers at global route); +0.03 ns after the ECO, on the ECO's extraction (D6) | +0.020 ns |
+| clk_core insertion delay at most 2.7 ns | 2.272 ns latest at slow after the clock ECO, ECO extraction (D6); 2.540 ns at global route | 2.102 ns |
+| Skew at most 0.6 ns beyond the offsets | 0.502 ns at slow, 0.246 ns at fast, after the clock ECO, ECO extraction (D6); 0.461 ns at global route; D5 0.670 ns | 0.562 ns |
+| Offsets within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns) | after the clock ECO, ECO extraction (D6): C2 +0.234 / +0.115 ns, worst miss 0.056 ns; SRAM -0.981 / -0.414 ns, worst miss 0.121 / 0.153 ns, bank 1 of each engine late (open: `3610d3c` takes their extra stage out, trial 0.081 ns) | worst 0.102 ns routed |
 | Clock net fanout at most 8 | 8 (D6) | 8 |
 | Routing | 0 overflow at global route; detailed route with no violation in 80 minutes (D6) | 0 |
 | Rectangle about 1.5:1, 53% at the floorplan; die at most 3,710,000 um2, core 1.45 to 1.55 | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.3% at the floorplan (D1, check-floorplan on D2) | 1,640.00 x 1,101.08 um, 54.3% |
 | Scan: 16 chains (13/2/1), at most 1,000 flip-flops | 12 x 757 + 756, 2 x 707, 98 (D2); all 16 shift through (`scripts/scan_shift.py` on D2's placed netlist) | 12 chains |
 | Cells (locked 132,000, sign-off admits 1.5 times) | 66,925 logic cells by sign-off's size check, first synthesis (D1) | 33,828 |
-| Throughput, lowest of eight channels at least 10,750 ksymbol/s | 10,761.9 ksymbol/s (`FIGURE channel_ksym_s`, hssync8 bench, 8 runs, 35.7 s on `c62b0e3`; 37.4 s estimated with the loss step of `2733bc6`, 47 s measured under load) | 10,761.9 |
+| Throughput, lowest of eight channels at least 10,750 ksymbol/s | 10,761.9 ksymbol/s (`FIGURE channel_ksym_s`, hssync8 bench, 8 runs, 38.2 s in the CI run on `b438b4b` beside the ECO of D6) | 10,761.9 |
 | Equivalence, crossings, structure, DRC, LVS, IR drop, power | not run: they need the filled layout | passed |
 
 Closed so far: the level, its top module and names; the locked limits and
@@ -65,16 +66,19 @@ and every project check passing. Its `5_route.odb` and final netlist
 clone outside the project's working tree, where the locked copy is not
 beside it.)
 
-Open: one C2 register 0.196 ns early at global route (the clock ECO is to
-mend it after routing); the seven timing-loop end points under the +0.25 ns
-setup target at global route; ECO, fill, sign-off of hssync8, hand-off
-views and release 2.0. hssync8's bench reaches 98.5% of lines and 98.0% of
-branches, and its mutants 26 of 30 and 18 of 20 in control (run on
-`2733bc6`, bars 26 and 14); the CI run on `4af757c`, before that commit's
-loss step, caught 25 of 30 and failed (`ci: 3 passed, 1 failed`), and CI
-has not yet been run again on the later commits. The bench's 40 s bound
-rests on an estimate with the loss step (37.4 s) and was 47 s on a loaded
-machine.
+Open: bank 1 SRAM of each engine 0.153 ns off its fast target on the
+ECO's extraction (the ECO stage is to run again with `3610d3c`); the seven
+timing-loop end points under the +0.25 ns setup target at global route
+(+0.36 ns after the ECO's repair, on the ECO's extraction, to be confirmed
+by sign-off); fill, sign-off of hssync8 with its record, the release run,
+hand-off views and their check, the density run, the power sources of
+hssync8 (`signoff/hssync8.sources.toml`), and release 2.0 from one commit
+(a fresh build of it was started on `b438b4b`). hssync8's function checks
+pass in CI: bench, coverage 99.1% of lines and 98.2% of branches, mutants
+26 of 30 and 18 of 20 in control (bars 26 and 14); the CI run of a fresh
+clone of `b438b4b` with an empty HOME printed `ci: 4 passed, 0 failed`.
+The bench took 38.2 s there, on a machine running an ECO beside it, within
+the 40 s bound.
 
 ## hssync, release 1.1.4
 
@@ -101,7 +105,7 @@ Release run (`make release`), last line as printed:
 | Setup at slow (1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty), both modes; at least +0.25 ns in func | +0.426 ns in func (`u_carrier.derotated_channel[1]` to `u_correlator.p1_sum_b_i[10]`), 0 end points below +0.25 ns; shift +2.567 ns | +0.045 ns, 91 end points below +0.25 ns (8.78 ns in all) |
 | Hold at slow and fast, both modes | +0.020 ns at fast (`u_farrow.interp_i[7]` to `u_carrier.c1_i[7]`), +0.094 ns at slow | +0.034 ns |
 | Setup and hold with the fill as grounded metal, not negative | +0.267 ns / +0.024 ns | +0.015 ns setup |
-| clk_core insertion delay at most 2.7 ns | 2.102 ns slow, 0.882 ns fast | 2.068 ns slow |
+| clk_core insertion delay at most 2.7 ns | 2.272 ns latest at slow after the clock ECO, ECO extraction (D6); 2.540 ns at global route | 2.102 ns |
 | Skew at most 0.6 ns beyond the scheduled offsets | 0.562 ns clk_core, 0.194 ns clk_sample, 0.073 ns clk_ring (slow) | 0.336, 0.139, 0.029 ns |
 | Scheduled offsets met within 150 ps | worst sink 0.102 ns off (SRAM clock, slow), C2 0.082 ns; means SRAM -1.083 / -0.458 ns (targets -1.00 / -0.52), C2 +0.256 / +0.101 ns (+0.25 / +0.13) | worst sink 0.098 ns |
 | Clock-pin slew at typical at most 150 ps | 104.6 ps, 0 of 5,781 pins over | |
