@@ -380,10 +380,17 @@ chose to take out the rebalance stage of both bank 1 SRAMs (0.081 and
 0.079 ns off their targets after, by the stages' own delays) and to add one
 stage to a C2 leaf, then stopped: the new stage's name was already taken by
 the first clock ECO's stages in that database, which the flow never gives
-it. Commit ``3610d3c``'s successor keeps new names unique, and the trial was
-started again; the ECO stage of hssync8 is to be run again with it.
+it. Commit ``9ee5b21`` keeps new names unique, and the trial, started again,
+took out both stages and added one (``1 buf_2 stages added, 2 taken out``);
+its routing was still running when this record was written. The ECO stage
+of hssync8 is to be run again with it.
 
 The ECO of every level then repaired setup on the clock ECO's database
 (+0.08 ns before, at slow on the ECO's extraction, +0.36 ns after; hold
 +0.01 ns before, +0.03 ns after, with 5 cells added or resized) and added
 35 SRAM pin buffers and 18 port buffers.
+
+The whole ``make eco LEVEL=hssync8`` (final report of the routed design,
+clock ECO, extraction, ECO, report and GDS) took 106 minutes and ended
+without error and with no buffer chain over the limit. Its database holds
+the first clock ECO, so it is not the one to sign off.
