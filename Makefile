@@ -198,7 +198,7 @@ handoff-views:
 	NETLIST_DB=$(handoff_db) NETLIST_OUT=$(HANDOFF)/$(LEVEL).v \
 	    openroad -no_init -no_splash -exit scripts/write_handoff_netlist.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
-	cp doc/skew_schedule.rst $(HANDOFF)/
+	cp $(if $(filter hssync8,$(LEVEL)),doc/hssync8_skew_schedule.rst,doc/skew_schedule.rst) $(HANDOFF)/
 	$(MAKE) handoff-tables
 	cd $(HANDOFF) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 

@@ -348,7 +348,9 @@ file (``flow/hssync8.mk``), so that hssync's tree is unchanged:
   series buf_2 stages (``flow/clock_eco.tcl``).
 
 The runs and their figures are recorded in the runs record "Placement and
-clock tree of hssync8".
+clock tree of hssync8", and the offsets with their reasons, targets and
+results in the Huangshan-SYNC eight-channel skew schedule, which hssync8's
+hand-off carries in place of hssync's.
 
 Skew schedule
 -------------
