@@ -23,8 +23,10 @@ D6 (flow commit `aa5b47c`), which has been detailed-routed with no
 violation and has run its clock ECO (commit `3f38ab7`); its ECO stage is to
 be run again with the clock ECO of commit `3610d3c`, and fill, sign-off and
 hand-off are still to be run, so nothing of hssync8 is signed off yet. The
-derivative's data sheet is `doc/hssync8.rst`, and its runs are recorded in
-`runs/hssync8_*.rst` (runs D1 to D6).
+derivative's data sheet is `doc/hssync8.rst`, its skew schedule
+`doc/hssync8_skew_schedule.rst` and its integration notes
+`doc/hssync8_integration.rst` (figures before sign-off, marked with their
+run), and its runs are recorded in `runs/hssync8_*.rst` (runs D1 to D6).
 
 | Target (the specification's) | hssync8, figure and run | hssync E14 |
 |---|---|---|
