@@ -389,7 +389,11 @@ awaits the run named in the row.
        at the clock-tree stage.
      - The skew schedule of hssync8 with both engines' targets and routed
        results, and the slack into C3 at slow.
-     - pending
+     - Targets kept at +0.25 / +0.13 ns: at placement (D2) no end point and
+       at global route (D6) none outside engine 0's timing loop lay below
+       the +0.25 ns setup target. C2 within 0.056 ns of its targets after
+       the clock ECO of D6 (ECO extraction); routed sign-off figures
+       pending.
    * - DR-26
      - medium
      - A draft die ceiling of 3,630,000 um2 lay below the plan's own die.
@@ -424,4 +428,7 @@ awaits the run named in the row.
        cut and any run that cannot be cut listed. The flow is run stage by
        stage from the kept databases.
      - hssync8's testbench time in sign-off (bench, gatesim, mutants).
-     - pending
+     - Bench 8 runs, 35.7 s on ``c62b0e3``, 38.2 s in the CI run on
+       ``b438b4b`` with an ECO running beside it; mutants pass. The flow
+       runs stage by stage (records of runs D1 to D6). Gate-level
+       simulation time pending hssync8's sign-off run.
