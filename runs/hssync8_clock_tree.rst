@@ -394,3 +394,18 @@ The whole ``make eco LEVEL=hssync8`` (final report of the routed design,
 clock ECO, extraction, ECO, report and GDS) took 106 minutes and ended
 without error and with no buffer chain over the limit. Its database holds
 the first clock ECO, so it is not the one to sign off.
+
+Fresh build of the D6 flow
+==========================
+
+A fresh clone of ``b438b4b`` with an empty build folder ran ``make grt
+LEVEL=hssync8`` beside the ECO of D6 (stage times: synthesis 2.2 min,
+floorplan 2.5 min, placement 16 min, clock tree 35.4 min, global route with
+the rebalance 34.0 min). Its ``3_place.odb`` and ``4_cts.odb`` are equal to
+D6's byte for byte, its route guides are equal, and its setup margin report
+at global route and its rebalance lines are the same, so D6's flow
+reproduces from committed files through global route. The synthesized
+netlists differ only in the source attributes, which hold the clone's path.
+The second ECO of D6, with the clock ECO of ``9ee5b21``, took out both late
+SRAM stages (bank 1 of each engine, 0.085 and 0.083 ns off after) and added
+six C2 stages, and was still running its ECO when this record was written.
