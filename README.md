@@ -75,7 +75,9 @@ timing-loop end points under the +0.25 ns setup target at global route
 by sign-off); fill, sign-off of hssync8 with its record, the release run,
 hand-off views and their check, the density run, the power sources of
 hssync8 (`signoff/hssync8.sources.toml`), and release 2.0 from one commit
-(a fresh build of it was started on `b438b4b`). hssync8's function checks
+(a fresh clone of `b438b4b` with an empty build folder has rebuilt hssync8
+through global route equal to D6: placement and clock tree databases
+byte-equal, the same route guides and setup margin). hssync8's function checks
 pass in CI: bench, coverage 99.1% of lines and 98.2% of branches, mutants
 26 of 30 and 18 of 20 in control (bars 26 and 14); the CI run of a fresh
 clone of `b438b4b` with an empty HOME printed `ci: 4 passed, 0 failed`.
