@@ -218,8 +218,8 @@ A read needs at least 2 bytes and a write at least 4. A run shorter than its
 command is discarded. Nothing is executed and no response is sent. Bytes
 beyond the command's length are ignored. A request for this node whose
 header arrives while the node still has an access in progress, from the
-cycle after the previous request's last byte to the cycle after its
-response's last byte, is discarded whole and gets no response. The master
+cycle after the previous request's last byte to its response's last byte,
+is discarded whole and gets no response. The master
 rule of section 5.4 keeps this from happening.
 
 Responses

@@ -120,7 +120,10 @@ Sample reset
    FIFO discards by moving its read pointer to the synchronized write pointer,
    and each channel drops segment lock, returns to acquisition and keeps its
    segment-start marker low. The carrier frequency integrator and the NCO
-   phase keep their values, because the carrier offset has not changed. When
+   phase keep their values, because the carrier offset has not changed.
+   Every other channel state is kept: the timing loop and interpolator taps,
+   the on-time label, the level mean, the frequency history and settle
+   count, and the pending corrections. When
    the status ends, each channel sweeps its SRAM clear, since an unknown
    number of symbols was lost and the old segment position is stale.
 
@@ -321,6 +324,9 @@ The PI filter takes its shifts from ``TIMING_GAIN`` (``P`` in bits 3:0,
    pending_c    = sat((g + increment + proportional) >> 8, 2^21 - 1)
    g            = sat(g + increment, 2^29 - 1)
 
+``sat(x, L)`` limits ``x`` to -L to L. ``tracking`` is the gear before the
+interpolant's own gear change.
+
 The proportional path works in both gears, and the integrator runs only
 while the channel's carrier loop is in tracking gear. In acquisition the
 carrier phase error is large or moving, and the in-phase Gardner product
@@ -375,7 +381,7 @@ left, off the recurrence (DR-03)::
    d       = I' - P
    m       = |d|
    index   = 1 if 4m < 2 M_int, 3 if 4m < 4 M_int, 5 if 4m < 6 M_int, else 7
-   a       = index with the sign of d
+   a       = index with the sign of d (positive for d = 0)
    s       = |4m - index M_int|                    slicer error, quarter LSB
    decided = on-time and (tracking or 4m >= outer)
    e       = Q' (a + 4)    on-time, tracking         14 bits
@@ -407,8 +413,11 @@ acquisition and every on-time symbol in tracking.
 Each channel keeps two seed bits. ``carrier_seeded`` is set when the carrier
 seed is applied and selects the outer-level stage. ``timing_seeded`` is set
 when the timing seed is applied and enables the gear change. Both are
-cleared by a sample reset and in every on-time interpolant in which the
-channel is in acquisition without segment lock. In tracking they hold. The
+cleared by a sample reset and by every interpolant, on-time or mid-symbol,
+that passes C4 while the channel is in acquisition without segment lock. A
+gear drop or a loss of segment lock decided by an on-time interpolant thus
+clears them before the channel's next on-time interpolant. In tracking they
+hold. The
 half-turn seed of the polarity check sets neither::
 
    outer   = 4m >= (ACQ_TAU x M_int) >> 6
@@ -461,9 +470,10 @@ channel keeps its thresholds in the units of ``s``::
    large = (UNLOCK[7:0] x M_int) >> 6
 
 The gear change also needs a settled frequency estimate. The history takes
-``f >> 12`` every 64 on-time interpolants and keeps a running sum,
-``sum = sum + new - oldest``. With each push the settle count is updated,
-with the sum before the push::
+``f >> 12`` at every 64th on-time interpolant counted from the core reset
+and keeps a running sum, ``sum = sum + new - oldest``. A sample reset does
+not restart the count. With each push the settle count is updated, with the
+sum before the push::
 
    settle = min(settle + 1, 7)   if |new - (sum >> 3)| < 2048
             0                    otherwise
@@ -704,17 +714,20 @@ channel's carrier loop is in acquisition.
 
 Two seeds follow each declaration of segment lock, each at most once:
 
-* The carrier seed comes from the first segment after lock. It is the angle
+* The carrier seed comes from the first segment after lock, the segment
+  whose peak symbol follows the declaring symbol (with the peak at position
+  0, the next segment). It is the angle
   of CI + jCQ at the peak symbol in 2^-16 turn, from an 8-iteration
   vectoring CORDIC with a residual error under 0.5 degree, and is added to
   bits 23:8 of the NCO phase. Since the derotator multiplies by
   exp(-j phase), this removes the measured residual rotation. The
   single-segment angle has about 8 degrees rms of data noise. The seed is 0
-  unless ``|CI|`` exceeds ``|CQ|``. At the sync peak ``CI`` is about 20 level
+  unless ``|CI|`` exceeds ``|CQ|``. A seed of 0 still counts as applied and
+  sets ``carrier_seeded``. At the sync peak ``CI`` is about 20 level
   units and ``CQ`` small, while at a neighbour of the peak ``CQ`` is large
   (the vestigial quadrature part of the sync) and ``CI`` is the data symbol
-  less 5. The rule thus gives no seed from a lock one symbol beside the peak,
-  where the angle would lie 80 to 125 degrees off, and none from a zero
+  less 5. The rule thus gives a seed of 0 from a lock one symbol beside the
+  peak, where the angle would lie 80 to 125 degrees off, and from a zero
   input, where the CORDIC would return about 100 degrees.
 * The timing seed comes from the early and late mid-symbol magnitudes
   ``E`` and ``Lt`` beside the peak symbol, each summed over the first
@@ -750,8 +763,8 @@ timing seed is kept only as the designed start for it.
 
 A decision-directed detector alone has stable points at 0 and 180 degrees.
 The pilot weight makes the point at 180 degrees unstable, and a polarity
-check guards against a lock there. The check starts in the segment after the timing
-seed's delivering interpolant, whether or not the seed was given, and runs
+check guards against a lock there. The check starts with the first peak
+symbol after the timing seed's delivering interpolant, whether or not the seed was given, and runs
 while segment lock holds, in either gear. A CI at the peak symbol that is
 negative and larger than ``|CQ|``, in three consecutive segments, gives a
 polarity flip, a half-turn carrier seed (0x8000) delivered like a seed but

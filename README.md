@@ -109,7 +109,7 @@ Release run (`make release`), last line as printed:
 | Setup at slow (1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty), both modes; at least +0.25 ns in func | +0.426 ns in func (`u_carrier.derotated_channel[1]` to `u_correlator.p1_sum_b_i[10]`), 0 end points below +0.25 ns; shift +2.567 ns | +0.045 ns, 91 end points below +0.25 ns (8.78 ns in all) |
 | Hold at slow and fast, both modes | +0.020 ns at fast (`u_farrow.interp_i[7]` to `u_carrier.c1_i[7]`), +0.094 ns at slow | +0.034 ns |
 | Setup and hold with the fill as grounded metal, not negative | +0.267 ns / +0.024 ns | +0.015 ns setup |
-| clk_core insertion delay at most 2.7 ns | 2.272 ns latest at slow after the clock ECO, ECO extraction (D6); 2.540 ns at global route | 2.102 ns |
+| clk_core insertion delay at most 2.7 ns | 2.102 ns at slow, 0.882 ns at fast | 2.068 ns at slow |
 | Skew at most 0.6 ns beyond the scheduled offsets | 0.562 ns clk_core, 0.194 ns clk_sample, 0.073 ns clk_ring (slow) | 0.336, 0.139, 0.029 ns |
 | Scheduled offsets met within 150 ps | worst sink 0.102 ns off (SRAM clock, slow), C2 0.082 ns; means SRAM -1.083 / -0.458 ns (targets -1.00 / -0.52), C2 +0.256 / +0.101 ns (+0.25 / +0.13) | worst sink 0.098 ns |
 | Clock-pin slew at typical at most 150 ps | 104.6 ps, 0 of 5,781 pins over | |
