@@ -89,11 +89,11 @@ reason = "engine 1 inputs, not read with ENGINES = 1"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_engine0.g_fifo[*].u_fifo.write_gray", "u_engine0.g_fifo[*].u_fifo.write_binary",
-          "u_engine0.g_fifo[*].u_fifo.read_gray", "u_engine0.g_fifo[*].u_fifo.read_binary",
+from   = ["u_engine0.g_fifo[*].u_fifo.write_gray", "u_engine0.g_fifo[*].u_fifo.write_binary[3]",
+          "u_engine0.g_fifo[*].u_fifo.read_gray", "u_engine0.g_fifo[*].u_fifo.read_binary[3]",
           "u_engine0.g_fifo[*].u_fifo.overflow",
           "u_ring_node.request_toggle", "u_config_regs.acknowledge", "write_hold"]
-reason = "Gray FIFO pointers (synthesis merges the top bits of the binary and Gray counts, whose values are equal, on the write side and in some FIFOs on the read side), the sticky overflow flag and the sample-reset level, each through a two-stage sync_bit; request and acknowledge toggles of the register handshake"
+reason = "Gray FIFO pointers, and bit 3 of the binary pointers, which equals Gray bit 3 and which synthesis may keep in place of it (on the write side and in some FIFOs on the read side); the sticky overflow flag and the sample-reset level, each through a two-stage sync_bit; request and acknowledge toggles of the register handshake"
 
 [[crossing]]
 scheme = "qualified"
