@@ -121,8 +121,16 @@ signoff-scripts: check-floorplan four-state fill-timing setup-margin
 POWER_PITCH     ?= 200
 POWER_FIRST_VDD ?= 6.12
 
-power-sources:
-	$(PYTHON) scripts/power_sources.py $(FLOW_BUILD)/results/ihp-sg13g2/$(LEVEL)/eco/6_final.def \
+# The straps are laid at the floorplan and never change later, so the feed
+# points are taken from the floorplan's DEF.
+POWER_DEF := build/power/$(LEVEL)_floorplan.def
+
+power-sources: floorplan
+	mkdir -p build/power
+	echo "read_db $(flow_results)/2_floorplan.odb; write_def $(POWER_DEF)" > build/power/$(LEVEL)_def.tcl
+	openroad -no_init -no_splash -exit build/power/$(LEVEL)_def.tcl > build/power/$(LEVEL)_def.log 2>&1 \
+	    || { tail -20 build/power/$(LEVEL)_def.log; exit 1; }
+	$(PYTHON) scripts/power_sources.py $(POWER_DEF) \
 	    --pitch $(POWER_PITCH) --first-vdd $(POWER_FIRST_VDD) -o signoff/$(LEVEL).sources.toml
 
 # Setup and hold with the fill as grounded metal, every mode and corner, since

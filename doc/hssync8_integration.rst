@@ -69,8 +69,9 @@ the nets, with Metal5 straps below them and Metal1 rails on every row.
 The chip's TopMetal2 straps must run east-west over the block and land on
 the TopMetal1 straps with TopVia2 at every crossing, each net's straps no
 more than 200 um apart. Sign-off feeds each rail at those crossings, every
-200 um (``make power-sources LEVEL=hssync8`` writes them from the final
-DEF into ``signoff/hssync8.sources.toml``). The static IR drop of the block
+200 um (``make power-sources LEVEL=hssync8`` writes them from the
+floorplan's DEF, whose straps are those of the final layout, into
+``signoff/hssync8.sources.toml``). The static IR drop of the block
 at the workload's activity, against its 3% limit per rail, and the chip's
 share of it are given by sign-off; they have not been run for hssync8.
 

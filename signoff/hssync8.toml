@@ -2,7 +2,9 @@
 # hssync8.toml                   Eight-channel derivative sign-off configuration
 # ============================================================================
 
-include  = ["signoff/hssync8.limits.toml"]
+# The sources file holds the feed points of the chip's TopMetal2 straps,
+# made by scripts/power_sources.py.
+include  = ["signoff/hssync8.limits.toml", "signoff/hssync8.sources.toml"]
 design   = "designs/hssync8.json"
 patience = 8
 

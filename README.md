@@ -269,7 +269,7 @@ off.
 | `make check-pins PINS_REF=DB` | the hand-off LEF's outline and pins against a placed database, line by line (`scripts/lef_pins.py`, `scripts/odb_pins.tcl`) |
 | `make fill-timing` | setup and hold of every mode and corner with the fill extracted as grounded metal |
 | `make release` | `signoff run --release` on the built design, into `build/signoff/release` |
-| `make power-sources` | sign-off's feed points, the crossings of the chip's TopMetal2 straps with the block's TopMetal1 straps (`signoff/hssync.sources.toml`) |
+| `make power-sources` | sign-off's feed points, the crossings of the chip's TopMetal2 straps with the block's TopMetal1 straps (`signoff/hssync.sources.toml`, `signoff/hssync8.sources.toml` with `LEVEL=hssync8`), taken from the floorplan |
 | `make picture` | the layout picture and its legend, every cell coloured by its unit |
 | `make setup-margin` | end points of func at slow below the setup target (+0.25 ns) on sign-off's parasitics, with the clock paths of the worst ten; fails below the target (`make signoff` runs it; the flow runs the same count after placement and global route) |
 
