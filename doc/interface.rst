@@ -164,7 +164,7 @@ takes the pending sum of a channel, adds it shifted left by 10 bits to the
 channel passes carrier stage C4, six cycles after the channel's FIFO read
 cycle. Counted in ``clk_core`` cycles after ``core_rst_n`` rises, the take
 of slot ``s`` falls in the cycles ``n`` with ``n mod 4 = (s + 1) mod 4``
-from cycle 9 on, while cycles 3 to 8 take slot 0. A take in cycle ``k + 1``
+from cycle 3 on, so cycle 3 takes slot 2. A take in cycle ``k + 1``
 returns the sum without the correction of edge ``k`` and leaves that
 correction alone in the pending sum. A take in cycle ``k + 2`` or later
 includes it. At most four corrections can arrive for one channel between
@@ -253,9 +253,10 @@ byte on ``ring_in``, is listed below for a free output.
    Case                                                Response byte 0 on ring_out
    ==================================================  ===============================
    OK, read or write                                   cycle L + 7
-   NOT_READY, core reset seen at the end of the run    cycle L + 4
-   NOT_READY, core reset while the access is in the    cycle X + 2, X = first clk_ring
-   core                                                edge after core_rst_n falls
+   NOT_READY, ``core_rst_n`` low at edge L             cycle L + 4
+   NOT_READY, ``core_rst_n`` falls after edge L and    cycle min(X + 4, L + 7), X being
+   by edge L + 4                                       the first clk_ring edge after
+                                                       the fall
    ==================================================  ===============================
 
 The OK latency is constant, because the core completes the access within one
@@ -287,7 +288,10 @@ from its own copy, the third or fourth ``clk_core`` edge after edge
 ``L + 2``. At that edge a write loads its register, every access loads the
 held read data, and the copy, which is also the acknowledge, follows the
 toggle. The ring side synchronizes the acknowledge at edges ``L + 3`` and
-``L + 4`` and captures the read data at edge ``L + 5``.
+``L + 4``, captures the read data at edge ``L + 5`` and loads response byte 0
+with its status at edge ``L + 6``. Neither side clears a handshake register
+asynchronously, and the held read data has no reset, so a core reset changes
+none of them between clock edges (section 7.1).
 
 Registers
 =========
@@ -400,10 +404,15 @@ Resets at the ports
 ===================
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. ``core_rst_n`` clears every register it
-resets at once. ``sample_rst_n`` and ``ring_rst_n`` also clear the FIFO
-write enables and the packet parser synchronously, and each must be held low
-for at least three rising edges of its own clock, with the clock running.
+synchronizer in its own domain. ``core_rst_n`` clears the core registers at
+once. ``sample_rst_n`` and ``ring_rst_n`` also clear the FIFO write enables
+and the packet parser synchronously, and the register handshake sees
+``core_rst_n`` only through two retiming flip-flops in ``clk_ring`` and in
+``clk_core``. ``sample_rst_n`` and ``ring_rst_n`` must each be held low for
+at least three rising edges of their own clock, with the clock running.
+``core_rst_n`` must be held low for at least four rising edges of
+``clk_ring``, with ``clk_ring`` running, so that the ring node clears its side
+of the handshake before the core leaves reset.
 No port accepts a transfer while the logic behind it is in reset. The behaviour of each port group during a reset of
 one domain alone is given below.
 
@@ -437,18 +446,30 @@ word ``k`` is written at edge ``3 + k`` (``k`` = 0 to 415) and the sweep bit
 falls after edge 418. FIFO writes resume at ``clk_sample`` edge 3 after the
 release, unless the sample reset is active.
 
-The ring side sees the core reset from the moment ``core_rst_n`` falls until
-``clk_ring`` edge 2 after it rises. A ring access whose last byte is at
-``clk_ring`` edge ``L`` is executed and answered OK if ``core_rst_n`` is high
-from before edge ``L`` through edge ``L + 5``. It is answered NOT_READY, and
-never executed later, if ``core_rst_n`` is low at any time in that window
-(one edge of uncertainty when ``core_rst_n`` rises close to edge ``L``). An
-access cut by a core reset after it was passed to the core may have executed
-and then been reset, and is also answered NOT_READY, with the write data
-echoed. An access whose header is at the first ``clk_ring`` edge after
-``core_rst_n`` rises is executed. During the core reset and for two core
-cycles after it, an access completed before the reset is not executed
-again.
+The ring node takes ``core_rst_n`` through two ``clk_ring`` flip-flops, so
+a decision at ``clk_ring`` edge ``n`` sees ``core_rst_n`` as it was at edge
+``n - 2``. The node sees the core reset from edge ``X + 2``, ``X`` being the
+first ``clk_ring`` edge after ``core_rst_n`` falls, until edge 2 after it
+rises, and it clears its side of the register handshake at edge ``X + 2``.
+The status of a response is decided when byte 0 is loaded, one cycle before
+byte 0 leaves.
+
+A ring access whose last byte is at ``clk_ring`` edge ``L``, and whose
+response byte 0 leaves in cycle ``c``, is executed and answered OK if
+``core_rst_n`` is high from before edge ``L`` through edge ``c - 3``. It is
+answered NOT_READY, and never executed later, if ``core_rst_n`` is low at any
+time in that window. An OK response on a free output leaves in cycle
+``L + 7``, so there the window ends at edge ``L + 4``. A fall close to the
+last edge of the window, or a rise close to edge ``L``, can move the outcome.
+An access cut by a core reset after it was passed to the core may have
+executed and then been reset, and is also answered NOT_READY, with the write
+data echoed (0x0000 for a read). A core reset that falls after the window
+leaves the response OK, with the read data of the core edge where the access
+executed, and undoes a write so answered. An access whose header is at the
+first ``clk_ring`` edge after ``core_rst_n`` rises is executed. From
+``clk_core`` edge 3 after ``core_rst_n`` falls until edge 6 after it rises,
+the core side follows the request without executing it, so an access
+completed before the reset is not executed again.
 
 Sample reset
 ------------

@@ -220,7 +220,9 @@ recurrence.
 
 Every channel passes C4 once every four cycles, with or without a sample,
 six cycles after its FIFO read slot. In that cycle the channel's pending
-equalizer correction is taken.
+equalizer correction is taken. The channel fields of the pipeline reset to
+the values of the running rotation, so this also holds in the first cycles
+after a core reset, where C3 reads the context one cycle ahead of C4.
 
 A channel's output symbols depend only on its own input sample sequence and
 on the configuration, never on which slots happen to carry samples. Every

@@ -253,7 +253,7 @@ module carrier_loop (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       derotated_valid   <= 1'b0;
-      derotated_channel <= 2'd0;
+      derotated_channel <= 2'd3;
       derotated_ontime  <= 1'b0;
       derotated_i       <= 10'd0;
       derotated_q       <= 10'd0;
@@ -384,11 +384,13 @@ module carrier_loop (
   reg               c3_seed_timing;
 
   // Reset values equal the context reset values, because C4 writes these
-  // back into channel 0 in the first cycles after reset.
+  // back into channel 2 in the first cycle after reset. The channel fields
+  // reset in rotation order (see farrow_interp), so C4 then takes channels
+  // 2, 3, 0, 1 and the read ahead never misses a write-back.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c3_valid          <= 1'b0;
-      c3_channel        <= 2'd0;
+      c3_channel        <= 2'd2;
       c3_ontime         <= 1'b0;
       c3_decided        <= 1'b0;
       c3_error          <= 14'sd0;

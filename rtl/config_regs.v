@@ -50,13 +50,24 @@ module config_regs (
   // Request detection
   // --------------------------------------------------------------------------
 
+  // Plain flops: the handshake sees the core reset only at a clock edge, so
+  // that an execute, the acknowledge and the held read data never change as
+  // the reset is asserted.
+  reg handshake_stage;
+  reg handshake_enable;
+
+  always @(posedge clk) begin
+    handshake_stage  <= rst_n;
+    handshake_enable <= handshake_stage;
+  end
+
   wire       request_sync;
   reg        request_seen;
   reg  [1:0] follow_count;
 
   sync_bit u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request_toggle),
     .q     (request_sync)
   );
@@ -64,15 +75,12 @@ module config_regs (
   // The copy follows the synchronized request during reset and for two
   // cycles after it, so a request left over from before the reset is not
   // executed again.
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_seen <= 1'b0;
+  always @(posedge clk) begin
+    request_seen <= request_sync;
+    if (!handshake_enable)
       follow_count <= 2'd2;
-    end else begin
-      request_seen <= request_sync;
-      if (follow_count != 2'd0)
-        follow_count <= follow_count - 2'd1;
-    end
+    else if (follow_count != 2'd0)
+      follow_count <= follow_count - 2'd1;
   end
 
   wire execute = (request_sync != request_seen) & (follow_count == 2'd0);
@@ -203,12 +211,12 @@ module config_regs (
     endcase
   end
 
+  // No reset: the ring node may be taking the held value as the core reset
+  // is asserted.
   reg [15:0] read_hold;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      read_hold <= 16'd0;
-    else if (execute)
+  always @(posedge clk) begin
+    if (execute)
       read_hold <= read_value;
   end
 

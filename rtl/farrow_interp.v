@@ -83,10 +83,14 @@ module farrow_interp (
   reg signed [9:0]  f2_base_i;
   reg signed [9:0]  f2_base_q;
 
+  // The channel fields of F2, F3 and the carrier stages reset one slot apart,
+  // behind the slot counter's 0, so that no channel passes carrier stage C4
+  // twice within four cycles after a reset. C3 reads the carrier context one
+  // cycle ahead and relies on that.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f2_valid   <= 1'b0;
-      f2_channel <= 2'd0;
+      f2_channel <= 2'd3;
       f2_ontime  <= 1'b0;
       f2_mu      <= 8'd0;
       f2_curve_i <= 12'sd0;
@@ -129,7 +133,7 @@ module farrow_interp (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f3_valid   <= 1'b0;
-      f3_channel <= 2'd0;
+      f3_channel <= 2'd2;
       f3_ontime  <= 1'b0;
       f3_mu      <= 8'd0;
       f3_inner_i <= 16'sd0;
@@ -176,7 +180,7 @@ module farrow_interp (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       interp_valid   <= 1'b0;
-      interp_channel <= 2'd0;
+      interp_channel <= 2'd1;
       interp_ontime  <= 1'b0;
       interp_i       <= 10'd0;
       interp_q       <= 10'd0;

@@ -43,7 +43,6 @@ module hssync #(
   wire sample_reset_n;
   wire ring_reset_n;
   wire core_reset_sample_n;
-  wire core_reset_ring_n;
 
   reset_sync u_core_reset (
     .clk         (clk_core),
@@ -71,13 +70,6 @@ module hssync #(
     .rst_n_async (core_rst_n),
     .test_mode   (test_mode),
     .rst_n_sync  (core_reset_sample_n)
-  );
-
-  reset_sync u_core_reset_ring (
-    .clk         (clk_ring),
-    .rst_n_async (core_rst_n),
-    .test_mode   (test_mode),
-    .rst_n_sync  (core_reset_ring_n)
   );
 
   // --------------------------------------------------------------------------
@@ -114,10 +106,12 @@ module hssync #(
   wire        acknowledge;
   wire [15:0] read_data;
 
+  // The port goes in as it is. The node retimes it in two plain flops, whose
+  // release latency is that of a reset synchronizer.
   ring_node u_ring_node (
     .clk             (clk_ring),
     .rst_n           (ring_reset_n),
-    .core_rst_n      (core_reset_ring_n),
+    .core_rst_n      (core_rst_n),
     .ring_in_data    (ring_in_data),
     .ring_in_valid   (ring_in_valid),
     .ring_out_data   (ring_out_data),

@@ -50,14 +50,24 @@ module ring_node (
   // Core state seen from the ring
   // --------------------------------------------------------------------------
 
-  // The core reset clears the acknowledge synchronizer at the same instant as
-  // the request toggle, and the ring reset clears neither, so the parser sees
-  // a ring reset only through its synchronous clear.
+  // Plain flops: core_rst_n is the port itself. Every decision of the access
+  // sequence and the clear of the handshake use core_ready alone, so that a
+  // core reset near an edge cannot split one decision between flops.
+  reg core_stage;
+  reg core_ready;
+
+  always @(posedge clk) begin
+    core_stage <= core_rst_n;
+    core_ready <= core_stage;
+  end
+
+  // No reset: the acknowledge is held by the core through its reset, and a
+  // clear here would make handshake_free rise between clock edges.
   wire acknowledge_sync;
 
   sync_bit u_acknowledge_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
@@ -85,6 +95,7 @@ module ring_node (
 
   reg        out_valid;
   reg [7:0]  out_data;
+  reg        out_busy;
 
   wire        header         = armed & ring_in_valid & (run_mode == RUN_NONE);
   wire        hop_zero       = (ring_in_data[6:0] == 7'd0);
@@ -92,8 +103,10 @@ module ring_node (
   wire        long_enough    = (byte_count >= 3'd2) & (~command_write | (byte_count == 3'd4));
   wire        run_end        = ~ring_in_valid & (run_mode == RUN_TAKE);
   wire        handshake_free = (acknowledge_sync == toggle_reg);
-  wire        issue          = run_enable & (access_state == ACCESS_ISSUE) & core_rst_n & handshake_free;
-  wire        start_response = (access_state == ACCESS_RESPOND) & ~out_valid & ~ring_in_valid;
+  wire        issue          = run_enable & (access_state == ACCESS_ISSUE) & core_ready & handshake_free;
+  wire        start_response = (access_state == ACCESS_RESPOND) & ~out_busy & ~ring_in_valid;
+  wire        forward_header = header & ~sending & (ring_in_data[7] | ~hop_zero);
+  wire        forward_byte   = ring_in_valid & (run_mode == RUN_FORWARD);
   wire [7:0]  header_out     = ring_in_data[7] ? ring_in_data : ring_in_data - 8'd1;
   wire [15:0] refused_data   = command_write ? command_data : 16'd0;
 
@@ -154,7 +167,7 @@ module ring_node (
             access_state <= ACCESS_ISSUE;
         end
         ACCESS_ISSUE: begin
-          if (!core_rst_n) begin
+          if (!core_ready) begin
             response_status <= 1'b1;
             response_data   <= refused_data;
             access_state    <= ACCESS_RESPOND;
@@ -163,7 +176,7 @@ module ring_node (
           end
         end
         ACCESS_WAIT: begin
-          if (!core_rst_n) begin
+          if (!core_ready) begin
             response_status <= 1'b1;
             response_data   <= refused_data;
             access_state    <= ACCESS_RESPOND;
@@ -173,7 +186,12 @@ module ring_node (
             access_state    <= ACCESS_RESPOND;
           end
         end
+        // A core reset seen before byte 0 is loaded still refuses the access
         ACCESS_RESPOND: begin
+          if (!core_ready) begin
+            response_status <= 1'b1;
+            response_data   <= refused_data;
+          end
           if (start_response) begin
             send_count   <= 2'd1;
             access_state <= ACCESS_SEND;
@@ -195,8 +213,8 @@ module ring_node (
   // Handshake, cleared by the core reset only
   // --------------------------------------------------------------------------
 
-  always @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always @(posedge clk) begin
+    if (!core_ready) begin
       toggle_reg   <= 1'b0;
       held_write   <= 1'b0;
       held_address <= 7'd0;
@@ -237,20 +255,29 @@ module ring_node (
       out_data  <= 8'd0;
     end else if (start_response) begin
       out_valid <= 1'b1;
-      out_data  <= {7'b1000000, response_status};
+      out_data  <= {7'b1000000, response_status | ~core_ready};
     end else if (access_state == ACCESS_SEND) begin
       out_valid <= 1'b1;
       out_data  <= response_byte;
-    end else if (header && !sending && (ring_in_data[7] || !hop_zero)) begin
+    end else if (forward_header) begin
       out_valid <= 1'b1;
       out_data  <= header_out;
-    end else if (ring_in_valid && run_mode == RUN_FORWARD) begin
+    end else if (forward_byte) begin
       out_valid <= 1'b1;
       out_data  <= ring_in_data;
     end else begin
       out_valid <= 1'b0;
       out_data  <= 8'd0;
     end
+  end
+
+  // Copy of out_valid for the access sequence. It has no asynchronous clear,
+  // so that a ring reset reaches start_response only at a clock edge.
+  always @(posedge clk) begin
+    if (!run_enable)
+      out_busy <= 1'b0;
+    else
+      out_busy <= start_response | (access_state == ACCESS_SEND) | forward_header | forward_byte;
   end
 
   assign ring_out_valid = out_valid;

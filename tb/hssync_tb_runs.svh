@@ -1401,6 +1401,21 @@
     add_phase(3, 8'h43);
     @(negedge clk_core);
     correction_idle();
+
+    // Slot 0 of each engine at edges 4 and 6
+    correction(0, 8'h54);
+    correction(4, 8'h54);
+    add_phase(0, 8'h54);
+    add_phase(4, 8'h54);
+    @(negedge clk_core);
+    correction_idle();
+    @(negedge clk_core);
+    correction(0, 8'h65);
+    correction(4, 8'h65);
+    add_phase(0, 8'h65);
+    add_phase(4, 8'h65);
+    @(negedge clk_core);
+    correction_idle();
     core_cycles(700);
     check_phases("corrections during and just after the core reset");
   endtask
