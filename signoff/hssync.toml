@@ -44,6 +44,15 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL declares the scan ports only"
 
 # ----------------------------------------------------------------------------
+# Extra bench, coverage and mutants only
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "interface_edges_tb"
+files    = ["tb/interface_edges_tb.sv"]
+plusargs = ["+test=core_reset_window", "+test=take_schedule"]
+
+# ----------------------------------------------------------------------------
 # Engine 1 ports with one engine
 # ----------------------------------------------------------------------------
 

@@ -39,6 +39,15 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL declares the scan ports only"
 
 # ----------------------------------------------------------------------------
+# Extra bench, coverage and mutants only
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "hssync8_interface_edges_tb"
+files    = ["tb/hssync8/interface_edges_tb.sv"]
+plusargs = ["+test=core_reset_window", "+test=take_schedule"]
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
