@@ -32,6 +32,7 @@ model:
 	$(PYTHON) model/check_segment_lock.py
 	$(PYTHON) model/check_segment_lock.py --starts 96 --silent-ms 0.7
 	cd model && $(PYTHON) check_recovery.py
+	$(PYTHON) model/check_acquisition.py --trials 256 --jobs 6
 
 # ----------------------------------------------------------------------------
 # Function

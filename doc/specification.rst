@@ -518,7 +518,12 @@ soon after a gear change came from a loaded frequency 1 to 2 kHz off.
 
 Loss of lock trips when more than two fifths of the decisions have a large
 slicer error. Random decisions, as after a phase jump, give about one half,
-and the tracking gear's own rate is 0.12 to 0.17 on average. With the
+and the tracking gear's own rate is 0.12 to 0.17 on average. On an A/53
+channel (section 3.12) it is 0.20 on average over the 1,024 symbols after
+the first gear change and 0.31 at the 90th percentile, because the rate
+depends mainly on the timing error. Open loop at 25 dB SNR, strobes 0.06
+symbol from the symbol centres give a rate of 0.38 and strobes 0.1 symbol
+off give 0.51, no better than random decisions. With the
 defaults the loss limit is 384, about 770 symbols of random decisions.
 After a 120 degree phase step in tracking, in eight model starts (step at
 3.5 ms, carrier offsets of 4 to 15 kHz), the channels left tracking 40 to
@@ -809,23 +814,41 @@ symbol-clock offset, a level of 0.8 to 1.2 of nominal and any carrier and
 timing phase at 25 dB SNR. A start acquires when both seeds have been applied
 by its first gear change, the gear change comes within 3.5 ms of the first
 sample, its pilot stays within 25 degrees over the next 1,024 symbols and
-the channel does not return to acquisition in them. The lock detector check
-runs 100 random starts per offset and sign (section 8), and every start
-acquired, as listed below.
+the channel does not return to acquisition in them. The acquisition check
+(section 8) runs 256 cold starts per offset and sign on an A/53 channel,
+whose band edges are rolled off over 0.62 MHz each, with the symbol clock,
+level, carrier phase and timing phase drawn at random within the limit. The
+design does not meet the limit on this channel. 13 of the 1,024 starts did
+not acquire, as listed below.
 
-.. table:: Table 9. Carrier acquisition in the model
+.. table:: Table 9. Carrier acquisition in the model, A/53 channel
 
    ========================================  =======  =======  =======  =======
    Carrier offset                            +20 kHz  -20 kHz  +30 kHz  -30 kHz
    ========================================  =======  =======  =======  =======
-   Starts acquired within 3.5 ms             100/100  100/100  100/100  100/100
-   Starts with both seeds applied            100/100  100/100  100/100  100/100
-   Median first gear change (us)             2,586    2,591    2,581    2,580
-   Latest first gear change (us)             2,947    2,999    3,124    3,035
-   Worst pilot after the gear change (deg)   7.5      7.9      7.4      12.8
+   Starts acquired within 3.5 ms             254/256  253/256  254/256  250/256
+   Starts with both seeds applied            256/256  255/256  256/256  255/256
+   Median first gear change (us)             2,603    2,622    2,613    2,620
+   Latest first gear change (us)             3,308    3,357    3,500    3,473
+   Worst pilot after the gear change (deg)   9.9      10.7     14.5     11.5
    ========================================  =======  =======  =======  =======
 
-The pilot stage alone reaches the frequency. Two other forms of the
+Eleven of the misses left tracking 529 to 1,014 symbols after the first gear
+change, with the pilot within 12 degrees. In nine of them the strobes lay
+0.085 to 0.14 symbol from the symbol centres on average over those symbols,
+and in two the frequency loaded at the gear change lay 1.4 and 1.5 kHz off.
+Two starts made no gear change in 3.7 ms. In one the strobes lay 0.14 symbol
+off in acquisition, and in the other (-30 kHz, -19.4 ppm, level 0.85) the
+pilot stage ran away to +50 to +80 kHz and never settled. The cause is the
+timing loop. On the A/53 spectrum the in-phase Gardner detector has half
+the slope it has with the 1.24 MHz upper edge of the bench stimulus, with
+the same self-noise, so the static timing error of the proportional path in
+acquisition grows to 0.040 symbol at 20 ppm and the strobes wander by up to
+0.12 symbol in tracking. No register setting of the present loop meets the
+limit. On the bench stimulus, with the timing phase within 0.1 symbol of the
+first strobe, every one of 400 starts at +/-20 and +/-30 kHz acquired.
+
+Except in the one start above, the pilot stage alone reaches the frequency. Two other forms of the
 outer-level stage were tried in the model and missed starts within
 +/-20 kHz. With the outer-level term and the pilot weight in the phase
 error from a cold start, 95 of 100 starts at -30 kHz acquired. With
@@ -1181,7 +1204,7 @@ The runs are listed below, and together they must finish within 40 seconds.
                  20 degrees at the end
    ============  ===============================================================================
 
-Four model checks stand beside the bench. ``model/check_lock_detector.py``
+Five model checks stand beside the bench. ``model/check_lock_detector.py``
 gives the median time to reach N against phase error for the phase-error
 detector and for the in-phase slicer-error detector, with the outer-level
 S-curve. It also runs closed-loop trials of the engine model, 100 random
@@ -1215,6 +1238,11 @@ on the zero input.
 65,520 over every 16-bit state and magnitude, and compares the time for
 noise to saturate with and without the leak. It fails with
 ``--magnitude-limit 4096`` or ``--leak-shift 5``.
+``model/check_acquisition.py`` applies the acquisition rule of section 3.12
+to 256 cold starts per offset and sign at +/-20 and +/-30 kHz on an A/53
+channel, with the timing phase drawn over the whole symbol. It fails on the
+present design (13 of 1,024 starts, Table 9), and it fails on every start
+with a loss count of 0 (``tests/cases/acquisition_no_loss_count.sh``).
 
 The flow checks the placed design against the floorplan and scan targets
 with ``scripts/check_floorplan.tcl`` (utilization, aspect ratio, macro rows,

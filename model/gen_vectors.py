@@ -128,6 +128,11 @@ SEGMENT = vsb_source.SEGMENT
 # Symbol index of an event that never came
 NONE = 0xFFFFF
 
+# Register values of the locked sets. The sets write every register, so they
+# keep these values when the reset values move on.
+BENCH_REGISTERS = dict(carrier_acq=0x00C7, carrier_trk=0x0035, timing_gain=0x0042, lock_detect=0x1020,
+                       acq_tau=0x0080, unlock=0x8020, segment=0x4308)
+
 # Registers written before a set starts, in bench order
 CONFIG_FIELDS = (
     (0x01, "carrier_acq"),
@@ -146,7 +151,7 @@ CONFIG_FIELDS = (
 
 def run_engine(job):
     name, engine_index, samples, channels, config = job
-    engine = sync_model.Engine(sync_model.Config(**config))
+    engine = sync_model.Engine(sync_model.Config(**dict(BENCH_REGISTERS, **config)))
 
     # Every set starts at the release of a sample reset, which leaves each
     # channel clearing for its first segment.
@@ -228,7 +233,7 @@ def write_set(directory, name, results, samples, config):
     path = os.path.join(directory, name)
     os.makedirs(path, exist_ok=True)
 
-    settings = sync_model.Config(**config)
+    settings = sync_model.Config(**dict(BENCH_REGISTERS, **config))
     with open(os.path.join(path, "config.hex"), "w") as handle:
         handle.write(HEADER)
         for address, field in CONFIG_FIELDS:

@@ -98,7 +98,7 @@ def run_engine(job):
     """One engine's four channels, each played in pieces between the
     configuration changes, as the bench pauses the samples for them."""
     name, engine_index, samples, channels, config, changes = job
-    settings = sync_model.Config(**config)
+    settings = sync_model.Config(**dict(gen_vectors.BENCH_REGISTERS, **config))
     start = dict(vars(settings))
     engine = sync_model.Engine(settings)
     engine.sample_reset()
@@ -227,7 +227,7 @@ def write_set(directory, name, definition, results):
     path = os.path.join(directory, name)
     os.makedirs(path, exist_ok=True)
     samples = int(round(definition["ms"] * 1e-3 * SAMPLE_RATE))
-    settings = sync_model.Config(**definition.get("config", {}))
+    settings = sync_model.Config(**dict(gen_vectors.BENCH_REGISTERS, **definition.get("config", {})))
 
     with open(os.path.join(path, "config.hex"), "w") as handle:
         handle.write(HEADER)

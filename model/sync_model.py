@@ -39,6 +39,9 @@ SETTLE_MAXIMUM    = 7
 STEP_PUSHES       = 2
 SEED_CARRIER      = 1
 SEED_TIMING       = 2
+# Study fields above the register's bits 7:0, which the RTL does not hold
+INTEGRATE_BOTH    = 12              # TIMING_GAIN bit: integrator in both gears
+SEED_STEP_OFF     = 13              # TIMING_GAIN bit: timing seed without its step
 
 
 def saturate(value, limit):
@@ -177,7 +180,13 @@ class Channel:
         self.last_ontime = i
         proportional_shift = self.config.timing_gain & 15
         integral_shift = (self.config.timing_gain >> 4) & 15
-        increment = (error >> integral_shift) if tracking else 0
+
+        # A tracking shift of 0 keeps the acquisition shift in both gears.
+        tracking_shift = (self.config.timing_gain >> 8) & 15
+        if tracking and tracking_shift:
+            proportional_shift = tracking_shift
+        integrating = tracking or (self.config.timing_gain >> INTEGRATE_BOTH) & 1
+        increment = (error >> integral_shift) if integrating else 0
         proportional = (error << 12) >> proportional_shift
         control = saturate((self.timing_integrator + increment + proportional) >> 8, CONTROL_LIMIT)
         self.timing_integrator = saturate(self.timing_integrator + increment, INTEGRATOR_LIMIT)
@@ -313,6 +322,12 @@ class Engine:
             seed['seed_kind'] = 0
             if seed['seed_apply'] and not seed['seed_flip']:
                 seed['seed_kind'] = SEED_CARRIER if context.timing_due else SEED_TIMING
+
+            # A timing seed without its step still restarts the lock count and
+            # enables the gear change. Its carrier part goes with the step.
+            if seed['seed_kind'] == SEED_TIMING and (self.config.timing_gain >> SEED_STEP_OFF) & 1:
+                seed['seed_timing'] = 0
+                seed['seed_phase'] = 0
 
             decided, phase_error, slicer_error = state.carrier_update(ontime, i, q, seed)
             timing_seed = seed['seed_timing'] if seed['seed_apply'] else 0

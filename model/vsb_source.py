@@ -14,25 +14,30 @@ SEGMENT = 832
 SYNC = (5, -5, -5, 5)
 LEVELS = np.array([-7, -5, -3, -1, 1, 3, 5, 7])
 
+# ROLL_OFF spreads the upper edge over 1.24 MHz, twice the 0.62 MHz of A/53,
+# and is kept because the bench vectors were made with it. A53_ROLL_OFF gives
+# both edges the 0.62 MHz of the standard.
+A53_ROLL_OFF = 2 * VESTIGE_HZ / SYMBOL_RATE
+
 PULSE_SPAN = 48
 PULSE_STEPS = 256
 
-_pulse_table = None
+_pulse_tables = {}
 
 
-def _build_pulse():
+def _build_pulse(roll_off):
     # Raised-cosine spectrum times the vestigial edge around the pilot. The
     # edge sums to one across zero frequency, so the in-phase pulse stays a
     # plain raised cosine and only the quadrature pulse sees the edge.
     symbol_time = 1.0
-    f_edge = (1 + ROLL_OFF) / 2
+    f_edge = (1 + roll_off) / 2
     f_vestige = VESTIGE_HZ / SYMBOL_RATE
     freqs = np.linspace(-f_vestige, f_edge, 4097)
     step = freqs[1] - freqs[0]
     magnitude = np.abs(freqs)
-    spectrum = np.where(magnitude <= (1 - ROLL_OFF) / 2, 1.0, 0.0)
-    roll = (magnitude > (1 - ROLL_OFF) / 2) & (magnitude <= f_edge)
-    spectrum[roll] = 0.5 * (1 + np.cos(np.pi / ROLL_OFF * (magnitude[roll] - (1 - ROLL_OFF) / 2)))
+    spectrum = np.where(magnitude <= (1 - roll_off) / 2, 1.0, 0.0)
+    roll = (magnitude > (1 - roll_off) / 2) & (magnitude <= f_edge)
+    spectrum[roll] = 0.5 * (1 + np.cos(np.pi / roll_off * (magnitude[roll] - (1 - roll_off) / 2)))
     vestige = np.where(freqs >= f_vestige, 1.0,
                        0.5 * (1 + np.sin(np.pi * freqs / (2 * f_vestige))))
     vestige[freqs <= -f_vestige] = 0.0
@@ -47,17 +52,17 @@ def _build_pulse():
     return table
 
 
-def pulse(offsets):
+def pulse(offsets, roll_off=ROLL_OFF):
     """Complex pulse at offsets in symbols (linear interpolation in the table)."""
-    global _pulse_table
-    if _pulse_table is None:
-        _pulse_table = _build_pulse()
+    if roll_off not in _pulse_tables:
+        _pulse_tables[roll_off] = _build_pulse(roll_off)
+    table = _pulse_tables[roll_off]
     position = (np.asarray(offsets) + PULSE_SPAN) * PULSE_STEPS
     inside = (position >= 0) & (position < 2 * PULSE_SPAN * PULSE_STEPS)
     position = np.clip(position, 0, 2 * PULSE_SPAN * PULSE_STEPS - 1)
     index = np.floor(position).astype(int)
     fraction = position - index
-    value = _pulse_table[index] * (1 - fraction) + _pulse_table[index + 1] * fraction
+    value = table[index] * (1 - fraction) + table[index + 1] * fraction
     return np.where(inside, value, 0)
 
 
@@ -73,7 +78,7 @@ def symbol_stream(count, rng, start_offset):
 def channel_samples(samples, carrier_hz=0.0, phase_deg=0.0, ppm=0.0, level=1.0,
                     snr_db=25.0, seed=1, start_offset=None, jumps=(), silent_until=0,
                     noise_only_rms=None, timing_offset=None, noisy_until=0, noisy_snr_db=None,
-                    slips=()):
+                    slips=(), roll_off=ROLL_OFF):
     """Return (i, q, info) for one channel: 10-bit integer arrays at 25 Msample/s.
 
     jumps: list of (sample index, degrees) carrier phase steps.
@@ -100,7 +105,7 @@ def channel_samples(samples, carrier_hz=0.0, phase_deg=0.0, ppm=0.0, level=1.0,
         low = np.searchsorted(position, center - PULSE_SPAN)
         high = np.searchsorted(position, center + PULSE_SPAN)
         if high > low:
-            signal[low:high] += symbols[k] * pulse(position[low:high] - center)
+            signal[low:high] += symbols[k] * pulse(position[low:high] - center, roll_off)
     signal += PILOT
     power = np.mean(np.abs(signal) ** 2)
     noise_rms = np.sqrt(power / 10 ** (snr_db / 10) / 2)

@@ -97,3 +97,218 @@ The first gear change now comes at 2.5 to 3.1 ms, against 0.2 to 0.6 ms with
 the pilot detector, since it waits for segment lock and for the timing seed
 8 segments later. No start beyond +/-30 kHz was run. The acquisition loop
 keeps the pilot weight in its phase error, as the tracking gear does.
+
+6 A/53 channel
+==============
+
+The model's stimulus rolls the upper band edge off over 1.24 MHz (0.4424 to
+0.5576 of the symbol rate), twice the 0.62 MHz of ATSC A/53. The stimulus
+source now also gives the A/53 shape (``roll_off=vsb_source.A53_ROLL_OFF``),
+and the bench vectors keep the earlier shape, so both generators still
+reproduce every committed vector file byte for byte. The new check
+``model/check_acquisition.py`` (``make model``) runs 256 cold starts per
+offset and sign at +/-20 and +/-30 kHz on the A/53 shape, with +/-20 ppm,
+level 0.8 to 1.2, any carrier phase and a timing phase drawn over the whole
+symbol, and applies the acquisition rule of the specification (Huangshan-SYNC
+specification, section 3.12). It fails on the present design::
+
+     offset  starts  acquired  seeded  median us  latest us  worst angle
+       +20k     256       254     256       2603       3308          9.9
+       -20k     256       253     255       2622       3357         10.7
+       +30k     256       254     256       2613       3500         14.5
+       -30k     256       250     255       2620       3473         11.5
+   FAIL -20 kHz start 97: gear change at 2884 us, pilot at 2.6 degrees, back to acquisition 681 symbols later
+        -7.5 ppm, level 1.15, timing seed 2499 us, settled 55%, longest run 15, timing error before -0.081,
+        load error +0.75 kHz, loss peak 382, timing error after -0.091
+   FAIL -30 kHz start 0: no gear change in 3.70 ms
+        -19.4 ppm, level 0.85, timing seed 2489 us, settled 6%, longest run 11, timing error before +0.170
+   FAIL 13 of 1024 starts
+
+The miss rate of 1.3% is of the order of the 0.8% seen in simulation of the
+RTL. The check's
+default takes 8 to 9 minutes with 6 jobs. With a loss count of 0 it fails on
+every start (``tests/cases/acquisition_no_loss_count.sh``).
+
+Cause
+-----
+
+The misses come from the timing loop. Measured open loop, the in-phase
+Gardner detector on the A/53 spectrum has half the slope of the earlier
+shape (0.35 against 0.70 level units squared per 0.1 symbol) with the same
+self-noise (22 level units squared rms). The carrier loop follows the data
+rotation that a timing error gives, which lowers the restoring slope further
+(2.7 against 5.1 per symbol). In 1,024 traced starts the large-error rate of
+the tracking gear over the 1,024 symbols after the first gear change was
+0.20 on average, and it followed the mean timing error of those symbols
+(correlation 0.80), not the frequency loaded at the gear change (0.31). Open
+loop, strobes 0.06 symbol off give 0.38 and strobes 0.1 symbol off give 0.51,
+where the loss rule trips at 0.4. Nine of the eleven drops had strobes 0.085
+to 0.14 symbol off. The other two had a loaded frequency 1.4 and 1.5 kHz off.
+
+In acquisition only the proportional path runs, and in 96 starts its static
+error grew from 0.016 to 0.040 symbol at 20 ppm. Late gear changes follow
+it. In the start traced longest (gear change at 3.59 ms) the lock detector
+mostly reached 2 to 8 small errors in a row while the strobes lay 0.1 to
+0.17 symbol early, and 15 once they came within 0.05. The settle count was 7 for only 27% of the time after the
+timing seed, about as often as with the earlier shape. In the start at
+-30 kHz without a gear change the pilot stage ran away to +50 to +80 kHz
+from the first samples. The same start acquires on the earlier shape.
+
+Register defaults cannot mend this. On 96 starts a proportional shift one
+lower (0x0031, 0x0041) raised the timing jitter in acquisition from 0.062
+to 0.106 symbol rms and the misses from 1 to 3, and one higher (0x0043)
+gave 5 misses, four of them at 14 to 19 ppm without a gear change by 3.5 ms.
+In 12 starts of 6 ms the higher shift lowered the rms of the 512-symbol mean
+timing error in tracking from 0.053 to 0.041 symbol. The tracking gear wants
+the lower proportional gain and acquisition the higher one. A smaller N or a
+larger lock threshold shortens the gear change but does not reach the drops.
+The loss rule cannot tell strobes 0.12 symbol off from random decisions at
+any threshold.
+
+Candidate loop change
+---------------------
+
+Two fields of ``TIMING_GAIN`` that the bench vectors leave at 0 were tried
+in the model. Bits 11:8, when not 0, replace the proportional shift in the
+tracking gear. Bit 12 lets the integrator run in acquisition once the timing
+seed has been applied (``timing_seeded`` before the interpolant). This form
+of bit 12 is kept in the check as a study variant, not in the model::
+
+   $ python3 model/check_acquisition.py --timing-gain 0x1342 --study seed-integrator
+
+.. table:: Table 2. A/53 acquisition check, same starts
+
+   ===============================  =======  =======  =======  =======  =======
+   TIMING_GAIN                      +20 kHz  -20 kHz  +30 kHz  -30 kHz  Missed
+   ===============================  =======  =======  =======  =======  =======
+   0x0042 (earlier default)         254/256  253/256  254/256  250/256  13
+   0x1342 (seed integrator)         255/256  253/256  256/256  254/256  6
+   ===============================  =======  =======  =======  =======  =======
+
+It removed eleven of the thirteen misses, but four others appeared, three
+drops with strobes 0.10 to 0.13 symbol off and one with a loaded frequency
+1.5 kHz off.
+
+Timing seed
+-----------
+
+The strobe error was traced through the timing seed in 96 starts (trials
+500 to 523) with the earlier defaults, as listed below. The seed does not
+follow the error it should remove::
+
+   seed (1/256 symbol)   mean   7.3   std  31.1
+   before seed           rms 0.060  largest 0.150 symbol  (512 symbols)
+   after seed            rms 0.129  largest 0.437 symbol  (128 symbols)
+   before gear change    rms 0.057  largest 0.121 symbol  (256 symbols)
+   after gear change     rms 0.050  largest 0.134 symbol  (1,024 symbols)
+   correlation of the seed with the error before it  -0.05
+
+The timing loop has acquired long before the seed arrives, and the seed's
+spread of 31/256 symbol is twice the error left. The lock detector then
+waits for the strobes to come back, but the gear change still comes 865
+symbols (median) after the seed with the error only partly removed. The
+mean strobe error over the 1,024 symbols after the gear change follows the
+error before it (correlation 0.68 over 1,024 starts), not the symbol-clock
+offset (0.20) or the loaded frequency (0.04). In tracking the 1,024-symbol
+mean wanders with a correlation time of several windows. Over 3.5 to 9 ms
+in 8 starts its rms was 0.049 symbol with the earlier defaults and 0.028
+with the integrator in both gears, ``I = 4`` and a tracking shift of 4.
+
+A loop change alone is not enough. With the integrator in both gears and
+``P = I = 3`` (0x1033) the full check still missed 9 of 1,024 starts, all of
+them new, with strobes 0.08 to 0.13 symbol off. Removing the seed's step
+alone (0x2042) brought the error before the gear change to 0.042 symbol rms
+in the 96 starts. Keeping the seed's timing step but dropping its carrier
+part gave more error, not less.
+
+Candidate defaults
+------------------
+
+The model carries the three study fields of ``TIMING_GAIN`` listed below,
+above the register's bits 7:0. The RTL does not hold them, and the model's
+default stays 0x0042, so the model equals the RTL at every value the
+register can take and both generators reproduce every committed vector file
+byte for byte.
+
+.. table:: Table 3. New fields of TIMING_GAIN
+
+   ======  =====  ==========================================================
+   Bits    Name   Function
+   ======  =====  ==========================================================
+   11:8    T      proportional shift in tracking, 0 keeps ``P``
+   12      A      integrator runs in both gears
+   13      -      timing seed delivered with both parts 0
+   ======  =====  ==========================================================
+
+The candidate value is 0x3433 (``P = 3``, ``I = 3``, ``T = 4``, ``A = 1``,
+bit 13 set). The timing seed still restarts the lock detector's count and
+enables the gear change, so the acquisition order is unchanged. In the 96
+starts the strobe error before the gear change fell to 0.035 symbol rms
+(largest 0.078) and after it to 0.033 (largest 0.071), in a study form that
+left -1/256 symbol of each negative seed.
+
+Result
+------
+
+The same 1,024 starts were run with the candidate,
+``python3 model/check_acquisition.py --timing-gain 0x3433 --jobs 4`` (930 s)::
+
+     offset  starts  acquired  seeded  median us  latest us  worst angle
+       +20k     256       256     256       2543       2801         10.6
+       -20k     256       256     256       2544       2959          8.6
+       +30k     256       256     256       2544       2783          9.0
+       -30k     256       255     256       2548       2928          9.2
+   FAIL -30 kHz start 142: gear change at 2604 us, pilot at 0.7 degrees, back to acquisition 939 symbols later
+        +4.2 ppm, level 1.04, timing seed 2484 us, settled 100%, longest run 15, timing error before -0.101,
+        load error +0.81 kHz, loss peak 382, timing error after -0.072
+   FAIL 1 of 1024 starts
+
+.. table:: Table 4. A/53 acquisition check before and after
+
+   ======================  =======  =======  =======  =======  ======  ===============
+   TIMING_GAIN             +20 kHz  -20 kHz  +30 kHz  -30 kHz  Missed  Latest gear us
+   ======================  =======  =======  =======  =======  ======  ===============
+   0x0042 (earlier)        254/256  253/256  254/256  250/256  13      3,500
+   0x1033                  256/256  253/256  254/256  252/256  9       3,375
+   0x3433 (candidate)      256/256  256/256  256/256  255/256  1       2,959
+   ======================  =======  =======  =======  =======  ======  ===============
+
+With the candidate the lock detector check, on the earlier shape, still
+passes (``python3 model/check_lock_detector.py`` with the candidate as the
+model's default, a run not repeatable from the committed files)::
+
+     offset  trials  median us  latest us  worst angle  seeded  failed
+       30k     100       2525       2724          8.0     100       0
+      -30k     100       2525       2691          6.7     100       0
+   PASS
+
+The pilot-stage runaway of -30 kHz start 0 did not recur. The carrier
+frequency there was driven to +20 kHz within the first 64 symbols by the
+data's quadrature noise at the full acquisition gain, and the pilot loop
+did not pull back from +40 to +84 kHz. The quadrature power at the symbol
+rate does not depend on the band edge (4.46 and 4.43 level units rms at the
+symbol centre), so such a start can come on either shape, and the start
+passes now only because its trajectory has changed.
+
+Open
+----
+
+The stated pull-in limit is not met, and the design is unchanged. The
+acquisition check fails 13 of 1,024 starts with the present defaults, and
+``make model`` fails with it. The candidate still misses 1 of 1,024, and it
+could not land in any case: the testbench's register test fixes the reset
+value and the writable bits of every configuration register (``TIMING_GAIN``
+0x0042, bits 7:0), and the bench vector sets fix the loop's behaviour at
+those values, so neither a new default nor a loop change at the present
+values can pass the bench. The remaining miss changed
+gear with its strobes 0.10 symbol off, so a gear change that also waits for
+a settled timing error, or a detector with more slope on the A/53 spectrum,
+is the next step. Other default values of the new fields were compared on
+96 starts only, and the defaults carry no margin measured over more than
+1,024 starts. The pilot-stage runaway is a rare event of the pilot loop at
+-30 kHz and was not mended. The candidate drops the timing seed's step and
+keeps the seed's other effects, which meets the acquisition order's "both
+seeds applied" only in form. The recovery, segment lock and lock detector checks still use the earlier shape,
+the tracking jitter and Table 8 of the specification were not remeasured
+on the A/53 shape, and no start below 25 dB SNR or beyond +/-30 kHz was
+run.

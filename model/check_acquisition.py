@@ -1,0 +1,266 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_acquisition.py         Cold-start acquisition on an A/53 channel
+# ============================================================================
+
+import argparse
+import math
+import sys
+import time
+from multiprocessing import Pool
+
+import numpy as np
+
+import sync_model
+import vsb_source
+
+SAMPLE_RATE = vsb_source.SAMPLE_RATE
+OFFSETS_HZ = (20e3, -20e3, 30e3, -30e3)
+TRIALS = 256
+TRIAL_SECONDS = 3.7e-3
+GEAR_SECONDS = 3.5e-3
+PILOT_SYMBOLS = 1024
+PILOT_BOUND = 25.0
+FREQUENCY_HZ = 2 * vsb_source.SYMBOL_RATE / (1 << 24) / (1 << sync_model.FREQUENCY_SHIFT)
+REGISTERS = ("carrier_acq", "carrier_trk", "timing_gain", "lock_detect", "acq_tau", "unlock")
+
+
+# ----------------------------------------------------------------------------
+# Study variants, not in the RTL
+# ----------------------------------------------------------------------------
+
+class SeedIntegratorChannel(sync_model.Channel):
+    """Study variant: TIMING_GAIN bit 12 starts the integrator at the timing
+    seed instead of running it in both gears."""
+
+    def carrier_update(self, ontime, i, q, seed):
+        self.seeded_before = self.timing_seeded
+        return super().carrier_update(ontime, i, q, seed)
+
+    def timing_update(self, ontime, i, seed, tracking):
+        if not ontime:
+            self.last_mid = i
+            return
+        error = self.last_mid * (self.last_ontime - i)
+        self.last_ontime = i
+        gain = self.config.timing_gain
+        proportional_shift = gain & 15
+        integral_shift = (gain >> 4) & 15
+        if tracking and (gain >> 8) & 15:
+            proportional_shift = (gain >> 8) & 15
+        integrating = tracking or (self.seeded_before and (gain >> sync_model.INTEGRATE_BOTH) & 1)
+        increment = (error >> integral_shift) if integrating else 0
+        proportional = (error << 12) >> proportional_shift
+        control = sync_model.saturate((self.timing_integrator + increment + proportional) >> 8,
+                                      sync_model.CONTROL_LIMIT)
+        self.timing_integrator = sync_model.saturate(self.timing_integrator + increment, sync_model.INTEGRATOR_LIMIT)
+        self.step_pending = sync_model.STEP_NOMINAL + control
+        self.seed_pending = seed * sync_model.SEED_SAMPLES
+
+
+STUDIES = {"seed-integrator": SeedIntegratorChannel}
+
+
+# ----------------------------------------------------------------------------
+# One cold start
+# ----------------------------------------------------------------------------
+
+def stimulus(offset_index, trial, seed, shape):
+    rng = np.random.default_rng((seed, offset_index, trial))
+    parameters = dict(carrier_hz=OFFSETS_HZ[offset_index],
+                      ppm=float(rng.uniform(-20, 20)),
+                      level=float(rng.uniform(0.8, 1.2)),
+                      phase_deg=float(rng.uniform(0, 360)),
+                      timing_offset=float(rng.uniform(0, 1)),
+                      seed=int(rng.integers(1 << 30)),
+                      roll_off=vsb_source.A53_ROLL_OFF if shape == "a53" else vsb_source.ROLL_OFF)
+    return parameters
+
+
+def lock_limit(channel):
+    # small-error threshold of stage C4, from the level mean left by the previous symbol
+    return (channel.config.lock_detect & 255) * (channel.level >> sync_model.LEVEL_SHIFT) >> 6
+
+
+def start(job):
+    offset_index, trial, seed, shape, seconds, registers, study = job
+    parameters = stimulus(offset_index, trial, seed, shape)
+    samples = int(seconds * SAMPLE_RATE)
+    in_phase, quadrature, info = vsb_source.channel_samples(samples, **parameters)
+
+    engine = sync_model.Engine(sync_model.Config(**registers))
+    if study:
+        engine.channels[0] = STUDIES[study](engine.config)
+    engine.sample_reset()
+    channel = engine.channels[0]
+
+    # Record the counters of every on-time interpolant and the strobe phase
+    # against the true symbol centres, without touching the model itself.
+    counters = []
+    strobes = []
+    carrier_update = channel.carrier_update
+    timing_nco = channel.timing_nco
+
+    def carrier_recorded(ontime, i, q, seed_bits):
+        settle = channel.settle_count
+        count = channel.lock_count
+        limit = lock_limit(channel)
+        result = carrier_update(ontime, i, q, seed_bits)
+        if ontime:
+            run = count + 1 if channel.lock_count == count + 1 or (count and not channel.lock_count and result[0]
+                                                                   and result[2] < limit) else 0
+            counters.append((settle, run, channel.loss_count))
+        return result
+
+    def timing_recorded(sample):
+        position = channel.position
+        result = timing_nco(sample)
+        if result is not None and result[0]:
+            strobes.append(0 if position < 0 else (position >> 16) & 255)
+        return result
+
+    channel.carrier_update = carrier_recorded
+    channel.timing_nco = timing_recorded
+    engine.run(0, in_phase, quadrature, trace=True)
+    symbols = [entry for entry in engine.trace[0] if entry[1]]
+
+    result = dict(offset=parameters["carrier_hz"], trial=trial, ppm=parameters["ppm"], level=parameters["level"],
+                  gear_us=None, angle=None, dropped=None, seeded=False)
+    first = next((k for k in range(1, len(symbols)) if symbols[k][4] and not symbols[k - 1][4]), None)
+    timing_seed = next((k for k, entry in enumerate(symbols) if entry[12] == sync_model.SEED_TIMING), None)
+    end = len(symbols) if first is None else first
+
+    # timing error of the on-time strobes in symbols
+    def strobe_error(k):
+        phase = (symbols[k][0] - 2 + strobes[k] / 256) / SAMPLE_RATE / info["symbol_time"] - info["timing_offset"]
+        return (phase + 0.5) % 1.0 - 0.5
+
+    if timing_seed is not None:
+        span = range(timing_seed, end)
+        result["seed_us"] = symbols[timing_seed][0] / SAMPLE_RATE * 1e6
+        result["settled"] = sum(counters[k][0] == sync_model.SETTLE_MAXIMUM for k in span) / max(len(span), 1)
+        result["longest_run"] = max((counters[k][1] for k in span), default=0)
+        result["timing_before"] = float(np.mean([strobe_error(k) for k in span])) if len(span) else 0.0
+    if first is None:
+        return result
+
+    kinds = {entry[12] for entry in symbols[:first + 1]}
+    window = symbols[first:first + PILOT_SYMBOLS]
+    result["seeded"] = sync_model.SEED_CARRIER in kinds and sync_model.SEED_TIMING in kinds
+    result["gear_us"] = symbols[first][0] / SAMPLE_RATE * 1e6
+    result["angle"] = math.degrees(math.atan2(sum(entry[3] for entry in window), sum(entry[2] for entry in window)))
+    result["dropped"] = next((k for k in range(len(window)) if not window[k][4]), None)
+    if len(window) < PILOT_SYMBOLS and result["dropped"] is None:
+        result["dropped"] = len(window)
+    result["load_error_hz"] = symbols[first][6] * FREQUENCY_HZ - parameters["carrier_hz"]
+    result["loss_peak"] = max(counters[k][2] for k in range(first, first + len(window)))
+    result["timing_after"] = float(np.mean([strobe_error(k) for k in range(first, first + len(window))]))
+    return result
+
+
+def failed(result):
+    return (result["gear_us"] is None or result["gear_us"] > GEAR_SECONDS * 1e6 or not result["seeded"]
+            or result["dropped"] is not None or abs(result["angle"]) > PILOT_BOUND)
+
+
+def describe(result, seconds):
+    name = f"{result['offset'] / 1e3:+.0f} kHz start {result['trial']}"
+    if result["gear_us"] is None:
+        text = f"{name}: no gear change in {seconds * 1e3:.2f} ms"
+    else:
+        text = f"{name}: gear change at {result['gear_us']:.0f} us, pilot at {result['angle']:.1f} degrees"
+        if result["dropped"] is not None:
+            text += f", back to acquisition {result['dropped']} symbols later"
+        if not result["seeded"]:
+            text += ", seeds not both applied"
+    return text
+
+
+def diagnose(result):
+    fields = [f"{result['ppm']:+.1f} ppm", f"level {result['level']:.2f}"]
+    if "seed_us" in result:
+        fields += [f"timing seed {result['seed_us']:.0f} us", f"settled {100 * result['settled']:.0f}%",
+                   f"longest run {result['longest_run']}", f"timing error before {result['timing_before']:+.3f}"]
+    if result["gear_us"] is not None:
+        fields += [f"load error {result['load_error_hz'] / 1e3:+.2f} kHz", f"loss peak {result['loss_peak']}",
+                   f"timing error after {result['timing_after']:+.3f}"]
+    return "     " + ", ".join(fields)
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+def report(results, offsets, seconds):
+    failures = []
+    print(f"{'offset':>8s} {'starts':>7s} {'acquired':>9s} {'seeded':>7s} {'median us':>10s} {'latest us':>10s} "
+          f"{'worst angle':>12s}")
+    for offset in offsets:
+        rows = [r for r in results if r["offset"] == offset]
+        times = sorted(r["gear_us"] for r in rows if r["gear_us"] is not None)
+        angles = [abs(r["angle"]) for r in rows if r["angle"] is not None]
+        bad = [r for r in rows if failed(r)]
+        median = f"{times[len(times) // 2]:10.0f}" if times else f"{'-':>10s}"
+        latest = f"{times[-1]:10.0f}" if times else f"{'-':>10s}"
+        worst = f"{max(angles):12.1f}" if angles else f"{'-':>12s}"
+        print(f"{offset / 1e3:+7.0f}k {len(rows):7d} {len(rows) - len(bad):9d} {sum(r['seeded'] for r in rows):7d} "
+              f"{median} {latest} {worst}")
+        if not rows:
+            failures.append((f"no start at {offset / 1e3:+.0f} kHz", None))
+        failures += [(describe(r, seconds), r) for r in bad]
+    print()
+
+    # mean strobe error over the 1,024 symbols after each first gear change
+    errors = np.array([r["timing_after"] for r in results if "timing_after" in r])
+    if errors.size:
+        print(f"Timing error after the gear change: rms {np.sqrt(np.mean(errors ** 2)):.3f}, "
+              f"largest {np.max(np.abs(errors)):.3f} symbol over {errors.size} starts")
+        print()
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Cold-start acquisition at the pull-in limit on an A/53 channel")
+    parser.add_argument("--trials", type=int, default=TRIALS, help="random starts per offset and sign")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seconds", type=float, default=TRIAL_SECONDS)
+    parser.add_argument("--shape", choices=("a53", "model"), default="a53",
+                        help="a53: 0.62 MHz edges; model: the 1.24 MHz upper edge of the bench vectors")
+    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--study", choices=sorted(STUDIES), help="a study variant of the loops, not in the RTL")
+    for name in REGISTERS:
+        parser.add_argument("--" + name.replace("_", "-"), type=lambda text: int(text, 0))
+    args = parser.parse_args()
+
+    registers = {name: getattr(args, name) for name in REGISTERS if getattr(args, name) is not None}
+    settings = sync_model.Config(**registers)
+    print("Registers: " + " ".join(f"{name} 0x{getattr(settings, name):04x}" for name in REGISTERS))
+    if args.study:
+        print(f"Study variant: {args.study}")
+    print(f"Stimulus: {args.shape} shape, {args.trials} starts per offset, seed {args.seed}, "
+          f"{args.seconds * 1e3:.2f} ms each")
+    print()
+
+    began = time.time()
+    work = [(index, trial, args.seed, args.shape, args.seconds, registers, args.study)
+            for trial in range(args.trials) for index in range(len(OFFSETS_HZ))]
+    with Pool(args.jobs) as pool:
+        results = pool.map(start, work, chunksize=4)
+    failures = report(results, OFFSETS_HZ, args.seconds)
+
+    print(f"Bound: every start applies both seeds, changes gear within {GEAR_SECONDS * 1e3:.2f} ms, "
+          f"stays in tracking and has its pilot within {PILOT_BOUND:g} degrees over the next {PILOT_SYMBOLS} symbols")
+    print(f"Run time {time.time() - began:.0f} s with {args.jobs} jobs")
+    if failures:
+        for text, result in failures:
+            print("FAIL " + text)
+            if result is not None:
+                print(diagnose(result))
+        print(f"FAIL {len(failures)} of {len(results)} starts")
+        return 1
+    print("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
