@@ -99,10 +99,10 @@ reason = "engine 1 inputs, not read with ENGINES = 1"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_engine0.g_fifo[*].u_fifo.write_gray", "u_engine0.g_fifo[*].u_fifo.write_binary[3]",
-          "u_engine0.g_fifo[*].u_fifo.read_gray", "u_engine0.g_fifo[*].u_fifo.read_binary[3]",
+          "u_engine0.g_fifo[*].u_fifo.read_gray",
           "u_engine0.g_fifo[*].u_fifo.overflow",
           "u_ring_node.request_toggle", "u_config_regs.acknowledge", "write_hold"]
-reason = "Gray FIFO pointers, and bit 3 of the binary pointers, which equals Gray bit 3 and which synthesis may keep in place of it (on the write side and in some FIFOs on the read side); the sticky overflow flag and the sample-reset level, each through a two-stage sync_bit; request and acknowledge toggles of the register handshake"
+reason = "Gray FIFO pointers, and bit 3 of the binary write pointers, which equals Gray bit 3 and which synthesis keeps in place of it in every FIFO (the read side keeps its Gray bit 3); the sticky overflow flag and the sample-reset level, each through a two-stage sync_bit; request and acknowledge toggles of the register handshake"
 
 [[crossing]]
 scheme = "qualified"
