@@ -45,7 +45,8 @@ flow_floorplan_inputs = flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl
 flow_place_inputs     = flow/pins.tcl flow/recurrence.tcl flow/fence.tcl flow/global_place_done.tcl \
                         flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl
 flow_cts_inputs       = flow/recurrence.tcl flow/recurrence_clones.tcl flow/cts.tcl flow/clock_trunk.tcl \
-                        flow/skew_schedule.tcl flow/hssync_flow.sdc
+                        flow/skew_schedule.tcl flow/hssync_flow.sdc \
+                        $(if $(filter hssync8,$(LEVEL)),flow/cts_chains.tcl)
 flow_grt_inputs       = flow/global_route.tcl flow/grt_repair.tcl \
                         $(if $(filter hssync8,$(LEVEL)),flow/clock_rebalance.tcl)
 flow_route_inputs     = flow/config.mk

@@ -30,6 +30,11 @@ export HSSYNC_SCAN_CHAINS  = 13 2 1
 export HSSYNC_CTS_BUFFER_DISTANCE = 200
 export HSSYNC_EARLY_MACRO_TAPS    = 0.35
 
+# The tree hook's second setup repair strung a pile of four buffers on the
+# mended RTL, which the stage's chain check stops on, so this level's hook
+# also takes out chains of any buffers (flow/cts_chains.tcl).
+override export POST_CTS_TCL = $(HSSYNC_FLOW)/cts_chains.tcl
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
