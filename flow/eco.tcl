@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl                  Setup repair, port buffers and SRAM input slew
+# eco.tcl                  Setup repair, port and SRAM pin buffers
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -87,6 +87,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SRAM outputs whose load at slow comes within 20% of the macro's limit
+# (64 fF) get a buffer beside the pin, which then drives the whole net.
+set cap_threshold 51.2e-15
+set sram_outputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set load [[get_nets [[$iterm getNet] getName]] capacitance [sta::cmd_scene] max]
+        if {$load > $cap_threshold} {
+            lappend sram_outputs $iterm
+            puts [format "ECO load  %-48s %.1f fF" [$iterm getName] [expr {$load * 1e15}]]
+        }
+    }
+}
+
 # Ports that meet logic directly get a buffer. Stitching connects the scan
 # ports to the chain ends after the flow has buffered the other ports.
 set port_nets {}
@@ -149,6 +165,18 @@ foreach iterm $sram_pins {
     lappend touched $old $net
 }
 
+# Buffer beside each heavily loaded SRAM output
+foreach iterm $sram_outputs {
+    set old [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    lassign [new_buffer sg13g2_buf_4 $x $y] inst net
+    $iterm disconnect
+    $iterm connect $net
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $old
+    lappend touched $old $net
+}
+
 # Buffer beside each port that meets logic
 foreach bterm $port_nets {
     set old [$bterm getNet]
@@ -173,7 +201,7 @@ foreach bterm $port_nets {
     }
     lappend touched $old $net
 }
-puts "ECO buffers: $serial ([llength $sram_pins] SRAM pins, [llength $port_nets] ports)"
+puts "ECO buffers: $serial ([llength $sram_pins] SRAM inputs, [llength $sram_outputs] SRAM outputs, [llength $port_nets] ports)"
 
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
