@@ -86,8 +86,8 @@ Each domain has its own active-low reset (``core_rst_n``, ``sample_rst_n``,
 ``ring_rst_n``). Each is asserted asynchronously and released through a
 two-stage reset synchronizer in its own domain (``u_core_reset``,
 ``u_sample_reset``, ``u_ring_reset``). The core reset is also brought into
-clk_sample and clk_ring by two more synchronizers (``u_core_reset_sample``,
-``u_core_reset_ring``).
+clk_sample by ``u_core_reset_sample``, and into clk_ring by two plain
+flip-flops of the ring node.
 
 The sample and ring resets also clear some state synchronously. The output of
 the domain's reset synchronizer is retimed by two more flip-flops of that
@@ -97,6 +97,15 @@ an assertion close to a clock edge could let a held register capture a mix of
 old and cleared bits. The two retiming flip-flops have no reset of their own.
 They clear while the reset is held with the clock running.
 
+The register handshake follows the same rule for the core reset. The ring
+node retimes ``core_rst_n`` in two plain clk_ring flip-flops, and the
+configuration registers retime their synchronized core reset in two plain
+clk_core flip-flops. The request toggle, the held request, the request and
+acknowledge synchronizers, the core copy of the toggle and the held read
+data have no asynchronous clear, so a core reset never changes them between
+clock edges. Every refusal of the ring node is decided from its retimed
+copy.
+
 A reset of one domain alone has the effects below. What every port does
 during each reset and in the first cycle after it is given in the interface
 specification (Huangshan-SYNC interface, section 7).
@@ -104,11 +113,13 @@ specification (Huangshan-SYNC interface, section 7).
 Core reset
    Every engine register and every configuration register returns to its
    default. Through ``u_core_reset_sample`` the FIFO write pointers and
-   storage are cleared and writes are held off, and through
-   ``u_core_reset_ring`` the ring side of the register handshake (request
-   toggle and held request) is cleared. The packet parser is not reset by it.
-   During the core reset and for two clk_core cycles after it, the core copy
-   of the request toggle follows the synchronized request, so an access that
+   storage are cleared and writes are held off. The ring node clears its
+   side of the register handshake (request toggle and held request) two
+   clk_ring edges after the reset reaches it, so ``core_rst_n`` must be low
+   for at least four clk_ring edges with clk_ring running. The packet parser
+   is not reset by it. From the third clk_core edge after ``core_rst_n``
+   falls until the sixth after it rises, the core copy of the request toggle
+   follows the synchronized request without executing it, so an access that
    completed before the reset is never executed again. After release every
    SRAM is swept clear, one word per cycle, before accumulation starts.
 
