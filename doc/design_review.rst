@@ -321,6 +321,74 @@ hssync8 are given in section 3.
      - N = 0 acts as 1, as K and the loss count do.
      - The model (``max(N, 1)``) and the RTL follow the specification. No
        bench run sets N to 0.
+   * - DR-29
+     - high
+     - The ring node took the core reset from its reset synchronizer, which
+       the port clears at once, and used it as data in the access sequence,
+       while the same fall cleared the request toggle and the acknowledge
+       synchronizer. A fall inside the clock skew at the edge that leaves
+       the issue state could move the state to the response with status
+       still OK, so the previous response's data went out for an access
+       that the core never saw. In the wait state ``handshake_free`` could
+       rise while the reset was still seen high, giving OK with read data
+       that the reset was clearing. A write was then reported done that
+       never took effect.
+     - The ring node retimes ``core_rst_n`` in two plain clk_ring
+       flip-flops and takes every refusal, the issue and the clear of the
+       toggle and held request from the second. The acknowledge and request
+       synchronizers and the core copy have no asynchronous clear, the core
+       side sees its reset through two clk_core flip-flops, and the held
+       read data has no reset. The status is checked again when byte 0 is
+       loaded, so the reset rule's window ends at edge L + 4 and NOT_READY
+       leaves in cycle min(X + 4, L + 7). ``core_rst_n`` must be low for
+       four clk_ring edges. A ring reset reaches the response start through
+       a copy of ``ring_out_valid`` without asynchronous clear.
+     - The interface edge bench's run ``core_reset_window`` (both levels)
+       drops ``core_rst_n`` 3 ns before and after each clk_ring edge from
+       L - 1 to L + 7 for a write and a read, and checks status, latency,
+       data and that nothing executes after the release. It fails on the
+       earlier ring node (18 positions). The race itself, a fall inside the
+       skew between two flip-flops, cannot be placed by a zero-delay
+       simulation and is covered by structure only: the access sequence
+       reads no asynchronously cleared register and no copy of the reset
+       but the retimed one. No formal proof of it is part of the project.
+       Recovery and removal at the new flip-flops are left to sign-off's
+       crossings and slack checks.
+   * - DR-30
+     - high
+     - After a core reset every channel field of the pipeline was 0, so
+       channel 0 passed C4 in cycles 3 to 9 in a row. C3 reads the context
+       one cycle ahead, so the takes of cycles 4, 6 and 8 were overwritten
+       one cycle later, and corrections for slot 0 at edges 4 and 6 were
+       lost.
+     - The channel fields of the interpolator and carrier stages reset to
+       the values of the running rotation, so every channel passes C4 once
+       in four cycles from cycle 3 (cycle 3 takes slot 2). The other units
+       write their context only with a valid sample and had no such hazard.
+     - The locked run ``corrections`` (slot 0 of each engine at edges 4 and
+       6) and the interface edge bench's ``take_schedule`` (single
+       corrections for every slot at edges 1 to 16) pass. Both fail on the
+       earlier RTL, and ``take_schedule`` also fails with only
+       ``interp_channel``'s reset value taken back, which the locked run
+       does not catch. The ports show only the sum of the corrections, so a
+       take one cycle late with nothing lost would pass.
+   * - DR-31
+     - high
+     - On an A/53 channel (0.62 MHz roll-off at each band edge) 13 of 1,024
+       model starts at the pull-in limit do not acquire (0.8% was seen in
+       RTL simulation). The Gardner detector has half the slope there, the
+       proportional-only timing path leaves 0.040 symbol of error at 20 ppm
+       in acquisition, and the strobes wander up to 0.12 symbol in
+       tracking, where the loss rule then trips.
+     - Open. No register setting of the present loop meets the limit. A
+       candidate loop (tracking proportional shift, integrator in both
+       gears, timing seed without its step) missed 1 of 1,024 and is not
+       adopted. The testbench's register test fixes every reset value and
+       writable bit, and the vector sets fix the loop at those values, so a
+       mend needs those locked files to change.
+     - ``model/check_acquisition.py`` (``make model``) fails, 13 of 1,024
+       starts, and stays in as a listed miss (the run record of carrier
+       acquisition, section 6).
 
 Checked and sound
 =================
