@@ -5,28 +5,70 @@ headend demodulator in IHP SG13G2 at a 120 MHz core clock, with three
 asynchronous clocks (`clk_core`, `clk_sample`, `clk_ring`), closed flat with
 a skew schedule. One RTL is built at two levels:
 
-| Level | What it is | Release | Build, of commit | Sign-off / release run |
+| Level | What it is | Last release | Current build | Sign-off |
 |---|---|---|---|---|
-| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4, tag `v1.1.4` | E14, `1d90c8a` | PASS / PASS |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight SRAMs, the whole 160-bit sample bus, 16 scan chains | none yet (2.0 in progress) | D6, detailed-routed, flow commit `aa5b47c`, clock ECO `3f38ab7` | not run yet |
+| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4, tag `v1.1.4`, build E14 of `1d90c8a`, RTL before the mends below | E15 of the mended RTL, flow commit `64f1e7d`, built to the filled GDS | E15: run in progress (see below) |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight SRAMs, the whole 160-bit sample bus, 16 scan chains | none (2.0 open) | D7 of the mended RTL, flow commit `9c07bc8`, through the clock tree | not run |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
 `signoff/hssync*.toml`, `flow/hssync.mk` and `flow/hssync8.mk`), and every
 `make` target takes `LEVEL=hssync` (the default) or `LEVEL=hssync8`.
 
+## Design faults after release 1.1.4
+
+Three faults of the shared RTL were found after release 1.1.4, so release
+1.1.4 and build D6 of hssync8 carry them. Two are mended (commit `04ea555`)
+and one is open. The review table (`doc/design_review.rst`, rows DR-29 to
+DR-31) gives each with its test.
+
+| Fault | State | Test, failing before the mend |
+|---|---|---|
+| Corrections for slot 0 at core edges 4 and 6 after a core reset were lost, because channel 0 passed C4 seven cycles in a row and C3 reads the context one cycle ahead | mended: the pipeline's channel fields reset to the running rotation, so cycle 3 takes slot 2 and every channel passes C4 once in four cycles (interface, section "Corrections") | locked run `corrections`; interface edge bench run `take_schedule` of both levels |
+| The ring node used the asynchronously asserted core reset as data in plain flip-flops, so one edge could split a refusal and answer OK for an access the core never saw | mended: `core_rst_n` is retimed in two clk_ring flip-flops, the handshake registers have no asynchronous clear, and the status is checked again when byte 0 is loaded; the reset window ends at edge L + 4 and NOT_READY after a fall leaves in cycle min(X + 4, L + 7), and `core_rst_n` must be low for four clk_ring edges (interface, section "Core reset") | interface edge bench run `core_reset_window` of both levels (36 positions; 18 fail on the earlier node); the race inside the clock skew is covered by structure only |
+| On an A/53 channel about 1% of cold starts at the pull-in limit do not acquire | open: `model/check_acquisition.py` fails 13 of 1,024 starts and `make model` fails with it; no register setting of the present loop meets the limit, and a candidate loop (1 of 1,024 missed) is not adopted, since the bench's register test and vector sets, which are locked, fix the register defaults and the loop's behaviour (specification, Table 9; carrier acquisition record, section 6) | the acquisition check itself |
+
+The interface edge bench (`tb/interface_edges_tb.sv`,
+`tb/hssync8/interface_edges_tb.sv`) runs in sign-off's coverage and mutants
+checks as an extra bench. The crossing check's allowance for the FIFOs'
+binary pointers names only the bit-3 flip-flops that synthesis keeps in
+place of their Gray bits, no other binary bit.
+
+## hssync, build E15 of the mended RTL
+
+A fresh clone with an empty build folder built E15 from synthesis to the
+filled GDS in 80 minutes (eight threads, beside the hssync8 flow). Its
+first sign-off run, at `b06000f`'s flow, passed every check that finished
+(lock, design, size, structure, equivalence, placement, parasitics, slack,
+corners, grid, antenna, routing, bench, coverage, LVS, constraints, clocks,
+exceptions, SDC, macros) but electrical: one SRAM output, `A_DOUT[11]` of
+bank 0, drove 66.51 fF against its 64 fF limit at slow. The crossings check
+of the first run before it had failed on the allowance's `read_binary[3]`,
+which this synthesis does not keep (fixed in `b06000f`). The ECO now puts a
+buffer beside every SRAM output loaded above 51.2 fF (`64f1e7d`, two outputs
+in E15), and the sign-off run of the ECO's result, `make signoff
+SIGNOFF_FLAGS=--record`, is the run in progress. Global route of E15 read
++0.211 ns of setup margin at slow (eight timing-loop end points below
++0.25 ns, before the ECO's repair).
+
 ## hssync8, toward release 2.0
 
-hssync8 is built stage by stage from kept databases, since its flow and
-sign-off take longer than one working run. The figures below are of build
-D6 (flow commit `aa5b47c`), which has been detailed-routed with no
-violation and has run its clock ECO (commit `3f38ab7`); its ECO stage is to
-be run again with the clock ECO of commit `3610d3c`, and fill, sign-off and
-hand-off are still to be run, so nothing of hssync8 is signed off yet. The
-derivative's data sheet is `doc/hssync8.rst`, its skew schedule
-`doc/hssync8_skew_schedule.rst` and its integration notes
-`doc/hssync8_integration.rst` (figures before sign-off, marked with their
-run), and its runs are recorded in `runs/hssync8_*.rst` (runs D1 to D6).
+Build D7 of the mended RTL is under way from a fresh clone of `9c07bc8`:
+synthesis, floorplan and placement (placement margin: no end point below
+the +0.25 ns target with ideal clocks), and the clock tree, whose hook now
+also takes out piles of four or more buffers that setup repair strings
+(`flow/cts_chains.tcl`, hssync8 only; the stage had stopped on such a pile
+at the flow's chain check). Global route, detailed route, the ECO, fill,
+sign-off, hand-off and release 2.0 are open. The power feed points of
+hssync8 (`signoff/hssync8.sources.toml`) are generated from its floorplan
+and included in its sign-off configuration.
+
+The figures below are of build D6, the RTL before the mends (flow commit
+`aa5b47c`, clock ECO `3f38ab7`), detailed-routed with no violation; D6 was
+never filled or signed off. The data sheet `doc/hssync8.rst`, the skew
+schedule `doc/hssync8_skew_schedule.rst` and the integration notes
+`doc/hssync8_integration.rst` carry D6's figures, marked with their run,
+and the runs are recorded in `runs/hssync8_*.rst` (runs D1 to D6).
 
 | Target (the specification's) | hssync8, figure and run | hssync E14 |
 |---|---|---|
@@ -43,48 +85,10 @@ run), and its runs are recorded in `runs/hssync8_*.rst` (runs D1 to D6).
 | Throughput, lowest of eight channels at least 10,750 ksymbol/s | 10,761.9 ksymbol/s (`FIGURE channel_ksym_s`, hssync8 bench, 8 runs, 38.2 s in the CI run on `b438b4b` beside the ECO of D6) | 10,761.9 |
 | Equivalence, crossings, structure, DRC, LVS, IR drop, power | not run: they need the filled layout | passed |
 
-Closed so far: the level, its top module and names; the locked limits and
-configuration (`signoff lock` passes, `signoff run --only lock,design`
-passes, `--early` on D2's placement passes lock, sdc, constrained and
-exceptions); the first synthesis and the fixed outline; the floorplan and
-scan checks; a clock tree within its insertion, skew and SRAM limits at
-global route, with no clock net over the fanout limit; global and detailed
-route with no overflow and no violation; the bench on all eight channels.
-
-hssync still builds to release 1.1.4: its synthesized netlist keeps the
-SHA-256 `a951be2d...` (source attributes taken out, as for every release),
-and its stage keys changed with the flow by level, so it was rebuilt. A
-fresh clone of `baa2703` with an empty build folder, given the databases of
-a rebuild through the clock tree whose stage keys equal those of that
-commit, built global route to fill (`make fill`), and after the clone was
-brought to `aa5b47c`, whose hssync stage keys are the same, `make signoff
-CORES=6` printed:
-
-    SIGNOFF PASS hssync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-
-with the record check passing (17 of 17 figures within 2% of E14's rows)
-and every project check passing. Its `5_route.odb` and final netlist
-`6_final.v` are byte-equal to E14's. (The lock check is not applicable in a
-clone outside the project's working tree, where the locked copy is not
-beside it.)
-
-Open: bank 1 SRAM of each engine 0.153 ns off its fast target on the
-ECO's extraction (the ECO stage is to run again with `3610d3c`); the seven
-timing-loop end points under the +0.25 ns setup target at global route
-(+0.36 ns after the ECO's repair, on the ECO's extraction, to be confirmed
-by sign-off); fill, sign-off of hssync8 with its record, the release run,
-hand-off views and their check, the density run, the power sources of
-hssync8 (`signoff/hssync8.sources.toml`), and release 2.0 from one commit
-(a fresh clone of `b438b4b` with an empty build folder has rebuilt hssync8
-through global route equal to D6: placement and clock tree databases
-byte-equal, the same route guides and setup margin). hssync8's function checks
-pass in CI: bench, coverage 99.1% of lines and 98.2% of branches, mutants
-26 of 30 and 18 of 20 in control (bars 26 and 14); the CI run of a fresh
-clone of `b438b4b` with an empty HOME printed `ci: 4 passed, 0 failed`.
-The bench took 38.2 s there, on a machine running an ECO beside it, within
-the 40 s bound.
-
 ## hssync, release 1.1.4
+
+Release 1.1.4 is of the RTL before the mends above, and its figures are
+E14's.
 
 **Release 1.1.4** (tag `v1.1.4`) is build E14 of commit `1d90c8a`,
 2026-12-23. A fresh clone of `1d90c8a` with `build` linked to a new, empty
@@ -256,7 +260,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make model` | the reference model's checks (lock detector and pull-in, segment lock with and without noise first, recovery from steps, accumulator bound) |
+| `make model` | the reference model's checks (lock detector and pull-in, segment lock with and without noise first, recovery from steps, accumulator bound, acquisition on an A/53 channel, which fails on the present design) |
 | `make place` | synthesis, floorplan with scan, placement |
 | `make eco` | clock tree, global and detailed routing, GDS, and the ECO on the routed design; after each stage from placement on, `scripts/buffer_chains.tcl` stops the flow on a chain of more than three buffers |
 | `make signoff` | everything to GDS and fill, then `signoff run` and the own checks (floorplan, clock tree and hold buffers, setup margin, scan shift, four-state, timing with fill); `SIGNOFF_FLAGS=--record` records the run |
