@@ -42,7 +42,13 @@ slow (``64f1e7d``). In E15 that took two outputs::
    ECO buffers: 43 (27 SRAM inputs, 2 SRAM outputs, 14 ports)
 
 The ECO stage and fill were run again from E15's routed database, and the
-third sign-off run followed. The checks of the second run that had finished
+third sign-off run followed. Its checks passed as far as they had run when
+this record was written: lock, design, size, structure, placement, antenna,
+equivalence, grid, crossings, routing, bench, LVS, macros, coverage, power,
+parasitics, electrical (19 of 19, the SRAM output within its limit),
+slack (39 of 39), corners, IR drop, constrained, clocks, exceptions and SDC.
+DRC, gate-level simulation, mutants, the record check and the project's own
+checks had not finished, and the run was ended with the working session. The checks of the second run that had finished
 were lock, design, size, structure, placement, equivalence, crossings,
 parasitics, slack, corners, grid, antenna, routing, bench, coverage, LVS,
 constrained, clocks, exceptions, SDC and macros. DRC, power, IR drop,

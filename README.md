@@ -7,7 +7,7 @@ a skew schedule. One RTL is built at two levels:
 
 | Level | What it is | Last release | Current build | Sign-off |
 |---|---|---|---|---|
-| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4, tag `v1.1.4`, build E14 of `1d90c8a`, RTL before the mends below | E15 of the mended RTL, flow commit `64f1e7d`, built to the filled GDS | E15: run in progress (see below) |
+| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4, tag `v1.1.4`, build E14 of `1d90c8a`, RTL before the mends below | E15 of the mended RTL, flow commit `64f1e7d`, built to the filled GDS | E15: 24 checks passed, DRC, gate-level simulation, mutants and own checks not finished (see below) |
 | `hssync8` | top module holding `hssync` with two engines: eight channels, eight SRAMs, the whole 160-bit sample bus, 16 scan chains | none (2.0 open) | D7 of the mended RTL, flow commit `9c07bc8`, through the clock tree | not run |
 
 Each level has its own design file, locked limits, sign-off configuration
@@ -47,7 +47,13 @@ of the first run before it had failed on the allowance's `read_binary[3]`,
 which this synthesis does not keep (fixed in `b06000f`). The ECO now puts a
 buffer beside every SRAM output loaded above 51.2 fF (`64f1e7d`, two outputs
 in E15), and the sign-off run of the ECO's result, `make signoff
-SIGNOFF_FLAGS=--record`, is the run in progress. Global route of E15 read
+SIGNOFF_FLAGS=--record` at `64f1e7d`, passed every check that had finished
+when this page was written: lock, design, size, structure, placement,
+antenna, equivalence, grid, crossings, routing, bench (16 of 16), LVS,
+macros, coverage, power, parasitics, electrical (19 of 19), slack (39 of
+39), corners, IR drop, constrained, clocks, exceptions and SDC. DRC,
+gate-level simulation, mutants, the record and the project's own checks had
+not finished, so E15 is not signed off. Global route of E15 read
 +0.211 ns of setup margin at slow (eight timing-loop end points below
 +0.25 ns, before the ECO's repair).
 
