@@ -48,7 +48,7 @@ equivalence, grid, crossings, routing, bench, LVS, macros, coverage, power,
 parasitics, electrical (19 of 19, the SRAM output within its limit),
 slack (39 of 39), corners, IR drop, constrained, clocks, exceptions and SDC.
 DRC, gate-level simulation, mutants, the record check and the project's own
-checks had not finished, and the run was ended with the working session. The checks of the second run that had finished
+checks had not finished when the run was stopped. The checks of the second run that had finished
 were lock, design, size, structure, placement, equivalence, crossings,
 parasitics, slack, corners, grid, antenna, routing, bench, coverage, LVS,
 constrained, clocks, exceptions, SDC and macros. DRC, power, IR drop,
