@@ -73,5 +73,15 @@ are unchanged. The stage then passed::
    Buffers in chains of four or more, round 2: 0
    Verdict       PASS, longest 3 (limit 3), rebuffer25287 to place12744, span 11.5 um, wire 33.7 um estimated
 
-Global route, detailed route, the ECO and fill of D7 were not reached in
-this run record.
+Global route ended with 0 overflow (26.55% usage) and +0.137 ns of setup
+margin at slow::
+
+   worst slack  0.1372
+   below target 43 end points, 1.492 ns in all
+     u_hssync.u_engine0.u_timing                 42
+     u_hssync.g_engine1.u_engine1.u_carrier       1
+   Clock rebalance after: registers at slow -0.247 to +0.244 ns of their mean 2.342 ns, spread 0.490 ns
+
+D6 had +0.228 ns with 7 end points below target, all in the same timing
+loop. Detailed route was running when this record was written, and the
+ECO, fill and sign-off of D7 are still to run.

@@ -101,5 +101,5 @@ same form.
    D4    2026-12-23  clock tree               +0.05       0.000      +0.05     -           -      -           hssync8_clock_tree.rst (early SRAM taps; clock net fanout 16)
    D5    2026-12-23  global route             +0.193      0.000      -         0           -      -           hssync8_clock_tree.rst (skew 0.670 ns and one SRAM offset open)
    D6    2026-12-23  global route, routing    +0.228      0.000      -         0           0      -           hssync8_clock_tree.rst (clock rebalance: skew 0.461 ns; one C2 sink 0.196 ns early)
-   D7    2026-12-24  clock tree               -           -          -         -           -      -           mended_rtl.rst (mended RTL; stopped on a pile of four buffers, then passed)
+   D7    2026-12-24  global route             +0.137      -          -         0           -      -           mended_rtl.rst (mended RTL; tree stopped on a pile of four buffers, then passed; 43 end points below +0.25 ns)
    ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================

@@ -8,7 +8,7 @@ a skew schedule. One RTL is built at two levels:
 | Level | What it is | Last release | Current build | Sign-off |
 |---|---|---|---|---|
 | `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4, tag `v1.1.4`, build E14 of `1d90c8a`, RTL before the mends below | E15 of the mended RTL, flow commit `64f1e7d`, built to the filled GDS | E15: 24 checks passed, DRC, gate-level simulation, mutants and own checks not finished (see below) |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight SRAMs, the whole 160-bit sample bus, 16 scan chains | none (2.0 open) | D7 of the mended RTL, flow commit `9c07bc8`, through the clock tree | not run |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight SRAMs, the whole 160-bit sample bus, 16 scan chains | none (2.0 open) | D7 of the mended RTL, flow commit `9c07bc8`, through global route | not run |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
@@ -64,8 +64,14 @@ synthesis, floorplan and placement (placement margin: no end point below
 the +0.25 ns target with ideal clocks), and the clock tree, whose hook now
 also takes out piles of four or more buffers that setup repair strings
 (`flow/cts_chains.tcl`, hssync8 only; the stage had stopped on such a pile
-at the flow's chain check). Global route, detailed route, the ECO, fill,
-sign-off, hand-off and release 2.0 are open. The power feed points of
+at the flow's chain check). Global route of D7 ended with 0 overflow and
++0.137 ns of setup margin at slow, 43 end points below the +0.25 ns target
+(42 in engine 0's timing loop, worst `control_pending_reg[8]` from
+`integral[6]`, one in engine 1's carrier loop), against D6's +0.228 ns and 7
+end points; the clock rebalance took the registers' spread from 0.739 to
+0.490 ns. Detailed route was running when this page was written. The ECO
+stage repairs setup to +0.30 ns on its own extraction, as it did for D6
+(+0.36 ns). The ECO, fill, sign-off, hand-off and release 2.0 are open. The power feed points of
 hssync8 (`signoff/hssync8.sources.toml`) are generated from its floorplan
 and included in its sign-off configuration.
 
