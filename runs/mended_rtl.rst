@@ -42,16 +42,34 @@ slow (``64f1e7d``). In E15 that took two outputs::
    ECO buffers: 43 (27 SRAM inputs, 2 SRAM outputs, 14 ports)
 
 The ECO stage and fill were run again from E15's routed database, and the
-third sign-off run followed. Its checks passed as far as they had run when
-this record was written: lock, design, size, structure, placement, antenna,
-equivalence, grid, crossings, routing, bench, LVS, macros, coverage, power,
-parasitics, electrical (19 of 19, the SRAM output within its limit),
-slack (39 of 39), corners, IR drop, constrained, clocks, exceptions and SDC.
-DRC, gate-level simulation, mutants, the record check and the project's own
-checks had not finished when the run was stopped. The checks of the second run that had finished
-were lock, design, size, structure, placement, equivalence, crossings,
-parasitics, slack, corners, grid, antenna, routing, bench, coverage, LVS,
-constrained, clocks, exceptions, SDC and macros. DRC, power, IR drop,
+third sign-off run (``make signoff SIGNOFF_FLAGS=--record CORES=7`` at
+``64f1e7d``) passed every check, its last line::
+
+   SIGNOFF PASS hssync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It took 2,732 s, DRC last (2,732 s), mutants 2,018 s, the RTL comparison
+1,511 s. Its record replaced hssync's rows of ``runs/signoff.csv``: setup
++0.404 ns (E14 +0.426), hold +0.047 ns (E14 +0.020), power 43.95 mW (E14
+43.77), 43,231 cells after synthesis (E14 43,194), 759,319 um2 of cells,
+1,894,870 um of wire. The RTL bench run took 38.9 s. The mutant check drew
+survivors 13, 25, 91 and 109, the same four mutants as E14's 13, 26, 91 and
+108 under this RTL's numbering (the bench's description, section 5).
+
+The project's own checks that ``make signoff`` runs after sign-off passed::
+
+   FLOORPLAN CHECK PASSED         54.4% at the floorplan, core 1.503:1, 12 chains 9/2/1
+   FOUR-STATE PASS 120000.000 ns: no unknown or stray value on the checked outputs
+   fill_timing: PASS              func slow setup +0.2322 ns, fast hold +0.0506 ns with the fill
+   setup_margin: worst slack none, 0 end points below 0.25 ns
+   PASS  offset sram_clock slow   4 sinks  mean -1.085 ns  target -1.00 ns  worst miss -0.113 ns (limit 0.150)
+   PASS  offset carrier_c2 slow  24 sinks  mean +0.251 ns  target +0.25 ns  worst miss +0.060 ns (limit 0.150)
+   PASS  insertion clk_core slow  latest 2.083 ns  earliest 0.660 ns  mean 1.773 ns (limit 2.7)
+   PASS  skew clk_core slow       0.506 ns beyond offsets over 4981 sinks (limit 0.6)
+   PASS  hold share               0.11% of standard-cell area (limit under 8%)
+   SCAN-SHIFT PASS at 55680.0 ns  12 chains, 128 bits through each
+
+The second run, on ``b06000f``, had passed crossings and every other check
+that finished before it was stopped, but electrical; DRC, power, IR drop,
 gate-level simulation, mutants and the project's own checks did not run in
 it.
 

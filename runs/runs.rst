@@ -75,6 +75,7 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    E14   2026-12-23  ECO           +0.426      0.000      +0.020    0           0      759,408     release.rst, signoff.csv (single-commit build of 1d90c8a, release 1.1.4, equal to E13)
    F12   2026-12-23  fill (E14)    +0.267      0.000      +0.024    -           0      -           release.rst (SIGNOFF PASS, release PASS; density run FAIL on TM2.c alone)
    E15   2026-12-24  global route  +0.211      -          -         0           -      -           mended_rtl.rst (mended RTL; sign-off FAIL on crossings, then on one SRAM output's load)
+   E15   2026-12-24  ECO           +0.404      0.000      +0.047    0           0      759,319     mended_rtl.rst, signoff.csv (ECO and fill of 64f1e7d; SIGNOFF PASS)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in

@@ -7,7 +7,7 @@ a skew schedule. One RTL is built at two levels:
 
 | Level | What it is | Last release | Current build | Sign-off |
 |---|---|---|---|---|
-| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4, tag `v1.1.4`, build E14 of `1d90c8a`, RTL before the mends below | E15 of the mended RTL, flow commit `64f1e7d`, built to the filled GDS | E15: 24 checks passed, DRC, gate-level simulation, mutants and own checks not finished (see below) |
+| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4, tag `v1.1.4`, build E14 of `1d90c8a`, RTL before the mends below | E15 of the mended RTL, flow commit `64f1e7d`, built to the filled GDS | E15: SIGNOFF PASS (recorded run at `64f1e7d`), the project's own checks pass |
 | `hssync8` | top module holding `hssync` with two engines: eight channels, eight SRAMs, the whole 160-bit sample bus, 16 scan chains | none (2.0 open) | D7 of the mended RTL, flow commit `9c07bc8`, through global route | not run |
 
 Each level has its own design file, locked limits, sign-off configuration
@@ -37,25 +37,39 @@ place of their Gray bits, no other binary bit.
 ## hssync, build E15 of the mended RTL
 
 A fresh clone with an empty build folder built E15 from synthesis to the
-filled GDS in 80 minutes (eight threads, beside the hssync8 flow). Its
-first sign-off run, at `b06000f`'s flow, passed every check that finished
-(lock, design, size, structure, equivalence, placement, parasitics, slack,
-corners, grid, antenna, routing, bench, coverage, LVS, constraints, clocks,
-exceptions, SDC, macros) but electrical: one SRAM output, `A_DOUT[11]` of
-bank 0, drove 66.51 fF against its 64 fF limit at slow. The crossings check
-of the first run before it had failed on the allowance's `read_binary[3]`,
-which this synthesis does not keep (fixed in `b06000f`). The ECO now puts a
-buffer beside every SRAM output loaded above 51.2 fF (`64f1e7d`, two outputs
-in E15), and the sign-off run of the ECO's result, `make signoff
-SIGNOFF_FLAGS=--record` at `64f1e7d`, passed every check that had finished
-when this page was written: lock, design, size, structure, placement,
-antenna, equivalence, grid, crossings, routing, bench (16 of 16), LVS,
-macros, coverage, power, parasitics, electrical (19 of 19), slack (39 of
-39), corners, IR drop, constrained, clocks, exceptions and SDC. DRC,
-gate-level simulation, mutants, the record and the project's own checks had
-not finished, so E15 is not signed off. Global route of E15 read
-+0.211 ns of setup margin at slow (eight timing-loop end points below
-+0.25 ns, before the ECO's repair).
+filled GDS in 80 minutes (eight threads, beside the hssync8 flow). Two
+sign-off runs before the last one failed and were stopped: crossings, on
+the allowance's `read_binary[3]`, which this synthesis does not keep
+(fixed in `b06000f`), then electrical, one SRAM output (`A_DOUT[11]` of
+bank 0) driving 66.51 fF against its 64 fF limit at slow. The ECO now puts
+a buffer beside every SRAM output loaded above 51.2 fF (`64f1e7d`, two
+outputs in E15). The ECO and fill were run again from E15's routed
+database, and `make signoff SIGNOFF_FLAGS=--record CORES=7` at `64f1e7d`
+printed, as its last line:
+
+    SIGNOFF PASS hssync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks that `make signoff` runs after it (floorplan,
+four-state reset, fill timing, setup margin, clock tree, hold buffers, scan
+shift) all passed. The commits after `64f1e7d` change only documents and
+records. The figures of E15 (runs/mended_rtl.rst, section 1):
+
+| Target (the specification's) | E15 (mended RTL) | E14 (release 1.1.4) |
+|---|---|---|
+| Setup at slow with 5% OCV, at least +0.25 ns in func | +0.404 ns (`u_correlator.p3_channel[0]` to `slot[1].early_sum[14]`), 0 end points below +0.25 ns; shift +2.407 ns | +0.426 ns |
+| Hold at slow and fast, both modes | +0.047 ns at fast (`u_timing.g_channel[2].integral_reg[26]` to `integral[27]`, scan input), +0.207 ns at slow | +0.020 ns |
+| Setup and hold with the fill as grounded metal | +0.232 ns / +0.051 ns | +0.267 / +0.024 ns |
+| clk_core insertion delay at most 2.7 ns | 2.083 ns at slow, 0.864 ns at fast | 2.102 / 0.882 ns |
+| Skew at most 0.6 ns beyond the offsets | 0.506 ns clk_core, 0.176 ns clk_sample, 0.016 ns clk_ring (slow) | 0.562, 0.194, 0.073 ns |
+| Offsets within 150 ps | worst sink 0.113 ns (SRAM clock, slow), C2 0.060 ns; means SRAM -1.085 / -0.458 ns, C2 +0.251 / +0.095 ns | 0.102 ns, C2 0.082 ns |
+| Hold-fix buffers under 8% of cell area | 52 cells, 849 um2, 0.11% | 0.06% |
+| Power at the workload at most 2% above E7's 48.86 mW | 43.95 mW (-10.0%), 11.92 mW of it in the clock network | 43.77 mW |
+| Static IR drop at most 3% per rail | 0.073% (0.871 mV, VSS) | 0.071% |
+| Electrical rules, DRC, LVS, antennas, crossings, equivalence | met / clean | met / clean |
+| Throughput at least 10,750 ksymbol/s per channel | 10,761.9 ksymbol/s | 10,761.9 |
+| Cells | 43,231 after synthesis with buffers and ties, 759,319 um2 | 43,194, 759,408 um2 |
+| Bench, gate level, coverage, mutants | bench 16 of 16 (RTL run 38.9 s), gate level 22 of 22, lines 98.5% and branches 97.6%, mutants 93.3% and 90.0% in control | 16 of 16, 98.1 / 97.5%, 93.3 / 90.0% |
+| Scan, four-state reset | 12 chains shift 128 bits through; four-state passes | same |
 
 ## hssync8, toward release 2.0
 
@@ -69,9 +83,10 @@ at the flow's chain check). Global route of D7 ended with 0 overflow and
 (42 in engine 0's timing loop, worst `control_pending_reg[8]` from
 `integral[6]`, one in engine 1's carrier loop), against D6's +0.228 ns and 7
 end points; the clock rebalance took the registers' spread from 0.739 to
-0.490 ns. Detailed route was running when this page was written. The ECO
-stage repairs setup to +0.30 ns on its own extraction, as it did for D6
-(+0.36 ns). The ECO, fill, sign-off, hand-off and release 2.0 are open. The power feed points of
+0.490 ns. Detailed route of D7 ended with no violation in 31 minutes (1,828 s, eight
+threads; 6,234,930 um of wire). The ECO stage, which repairs setup to +0.30 ns on its own
+extraction as it did for D6 (+0.36 ns), was running when this page was
+written. The ECO, fill, sign-off, hand-off and release 2.0 are open. The power feed points of
 hssync8 (`signoff/hssync8.sources.toml`) are generated from its floorplan
 and included in its sign-off configuration.
 
