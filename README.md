@@ -84,7 +84,7 @@ at the flow's chain check). Global route of D7 ended with 0 overflow and
 `integral[6]`, one in engine 1's carrier loop), against D6's +0.228 ns and 7
 end points; the clock rebalance took the registers' spread from 0.739 to
 0.490 ns. Detailed route of D7 ended with no violation in 31 minutes (1,828 s, eight
-threads; 6,234,930 um of wire). The ECO stage, which repairs setup to +0.30 ns on its own
+threads; 4,009,591 um of wire). The ECO stage, which repairs setup to +0.30 ns on its own
 extraction as it did for D6 (+0.36 ns), was running when this page was
 written. The ECO, fill, sign-off, hand-off and release 2.0 are open. The power feed points of
 hssync8 (`signoff/hssync8.sources.toml`) are generated from its floorplan
