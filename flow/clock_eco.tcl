@@ -235,6 +235,10 @@ foreach edit $edits {
     }
 }
 foreach inst $drops {
+    # A destroyed instance must leave the list that is set back to PLACED
+    # below: writing to its freed record corrupts the instance table, and the
+    # filler placement then never ends.
+    set locked [lsearch -all -inline -not -exact $locked $inst]
     set from [[$inst findITerm A] getNet]
     set to   [[$inst findITerm X] getNet]
     set loads [ce_loads $to]
