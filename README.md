@@ -248,30 +248,34 @@ the account of those releases that this page gave until release 1.1.3.
 
 ![Routed layout, cells coloured by unit](doc/figures/hssync_layout.png)
 
-The picture shows the routed design of build E14 without the fill. Every
-standard cell is coloured by its unit. A cell without a unit in its name
-takes the unit of the registers it feeds, or of the registers that feed it
-when it feeds none (`scripts/layout_picture.py`). The area shares are of the
-759,408 um2 of standard cells (antenna diodes included, filler cells left
-out). E9, E8 (release 1.1) and E7 (release 1.0.1) are drawn with the same
-classes in `doc/figures/hssync_layout_e9.png`,
+The picture shows the routed design of build E15 (the mended RTL, flow
+commit `64f1e7d`) without the fill. Every standard cell is coloured by its
+unit. A cell without a unit in its name takes the unit of the registers it
+feeds, or of the registers that feed it when it feeds none
+(`scripts/layout_picture.py`, `make picture PICTURE_RUN=E15`). The area
+shares are of the 759,319 um2 of standard cells (antenna diodes included,
+filler cells left out). E14 (release 1.1.4), E9, E8 (release 1.1) and E7
+(release 1.0.1) are drawn with the same classes in
+`doc/figures/hssync_layout_e14.png`, `doc/figures/hssync_layout_e9.png`,
 `doc/figures/hssync_layout_e8.png` and `doc/figures/hssync_layout_e7.png`.
+In E15 the carrier frequency history lies south of the recurrence, where
+E14 had it north-west.
 
 | Colour | What it shows | Cells | Area share |
 |---|---|---:|---:|
-| yellow | sample FIFOs, on the west edge | 2,928 | 8.8 % |
-| orange | Farrow interpolator | 6,061 | 10.7 % |
-| magenta | timing loop | 5,732 | 12.7 % |
-| light blue | carrier frequency history, its sums and settle counts, north-west | 1,296 | 6.7 % |
-| blue | carrier recurrence (C1 to C4 and the loop state), one square west of the SRAM channel | 11,339 | 20.8 % |
-| green | segment correlator | 9,472 | 21.8 % |
-| yellow-green | accumulator banks, beside the SRAMs | 2,319 | 5.0 % |
-| red | equalizer port | 618 | 1.3 % |
-| violet | ring node and configuration registers, north of the centre | 1,093 | 2.7 % |
-| cyan | scan-only logic: the scan enable tree, scan path buffers and scan port buffers | 1,057 | 1.1 % |
-| pink | reset synchronizers, sample write hold and slot counter | 32 | 0.2 % |
-| brown | clock tree: clock buffers, dummy loads and clock gates | 2,421 | 7.6 % |
-| light grey | antenna diodes | 816 | 0.6 % |
+| yellow | sample FIFOs, on the west edge | 2,929 | 9.0 % |
+| orange | Farrow interpolator | 6,137 | 10.8 % |
+| magenta | timing loop | 5,567 | 12.5 % |
+| light blue | carrier frequency history, its sums and settle counts, south of the recurrence | 1,298 | 6.9 % |
+| blue | carrier recurrence (C1 to C4 and the loop state), one square west of the SRAM channel | 11,122 | 20.7 % |
+| green | segment correlator | 9,384 | 21.8 % |
+| yellow-green | accumulator banks, beside the SRAMs | 2,351 | 5.1 % |
+| red | equalizer port | 628 | 1.3 % |
+| violet | ring node and configuration registers, north of the centre | 1,158 | 2.7 % |
+| cyan | scan-only logic: the scan enable tree, scan path buffers and scan port buffers | 1,103 | 1.2 % |
+| pink | reset synchronizers, sample write hold and slot counter | 25 | 0.1 % |
+| brown | clock tree: clock buffers, dummy loads and clock gates | 2,470 | 7.2 % |
+| light grey | antenna diodes | 820 | 0.6 % |
 | dark blue-grey blocks | the four SRAMs (318,880 um2) | 4 | |
 | white | filler cells or no cell | | |
 | black line | the die's outline | | |
