@@ -198,6 +198,11 @@ foreach bterm $port_nets {
         $bterm connect $net
         [$inst findITerm A] connect $old
         [$inst findITerm X] connect $net
+        # A net left with the port's name is written as the port itself in
+        # the netlist, where the new buffer would then drive its own input.
+        if {[$old getName] eq [$bterm getName]} {
+            $old rename "eco_port_[$net getName]"
+        }
     }
     lappend touched $old $net
 }
