@@ -377,10 +377,11 @@ showed to fail on the path from the C2 outputs into the C3 slicer
 (Huangshan-SYNC design review, DR-25). The targets were then checked
 against hssync8's own timing rather than changed: at placement (D2) and at
 global route (D6) none of the end points below the +0.25 ns setup target
-lies in a carrier C3 stage, so each engine's C3 has the slack that the
-released +0.25 ns C2 target needs, and both engines keep the released
-targets. The routed results are given in the runs record "Placement and
-clock tree of hssync8" and, once signed off, in Table 11.
+lies in a carrier C3 stage, and on the signed-off build D7 no end point is
+below it, so each engine's C3 has the slack that the released +0.25 ns C2
+target needs, and both engines keep the released targets. The routed
+results of D7 are given in Table 11 and in the eight-channel skew
+schedule.
 
 Budgets
 -------
@@ -393,10 +394,11 @@ Targets and results
 ===================
 
 The targets of hssync8 are those of hssync, with the outline and the
-throughput of eight channels. Figures come from the run named beside them.
-A target of a later stage (clock tree, routing, sign-off) has no result yet,
-and its measured result is recorded in the runs records once the stage has
-run.
+throughput of eight channels. Figures come from the run named beside them:
+D1 is the first synthesis and floorplan, D7 the build of commit
+``f4cef72`` that is signed off, its timing from sign-off's recorded run and
+its clock figures from the project's clock check with sign-off's
+parasitics.
 
 .. table:: Table 11. Targets and results
 
@@ -411,22 +413,27 @@ run.
    Utilization at floorplan              53%                                  53.1% (D1)
    Scan chains                           13, 2 and 1 by domain, at most       13, 2 and 1, at most 757
                                          1,000 flip-flops each                (D1, global placement)
-   Setup WNS, slow, both modes, 5% OCV   0 ns or more, +0.25 ns in func       pending (routing)
-   Hold WNS, slow and fast, both modes   0 ns or more                         pending (routing)
-   clk_core insertion delay              at most 2.7 ns                       2.272 ns at slow after the clock
-                                                                              ECO, ECO extraction (D6)
-   Skew beyond offsets, each clock       at most 0.6 ns                       clk_core 0.502 ns at slow, ECO
-                                                                              extraction (D6); sign-off pending
-   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       worst 0.121 / 0.153 ns off, ECO
-                                         after routing                        extraction (D6): open
-   C2 offset of each engine,             +0.25 / +0.13 ns to start, reset     +0.25 / +0.13 ns kept; worst
-   slow / fast                           from placed timing, within 150 ps    0.056 ns off, ECO extraction (D6)
-   Hold buffers                          under 8% of standard-cell area       pending (routing)
-   Routing layers                        signals on Metal1 to Metal5, grid    pending (routing)
-                                         on Metal5 and TopMetal1, nothing
+   Setup WNS, slow, both modes, 5% OCV   0 ns or more, +0.25 ns in func       +0.273 ns in func, +2.193 ns in
+                                                                              shift (D7)
+   Hold WNS, slow and fast, both modes   0 ns or more                         +0.025 ns at fast, +0.123 ns at
+                                                                              slow (D7)
+   clk_core insertion delay              at most 2.7 ns                       2.276 ns at slow, 0.993 ns at
+                                                                              fast (D7)
+   Skew beyond offsets, each clock       at most 0.6 ns                       clk_core 0.494 ns, clk_sample
+                                                                              0.189 ns, clk_ring 0.051 ns at
+                                                                              slow (D7)
+   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -1.028 / -0.436 ns, worst sink
+                                         after routing                        0.098 / 0.121 ns off (D7)
+   C2 offset of each engine,             +0.25 / +0.13 ns to start, reset     +0.25 / +0.13 ns kept;
+   slow / fast                           from placed timing, within 150 ps    +0.247 / +0.113 ns, worst sink
+                                                                              0.057 ns off (D7)
+   Hold buffers                          under 8% of standard-cell area       486 cells, 7,936 um2, 0.52%
+                                                                              (D7)
+   Routing layers                        signals on Metal1 to Metal5, grid    signals on Metal2 to Metal5,
+                                         on Metal5 and TopMetal1, nothing     nothing on TopMetal2 (D7)
                                          on TopMetal2
-   Static IR drop                        at most 3% each rail, fed at the     pending (sign-off)
-                                         chip's TopMetal2 crossings every
+   Static IR drop                        at most 3% each rail, fed at the     VSS 0.106% (1.27 mV), VDD
+                                         chip's TopMetal2 crossings every     0.083% (D7)
                                          200 um
    Lowest channel rate of the eight      at least 10,750 ksymbol/s            10,761.9 ksymbol/s (hssync8 bench)
    ====================================  ===================================  ===============================

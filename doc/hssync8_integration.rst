@@ -17,7 +17,7 @@ the Huangshan-SYNC eight-channel skew schedule. This document gives what the
 chip needs to place, supply, clock and test it, and follows the
 Huangshan-SYNC integration notes wherever nothing is said here.
 
-hssync8 is not yet released. Its views are written by ``make handoff
+hssync8 is released as 2.0, build D7. Its views are written by ``make handoff
 LEVEL=hssync8`` into ``build/handoff/hssync8`` from the signed-off, routed
 design, with the same set of files as hssync (Huangshan-SYNC integration,
 Table 1), each named ``hssync8``: GDS with fill, LEF, Liberty at slow, typ
@@ -26,9 +26,8 @@ each corner, stand-alone SDC for func and shift at each corner, the pin
 table, the eight-channel skew schedule and the digests. The tables that the
 hand-off generates from the database and the sign-off report (pins, supply
 straps, IR drop, clock latency, port delays) are written into
-``doc/generated/hssync8`` by ``make handoff-tables LEVEL=hssync8``; they do
-not exist before hssync8's sign-off run. Until then the figures below are
-marked with the build that made them and are not signed off.
+``doc/generated/hssync8`` by ``make handoff-tables LEVEL=hssync8``, from
+build D7 and its recorded sign-off run.
 
 Physical
 ========
@@ -84,26 +83,25 @@ hssync (Huangshan-SYNC integration, section 4): ``clk_core`` at 120 MHz,
 the others, and every clock at 25 MHz in scan shift mode. Every port budget
 counts from the mean clock arrival at the block's port registers, so the
 chip must clock the neighbours' registers of each interface with that
-latency, within its own skew allowance. The mean arrivals measured so far
-are listed below, from the project's clock check on build D6 after its
-first clock ECO, with parasitics extracted as for the ECO; sign-off's
-figures replace them in the generated table at hand-off.
+latency, within its own skew allowance. The mean arrivals of build D7 are
+listed below, from the project's clock check on D7's final database with
+sign-off's parasitics; the hand-off's generated tables give the same
+figures.
 
-.. table:: Table 1. Mean clock arrival at the port registers (D6, ECO extraction)
+.. table:: Table 1. Mean clock arrival at the port registers (D7)
 
    ==================  ==========  =========  ==========  ==========
    Interface           Clock       Registers  Slow        Fast
    ==================  ==========  =========  ==========  ==========
-   ``eq_sym_*`` out    clk_core    48         1.977 ns    0.820 ns
-   ``eq_corr_*`` in    clk_core    22         1.982 ns    0.826 ns
-   ``sample_data`` in  clk_sample  1,280      0.948 ns    0.390 ns
-   ``ring_in_*``       clk_ring    37         0.719 ns    0.307 ns
-   ``ring_out_*``      clk_ring    9          0.745 ns    0.316 ns
+   ``eq_sym_*`` out    clk_core    48         1.968 ns    0.842 ns
+   ``eq_corr_*`` in    clk_core    22         1.962 ns    0.843 ns
+   ``sample_data`` in  clk_sample  1,280      0.939 ns    0.396 ns
+   ``ring_in_*``       clk_ring    42         0.718 ns    0.315 ns
+   ``ring_out_*``      clk_ring    9          0.711 ns    0.312 ns
    ==================  ==========  =========  ==========  ==========
 
-These arrivals differ from hssync's, and the clk_core ones will move with
-the second clock ECO of hssync8; the chip must take them from hssync8's own
-hand-off and not from hssync's.
+These arrivals differ from hssync's; the chip must take them from hssync8's
+own hand-off and not from hssync's.
 
 Resets and test
 ===============
@@ -119,8 +117,8 @@ mode. In shift mode the tester drives all three clock pins at 25 MHz.
 Checks not run
 ==============
 
-hssync8 has not been signed off: equivalence, crossings, structure, DRC,
-LVS, antennas, IR drop, power and the timing of both modes at every corner
-on sign-off's parasitics are still to run, as are the density run and the
-check of the hand-off views. The chip's own IR drop, dynamic drop and
-electromigration are not analysed by the block.
+hssync8 is signed off as build D7 (release 2.0). The chip's own IR drop
+with its TopMetal2 straps, vias and bumps, dynamic drop and
+electromigration are not analysed by the block. The kit's density rules are
+the chip's and are judged in a run of their own (release record, section
+"Release 2.0 (D7)"); TopMetal2 is the chip's layer and empty in the block.

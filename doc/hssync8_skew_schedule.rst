@@ -35,9 +35,10 @@ the group's target on its own.
 
 The targets start from the released ones (Huangshan-SYNC design review,
 DR-25) and were checked against hssync8's own timing rather than changed:
-at placement (run D2) no end point was below the +0.25 ns setup target, and
-at global route (run D6) the seven below it all lie in engine 0's timing
-loop, none in a carrier C3 stage, so each engine's C3 has the slack that
+at placement (runs D2 and D7) no end point was below the +0.25 ns setup
+target, at global route (run D6) the seven below it all lay in engine 0's
+timing loop, and on D7's sign-off parasitics no end point is below it
+(project's setup margin check), so each engine's C3 has the slack that
 the released C2 target takes from it. The groups are named in
 ``flow/skew_schedule.tcl``, which the flow and the project's clock check
 share; the two engines' pins match its patterns.
@@ -77,39 +78,39 @@ level file ``flow/hssync8.mk``:
 Results
 =======
 
-The results below are those measured so far, each with its run and its
-parasitics. The routed results on sign-off's parasitics are to be added
-with hssync8's sign-off run; until then the offsets are not signed off.
+The routed results below are those of build D7 (commit ``f4cef72``), from
+the project's clock check (``make check-clocks``) on D7's final database
+with sign-off's parasitics of its recorded run at each corner.
 
-.. table:: Table 2. Offsets, targets and results of hssync8
+.. table:: Table 2. Offsets, targets and routed results of hssync8 (D7)
 
-   ============  ======  ========  =====================  =====================  =======================
-   Group         Corner  Target    Global route (D6)      After clock ECO (D6,   Routed, sign-off
-                                                          ECO extraction)
-   ============  ======  ========  =====================  =====================  =======================
-   sram_clock    slow    -1.00 ns  -1.021 ns, worst       -0.981 ns, worst       pending
-                                   0.057 ns off           0.121 ns off
-   sram_clock    fast    -0.52 ns  -0.452 ns, worst       -0.414 ns, worst       pending
-                                   0.125 ns off           0.153 ns off (fail)
-   carrier_c2    slow    +0.25 ns  +0.247 ns, worst       +0.234 ns, worst       pending
-                                   0.196 ns off (fail)    0.056 ns off
-   carrier_c2    fast    +0.13 ns  +0.117 ns, worst       +0.115 ns, worst       pending
-                                   0.082 ns off           0.039 ns off
-   ============  ======  ========  =====================  =====================  =======================
+   ============  ======  ========  ================================================  ==========
+   Group         Corner  Target    Routed, sign-off parasitics (D7)                  Worst miss
+   ============  ======  ========  ================================================  ==========
+   sram_clock    slow    -1.00 ns  -1.028 ns (engine 0 -1.049, engine 1 -1.006 ns)   0.098 ns
+   sram_clock    fast    -0.52 ns  -0.436 ns (engine 0 -0.445, engine 1 -0.427 ns)   0.121 ns
+   carrier_c2    slow    +0.25 ns  +0.247 ns (engine 0 +0.255, engine 1 +0.239 ns)   0.057 ns
+   carrier_c2    fast    +0.13 ns  +0.113 ns (engine 0 +0.120, engine 1 +0.106 ns)   0.042 ns
+   ============  ======  ========  ================================================  ==========
 
-Each result is the group's mean offset over both engines and its worst
-single sink's distance from the target. The clock ECO of D6 was the first
-version, which only delayed; the SRAM miss at fast after it (bank 1 of each
-engine, late at both corners) is the reason for the second version, which
-also takes a late stage out (runs record "Placement and clock tree of
-hssync8").
+Each result is the group's mean offset over both engines, with each
+engine's mean, and the worst single sink's distance from the target; every
+sink lies within 150 ps of its target at both corners. On D7 the clock ECO
+took the series stage out of three late SRAM leaves (bank 1 of each engine
+and bank 0 of engine 0) and delayed eight sets of sinks (runs record
+"Builds E15 and D7 of the mended RTL", section 3).
 
-.. table:: Table 3. Insertion delay and skew of clk_core
+.. table:: Table 3. Insertion delay and skew (D7, sign-off parasitics)
 
-   ==========================  ====================  ======================  ==========
-   Item                        Global route (D6)     After clock ECO (D6)    Limit
-   ==========================  ====================  ======================  ==========
-   Insertion, latest, slow     2.540 ns              2.272 ns                2.7 ns
-   Skew beyond offsets, slow   0.461 ns              0.502 ns                0.6 ns
-   Skew beyond offsets, fast   0.225 ns              0.246 ns                0.6 ns
-   ==========================  ====================  ======================  ==========
+   ==============================  ===========  ===========  ==========
+   Item                            Slow         Fast         Limit
+   ==============================  ===========  ===========  ==========
+   clk_core insertion, latest      2.276 ns     0.993 ns     2.7 ns
+   clk_core skew beyond offsets    0.494 ns     0.223 ns     0.6 ns
+   clk_sample skew                 0.189 ns     0.083 ns     0.6 ns
+   clk_ring skew                   0.051 ns     0.021 ns     0.6 ns
+   ==============================  ===========  ===========  ==========
+
+Over 9,854 clk_core sinks, 1,414 clk_sample sinks and 99 clk_ring sinks.
+The clock gates drive at most five registers each (323 gates) and no clock
+net more than eight loads (3,847 clock nets).

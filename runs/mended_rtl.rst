@@ -101,5 +101,64 @@ margin at slow::
    Clock rebalance after: registers at slow -0.247 to +0.244 ns of their mean 2.342 ns, spread 0.490 ns
 
 D6 had +0.228 ns with 7 end points below target, all in the same timing
-loop. Detailed route was running when this record was written, and the
-ECO, fill and sign-off of D7 are still to run.
+loop.
+
+3 D7, detailed route and ECO
+============================
+
+Detailed route took 31 minutes (1,828 s of ``detailed_route``, eight
+threads) and ended with no violation and 4,009,591 um of wire.
+
+The ECO stage (``make fill LEVEL=hssync8``) first runs the clock ECO. On
+D7 it measured a buf_2 stage at 0.113 ns at slow and 0.046 ns at fast and
+chose to take out the series stage of three late SRAM leaves and to delay
+eight sets of sinks::
+
+   Clock ECO: u_hssync.g_engine1.u_engine1.g_bank\[1\].u_ram.u_sram/A_CLK  slow -0.882 fast -0.363 (targets -1.00 -0.52), late, stage rebalance_buf_2 taken out, 0.081 ns off after
+   Clock ECO: u_hssync.u_engine0.g_bank\[0\].u_ram.u_sram/A_CLK            slow -0.916 fast -0.383 (targets -1.00 -0.52), late, stage rebalance_buf_4 taken out, 0.093 ns off after
+   Clock ECO: u_hssync.u_engine0.g_bank\[1\].u_ram.u_sram/A_CLK            slow -0.938 fast -0.390 (targets -1.00 -0.52), late, stage rebalance_buf_5 taken out, 0.106 ns off after
+   Clock ECO: 8 sets of sinks to delay, 3 stages to take out
+   Clock ECO: 14 buf_2 stages added, 3 taken out
+
+Its filler placement then never ended (stopped after 40 minutes, always
+inside the instance table's rehash). The script locks every placed cell,
+destroys the stages it takes out and then sets the locked list back to
+PLACED, the destroyed stages included; that write into freed records
+corrupted the instance table. On D7's routed database, outside the flow,
+the same sequence hung without the change and placed the 368,439 filler
+cells in 2 s with it. A stage now leaves the locked list before it is
+destroyed (``7329d1b``). This was the first run of the take-out step
+(``3610d3c``) in the flow.
+
+The clock ECO then routed clean, and the ECO repaired setup on its own
+extraction from +0.155 to +0.326 ns at slow (two cells resized) and hold
+from +0.009 to +0.026 ns (two buffers), and buffered 42 SRAM inputs for
+slew, 29 SRAM outputs for load (up to 93.8 fF, against the macro's 64 fF)
+and 21 ports. Its sign-off run stopped at the structure check::
+
+   FAIL  structure    4 of 6 items passed, 53 s
+           fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (eco_buf_86)
+           fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[12]
+
+The net of ``scan_out[12]`` also feeds logic and had kept the port's name.
+The ECO moved the port to its new buffer's output but left the name on the
+old net, so the written netlist took that net for the port itself and the
+buffer drove its own input (``assign scan_out[12] = eco_net_86`` beside
+``eco_buf_86 (.A(scan_out[12]) ...)``). The layout was right; the netlist
+was not. The ECO now renames such a net (``f4cef72``); on D7's database the
+renamed net wrote a netlist without the loop. Since ``flow/eco.tcl`` is an
+input of both levels' ECO stage, the ECO and fill of E15 were run again at
+``f4cef72`` as well.
+
+4 Sign-off of D7 and E15 at f4cef72
+===================================
+
+D7's ECO and fill at ``f4cef72`` took 56 and 5 minutes, and gave the same
+repair and buffers as the stopped run (setup +0.326 ns and hold +0.026 ns
+on the ECO's extraction, 92 buffers). Structure then passed, and the
+release run printed ``SIGNOFF PASS hssync8: 30 passed``; the runs, their
+output and D7's figures are in the release record, section "Release 2.0
+(D7)". E15's ECO and fill, run again at ``f4cef72`` since the ECO stage's
+key had changed, gave the same 43 buffers, and its sign-off there printed
+``SIGNOFF PASS hssync: 30 passed`` with its record check passed, every
+figure equal to the recorded row.

@@ -14,3 +14,18 @@ hssync,setup_slack_ns,0.403639
 hssync,synth_cells,43231
 hssync,timed_endpoints,35525
 hssync,wire_length_um,1.89487e+06
+hssync8,bench_channel_ksym_s,10761.9
+hssync8,cell_area_um2,1.52633e+06
+hssync8,core_area_um2,3.54106e+06
+hssync8,core_aspect,1.50348
+hssync8,die_area_um2,3.63634e+06
+hssync8,excepted_endpoints,27164
+hssync8,exceptions,14
+hssync8,hold_slack_ns,0.024725
+hssync8,max_delays_ns,8.333
+hssync8,period_ns,8.333
+hssync8,power_mw,90.4245
+hssync8,setup_slack_ns,0.273078
+hssync8,synth_cells,139642
+hssync8,timed_endpoints,69937
+hssync8,wire_length_um,4.01036e+06

@@ -3,23 +3,92 @@
 Huangshan-SYNC is the carrier and symbol-timing synchronizer of an 8-VSB
 headend demodulator in IHP SG13G2 at a 120 MHz core clock, with three
 asynchronous clocks (`clk_core`, `clk_sample`, `clk_ring`), closed flat with
-a skew schedule. One RTL is built at two levels:
+a skew schedule. One RTL is built at two levels, each a block of its own:
 
-| Level | What it is | Last release | Current build | Sign-off |
-|---|---|---|---|---|
-| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4, tag `v1.1.4`, build E14 of `1d90c8a`, RTL before the mends below | E15 of the mended RTL, flow commit `64f1e7d`, built to the filled GDS | E15: SIGNOFF PASS (recorded run at `64f1e7d`), the project's own checks pass |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight SRAMs, the whole 160-bit sample bus, 16 scan chains | none (2.0 open) | D7 of the mended RTL, flow commit `9c07bc8`, through global route | not run |
+| Block | What it is | Release | Build | Sign-off | Release run |
+|---|---|---|---|---|---|
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0, tag `v2.0` (the documents commit after `f4cef72`) | D7 of the mended RTL, commit `f4cef72` | D7: `SIGNOFF PASS hssync8: 29 passed` (recorded run at `f4cef72`), the project's own checks pass | D7: `SIGNOFF PASS hssync8: 30 passed`, record 17 of 17 |
+| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before the mends below); no release of the mended RTL | E15 of the mended RTL, commit `f4cef72` | E15: `SIGNOFF PASS hssync: 30 passed` at `f4cef72`, record 17 of 17 figures within 2% | not run for E15 |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
 `signoff/hssync*.toml`, `flow/hssync.mk` and `flow/hssync8.mk`), and every
-`make` target takes `LEVEL=hssync` (the default) or `LEVEL=hssync8`.
+`make` target takes `LEVEL=hssync` (the default) or `LEVEL=hssync8`. The
+figures on this page come from commit `f4cef72`'s builds: D7 (hssync8) and
+E15 (hssync), each named beside its figure.
+
+## Targets and results
+
+Each figure names its build. hssync8's are D7's and hssync's E15's, from
+each block's recorded sign-off run and the project's own checks on it;
+E14 is release 1.1.4, the RTL before the mends.
+
+| Target (the specification's) | hssync8, D7 | hssync, E15 | hssync, E14 (release 1.1.4) |
+|---|---|---|---|
+| Setup at slow (1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty), both modes; at least +0.25 ns in func | +0.273 ns in func (engine 0 `g_bank[1].u_bank.write_position[0]` to bank 0's SRAM `A_DIN[14]`), 0 end points below +0.25 ns; shift +2.193 ns | +0.404 ns; shift +2.407 ns | +0.426 ns; shift +2.567 ns |
+| Hold at slow and fast, both modes | +0.025 ns at fast (engine 1 `u_timing.g_channel[0].control_reg[17]` to `g_channel[3].control_pending_reg[16]`, scan input), +0.123 ns at slow | +0.047 ns at fast, +0.207 ns at slow | +0.020 ns at fast, +0.094 ns at slow |
+| Setup and hold with the fill as grounded metal, not negative | +0.197 / +0.028 ns | +0.232 / +0.051 ns | +0.267 / +0.024 ns |
+| clk_core insertion delay at most 2.7 ns | 2.276 ns at slow, 0.993 ns at fast | 2.083 / 0.864 ns | 2.102 / 0.882 ns |
+| Skew at most 0.6 ns beyond the scheduled offsets | 0.494 ns clk_core, 0.189 ns clk_sample, 0.051 ns clk_ring (slow) | 0.506, 0.176, 0.016 ns | 0.562, 0.194, 0.073 ns |
+| Scheduled offsets met within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns) | worst sink 0.121 ns (SRAM clock, fast), C2 0.057 ns; means SRAM -1.028 / -0.436 ns, C2 +0.247 / +0.113 ns | worst 0.113 ns, C2 0.060 ns | worst 0.102 ns, C2 0.082 ns |
+| Hold-fix buffers under 8% of cell area | 486 cells, 7,936 um2, 0.52% | 52 cells, 0.11% | 30 cells, 0.06% |
+| Power at the bench workload (hssync: at most 2% above E7's 48.86 mW) | 90.42 mW, 24.86 mW of it in the clock network (2.9% above twice E15) | 43.95 mW (-10.0%), clock 11.92 mW | 43.77 mW (-10.4%), clock 11.69 mW |
+| Static IR drop at most 3% per rail, fed at the chip's TopMetal2 crossings | 0.106% (1.27 mV, VSS), VDD 0.083% | 0.073% (0.871 mV) | 0.071% (0.85 mV) |
+| Electrical rules (slew, capacitance, fanout), every mode and corner | met (19 of 19); 29 SRAM outputs buffered by the ECO | met | met |
+| DRC (kit's main and extra rules, filled GDS), LVS, antennas | clean: the kit's main and extra rules on the filled GDS (7,980 s in the recorded run), LVS, antennas | clean | clean |
+| Crossings, equivalence, structure | pass | pass | pass |
+| Outline about 1.5:1, 53% at the floorplan (hssync8: die at most 3,710,000 um2, core 1.45 to 1.55) | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.4% at the floorplan | 1,640.00 x 1,101.08 um, 54.4% | 1,640.00 x 1,101.08 um, 54.3% |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as set: signals on Metal2 to Metal5, nothing on TopMetal2 | as set | as set |
+| Throughput at least 10,750 ksymbol/s per channel (`FIGURE channel_ksym_s`, lowest channel) | 10,761.9 ksymbol/s, lowest of eight | 10,761.9 | 10,761.9 |
+| Cells (hssync about 33,000; hssync8 locked 132,000) | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 | 43,231 after synthesis with buffers and ties, 759,319 um2 | 43,194, 759,408 um2 |
+| Bench on the RTL and both netlists, coverage, mutants | bench 13 of 13 (RTL runs 24.3 s), gate level 16 of 16, lines 99.4% and branches 98.3%, mutants 26 of 30 and 18 of 20 in control | bench 16 of 16 (38.9 s), gate level 22 of 22, 98.5 / 97.6%, mutants 93.3 / 90.0% | 16 of 16, 22 of 22, 98.1 / 97.5%, 93.3 / 90.0% |
+| Scan chains (hssync8: 16, 13/2/1 by clock; hssync 12), at most 1,000 flip-flops, shift through; four-state reset | 16 chains, 13 x 757 or 758, 2 x 707 and 99 flip-flops, each shifts 128 bits through; four-state passes | 12 chains shift 128 bits through; four-state passes | same |
+
+## Closed and open
+
+Closed, with the figures above (commit `f4cef72`):
+
+- hssync8 is signed off and released as 2.0: its recorded sign-off run and
+  its release run print `SIGNOFF PASS`, with every target of the table
+  met, and its hand-off views pass `make check-views`.
+- Two of the three faults found after release 1.1.4 are mended in the RTL
+  of both levels, each with a test that fails before the mend, and both
+  levels are built and signed off again on the mended RTL (E15, D7).
+- The crossing check's allowance for the FIFOs' binary pointers names only
+  the bit-3 flip-flops that each level's synthesis keeps, and crossings
+  pass at both levels.
+
+Open:
+
+- The third fault: on an A/53 channel about 1% of cold starts at the
+  pull-in limit do not acquire, and `make model` fails on it (listed miss;
+  section "Design faults" below). Its mend needs a change of the locked
+  bench's register test and vector sets.
+- hssync has no release of the mended RTL: E15 is signed off but has no
+  release run or hand-off views, and release 1.1.4 carries the faults.
+- Hold is met but thin in hssync8: +0.025 ns at fast, on engine 1's
+  timing-loop control registers into a scan input.
+- TopMetal2 density (TM2.c) is the chip's: hssync8's density run, like
+  hssync's, fails on that rule alone (0% against 25% globally), and every
+  other density rule of the kit passes; the chip's TopMetal2 straps and
+  fill over the block must supply it (Huangshan-SYNC integration, section
+  7.2).
+- The ring node's reset race inside the clock skew is covered by
+  structure only; no formal proof was completed (review row DR-29).
+- hssync8's mutant survivors 4, 104 and 107 are not traced to a proof
+  (the hssync8 bench's description, Table 5); 0, 28 and 29 need inputs
+  outside the specification's sets.
+- Sign-off's extraction holds no fill (`make fill-timing` bounds it), and
+  the chip's own IR drop, dynamic drop and electromigration are not
+  analysed.
+- The segment lock margin at 25 dB SNR is 4.3% below the sync peak's tail,
+  and no run below that SNR was made.
 
 ## Design faults after release 1.1.4
 
 Three faults of the shared RTL were found after release 1.1.4, so release
-1.1.4 and build D6 of hssync8 carry them. Two are mended (commit `04ea555`)
-and one is open. The review table (`doc/design_review.rst`, rows DR-29 to
+1.1.4 and build D6 of hssync8 carry them; builds E15 and D7 are of the
+mended RTL. Two are mended (commit `04ea555`) and one is open. The review table (`doc/design_review.rst`, rows DR-29 to
 DR-31) gives each with its test.
 
 | Fault | State | Test, failing before the mend |
@@ -32,85 +101,95 @@ The interface edge bench (`tb/interface_edges_tb.sv`,
 `tb/hssync8/interface_edges_tb.sv`) runs in sign-off's coverage and mutants
 checks as an extra bench. The crossing check's allowance for the FIFOs'
 binary pointers names only the bit-3 flip-flops that synthesis keeps in
-place of their Gray bits, no other binary bit.
+place of their Gray bits, no other binary bit; the crossings check passes
+at both levels (E15 and D7).
 
 ## hssync, build E15 of the mended RTL
 
 A fresh clone with an empty build folder built E15 from synthesis to the
 filled GDS in 80 minutes (eight threads, beside the hssync8 flow). Two
-sign-off runs before the last one failed and were stopped: crossings, on
-the allowance's `read_binary[3]`, which this synthesis does not keep
-(fixed in `b06000f`), then electrical, one SRAM output (`A_DOUT[11]` of
-bank 0) driving 66.51 fF against its 64 fF limit at slow. The ECO now puts
-a buffer beside every SRAM output loaded above 51.2 fF (`64f1e7d`, two
-outputs in E15). The ECO and fill were run again from E15's routed
-database, and `make signoff SIGNOFF_FLAGS=--record CORES=7` at `64f1e7d`
-printed, as its last line:
+sign-off runs failed and were stopped: crossings, on the allowance's
+`read_binary[3]`, which this synthesis does not keep (fixed in `b06000f`),
+then electrical, one SRAM output (`A_DOUT[11]` of bank 0) driving 66.51 fF
+against its 64 fF limit at slow (the ECO now buffers every SRAM output
+loaded above 51.2 fF, `64f1e7d`). The recorded run at `64f1e7d` then
+printed `SIGNOFF PASS hssync: 29 passed` and wrote E15's figures to
+`runs/signoff.csv`. Two later changes of the ECO stage (`f4cef72`, the
+name of an output port's old net; `7329d1b` changes only hssync8's clock
+ECO) changed hssync's ECO stage key, so the ECO and fill were run again on
+E15's routed database at `f4cef72` and gave the same 43 buffers. Sign-off
+there (`make signoff CORES=6`), last line as printed:
 
-    SIGNOFF PASS hssync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hssync: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The project's own checks that `make signoff` runs after it (floorplan,
-four-state reset, fill timing, setup margin, clock tree, hold buffers, scan
-shift) all passed. The commits after `64f1e7d` change only documents and
-records. The figures of E15 (runs/mended_rtl.rst, section 1):
+Its record check passed (17 of 17 figures within 2% of E15's recorded
+row, every figure equal at the record's six digits), and the project's own checks passed with the
+figures of the table above. The synthesized netlist of the mended RTL has
+SHA-256 `f9c68f47de0d5e0b19c501f0ca71bef00d7070483ec69667d3448a66882b1772`
+(`1_2_yosys.v` with its source attributes and blank lines taken out), so
+hssync no longer builds to release 1.1.4's netlist (`a951be2d...`): the
+mends of the corrections and of the ring node change the RTL of both
+levels. E15 has no release and no hand-off views; release 1.1.4 remains
+hssync's last release, with the faults above.
 
-| Target (the specification's) | E15 (mended RTL) | E14 (release 1.1.4) |
-|---|---|---|
-| Setup at slow with 5% OCV, at least +0.25 ns in func | +0.404 ns (`u_correlator.p3_channel[0]` to `slot[1].early_sum[14]`), 0 end points below +0.25 ns; shift +2.407 ns | +0.426 ns |
-| Hold at slow and fast, both modes | +0.047 ns at fast (`u_timing.g_channel[2].integral_reg[26]` to `integral[27]`, scan input), +0.207 ns at slow | +0.020 ns |
-| Setup and hold with the fill as grounded metal | +0.232 ns / +0.051 ns | +0.267 / +0.024 ns |
-| clk_core insertion delay at most 2.7 ns | 2.083 ns at slow, 0.864 ns at fast | 2.102 / 0.882 ns |
-| Skew at most 0.6 ns beyond the offsets | 0.506 ns clk_core, 0.176 ns clk_sample, 0.016 ns clk_ring (slow) | 0.562, 0.194, 0.073 ns |
-| Offsets within 150 ps | worst sink 0.113 ns (SRAM clock, slow), C2 0.060 ns; means SRAM -1.085 / -0.458 ns, C2 +0.251 / +0.095 ns | 0.102 ns, C2 0.082 ns |
-| Hold-fix buffers under 8% of cell area | 52 cells, 849 um2, 0.11% | 0.06% |
-| Power at the workload at most 2% above E7's 48.86 mW | 43.95 mW (-10.0%), 11.92 mW of it in the clock network | 43.77 mW |
-| Static IR drop at most 3% per rail | 0.073% (0.871 mV, VSS) | 0.071% |
-| Electrical rules, DRC, LVS, antennas, crossings, equivalence | met / clean | met / clean |
-| Throughput at least 10,750 ksymbol/s per channel | 10,761.9 ksymbol/s | 10,761.9 |
-| Cells | 43,231 after synthesis with buffers and ties, 759,319 um2 | 43,194, 759,408 um2 |
-| Bench, gate level, coverage, mutants | bench 16 of 16 (RTL run 38.9 s), gate level 22 of 22, lines 98.5% and branches 97.6%, mutants 93.3% and 90.0% in control | 16 of 16, 98.1 / 97.5%, 93.3 / 90.0% |
-| Scan, four-state reset | 12 chains shift 128 bits through; four-state passes | same |
+## hssync8, release 2.0
 
-## hssync8, toward release 2.0
+**Release 2.0** is build D7 of hssync8 at commit `f4cef72`, 2026-12-24,
+sign-off 1.6d. A fresh clone of `9c07bc8` with `build` linked to a new,
+empty folder ran the flow from synthesis to detailed route and the
+finishing step; the clone was then brought to `f4cef72`, whose changes
+after `9c07bc8` touch no input of those stages (make redid only the ECO
+and fill stages, by their stage keys), and the ECO, fill, sign-off and
+hand-off ran there on the same build. The flow thus ran across two
+sessions from the kept databases. Run times of hssync8's stages (eight
+threads):
 
-Build D7 of the mended RTL is under way from a fresh clone of `9c07bc8`:
-synthesis, floorplan and placement (placement margin: no end point below
-the +0.25 ns target with ideal clocks), and the clock tree, whose hook now
-also takes out piles of four or more buffers that setup repair strings
-(`flow/cts_chains.tcl`, hssync8 only; the stage had stopped on such a pile
-at the flow's chain check). Global route of D7 ended with 0 overflow and
-+0.137 ns of setup margin at slow, 43 end points below the +0.25 ns target
-(42 in engine 0's timing loop, worst `control_pending_reg[8]` from
-`integral[6]`, one in engine 1's carrier loop), against D6's +0.228 ns and 7
-end points; the clock rebalance took the registers' spread from 0.739 to
-0.490 ns. Detailed route of D7 ended with no violation in 31 minutes (1,828 s, eight
-threads; 4,009,591 um of wire). The ECO stage, which repairs setup to +0.30 ns on its own
-extraction as it did for D6 (+0.36 ns), was running when this page was
-written. The ECO, fill, sign-off, hand-off and release 2.0 are open. The power feed points of
-hssync8 (`signoff/hssync8.sources.toml`) are generated from its floorplan
-and included in its sign-off configuration.
+| Stage | Run time | Stage | Run time |
+|---|---|---|---|
+| synthesis | 2 min | global route | 23 min |
+| floorplan | 2 min | detailed route | 40 min |
+| placement | 15 min | finishing (report, GDS) | 5 min |
+| clock tree | 22 min | ECO (clock ECO 16, ECO 30, report and GDS 8) | 56 min |
+| | | fill | 5 min |
 
-The figures below are of build D6, the RTL before the mends (flow commit
-`aa5b47c`, clock ECO `3f38ab7`), detailed-routed with no violation; D6 was
-never filled or signed off. The data sheet `doc/hssync8.rst`, the skew
-schedule `doc/hssync8_skew_schedule.rst` and the integration notes
-`doc/hssync8_integration.rst` carry D6's figures, marked with their run,
-and the runs are recorded in `runs/hssync8_*.rst` (runs D1 to D6).
+Sign-off with `make signoff LEVEL=hssync8 SIGNOFF_FLAGS=--record CORES=8`,
+last line as printed:
 
-| Target (the specification's) | hssync8, figure and run | hssync E14 |
-|---|---|---|
-| Setup at slow with 5% OCV, at least +0.25 ns in func | +0.228 ns at global route (D6), 7 end points below +0.25 ns, all in engine 0's timing loop; +0.36 ns after the ECO's repair on its own extraction (D6); placement +0.341 ns (D2, ideal clocks) | +0.426 ns signed off |
-| Hold at slow and fast | repaired at the tree and at global route (+0.05 ns margin, 128 buffers at global route); +0.03 ns after the ECO, on the ECO's extraction (D6) | +0.020 ns |
-| clk_core insertion delay at most 2.7 ns | 2.272 ns latest at slow after the clock ECO, ECO extraction (D6); 2.540 ns at global route | 2.102 ns |
-| Skew at most 0.6 ns beyond the offsets | 0.502 ns at slow, 0.246 ns at fast, after the clock ECO, ECO extraction (D6); 0.461 ns at global route; D5 0.670 ns | 0.562 ns |
-| Offsets within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns) | after the clock ECO, ECO extraction (D6): C2 +0.234 / +0.115 ns, worst miss 0.056 ns; SRAM -0.981 / -0.414 ns, worst miss 0.121 / 0.153 ns, bank 1 of each engine late (open: `3610d3c` takes their extra stage out, trial 0.081 ns) | worst 0.102 ns routed |
-| Clock net fanout at most 8 | 8 (D6) | 8 |
-| Routing | 0 overflow at global route; detailed route with no violation in 80 minutes (D6) | 0 |
-| Rectangle about 1.5:1, 53% at the floorplan; die at most 3,710,000 um2, core 1.45 to 1.55 | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.3% at the floorplan (D1, check-floorplan on D2) | 1,640.00 x 1,101.08 um, 54.3% |
-| Scan: 16 chains (13/2/1), at most 1,000 flip-flops | 12 x 757 + 756, 2 x 707, 98 (D2); all 16 shift through (`scripts/scan_shift.py` on D2's placed netlist) | 12 chains |
-| Cells (locked 132,000, sign-off admits 1.5 times) | 66,925 logic cells by sign-off's size check, first synthesis (D1) | 33,828 |
-| Throughput, lowest of eight channels at least 10,750 ksymbol/s | 10,761.9 ksymbol/s (`FIGURE channel_ksym_s`, hssync8 bench, 8 runs, 38.2 s in the CI run on `b438b4b` beside the ECO of D6) | 10,761.9 |
-| Equivalence, crossings, structure, DRC, LVS, IR drop, power | not run: they need the filled layout | passed |
+    SIGNOFF PASS hssync8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Release run (`signoff run signoff/hssync8.toml --release -j 6 --out
+build/signoff/hssync8/release`, the recipe of `make release
+LEVEL=hssync8`, started beside the recorded run once the record's figures
+had been written by a recorded run of the checks that make them), last line
+as printed:
+
+    SIGNOFF PASS hssync8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks on D7 (`make signoff-scripts LEVEL=hssync8`)
+passed: floorplan (53.4%, core 1.503:1, 16 chains 13/2/1), four-state
+reset, timing with the fill as grounded metal (+0.197 ns setup, +0.028 ns
+hold), setup margin (0 end points below +0.25 ns), clock tree, hold
+buffers (0.52%) and scan shift through all 16 chains. `make check-views
+LEVEL=hssync8` passed on the hand-off views (16 items: LEF outline, 288
+pins, supplies, obstructions, and for each corner the Liberty's ports and
+460 timing figures against the netlist's own timing, and 570 port delays
+of each stand-alone SDC). The kit's density rules, the chip's, ran in a
+run of their own on the same filled GDS (`signoff run
+signoff/hssync8_density.toml --only lock,drc -v -j 3`, the recipe of `make
+density LEVEL=hssync8`), last line as printed:
+
+    SIGNOFF FAIL hssync8-density (not signed off): 1 passed; failed: drc; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Its only failing rule is TM2.c, the global TopMetal2 density (0% against
+25%), on the chip's layer, as for hssync. The release record, section
+"Release 2.0 (D7)", gives the runs as printed.
+
+hssync8's data sheet `doc/hssync8.rst`, its skew schedule
+`doc/hssync8_skew_schedule.rst` and its integration notes
+`doc/hssync8_integration.rst` carry D7's figures; the tables that the
+hand-off generates are in `doc/generated/hssync8`. Runs D1 to D6 (the RTL
+before the mends) are recorded in `runs/hssync8_*.rst`, and D7 in
+`runs/mended_rtl.rst`.
 
 ## hssync, release 1.1.4
 
@@ -231,6 +310,7 @@ records in `runs/`.
 
 | Release | Tag, at commit | Build, of commit | Sign-off / release run | What changed |
 |---|---|---|---|---|
+| 2.0 (hssync8) | `v2.0`, the documents commit after the build | D7, `f4cef72` | PASS / PASS | the eight-channel derivative hssync8, its first release, on the mended RTL |
 | 1.1.4 | `v1.1.4`, the documents commit after the build | E14, `1d90c8a` | PASS / PASS | the block signed off as a block; the kit's density rules, the chip's, in a run of their own |
 | 1.1.3 | `v1.1.3`, `3c413fb` | E13, `c8d11b1` | OPEN / FAIL, TM2.c alone | the single-commit build of 1.1.2's code, equal to E12 |
 | 1.1.2 | `v1.1.2`, `f181cdd` | E12, `fa354e6` | OPEN / FAIL, TM2.c alone | the carrier recurrence's own clock subtree with buffered gate copies: 1.210 ns of its clock path shared |
@@ -279,6 +359,36 @@ E14 had it north-west.
 | dark blue-grey blocks | the four SRAMs (318,880 um2) | 4 | |
 | white | filler cells or no cell | | |
 | black line | the die's outline | | |
+
+### hssync8
+
+![hssync8 routed layout, cells coloured by unit](doc/figures/hssync8_layout.png)
+
+The routed design of build D7 (`make picture LEVEL=hssync8
+PICTURE_RUN=D7`), with the same classes and colours. Engine 0 fills the
+south half of the band and engine 1 the north half, each west to east:
+sample FIFOs and Farrow interpolator on the west edge, part of the timing
+loop, the fenced carrier recurrence, then the segment correlator and the
+accumulator banks at their SRAM row. The rest of both timing loops and the
+carrier frequency histories lie between the two correlators, and the
+equalizer ports at the east edge between the rows. The area shares are of the 1,526,330 um2 of
+standard cells; the eight SRAMs take 637,759 um2.
+
+| Colour | What it shows | Cells | Area share |
+|---|---|---:|---:|
+| yellow | sample FIFOs | 5,822 | 8.7 % |
+| orange | Farrow interpolator | 12,249 | 10.7 % |
+| magenta | timing loop | 11,366 | 12.8 % |
+| light blue | carrier frequency history | 2,647 | 6.8 % |
+| blue | carrier recurrence | 22,971 | 21.2 % |
+| green | segment correlator | 19,058 | 21.8 % |
+| yellow-green | accumulator banks | 4,817 | 5.2 % |
+| red | equalizer port | 1,175 | 1.3 % |
+| violet | ring node and configuration registers | 1,479 | 1.6 % |
+| cyan | scan-only logic | 2,564 | 1.6 % |
+| pink | reset synchronizers, sample write hold and slot counter | 31 | 0.1 % |
+| brown | clock tree | 4,597 | 7.8 % |
+| light grey | antenna diodes | 1,609 | 0.6 % |
 
 ## Tools
 
