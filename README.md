@@ -170,7 +170,8 @@ passed: floorplan (53.4%, core 1.503:1, 16 chains 13/2/1), four-state
 reset, timing with the fill as grounded metal (+0.197 ns setup, +0.028 ns
 hold), setup margin (0 end points below +0.25 ns), clock tree, hold
 buffers (0.52%) and scan shift through all 16 chains. `make check-views
-LEVEL=hssync8` passed on the hand-off views (16 items: LEF outline, 288
+LEVEL=hssync8` passed on the hand-off views, written again at the
+documents commit `ee45600` with D7's skew schedule (16 items: LEF outline, 288
 pins, supplies, obstructions, and for each corner the Liberty's ports and
 460 timing figures against the netlist's own timing, and 570 port delays
 of each stand-alone SDC). The kit's density rules, the chip's, ran in a
