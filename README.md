@@ -114,10 +114,10 @@ then electrical, one SRAM output (`A_DOUT[11]` of bank 0) driving 66.51 fF
 against its 64 fF limit at slow (the ECO now buffers every SRAM output
 loaded above 51.2 fF, `64f1e7d`). The recorded run at `64f1e7d` then
 printed `SIGNOFF PASS hssync: 29 passed` and wrote E15's figures to
-`runs/signoff.csv`. Two later changes of the ECO stage (`f4cef72`, the
-name of an output port's old net; `7329d1b` changes only hssync8's clock
-ECO) changed hssync's ECO stage key, so the ECO and fill were run again on
-E15's routed database at `f4cef72` and gave the same 43 buffers. Sign-off
+`runs/signoff.csv`. A later change of the ECO script (`f4cef72`, the name
+of an output port's old net) changed hssync's ECO stage key, so the ECO and
+fill were run again on E15's routed database at `f4cef72` and gave the same
+43 buffers (`7329d1b` changes only hssync8's clock ECO). Sign-off
 there (`make signoff CORES=6`), last line as printed:
 
     SIGNOFF PASS hssync: 30 passed; not applicable: frozen, rebuilt, levels, faults
