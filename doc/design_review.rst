@@ -333,8 +333,8 @@ hssync8 are given in section 3.
        rise while the reset was still seen high, giving OK with read data
        that the reset was clearing. A write was then reported done that
        never took effect.
-     - The ring node retimes ``core_rst_n`` in two plain clk_ring
-       flip-flops and takes every refusal, the issue and the clear of the
+     - The ring node brings ``core_rst_n`` into clk_ring through a
+       ``sync_bit`` with its reset tied inactive and takes every refusal, the issue and the clear of the
        toggle and held request from the second. The acknowledge and request
        synchronizers and the core copy have no asynchronous clear, the core
        side sees its reset through two clk_core flip-flops, and the held

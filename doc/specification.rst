@@ -86,8 +86,8 @@ Each domain has its own active-low reset (``core_rst_n``, ``sample_rst_n``,
 ``ring_rst_n``). Each is asserted asynchronously and released through a
 two-stage reset synchronizer in its own domain (``u_core_reset``,
 ``u_sample_reset``, ``u_ring_reset``). The core reset is also brought into
-clk_sample by ``u_core_reset_sample``, and into clk_ring by two plain
-flip-flops of the ring node.
+clk_sample by ``u_core_reset_sample``, and into clk_ring by the ring node's
+``sync_bit`` ``u_core_ready_sync``.
 
 The sample and ring resets also clear some state synchronously. The output of
 the domain's reset synchronizer is retimed by two more flip-flops of that
@@ -98,12 +98,13 @@ old and cleared bits. The two retiming flip-flops have no reset of their own.
 They clear while the reset is held with the clock running.
 
 The register handshake follows the same rule for the core reset. The ring
-node retimes ``core_rst_n`` in two plain clk_ring flip-flops, and the
+node brings ``core_rst_n`` into clk_ring through a ``sync_bit`` whose reset is
+tied inactive, and the
 configuration registers retime their synchronized core reset in two plain
 clk_core flip-flops. The request toggle, the held request, the request and
 acknowledge synchronizers, the core copy of the toggle and the held read
 data have no asynchronous clear, so a core reset never changes them between
-clock edges. Every refusal of the ring node is decided from its retimed
+clock edges. Every refusal of the ring node is decided from its synchronized
 copy.
 
 A reset of one domain alone has the effects below. What every port does
@@ -183,7 +184,7 @@ module.
    ===================  =====================================  =============================================
 
 The top adds the ring node (``ring_node``, clk_ring), the configuration
-registers (``config_regs``, clk_core), five reset synchronizers
+registers (``config_regs``, clk_core), four reset synchronizers
 (``reset_sync``) and the wrappers ``sync_bit``, ``clock_gate`` (around
 sg13g2_slgcp_1) and ``acc_ram`` (around the SRAM macro). SRAMs, clock gates
 and synchronizers appear only inside these wrappers.

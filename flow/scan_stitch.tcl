@@ -67,9 +67,9 @@ foreach inst [$block getInsts] {
 # Synchronizer first stages
 # ----------------------------------------------------------------------------
 
-# A first stage takes its D from another clock domain, or holds a constant
-# and is reset straight from a port (reset synchronizer), and drives exactly
-# one flop of its own domain. It is kept in front of that flop, so that no
+# A first stage takes its D from another clock domain or from another
+# domain's reset port, or holds a constant and is reset straight from a port
+# (reset synchronizer), and drives exactly one flop of its own domain. It is kept in front of that flop, so that no
 # chain ends on it and its output feeds only its own second stage. Held
 # words captured across a qualified handshake drive more and stay single.
 set follower [dict create]
@@ -81,6 +81,8 @@ dict for {name port} $domain {
         set first [expr {[dict get $domain [$source getName]] ne $port}]
     } elseif {$kind eq "cell" && [string match sg13g2_tie* [[$source getMaster] getName]]} {
         set first [expr {[lindex [driver_of [[$inst findITerm RESET_B] getNet]] 0] eq "port"}]
+    } elseif {$kind eq "port" && [regexp {^(.*)_rst_n$} $source -> reset_domain]} {
+        set first [expr {"clk_$reset_domain" ne $port}]
     }
     if {!$first} continue
     set loads {}

@@ -50,16 +50,18 @@ module ring_node (
   // Core state seen from the ring
   // --------------------------------------------------------------------------
 
-  // Plain flops: core_rst_n is the port itself. Every decision of the access
-  // sequence and the clear of the handshake use core_ready alone, so that a
-  // core reset near an edge cannot split one decision between flops.
-  reg core_stage;
-  reg core_ready;
+  // core_rst_n is the port itself, asynchronous to this clock. Every
+  // decision of the access sequence and the clear of the handshake use
+  // core_ready alone, so that a core reset near an edge cannot split one
+  // decision between flops. No reset, as for the acknowledge below.
+  wire core_ready;
 
-  always @(posedge clk) begin
-    core_stage <= core_rst_n;
-    core_ready <= core_stage;
-  end
+  sync_bit u_core_ready_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_ready)
+  );
 
   // No reset: the acknowledge is held by the core through its reset, and a
   // clear here would make handshake_free rise between clock edges.
