@@ -5,6 +5,7 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 CORES   ?= 8
+MODEL_JOBS ?= 14
 
 # The level built and signed off: hssync, the released block with one
 # engine, or hssync8, the derivative with two (make LEVEL=hssync8 ...).
@@ -32,7 +33,7 @@ model:
 	$(PYTHON) model/check_segment_lock.py
 	$(PYTHON) model/check_segment_lock.py --starts 96 --silent-ms 0.7
 	cd model && $(PYTHON) check_recovery.py
-	$(PYTHON) model/check_acquisition.py --trials 256 --jobs 6
+	$(PYTHON) model/check_acquisition.py --jobs $(MODEL_JOBS)
 
 # ----------------------------------------------------------------------------
 # Function

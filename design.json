@@ -51,6 +51,10 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": {
+      "TIMING_GAIN_DEFAULT": "16'hEB32",
+      "TIMING_GAIN_WRITABLE": "16'hFFFF"
+    },
     "plusargs": [
       "+test=workload",
       "+test=acquisition",

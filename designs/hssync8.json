@@ -61,7 +61,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=corrections",
-      "+test=fifo"
+      "+test=fifo",
+      "+test=a53"
     ]
   },
   "spec": "doc/specification.rst",

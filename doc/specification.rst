@@ -331,23 +331,39 @@ on-time interpolant ``k``::
    e = I_mid(k - 1/2) x (I_on(k - 1) - I_on(k))     21 bits
 
 The PI filter takes its shifts from ``TIMING_GAIN`` (``P`` in bits 3:0,
-``I`` in bits 7:4)::
+``I`` in bits 7:4, ``T`` in bits 10:8, ``A`` in bits 15:14)::
 
-   increment    = (e >> I) if tracking else 0
-   proportional = (e << 12) >> P
+   Kp           = T if tracking and T != 0 else P
+   increment    = e >> I                 tracking
+                  e >> A                 acquisition, carrier_seeded and A != 0
+                  0                      otherwise
+   proportional = (e << 12) >> Kp
    pending_c    = sat((g + increment + proportional) >> 8, 2^21 - 1)
    g            = sat(g + increment, 2^29 - 1)
 
-``sat(x, L)`` limits ``x`` to -L to L. ``tracking`` is the gear before the
-interpolant's own gear change.
+``sat(x, L)`` limits ``x`` to -L to L. ``tracking`` and ``carrier_seeded``
+are the channel's gear and carrier seed bit before the interpolant's own
+update in C4.
 
-The proportional path works in both gears, and the integrator runs only
-while the channel's carrier loop is in tracking gear. In acquisition the
-carrier phase error is large or moving, and the in-phase Gardner product
-then turns with twice that error, so an integrator would collect a bias.
-The saturation keeps the step within 1.16 +/- 0.125 samples. At most one
-interpolant is then made per sample, and ``p`` stays inside its range. With the
-defaults the loop bandwidth stays below the carrier loop's in both gears.
+Before the carrier seed the carrier phase error is large or moving, and the
+in-phase Gardner product then turns with twice that error, so the integrator
+would collect a bias; only the proportional path runs. From the carrier seed
+the integrator runs with the shift ``A`` (3), so that the static error of
+the proportional path, 0.040 symbol at 20 ppm on an A/53 channel, is
+mostly gone by the gear change, and it keeps its value through the gear
+change. In tracking the proportional shift is ``T`` (3) and the integral
+shift ``I`` (3): half the acquisition's proportional gain, with a damping of
+about 0.5. On the A/53 spectrum the Gardner detector has half the slope and
+the same self-noise as with the bench stimulus's wider edge. At the
+acquisition's proportional gain in tracking the strobes then wander by up
+to 0.12 symbol and the channel returns to acquisition within 7 ms in about
+four starts of ten; at an eighth of it the integrator cannot remove its own
+error at the gear change in time (section 3.12). With ``T`` and ``A`` at 0
+and ``I`` at 4 the loop is the one of the bench vector sets
+(``TIMING_GAIN`` = 0x0042). The saturation keeps the step within
+1.16 +/- 0.125 samples. At most one interpolant is then made per sample, and
+``p`` stays inside its range. With the defaults the loop bandwidth stays
+below the carrier loop's in both gears.
 
 The error of the on-time interpolant made from the channel's sample ``m`` is
 applied when the channel reads sample ``m + 2``, through the ``wait`` and
@@ -355,6 +371,15 @@ applied when the channel reads sample ``m + 2``, through the ``wait`` and
 samples apart, so one pending update per channel is enough. A timing seed
 arrives the same way, scaled to the NCO unit as
 ``pending_seed = seed_timing x 152,239``.
+
+The timing seed is delivered divided by ``2^S`` (``TIMING_GAIN[13:12]``,
+default 2), rounded towards 0, and its carrier part follows the divided
+value. Measured against the strobe error in the model, the
+early-late balance of eight segments scatters by about 0.12 symbol rms on
+the A/53 spectrum, twice the error that the loop leaves by then, so the
+full seed moved the strobes further from the symbol centres than it took
+them. A quarter of it keeps the seed's sign and order of the acquisition
+and adds at most 0.03 symbol rms.
 
 Carrier loop
 ------------
@@ -453,6 +478,7 @@ The terms marked with a valid interpolant apply only when one is in C4::
                  + (seed_phase << 8)       [seed_apply]
                  + (take_value << 10)                          modulo 2^24
    f     = sat(f + (e << I), 2^28 - 1)     [valid interpolant]
+           0 if R, in the pilot stage, and |f + (e << I)| > 2^28 - 1
 
 ``e_old`` is the phase error of the on-time interpolant two on-time
 interpolants earlier, and 0 for a mid-symbol interpolant. The delay keeps
@@ -460,7 +486,13 @@ the proportional kick of the current error away from the next few
 interpolants, which the Gardner detector would otherwise read as a timing
 error (about 0.1 symbol of bias in tracking, several symbols in
 acquisition). The loop margin is not affected at these gains. The frequency
-saturates at about +/-84 kHz.
+saturates at about +/-84 kHz. In the pilot stage, with ``R``
+(``TIMING_GAIN[11]``, default 1), an integrator that would pass that limit
+starts again from 0 instead. The pilot term alone then drives the
+integrator, and the data's quadrature noise at the full acquisition gains can
+carry it beyond the pull-in limit; resting at the limit, 84 kHz from 0 and up
+to 114 kHz from the carrier, the loop in the model did not pull back within
+3.7 ms in one start of 1,024 at -30 kHz.
 
 The level mean follows every on-time interpolant as
 ``M = M + (((m << 10) - M) >> 10)``.

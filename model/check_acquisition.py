@@ -16,49 +16,13 @@ import vsb_source
 
 SAMPLE_RATE = vsb_source.SAMPLE_RATE
 OFFSETS_HZ = (20e3, -20e3, 30e3, -30e3)
-TRIALS = 256
+TRIALS = 512
 TRIAL_SECONDS = 3.7e-3
 GEAR_SECONDS = 3.5e-3
 PILOT_SYMBOLS = 1024
 PILOT_BOUND = 25.0
 FREQUENCY_HZ = 2 * vsb_source.SYMBOL_RATE / (1 << 24) / (1 << sync_model.FREQUENCY_SHIFT)
 REGISTERS = ("carrier_acq", "carrier_trk", "timing_gain", "lock_detect", "acq_tau", "unlock")
-
-
-# ----------------------------------------------------------------------------
-# Study variants, not in the RTL
-# ----------------------------------------------------------------------------
-
-class SeedIntegratorChannel(sync_model.Channel):
-    """Study variant: TIMING_GAIN bit 12 starts the integrator at the timing
-    seed instead of running it in both gears."""
-
-    def carrier_update(self, ontime, i, q, seed):
-        self.seeded_before = self.timing_seeded
-        return super().carrier_update(ontime, i, q, seed)
-
-    def timing_update(self, ontime, i, seed, tracking):
-        if not ontime:
-            self.last_mid = i
-            return
-        error = self.last_mid * (self.last_ontime - i)
-        self.last_ontime = i
-        gain = self.config.timing_gain
-        proportional_shift = gain & 15
-        integral_shift = (gain >> 4) & 15
-        if tracking and (gain >> 8) & 15:
-            proportional_shift = (gain >> 8) & 15
-        integrating = tracking or (self.seeded_before and (gain >> sync_model.INTEGRATE_BOTH) & 1)
-        increment = (error >> integral_shift) if integrating else 0
-        proportional = (error << 12) >> proportional_shift
-        control = sync_model.saturate((self.timing_integrator + increment + proportional) >> 8,
-                                      sync_model.CONTROL_LIMIT)
-        self.timing_integrator = sync_model.saturate(self.timing_integrator + increment, sync_model.INTEGRATOR_LIMIT)
-        self.step_pending = sync_model.STEP_NOMINAL + control
-        self.seed_pending = seed * sync_model.SEED_SAMPLES
-
-
-STUDIES = {"seed-integrator": SeedIntegratorChannel}
 
 
 # ----------------------------------------------------------------------------
@@ -83,14 +47,12 @@ def lock_limit(channel):
 
 
 def start(job):
-    offset_index, trial, seed, shape, seconds, registers, study = job
+    offset_index, trial, seed, shape, seconds, registers = job
     parameters = stimulus(offset_index, trial, seed, shape)
     samples = int(seconds * SAMPLE_RATE)
     in_phase, quadrature, info = vsb_source.channel_samples(samples, **parameters)
 
     engine = sync_model.Engine(sync_model.Config(**registers))
-    if study:
-        engine.channels[0] = STUDIES[study](engine.config)
     engine.sample_reset()
     channel = engine.channels[0]
 
@@ -152,9 +114,25 @@ def start(job):
     result["dropped"] = next((k for k in range(len(window)) if not window[k][4]), None)
     if len(window) < PILOT_SYMBOLS and result["dropped"] is None:
         result["dropped"] = len(window)
+    # A later return to acquisition, up to the end of the start, which the
+    # acquisition rule does not count
+    later = next((k for k in range(first + PILOT_SYMBOLS, len(symbols)) if not symbols[k][4]), None)
+    result["left_later_us"] = None if later is None else (symbols[later][0] - symbols[first][0]) / SAMPLE_RATE * 1e6
+    result["held_us"] = (symbols[-1][0] - symbols[first][0]) / SAMPLE_RATE * 1e6
     result["load_error_hz"] = symbols[first][6] * FREQUENCY_HZ - parameters["carrier_hz"]
     result["loss_peak"] = max(counters[k][2] for k in range(first, first + len(window)))
-    result["timing_after"] = float(np.mean([strobe_error(k) for k in range(first, first + len(window))]))
+    after = range(first, first + len(window))
+    result["timing_after"] = float(np.mean([strobe_error(k) for k in after]))
+
+    # Tracking jitter over the same symbols: the strobe error about its mean,
+    # and the NCO phase against the true carrier phase at each strobe, about
+    # its circular mean
+    result["strobe_jitter"] = float(np.std([strobe_error(k) for k in after]))
+    times = np.array([(symbols[k][0] - 2 + strobes[k] / 256) / SAMPLE_RATE for k in after])
+    nco = np.array([symbols[k][5] for k in after]) * 2 * math.pi / (1 << 24)
+    error = nco - (2 * math.pi * parameters["carrier_hz"] * times + math.radians(parameters["phase_deg"]))
+    error = np.angle(np.exp(1j * error) * np.conj(np.mean(np.exp(1j * error))))
+    result["phase_jitter"] = float(np.degrees(np.sqrt(np.mean(error ** 2))))
     return result
 
 
@@ -215,6 +193,17 @@ def report(results, offsets, seconds):
     if errors.size:
         print(f"Timing error after the gear change: rms {np.sqrt(np.mean(errors ** 2)):.3f}, "
               f"largest {np.max(np.abs(errors)):.3f} symbol over {errors.size} starts")
+        later = [r for r in results if r.get("left_later_us") is not None]
+        held = min(r["held_us"] for r in results if "held_us" in r)
+        print(f"Returns to acquisition after the 1,024 symbols, up to the end of each start (at least {held:.0f} us "
+              f"after the gear change): {len(later)} of {errors.size} starts"
+              + (f", after {min(r['left_later_us'] for r in later):.0f} to {max(r['left_later_us'] for r in later):.0f} us"
+                 if later else ""))
+        strobe = np.array([r["strobe_jitter"] for r in results if "strobe_jitter" in r])
+        phase = np.array([r["phase_jitter"] for r in results if "phase_jitter" in r])
+        print(f"Tracking jitter over the same symbols: strobes {np.sqrt(np.mean(strobe ** 2)):.3f} symbol rms "
+              f"(largest {np.max(strobe):.3f}), carrier phase {np.sqrt(np.mean(phase ** 2)):.2f} degrees rms "
+              f"(largest {np.max(phase):.2f})")
         print()
     return failures
 
@@ -227,7 +216,6 @@ def main():
     parser.add_argument("--shape", choices=("a53", "model"), default="a53",
                         help="a53: 0.62 MHz edges; model: the 1.24 MHz upper edge of the bench vectors")
     parser.add_argument("--jobs", type=int, default=6)
-    parser.add_argument("--study", choices=sorted(STUDIES), help="a study variant of the loops, not in the RTL")
     for name in REGISTERS:
         parser.add_argument("--" + name.replace("_", "-"), type=lambda text: int(text, 0))
     args = parser.parse_args()
@@ -235,14 +223,12 @@ def main():
     registers = {name: getattr(args, name) for name in REGISTERS if getattr(args, name) is not None}
     settings = sync_model.Config(**registers)
     print("Registers: " + " ".join(f"{name} 0x{getattr(settings, name):04x}" for name in REGISTERS))
-    if args.study:
-        print(f"Study variant: {args.study}")
     print(f"Stimulus: {args.shape} shape, {args.trials} starts per offset, seed {args.seed}, "
           f"{args.seconds * 1e3:.2f} ms each")
     print()
 
     began = time.time()
-    work = [(index, trial, args.seed, args.shape, args.seconds, registers, args.study)
+    work = [(index, trial, args.seed, args.shape, args.seconds, registers)
             for trial in range(args.trials) for index in range(len(OFFSETS_HZ))]
     with Pool(args.jobs) as pool:
         results = pool.map(start, work, chunksize=4)

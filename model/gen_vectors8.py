@@ -41,6 +41,16 @@ POLARITY_MS = 3.65
 
 PILOT_WINDOW = 1024
 
+# A/53 set: long enough for a gear change at 3.5 ms and the pilot window
+A53_MS = 3.7
+
+# Registers at their reset values, which the bench writes as the set's
+# configuration
+RESET_REGISTERS = dict(carrier_acq=sync_model.CARRIER_ACQ_DEFAULT, carrier_trk=sync_model.CARRIER_TRK_DEFAULT,
+                       timing_gain=sync_model.TIMING_GAIN_DEFAULT, lock_detect=sync_model.LOCK_DETECT_DEFAULT,
+                       acq_tau=sync_model.ACQ_TAU_DEFAULT, unlock=sync_model.UNLOCK_DEFAULT,
+                       segment=sync_model.SEGMENT_DEFAULT)
+
 # Symbols over which the bench reads the pilot before the half turns
 HALF_TURN_FROM = 34400
 
@@ -80,6 +90,14 @@ def sets():
               for carrier, ppm, level in ((7e3, -10, 1.0), (-9e3, 15, 0.9), (2e3, -5, 1.15), (-12e3, 5, 1.05),
                                           (11e3, 20, 0.8), (-4e3, -20, 1.2), (15e3, 10, 0.95), (-1e3, -5, 1.0))]
 
+    # Cold starts at the pull-in limit on the A/53 shape with the registers
+    # at their reset values, timing phases over the whole symbol
+    a53 = [gen_vectors.channel(carrier, ppm, level, roll_off=vsb_source.A53_ROLL_OFF,
+                               timing_offset=(0.11 + 0.37 * k) % 1.0)
+           for k, (carrier, ppm, level) in enumerate(
+               ((30e3, -19, 0.85), (-30e3, 18, 1.15), (20e3, 12, 1.2), (-20e3, -15, 0.8),
+                (30e3, 5, 1.0), (-30e3, -8, 0.9), (20e3, -20, 1.05), (-20e3, 20, 0.95)))]
+
     return {
         "workload":    dict(ms=2.95, channels=released["workload"][1], rule="tracking"),
         "phases":      dict(ms=0.5, channels=released["phases"][1], rule="prefix"),
@@ -87,6 +105,7 @@ def sets():
                             changes=[(LOSS_ZERO_MS, dict(unlock=0x0020))]),
         "polarity":    dict(ms=POLARITY_MS, channels=polarity, rule="tracking", config=dict(unlock=0x80FF)),
         "relock":      dict(ms=3.3, channels=relock, rule="tracking"),
+        "a53":         dict(ms=A53_MS, channels=a53, rule="tracking", config=RESET_REGISTERS),
     }
 
 
@@ -113,8 +132,9 @@ def run_engine(job):
         rng = np.random.default_rng(seed)
         if parameters.get("phase_deg") is None:
             parameters["phase_deg"] = float(rng.uniform(0, 360))
-        parameters["timing_offset"] = gen_vectors.STROBE_PHASE + float(
-            rng.uniform(-gen_vectors.TIMING_SPREAD, gen_vectors.TIMING_SPREAD))
+        if parameters.get("timing_offset") is None:
+            parameters["timing_offset"] = gen_vectors.STROBE_PHASE + float(
+                rng.uniform(-gen_vectors.TIMING_SPREAD, gen_vectors.TIMING_SPREAD))
         i, q, _ = vsb_source.channel_samples(samples, seed=seed, **parameters)
         stimulus.append((i, q))
 
@@ -209,6 +229,13 @@ def purpose(name, number, output, status, changes):
             faults.append("pilot off before the half turn")
         if number % 2 == 0 and abs(pilot_angle(output, symbol_at(LOSS_ZERO_MS) - PILOT_WINDOW, PILOT_WINDOW)) > 20:
             faults.append("pilot off after the half turn")
+    if name == "a53":
+        if not tracked or symbol_at(3.5) < tracked[0] or len(output) - tracked[0] < PILOT_WINDOW:
+            faults.append("no gear change within 3.5 ms and the pilot window after it")
+        elif len(changes) != 1:
+            faults.append("left tracking after the first gear change")
+        elif abs(pilot_angle(output, tracked[0], PILOT_WINDOW)) > 25:
+            faults.append("pilot off after the gear change")
     if name == "polarity":
         if not tracked or tracked[0] > symbol_at(GLITCH_MS) - 100:
             faults.append("not in tracking before the glitch")

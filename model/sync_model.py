@@ -4,7 +4,7 @@
 
 import math
 
-from correlator import SegmentCorrelator, SEGMENT_DEFAULT
+from correlator import SegmentCorrelator, SEGMENT_DEFAULT, TIMING_ROTATION
 
 # ----------------------------------------------------------------------------
 # Register defaults
@@ -12,7 +12,7 @@ from correlator import SegmentCorrelator, SEGMENT_DEFAULT
 
 CARRIER_ACQ_DEFAULT  = 0x00C7
 CARRIER_TRK_DEFAULT  = 0x0035
-TIMING_GAIN_DEFAULT  = 0x0042
+TIMING_GAIN_DEFAULT  = 0xEB32
 LOCK_DETECT_DEFAULT  = 0x1020
 ACQ_TAU_DEFAULT      = 0x0080
 UNLOCK_DEFAULT       = 0x8020
@@ -39,13 +39,14 @@ SETTLE_MAXIMUM    = 7
 STEP_PUSHES       = 2
 SEED_CARRIER      = 1
 SEED_TIMING       = 2
-# Study fields above the register's bits 7:0, which the RTL does not hold
-INTEGRATE_BOTH    = 12              # TIMING_GAIN bit: integrator in both gears
-SEED_STEP_OFF     = 13              # TIMING_GAIN bit: timing seed without its step
 
 
 def saturate(value, limit):
     return max(-limit, min(limit, value))
+
+
+def shift_to_zero(value, shift):
+    return value >> shift if value >= 0 else -((-value) >> shift)
 
 
 def sine_table():
@@ -172,20 +173,25 @@ class Channel:
         out_q = saturate10((q * cosine - i * sine + 128) >> 8)
         return out_i, out_q
 
-    def timing_update(self, ontime, i, seed, tracking):
+    def timing_update(self, ontime, i, seed, tracking, seeded):
         if not ontime:
             self.last_mid = i
             return
         error = self.last_mid * (self.last_ontime - i)
         self.last_ontime = i
-        proportional_shift = self.config.timing_gain & 15
-        integral_shift = (self.config.timing_gain >> 4) & 15
+        gain = self.config.timing_gain
+        proportional_shift = gain & 15
+        integral_shift = (gain >> 4) & 15
+        tracking_shift = (gain >> 8) & 7
+        acquisition_shift = (gain >> 14) & 3
 
-        # A tracking shift of 0 keeps the acquisition shift in both gears.
-        tracking_shift = (self.config.timing_gain >> 8) & 15
+        # T = 0 keeps P in tracking. In acquisition the integrator runs from
+        # the carrier seed with the shift A, and not at all with A = 0.
         if tracking and tracking_shift:
             proportional_shift = tracking_shift
-        integrating = tracking or (self.config.timing_gain >> INTEGRATE_BOTH) & 1
+        if not tracking:
+            integral_shift = acquisition_shift
+        integrating = tracking or (seeded and acquisition_shift != 0)
         increment = (error >> integral_shift) if integrating else 0
         proportional = (error << 12) >> proportional_shift
         control = saturate((self.timing_integrator + increment + proportional) >> 8, CONTROL_LIMIT)
@@ -235,7 +241,13 @@ class Channel:
         if seed['seed_apply']:
             phase += seed['seed_phase'] << 8
         self.phase = phase & 0xFFFFFF
-        frequency = saturate(self.frequency + (phase_error << integral), FREQUENCY_LIMIT)
+        # With TIMING_GAIN bit 11 set, an integrator that reaches its limit in
+        # the pilot stage starts again from 0 instead of resting there.
+        frequency = self.frequency + (phase_error << integral)
+        restart = (config.timing_gain >> 11) & 1
+        if restart and abs(frequency) > FREQUENCY_LIMIT and not tracking and not self.carrier_seeded:
+            frequency = 0
+        frequency = saturate(frequency, FREQUENCY_LIMIT)
 
         # seed bits
         if seed['seed_apply'] and seed['seed_kind'] == SEED_CARRIER:
@@ -315,6 +327,7 @@ class Engine:
             ontime, raw_i, raw_q = result
             i, q = state.derotate(raw_i, raw_q)
             tracking = state.tracking
+            seeded = state.carrier_seeded
             seed = self.correlator.step(channel, ontime, i, q, tracking)
 
             # The carrier seed leaves the timing seed pending, the timing seed does not.
@@ -323,15 +336,15 @@ class Engine:
             if seed['seed_apply'] and not seed['seed_flip']:
                 seed['seed_kind'] = SEED_CARRIER if context.timing_due else SEED_TIMING
 
-            # A timing seed without its step still restarts the lock count and
-            # enables the gear change. Its carrier part goes with the step.
-            if seed['seed_kind'] == SEED_TIMING and (self.config.timing_gain >> SEED_STEP_OFF) & 1:
-                seed['seed_timing'] = 0
-                seed['seed_phase'] = 0
+            # A timing seed is delivered divided by 2^S (TIMING_GAIN bits 13:12),
+            # rounded towards 0, with its carrier part following it.
+            if seed['seed_kind'] == SEED_TIMING:
+                seed['seed_timing'] = shift_to_zero(seed['seed_timing'], (self.config.timing_gain >> 12) & 3)
+                seed['seed_phase'] = (seed['seed_timing'] * TIMING_ROTATION) & 0xFFFF
 
             decided, phase_error, slicer_error = state.carrier_update(ontime, i, q, seed)
             timing_seed = seed['seed_timing'] if seed['seed_apply'] else 0
-            state.timing_update(ontime, i, timing_seed, tracking)
+            state.timing_update(ontime, i, timing_seed, tracking, seeded)
             if ontime:
                 outputs.append((seed['first'], q, i))
             if trace:

@@ -12,6 +12,7 @@ module carrier_loop (
   input      [13:0] lock_detect,
   input      [9:0]  acq_tau,
   input      [15:0] unlock,
+  input             pilot_restart,
 
   input             interp_valid,
   input      [1:0]  interp_channel,
@@ -36,6 +37,7 @@ module carrier_loop (
   input      [10:0] take_value,
 
   output     [3:0]  tracking,
+  output     [3:0]  carrier_seeded,
   output     [3:0]  status_seeded,
   output     [63:0] status_freq,
   output     [63:0] status_phase
@@ -478,8 +480,15 @@ module carrier_loop (
   wire signed [28:0] frequency     = c3_frequency;
   wire signed [29:0] error_shift   = $signed(c3_error) <<< c3_integral;
   wire signed [29:0] frequency_sum = frequency + error_shift;
-  wire signed [28:0] frequency_new = (frequency_sum > FREQUENCY_MAX)  ? FREQUENCY_MAX :
-                                     (frequency_sum < -FREQUENCY_MAX) ? -FREQUENCY_MAX :
+  // With pilot_restart (TIMING_GAIN bit 11) an integrator that reaches its
+  // limit in the pilot stage (acquisition before the carrier seed) starts
+  // again from 0 instead of resting there.
+  wire               pilot_stage   = pilot_restart && !tracking_now && !c3_carrier_seeded;
+  wire               frequency_hi  = frequency_sum > FREQUENCY_MAX;
+  wire               frequency_lo  = frequency_sum < -FREQUENCY_MAX;
+  wire signed [28:0] frequency_new = ((frequency_hi || frequency_lo) && pilot_stage) ? 29'sd0 :
+                                     frequency_hi ? FREQUENCY_MAX :
+                                     frequency_lo ? -FREQUENCY_MAX :
                                      frequency_sum[28:0];
 
   // Frequency history, written in the cycle after C4
@@ -672,7 +681,8 @@ module carrier_loop (
     end
   endgenerate
 
-  assign tracking      = tracking_all;
-  assign status_seeded = timing_seeded_all;
+  assign tracking       = tracking_all;
+  assign carrier_seeded = carrier_seeded_all;
+  assign status_seeded  = timing_seeded_all;
 
 endmodule

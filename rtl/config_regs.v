@@ -16,7 +16,7 @@ module config_regs (
 
   output [7:0]   carrier_acq,
   output [7:0]   carrier_trk,
-  output [7:0]   timing_gain,
+  output [15:0]  timing_gain,
   output [13:0]  lock_detect,
   output [9:0]   acq_tau,
   output [15:0]  unlock,
@@ -40,7 +40,7 @@ module config_regs (
   localparam [15:0] ID_VALUE            = 16'h4853;
   localparam [7:0]  CARRIER_ACQ_DEFAULT = 8'hC7;
   localparam [7:0]  CARRIER_TRK_DEFAULT = 8'h35;
-  localparam [7:0]  TIMING_GAIN_DEFAULT = 8'h42;
+  localparam [15:0] TIMING_GAIN_DEFAULT = 16'hEB32;
   localparam [13:0] LOCK_DETECT_DEFAULT = 14'h1020;
   localparam [9:0]  ACQ_TAU_DEFAULT     = 10'h080;
   localparam [15:0] UNLOCK_DEFAULT      = 16'h8020;
@@ -94,7 +94,7 @@ module config_regs (
 
   reg [7:0]  carrier_acq_reg;
   reg [7:0]  carrier_trk_reg;
-  reg [7:0]  timing_gain_reg;
+  reg [15:0] timing_gain_reg;
   reg [13:0] lock_detect_reg;
   reg [9:0]  acq_tau_reg;
   reg [15:0] unlock_reg;
@@ -135,7 +135,7 @@ module config_regs (
     if (!rst_n)
       timing_gain_reg <= TIMING_GAIN_DEFAULT;
     else
-      timing_gain_reg <= request_data[7:0];
+      timing_gain_reg <= request_data;
   end
 
   always @(posedge register_clk[4] or negedge rst_n) begin
@@ -197,7 +197,7 @@ module config_regs (
           3'd0:    read_value = ID_VALUE;
           3'd1:    read_value = {8'd0, carrier_acq_reg};
           3'd2:    read_value = {8'd0, carrier_trk_reg};
-          3'd3:    read_value = {8'd0, timing_gain_reg};
+          3'd3:    read_value = timing_gain_reg;
           3'd4:    read_value = {2'd0, lock_detect_reg};
           3'd5:    read_value = {6'd0, acq_tau_reg};
           3'd6:    read_value = unlock_reg;

@@ -126,7 +126,7 @@ module hssync #(
 
   wire [7:0]   carrier_acq;
   wire [7:0]   carrier_trk;
-  wire [7:0]   timing_gain;
+  wire [15:0]  timing_gain;
   wire [13:0]  lock_detect;
   wire [9:0]   acq_tau;
   wire [15:0]  unlock;

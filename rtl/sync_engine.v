@@ -15,7 +15,7 @@ module sync_engine (
 
   input  [7:0]  carrier_acq,
   input  [7:0]  carrier_trk,
-  input  [7:0]  timing_gain,
+  input  [15:0] timing_gain,
   input  [13:0] lock_detect,
   input  [9:0]  acq_tau,
   input  [15:0] unlock,
@@ -111,12 +111,23 @@ module sync_engine (
   wire [9:0] derotated_q;
 
   wire [3:0] tracking;
+  wire [3:0] carrier_seeded;
 
   wire        seed_apply;
-  wire [15:0] seed_phase;
-  wire [7:0]  seed_timing;
+  wire [15:0] seed_phase_raw;
+  wire [7:0]  seed_timing_raw;
   wire [1:0]  seed_kind;
   wire        segment_lock;
+
+  // A timing seed is delivered divided by 2^S (TIMING_GAIN[13:12]), rounded
+  // towards 0, and its carrier part, a quarter turn per symbol, follows it.
+  // Carrier seeds and the half turn of a polarity flip pass unchanged.
+  wire [1:0]  seed_shift     = timing_gain[13:12];
+  wire [7:0]  seed_magnitude = seed_timing_raw[7] ? -seed_timing_raw : seed_timing_raw;
+  wire [7:0]  seed_scaled    = seed_magnitude >> seed_shift;
+  wire [7:0]  seed_signed    = seed_timing_raw[7] ? -seed_scaled : seed_scaled;
+  wire [7:0]  seed_timing    = seed_kind[1] ? seed_signed : seed_timing_raw;
+  wire [15:0] seed_phase     = seed_kind[1] ? {{2{seed_signed[7]}}, seed_signed, 6'd0} : seed_phase_raw;
 
   timing_loop u_timing (
     .clk             (clk),
@@ -133,6 +144,7 @@ module sync_engine (
     .interp_ontime   (derotated_ontime),
     .interp_i        (derotated_i),
     .interp_tracking (tracking[derotated_channel]),
+    .interp_seeded   (carrier_seeded[derotated_channel]),
     .seed_apply      (seed_apply),
     .seed_timing     (seed_timing)
   );
@@ -172,6 +184,7 @@ module sync_engine (
     .lock_detect       (lock_detect),
     .acq_tau           (acq_tau),
     .unlock            (unlock),
+    .pilot_restart     (timing_gain[11]),
     .interp_valid      (interp_valid),
     .interp_channel    (interp_channel),
     .interp_ontime     (interp_ontime),
@@ -191,6 +204,7 @@ module sync_engine (
     .take_channel      (take_channel),
     .take_value        (take_value),
     .tracking          (tracking),
+    .carrier_seeded    (carrier_seeded),
     .status_seeded     (status_seeded),
     .status_freq       (status_freq),
     .status_phase      (status_phase)
@@ -232,8 +246,8 @@ module sync_engine (
     .sweep_start         (sweep_start),
     .symbol_first        (symbol_first),
     .seed_apply          (seed_apply),
-    .seed_phase          (seed_phase),
-    .seed_timing         (seed_timing),
+    .seed_phase          (seed_phase_raw),
+    .seed_timing         (seed_timing_raw),
     .seed_flip           (),               // half turn already in seed_phase
     .seed_kind           (seed_kind),
     .segment_lock        (segment_lock),

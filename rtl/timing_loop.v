@@ -6,7 +6,7 @@ module timing_loop (
   input         clk,
   input         rst_n,
   input         test_mode,
-  input  [7:0]  timing_gain,
+  input  [15:0] timing_gain,
 
   input         sample_valid,
   input  [1:0]  sample_channel,
@@ -19,6 +19,7 @@ module timing_loop (
   input         interp_ontime,
   input  [9:0]  interp_i,
   input         interp_tracking,
+  input         interp_seeded,
   input         seed_apply,
   input  [7:0]  seed_timing
 );
@@ -86,6 +87,7 @@ module timing_loop (
   reg [1:0]         t1_channel;
   reg               t1_ontime;
   reg               t1_tracking;
+  reg               t1_seeded;
   reg signed [19:0] t1_product;
   reg signed [7:0]  t1_seed;
 
@@ -95,6 +97,7 @@ module timing_loop (
       t1_channel  <= 2'd0;
       t1_ontime   <= 1'b0;
       t1_tracking <= 1'b0;
+      t1_seeded   <= 1'b0;
       t1_product  <= 20'sd0;
       t1_seed     <= 8'sd0;
     end else begin
@@ -102,6 +105,7 @@ module timing_loop (
       t1_channel  <= interp_channel;
       t1_ontime   <= interp_ontime;
       t1_tracking <= interp_tracking;
+      t1_seeded   <= interp_seeded;
       t1_product  <= product;
       t1_seed     <= seed_apply ? seed_timing : 8'sd0;
     end
@@ -111,13 +115,19 @@ module timing_loop (
   // Stage T2: Gardner error and filter terms
   // --------------------------------------------------------------------------
 
-  wire [3:0] proportional_shift = timing_gain[3:0];
-  wire [3:0] integral_shift     = timing_gain[7:4];
+  // P (bits 3:0) in acquisition, and in tracking unless T (bits 10:8) is
+  // set; I (bits 7:4) in tracking. In acquisition the integrator runs from
+  // the carrier seed with the shift A (bits 15:14), and not at all with
+  // A = 0: before the seed the detector turns with twice the carrier phase
+  // error.
+  wire [3:0] tracking_shift     = {1'b0, timing_gain[10:8]};
+  wire [1:0] acquisition_shift  = timing_gain[15:14];
+  wire [3:0] proportional_shift = (t1_tracking && tracking_shift != 4'd0) ? tracking_shift : timing_gain[3:0];
+  wire [3:0] integral_shift     = t1_tracking ? timing_gain[7:4] : {2'd0, acquisition_shift};
+  wire       integrating        = t1_tracking | (t1_seeded & (acquisition_shift != 2'd0));
 
-  // The integrator runs in the tracking gear only: while the carrier loop
-  // acquires, the detector turns with twice the carrier phase error.
   wire signed [20:0] error        = $signed(cross_all[t1_channel]) - t1_product;
-  wire signed [20:0] increment    = t1_tracking ? error >>> integral_shift : 21'sd0;
+  wire signed [20:0] increment    = integrating ? error >>> integral_shift : 21'sd0;
   wire signed [32:0] error_scaled = error <<< 12;
   wire signed [32:0] proportional = error_scaled >>> proportional_shift;
 

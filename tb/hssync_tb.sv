@@ -33,6 +33,17 @@ module hssync_tb;
   localparam int     SEGMENT          = 832;
   localparam int     SETTLING         = 18;
 
+  // TIMING_GAIN's reset value and writable bits come from the bench defines
+  // where the design file gives them, as the interface's register table does
+`ifndef TIMING_GAIN_DEFAULT
+`define TIMING_GAIN_DEFAULT 16'h0042
+`endif
+`ifndef TIMING_GAIN_WRITABLE
+`define TIMING_GAIN_WRITABLE 16'h00FF
+`endif
+  localparam [15:0]  TIMING_GAIN_RESET    = `TIMING_GAIN_DEFAULT;
+  localparam [15:0]  TIMING_GAIN_BITS     = `TIMING_GAIN_WRITABLE;
+
   // --------------------------------------------------------------------------
   // Ports
   // --------------------------------------------------------------------------
@@ -682,7 +693,7 @@ module hssync_tb;
     // Configuration fields and their defaults
     reg_writable[7'h01] = 16'h00FF;  reg_default[7'h01] = 16'h00C7;
     reg_writable[7'h02] = 16'h00FF;  reg_default[7'h02] = 16'h0035;
-    reg_writable[7'h03] = 16'h00FF;  reg_default[7'h03] = 16'h0042;
+    reg_writable[7'h03] = TIMING_GAIN_BITS;  reg_default[7'h03] = TIMING_GAIN_RESET;
     reg_writable[7'h04] = 16'h3FFF;  reg_default[7'h04] = 16'h1020;
     reg_writable[7'h05] = 16'h03FF;  reg_default[7'h05] = 16'h0080;
     reg_writable[7'h06] = 16'hFFFF;  reg_default[7'h06] = 16'h8020;

@@ -124,6 +124,29 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // a53: cold starts at the pull-in limit on the A/53 shape, registers at
+  // their reset values
+  // --------------------------------------------------------------------------
+
+  // Every channel changes gear once, within 3.5 ms of its first sample (the
+  // model's set holds that), and stays in tracking with its pilot within 25
+  // degrees over the 1,024 symbols after the change. Every symbol, the final
+  // status and the seeds equal the model's.
+  task automatic run_a53();
+    watchdog_ns = 5.0e6;
+    play_set("a53");
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (gear_index[c] < 0) begin
+        fail($sformatf("a53: channel %0d never in tracking gear", c));
+        continue;
+      end
+      if (gear_changes[c] != 1)
+        fail($sformatf("a53: channel %0d changed gear %0d times, once expected", c, gear_changes[c]));
+      check_pilot(c, gear_index[c], 1024, 25.0, "a53 after the gear change");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // acquisition: pull-in after noise alone, steps in tracking, loss count 0
   // --------------------------------------------------------------------------
 
