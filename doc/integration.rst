@@ -248,7 +248,9 @@ Resets
 Each of ``core_rst_n``, ``sample_rst_n`` and ``ring_rst_n`` is active low,
 asserted asynchronously and released through a two-stage synchronizer in
 its own domain. ``sample_rst_n`` and ``ring_rst_n`` must be held low for at
-least three rising edges of their own clock with the clock running. The
+least three rising edges of their own clock with the clock running, and
+``core_rst_n`` for at least four rising edges of ``clk_ring`` with
+``clk_ring`` running. The
 wire from a reset port to its synchronizers is bounded to 8.333 ns and
 carries no hold check, so the chip needs no timing relation between a reset
 and its clock beyond that. The behaviour of the ports during each reset is

@@ -478,7 +478,7 @@ data echoed (0x0000 for a read). A core reset that falls after the window
 leaves the response OK, with the read data of the core edge where the access
 executed, and undoes a write so answered. An access whose header is at the
 first ``clk_ring`` edge after ``core_rst_n`` rises is executed. From
-``clk_core`` edge 3 after ``core_rst_n`` falls until edge 6 after it rises,
+``clk_core`` edge 4 after ``core_rst_n`` falls until edge 6 after it rises,
 the core side follows the request without executing it, so an access
 completed before the reset is not executed again.
 
