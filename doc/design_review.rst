@@ -380,15 +380,37 @@ hssync8 are given in section 3.
        proportional-only timing path leaves 0.040 symbol of error at 20 ppm
        in acquisition, and the strobes wander up to 0.12 symbol in
        tracking, where the loss rule then trips.
-     - Open. No register setting of the present loop meets the limit. A
-       candidate loop (tracking proportional shift, integrator in both
-       gears, timing seed without its step) missed 1 of 1,024 and is not
-       adopted. The testbench's register test fixes every reset value and
-       writable bit, and the vector sets fix the loop at those values, so a
-       mend needs those locked files to change.
-     - ``model/check_acquisition.py`` (``make model``) fails, 13 of 1,024
-       starts, and stays in as a listed miss (the run record of carrier
-       acquisition, section 6).
+     - Partly mended. ``TIMING_GAIN`` (reset 0xEB32) runs the timing
+       integrator from the carrier seed in acquisition (A), gives tracking
+       its own shifts at half the acquisition's proportional gain (T 3,
+       I 3), divides the timing seed by 4 with its carrier part (S), and
+       restarts a carrier frequency integrator that reaches its limit in the
+       pilot stage (R). At 0x0042, which the locked vector sets write, the
+       loop is the earlier one. The check still misses 4 of 2,048 starts,
+       each returning to acquisition 710 to 1,007 symbols after its gear
+       change, and 48 more return later within the start, against 59 of 128
+       within 7 ms for the earlier loop. The Gardner detector's self-noise
+       on the A/53 spectrum sets the remaining rate; no setting of the loop
+       removed it.
+     - ``model/check_acquisition.py`` (``make model``) fails, 4 of 2,048
+       starts, and stays in as a listed miss; with 0x0042 it gives the
+       earlier 13 of 1,024 (``tests/cases/acquisition_loop_before.sh``).
+       The ``hssync8`` bench's run ``a53`` compares the RTL with the model
+       on eight cold starts at the limit at the reset values (the run
+       record of carrier acquisition, section 7).
+   * - DR-32
+     - low
+     - The ring node sampled the ``core_rst_n`` port, asynchronous to
+       clk_ring, in two flip-flops written in the module, a synchronizer
+       outside the ``sync_bit`` and ``reset_sync`` wrappers.
+     - The two flip-flops are the ``sync_bit`` ``u_core_ready_sync`` with
+       its reset tied inactive, as the acknowledge synchronizer has it, with
+       the same function and latency. Scan stitching keeps a flip-flop whose
+       D comes from another domain's reset port ahead of its second stage,
+       so no chain ends on this first stage.
+     - No bench run can fail on it, since the function is unchanged; the
+       benches pass at the mended RTL. Sign-off's structure and crossing
+       checks of the layouts built from it.
 
 Checked and sound
 =================

@@ -859,38 +859,44 @@ timing phase at 25 dB SNR. A start acquires when both seeds have been applied
 by its first gear change, the gear change comes within 3.5 ms of the first
 sample, its pilot stays within 25 degrees over the next 1,024 symbols and
 the channel does not return to acquisition in them. The acquisition check
-(section 8) runs 256 cold starts per offset and sign on an A/53 channel,
+(section 8) runs 512 cold starts per offset and sign on an A/53 channel,
 whose band edges are rolled off over 0.62 MHz each, with the symbol clock,
 level, carrier phase and timing phase drawn at random within the limit. The
-design does not meet the limit on this channel. 13 of the 1,024 starts did
-not acquire, as listed below.
+design does not meet the limit on this channel: 4 of the 2,048 starts did
+not acquire (``python3 model/check_acquisition.py``, model run M4 at commit
+f1f7029), against 13 of 1,024 with the loop of the bench vector sets
+(``TIMING_GAIN`` 0x0042).
 
 .. table:: Table 9. Carrier acquisition in the model, A/53 channel
 
    ========================================  =======  =======  =======  =======
    Carrier offset                            +20 kHz  -20 kHz  +30 kHz  -30 kHz
    ========================================  =======  =======  =======  =======
-   Starts acquired within 3.5 ms             254/256  253/256  254/256  250/256
-   Starts with both seeds applied            256/256  255/256  256/256  255/256
-   Median first gear change (us)             2,603    2,622    2,613    2,620
-   Latest first gear change (us)             3,308    3,357    3,500    3,473
-   Worst pilot after the gear change (deg)   9.9      10.7     14.5     11.5
+   Starts acquired within 3.5 ms             512/512  510/512  512/512  510/512
+   Starts with both seeds applied            512/512  512/512  512/512  512/512
+   Median first gear change (us)             2,563    2,560    2,567    2,564
+   Latest first gear change (us)             3,070    3,168    3,157    3,096
+   Worst pilot after the gear change (deg)   10.4     10.1     9.9      13.1
    ========================================  =======  =======  =======  =======
 
-Eleven of the misses left tracking 529 to 1,014 symbols after the first gear
-change, with the pilot within 12 degrees. In nine of them the strobes lay
-0.085 to 0.14 symbol from the symbol centres on average over those symbols,
-and in two the frequency loaded at the gear change lay 1.4 and 1.5 kHz off.
-Two starts made no gear change in 3.7 ms. In one the strobes lay 0.14 symbol
-off in acquisition, and in the other (-30 kHz, -19.4 ppm, level 0.85) the
-pilot stage ran away to +50 to +80 kHz and never settled. The cause is the
-timing loop. On the A/53 spectrum the in-phase Gardner detector has half
-the slope it has with the 1.24 MHz upper edge of the bench stimulus, with
-the same self-noise, so the static timing error of the proportional path in
-acquisition grows to 0.040 symbol at 20 ppm and the strobes wander by up to
-0.12 symbol in tracking. No register setting of the present loop meets the
-limit. On the bench stimulus, with the timing phase within 0.1 symbol of the
-first strobe, every one of 400 starts at +/-20 and +/-30 kHz acquired.
+Every start changed gear by 3.17 ms with both seeds applied. The four misses
+left tracking 710 to 1,007 symbols after the first gear change, with the
+pilot within 6 degrees, the strobes 0.055 to 0.131 symbol from the symbol
+centres on average over those symbols or the frequency loaded at the gear
+change 0.95 to 0.97 kHz off. Over the 1,024 symbols after the gear change
+the strobes lay 0.038 symbol rms from the centres on average (0.131 at
+most), and their jitter about that mean was 0.012 symbol rms, the carrier
+phase's 1.36 degrees rms. 48 further starts returned to acquisition later,
+95 to 1,141 us after the 1,024 symbols and within the 3.7 ms of the start.
+The acquisition rule does not count them, and they are listed as a weakness
+(design review, DR-31). The earlier loop returned to acquisition within 7 ms in 59 of
+128 starts, and this one in 6 (the run record of carrier acquisition,
+section 7). The remaining misses come from the Gardner detector's
+self-noise on the A/53 spectrum, which moves the strobes and the frequency
+estimate by more than the loss rule allows in about one start in 500; no
+setting of the present loop was found that removes them. On the bench
+stimulus, with the timing phase within 0.1 symbol of the first strobe, every
+one of 400 starts at +/-20 and +/-30 kHz acquired with the earlier loop.
 
 Except in the one start above, the pilot stage alone reaches the frequency. Two other forms of the
 outer-level stage were tried in the model and missed starts within
@@ -1283,10 +1289,13 @@ on the zero input.
 noise to saturate with and without the leak. It fails with
 ``--magnitude-limit 4096`` or ``--leak-shift 5``.
 ``model/check_acquisition.py`` applies the acquisition rule of section 3.12
-to 256 cold starts per offset and sign at +/-20 and +/-30 kHz on an A/53
-channel, with the timing phase drawn over the whole symbol. It fails on the
-present design (13 of 1,024 starts, Table 9), and it fails on every start
-with a loss count of 0 (``tests/cases/acquisition_no_loss_count.sh``).
+to 512 cold starts per offset and sign at +/-20 and +/-30 kHz on an A/53
+channel, with the timing phase drawn over the whole symbol, and reports the
+later returns to acquisition up to the end of each start and the tracking
+jitter. It fails on the present design (4 of 2,048 starts, Table 9), with
+the loop of the bench vector sets (13 of the first 1,024,
+``tests/cases/acquisition_loop_before.sh``), and on every start with a loss
+count of 0 (``tests/cases/acquisition_no_loss_count.sh``).
 
 The flow checks the placed design against the floorplan and scan targets
 with ``scripts/check_floorplan.tcl`` (utilization, aspect ratio, macro rows,
@@ -1317,9 +1326,13 @@ and moved the freeze:
    34fb035    polarity check and carrier seed need            review findings DR-19 and DR-22
               ``|CI| > |CQ|``, N = 0 acts as 1                (wrong flips after a timing slip,
                                                               a seed on a zero input), DR-23
+   fcd08ef    the ring node's core-reset synchronizer is a    the rule that synchronizers appear
+              ``sync_bit`` (sections 2.2, 3.1)                only in their wrappers (DR-32)
+   f1f7029    ``TIMING_GAIN`` fields T, R, S and A, reset     misses at the pull-in limit on an
+              0xEB32 (sections 3.6, 3.7)                      A/53 channel (DR-31)
    =========  ==============================================  ====================================
 
-The RTL is frozen at commit ``34fb035``. A later change to ``rtl/`` needs a
+The RTL is frozen at commit ``f1f7029``. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded here.
 
 The figures below come from synthesis, placement, routing and the sign-off
