@@ -708,8 +708,15 @@ are given below. Evaluations count from the first segment that holds signal.
    Starts                            Data, noise  Neighbour  Unlocked  Median lock   Worst lock
    ================================  ===========  =========  ========  ============  ============
    576, signal from the start        0            0          0         25 (1.93 ms)  29 (2.24 ms)
-   96, noise alone for 0.7 ms first  0            1          0         16 (1.24 ms)  23 (1.78 ms)
+   96, noise alone for 0.7 ms first  0            2          0         16 (1.24 ms)  23 (1.78 ms)
    ================================  ===========  =========  ========  ============  ============
+
+The figures are those of ``model/check_segment_lock.py`` at the reset values
+of commit f1f7029 (model run M4). The check fails on the second row: two
+neighbour locks in 96 starts (starts 63 and 78) pass its bound of 2%, where
+the loop of the bench vector sets gave one. Both locks moved to the peak
+later. The difference lies in one start and was not traced; it stays in as
+a listed miss.
 
 A neighbour lock comes from the timing loop slipping one symbol while it
 pulls in. The winner is then one neighbour for a run of segments and the
@@ -889,9 +896,11 @@ most), and their jitter about that mean was 0.012 symbol rms, the carrier
 phase's 1.36 degrees rms. 48 further starts returned to acquisition later,
 95 to 1,141 us after the 1,024 symbols and within the 3.7 ms of the start.
 The acquisition rule does not count them, and they are listed as a weakness
-(design review, DR-31). The earlier loop returned to acquisition within 7 ms in 59 of
-128 starts, and this one in 6 (the run record of carrier acquisition,
-section 7). The remaining misses come from the Gardner detector's
+(design review, DR-31). Played for 7 ms (``--seconds 7e-3 --trials 32``,
+128 starts), the loop of the bench vector sets missed 2 starts and returned
+to acquisition later in 59, with the strobes' jitter at 0.021 symbol rms
+and the carrier phase's at 1.79 degrees rms; this loop missed none and
+returned later in 6 (the run record of carrier acquisition, section 7). The remaining misses come from the Gardner detector's
 self-noise on the A/53 spectrum, which moves the strobes and the frequency
 estimate by more than the loss rule allows in about one start in 500; no
 setting of the present loop was found that removes them. On the bench
@@ -907,7 +916,8 @@ and the pilot term only in the frequency integrator, 96 and 97 of 100 starts
 at -20 and +20 kHz acquired, because the frequency loaded at the gear change
 lay up to 1.7 kHz off and in one start a carrier seed 74 degrees off let the
 integrator run away. The initial timing error of up to half a symbol does not
-limit acquisition. In tracking the phase jitter is about 1 to 2 degrees rms.
+limit acquisition. In tracking the carrier phase jitter is 1.36 degrees rms
+on average over the 2,048 starts of Table 9 (4.19 at most).
 
 Equalizer port
 --------------

@@ -312,3 +312,142 @@ seeds applied" only in form. The recovery, segment lock and lock detector checks
 the tracking jitter and Table 8 of the specification were not remeasured
 on the A/53 shape, and no start below 25 dB SNR or beyond +/-30 kHz was
 run.
+
+7 Mend (model run M4)
+=====================
+
+The study variants of section 6 were removed from the model and the check
+at commit f1f7029, which holds the mend. The runs below used the model's
+fields at that commit through a study script outside the repository, one
+start per process, on the check's stimulus draws (seed 1). Each figure that
+the documents quote comes from the committed check, named with its command.
+
+Long hold
+---------
+
+The acquisition rule watches the 1,024 symbols after the first gear change.
+Played for 7 ms, the earlier loop returned to acquisition after its first
+gear change in 59 of 128 starts (trials 0 to 31 of each offset and sign),
+most of them 0.1 to 2 ms after the change. The rule thus passed starts
+that did not hold tracking. The loop was compared on that count.
+
+.. table:: Table 5. Returns to acquisition within 7 ms, trials 0 to 31 (128 starts)
+
+   ============  =====================================================  =======
+   TIMING_GAIN   Fields                                                 Returns
+   ============  =====================================================  =======
+   0x0042        earlier loop (P 2, I 4)                                59
+   0x0842        restart R alone                                        59
+   0xA842        A 2, S 2, R                                            58
+   0xE842        A 3, S 2, R                                            58
+   0xAD82        A 2, S 2, R, T 5, I 8                                  77
+   0xAC62        A 2, S 2, R, T 4, I 6                                  42
+   0xAB42        A 2, S 2, R, T 3, I 4                                  16
+   0x0B42        T 3 alone                                              11
+   0xEB42        A 3, S 2, R, T 3, I 4                                  11
+   0xEB52        A 3, S 2, R, T 3, I 5                                  9
+   0xEC52        A 3, S 2, R, T 4, I 5                                  12
+   0xEC42        A 3, S 2, R, T 4, I 4                                  7
+   0xEB32        A 3, S 2, R, T 3, I 3                                  6
+   ============  =====================================================  =======
+
+On trials 32 to 95 (256 starts) 0xEB32 returned in 12, 0xEC42 in 12, 0xEB42
+in 19 and 0xE832 (T 0, I 3) in 87. The tracking shift decides it. At the
+acquisition's proportional gain the strobes wander, at an eighth of it
+(0xAD82) the integrator carries the noise of the acquisition loop into
+tracking: in one traced start it held 700 NCO units where the symbol clock
+needed 132, and the strobes drifted by 0.03 symbol per 1,000 symbols until
+the loss rule tripped, 0.4 to 0.9 ms after the gear change. Half the gain
+(T 3) with I 3, a damping of about 0.5, gave the fewest returns. The
+acquisition integrator (A), the seed's division (S) and the restart (R) do
+not change the long hold; they act before the gear change.
+
+Seed and pilot stage
+--------------------
+
+With the loop frozen (``TIMING_GAIN`` 0x00FF) and 40 dB SNR, the seed of
+28 starts with timing phases over the whole symbol had the right sign in
+most but scattered by tenths of a symbol about the error (for a strobe error
+of -0.148 symbol a seed of -0.004, for -0.219 one of +0.305), on both
+stimulus shapes. The self-noise of the mid-symbol correlation sets the
+scatter, and eight segments do not average it out. Divided by 4 (S 2) the
+seed keeps its sign and its place in the acquisition order and moves the
+strobes by a quarter; on 512 starts of 3.7 ms with A 2, T 4 and I 6 the
+misses within the rule fell from 3 (S 0) to 1 (S 2), and the strobe error between the timing seed and the gear
+change from 0.087 to 0.052 symbol rms.
+
+-30 kHz start 0 ran away in the pilot stage to the integrator's limit
+(84 kHz, 114 kHz from the carrier) and stayed there to 3.7 ms. A limit of 40
+to 63 kHz or a restart from 0 at the limit each brought it back to
+-30 kHz by 0.6 ms. A narrower limit changes the bench vector sets, whose
+pilot stage passes 63 kHz on the +/-50 kHz channels, and an unconditional
+restart changes the silence set, whose noise-only start reaches the limit.
+The restart is therefore the field R of ``TIMING_GAIN``, 0 in the vector
+sets. One start's recovery is no rate: the restart's effect on the rate of
+runaways was not measured beyond the checks below.
+
+Figures
+-------
+
+The model's checks at commit f1f7029, with the registers at their reset
+values (``TIMING_GAIN`` 0xEB32) unless named. The acquisition check,
+``python3 model/check_acquisition.py --jobs 10`` (787 s)::
+
+     offset  starts  acquired  seeded  median us  latest us  worst angle
+       +20k     512       512     512       2563       3070         10.4
+       -20k     512       510     512       2560       3168         10.1
+       +30k     512       512     512       2567       3157          9.9
+       -30k     512       510     512       2564       3096         13.1
+   Timing error after the gear change: rms 0.038, largest 0.131 symbol over 2048 starts
+   Returns to acquisition after the 1,024 symbols, up to the end of each start
+   (at least 532 us after the gear change): 48 of 2048 starts, after 95 to 1141 us
+   Tracking jitter over the same symbols: strobes 0.012 symbol rms (largest 0.040),
+   carrier phase 1.36 degrees rms (largest 4.19)
+   FAIL -20 kHz start 3: gear change at 2577 us, pilot at 5.8 degrees, back to acquisition 710 symbols later
+   FAIL -20 kHz start 56: gear change at 2601 us, pilot at -2.4 degrees, back to acquisition 1007 symbols later
+   FAIL -30 kHz start 99: gear change at 2564 us, pilot at -1.9 degrees, back to acquisition 834 symbols later
+   FAIL -30 kHz start 484: gear change at 2545 us, pilot at 4.3 degrees, back to acquisition 956 symbols later
+   FAIL 4 of 2048 starts
+
+The misses had strobes 0.055 to 0.131 symbol off on average after the gear
+change or a loaded frequency 0.95 to 0.97 kHz off. -30 kHz start 0, the
+runaway of section 6, acquired.
+
+Played for 7 ms, trials 0 to 31 (``--seconds 7e-3 --trials 32 --jobs 3``):
+
+.. table:: Table 6. Long hold, 128 starts of 7 ms
+
+   ===================  ======  ===============  ==============  ==============
+   TIMING_GAIN          Missed  Returned later   Strobe jitter   Phase jitter
+   ===================  ======  ===============  ==============  ==============
+   0x0042 (earlier)     2       59               0.021 symbol    1.79 degrees
+   0xEB32 (reset)       0       6                0.012 symbol    1.32 degrees
+   ===================  ======  ===============  ==============  ==============
+
+``python3 model/check_lock_detector.py`` passes (earlier shape, 100 starts
+per sign at +/-30 kHz): medians 2,532 and 2,528 us, latest 2,838 and
+2,864 us, worst pilot 7.3 and 7.1 degrees, every start seeded. Before the
+mend the same check gave 2,581 and 2,580, 3,124 and 3,035 us, 7.4 and
+12.8 degrees (section 4). ``model/check_recovery.py`` passes: after a
+120 degree step the channels left tracking 40 to 53 us after it and were
+back 150 to 237 us after it, after a half turn 42 to 74 and 222 to 394 us,
+with no flips; the slips and the mute left tracking alone.
+``model/check_accumulator.py`` passes. ``model/check_segment_lock.py``
+passes on 576 clean starts (median lock at evaluation 25, worst 29, no lock
+beside the peak) and fails on 96 starts with noise first: two locks one
+symbol beside the peak (starts 63 and 78), against its bound of 2%, where
+the earlier loop gave one. Both later moved to the peak. ``make model``
+therefore fails there, and on the acquisition check; both stay in as listed
+misses.
+
+Open
+----
+
+The stated pull-in limit is still not met on the A/53 channel, at about one
+start in 500 against one in 80 before, and later returns to acquisition
+remain in about one start in 20 within 7 ms. Both follow the Gardner
+detector's self-noise on that spectrum, which no setting of this loop
+removed; a detector or prefilter with less self-noise, or a lock rule that
+tells strobes 0.1 symbol off from random decisions, is the next step and a
+change of the specification. The segment lock check's second bound fails by
+one start. No start beyond +/-30 kHz or below 25 dB SNR was run.
