@@ -53,14 +53,14 @@ plusargs = ["+test=core_reset_window", "+test=take_schedule"]
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_hssync.u_engine0.g_fifo[*].u_fifo.write_gray", "u_hssync.u_engine0.g_fifo[0].u_fifo.write_binary[3]",
+from   = ["u_hssync.u_engine0.g_fifo[*].u_fifo.write_gray",
           "u_hssync.u_engine0.g_fifo[*].u_fifo.read_gray", "u_hssync.u_engine0.g_fifo[*].u_fifo.read_binary[3]",
           "u_hssync.u_engine0.g_fifo[*].u_fifo.overflow",
           "u_hssync.g_engine1.u_engine1.g_fifo[*].u_fifo.write_gray",
           "u_hssync.g_engine1.u_engine1.g_fifo[*].u_fifo.read_gray", "u_hssync.g_engine1.u_engine1.g_fifo[*].u_fifo.read_binary[3]",
           "u_hssync.g_engine1.u_engine1.g_fifo[*].u_fifo.overflow",
           "u_hssync.u_ring_node.request_toggle", "u_hssync.u_config_regs.acknowledge", "u_hssync.write_hold"]
-reason = "Gray FIFO pointers, and bit 3 of the binary pointers, which equals Gray bit 3 and which synthesis keeps in place of it on the read side of every FIFO and on the write side of engine 0 FIFO 0; the sticky overflow flag and the sample-reset level, each through a two-stage sync_bit; request and acknowledge toggles of the register handshake"
+reason = "Gray FIFO pointers, and bit 3 of the binary pointers, which equals Gray bit 3 and which synthesis keeps in place of it on the read side of every FIFO; the sticky overflow flag and the sample-reset level, each through a two-stage sync_bit; request and acknowledge toggles of the register handshake"
 
 [[crossing]]
 scheme = "qualified"
