@@ -36,6 +36,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2        0.65
 set_global_routing_layer_adjustment Metal3        0.50
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# After the clock ECO (hssync8) the routing guides of the nets whose cells it
+# moved no longer reach every pin, and the repair's estimate of such a net
+# stops (RSZ-0074, seen on D8). The guides are made again first; the wires
+# of untouched nets stay as they are.
+if {[string match *6_0_clock.odb $::env(ECO_INPUT)]} {
+    global_route -allow_congestion
+}
 global_route -start_incremental
 remove_fillers
 
