@@ -36,13 +36,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2        0.65
 set_global_routing_layer_adjustment Metal3        0.50
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-# After the clock ECO (hssync8) the routing guides of the nets whose cells it
-# moved no longer reach every pin, and the repair's estimate of such a net
-# stops (RSZ-0074, seen on D8). The guides are made again first; the wires
-# of untouched nets stay as they are.
-if {[string match *6_0_clock.odb $::env(ECO_INPUT)]} {
-    global_route -allow_congestion
-}
 global_route -start_incremental
 remove_fillers
 
@@ -54,8 +47,10 @@ foreach inst [$block getInsts] {
 }
 # Setup is repaired to the block's target at sign-off, 0.25 ns, with 0.05 ns
 # for the difference between this extraction and sign-off's. Sizing alone
-# cannot grow the buffer chains that a stalled repair leaves.
-repair_timing -setup -setup_margin 0.30 -skip_gate_cloning -skip_buffering -verbose
+# cannot grow the buffer chains that a stalled repair leaves. A pin swap
+# leaves the incremental global route of its net pointing at the old pin,
+# and the next estimate of that net stops (RSZ-0074, seen on D8).
+repair_timing -setup -setup_margin 0.30 -skip_gate_cloning -skip_buffering -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
 report_worst_slack -max
 report_worst_slack -min
