@@ -162,3 +162,76 @@ output and D7's figures are in the release record, section "Release 2.0
 key had changed, gave the same 43 buffers, and its sign-off there printed
 ``SIGNOFF PASS hssync: 30 passed`` with its record check passed, every
 figure equal to the recorded row.
+
+5 E16 and D8 of the A/53 mend
+=============================
+
+Commit ``f1f7029`` holds the mend of the timing loop and the pilot stage
+(the run record of carrier acquisition, section 7) and ``fcd08ef`` the ring
+node's ``sync_bit``. Fresh clones of ``f1f7029`` with empty build folders
+built hssync as E16 (four flow threads) and hssync8 as D8 (eight), side by
+side with the model's checks.
+
+E16
+---
+
+Global route read +0.045 ns at slow, five end points below +0.25 ns (four
+of engine 0's Gardner product ``t1_product``, from the C2 output register
+``derotated_ontime``, and one of the correlator). After routing the ECO's
+extraction read +0.31 ns setup and +0.04 ns hold, and the repair changed no
+cell. The flow reached the filled GDS in 110 minutes. Sign-off with
+``make signoff CORES=6 SIGNOFF_FLAGS=--record`` (the first run, without
+``--record``, was stopped at its start, since a run that compares with
+E15's recorded figures is not the build's record)::
+
+   PASS  mutants      2 of 2 items passed, 2632 s
+           note: survivor 0 (all): rtl/carrier_loop.v:487: u_engine0.u_carrier.frequency_hi stuck at 0
+           note: survivor 13 (all): rtl/hssync.v:83: write_hold stuck at 0 in '~write_hold', in the logic of u_engine0.sample_write_enable
+           note: survivor 26 (all): rtl/segment_correlator.v:623: u_engine0.u_correlator.slot[2].early_sum[14] inverted (Yosys's $aldff, pin Q, bit 14 of 15)
+           note: survivor 32 (all): rtl/carrier_loop.v:486: u_engine0.u_carrier.pilot_restart stuck at 1 in 'pilot_restart && !tracking_now', in the logic of u_engine0.u_carrier.pilot_stage
+   PASS  drc          3 of 3 items passed, 3241 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hssync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Survivors 0 and 32 lie in the new logic. The locked vector sets write
+``TIMING_GAIN`` 0x0042, so the restart is off in them, and none of their
+channels 0 to 3 drives the frequency integrator to its limit in the pilot
+stage, where both mutants would show. The silence set does so on channel 5
+only, which hssync does not have. A set for engine 0 that reaches the limit
+with the restart on and off is still to be written. The project's checks
+(``make signoff-scripts``, run by the same target) passed: floorplan 54.5%,
+four-state, fill timing (+0.221 ns setup at slow, +0.040 ns hold at fast),
+setup margin (none below +0.25 ns), clock tree (insertion 2.105 ns, skew
+0.566 ns beyond the offsets, worst offset miss 0.081 ns), hold buffers
+(54 cells, 0.12%) and scan shift through all 12 chains.
+
+D8
+--
+
+Synthesis keeps ``write_gray[3]`` and ``read_binary[3]`` in every FIFO and no
+``write_binary[3]``, so the crossing allowance of engine 0 FIFO 0's
+``write_binary[3]`` was taken out (``210294f``); an entry that matches nothing
+fails the crossings check. Global route read +0.183 ns, four end points of
+engine 0's Farrow output below +0.25 ns. The clock ECO left -0.03 ns setup
+and -0.02 ns hold on its extraction, and the ECO's setup repair stopped
+after one pin swap::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_165731_/Y' and net '_083317_' at grid (1983600, 507600): found route to 1 pins, expected 2
+
+Routing the guides again before the repair (``5005570``) gave the same stop,
+so the cause is the swap, whose net keeps its incremental route to the old
+pin. The repair now skips pin swaps (``8b4a0a5``), and the ECO stage was
+started again from the routed database. D8's function checks at
+``f1f7029`` (``--only lock,design,bench,coverage,mutants -j 3``)::
+
+   PASS  bench        14 of 14 items passed, 207 s
+   PASS  coverage     3 of 3 items passed, 280 s
+   FAIL  mutants      1 of 2 items passed, 1140 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivor 15 (all): rtl/sync_engine.v:129: u_hssync.g_engine1.u_engine1.u_correlator.seed_timing[0] stuck at 0 in 'seed_kind[1] ? seed_signed : seed_timing_raw', in the logic of u_hssync.g_engine1.u_engine1.u_timing.seed_timing (Yosys's $mux, pin A, bit 0 of 8)
+
+Survivors 0, 4, 28 and 29 are D7's. Survivor 15 is new and equivalent by
+reasoning: the multiplexer passes the raw seed only when no timing seed is
+applied, and then the raw seed's timing bits are 0 (a carrier seed carries
+its angle in bits 23:8, a polarity flip 0x800000) or the seed is not
+applied at all. No test can kill it, and the check stays failed.

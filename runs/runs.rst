@@ -76,6 +76,8 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    F12   2026-12-23  fill (E14)    +0.267      0.000      +0.024    -           0      -           release.rst (SIGNOFF PASS, release PASS; density run FAIL on TM2.c alone)
    E15   2026-12-24  global route  +0.211      -          -         0           -      -           mended_rtl.rst (mended RTL; sign-off FAIL on crossings, then on one SRAM output's load)
    E15   2026-12-24  ECO           +0.404      0.000      +0.047    0           0      759,319     mended_rtl.rst, signoff.csv (ECO and fill of 64f1e7d, again at f4cef72 with equal figures; SIGNOFF PASS)
+   E16   2026-12-25  global route  +0.045      -          -         0           -      -           mended_rtl.rst (A/53 mend at f1f7029; five end points below +0.25 ns)
+   E16   2026-12-25  ECO           +0.327      0.000      +0.040    0           0      765,314     mended_rtl.rst, signoff.csv (ECO repaired nothing; SIGNOFF PASS)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in
@@ -104,4 +106,6 @@ same form.
    D6    2026-12-23  global route, routing    +0.228      0.000      -         0           0      -           hssync8_clock_tree.rst (clock rebalance: skew 0.461 ns; one C2 sink 0.196 ns early)
    D7    2026-12-24  global route             +0.137      -          -         0           -      -           mended_rtl.rst (mended RTL; tree stopped on a pile of four buffers, then passed; 43 end points below +0.25 ns)
    D7    2026-12-24  ECO and fill             +0.273      0.000      +0.025    0           0      1,526,330   mended_rtl.rst, release.rst, signoff.csv (ECO and fill of f4cef72; release 2.0)
+   D8    2026-12-25  global route             +0.183      -          -         0           -      -           mended_rtl.rst (A/53 mend at f1f7029; four end points below +0.25 ns)
+   D8    2026-12-25  ECO                      -0.03       -          -0.02     -           -      -           mended_rtl.rst (after the clock ECO; setup repair stopped on RSZ-0074 twice, started again at 8b4a0a5)
    ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================

@@ -5,79 +5,97 @@ headend demodulator in IHP SG13G2 at a 120 MHz core clock, with three
 asynchronous clocks (`clk_core`, `clk_sample`, `clk_ring`), closed flat with
 a skew schedule. One RTL is built at two levels, each a block of its own:
 
-| Block | What it is | Release | Build | Sign-off | Release run |
-|---|---|---|---|---|---|
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0, tag `v2.0` (the documents commit after `f4cef72`) | D7 of the mended RTL, commit `f4cef72` | D7: `SIGNOFF PASS hssync8: 29 passed` (recorded run at `f4cef72`), the project's own checks pass | D7: `SIGNOFF PASS hssync8: 30 passed`, record 17 of 17 |
-| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before the mends below); no release of the mended RTL | E15 of the mended RTL, commit `f4cef72` | E15: `SIGNOFF PASS hssync: 30 passed` at `f4cef72`, record 17 of 17 figures within 2% | not run for E15 |
+| Block | What it is | Release | Latest build | Sign-off of the latest build |
+|---|---|---|---|---|
+| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E16 of commit `f1f7029`: the A/53 loop mend and the ring node's core-reset `sync_bit` | `SIGNOFF PASS hssync: 29 passed` (recorded run at `f1f7029`), the project's own checks pass |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries the acquisition misses and the unwrapped synchronizer below | D8 of commit `f1f7029`: routed; its ECO stopped twice (fixed in `8b4a0a5`) and ran again; no sign-off of D8 yet | not signed off: D8's function checks fail on mutants (25 of 30, bound 85%), and its layout checks and the kit's rules were not run in this work |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
 `signoff/hssync*.toml`, `flow/hssync.mk` and `flow/hssync8.mk`), and every
 `make` target takes `LEVEL=hssync` (the default) or `LEVEL=hssync8`. The
-figures on this page come from commit `f4cef72`'s builds: D7 (hssync8) and
-E15 (hssync), each named beside its figure.
+figures on this page name their builds: E16 (hssync, commit `f1f7029`), D7
+(hssync8, release 2.0, commit `f4cef72`) and E15 (hssync, commit `f4cef72`,
+the RTL between).
 
 ## Targets and results
 
-Each figure names its build. hssync8's are D7's and hssync's E15's, from
-each block's recorded sign-off run and the project's own checks on it;
-E14 is release 1.1.4, the RTL before the mends.
+Each figure names its build, from that block's recorded sign-off run and
+the project's own checks on it: E16 is hssync at `f1f7029`, D7 is hssync8's
+release 2.0 at `f4cef72`, E15 is hssync at `f4cef72`. Release 1.1.4's E14
+is in the release record.
 
-| Target (the specification's) | hssync8, D7 | hssync, E15 | hssync, E14 (release 1.1.4) |
+| Target (the specification's) | hssync, E16 | hssync8, D7 (release 2.0) | hssync, E15 |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty), both modes; at least +0.25 ns in func | +0.273 ns in func (engine 0 `g_bank[1].u_bank.write_position[0]` to bank 0's SRAM `A_DIN[14]`), 0 end points below +0.25 ns; shift +2.193 ns | +0.404 ns; shift +2.407 ns | +0.426 ns; shift +2.567 ns |
-| Hold at slow and fast, both modes | +0.025 ns at fast (engine 1 `u_timing.g_channel[0].control_reg[17]` to `g_channel[3].control_pending_reg[16]`, scan input), +0.123 ns at slow | +0.047 ns at fast, +0.207 ns at slow | +0.020 ns at fast, +0.094 ns at slow |
-| Setup and hold with the fill as grounded metal, not negative | +0.197 / +0.028 ns | +0.232 / +0.051 ns | +0.267 / +0.024 ns |
-| clk_core insertion delay at most 2.7 ns | 2.276 ns at slow, 0.993 ns at fast | 2.083 / 0.864 ns | 2.102 / 0.882 ns |
-| Skew at most 0.6 ns beyond the scheduled offsets | 0.494 ns clk_core, 0.189 ns clk_sample, 0.051 ns clk_ring (slow) | 0.506, 0.176, 0.016 ns | 0.562, 0.194, 0.073 ns |
-| Scheduled offsets met within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns) | worst sink 0.121 ns (SRAM clock, fast), C2 0.057 ns; means SRAM -1.028 / -0.436 ns, C2 +0.247 / +0.113 ns | worst 0.113 ns, C2 0.060 ns | worst 0.102 ns, C2 0.082 ns |
-| Hold-fix buffers under 8% of cell area | 486 cells, 7,936 um2, 0.52% | 52 cells, 0.11% | 30 cells, 0.06% |
-| Power at the bench workload (hssync: at most 2% above E7's 48.86 mW) | 90.42 mW, 24.86 mW of it in the clock network (2.9% above twice E15) | 43.95 mW (-10.0%), clock 11.92 mW | 43.77 mW (-10.4%), clock 11.69 mW |
-| Static IR drop at most 3% per rail, fed at the chip's TopMetal2 crossings | 0.106% (1.27 mV, VSS), VDD 0.083% | 0.073% (0.871 mV) | 0.071% (0.85 mV) |
-| Electrical rules (slew, capacitance, fanout), every mode and corner | met (19 of 19); 29 SRAM outputs buffered by the ECO | met | met |
-| DRC (kit's main and extra rules, filled GDS), LVS, antennas | clean: the kit's main and extra rules on the filled GDS (7,980 s in the recorded run), LVS, antennas | clean | clean |
+| Setup at slow (1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty), both modes; at least +0.25 ns in func | +0.327 ns in func; shift +2.588 ns | +0.273 ns in func (engine 0 `g_bank[1].u_bank.write_position[0]` to bank 0's SRAM `A_DIN[14]`), 0 end points below +0.25 ns; shift +2.193 ns | +0.404 ns; shift +2.407 ns |
+| Hold at slow and fast, both modes | +0.040 ns at fast, +0.191 ns at slow | +0.025 ns at fast (engine 1 `u_timing.g_channel[0].control_reg[17]` to `g_channel[3].control_pending_reg[16]`, scan input), +0.123 ns at slow | +0.047 ns at fast, +0.207 ns at slow |
+| Setup and hold with the fill as grounded metal, not negative | +0.221 / +0.040 ns | +0.197 / +0.028 ns | +0.232 / +0.051 ns |
+| clk_core insertion delay at most 2.7 ns | 2.105 ns at slow, 0.890 ns at fast | 2.276 ns at slow, 0.993 ns at fast | 2.083 / 0.864 ns |
+| Skew at most 0.6 ns beyond the scheduled offsets | 0.566, 0.199, 0.008 ns | 0.494 ns clk_core, 0.189 ns clk_sample, 0.051 ns clk_ring (slow) | 0.506, 0.176, 0.016 ns |
+| Scheduled offsets met within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns) | worst 0.081 ns (SRAM clock), C2 0.067 ns; means SRAM -1.059 / -0.450 ns, C2 +0.257 / +0.111 ns | worst sink 0.121 ns (SRAM clock, fast), C2 0.057 ns; means SRAM -1.028 / -0.436 ns, C2 +0.247 / +0.113 ns | worst 0.113 ns, C2 0.060 ns |
+| Hold-fix buffers under 8% of cell area | 54 cells, 882 um2, 0.12% | 486 cells, 7,936 um2, 0.52% | 52 cells, 0.11% |
+| Power at the bench workload (hssync: at most 2% above E7's 48.86 mW) | 44.15 mW (-9.6%), clock 12.05 mW | 90.42 mW, 24.86 mW of it in the clock network (2.9% above twice E15) | 43.95 mW (-10.0%), clock 11.92 mW |
+| Static IR drop at most 3% per rail, fed at the chip's TopMetal2 crossings | 0.074% (0.889 mV) | 0.106% (1.27 mV, VSS), VDD 0.083% | 0.073% (0.871 mV) |
+| Electrical rules (slew, capacitance, fanout), every mode and corner | met (19 of 19) | met (19 of 19); 29 SRAM outputs buffered by the ECO | met |
+| DRC (kit's main and extra rules, filled GDS), LVS, antennas | clean (3,241 s in the recorded run) | clean: the kit's main and extra rules on the filled GDS (7,980 s in the recorded run), LVS, antennas | clean |
 | Crossings, equivalence, structure | pass | pass | pass |
-| Outline about 1.5:1, 53% at the floorplan (hssync8: die at most 3,710,000 um2, core 1.45 to 1.55) | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.4% at the floorplan | 1,640.00 x 1,101.08 um, 54.4% | 1,640.00 x 1,101.08 um, 54.3% |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as set: signals on Metal2 to Metal5, nothing on TopMetal2 | as set | as set |
-| Throughput at least 10,750 ksymbol/s per channel (`FIGURE channel_ksym_s`, lowest channel) | 10,761.9 ksymbol/s, lowest of eight | 10,761.9 | 10,761.9 |
-| Cells (hssync about 33,000; hssync8 locked 132,000) | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 | 43,231 after synthesis with buffers and ties, 759,319 um2 | 43,194, 759,408 um2 |
-| Bench on the RTL and both netlists, coverage, mutants | bench 13 of 13 (RTL runs 24.3 s), gate level 16 of 16, lines 99.4% and branches 98.3%, mutants 26 of 30 and 18 of 20 in control | bench 16 of 16 (38.9 s), gate level 22 of 22, 98.5 / 97.6%, mutants 93.3 / 90.0% | 16 of 16, 22 of 22, 98.1 / 97.5%, 93.3 / 90.0% |
-| Scan chains (hssync8: 16, 13/2/1 by clock; hssync 12), at most 1,000 flip-flops, shift through; four-state reset | 16 chains, 13 x 757 or 758, 2 x 707 and 99 flip-flops, each shifts 128 bits through; four-state passes | 12 chains shift 128 bits through; four-state passes | same |
+| Outline about 1.5:1, 53% at the floorplan (hssync8: die at most 3,710,000 um2, core 1.45 to 1.55) | 1,640.00 x 1,101.08 um, 54.5% | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.4% at the floorplan | 1,640.00 x 1,101.08 um, 54.4% |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as set | as set: signals on Metal2 to Metal5, nothing on TopMetal2 | as set |
+| Throughput at least 10,750 ksymbol/s per channel (`FIGURE channel_ksym_s`, lowest channel) | 10,761.9 | 10,761.9 ksymbol/s, lowest of eight | 10,761.9 |
+| Cells (hssync about 33,000; hssync8 locked 132,000) | 43,553 after synthesis with buffers and ties, 34,135 logic cells, 765,314 um2 | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 | 43,231 after synthesis with buffers and ties, 759,319 um2 |
+| Bench on the RTL and both netlists, coverage, mutants | bench 16 of 16 (39.8 s), gate level 22 of 22, 98.4 / 97.4%, mutants 86.7 / 90.0% | bench 13 of 13 (RTL runs 24.3 s), gate level 16 of 16, lines 99.4% and branches 98.3%, mutants 26 of 30 and 18 of 20 in control | bench 16 of 16 (38.9 s), gate level 22 of 22, 98.5 / 97.6%, mutants 93.3 / 90.0% |
+| Scan chains (hssync8: 16, 13/2/1 by clock; hssync 12), at most 1,000 flip-flops, shift through; four-state reset | 12 chains shift 128 bits through; four-state passes | 16 chains, 13 x 757 or 758, 2 x 707 and 99 flip-flops, each shifts 128 bits through; four-state passes | 12 chains shift 128 bits through; four-state passes |
 
 ## Closed and open
 
-Closed, with the figures above (commit `f4cef72`):
+Closed:
 
-- hssync8 is signed off and released as 2.0: its recorded sign-off run and
-  its release run print `SIGNOFF PASS`, with every target of the table
-  met, and its hand-off views pass `make check-views`.
-- Two of the three faults found after release 1.1.4 are mended in the RTL
-  of both levels, each with a test that fails before the mend, and both
-  levels are built and signed off again on the mended RTL (E15, D7).
-- The crossing check's allowance for the FIFOs' binary pointers names only
-  the bit-3 flip-flops that each level's synthesis keeps, and crossings
-  pass at both levels.
+- hssync's E16 (commit `f1f7029`) is signed off: its recorded sign-off run
+  prints `SIGNOFF PASS hssync: 29 passed`, with every target of the table
+  met, and the project's own checks pass on it.
+- The ring node's synchronizer of the core reset is the `sync_bit`
+  `u_core_ready_sync` (review row DR-32), and scan stitching keeps no chain
+  ending on its first stage; E16's structure and crossings checks pass.
+- hssync8 2.0 (D7) remains signed off and released as before.
+- The integration notes give `core_rst_n`'s hold time of four `clk_ring`
+  edges, and the interface's follow window of the core reset starts at
+  `clk_core` edge 4.
 
 Open:
 
-- The third fault: on an A/53 channel about 1% of cold starts at the
-  pull-in limit do not acquire, and `make model` fails on it (listed miss;
-  section "Design faults" below). Its mend needs a change of the locked
-  bench's register test and vector sets.
-- hssync has no release of the mended RTL: E15 is signed off but has no
-  release run or hand-off views, and release 1.1.4 carries the faults.
-- Hold is met but thin in hssync8: +0.025 ns at fast, on engine 1's
-  timing-loop control registers into a scan input.
-- TopMetal2 density (TM2.c) is the chip's: hssync8's density run, like
-  hssync's, fails on that rule alone (0% against 25% globally), and every
-  other density rule of the kit passes; the chip's TopMetal2 straps and
+- The acquisition fault is mended in part, not met: the model's check
+  misses 4 of 2,048 starts at the pull-in limit on an A/53 channel (13 of
+  1,024 before), so `make model` fails on it, and 48 further starts return
+  to acquisition after the 1,024 symbols that the rule watches (listed
+  miss; section "Design faults" below).
+- `model/check_segment_lock.py` with noise first fails at the new reset
+  values by one start: 2 of 96 locks beside the peak against its 2%
+  bound, where the earlier loop gave 1 (listed miss, specification
+  Table 8).
+- hssync8 has no build of `f1f7029` signed off. D8 is routed; its ECO
+  stopped twice (RSZ-0074, a pin swap; fixed in `8b4a0a5`) and was started
+  again; its function checks fail on mutants (25 of 30, 83.3% against 85%),
+  with the new survivor 15 (engine 1's `seed_timing[0]` stuck at 0 in the
+  delivery multiplexer of `rtl/sync_engine.v`), which reasoning shows
+  equivalent: the raw seed's timing bits are 0 whenever a seed other than a
+  timing seed is applied. Sign-off did not prove it and no test can kill
+  it. Release 2.0 (D7) carries the acquisition misses and the unwrapped
+  synchronizer.
+- Mutants 0 and 32 of E16 survive in the new logic: the frequency
+  integrator's upper limit and the restart's enable forced on. No bench set
+  drives a channel of engine 0 to the integrator's limit in the pilot
+  stage; a set that does is still to be written.
+- hssync has no release of a mended RTL: E16 is signed off but has no
+  release run or hand-off views, and release 1.1.4 carries every fault.
+- Hold is met but thin: +0.040 ns at fast in E16, +0.025 ns in D7.
+- TopMetal2 density (TM2.c) is the chip's: the density runs fail on that
+  rule alone (0% against 25% globally); the chip's TopMetal2 straps and
   fill over the block must supply it (Huangshan-SYNC integration, section
-  7.2).
+  7.2). No density run of E16 was made.
 - The ring node's reset race inside the clock skew is covered by
   structure only; no formal proof was completed (review row DR-29).
-- hssync8's mutant survivors 4, 104 and 107 are not traced to a proof
-  (the hssync8 bench's description, Table 5); 0, 28 and 29 need inputs
-  outside the specification's sets.
+- hssync8's mutant survivors 4, 104 and 107 are not traced to a proof;
+  0, 28 and 29 need inputs outside the specification's sets.
 - Sign-off's extraction holds no fill (`make fill-timing` bounds it), and
   the chip's own IR drop, dynamic drop and electromigration are not
   analysed.
@@ -86,23 +104,42 @@ Open:
 
 ## Design faults after release 1.1.4
 
-Three faults of the shared RTL were found after release 1.1.4, so release
-1.1.4 and build D6 of hssync8 carry them; builds E15 and D7 are of the
-mended RTL. Two are mended (commit `04ea555`) and one is open. The review table (`doc/design_review.rst`, rows DR-29 to
-DR-31) gives each with its test.
+Five faults of the shared RTL were found after release 1.1.4, so release
+1.1.4 and hssync8's D6 and D7 carry some of them. The review table
+(`doc/design_review.rst`, rows DR-29 to DR-32) gives each with its test.
 
-| Fault | State | Test, failing before the mend |
+| Fault | State | Test |
 |---|---|---|
-| Corrections for slot 0 at core edges 4 and 6 after a core reset were lost, because channel 0 passed C4 seven cycles in a row and C3 reads the context one cycle ahead | mended: the pipeline's channel fields reset to the running rotation, so cycle 3 takes slot 2 and every channel passes C4 once in four cycles (interface, section "Corrections") | locked run `corrections`; interface edge bench run `take_schedule` of both levels |
-| The ring node used the asynchronously asserted core reset as data in plain flip-flops, so one edge could split a refusal and answer OK for an access the core never saw | mended: `core_rst_n` is retimed in two clk_ring flip-flops, the handshake registers have no asynchronous clear, and the status is checked again when byte 0 is loaded; the reset window ends at edge L + 4 and NOT_READY after a fall leaves in cycle min(X + 4, L + 7), and `core_rst_n` must be low for four clk_ring edges (interface, section "Core reset") | interface edge bench run `core_reset_window` of both levels (36 positions; 18 fail on the earlier node); the race inside the clock skew is covered by structure only |
-| On an A/53 channel about 1% of cold starts at the pull-in limit do not acquire | open: `model/check_acquisition.py` fails 13 of 1,024 starts and `make model` fails with it; no register setting of the present loop meets the limit, and a candidate loop (1 of 1,024 missed) is not adopted, since the bench's register test and vector sets, which are locked, fix the register defaults and the loop's behaviour (specification, Table 9; carrier acquisition record, section 6) | the acquisition check itself |
+| Corrections for slot 0 at core edges 4 and 6 after a core reset were lost, because channel 0 passed C4 seven cycles in a row and C3 reads the context one cycle ahead | mended in `04ea555` (E15, D7, E16): the pipeline's channel fields reset to the running rotation (interface, section "Corrections") | locked run `corrections`; interface edge bench run `take_schedule` of both levels, failing before the mend |
+| The ring node used the asynchronously asserted core reset as data in plain flip-flops, so one edge could split a refusal and answer OK for an access the core never saw | mended in `04ea555` (E15, D7, E16): the core reset is synchronized into `clk_ring`, the handshake registers have no asynchronous clear, and the status is checked again when byte 0 is loaded; `core_rst_n` must be low for four `clk_ring` edges (interface, section "Core reset") | interface edge bench run `core_reset_window` of both levels (18 of 36 positions fail on the earlier node); the race inside the clock skew is covered by structure only |
+| The ring node's synchronizer of the core reset was two flip-flops written in the module, outside the wrappers | mended in `fcd08ef` (E16): the `sync_bit` `u_core_ready_sync`, reset tied inactive, same function and latency | no bench run can fail on it; E16's structure and crossings checks pass |
+| On an A/53 channel 13 of 1,024 cold starts at the pull-in limit did not acquire, and 59 of 128 starts played for 7 ms returned to acquisition after their gear change | mended in part in `f1f7029` (E16): `TIMING_GAIN` (reset 0xEB32) runs the timing integrator from the carrier seed, gives tracking half the proportional gain (T 3, I 3), divides the timing seed by 4 and restarts a runaway pilot stage; 0x0042, which the locked vector sets write, is the earlier loop. The check misses 4 of 2,048 starts, and 6 of 128 return within 7 ms (specification, Table 9; carrier acquisition record, section 7) | `model/check_acquisition.py` fails (listed miss); `tests/cases/acquisition_loop_before.sh` gives the earlier 13 of 1,024; hssync8's bench run `a53` compares the RTL with the model on eight cold starts at the reset values |
 
-The interface edge bench (`tb/interface_edges_tb.sv`,
-`tb/hssync8/interface_edges_tb.sv`) runs in sign-off's coverage and mutants
-checks as an extra bench. The crossing check's allowance for the FIFOs'
-binary pointers names only the bit-3 flip-flops that synthesis keeps in
-place of their Gray bits, no other binary bit; the crossings check passes
-at both levels (E15 and D7).
+The locked bench takes `TIMING_GAIN`'s reset value and writable bits from
+the bench defines in `design.json` (0xEB32, 0xFFFF), as the interface's
+register table gives them, and the locked vector sets pass unchanged; both
+vector generators reproduce every committed vector file byte for byte.
+
+## hssync, build E16 of the A/53 mend
+
+A fresh clone of `f1f7029` with an empty build folder built E16 from
+synthesis to the filled GDS in 110 minutes with four flow threads,
+beside hssync8's flow and the model's checks. Global route read +0.045 ns
+of setup margin at slow (five end points below +0.25 ns, engine 0's
+Gardner product `t1_product` from the C2 output register), extraction after
+routing +0.31 ns, and the ECO repaired nothing. Sign-off there (`make
+signoff CORES=6 SIGNOFF_FLAGS=--record`, about 55 minutes, `drc` last at
+3,241 s), last line as printed:
+
+    SIGNOFF PASS hssync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote E16's figures to `runs/signoff.csv`. The project's own checks
+passed with the figures of the table above: floorplan (54.5% on the fixed
+outline, 12 chains 9/2/1), four-state reset, timing with the fill as
+grounded metal, setup margin (0 end points below +0.25 ns), clock tree,
+hold buffers and scan shift through all 12 chains. The ECO script gained
+`-skip_pin_swap` afterwards (`8b4a0a5`, for D8); E16's ECO repaired no
+cell, but its stage key is that of `f1f7029`'s script.
 
 ## hssync, build E15 of the mended RTL
 
@@ -329,34 +366,32 @@ the account of those releases that this page gave until release 1.1.3.
 
 ![Routed layout, cells coloured by unit](doc/figures/hssync_layout.png)
 
-The picture shows the routed design of build E15 (the mended RTL, flow
-commit `64f1e7d`) without the fill. Every standard cell is coloured by its
-unit. A cell without a unit in its name takes the unit of the registers it
-feeds, or of the registers that feed it when it feeds none
-(`scripts/layout_picture.py`, `make picture PICTURE_RUN=E15`). The area
-shares are of the 759,319 um2 of standard cells (antenna diodes included,
-filler cells left out). E14 (release 1.1.4), E9, E8 (release 1.1) and E7
-(release 1.0.1) are drawn with the same classes in
+The picture shows the routed design of build E16 (commit `f1f7029`)
+without the fill. Every standard cell is coloured by its unit. A cell
+without a unit in its name takes the unit of the registers it feeds, or of
+the registers that feed it when it feeds none (`scripts/layout_picture.py`,
+`make picture PICTURE_RUN=E16`). The area shares are of the 765,314 um2 of
+standard cells (antenna diodes included, filler cells left out). E15, E14
+(release 1.1.4), E9, E8 (release 1.1) and E7 (release 1.0.1) are drawn with
+the same classes in `doc/figures/hssync_layout_e15.png`,
 `doc/figures/hssync_layout_e14.png`, `doc/figures/hssync_layout_e9.png`,
 `doc/figures/hssync_layout_e8.png` and `doc/figures/hssync_layout_e7.png`.
-In E15 the carrier frequency history lies south of the recurrence, where
-E14 had it north-west.
 
 | Colour | What it shows | Cells | Area share |
 |---|---|---:|---:|
-| yellow | sample FIFOs, on the west edge | 2,929 | 9.0 % |
-| orange | Farrow interpolator | 6,137 | 10.8 % |
-| magenta | timing loop | 5,567 | 12.5 % |
-| light blue | carrier frequency history, its sums and settle counts, south of the recurrence | 1,298 | 6.9 % |
-| blue | carrier recurrence (C1 to C4 and the loop state), one square west of the SRAM channel | 11,122 | 20.7 % |
-| green | segment correlator | 9,384 | 21.8 % |
-| yellow-green | accumulator banks, beside the SRAMs | 2,351 | 5.1 % |
-| red | equalizer port | 628 | 1.3 % |
-| violet | ring node and configuration registers, north of the centre | 1,158 | 2.7 % |
-| cyan | scan-only logic: the scan enable tree, scan path buffers and scan port buffers | 1,103 | 1.2 % |
-| pink | reset synchronizers, sample write hold and slot counter | 25 | 0.1 % |
-| brown | clock tree: clock buffers, dummy loads and clock gates | 2,470 | 7.2 % |
-| light grey | antenna diodes | 820 | 0.6 % |
+| yellow | sample FIFOs, on the west edge | 2,926 | 8.9 % |
+| orange | Farrow interpolator | 6,045 | 10.5 % |
+| magenta | timing loop | 5,772 | 12.7 % |
+| light blue | carrier frequency history, its sums and settle counts, north-west of the recurrence | 1,276 | 6.7 % |
+| blue | carrier recurrence (C1 to C4 and the loop state), one square west of the SRAM channel | 11,326 | 20.7 % |
+| green | segment correlator | 9,316 | 21.6 % |
+| yellow-green | accumulator banks, beside the SRAMs | 2,429 | 5.2 % |
+| red | equalizer port | 621 | 1.3 % |
+| violet | ring node and configuration registers, north of the centre | 1,167 | 2.8 % |
+| cyan | scan-only logic: the scan enable tree, scan path buffers and scan port buffers | 1,111 | 1.2 % |
+| pink | reset synchronizers, sample write hold and slot counter | 27 | 0.1 % |
+| brown | clock tree: clock buffers, dummy loads and clock gates | 2,510 | 7.7 % |
+| light grey | antenna diodes | 800 | 0.6 % |
 | dark blue-grey blocks | the four SRAMs (318,880 um2) | 4 | |
 | white | filler cells or no cell | | |
 | black line | the die's outline | | |
@@ -402,7 +437,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make model` | the reference model's checks (lock detector and pull-in, segment lock with and without noise first, recovery from steps, accumulator bound, acquisition on an A/53 channel, which fails on the present design) |
+| `make model` | the reference model's checks (lock detector and pull-in, segment lock with and without noise first, recovery from steps, accumulator bound, acquisition on an A/53 channel over 2,048 starts); it fails on segment lock with noise first (2 of 96 beside the peak) and on acquisition (4 of 2,048 missed), both listed misses |
 | `make place` | synthesis, floorplan with scan, placement |
 | `make eco` | clock tree, global and detailed routing, GDS, and the ECO on the routed design; after each stage from placement on, `scripts/buffer_chains.tcl` stops the flow on a chain of more than three buffers |
 | `make signoff` | everything to GDS and fill, then `signoff run` and the own checks (floorplan, clock tree and hold buffers, setup margin, scan shift, four-state, timing with fill); `SIGNOFF_FLAGS=--record` records the run |
