@@ -79,8 +79,9 @@ Open:
   delivery multiplexer of `rtl/sync_engine.v`), which reasoning shows
   equivalent: the raw seed's timing bits are 0 whenever a seed other than a
   timing seed is applied. Sign-off did not prove it and no test can kill
-  it. Release 2.0 (D7) carries the acquisition misses and the unwrapped
-  synchronizer.
+  it, so `make ci`, which runs that check for hssync8, fails on it.
+  hssync8's four-state simulation of `f1f7029` passes. Release 2.0 (D7)
+  carries the acquisition misses and the unwrapped synchronizer.
 - Mutants 0 and 32 of E16 survive in the new logic: the frequency
   integrator's upper limit and the restart's enable forced on. No bench set
   drives a channel of engine 0 to the integrator's limit in the pilot
