@@ -47,10 +47,8 @@ foreach inst [$block getInsts] {
 }
 # Setup is repaired to the block's target at sign-off, 0.25 ns, with 0.05 ns
 # for the difference between this extraction and sign-off's. Sizing alone
-# cannot grow the buffer chains that a stalled repair leaves. A pin swap
-# leaves the incremental global route of its net pointing at the old pin,
-# and the next estimate of that net stops (RSZ-0074, seen on D8).
-repair_timing -setup -setup_margin 0.30 -skip_gate_cloning -skip_buffering -skip_pin_swap -verbose
+# cannot grow the buffer chains that a stalled repair leaves.
+repair_timing -setup -setup_margin 0.30 -skip_gate_cloning -skip_buffering -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
 report_worst_slack -max
 report_worst_slack -min

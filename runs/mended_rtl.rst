@@ -219,9 +219,11 @@ after one pin swap::
    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_165731_/Y' and net '_083317_' at grid (1983600, 507600): found route to 1 pins, expected 2
 
 Routing the guides again before the repair (``5005570``) gave the same stop,
-so the cause is the swap, whose net keeps its incremental route to the old
-pin. The repair now skips pin swaps (``8b4a0a5``), and the ECO stage was
-started again from the routed database. D8's function checks at
+and so did a repair without pin swaps (``8b4a0a5``, four resizes and no
+swap before the stop), so the swap is not the cause either. The net
+(``_083317_``: an inverter driving a buffer and an XNOR) is a plain signal
+net. Its cause was not found in this work; both changes were taken out
+again, and D8 has no ECO, fill or sign-off. D8's function checks at
 ``f1f7029`` (``--only lock,design,bench,coverage,mutants -j 3``)::
 
    PASS  bench        14 of 14 items passed, 207 s

@@ -8,7 +8,7 @@ a skew schedule. One RTL is built at two levels, each a block of its own:
 | Block | What it is | Release | Latest build | Sign-off of the latest build |
 |---|---|---|---|---|
 | `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E16 of commit `f1f7029`: the A/53 loop mend and the ring node's core-reset `sync_bit` | `SIGNOFF PASS hssync: 29 passed` (recorded run at `f1f7029`), the project's own checks pass |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries the acquisition misses and the unwrapped synchronizer below | D8 of commit `f1f7029`: routed; its ECO stopped twice (fixed in `8b4a0a5`) and ran again; no sign-off of D8 yet | not signed off: D8's function checks fail on mutants (25 of 30, bound 85%), and its layout checks and the kit's rules were not run in this work |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries the acquisition misses and the unwrapped synchronizer below | D8 of commit `f1f7029`: routed; its ECO stops in the setup repair (RSZ-0074), cause not found; no sign-off of D8 | not signed off: D8's function checks fail on mutants (25 of 30, bound 85%), and its layout checks and the kit's rules were not run in this work |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
@@ -72,9 +72,11 @@ Open:
   values by one start: 2 of 96 locks beside the peak against its 2%
   bound, where the earlier loop gave 1 (listed miss, specification
   Table 8).
-- hssync8 has no build of `f1f7029` signed off. D8 is routed; its ECO
-  stopped twice (RSZ-0074, a pin swap; fixed in `8b4a0a5`) and was started
-  again; its function checks fail on mutants (25 of 30, 83.3% against 85%),
+- hssync8 has no build of `f1f7029` signed off. D8 is routed, but its
+  ECO's setup repair stops on RSZ-0074 (a net whose global route reaches
+  one of its two loads) in three tries: as built, with the guides routed
+  again first, and without pin swaps; the cause is not found, and the ECO
+  script is back as E16 used it. D8's function checks fail on mutants (25 of 30, 83.3% against 85%),
   with the new survivor 15 (engine 1's `seed_timing[0]` stuck at 0 in the
   delivery multiplexer of `rtl/sync_engine.v`), which reasoning shows
   equivalent: the raw seed's timing bits are 0 whenever a seed other than a
@@ -138,9 +140,9 @@ It wrote E16's figures to `runs/signoff.csv`. The project's own checks
 passed with the figures of the table above: floorplan (54.5% on the fixed
 outline, 12 chains 9/2/1), four-state reset, timing with the fill as
 grounded metal, setup margin (0 end points below +0.25 ns), clock tree,
-hold buffers and scan shift through all 12 chains. The ECO script gained
-`-skip_pin_swap` afterwards (`8b4a0a5`, for D8); E16's ECO repaired no
-cell, but its stage key is that of `f1f7029`'s script.
+hold buffers and scan shift through all 12 chains. Two changes of the ECO
+script tried for D8 (`5005570`, `8b4a0a5`) did not help and were taken out
+again, so the script is `f1f7029`'s and E16's stage keys hold.
 
 ## hssync, build E15 of the mended RTL
 
