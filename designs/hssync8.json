@@ -62,7 +62,8 @@
       "+test=reset_ring",
       "+test=corrections",
       "+test=fifo",
-      "+test=a53"
+      "+test=a53",
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,6 +44,27 @@ PILOT_WINDOW = 1024
 # A/53 set: long enough for a gear change at 3.5 ms and the pilot window
 A53_MS = 3.7
 
+# Edges set: segment peaks at the ends of the position count. A peak at 1
+# locks at a winner below 3, at 256 it has bit 8 alone, and at 0 and 831 its
+# neighbours wrap. Every channel slips by one symbol after its timing seed, so
+# that the peak follows to a neighbour. The start offsets put the peaks there
+# at these timing phases, a quarter symbol from the phase where the model's
+# peak moves on by one.
+EDGES_SLIP_MS = 2.7
+EDGES_MS = 3.9
+
+EDGES = (
+    # peak  slip  carrier  ppm  level  timing  start
+    (1,     -1,    8e3,     3,  1.00,  0.75,   788),
+    (256,   -1,   -6e3,    -4,  0.95,  0.75,   533),
+    (0,     -1,   12e3,     5,  1.05,  0.25,   788),
+    (831,    1,  -10e3,    -3,  0.90,  0.75,   790),
+    (1,      1,   -8e3,    -3,  1.10,  0.25,   787),
+    (256,   -1,    6e3,     4,  1.00,  0.25,   532),
+    (0,     -1,  -12e3,    -5,  0.90,  0.75,   789),
+    (831,    1,   10e3,     3,  1.05,  0.75,   790),
+)
+
 # Registers at their reset values, which the bench writes as the set's
 # configuration
 RESET_REGISTERS = dict(carrier_acq=sync_model.CARRIER_ACQ_DEFAULT, carrier_trk=sync_model.CARRIER_TRK_DEFAULT,
@@ -98,6 +119,11 @@ def sets():
                ((30e3, -19, 0.85), (-30e3, 18, 1.15), (20e3, 12, 1.2), (-20e3, -15, 0.8),
                 (30e3, 5, 1.0), (-30e3, -8, 0.9), (20e3, -20, 1.05), (-20e3, 20, 0.95)))]
 
+    slip = at_ms(EDGES_SLIP_MS)
+    edges = [gen_vectors.channel(carrier, ppm, level, timing_offset=timing, start_offset=start,
+                                 slips=[(slip, symbols)])
+             for _, symbols, carrier, ppm, level, timing, start in EDGES]
+
     return {
         "workload":    dict(ms=2.95, channels=released["workload"][1], rule="tracking"),
         "phases":      dict(ms=0.5, channels=released["phases"][1], rule="prefix"),
@@ -106,6 +132,7 @@ def sets():
         "polarity":    dict(ms=POLARITY_MS, channels=polarity, rule="tracking", config=dict(unlock=0x80FF)),
         "relock":      dict(ms=3.3, channels=relock, rule="tracking"),
         "a53":         dict(ms=A53_MS, channels=a53, rule="tracking", config=RESET_REGISTERS),
+        "edges":       dict(ms=EDGES_MS, channels=edges, rule="tracking"),
     }
 
 
@@ -241,6 +268,16 @@ def purpose(name, number, output, status, changes):
             faults.append("not in tracking before the glitch")
         if abs(pilot_angle(output, len(output) - 512, 512)) > 20:
             faults.append("pilot off at the end")
+    if name == "edges":
+        peak, slip = EDGES[number][:2]
+        marks = [k for k, (first, _, _) in enumerate(output) if first]
+        moves = [k for k, (before, after) in enumerate(zip(marks, marks[1:])) if after - before != SEGMENT]
+        if not marks or marks[0] % SEGMENT != (peak - 3) % SEGMENT:
+            faults.append(f"no segment lock with the peak at {peak}")
+        elif len(moves) != 1 or marks[moves[0] + 1] - marks[moves[0]] != SEGMENT + slip:
+            faults.append("peak did not follow the slip once")
+        elif len(marks) - moves[0] < 4 or marks[-1] % SEGMENT != (peak + slip - 3) % SEGMENT:
+            faults.append("fewer than three starts after the peak followed")
     if start_gaps(output, 3):
         faults.append("segment starts apart against the rule")
     return faults

@@ -691,6 +691,7 @@ module hssync8_tb;
       "acquisition":  run_acquisition8();
       "polarity":     run_polarity8();
       "a53":          run_a53();
+      "edges":        run_edges();
       "ring":         run_ring();
       "reset_core":   run_reset_core();
       "reset_ring":   run_reset_ring();

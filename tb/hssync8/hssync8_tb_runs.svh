@@ -147,6 +147,68 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // edges: segment peaks at the ends of the position count
+  // --------------------------------------------------------------------------
+
+  // Peak at segment lock and slip of each channel, in symbols
+  localparam int EDGES_PEAK [8] = '{1, 256, 0, 831, 1, 256, 0, 831};
+  localparam int EDGES_SLIP [8] = '{-1, -1, -1, 1, 1, -1, -1, 1};
+
+  function automatic int first_of(input int peak);
+    return (peak + SEGMENT - 3) % SEGMENT;
+  endfunction
+
+  // Every channel marks its starts three symbols before its peak, the peaks
+  // at 0 and 1 by the wrap to 829 and 830. After the slip the starts move
+  // once, by the slip, and stay at the neighbour, whose position CHAN_STATUS
+  // reads at the end. Every symbol, the final status and the seeds equal the
+  // model's.
+  task automatic run_edges();
+    logic [15:0] data;
+    int          locked_first;
+    int          followed_first;
+    int          moves;
+    int          moved_at;
+    int          gap;
+    watchdog_ns = 5.0e6;
+    play_set("edges");
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      locked_first   = first_of(EDGES_PEAK[c]);
+      followed_first = first_of(EDGES_PEAK[c] + EDGES_SLIP[c]);
+      if (start_list[c].size() < 4) begin
+        fail($sformatf("edges: channel %0d marked %0d segment starts", c, start_list[c].size()));
+        continue;
+      end
+      if (start_list[c][0] % SEGMENT != locked_first)
+        fail($sformatf("edges: channel %0d first start at position %0d, %0d expected", c,
+                       start_list[c][0] % SEGMENT, locked_first));
+
+      moves    = 0;
+      moved_at = -1;
+      for (int k = 1; k < start_list[c].size(); k++) begin
+        gap = start_list[c][k] - start_list[c][k - 1];
+        if (gap == SEGMENT) continue;
+        moves++;
+        moved_at = start_list[c][k];
+        if (gap != SEGMENT + EDGES_SLIP[c])
+          fail($sformatf("edges: channel %0d starts %0d symbols apart at symbol %0d, the slip is %0d", c, gap,
+                         start_list[c][k], EDGES_SLIP[c]));
+      end
+      if (moves != 1) fail($sformatf("edges: channel %0d moved its start %0d times, once expected", c, moves));
+      if (start_list[c][$] % SEGMENT != followed_first)
+        fail($sformatf("edges: channel %0d last start at position %0d, %0d expected", c,
+                       start_list[c][$] % SEGMENT, followed_first));
+
+      reg_read(ADDR_STATUS + 7'(c), data);
+      note($sformatf("edges: channel %0d starts at position %0d, moves at symbol %0d, ends at %0d, status position %0d",
+                     c, start_list[c][0] % SEGMENT, moved_at, start_list[c][$] % SEGMENT, data[14:5]));
+      if (data[14:5] != 10'(followed_first))
+        fail($sformatf("edges: channel %0d status position %0d, %0d expected", c, data[14:5], followed_first));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // acquisition: pull-in after noise alone, steps in tracking, loss count 0
   // --------------------------------------------------------------------------
 
