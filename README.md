@@ -81,7 +81,9 @@ Open:
   delivery multiplexer of `rtl/sync_engine.v`), which reasoning shows
   equivalent: the raw seed's timing bits are 0 whenever a seed other than a
   timing seed is applied. Sign-off did not prove it and no test can kill
-  it, so `make ci`, which runs that check for hssync8, fails on it.
+  it, so the mutant check that `make ci` runs for hssync8 failed on it
+  until the bench run `edges` (`22513e4`) caught survivors 28 and 29. That
+  check now passes at 27 of 30 (90.0%), with survivors 0, 4 and 15 left.
   hssync8's four-state simulation of `f1f7029` passes. Release 2.0 (D7)
   carries the acquisition misses and the unwrapped synchronizer.
 - Mutants 0 and 32 of E16 survive in the new logic: the frequency
@@ -98,7 +100,7 @@ Open:
 - The ring node's reset race inside the clock skew is covered by
   structure only; no formal proof was completed (review row DR-29).
 - hssync8's mutant survivors 4, 104 and 107 are not traced to a proof;
-  0, 28 and 29 need inputs outside the specification's sets.
+  0 needs inputs outside the specification's sets.
 - Sign-off's extraction holds no fill (`make fill-timing` bounds it), and
   the chip's own IR drop, dynamic drop and electromigration are not
   analysed.
