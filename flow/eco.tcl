@@ -48,7 +48,28 @@ foreach inst [$block getInsts] {
 # Setup is repaired to the block's target at sign-off, 0.25 ns, with 0.05 ns
 # for the difference between this extraction and sign-off's. Sizing alone
 # cannot grow the buffer chains that a stalled repair leaves.
-repair_timing -setup -setup_margin 0.30 -skip_gate_cloning -skip_buffering -verbose
+#
+# The resizer can stop with RSZ-0074 on a net whose incremental global route
+# misses one of its pins. The repair then starts again with placement
+# estimates for the nets that it changes and the extracted parasitics for
+# the rest.
+utl::teeStringBegin
+set failed [catch {
+    repair_timing -setup -setup_margin 0.30 -skip_gate_cloning -skip_buffering -verbose
+} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+    if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $output -> net_name]} {
+        error $message
+    }
+    puts "ECO repair: RSZ-0074 on net $net_name, placement estimates from here"
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_REPORTS)/eco_$corner.spef
+    }
+    report_worst_slack -max
+    repair_timing -setup -setup_margin 0.30 -skip_gate_cloning -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin 0.02 -verbose
 report_worst_slack -max
 report_worst_slack -min
