@@ -124,6 +124,37 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Signal nets longer than 200 um whose slew at slow comes within 20% of the
+# library's limit (2.507 ns) get a buffer halfway to their farthest load. A
+# clock gate's enable driven from another unit crosses the core that way.
+set long_threshold 2.0
+set long_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] isBlock} { set driver ""; break }
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    lassign [$driver getAvgXY] found x y
+    set far 0
+    foreach load $loads {
+        lassign [$load getAvgXY] found load_x load_y
+        set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$far < 200 * $dbu} continue
+    set worst 0
+    foreach load $loads {
+        set worst [expr {max($worst, [get_property [get_pins [$load getName]] slew_max])}]
+    }
+    if {$worst > $long_threshold} {
+        lappend long_nets $net
+        puts [format "ECO long  %-48s %.3f ns over %.0f um" [$net getName] $worst [expr {double($far) / $dbu}]]
+    }
+}
+
 # Ports that meet logic directly get a buffer. Stitching connects the scan
 # ports to the chain ends after the flow has buffered the other ports.
 set port_nets {}
@@ -198,6 +229,34 @@ foreach iterm $sram_outputs {
     lappend touched $old $net
 }
 
+# Buffer halfway along each long net, taking the loads beyond it
+foreach net $long_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    lassign [$driver getAvgXY] found x y
+    set far_x $x
+    set far_y $y
+    set far 0
+    foreach load $loads {
+        lassign [$load getAvgXY] found load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$distance > $far} { lassign [list $distance $load_x $load_y] far far_x far_y }
+    }
+    lassign [new_buffer sg13g2_buf_4 [expr {($x + $far_x) / 2}] [expr {($y + $far_y) / 2}]] inst buffered
+    foreach load $loads {
+        lassign [$load getAvgXY] found load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > $far / 2} {
+            $load disconnect
+            $load connect $buffered
+        }
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $buffered
+    lappend touched $net $buffered
+}
+
 # Buffer beside each port that meets logic
 foreach bterm $port_nets {
     set old [$bterm getNet]
@@ -227,7 +286,7 @@ foreach bterm $port_nets {
     }
     lappend touched $old $net
 }
-puts "ECO buffers: $serial ([llength $sram_pins] SRAM inputs, [llength $sram_outputs] SRAM outputs, [llength $port_nets] ports)"
+puts "ECO buffers: $serial ([llength $sram_pins] SRAM inputs, [llength $sram_outputs] SRAM outputs, [llength $long_nets] long nets, [llength $port_nets] ports)"
 
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
