@@ -134,7 +134,7 @@ foreach net [$block getNets] {
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] getMaster] isBlock} { set driver ""; break }
+        if {[[[$iterm getInst] getMaster] isBlock]} { set driver ""; break }
         if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
     }
     if {$driver eq "" || [llength $loads] == 0} continue
