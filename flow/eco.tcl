@@ -155,6 +155,58 @@ foreach net [$block getNets] {
     }
 }
 
+# Register clock pins whose slew at slow exceeds 0.20 ns (0.13 ns at
+# typical, where sign-off allows 0.15 ns) sit on a clock leaf net that spans
+# the core. Its loads are grouped within 150 um of each other. The group
+# nearest the leaf buffer stays on it, and every other group more than 150 um
+# away gets a copy of the buffer at its centre, fed from the buffer's input.
+set clock_threshold 0.20
+set clock_groups {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    set slow 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        lappend loads $iterm
+        if {[regexp {^sg13g2_s?dfr} [[[$iterm getInst] getMaster] getName]] &&
+            [get_property [get_pins [$iterm getName]] slew_max] > $clock_threshold} {
+            set slow 1
+        }
+    }
+    if {!$slow || $driver eq "" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found x y
+    set seeds {}
+    set members [dict create]
+    foreach load [lsort -command [list apply {{x y a b} {
+            lassign [$a getAvgXY] found ax ay
+            lassign [$b getAvgXY] found bx by
+            expr {(abs($bx - $x) + abs($by - $y)) - (abs($ax - $x) + abs($ay - $y))}
+        }} $x $y] $loads] {
+        lassign [$load getAvgXY] found load_x load_y
+        set home ""
+        foreach seed $seeds {
+            lassign $seed seed_x seed_y
+            if {abs($load_x - $seed_x) + abs($load_y - $seed_y) <= 150 * $dbu} { set home $seed; break }
+        }
+        if {$home eq ""} {
+            set home [list $load_x $load_y]
+            lappend seeds $home
+        }
+        dict lappend members $home $load
+    }
+    set nearest [lindex $seeds end]
+    foreach seed $seeds {
+        lassign $seed seed_x seed_y
+        if {$seed eq $nearest || abs($seed_x - $x) + abs($seed_y - $y) <= 150 * $dbu} continue
+        lappend clock_groups [list $driver [dict get $members $seed]]
+        puts [format "ECO clock %-48s %d loads at %.0f um" [$net getName] [llength [dict get $members $seed]] \
+            [expr {double(abs($seed_x - $x) + abs($seed_y - $y)) / $dbu}]]
+    }
+}
+
 # Ports that meet logic directly get a buffer. Stitching connects the scan
 # ports to the chain ends after the flow has buffered the other ports.
 set port_nets {}
@@ -257,6 +309,31 @@ foreach net $long_nets {
     lappend touched $net $buffered
 }
 
+# Copy of the leaf buffer at the centre of each far group
+foreach group $clock_groups {
+    lassign $group driver members
+    set leaf     [$driver getInst]
+    set source   [[$leaf findITerm A] getNet]
+    set old      [$driver getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach load $members {
+        lassign [$load getAvgXY] found load_x load_y
+        incr sum_x $load_x
+        incr sum_y $load_y
+    }
+    set count [llength $members]
+    lassign [new_buffer [[$leaf getMaster] getName] [expr {$sum_x / $count}] [expr {$sum_y / $count}]] inst net
+    $net setSigType CLOCK
+    foreach load $members {
+        $load disconnect
+        $load connect $net
+    }
+    [$inst findITerm A] connect $source
+    [$inst findITerm X] connect $net
+    lappend touched $source $old $net
+}
+
 # Buffer beside each port that meets logic
 foreach bterm $port_nets {
     set old [$bterm getNet]
@@ -286,7 +363,7 @@ foreach bterm $port_nets {
     }
     lappend touched $old $net
 }
-puts "ECO buffers: $serial ([llength $sram_pins] SRAM inputs, [llength $sram_outputs] SRAM outputs, [llength $long_nets] long nets, [llength $port_nets] ports)"
+puts "ECO buffers: $serial ([llength $sram_pins] SRAM inputs, [llength $sram_outputs] SRAM outputs, [llength $long_nets] long nets, [llength $clock_groups] clock leaves, [llength $port_nets] ports)"
 
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
