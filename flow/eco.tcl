@@ -233,6 +233,7 @@ foreach inst [$block getInsts] {
 }
 
 set serial 0
+set added  0
 set touched {}
 foreach inst $repaired {
     foreach iterm [$inst getITerms] {
@@ -240,8 +241,13 @@ foreach inst $repaired {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
     }
 }
+# Names go on from an earlier round's
 proc new_buffer {master x y} {
-    global block db serial
+    global block db serial added
+    while {[$block findInst "eco_buf_$serial"] ne "NULL" || [$block findNet "eco_net_$serial"] ne "NULL"} {
+        incr serial
+    }
+    incr added
     set inst [odb::dbInst_create $block [$db findMaster $master] "eco_buf_$serial"]
     set net  [odb::dbNet_create $block "eco_net_$serial"]
     incr serial
@@ -363,7 +369,7 @@ foreach bterm $port_nets {
     }
     lappend touched $old $net
 }
-puts "ECO buffers: $serial ([llength $sram_pins] SRAM inputs, [llength $sram_outputs] SRAM outputs, [llength $long_nets] long nets, [llength $clock_groups] clock leaves, [llength $port_nets] ports)"
+puts "ECO buffers: $added ([llength $sram_pins] SRAM inputs, [llength $sram_outputs] SRAM outputs, [llength $long_nets] long nets, [llength $clock_groups] clock leaves, [llength $port_nets] ports)"
 
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }

@@ -173,9 +173,25 @@ ECO_INPUT=$(flow_results)/6_final.odb ECO_SDC=$(flow_results)/6_final.sdc \
 test -s $(eco_input)
 endef
 
+# hssync8 then runs the ECO a second time on the first round's routed and
+# extracted result. On D8 the first round's setup repair fell back to
+# placement estimates after RSZ-0074 and left +0.157 ns where it estimated
+# +0.306 ns.
+eco_rounds := $(if $(filter hssync8,$(LEVEL)),2,1)
+
+define eco_second_round
+mv $(eco_results)/6_1_fill.odb $(eco_results)/6_1_first.odb
+ECO_INPUT=$(eco_results)/6_1_first.odb ECO_REPORTS=$(eco_reports) \
+    $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=6_0_extract_second
+ECO_INPUT=$(eco_results)/6_1_first.odb ECO_SDC=$(flow_results)/6_final.sdc \
+    ECO_OUTPUT=$(eco_results)/6_1_fill.odb ECO_REPORTS=$(eco_reports) \
+    $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_second
+test -s $(eco_results)/6_1_fill.odb
+endef
+
 $(flow_stamps)/eco.sum: FORCE
 	@mkdir -p $(@D)
-	@cat flow/eco_extract.tcl flow/eco.tcl $(eco_clock) | sha256sum > $@.new
+	@{ echo "rounds $(eco_rounds)"; cat flow/eco_extract.tcl flow/eco.tcl $(eco_clock); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(flow_stamps)/eco.done: $(flow_stamps)/finish.done $(flow_stamps)/eco.sum
@@ -190,6 +206,7 @@ $(flow_stamps)/eco.done: $(flow_stamps)/finish.done $(flow_stamps)/eco.sum
 	    ECO_REPORTS=$(eco_reports) \
 	    $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(eco_results)/6_1_fill.odb
+	$(if $(filter 2,$(eco_rounds)),$(eco_second_round))
 	$(eco_orfs) do-6_report
 	$(eco_orfs) do-gds
 	$(call check_chains,$(eco_results)/6_final.odb,$(eco_reports),6_final,$(eco_reports))
