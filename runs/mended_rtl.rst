@@ -236,4 +236,110 @@ Survivors 0, 4, 28 and 29 are D7's. Survivor 15 is new and equivalent by
 reasoning: the multiplexer passes the raw seed only when no timing seed is
 applied, and then the raw seed's timing bits are 0 (a carrier seed carries
 its angle in bits 23:8, a polarity flip 0x800000) or the seed is not
-applied at all. No test can kill it, and the check stays failed.
+applied at all. No test can kill it. hssync8's bench run ``edges``
+(``22513e4``) puts the segment peaks of both engines at 1, 256, 0 and 831
+and slips each channel by one symbol, and it catches survivors 28 and 29::
+
+   PASS  mutants      2 of 2 items passed, 1935 s
+           note: survivor 0 (all): rtl/carrier_loop.v:392: u_hssync.u_engine0.u_carrier.c3_large[10] stuck at 0 (Yosys's $aldff, pin Q, bit 10 of 12)
+           note: survivor 4 (all): rtl/segment_correlator.v:529: the value after 'if (lock_now) begin' inverted, in the logic of u_hssync.u_engine0.u_correlator.slot[2].timing_pending
+           note: survivor 15 (all): rtl/sync_engine.v:129: u_hssync.g_engine1.u_engine1.u_correlator.seed_timing[0] stuck at 0 in 'seed_kind[1] ? seed_signed : seed_timing_raw', in the logic of u_hssync.g_engine1.u_engine1.u_timing.seed_timing (Yosys's $mux, pin A, bit 0 of 8)
+
+That is 27 of 30 (90.0%) in the first sign-off run of D8 below.
+
+6 ECO and sign-off of D8
+========================
+
+The stop on RSZ-0074
+--------------------
+
+The driver of ``_083317_`` is an inv_1 whose output pin runs on Metal1 from
+y 510.91 to 513.48 um, across the GCell boundary at y 511.2 um, and the
+XNOR load lies in the driver's lower GCell. The resizer's tree of the
+incremental global route started in that GCell and reached one load. The
+stop came back at once when the repair was started again on the same
+session, after ``global_route -end_incremental`` and
+``-start_incremental``, and with the net and its cells set ``dont_touch``,
+since the net's parasitics had been invalidated by the first round and were
+estimated again in every timing update. The ECO script (``5df1e25``) now
+catches RSZ-0074, sets the estimates of changed nets to placement
+(``estimate_parasitics -placement``), reads the extracted parasitics of both
+corners again for every other net, and repairs again::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_165731_/Y' and net '_083317_' at grid (1983600, 507600): found route to 1 pins, expected 2
+   ECO repair: RSZ-0074 on net _083317_, placement estimates from here
+   worst slack max 0.11
+       final |       0 |      12 |        0 |      0 |     8 |    +0.0% |    0.306 |        0.0 |        0.0 |      0 | u_hssync.u_engine0.u_timing.t1_product\[18\]$_DFF_PN0_/D
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+
+On E16 the first repair does not stop, so the script behaves as before
+there.
+
+First sign-off of D8
+--------------------
+
+With that ECO (94 buffers: 45 SRAM inputs, 31 SRAM outputs, 18 ports) and
+the fill, ``make signoff LEVEL=hssync8 SIGNOFF_FLAGS=--record CORES=8`` at
+``5df1e25`` failed two checks and was stopped during ``drc``::
+
+   FAIL  electrical   17 of 19 items passed, 502 s
+           fail slew/func/slow_1p08V_125C: 4 pins over; worst u_hssync.u_engine0.u_timing.g_channel[1].u_gate_cross.u_cell/GATE 3.45 ns (at most 2.507), _223467_/Y 3.449 ns (at most 2.507)
+   FAIL  clocks       20 of 22 items passed, 843 s
+           fail slew/func/typ_1p20V_25C: 155.41 ps (at most 150), u_hssync.g_engine1.u_engine1.u_timing.g_channel[3].control_pending_reg[13]$_DFF_PN0_/CLK; 4 of 11369 pins over
+
+Both come from placement. The enables of engine 0's ``u_gate_cross``
+clock gates are nor3_1 cells about 680 um from their gates. The clock leaf
+of engine 1's ``g_channel[3].u_gate_update`` is a buf_8 at x 1008 um whose
+five registers lie at x 490 to 505 um and at x 1460 um; measured on the
+sign-off parasitics, the register clock slews at typical are 0.634 of those
+at slow. The ECO now gives every signal net over 200 um with a load slower
+than 2.0 ns at slow a buf_4 halfway to its farthest load (``be8e9cb``), and
+every clock leaf with a register clock pin slower than 0.20 ns at slow a
+copy of its leaf buffer at each group of loads more than 150 um from it
+(``79abe23``)::
+
+   ECO long  _017426_                                         3.451 ns over 671 um
+   ECO long  _017428_                                         2.443 ns over 687 um
+   ECO long  _017431_                                         2.522 ns over 688 um
+   ECO clock clknet_4_12_0_u_hssync.g_engine1.u_engine1.u_timing.g_channel\[1\].u_gate_update.gated_clk 4 loads at 625 um
+   ECO clock clknet_4_13_0_u_hssync.g_engine1.u_engine1.u_timing.g_channel\[2\].u_gate_update.gated_clk 4 loads at 631 um
+   ECO clock clknet_4_13_0_u_hssync.g_engine1.u_engine1.u_timing.g_channel\[3\].u_gate_update.gated_clk 4 loads at 629 um
+   ECO clock clknet_4_5_0_u_hssync.u_engine0.u_timing.g_channel\[3\].u_gate_update.gated_clk 3 loads at 667 um
+   ECO buffers: 101 (45 SRAM inputs, 31 SRAM outputs, 3 long nets, 4 clock leaves, 18 ports)
+
+The first run's other checks passed, among them ``lvs``, ``gatesim``,
+``ir``, ``power``, ``slack`` and ``mutants``. The placer's cause, registers
+of one gated clock spread across a unit, is left in the flow.
+
+Second ECO round
+----------------
+
+The ECO of ``79abe23`` (101 buffers) passed ``electrical`` and ``clocks`` in
+sign-off, but the project's setup margin check failed on sign-off's
+parasitics::
+
+   setup_margin: worst slack 0.1571, 2 end points below 0.25 ns
+     +0.1571  u_hssync.u_engine0.u_timing.t1_product[19]$_DFF_PN0_/D    from u_hssync.u_engine0.u_carrier.derotated_ontime$_DFF_PN0_/Q
+
+The first repair had reached +0.159 ns on global-route estimates before
+RSZ-0074; the repair after the fallback, on placement estimates, changed
+10 more cells for an estimated +0.306 ns that the routed result did not
+keep. On the routed result with sign-off's parasitics a repair with
+global-route estimates read +0.312 ns (3 resizes, 9 pin swaps, +0.283 ns
+with the old parasitics read again) and met no RSZ-0074. The flow therefore
+runs hssync8's ECO twice (``328b822``), the second round on the first
+round's routed result and its own extraction::
+
+   worst slack max 0.16
+       final |       0 |       3 |        0 |      0 |     9 |    +0.0% |    0.312 |        0.0 |        0.0 |      0 | u_hssync.u_engine0.u_timing.t1_product\[18\]$_DFF_PN0_/D
+   ECO buffers: 6 (6 SRAM inputs, 0 SRAM outputs, 0 long nets, 0 clock leaves, 0 ports)
+
+The second round took 20 minutes, of which detailed routing was most.
+
+The sign-off run of the first round's result (at ``79abe23``) passed every
+check up to ``drc`` and was then ended by the kernel's out-of-memory killer
+(10 GB of resident memory), with the second round's sign-off and the
+project's timing with fill running beside it; it has no verdict. The fill
+timing of the second round's result stopped once on a crash of OpenROAD in
+``sta::Path::vertex`` (signal 11) at func and slow, which the script counts
+as a failure, and was run again.
