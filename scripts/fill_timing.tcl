@@ -94,13 +94,10 @@ foreach {kind side} {setup max hold min} {
     set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
     set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
     set end   [expr {[llength $paths] ? [get_full_name [get_property [lindex $paths 0] endpoint]] : "none"}]
-    set tns 0.0
-    foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -slack_max 0] {
-        set tns [expr {$tns + [get_property $path slack]}]
-    }
-    puts $report [format "%s %s %s %s %.4f %s" $::env(FILL_MODE) $::env(FILL_CORNER) $kind $slack $tns $end]
     # The data nets of the worst setup path of func at slow, for the
-    # capacitance that fill adds to it.
+    # capacitance that fill adds to it. They are read before the next
+    # path search, which frees the paths found here.
+    set nets ""
     if {$kind eq "setup" && $::env(FILL_MODE) eq "func" && $::env(FILL_ROLE) eq "slow" && [llength $paths]} {
         set nets {}
         foreach pin [[[lindex $paths 0] path] pins] {
@@ -109,8 +106,14 @@ foreach {kind side} {setup max hold min} {
             if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} continue
             lappend nets [get_full_name $net]
         }
-        puts $report "nets [join [lsort -unique $nets] { }]"
+        set nets "nets [join [lsort -unique $nets] { }]"
     }
+    set tns 0.0
+    foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -slack_max 0] {
+        set tns [expr {$tns + [get_property $path slack]}]
+    }
+    puts $report [format "%s %s %s %s %.4f %s" $::env(FILL_MODE) $::env(FILL_CORNER) $kind $slack $tns $end]
+    if {$nets ne ""} { puts $report $nets }
 }
 close $report
 puts "fill_timing: timed"
