@@ -342,4 +342,6 @@ check up to ``drc`` and was then ended by the kernel's out-of-memory killer
 project's timing with fill running beside it; it has no verdict. The fill
 timing of the second round's result stopped once on a crash of OpenROAD in
 ``sta::Path::vertex`` (signal 11) at func and slow, which the script counts
-as a failure, and was run again.
+as a failure, and it stopped the same way when run again. The script read
+the worst path after a second path search had freed it; since ``1ecf749``
+it reads the path first.
