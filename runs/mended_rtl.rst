@@ -336,6 +336,45 @@ round's routed result and its own extraction::
 
 The second round took 20 minutes, of which detailed routing was most.
 
+Sign-off of D8
+--------------
+
+``make signoff LEVEL=hssync8 SIGNOFF_FLAGS=--record CORES=8`` at ``328b822``::
+
+   PASS  slack        39 of 39 items passed, 514 s
+   PASS  clocks       22 of 22 items passed, 781 s
+   PASS  electrical   19 of 19 items passed, 502 s
+   PASS  mutants      2 of 2 items passed, 1852 s
+   PASS  drc          3 of 3 items passed, 6827 s
+   SIGNOFF PASS hssync8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off's figures: setup +0.215 ns in func and +2.131 ns in shift at
+slow, hold +0.027 ns at fast and +0.096 ns at slow, 90.92 mW (25.04 mW in
+the clock network), IR drop 0.088% (1.05 mV), 67,327 logic cells. The
+project's checks on the same database:
+
+.. table:: Table 4. The project's checks on D8
+
+   ======================  ======  ====================================================
+   Check                   Result  Figures
+   ======================  ======  ====================================================
+   Floorplan               pass    53.4% at the floorplan, core 1.503:1, 16 chains 13/2/1
+   Four-state reset        pass    no unknown control output after reset
+   Scan shift              pass    16 chains, 128 bits through each
+   Clock tree              pass    insertion 2.325 / 1.045 ns, skew 0.515 ns, worst
+                                   offset miss 0.111 ns (SRAM clock, fast)
+   Hold buffers            pass    526 cells, 8,589 um2, 0.56%
+   Timing with fill        pass    setup +0.139 ns, hold +0.034 ns
+   Setup margin            fail    +0.215 ns, 2 end points below +0.25 ns
+   ======================  ======  ====================================================
+
+Against the first round the second gained 0.058 ns at the worst end point,
+where its repair had estimated 0.155 ns. The path runs from the C2 register
+``derotated_ontime``, 0.565 ns late of the product register's clock (the
+scheduled +0.25 ns and 0.315 ns of tree skew), through 37 cells that
+include the inverter of net ``_083317_``. Neither round buffers or clones
+cells, so the last 0.035 ns stays open.
+
 The sign-off run of the first round's result (at ``79abe23``) passed every
 check up to ``drc`` and was then ended by the kernel's out-of-memory killer
 (10 GB of resident memory), with the second round's sign-off and the

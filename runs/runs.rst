@@ -107,5 +107,6 @@ same form.
    D7    2026-12-24  global route             +0.137      -          -         0           -      -           mended_rtl.rst (mended RTL; tree stopped on a pile of four buffers, then passed; 43 end points below +0.25 ns)
    D7    2026-12-24  ECO and fill             +0.273      0.000      +0.025    0           0      1,526,330   mended_rtl.rst, release.rst, signoff.csv (ECO and fill of f4cef72; release 2.0)
    D8    2026-12-25  global route             +0.183      -          -         0           -      -           mended_rtl.rst (A/53 mend at f1f7029; four end points below +0.25 ns)
-   D8    2026-12-25  ECO                      -0.03       -          -0.02     -           -      -           mended_rtl.rst (after the clock ECO; setup repair stops on RSZ-0074 in three tries, open)
+   D8    2026-12-25  ECO                      +0.157      0.000      +0.027    0           -      -           mended_rtl.rst (first round at 79abe23 after RSZ-0074 and the slew fixes; setup margin below +0.25 ns)
+   D8    2026-12-25  ECO and fill             +0.215      0.000      +0.027    0           0      1,532,121   mended_rtl.rst, signoff.csv (second ECO round at 328b822; SIGNOFF PASS)
    ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================

@@ -15,17 +15,17 @@ hssync,synth_cells,43553
 hssync,timed_endpoints,35567
 hssync,wire_length_um,1.89052e+06
 hssync8,bench_channel_ksym_s,10761.9
-hssync8,cell_area_um2,1.52633e+06
+hssync8,cell_area_um2,1.53212e+06
 hssync8,core_area_um2,3.54106e+06
 hssync8,core_aspect,1.50348
 hssync8,die_area_um2,3.63634e+06
-hssync8,excepted_endpoints,27164
+hssync8,excepted_endpoints,27210
 hssync8,exceptions,14
-hssync8,hold_slack_ns,0.024725
+hssync8,hold_slack_ns,0.026863
 hssync8,max_delays_ns,8.333
 hssync8,period_ns,8.333
-hssync8,power_mw,90.4245
-hssync8,setup_slack_ns,0.273078
-hssync8,synth_cells,139642
-hssync8,timed_endpoints,69937
-hssync8,wire_length_um,4.01036e+06
+hssync8,power_mw,90.9228
+hssync8,setup_slack_ns,0.215076
+hssync8,synth_cells,139615
+hssync8,timed_endpoints,69986
+hssync8,wire_length_um,4.04929e+06

@@ -8,43 +8,44 @@ a skew schedule. One RTL is built at two levels, each a block of its own:
 | Block | What it is | Release | Latest build | Sign-off of the latest build |
 |---|---|---|---|---|
 | `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E16 of commit `f1f7029`: the A/53 loop mend and the ring node's core-reset `sync_bit` | `SIGNOFF PASS hssync: 29 passed` (recorded run at `f1f7029`), the project's own checks pass |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries the acquisition misses and the unwrapped synchronizer below | D8 of commit `f1f7029`: routed; its ECO stops in the setup repair (RSZ-0074), cause not found; no sign-off of D8 | not signed off: D8's function checks fail on mutants (25 of 30, bound 85%), and its layout checks and the kit's rules were not run in this work |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries the acquisition misses and the unwrapped synchronizer below | D8 of commit `328b822`: the RTL of `f1f7029` with the ECO in two rounds | `SIGNOFF PASS hssync8: 29 passed` (recorded run at `328b822`); the project's own checks pass except the setup margin, +0.215 ns at two end points against +0.25 ns |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
 `signoff/hssync*.toml`, `flow/hssync.mk` and `flow/hssync8.mk`), and every
 `make` target takes `LEVEL=hssync` (the default) or `LEVEL=hssync8`. The
-figures on this page name their builds: E16 (hssync, commit `f1f7029`), D7
-(hssync8, release 2.0, commit `f4cef72`) and E15 (hssync, commit `f4cef72`,
-the RTL between).
+figures on this page name their builds: E16 (hssync, commit `f1f7029`), D8
+(hssync8, commit `328b822`) and D7 (hssync8, release 2.0, commit
+`f4cef72`).
 
 ## Targets and results
 
 Each figure names its build, from that block's recorded sign-off run and
-the project's own checks on it: E16 is hssync at `f1f7029`, D7 is hssync8's
-release 2.0 at `f4cef72`, E15 is hssync at `f4cef72`. Release 1.1.4's E14
-is in the release record.
+the project's own checks on it: E16 is hssync at `f1f7029`, D8 is hssync8
+at `328b822` (the RTL of `f1f7029`), D7 is hssync8's release 2.0 at
+`f4cef72`. E15 (hssync at `f4cef72`) is in the run records and release
+1.1.4's E14 in the release record.
 
-| Target (the specification's) | hssync, E16 | hssync8, D7 (release 2.0) | hssync, E15 |
+| Target (the specification's) | hssync, E16 | hssync8, D8 | hssync8, D7 (release 2.0) |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty), both modes; at least +0.25 ns in func | +0.327 ns in func; shift +2.588 ns | +0.273 ns in func (engine 0 `g_bank[1].u_bank.write_position[0]` to bank 0's SRAM `A_DIN[14]`), 0 end points below +0.25 ns; shift +2.193 ns | +0.404 ns; shift +2.407 ns |
-| Hold at slow and fast, both modes | +0.040 ns at fast, +0.191 ns at slow | +0.025 ns at fast (engine 1 `u_timing.g_channel[0].control_reg[17]` to `g_channel[3].control_pending_reg[16]`, scan input), +0.123 ns at slow | +0.047 ns at fast, +0.207 ns at slow |
-| Setup and hold with the fill as grounded metal, not negative | +0.221 / +0.040 ns | +0.197 / +0.028 ns | +0.232 / +0.051 ns |
-| clk_core insertion delay at most 2.7 ns | 2.105 ns at slow, 0.890 ns at fast | 2.276 ns at slow, 0.993 ns at fast | 2.083 / 0.864 ns |
-| Skew at most 0.6 ns beyond the scheduled offsets | 0.566, 0.199, 0.008 ns | 0.494 ns clk_core, 0.189 ns clk_sample, 0.051 ns clk_ring (slow) | 0.506, 0.176, 0.016 ns |
-| Scheduled offsets met within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns) | worst 0.081 ns (SRAM clock), C2 0.067 ns; means SRAM -1.059 / -0.450 ns, C2 +0.257 / +0.111 ns | worst sink 0.121 ns (SRAM clock, fast), C2 0.057 ns; means SRAM -1.028 / -0.436 ns, C2 +0.247 / +0.113 ns | worst 0.113 ns, C2 0.060 ns |
-| Hold-fix buffers under 8% of cell area | 54 cells, 882 um2, 0.12% | 486 cells, 7,936 um2, 0.52% | 52 cells, 0.11% |
-| Power at the bench workload (hssync: at most 2% above E7's 48.86 mW) | 44.15 mW (-9.6%), clock 12.05 mW | 90.42 mW, 24.86 mW of it in the clock network (2.9% above twice E15) | 43.95 mW (-10.0%), clock 11.92 mW |
-| Static IR drop at most 3% per rail, fed at the chip's TopMetal2 crossings | 0.074% (0.889 mV) | 0.106% (1.27 mV, VSS), VDD 0.083% | 0.073% (0.871 mV) |
-| Electrical rules (slew, capacitance, fanout), every mode and corner | met (19 of 19) | met (19 of 19); 29 SRAM outputs buffered by the ECO | met |
-| DRC (kit's main and extra rules, filled GDS), LVS, antennas | clean (3,241 s in the recorded run) | clean: the kit's main and extra rules on the filled GDS (7,980 s in the recorded run), LVS, antennas | clean |
+| Setup at slow (1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty), both modes; at least +0.25 ns in func | +0.327 ns in func; shift +2.588 ns | +0.215 ns in func (engine 0's Gardner product `u_timing.t1_product[18]` from the C2 output register `u_carrier.derotated_ontime`), 2 end points below +0.25 ns (setup margin check fails); shift +2.131 ns | +0.273 ns in func (engine 0 `g_bank[1].u_bank.write_position[0]` to bank 0's SRAM `A_DIN[14]`), 0 end points below +0.25 ns; shift +2.193 ns |
+| Hold at slow and fast, both modes | +0.040 ns at fast, +0.191 ns at slow | +0.027 ns at fast, +0.096 ns at slow | +0.025 ns at fast (engine 1 `u_timing.g_channel[0].control_reg[17]` to `g_channel[3].control_pending_reg[16]`, scan input), +0.123 ns at slow |
+| Setup and hold with the fill as grounded metal, not negative | +0.221 / +0.040 ns | +0.139 / +0.034 ns | +0.197 / +0.028 ns |
+| clk_core insertion delay at most 2.7 ns | 2.105 ns at slow, 0.890 ns at fast | 2.325 ns at slow, 1.045 ns at fast | 2.276 ns at slow, 0.993 ns at fast |
+| Skew at most 0.6 ns beyond the scheduled offsets | 0.566, 0.199, 0.008 ns | 0.515 ns clk_core, 0.197 ns clk_sample, 0.074 ns clk_ring (slow) | 0.494 ns clk_core, 0.189 ns clk_sample, 0.051 ns clk_ring (slow) |
+| Scheduled offsets met within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns) | worst 0.081 ns (SRAM clock), C2 0.067 ns; means SRAM -1.059 / -0.450 ns, C2 +0.257 / +0.111 ns | worst sink 0.111 ns (SRAM clock, fast), C2 0.056 ns; means SRAM -1.026 / -0.436 ns, C2 +0.245 / +0.110 ns | worst sink 0.121 ns (SRAM clock, fast), C2 0.057 ns; means SRAM -1.028 / -0.436 ns, C2 +0.247 / +0.113 ns |
+| Hold-fix buffers under 8% of cell area | 54 cells, 882 um2, 0.12% | 526 cells, 8,589 um2, 0.56% | 486 cells, 7,936 um2, 0.52% |
+| Power at the bench workload (hssync: at most 2% above E7's 48.86 mW) | 44.15 mW (-9.6%), clock 12.05 mW | 90.92 mW, 25.04 mW of it in the clock network (3.0% above twice E16) | 90.42 mW, 24.86 mW of it in the clock network (2.9% above twice E15) |
+| Static IR drop at most 3% per rail, fed at the chip's TopMetal2 crossings | 0.074% (0.889 mV) | 0.088% (1.05 mV, VDD), VSS 0.08% | 0.106% (1.27 mV, VSS), VDD 0.083% |
+| Electrical rules (slew, capacitance, fanout), every mode and corner | met (19 of 19) | met (19 of 19); the ECO buffers 31 SRAM outputs, 3 long enables and 4 clock leaves | met (19 of 19); 29 SRAM outputs buffered by the ECO |
+| DRC (kit's main and extra rules, filled GDS), LVS, antennas | clean (3,241 s in the recorded run) | clean: the kit's main and extra rules on the filled GDS (6,827 s in the recorded run), LVS, antennas | clean: the kit's main and extra rules on the filled GDS (7,980 s in the recorded run), LVS, antennas |
 | Crossings, equivalence, structure | pass | pass | pass |
-| Outline about 1.5:1, 53% at the floorplan (hssync8: die at most 3,710,000 um2, core 1.45 to 1.55) | 1,640.00 x 1,101.08 um, 54.5% | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.4% at the floorplan | 1,640.00 x 1,101.08 um, 54.4% |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as set | as set: signals on Metal2 to Metal5, nothing on TopMetal2 | as set |
-| Throughput at least 10,750 ksymbol/s per channel (`FIGURE channel_ksym_s`, lowest channel) | 10,761.9 | 10,761.9 ksymbol/s, lowest of eight | 10,761.9 |
-| Cells (hssync about 33,000; hssync8 locked 132,000) | 43,553 after synthesis with buffers and ties, 34,135 logic cells, 765,314 um2 | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 | 43,231 after synthesis with buffers and ties, 759,319 um2 |
-| Bench on the RTL and both netlists, coverage, mutants | bench 16 of 16 (39.8 s), gate level 22 of 22, 98.4 / 97.4%, mutants 86.7 / 90.0% | bench 13 of 13 (RTL runs 24.3 s), gate level 16 of 16, lines 99.4% and branches 98.3%, mutants 26 of 30 and 18 of 20 in control | bench 16 of 16 (38.9 s), gate level 22 of 22, 98.5 / 97.6%, mutants 93.3 / 90.0% |
-| Scan chains (hssync8: 16, 13/2/1 by clock; hssync 12), at most 1,000 flip-flops, shift through; four-state reset | 12 chains shift 128 bits through; four-state passes | 16 chains, 13 x 757 or 758, 2 x 707 and 99 flip-flops, each shifts 128 bits through; four-state passes | 12 chains shift 128 bits through; four-state passes |
+| Outline about 1.5:1, 53% at the floorplan (hssync8: die at most 3,710,000 um2, core 1.45 to 1.55) | 1,640.00 x 1,101.08 um, 54.5% | die 2,328.00 x 1,562.00 um, core 1.503:1, 53.4% at the floorplan | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.4% at the floorplan |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as set | as set: signals on Metal2 to Metal5, nothing on TopMetal2 | as set: signals on Metal2 to Metal5, nothing on TopMetal2 |
+| Throughput at least 10,750 ksymbol/s per channel (`FIGURE channel_ksym_s`, lowest channel) | 10,761.9 | 10,761.9 ksymbol/s, lowest of eight | 10,761.9 ksymbol/s, lowest of eight |
+| Cells (hssync about 33,000; hssync8 locked 132,000) | 43,553 after synthesis with buffers and ties, 34,135 logic cells, 765,314 um2 | 67,327 logic cells by sign-off's size check (139,615 after synthesis with buffers and ties), 1,532,121 um2 | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 |
+| Bench on the RTL and both netlists, coverage, mutants | bench 16 of 16 (39.8 s), gate level 22 of 22, 98.4 / 97.4%, mutants 86.7 / 90.0% | bench 15 of 15, gate level 20 of 20, lines 99.4% and branches 98.5%, mutants 27 of 30 and 18 of 20 in control | bench 13 of 13 (RTL runs 24.3 s), gate level 16 of 16, lines 99.4% and branches 98.3%, mutants 26 of 30 and 18 of 20 in control |
+| Scan chains (hssync8: 16, 13/2/1 by clock; hssync 12), at most 1,000 flip-flops, shift through; four-state reset | 12 chains shift 128 bits through; four-state passes | 16 chains, each shifts 128 bits through; four-state passes | 16 chains, 13 x 757 or 758, 2 x 707 and 99 flip-flops, each shifts 128 bits through; four-state passes |
 
 ## Closed and open
 
@@ -55,7 +56,17 @@ Closed:
   met, and the project's own checks pass on it.
 - The ring node's synchronizer of the core reset is the `sync_bit`
   `u_core_ready_sync` (review row DR-32), and scan stitching keeps no chain
-  ending on its first stage; E16's structure and crossings checks pass.
+  ending on its first stage; the structure and crossings checks of E16 and
+  D8 pass.
+- hssync8's D8 (commit `328b822`, the RTL of `f1f7029`) prints
+  `SIGNOFF PASS hssync8: 29 passed` in its recorded sign-off run; the project's own
+  checks pass on it except the setup margin (open below).
+- The ECO's setup repair no longer stops on RSZ-0074: it starts again on
+  placement estimates, and hssync8 runs a second ECO round on the routed
+  result (run records, "Builds E15 and D7 of the mended RTL", section 6).
+- hssync8's bench run `edges` (segment peaks at 1, 256, 0 and 831, each
+  slipped by one symbol) catches mutants 28 and 29, so hssync8's mutant
+  check, which `make ci` runs, passes at 27 of 30 (90.0%).
 - hssync8 2.0 (D7) remains signed off and released as before.
 - The integration notes give `core_rst_n`'s hold time of four `clk_ring`
   edges, and the interface's follow window of the core reset starts at
@@ -72,31 +83,29 @@ Open:
   values by one start: 2 of 96 locks beside the peak against its 2%
   bound, where the earlier loop gave 1 (listed miss, specification
   Table 8).
-- hssync8 has no build of `f1f7029` signed off. D8 is routed, but its
-  ECO's setup repair stops on RSZ-0074 (a net whose global route reaches
-  one of its two loads) in three tries: as built, with the guides routed
-  again first, and without pin swaps; the cause is not found, and the ECO
-  script is back as E16 used it. D8's function checks fail on mutants (25 of 30, 83.3% against 85%),
-  with the new survivor 15 (engine 1's `seed_timing[0]` stuck at 0 in the
-  delivery multiplexer of `rtl/sync_engine.v`), which reasoning shows
-  equivalent: the raw seed's timing bits are 0 whenever a seed other than a
-  timing seed is applied. Sign-off did not prove it and no test can kill
-  it, so the mutant check that `make ci` runs for hssync8 failed on it
-  until the bench run `edges` (`22513e4`) caught survivors 28 and 29. That
-  check now passes at 27 of 30 (90.0%), with survivors 0, 4 and 15 left.
-  hssync8's four-state simulation of `f1f7029` passes. Release 2.0 (D7)
-  carries the acquisition misses and the unwrapped synchronizer.
+- D8 misses the setup target by 0.035 ns: sign-off's parasitics give
+  +0.215 ns in func at two end points of engine 0's Gardner product
+  (`t1_product[18]` and `[19]`, launched by the C2 output register
+  `derotated_ontime` at its scheduled +0.25 ns), against +0.25 ns; the
+  second ECO round's repair estimated +0.312 ns. Sign-off's own slack
+  check passes.
+- hssync8's mutant survivor 15 (engine 1's `seed_timing[0]` stuck at 0 in
+  the delivery multiplexer of `rtl/sync_engine.v`) is equivalent by
+  reasoning, not by proof: the raw seed's timing bits are 0 whenever a seed
+  other than a timing seed is applied. Release 2.0 (D7) carries the
+  acquisition misses and the unwrapped synchronizer, and D8 has no release
+  run or hand-off views.
 - Mutants 0 and 32 of E16 survive in the new logic: the frequency
   integrator's upper limit and the restart's enable forced on. No bench set
   drives a channel of engine 0 to the integrator's limit in the pilot
   stage; a set that does is still to be written.
 - hssync has no release of a mended RTL: E16 is signed off but has no
   release run or hand-off views, and release 1.1.4 carries every fault.
-- Hold is met but thin: +0.040 ns at fast in E16, +0.025 ns in D7.
+- Hold is met but thin: +0.040 ns at fast in E16, +0.027 ns in D8.
 - TopMetal2 density (TM2.c) is the chip's: the density runs fail on that
   rule alone (0% against 25% globally); the chip's TopMetal2 straps and
   fill over the block must supply it (Huangshan-SYNC integration, section
-  7.2). No density run of E16 was made.
+  7.2). No density run of E16 or D8 was made.
 - The ring node's reset race inside the clock skew is covered by
   structure only; no formal proof was completed (review row DR-29).
 - hssync8's mutant survivors 4, 104 and 107 are not traced to a proof;
@@ -117,8 +126,8 @@ Five faults of the shared RTL were found after release 1.1.4, so release
 |---|---|---|
 | Corrections for slot 0 at core edges 4 and 6 after a core reset were lost, because channel 0 passed C4 seven cycles in a row and C3 reads the context one cycle ahead | mended in `04ea555` (E15, D7, E16): the pipeline's channel fields reset to the running rotation (interface, section "Corrections") | locked run `corrections`; interface edge bench run `take_schedule` of both levels, failing before the mend |
 | The ring node used the asynchronously asserted core reset as data in plain flip-flops, so one edge could split a refusal and answer OK for an access the core never saw | mended in `04ea555` (E15, D7, E16): the core reset is synchronized into `clk_ring`, the handshake registers have no asynchronous clear, and the status is checked again when byte 0 is loaded; `core_rst_n` must be low for four `clk_ring` edges (interface, section "Core reset") | interface edge bench run `core_reset_window` of both levels (18 of 36 positions fail on the earlier node); the race inside the clock skew is covered by structure only |
-| The ring node's synchronizer of the core reset was two flip-flops written in the module, outside the wrappers | mended in `fcd08ef` (E16): the `sync_bit` `u_core_ready_sync`, reset tied inactive, same function and latency | no bench run can fail on it; E16's structure and crossings checks pass |
-| On an A/53 channel 13 of 1,024 cold starts at the pull-in limit did not acquire, and 59 of 128 starts played for 7 ms returned to acquisition after their gear change | mended in part in `f1f7029` (E16): `TIMING_GAIN` (reset 0xEB32) runs the timing integrator from the carrier seed, gives tracking half the proportional gain (T 3, I 3), divides the timing seed by 4 and restarts a runaway pilot stage; 0x0042, which the locked vector sets write, is the earlier loop. The check misses 4 of 2,048 starts, and 6 of 128 return within 7 ms (specification, Table 9; carrier acquisition record, section 7) | `model/check_acquisition.py` fails (listed miss); `tests/cases/acquisition_loop_before.sh` gives the earlier 13 of 1,024; hssync8's bench run `a53` compares the RTL with the model on eight cold starts at the reset values |
+| The ring node's synchronizer of the core reset was two flip-flops written in the module, outside the wrappers | mended in `fcd08ef` (E16, D8): the `sync_bit` `u_core_ready_sync`, reset tied inactive, same function and latency | no bench run can fail on it; the structure and crossings checks of E16 and D8 pass |
+| On an A/53 channel 13 of 1,024 cold starts at the pull-in limit did not acquire, and 59 of 128 starts played for 7 ms returned to acquisition after their gear change | mended in part in `f1f7029` (E16, D8): `TIMING_GAIN` (reset 0xEB32) runs the timing integrator from the carrier seed, gives tracking half the proportional gain (T 3, I 3), divides the timing seed by 4 and restarts a runaway pilot stage; 0x0042, which the locked vector sets write, is the earlier loop. The check misses 4 of 2,048 starts, and 6 of 128 return within 7 ms (specification, Table 9; carrier acquisition record, section 7) | `model/check_acquisition.py` fails (listed miss); `tests/cases/acquisition_loop_before.sh` gives the earlier 13 of 1,024; hssync8's bench run `a53` compares the RTL with the model on eight cold starts at the reset values |
 
 The locked bench takes `TIMING_GAIN`'s reset value and writable bits from
 the bench defines in `design.json` (0xEB32, 0xFFFF), as the interface's
@@ -142,9 +151,44 @@ It wrote E16's figures to `runs/signoff.csv`. The project's own checks
 passed with the figures of the table above: floorplan (54.5% on the fixed
 outline, 12 chains 9/2/1), four-state reset, timing with the fill as
 grounded metal, setup margin (0 end points below +0.25 ns), clock tree,
-hold buffers and scan shift through all 12 chains. Two changes of the ECO
-script tried for D8 (`5005570`, `8b4a0a5`) did not help and were taken out
-again, so the script is `f1f7029`'s and E16's stage keys hold.
+hold buffers and scan shift through all 12 chains. The ECO script has
+changed since for D8 (`5df1e25` to `328b822`), so `make` at a later commit
+runs E16's ECO stage again; the figures above are those of `f1f7029`.
+
+## hssync8, build D8 of the A/53 mend
+
+A fresh clone of `f1f7029` with an empty build folder built D8 from
+synthesis to detailed route and the clock ECO with eight flow threads. Its
+ECO then stopped in the setup repair on RSZ-0074, which the ECO script now
+meets by repairing again on placement estimates (`5df1e25`). The first
+sign-off of that ECO failed the slew limit on three clock-gate enables
+of engine 0's timing loop, driven across 680 um by nor3_1 cells, and the
+clock slew at typical (155.4 ps against 150 ps) on four registers of
+engine 1's timing loop behind one leaf buffer; the ECO now buffers such
+long nets and splits such clock leaves (`be8e9cb`, `79abe23`). With those,
+sign-off's timing, clock and electrical checks passed, but the project's
+setup margin read +0.157 ns,
+since the repair on placement estimates had not held on the routed design,
+so hssync8's ECO runs a second round on the routed and extracted result
+(`328b822`). Each ECO ran in a fresh clone of its commit whose build
+folder was a copy of D8's, since no earlier stage's key changed. The first
+round ran at `79abe23`, whose script differs from `328b822`'s only in the
+names of new buffers after an earlier round, and the second continued from
+its result. The ECO's first round took 34 minutes,
+its second 20, and the fill 5. Sign-off (`make signoff LEVEL=hssync8
+SIGNOFF_FLAGS=--record CORES=8` at `328b822`, `drc` last at 6,827 s), last
+line as printed:
+
+    SIGNOFF PASS hssync8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote D8's figures to `runs/signoff.csv`. The project's own checks on D8
+passed except the setup margin: floorplan (53.4%, core 1.503:1, 16 chains
+13/2/1), four-state reset, timing with the fill as grounded metal
+(+0.139 ns setup, +0.034 ns hold), clock tree, hold buffers (0.56%) and
+scan shift through all 16 chains. The setup margin check fails with two
+end points of engine 0's Gardner product at +0.215 and +0.248 ns against
++0.25 ns. The run records ("Builds E15 and D7 of the mended RTL", sections
+5 and 6) give the runs as printed.
 
 ## hssync, build E15 of the mended RTL
 
@@ -229,10 +273,11 @@ Its only failing rule is TM2.c, the global TopMetal2 density (0% against
 
 hssync8's data sheet `doc/hssync8.rst`, its skew schedule
 `doc/hssync8_skew_schedule.rst` and its integration notes
-`doc/hssync8_integration.rst` carry D7's figures; the tables that the
-hand-off generates are in `doc/generated/hssync8`. Runs D1 to D6 (the RTL
-before the mends) are recorded in `runs/hssync8_*.rst`, and D7 in
-`runs/mended_rtl.rst`.
+`doc/hssync8_integration.rst` carry the figures of release 2.0 (D7), the
+build that they were handed off with; D8's figures are on this page and in
+the run records. The tables that the hand-off generates are in
+`doc/generated/hssync8`. Runs D1 to D6 (the RTL before the mends) are
+recorded in `runs/hssync8_*.rst`, and D7 and D8 in `runs/mended_rtl.rst`.
 
 ## hssync, release 1.1.4
 
@@ -405,31 +450,33 @@ the same classes in `doc/figures/hssync_layout_e15.png`,
 
 ![hssync8 routed layout, cells coloured by unit](doc/figures/hssync8_layout.png)
 
-The routed design of build D7 (`make picture LEVEL=hssync8
-PICTURE_RUN=D7`), with the same classes and colours. Engine 0 fills the
+The routed design of build D8 (`make picture LEVEL=hssync8
+PICTURE_RUN=D8`), with the same classes and colours. Engine 0 fills the
 south half of the band and engine 1 the north half, each west to east:
 sample FIFOs and Farrow interpolator on the west edge, part of the timing
 loop, the fenced carrier recurrence, then the segment correlator and the
 accumulator banks at their SRAM row. The rest of both timing loops and the
 carrier frequency histories lie between the two correlators, and the
-equalizer ports at the east edge between the rows. The area shares are of the 1,526,330 um2 of
-standard cells; the eight SRAMs take 637,759 um2.
+equalizer ports at the east edge between the rows. The area shares are of
+the 1,532,121 um2 of standard cells; the eight SRAMs take 637,759 um2. D7
+(release 2.0) is drawn with the same classes in
+`doc/figures/hssync8_layout_d7.png`.
 
 | Colour | What it shows | Cells | Area share |
 |---|---|---:|---:|
-| yellow | sample FIFOs | 5,822 | 8.7 % |
-| orange | Farrow interpolator | 12,249 | 10.7 % |
-| magenta | timing loop | 11,366 | 12.8 % |
-| light blue | carrier frequency history | 2,647 | 6.8 % |
-| blue | carrier recurrence | 22,971 | 21.2 % |
-| green | segment correlator | 19,058 | 21.8 % |
-| yellow-green | accumulator banks | 4,817 | 5.2 % |
-| red | equalizer port | 1,175 | 1.3 % |
-| violet | ring node and configuration registers | 1,479 | 1.6 % |
-| cyan | scan-only logic | 2,564 | 1.6 % |
+| yellow | sample FIFOs | 5,821 | 8.9 % |
+| orange | Farrow interpolator | 12,292 | 10.7 % |
+| magenta | timing loop | 11,438 | 12.9 % |
+| light blue | carrier frequency history | 2,660 | 6.7 % |
+| blue | carrier recurrence | 23,106 | 21.2 % |
+| green | segment correlator | 18,995 | 21.7 % |
+| yellow-green | accumulator banks | 4,872 | 5.2 % |
+| red | equalizer port | 1,202 | 1.3 % |
+| violet | ring node and configuration registers | 1,504 | 1.6 % |
+| cyan | scan-only logic | 2,611 | 1.6 % |
 | pink | reset synchronizers, sample write hold and slot counter | 31 | 0.1 % |
-| brown | clock tree | 4,597 | 7.8 % |
-| light grey | antenna diodes | 1,609 | 0.6 % |
+| brown | clock tree | 4,600 | 7.6 % |
+| light grey | antenna diodes | 1,570 | 0.6 % |
 
 ## Tools
 
@@ -444,7 +491,7 @@ off.
 |---|---|
 | `make model` | the reference model's checks (lock detector and pull-in, segment lock with and without noise first, recovery from steps, accumulator bound, acquisition on an A/53 channel over 2,048 starts); it fails on segment lock with noise first (2 of 96 beside the peak) and on acquisition (4 of 2,048 missed), both listed misses |
 | `make place` | synthesis, floorplan with scan, placement |
-| `make eco` | clock tree, global and detailed routing, GDS, and the ECO on the routed design; after each stage from placement on, `scripts/buffer_chains.tcl` stops the flow on a chain of more than three buffers |
+| `make eco` | clock tree, global and detailed routing, GDS, and the ECO on the routed design (for hssync8 the clock ECO first and then two ECO rounds); after each stage from placement on, `scripts/buffer_chains.tcl` stops the flow on a chain of more than three buffers |
 | `make signoff` | everything to GDS and fill, then `signoff run` and the own checks (floorplan, clock tree and hold buffers, setup margin, scan shift, four-state, timing with fill); `SIGNOFF_FLAGS=--record` records the run |
 | `make ci` | the test command of CI: function checks beside the flow through placement |
 | `make handoff` | filled GDS, LEF, Liberty per corner, netlist, SPEF, stand-alone SDC per mode and corner, skew schedule and pin tables in `build/handoff` |
