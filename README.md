@@ -184,7 +184,8 @@ line as printed:
 It wrote D8's figures to `runs/signoff.csv`. The project's own checks on D8
 passed except the setup margin: floorplan (53.4%, core 1.503:1, 16 chains
 13/2/1), four-state reset, timing with the fill as grounded metal
-(+0.139 ns setup, +0.034 ns hold), clock tree, hold buffers (0.56%) and
+(+0.139 ns setup, +0.034 ns hold, with the script of `1ecf749`, since
+`328b822`'s crashed on D8), clock tree, hold buffers (0.56%) and
 scan shift through all 16 chains. The setup margin check fails with two
 end points of engine 0's Gardner product at +0.215 and +0.248 ns against
 +0.25 ns. The run records ("Builds E15 and D7 of the mended RTL", sections
