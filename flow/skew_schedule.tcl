@@ -19,10 +19,16 @@ set ::skew_tolerance 0.150
 # multiply is the long stage of the recurrence. Their paths into C3 lose
 # the same time, so the late target is bounded by the C3 slack. At 0.50 ns
 # C3 held the worst path after the tree, and at 0.30 ns it no longer did.
+# The timing loop's detector product (stage T1) multiplies the C2 output, so
+# its registers take the same offset: the multiply then keeps the whole
+# period, and stage T2 behind it, with over 2 ns of slack in D8, gives up the
+# 0.25 ns. Left in the base, an early product register took the tree's skew
+# on top of the C2 offset (D8: captured 0.31 ns before the mean, +0.215 ns).
 #   group         sinks        instances                  slow    fast
 set ::skew_groups {
     sram_clock    macro        *                          -1.00   -0.52
     carrier_c2    register     *.u_carrier.derotated_*     0.25    0.13
+    timing_t1     register     *.u_timing.t1_product*      0.25    0.13
 }
 
 # ----------------------------------------------------------------------------

@@ -129,6 +129,7 @@ class Channel:
         self.history = [0] * 8
         self.history_sum = 0
         self.history_count = 0
+        self.block_sum = 0
         self.settle_count = 0
         self.carrier_seeded = 0
         self.timing_seeded = 0
@@ -268,8 +269,16 @@ class Channel:
         if ontime:
             self.history_count = (self.history_count + 1) & ((1 << HISTORY_SHIFT) - 1)
         history_mean = self.history_sum >> 3
+        # With A (TIMING_GAIN bits 15:14) not 0 an entry is the mean of the
+        # 64 frequencies of its block, with A = 0 the frequency of its symbol.
+        if ontime:
+            self.block_sum += frequency >> FREQUENCY_SHIFT
         if ontime and self.history_count == 0:
-            entry = frequency >> FREQUENCY_SHIFT
+            if (config.timing_gain >> 14) & 3:
+                entry = self.block_sum >> HISTORY_SHIFT
+            else:
+                entry = frequency >> FREQUENCY_SHIFT
+            self.block_sum = 0
             if abs(entry - history_mean) < SETTLE_LIMIT:
                 self.settle_count = min(self.settle_count + 1, SETTLE_MAXIMUM)
             else:

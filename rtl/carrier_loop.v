@@ -13,6 +13,7 @@ module carrier_loop (
   input      [9:0]  acq_tau,
   input      [15:0] unlock,
   input             pilot_restart,
+  input             block_mean,
 
   input             interp_valid,
   input      [1:0]  interp_channel,
@@ -60,6 +61,7 @@ module carrier_loop (
   wire [19:0] sum_all       [0:3];
   wire [16:0] oldest_all    [0:3];
   wire [2:0]  settle_all    [0:3];
+  wire [22:0] block_all     [0:3];
   wire [3:0]  carrier_seeded_all;
   wire [3:0]  timing_seeded_all;
 
@@ -497,29 +499,39 @@ module carrier_loop (
   wire signed [16:0] mean        = c3_sum[19:3];
 
   reg               push_valid;
+  reg               push_symbol;
   reg [1:0]         push_channel;
-  reg signed [16:0] push_entry;
+  reg signed [16:0] push_frequency;
   reg signed [19:0] push_sum;
   reg signed [16:0] push_oldest;
   reg [2:0]         push_settle;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      push_valid   <= 1'b0;
-      push_channel <= 2'd0;
-      push_entry   <= 17'sd0;
-      push_sum     <= 20'sd0;
-      push_oldest  <= 17'sd0;
-      push_settle  <= 3'd0;
+      push_valid     <= 1'b0;
+      push_symbol    <= 1'b0;
+      push_channel   <= 2'd0;
+      push_frequency <= 17'sd0;
+      push_sum       <= 20'sd0;
+      push_oldest    <= 17'sd0;
+      push_settle    <= 3'd0;
     end else begin
-      push_valid   <= push;
-      push_channel <= channel4;
-      push_entry   <= frequency_new[28:12];
-      push_sum     <= c3_sum;
-      push_oldest  <= c3_oldest;
-      push_settle  <= c3_settle;
+      push_valid     <= push;
+      push_symbol    <= symbol;
+      push_channel   <= channel4;
+      push_frequency <= frequency_new[28:12];
+      push_sum       <= c3_sum;
+      push_oldest    <= c3_oldest;
+      push_settle    <= c3_settle;
     end
   end
+
+  // Block sum of the frequencies since the last entry, this symbol's included.
+  // With block_mean (TIMING_GAIN[15:14] not 0) the entry is its mean over the
+  // 64 symbols of the block, otherwise the frequency of the entry's symbol.
+  wire signed [22:0] block_sum  = $signed(block_all[push_channel]) + push_frequency;
+  wire signed [16:0] push_entry = block_mean ? block_sum[22:6] : push_frequency;
+  wire [22:0]        block_next = push_valid ? 23'd0 : block_sum;
 
   wire signed [19:0] sum_next = push_sum + push_entry - push_oldest;
 
@@ -579,8 +591,10 @@ module carrier_loop (
     for (channel = 0; channel < 4; channel = channel + 1) begin : g_channel
       wire context_load = channel4 == channel;
       wire history_load = push_valid && push_channel == channel;
+      wire block_load   = push_symbol && push_channel == channel;
       wire context_clk;
       wire history_clk;
+      wire block_clk;
 
       clock_gate u_gate_context (
         .clk       (clk),
@@ -594,6 +608,13 @@ module carrier_loop (
         .enable    (history_load),
         .test_mode (test_mode),
         .gated_clk (history_clk)
+      );
+
+      clock_gate u_gate_block (
+        .clk       (clk),
+        .enable    (block_load),
+        .test_mode (test_mode),
+        .gated_clk (block_clk)
       );
 
       // Loop state
@@ -661,6 +682,17 @@ module carrier_loop (
         end
       end
 
+      // Frequencies of the current history block
+      reg [22:0] block_reg;
+
+      always @(posedge block_clk or negedge rst_n) begin
+        if (!rst_n)
+          block_reg <= 23'd0;
+        else
+          block_reg <= block_next;
+      end
+
+      assign block_all[channel]          = block_reg;
       assign phase_all[channel]          = phase_reg;
       assign tracking_all[channel]       = tracking_reg;
       assign frequency_all[channel]      = frequency_reg;

@@ -185,6 +185,7 @@ module sync_engine (
     .acq_tau           (acq_tau),
     .unlock            (unlock),
     .pilot_restart     (timing_gain[11]),
+    .block_mean        (timing_gain[15:14] != 2'd0),
     .interp_valid      (interp_valid),
     .interp_channel    (interp_channel),
     .interp_ontime     (interp_ontime),
