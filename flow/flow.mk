@@ -43,10 +43,10 @@ flow_synth_inputs     = $(FLOW_RTL) $(wildcard constraints/*.sdc) flow/hssync_fl
 flow_floorplan_inputs = flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
                         flow/tapcell.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 flow_place_inputs     = flow/pins.tcl flow/recurrence.tcl flow/fence.tcl flow/global_place_done.tcl \
-                        flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl
+                        flow/scan_stitch.tcl flow/place_repair.tcl flow/buffer_piles.tcl flow/report_place.tcl
 flow_cts_inputs       = flow/recurrence.tcl flow/recurrence_clones.tcl flow/cts.tcl flow/clock_trunk.tcl \
                         flow/skew_schedule.tcl flow/hssync_flow.sdc \
-                        $(if $(filter hssync8,$(LEVEL)),flow/cts_chains.tcl)
+                        $(if $(filter hssync8,$(LEVEL)),flow/cts_chains.tcl flow/buffer_piles.tcl)
 flow_grt_inputs       = flow/global_route.tcl flow/grt_repair.tcl \
                         $(if $(filter hssync8,$(LEVEL)),flow/clock_rebalance.tcl)
 flow_route_inputs     = flow/config.mk

@@ -14,6 +14,21 @@ foreach round {1 2} {
     repair_timing_helper -setup
     detailed_placement
 }
+
+# Repair can string its rebuffer cells into a pile: on hssync8 at 48ebe86 it
+# left 52 buffers within 5 um in front of a timing NCO control register
+# (-1.07 ns). Chains of four or more are taken out and the paths repaired by
+# sizing alone, up to three rounds.
+source [file join [file dirname [info script]] buffer_piles.tcl]
+for {set round 1} {$round <= 3} {incr round} {
+    set piled [::pile_buffers 4]
+    puts "Buffers in chains of four or more after placement repair, round $round: [llength $piled]"
+    if {![llength $piled]} break
+    remove_buffers {*}$piled
+    estimate_parasitics -placement
+    repair_timing_helper -setup -skip_buffering
+    detailed_placement
+}
 optimize_mirroring
 check_placement
 
