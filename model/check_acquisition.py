@@ -29,11 +29,22 @@ REGISTERS = ("carrier_acq", "carrier_trk", "timing_gain", "lock_detect", "acq_ta
 # One cold start
 # ----------------------------------------------------------------------------
 
-def stimulus(offset_index, trial, seed, shape):
-    rng = np.random.default_rng((seed, offset_index, trial))
-    parameters = dict(carrier_hz=OFFSETS_HZ[offset_index],
-                      ppm=float(rng.uniform(-20, 20)),
-                      level=float(rng.uniform(0.8, 1.2)),
+# Starts at conditions that once missed, each played with random carrier and
+# timing phases and data: (carrier offset, symbol clock in ppm, level).
+NAMED_STARTS = ((30e3, 3.6, 0.93), (-30e3, -1.8, 0.95))
+NAMED_TRIALS = 32
+
+
+def stimulus(offset_index, trial, seed, shape, named=None):
+    if named is None:
+        rng = np.random.default_rng((seed, offset_index, trial))
+        carrier = OFFSETS_HZ[offset_index]
+        ppm = float(rng.uniform(-20, 20))
+        level = float(rng.uniform(0.8, 1.2))
+    else:
+        rng = np.random.default_rng((seed, 100 + named, trial))
+        carrier, ppm, level = NAMED_STARTS[named]
+    parameters = dict(carrier_hz=carrier, ppm=ppm, level=level,
                       phase_deg=float(rng.uniform(0, 360)),
                       timing_offset=float(rng.uniform(0, 1)),
                       seed=int(rng.integers(1 << 30)),
@@ -47,8 +58,8 @@ def lock_limit(channel):
 
 
 def start(job):
-    offset_index, trial, seed, shape, seconds, registers = job
-    parameters = stimulus(offset_index, trial, seed, shape)
+    offset_index, trial, seed, shape, seconds, registers, named = job
+    parameters = stimulus(offset_index, trial, seed, shape, named)
     samples = int(seconds * SAMPLE_RATE)
     in_phase, quadrature, info = vsb_source.channel_samples(samples, **parameters)
 
@@ -87,7 +98,7 @@ def start(job):
     symbols = [entry for entry in engine.trace[0] if entry[1]]
 
     result = dict(offset=parameters["carrier_hz"], trial=trial, ppm=parameters["ppm"], level=parameters["level"],
-                  gear_us=None, angle=None, dropped=None, seeded=False)
+                  named=named, gear_us=None, angle=None, dropped=None, seeded=False)
     first = next((k for k in range(1, len(symbols)) if symbols[k][4] and not symbols[k - 1][4]), None)
     timing_seed = next((k for k, entry in enumerate(symbols) if entry[12] == sync_model.SEED_TIMING), None)
     end = len(symbols) if first is None else first
@@ -143,6 +154,9 @@ def failed(result):
 
 def describe(result, seconds):
     name = f"{result['offset'] / 1e3:+.0f} kHz start {result['trial']}"
+    if result["named"] is not None:
+        name = (f"named start {result['named']} ({result['offset'] / 1e3:+.0f} kHz, {result['ppm']:+.1f} ppm, "
+                f"level {result['level']:.2f}) trial {result['trial']}")
     if result["gear_us"] is None:
         text = f"{name}: no gear change in {seconds * 1e3:.2f} ms"
     else:
@@ -173,18 +187,20 @@ def report(results, offsets, seconds):
     failures = []
     print(f"{'offset':>8s} {'starts':>7s} {'acquired':>9s} {'seeded':>7s} {'median us':>10s} {'latest us':>10s} "
           f"{'worst angle':>12s}")
-    for offset in offsets:
-        rows = [r for r in results if r["offset"] == offset]
+    groups = [(f"{offset / 1e3:+7.0f}k", [r for r in results if r["named"] is None and r["offset"] == offset])
+              for offset in offsets]
+    groups += [(f"{'named ' + str(k):>8s}", [r for r in results if r["named"] == k]) for k in range(len(NAMED_STARTS))]
+    for label, rows in groups:
         times = sorted(r["gear_us"] for r in rows if r["gear_us"] is not None)
         angles = [abs(r["angle"]) for r in rows if r["angle"] is not None]
         bad = [r for r in rows if failed(r)]
         median = f"{times[len(times) // 2]:10.0f}" if times else f"{'-':>10s}"
         latest = f"{times[-1]:10.0f}" if times else f"{'-':>10s}"
         worst = f"{max(angles):12.1f}" if angles else f"{'-':>12s}"
-        print(f"{offset / 1e3:+7.0f}k {len(rows):7d} {len(rows) - len(bad):9d} {sum(r['seeded'] for r in rows):7d} "
+        print(f"{label} {len(rows):7d} {len(rows) - len(bad):9d} {sum(r['seeded'] for r in rows):7d} "
               f"{median} {latest} {worst}")
         if not rows:
-            failures.append((f"no start at {offset / 1e3:+.0f} kHz", None))
+            failures.append((f"no start in row {label.strip()}", None))
         failures += [(describe(r, seconds), r) for r in bad]
     print()
 
@@ -216,6 +232,8 @@ def main():
     parser.add_argument("--shape", choices=("a53", "model"), default="a53",
                         help="a53: 0.62 MHz edges; model: the 1.24 MHz upper edge of the bench vectors")
     parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--named-trials", type=int, default=NAMED_TRIALS,
+                        help="starts at each of the named conditions")
     for name in REGISTERS:
         parser.add_argument("--" + name.replace("_", "-"), type=lambda text: int(text, 0))
     args = parser.parse_args()
@@ -223,13 +241,16 @@ def main():
     registers = {name: getattr(args, name) for name in REGISTERS if getattr(args, name) is not None}
     settings = sync_model.Config(**registers)
     print("Registers: " + " ".join(f"{name} 0x{getattr(settings, name):04x}" for name in REGISTERS))
-    print(f"Stimulus: {args.shape} shape, {args.trials} starts per offset, seed {args.seed}, "
+    print(f"Stimulus: {args.shape} shape, {args.trials} starts per offset and {args.named_trials} at each named "
+          f"condition, seed {args.seed}, "
           f"{args.seconds * 1e3:.2f} ms each")
     print()
 
     began = time.time()
-    work = [(index, trial, args.seed, args.shape, args.seconds, registers)
+    work = [(index, trial, args.seed, args.shape, args.seconds, registers, None)
             for trial in range(args.trials) for index in range(len(OFFSETS_HZ))]
+    work += [(0, trial, args.seed, args.shape, args.seconds, registers, named)
+             for trial in range(args.named_trials) for named in range(len(NAMED_STARTS))]
     with Pool(args.jobs) as pool:
         results = pool.map(start, work, chunksize=4)
     failures = report(results, OFFSETS_HZ, args.seconds)

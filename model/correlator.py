@@ -161,12 +161,12 @@ class SegmentCorrelator:
             context.segment_sum   = 0
             context.accumulators[:] = 0
 
-    def step(self, channel, ontime, i, q, tracking):
+    def step(self, channel, ontime, i, q, tracking, coherent=False):
         context = self.channels[channel]
         out = dict(first=0, seed_apply=0, seed_phase=0, seed_timing=0,
                    seed_flip=0, update=None)
         if ontime:
-            self._ontime(context, i, q, tracking, out)
+            self._ontime(context, i, q, tracking, out, coherent)
         else:
             self._mid(context, i, q)
         return out
@@ -200,7 +200,7 @@ class SegmentCorrelator:
             context.countdown  = SEED_DELAY
 
     # on-time symbol
-    def _ontime(self, context, i, q, tracking, out):
+    def _ontime(self, context, i, q, tracking, out, coherent):
         threshold, wins_needed, misses_allowed = segment_fields(self.segment)
         position = context.position
 
@@ -220,7 +220,11 @@ class SegmentCorrelator:
         # correlation
         ci, cq = _correlate(context.ontime_history, i, q)
         context.ontime_history = [(i, q)] + context.ontime_history[:2]
-        level = magnitude(ci, cq)
+        # A coherent channel (its pilot loop settled, TIMING_GAIN field A not
+        # 0) accumulates the in-phase correlation alone, whose peak is one
+        # symbol wide; the magnitude of the one-sided VSB correlation hardly
+        # falls one symbol beside the sync.
+        level = min(abs(ci), MAGNITUDE_LIMIT) if coherent else magnitude(ci, cq)
 
         # segment evaluation
         if position == 0:

@@ -12,7 +12,7 @@ from correlator import SegmentCorrelator, SEGMENT_DEFAULT, TIMING_ROTATION
 
 CARRIER_ACQ_DEFAULT  = 0x00C7
 CARRIER_TRK_DEFAULT  = 0x0035
-TIMING_GAIN_DEFAULT  = 0xEB32
+TIMING_GAIN_DEFAULT  = 0xEC32
 LOCK_DETECT_DEFAULT  = 0x1020
 ACQ_TAU_DEFAULT      = 0x0080
 UNLOCK_DEFAULT       = 0x8020
@@ -337,7 +337,8 @@ class Engine:
             i, q = state.derotate(raw_i, raw_q)
             tracking = state.tracking
             seeded = state.carrier_seeded
-            seed = self.correlator.step(channel, ontime, i, q, tracking)
+            coherent = ((self.config.timing_gain >> 14) & 3) != 0 and state.settle_count == SETTLE_MAXIMUM
+            seed = self.correlator.step(channel, ontime, i, q, tracking, coherent)
 
             # The carrier seed leaves the timing seed pending, the timing seed does not.
             seed['segment_lock'] = int(context.locked)

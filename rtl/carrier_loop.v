@@ -38,6 +38,7 @@ module carrier_loop (
   input      [10:0] take_value,
 
   output     [3:0]  tracking,
+  output     [3:0]  settled,
   output     [3:0]  carrier_seeded,
   output     [3:0]  status_seeded,
   output     [63:0] status_freq,
@@ -705,6 +706,7 @@ module carrier_loop (
       assign sum_all[channel]            = sum_reg;
       assign oldest_all[channel]         = history_reg[7];
       assign settle_all[channel]         = settle_reg;
+      assign settled[channel]            = settle_reg == 3'd7;
       assign carrier_seeded_all[channel] = carrier_seeded_reg;
       assign timing_seeded_all[channel]  = timing_seeded_reg;
 

@@ -13,6 +13,7 @@ module segment_correlator (
   input  [9:0]  interp_i,
   input  [9:0]  interp_q,
   input  [3:0]  channel_tracking,
+  input  [3:0]  channel_coherent,
   input         sample_reset_active,
   input  [15:0] segment,
 
@@ -127,9 +128,11 @@ module segment_correlator (
   reg  [10:0] p1_sum_b_i;
   reg  [10:0] p1_sum_b_q;
   reg         p1_ratio;
+  reg         p1_coherent;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      p1_coherent <= 1'b0;
       p1_valid    <= 1'b0;
       p1_ontime   <= 1'b0;
       p1_channel  <= 2'd0;
@@ -149,6 +152,7 @@ module segment_correlator (
       p1_sum_b_i  <= sum_b_i;
       p1_sum_b_q  <= sum_b_q;
       p1_ratio    <= ratio;
+      p1_coherent <= channel_coherent[channel];
     end
   end
 
@@ -209,6 +213,7 @@ module segment_correlator (
   reg  [10:0] p2_larger;
   reg  [10:2] p2_smaller;
   reg         p2_i_dominant;
+  reg         p2_coherent;
   reg  [3:0]  sweep_start_reg;
   reg         sample_reset_seen;
 
@@ -223,6 +228,7 @@ module segment_correlator (
       p2_larger        <= 11'd0;
       p2_smaller       <= 9'd0;
       p2_i_dominant    <= 1'b0;
+      p2_coherent      <= 1'b0;
     end else begin
       p2_valid         <= p1_valid & ~sample_reset_active;
       p2_ontime        <= p1_ontime;
@@ -233,6 +239,7 @@ module segment_correlator (
       p2_larger        <= larger;
       p2_smaller       <= smaller;
       p2_i_dominant    <= i_dominant;
+      p2_coherent      <= p1_coherent;
     end
   end
 
@@ -255,7 +262,11 @@ module segment_correlator (
   // Stage 2: magnitude and accumulator update
   // --------------------------------------------------------------------------
 
-  wire [11:0] magnitude = {1'b0, p2_larger} + {3'b000, p2_smaller[10:2]} + {4'b0000, p2_smaller[10:3]};
+  // An on-time symbol of a coherent channel (pilot loop settled) adds its
+  // in-phase correlation alone, whose peak is one symbol wide.
+  wire [11:0] envelope  = {1'b0, p2_larger} + {3'b000, p2_smaller[10:2]} + {4'b0000, p2_smaller[10:3]};
+  wire [11:0] in_phase  = p2_correlation_i[11] ? 12'd0 - p2_correlation_i : p2_correlation_i;
+  wire [11:0] magnitude = (p2_ontime & p2_coherent) ? in_phase : envelope;
   wire        update    = p2_valid & p2_ontime & ~clearing_all[p2_channel] & ~sample_reset_active;
 
   reg         p3_valid;

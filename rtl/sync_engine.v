@@ -111,6 +111,11 @@ module sync_engine (
   wire [9:0] derotated_q;
 
   wire [3:0] tracking;
+  wire [3:0] settled;
+
+  // A channel whose pilot loop has settled correlates coherently, with the
+  // acquisition of TIMING_GAIN field A not 0.
+  wire [3:0] coherent = settled & {4{timing_gain[15:14] != 2'd0}};
   wire [3:0] carrier_seeded;
 
   wire        seed_apply;
@@ -205,6 +210,7 @@ module sync_engine (
     .take_channel      (take_channel),
     .take_value        (take_value),
     .tracking          (tracking),
+    .settled           (settled),
     .carrier_seeded    (carrier_seeded),
     .status_seeded     (status_seeded),
     .status_freq       (status_freq),
@@ -236,6 +242,7 @@ module sync_engine (
     .interp_i            (derotated_i),
     .interp_q            (derotated_q),
     .channel_tracking    (tracking),
+    .channel_coherent    (coherent),
     .sample_reset_active (sample_reset_active),
     .segment             (segment),
     .update_valid        (update_valid),
