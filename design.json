@@ -52,7 +52,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "defines": {
-      "TIMING_GAIN_DEFAULT": "16'hEC32",
+      "TIMING_GAIN_DEFAULT": "16'hAC22",
       "TIMING_GAIN_WRITABLE": "16'hFFFF"
     },
     "plusargs": [

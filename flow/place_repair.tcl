@@ -17,8 +17,9 @@ foreach round {1 2} {
 
 # Repair can string its rebuffer cells into a pile: on hssync8 at 48ebe86 it
 # left 52 buffers within 5 um in front of a timing NCO control register
-# (-1.07 ns). Chains of four or more are taken out and the paths repaired by
-# sizing alone, up to three rounds.
+# (-1.07 ns). Chains of four or more are taken out and repaired again, with
+# buffering in the first two rounds. Sizing alone in every round left the
+# NCO's channel select unbuffered (-0.049 ns at global route).
 source [file join [file dirname [info script]] buffer_piles.tcl]
 for {set round 1} {$round <= 3} {incr round} {
     set piled [::pile_buffers 4]
@@ -26,7 +27,11 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![llength $piled]} break
     remove_buffers {*}$piled
     estimate_parasitics -placement
-    repair_timing_helper -setup -skip_buffering
+    if {$round < 3} {
+        repair_timing_helper -setup
+    } else {
+        repair_timing_helper -setup -skip_buffering
+    }
     detailed_placement
 }
 optimize_mirroring

@@ -40,7 +40,7 @@ module config_regs (
   localparam [15:0] ID_VALUE            = 16'h4853;
   localparam [7:0]  CARRIER_ACQ_DEFAULT = 8'hC7;
   localparam [7:0]  CARRIER_TRK_DEFAULT = 8'h35;
-  localparam [15:0] TIMING_GAIN_DEFAULT = 16'hEC32;
+  localparam [15:0] TIMING_GAIN_DEFAULT = 16'hAC22;
   localparam [13:0] LOCK_DETECT_DEFAULT = 14'h1020;
   localparam [9:0]  ACQ_TAU_DEFAULT     = 10'h080;
   localparam [15:0] UNLOCK_DEFAULT      = 16'h8020;

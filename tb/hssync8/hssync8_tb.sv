@@ -596,7 +596,7 @@ module hssync8_tb;
   // Configuration registers: address, writable bits, reset value
   task automatic init_register_map();
     logic [39:0] fields [7] = '{
-      {8'h01, 16'h00FF, 16'h00C7}, {8'h02, 16'h00FF, 16'h0035}, {8'h03, 16'hFFFF, 16'hEC32},
+      {8'h01, 16'h00FF, 16'h00C7}, {8'h02, 16'h00FF, 16'h0035}, {8'h03, 16'hFFFF, 16'hAC22},
       {8'h04, 16'h3FFF, 16'h1020}, {8'h05, 16'h03FF, 16'h0080}, {8'h06, 16'hFFFF, 16'h8020},
       {8'h07, 16'hFFFF, 16'h4308}};
     reg_default   = '{default: '0};
