@@ -379,25 +379,30 @@ hssync8 are given in section 3.
        RTL simulation). The Gardner detector has half the slope there, the
        proportional-only timing path leaves 0.040 symbol of error at 20 ppm
        in acquisition, and the strobes wander up to 0.12 symbol in
-       tracking, where the loss rule then trips.
-     - Partly mended. ``TIMING_GAIN`` (reset 0xEB32) runs the timing
-       integrator from the carrier seed in acquisition (A), gives tracking
-       its own shifts at half the acquisition's proportional gain (T 3,
-       I 3), divides the timing seed by 4 with its carrier part (S), and
-       restarts a carrier frequency integrator that reaches its limit in the
-       pilot stage (R). At 0x0042, which the locked vector sets write, the
-       loop is the earlier one. The check still misses 4 of 2,048 starts,
-       each returning to acquisition 710 to 1,007 symbols after its gear
-       change, and 48 more return later within the start, against 59 of 128
-       within 7 ms for the earlier loop. The Gardner detector's self-noise
-       on the A/53 spectrum sets the remaining rate; no setting of the loop
-       removed it.
-     - ``model/check_acquisition.py`` (``make model``) fails, 4 of 2,048
-       starts, and stays in as a listed miss; with 0x0042 it gives the
-       earlier 13 of 1,024 (``tests/cases/acquisition_loop_before.sh``).
+       tracking, where the loss rule then trips. The first mend (fields T,
+       R, S and A, reset 0xEB32) still missed 4 of 2,048: two loaded a
+       frequency 0.95 to 0.97 kHz off at the gear change, taken from one
+       symbol in 64, and two changed gear with the strobes 0.10 to 0.13
+       symbol off.
+     - ``TIMING_GAIN`` (reset 0xAC22) runs the timing integrator from the
+       carrier seed in acquisition (A 2), gives tracking its own shifts at a
+       quarter of the acquisition's proportional gain (T 4, I 2), divides
+       the timing seed by 4 with its carrier part (S), and restarts a
+       carrier frequency integrator that reaches its limit in the pilot
+       stage (R). With A not 0 each frequency history entry is the mean of
+       its 64-symbol block, which took the load error from 382 to 207 Hz
+       rms. At 0x0042, which the locked vector sets write, the loop is the
+       earlier one. Every one of 2,112 starts acquires; 58 return to
+       acquisition later within the 3.7 ms of the start, which the rule
+       does not count and which stays a weakness of the Gardner detector on
+       this spectrum.
+     - ``model/check_acquisition.py`` (``make model``) passes on 2,048
+       random starts and 64 at two named conditions that missed in RTL
+       simulation; it failed at the first mend (4 of 2,048) and fails with
+       0x0042 (13 of 1,024, ``tests/cases/acquisition_loop_before.sh``).
        The ``hssync8`` bench's run ``a53`` compares the RTL with the model
        on eight cold starts at the limit at the reset values (the run
-       record of carrier acquisition, section 7).
+       record of carrier acquisition, section 8).
    * - DR-32
      - low
      - The ring node sampled the ``core_rst_n`` port, asynchronous to
@@ -411,6 +416,23 @@ hssync8 are given in section 3.
      - No bench run can fail on it, since the function is unchanged; the
        benches pass at the mended RTL. Sign-off's structure and crossing
        checks of the layouts built from it.
+   * - DR-33
+     - medium
+     - With noise alone for 0.7 ms before the signal, segment lock was
+       declared one symbol beside the peak in about 2% of model starts (8
+       of 384, with the earlier loop as with the block-mean history), at the
+       segment lock check's bound, which 96 starts passed or failed on a
+       single start. Before the timing seed the strobes can sit near half a
+       symbol off, and the magnitude of the one-sided VSB correlation then
+       gives the sync's two neighbours nearly equal values.
+     - With ``TIMING_GAIN`` field A not 0, a channel whose frequency
+       history is settled accumulates the in-phase sync correlation
+       ``|CI|``, whose peak is one symbol wide with the pilot loop holding
+       the phase. At A = 0 the magnitude is kept.
+     - ``model/check_segment_lock.py --starts 96 --silent-ms 0.7`` (``make
+       model``) passes with no lock beside the peak; 384 starts gave none.
+       The ``hssync8`` bench compares the RTL's correlator with the model
+       at the reset values in every set.
 
 Checked and sound
 =================

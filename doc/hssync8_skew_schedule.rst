@@ -31,6 +31,9 @@ the group's target on its own.
                                                           the carrier recurrence; C3 gives up the
                                                           same time
    carrier_c2, engine 1    24     +0.25 ns    +0.13 ns    the same, engine 1's recurrence
+   timing_t1, engine 0     20     +0.25 ns    +0.13 ns    the Gardner product multiplies the C2
+                                                          output; T2 gives up the same time
+   timing_t1, engine 1     20     +0.25 ns    +0.13 ns    the same, engine 1's timing loop
    ======================  =====  ==========  ==========  ===========================================
 
 The targets start from the released ones (Huangshan-SYNC design review,
@@ -42,6 +45,12 @@ timing loop, and on D7's sign-off parasitics no end point is below it
 the released C2 target takes from it. The groups are named in
 ``flow/skew_schedule.tcl``, which the flow and the project's clock check
 share; the two engines' pins match its patterns.
+
+The timing_t1 groups were added after D8, whose worst end point was engine
+0's product register ``u_timing.t1_product[18]``, captured 0.31 ns before
+the mean behind the C2 offset (+0.215 ns against the +0.25 ns target). On
+D8 the T2 stage behind the product registers had 2.4 ns of slack (Huangshan-SYNC
+skew schedule, section 1).
 
 No other register carries an offset. Registers on port paths are left at
 the mean arrival, from which the port budgets count. The clk_sample and

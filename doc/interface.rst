@@ -314,7 +314,7 @@ address. The map is given below.
    0x00       ID              RO      0x4853   block identifier
    0x01       CARRIER_ACQ     RW      0x00C7   carrier loop gains, acquisition gear
    0x02       CARRIER_TRK     RW      0x0035   carrier loop gains, tracking gear
-   0x03       TIMING_GAIN     RW      0xEB32   timing loop gains, seed weight, pilot restart
+   0x03       TIMING_GAIN     RW      0xAC22   timing loop gains, seed weight, pilot restart
    0x04       LOCK_DETECT     RW      0x1020   lock detector threshold and count
    0x05       ACQ_TAU         RW      0x0080   outer-level threshold of the lock detector
    0x06       UNLOCK          RW      0x8020   loss-of-lock threshold and count
@@ -344,17 +344,18 @@ to 3.9).
                 7:4     I                      3        frequency gain 2^I, tracking gear
    TIMING_GAIN  3:0     P                      2        proportional gain 2^(12-P), acquisition
                                                         gear, and tracking gear when T is 0
-                7:4     I                      3        integral gain 2^-I, tracking gear
-                10:8    T                      3        proportional gain 2^(12-T), tracking
+                7:4     I                      2        integral gain 2^-I, tracking gear
+                10:8    T                      4        proportional gain 2^(12-T), tracking
                                                         gear; 0 keeps P
                 11      R                      1        carrier frequency integrator starts again
                                                         from 0 when it reaches its limit in the
                                                         pilot stage
                 13:12   S                      2        timing seed divided by 2^S, rounded
                                                         towards 0, carrier part with it
-                15:14   A                      3        integral gain 2^-A in acquisition from the
-                                                        carrier seed; 0: no integrator before
-                                                        tracking
+                15:14   A                      2        integral gain 2^-A in acquisition from the
+                                                        carrier seed, block means in the frequency
+                                                        history and in-phase sync correlation in a
+                                                        settled channel; 0: none of these
    LOCK_DETECT  7:0     Th                     32       slicer error below Th is small
                                                         (half a level unit)
                 13:8    N                      16       consecutive small errors for tracking,

@@ -8,7 +8,7 @@ Huangshan-SYNC skew schedule
 Offsets
 =======
 
-Two groups of clk_core sinks are clocked apart from the other registers on
+Three groups of clk_core sinks are clocked apart from the other registers on
 purpose. An offset is the mean clock arrival at a group's pins less the mean
 arrival at the unscheduled clk_core registers, positive when late. Offsets
 are built from clock buffers, whose delay scales with the corner, so each
@@ -29,6 +29,8 @@ The groups, their reasons and their targets are listed below.
    carrier_c2          24     +0.25 ns    +0.13 ns    the 10 x 10 complex multiply is the long
                                                       stage of the four-cycle carrier recurrence;
                                                       C3 gives up the same time
+   timing_t1           20     +0.25 ns    +0.13 ns    the Gardner product multiplies the C2
+                                                      output; T2 gives up the same time
    ==================  =====  ==========  ==========  ===========================================
 
 The sram_clock group holds the A_CLK pins of the four accumulator SRAMs
@@ -44,6 +46,16 @@ and at 0.30 ns the worst path moved elsewhere (run R7). The target was
 therefore set from placed timing to 0.25 ns at slow, within the 0.37 ns that
 C3 showed after placement in run R9, and to 0.13 ns at fast in the same
 ratio as the SRAM group.
+
+The timing_t1 group holds the timing loop's product registers
+(``u_engine0.u_timing.t1_product*``), which take the C2 output through the
+10 x 10 multiply of the Gardner detector. Left at the mean arrival, they lost
+the C2 offset and any early skew of their own: on hssync8's D8 the worst
+product register was captured 0.31 ns before the mean, for +0.215 ns against
+the +0.25 ns setup target, and hssync's E16 had five such end points below
+the target at global route. With the C2 offset the multiply keeps its whole
+period. Stage T2 behind it, an adder and a shift into the loop filter
+registers, had 2.4 ns of slack on D8 and gives up the 0.25 ns.
 
 No other register carries an offset. Registers on port paths in particular
 are left at the mean arrival, from which the port budgets count. The

@@ -348,22 +348,23 @@ update in C4.
 Before the carrier seed the carrier phase error is large or moving, and the
 in-phase Gardner product then turns with twice that error, so the integrator
 would collect a bias; only the proportional path runs. From the carrier seed
-the integrator runs with the shift ``A`` (3), so that the static error of
-the proportional path, 0.040 symbol at 20 ppm on an A/53 channel, is
-mostly gone by the gear change, and it keeps its value through the gear
-change. In tracking the proportional shift is ``T`` (3) and the integral
-shift ``I`` (3): half the acquisition's proportional gain, with a damping of
-about 0.5. On the A/53 spectrum the Gardner detector has half the slope and
-the same self-noise as with the bench stimulus's wider edge. At the
-acquisition's proportional gain in tracking the strobes then wander by up
-to 0.12 symbol and the channel returns to acquisition within 7 ms in about
-four starts of ten; at an eighth of it the integrator cannot remove its own
-error at the gear change in time (section 3.12). With ``T`` and ``A`` at 0
-and ``I`` at 4 the loop is the one of the bench vector sets
-(``TIMING_GAIN`` = 0x0042). The saturation keeps the step within
+the integrator runs with the shift ``A`` (2), so that the static error of
+the proportional path, 0.040 symbol at 20 ppm on an A/53 channel, is gone by
+the gear change, and it keeps its value through the gear change. In
+tracking the proportional shift is ``T`` (4) and the integral shift ``I``
+(2), a quarter of the acquisition's proportional gain. On the A/53 spectrum
+the Gardner detector has half the slope and the same self-noise as with the
+bench stimulus's wider edge, and the strobes wander slowly with it, so the
+tracking gain is the lowest that still removes the integrator's error at the
+gear change (section 3.12). Linearized at nominal level with the detector's
+A/53 slope, the loop then has a noise bandwidth of about 2.8 kHz and a
+damping of 0.9 in acquisition, and about 3.2 kHz with a damping of 0.22 in
+tracking. The carrier loop's is about 26 kHz in tracking and above 50 kHz in
+the pilot stage, so the timing loop stays well below it in both gears. With
+``T`` and ``A`` at 0 and ``I`` at 4 the loop is the one of the bench vector
+sets (``TIMING_GAIN`` = 0x0042). The saturation keeps the step within
 1.16 +/- 0.125 samples. At most one interpolant is then made per sample, and
-``p`` stays inside its range. With the defaults the loop bandwidth stays
-below the carrier loop's in both gears.
+``p`` stays inside its range.
 
 The error of the on-time interpolant made from the channel's sample ``m`` is
 applied when the channel reads sample ``m + 2``, through the ``wait`` and
@@ -516,10 +517,24 @@ channel keeps its thresholds in the units of ``s``::
    large = (UNLOCK[7:0] x M_int) >> 6
 
 The gear change also needs a settled frequency estimate. The history takes
-``f >> 12`` at every 64th on-time interpolant counted from the core reset
-and keeps a running sum, ``sum = sum + new - oldest``. A sample reset does
-not restart the count. With each push the settle count is updated, with the
-sum before the push::
+one entry at every 64th on-time interpolant counted from the core reset and
+keeps a running sum, ``sum = sum + new - oldest``. With ``TIMING_GAIN``
+field ``A`` not 0 the entry is the mean of the block of 64 frequencies since
+the previous entry, the entry's own included; with ``A`` at 0 it is the
+frequency of the entry's symbol::
+
+   block = block + (f >> 12)                       every on-time interpolant
+   new   = block >> 6   if A != 0,   f >> 12   if A = 0
+   block = 0                                        at every entry
+
+``f`` is the integrator after the interpolant's own update, before a load at
+the gear change. The block sum is 23 bits and is cleared only by a core
+reset. A sample reset does not restart the count. A single frequency taken
+every 64 symbols carries the integrator's noise at that symbol, and on 256
+A/53 starts in the model it left the frequency loaded at the gear change
+382 Hz rms from the offset, 16 starts more than 700 Hz off. The block mean
+gave 207 Hz rms and one start over 700 Hz.
+With each push the settle count is updated, with the sum before the push::
 
    settle = min(settle + 1, 7)   if |new - (sum >> 3)| < 2048
             0                    otherwise
@@ -570,11 +585,12 @@ symbol from the symbol centres give a rate of 0.38 and strobes 0.1 symbol
 off give 0.51, no better than random decisions. With the
 defaults the loss limit is 384, about 770 symbols of random decisions.
 After a 120 degree phase step in tracking, in eight model starts (step at
-3.5 ms, carrier offsets of 4 to 15 kHz), the channels left tracking 40 to
-53 us after the step and were back 148 to 268 us after it, with the pilot
-within 6.2 degrees. After a half-turn step they left tracking 46 to 68 us
-after it and were back 249 to 420 us after it at the right polarity, seven of
-eight on the pilot weight alone and one after a polarity flip. With the
+3.5 ms, carrier offsets of 4 to 15 kHz), the channels left tracking 38 to
+48 us after the step and were back 154 to 237 us after it, with the pilot
+within 4.2 degrees at the end. After a half-turn step they left tracking 48
+to 79 us after it and were back 249 to 338 us after it at the right
+polarity, all eight on the pilot weight alone (``model/check_recovery.py``
+at commit ca154f0). With the
 segment lock rule of the earlier freeze one start of the same kind, after a
 120 degree step, took a wrong polarity flip 1,172 us after the step while
 its pilot lay at 0 degrees. That case was not traced, and it is listed as an
@@ -607,7 +623,19 @@ values. The magnitude is approximated without a square root as
 larger and the smaller of ``|CI|`` and ``|CQ|``. It lies within -2.8% and
 +6.8% of the true modulus and is at most 2,812. The limit of 4,095 that the
 accumulator update assumes therefore holds by construction. Only on-time
-magnitudes are accumulated. Mid-symbol magnitudes serve the timing seed.
+values are accumulated. Mid-symbol magnitudes serve the timing seed.
+
+With ``TIMING_GAIN`` field ``A`` not 0, a channel whose frequency history
+is settled (settle count 7, section 3.8) accumulates ``|CI|`` instead of the
+magnitude. The pilot loop then holds the carrier phase at 0 degrees, and the
+in-phase correlation is that of the raised-cosine pulse, which falls to the
+sync pattern's own sidelobe one symbol away. The magnitude of the one-sided
+VSB correlation hardly falls there. With the strobes near half a symbol off
+before the timing seed, the sync's two neighbours then accumulated within a
+few percent of each other, and lock was declared beside the peak in about 2%
+of the model's starts with noise first (8 of 384, with the loop of the bench
+vector sets as with the reset values). The channel's settle bit is read as
+the symbol enters the correlator, before the interpolant's own push.
 
 A position counter per channel gives the position (0 to 831) of the next
 on-time symbol. It starts at 0 after a core reset and after a sample reset
@@ -707,21 +735,22 @@ are given below. Evaluations count from the first segment that holds signal.
    ================================  ===========  =========  ========  ============  ============
    Starts                            Data, noise  Neighbour  Unlocked  Median lock   Worst lock
    ================================  ===========  =========  ========  ============  ============
-   576, signal from the start        0            0          0         25 (1.93 ms)  29 (2.24 ms)
-   96, noise alone for 0.7 ms first  0            2          0         16 (1.24 ms)  23 (1.78 ms)
+   576, signal from the start        0            0          0         25 (1.93 ms)  28 (2.16 ms)
+   96, noise alone for 0.7 ms first  0            0          0         15 (1.16 ms)  18 (1.39 ms)
    ================================  ===========  =========  ========  ============  ============
 
 The figures are those of ``model/check_segment_lock.py`` at the reset values
-of commit f1f7029 (model run M4). The check fails on the second row: two
-neighbour locks in 96 starts (starts 63 and 78) pass its bound of 2%, where
-the loop of the bench vector sets gave one. Both locks moved to the peak
-later. The difference lies in one start and was not traced; it stays in as
-a listed miss.
+of commit ca154f0 (model run M5). With the magnitude in every segment (field
+A at 0, or before the pilot loop settles) 8 of 384 starts with noise first
+locked beside the peak, with the loop of the bench vector sets as with the
+reset values, and each moved to the peak later (section 3.9 above and the
+run record of carrier acquisition, section 8).
 
-A neighbour lock comes from the timing loop slipping one symbol while it
-pulls in. The winner is then one neighbour for a run of segments and the
-peak for good, not alternating as a split peak would. The follow rule moves
-the peak once the new position wins K segments. The earlier rule, which
+A neighbour lock comes from the strobes lying near half a symbol off, or
+slipping one symbol, while the timing loop pulls in. The winner is then one
+neighbour for a run of segments and the peak for good, not alternating as a
+split peak would. The follow rule moves the peak once the new position wins
+K segments. The earlier rule, which
 counted a segment on the threshold alone after five settling segments,
 declared lock on a position that the noise had left in 49 of the 96 starts
 with noise first, and one symbol beside the peak in 6 of the 576 clean
@@ -845,7 +874,8 @@ loop acquires on outer-level decisions from the seeded state.
    and pulls in the carrier frequency, with its acquisition gains one step
    lower once the frequency history has begun to settle.
 2. Segment lock. The accumulators find the sync position after a median of
-   25 segment evaluations (1.93 ms, section 3.9).
+   25 segment evaluations (1.93 ms, section 3.9), accumulating the in-phase
+   correlation once the pilot loop has settled.
 3. Carrier seed. In the first segment after lock the carrier seed is added
    to the NCO phase, and the carrier loop changes to the outer-level stage.
 4. Timing seed. It is added 8 segments after lock, restarts the lock
@@ -868,42 +898,36 @@ sample, its pilot stays within 25 degrees over the next 1,024 symbols and
 the channel does not return to acquisition in them. The acquisition check
 (section 8) runs 512 cold starts per offset and sign on an A/53 channel,
 whose band edges are rolled off over 0.62 MHz each, with the symbol clock,
-level, carrier phase and timing phase drawn at random within the limit. The
-design does not meet the limit on this channel: 4 of the 2,048 starts did
-not acquire (``python3 model/check_acquisition.py``, model run M4 at commit
-f1f7029), against 13 of 1,024 with the loop of the bench vector sets
-(``TIMING_GAIN`` 0x0042).
+level, carrier phase and timing phase drawn at random within the limit, and
+32 starts at each of two named conditions (+30 kHz, +3.6 ppm, level 0.93
+and -30 kHz, -1.8 ppm, level 0.95) with random phases. At the reset values
+every start acquires (``python3 model/check_acquisition.py``, model run M5
+at commit ca154f0), against 13 of 1,024 missed with the loop of the bench
+vector sets (``TIMING_GAIN`` 0x0042).
 
 .. table:: Table 9. Carrier acquisition in the model, A/53 channel
 
-   ========================================  =======  =======  =======  =======
-   Carrier offset                            +20 kHz  -20 kHz  +30 kHz  -30 kHz
-   ========================================  =======  =======  =======  =======
-   Starts acquired within 3.5 ms             512/512  510/512  512/512  510/512
-   Starts with both seeds applied            512/512  512/512  512/512  512/512
-   Median first gear change (us)             2,563    2,560    2,567    2,564
-   Latest first gear change (us)             3,070    3,168    3,157    3,096
-   Worst pilot after the gear change (deg)   10.4     10.1     9.9      13.1
-   ========================================  =======  =======  =======  =======
+   ========================================  =======  =======  =======  =======  =======  =======
+   Starts                                    +20 kHz  -20 kHz  +30 kHz  -30 kHz  Named 1  Named 2
+   ========================================  =======  =======  =======  =======  =======  =======
+   Starts acquired within 3.5 ms             512/512  512/512  512/512  512/512  32/32    32/32
+   Starts with both seeds applied            512/512  512/512  512/512  512/512  32/32    32/32
+   Median first gear change (us)             2,585    2,584    2,582    2,573    2,602    2,611
+   Latest first gear change (us)             2,990    2,968    2,933    2,887    2,833    2,930
+   Worst pilot after the gear change (deg)   9.1      9.6      9.1      8.4      6.7      6.3
+   ========================================  =======  =======  =======  =======  =======  =======
 
-Every start changed gear by 3.17 ms with both seeds applied. The four misses
-left tracking 710 to 1,007 symbols after the first gear change, with the
-pilot within 6 degrees, the strobes 0.055 to 0.131 symbol from the symbol
-centres on average over those symbols or the frequency loaded at the gear
-change 0.95 to 0.97 kHz off. Over the 1,024 symbols after the gear change
-the strobes lay 0.038 symbol rms from the centres on average (0.131 at
-most), and their jitter about that mean was 0.012 symbol rms, the carrier
-phase's 1.36 degrees rms. 48 further starts returned to acquisition later,
-95 to 1,141 us after the 1,024 symbols and within the 3.7 ms of the start.
-The acquisition rule does not count them, and they are listed as a weakness
-(design review, DR-31). Played for 7 ms (``--seconds 7e-3 --trials 32``,
-128 starts), the loop of the bench vector sets missed 2 starts and returned
-to acquisition later in 59, with the strobes' jitter at 0.021 symbol rms
-and the carrier phase's at 1.79 degrees rms; this loop missed none and
-returned later in 6 (the run record of carrier acquisition, section 7). The remaining misses come from the Gardner detector's
-self-noise on the A/53 spectrum, which moves the strobes and the frequency
-estimate by more than the loss rule allows in about one start in 500; no
-setting of the present loop was found that removes them. On the bench
+Every start changed gear by 2.99 ms with both seeds applied. Over the 1,024
+symbols after the gear change the strobes lay 0.038 symbol rms from the
+centres on average (0.131 at most), their jitter about that mean was 0.009
+symbol rms (0.035 at most) and the carrier phase's 1.25 degrees rms (2.71 at
+most). 58 starts returned to acquisition later, 135 to 1,127 us after the
+1,024 symbols and within the 3.7 ms of the start. The acquisition rule does
+not count them, and they are listed as a weakness (design review, DR-31).
+They follow the Gardner detector's self-noise on the A/53 spectrum, which
+moves the strobes slowly, with a loop time constant of thousands of symbols.
+A second draw of 1,024 starts (seed 2) acquired every start, with 23 later
+returns (the run record of carrier acquisition, section 8). On the bench
 stimulus, with the timing phase within 0.1 symbol of the first strobe, every
 one of 400 starts at +/-20 and +/-30 kHz acquired with the earlier loop.
 
@@ -916,8 +940,7 @@ and the pilot term only in the frequency integrator, 96 and 97 of 100 starts
 at -20 and +20 kHz acquired, because the frequency loaded at the gear change
 lay up to 1.7 kHz off and in one start a carrier seed 74 degrees off let the
 integrator run away. The initial timing error of up to half a symbol does not
-limit acquisition. In tracking the carrier phase jitter is 1.36 degrees rms
-on average over the 2,048 starts of Table 9 (4.19 at most).
+limit acquisition.
 
 Equalizer port
 --------------
@@ -1300,10 +1323,12 @@ noise to saturate with and without the leak. It fails with
 ``--magnitude-limit 4096`` or ``--leak-shift 5``.
 ``model/check_acquisition.py`` applies the acquisition rule of section 3.12
 to 512 cold starts per offset and sign at +/-20 and +/-30 kHz on an A/53
-channel, with the timing phase drawn over the whole symbol, and reports the
-later returns to acquisition up to the end of each start and the tracking
-jitter. It fails on the present design (4 of 2,048 starts, Table 9), with
-the loop of the bench vector sets (13 of the first 1,024,
+channel, with the timing phase drawn over the whole symbol, and to 32
+starts at each of two named conditions, and reports the later returns to
+acquisition up to the end of each start and the tracking jitter. It passes
+at the reset values (Table 9). It failed on the model of commit f1f7029,
+before the block means (4 of 2,048 starts), and it fails with the loop of
+the bench vector sets (13 of the first 1,024,
 ``tests/cases/acquisition_loop_before.sh``), and on every start with a loss
 count of 0 (``tests/cases/acquisition_no_loss_count.sh``).
 
@@ -1340,9 +1365,14 @@ and moved the freeze:
               ``sync_bit`` (sections 2.2, 3.1)                only in their wrappers (DR-32)
    f1f7029    ``TIMING_GAIN`` fields T, R, S and A, reset     misses at the pull-in limit on an
               0xEB32 (sections 3.6, 3.7)                      A/53 channel (DR-31)
+   ca154f0    with field A not 0, block means in the          misses at the pull-in limit on an
+              frequency history and the in-phase sync         A/53 channel (DR-31), locks beside
+              correlation in a settled channel;               the peak after noise (DR-33)
+              ``TIMING_GAIN`` reset 0xAC22 (sections 3.6
+              to 3.9)
    =========  ==============================================  ====================================
 
-The RTL is frozen at commit ``f1f7029``. A later change to ``rtl/`` needs a
+The RTL is frozen at commit ``ca154f0``. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded here.
 
 The figures below come from synthesis, placement, routing and the sign-off

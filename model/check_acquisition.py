@@ -183,13 +183,15 @@ def diagnose(result):
 # Report
 # ----------------------------------------------------------------------------
 
-def report(results, offsets, seconds):
+def report(results, offsets, seconds, named_trials):
     failures = []
     print(f"{'offset':>8s} {'starts':>7s} {'acquired':>9s} {'seeded':>7s} {'median us':>10s} {'latest us':>10s} "
           f"{'worst angle':>12s}")
     groups = [(f"{offset / 1e3:+7.0f}k", [r for r in results if r["named"] is None and r["offset"] == offset])
               for offset in offsets]
-    groups += [(f"{'named ' + str(k):>8s}", [r for r in results if r["named"] == k]) for k in range(len(NAMED_STARTS))]
+    if named_trials:
+        groups += [(f"{'named ' + str(k):>8s}", [r for r in results if r["named"] == k])
+                   for k in range(len(NAMED_STARTS))]
     for label, rows in groups:
         times = sorted(r["gear_us"] for r in rows if r["gear_us"] is not None)
         angles = [abs(r["angle"]) for r in rows if r["angle"] is not None]
@@ -253,7 +255,7 @@ def main():
              for trial in range(args.named_trials) for named in range(len(NAMED_STARTS))]
     with Pool(args.jobs) as pool:
         results = pool.map(start, work, chunksize=4)
-    failures = report(results, OFFSETS_HZ, args.seconds)
+    failures = report(results, OFFSETS_HZ, args.seconds, args.named_trials)
 
     print(f"Bound: every start applies both seeds, changes gear within {GEAR_SECONDS * 1e3:.2f} ms, "
           f"stays in tracking and has its pilot within {PILOT_BOUND:g} degrees over the next {PILOT_SYMBOLS} symbols")

@@ -451,3 +451,176 @@ removed; a detector or prefilter with less self-noise, or a lock rule that
 tells strobes 0.1 symbol off from random decisions, is the next step and a
 change of the specification. The segment lock check's second bound fails by
 one start. No start beyond +/-30 kHz or below 25 dB SNR was run.
+
+8 Block means, coherent correlation and new shifts (model run M5)
+=================================================================
+
+Misses at the reset values
+--------------------------
+
+The four misses of section 7 fell into two kinds. In two (-20 kHz start 56,
+-30 kHz start 99) the frequency loaded at the gear change was 0.95 to
+0.97 kHz off with the strobes near the centres. In the other two (-20 kHz
+start 3, -30 kHz start 484) the strobes were 0.10 to 0.13 symbol off over the
+1,024 symbols. Traced, -20 kHz start 194 of the later runs below held its
+strobes 0.08 to 0.09 symbol off for 1,500 symbols before its gear change
+and kept them there, so that 41 to 59% of its slicer errors were large and
+the loss count reached its limit 745 symbols after the change. The strobes
+there did not jitter about a centre. The timing loop is slow (a time
+constant of about 1,300 symbols in acquisition and 5,000 in tracking, as
+linearized with the A/53 detector slope), and an offset left by the
+acquisition integrator at the gear change stays through the 1,024 symbols.
+
+Frequency load
+--------------
+
+The history took one frequency every 64 on-time symbols, so an entry carried
+the integrator's noise at that symbol. With an entry made the mean of its
+64-symbol block (``TIMING_GAIN`` field A not 0), 256 starts at 0xEB32 gave:
+
+.. table:: Table 7. Frequency loaded at the gear change, 256 A/53 starts
+
+   ==================  ===========  ==============  ======  ==============
+   History entry       Load error   Over 700 Hz     Misses  Later returns
+   ==================  ===========  ==============  ======  ==============
+   one frequency       382 Hz rms   16              2       8
+   block mean          207 Hz rms   1               0       7
+   ==================  ===========  ==============  ======  ==============
+
+Over 2,048 starts the block mean left 1 miss (-20 kHz start 194, strobes
+0.087 symbol off) and 35 later returns.
+
+Tracking and acquisition shifts
+-------------------------------
+
+With the block mean, the shifts were compared on trials 0 to 127 (512
+starts) and then on all 2,048:
+
+.. table:: Table 8. Shifts with the block mean, A/53 starts at 3.7 ms
+
+   ===========  ==============  =============  ================  ============  ==============
+   TIMING_GAIN  Fields          512 starts     2,048 (+64)       Later (2,048)  Strobe jitter
+   ===========  ==============  =============  ================  ============  ==============
+   0xEB32       A 3, T 3, I 3   0 missed, 13   1 missed          35            0.012 symbol
+   0xEC42       A 3, T 4, I 4   0 missed, 24   -                 -             0.007 symbol
+   0xEC32       A 3, T 4, I 3   0 missed, 8    1 missed          32            0.007 symbol
+   0xEC22       A 3, T 4, I 2   0 missed, 3    1 missed          14            0.008 symbol
+   0xEB22       A 3, T 3, I 2   0 missed, 15   -                 -             0.012 symbol
+   0xED32       A 3, T 5, I 3   0 missed, 11   -                 -             0.005 symbol
+   0xEC31       A 3, T 4, P 1   2 missed, 61   -                 -             0.010 symbol
+   0xAC22       A 2, T 4, I 2   -              0 missed          58            0.009 symbol
+   ===========  ==============  =============  ================  ============  ==============
+
+The second column gives misses and later returns on the 512 starts (528
+with 16 named starts for 0xEC31). The run of 0xEB32 over 2,048 starts
+preceded the in-phase correlation of the next section, the others include
+it. Only A 2
+moved start 194's strobes to 0.056 symbol at its gear change; with A 3 no
+tracking shift changed it. On a second draw of 1,024 starts (seed 2), 0xAC22
+and 0xEC22 both acquired every start, with 23 and 9 later returns. 0xAC22
+is the reset value. It keeps the miss rate at zero on 3,136 starts, and its
+later returns (about 2.5% within 3.7 ms) are no fewer than those of the
+reset value of section 7. Two other changes were measured on the 512 starts
+and not kept: a lock count of 32 (``LOCK_DETECT`` 0x2020) left 21 starts
+without a gear change by 3.7 ms, and counting every symbol in the lock
+detector from the timing seed on gave 12 later returns against 11 (528
+starts) and a
+larger timing error after the gear change (0.042 against 0.038 symbol rms).
+
+A decision-directed detector (Mueller and Mueller on the in-phase decisions)
+was studied for tracking and not kept. On the A/53 pulse at 25 dB SNR its
+noise is 39 against the Gardner detector's 20,900 for slopes of 1,340 and
+3,845 a symbol, but it reads a carrier phase error as a timing error
+(-14.5 a degree). The carrier loop's outer-level term reads a timing error
+as a phase error (75 degrees a symbol), and the two lock points then lie
+nearly on one line, so that the pair drifted together by 0.1 symbol in
+2,000 symbols. A correction from the pilot's quadrature cancelled the
+carrier term only within 5 degrees and 0.05 symbol, beyond which the
+decisions fail.
+
+Segment lock with noise first
+-----------------------------
+
+Run on 384 starts with noise first, the segment lock check gave 8 locks
+beside the peak with ``TIMING_GAIN`` 0x0042 and 8 with 0xEC32, so the
+earlier pass at 96 starts (one lock beside) lay in the scatter of a rate of
+about 2%, at the check's bound. The accumulators showed the cause. In
+start 78 the sync's neighbours stood at 95% and 86% of the winner when lock
+was declared at evaluation 27, and the left neighbour overtook it at
+evaluation 33, before the timing seed. The magnitude of the one-sided VSB
+correlation hardly falls one symbol away, and the strobes sat near half a
+symbol off in the pilot stage.
+
+.. table:: Table 9. Locks beside the peak, starts with noise first
+
+   ===============================================  ======  ======  ========  =============
+   Correlator                                       Starts  Beside  Unlocked  Median, worst
+   ===============================================  ======  ======  ========  =============
+   magnitude, 0x0042                                384     8       0         16, 23
+   magnitude, 0xEC32                                384     8       0         16, 23
+   wins wait for the carrier settle count of 2      96      1       1         21, 30
+   neighbours below 3/4 of the winner               96      0       96        -
+   undivided timing seed (S 0)                      96      2       0         16, 23
+   in-phase correlation once settled, 0xEC32        384     0       0         15, 18
+   ===============================================  ======  ======  ========  =============
+
+Evaluations count from the first segment with signal. With the pilot loop
+settled the carrier phase is held at 0 degrees, and the in-phase correlation
+of the raised-cosine pulse falls to the pattern's sidelobe one symbol away.
+The neighbour rule never locked, because a data position's value is about
+90% of the peak on a magnitude bank.
+
+Figures
+-------
+
+The model's checks at commit ca154f0, with the registers at their reset
+values (``TIMING_GAIN`` 0xAC22). The acquisition check,
+``python3 model/check_acquisition.py --jobs 10`` (616 s)::
+
+     offset  starts  acquired  seeded  median us  latest us  worst angle
+       +20k     512       512     512       2585       2990          9.1
+       -20k     512       512     512       2584       2968          9.6
+       +30k     512       512     512       2582       2933          9.1
+       -30k     512       512     512       2573       2887          8.4
+    named 0      32        32      32       2602       2833          6.7
+    named 1      32        32      32       2611       2930          6.3
+   Timing error after the gear change: rms 0.038, largest 0.131 symbol over 2112 starts
+   Returns to acquisition after the 1,024 symbols, up to the end of each start
+   (at least 710 us after the gear change): 58 of 2112 starts, after 135 to 1127 us
+   Tracking jitter over the same symbols: strobes 0.009 symbol rms (largest 0.035),
+   carrier phase 1.25 degrees rms (largest 2.71)
+   PASS
+
+The named starts hold the conditions of two starts that missed in RTL
+simulation of the first mend (+30 kHz, +3.6 ppm, level 0.93 and -30 kHz,
+-1.8 ppm, level 0.95), each with 32 draws of carrier phase, timing phase and
+data. On the model of commit f1f7029 they all acquired too, so they do not
+by themselves tell the mend from the earlier loop.
+
+``python3 model/check_segment_lock.py`` passes: 576 clean starts, median
+lock at evaluation 25 (1.93 ms), worst 28 (2.16 ms), none beside the peak.
+With ``--starts 96 --silent-ms 0.7`` it passes with median 15 (1.16 ms),
+worst 18 (1.39 ms) and none beside the peak. ``python3
+model/check_lock_detector.py`` passes: 29 symbols to reach N at 0 degrees,
+none at 15 and 30 degrees and one at 45 degrees in 200,000 symbols; closed
+loop, 100 starts per sign at +/-30 kHz, medians 2,557 and 2,553 us, latest
+2,718 and 2,771 us, worst pilot 7.7 and 8.5 degrees, every start seeded.
+``model/check_recovery.py`` passes: after a 120 degree step the channels
+left tracking 38 to 48 us after it and were back 154 to 237 us after it,
+after a half turn 48 to 79 and 249 to 338 us, with no flips.
+``model/check_accumulator.py`` passes. At ``TIMING_GAIN`` 0x0042 the model
+writes the locked vector sets byte for byte (``python3 model/gen_vectors.py``
+into a scratch folder, compared with ``tests/cases``).
+
+Open
+----
+
+Later returns to acquisition, after the 1,024 symbols that the rule watches,
+remain in about 2.5% of starts within 3.7 ms (58 of 2,112, and 23 of 1,024
+on seed 2), as with the first mend, and come from the Gardner detector's
+slow wander on the A/53 spectrum. Starts longer than 3.7 ms were not run
+with this loop, nor starts below 25 dB SNR or beyond +/-30 kHz. The loop
+bandwidths quoted in the specification are linear estimates from the
+detector slopes, not measured. The margin of the acquisition rule rests on
+3,136 starts without a miss; with the tracking shifts alone (0xEC22) one
+start in 2,112 missed.
