@@ -1376,7 +1376,7 @@ The RTL is frozen at commit ``ca154f0``. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded here.
 
 The figures below come from synthesis, placement, routing and the sign-off
-runs of the clean builds up to E16, the build of commit f1f7029, each from
+runs of the clean builds up to E17, the build of commit ca154f0, each from
 the run named beside it, as recorded in the design's run table. Release 1.1
 adds a setup target of +0.25 ns in func at slow and bounds power at 2% above
 release 1.0.1's (E7). Setup after placement is read with ideal clocks. The
@@ -1394,27 +1394,30 @@ their own on the block's filled GDS (Huangshan-SYNC integration, section
    Die and core outline                  about 1.5:1 at 53%, die fixed        1,640.00 x 1,101.08 um die,
                                                                               core 1,619.52 x 1,077.30 um,
                                                                               1.503:1
-   Utilization at floorplan              53%                                  53.3% (R11), 54.3% (R13)
-   Setup WNS, slow, both modes           0 ns or more; +0.25 ns in func       +0.327 ns routed (E16)
+   Utilization at floorplan              53%                                  53.3% (R11), 54.3% (R13),
+                                                                              55.1% (E17)
+   Setup WNS, slow, both modes           0 ns or more; +0.25 ns in func       +0.452 ns routed (E17)
                                          from release 1.1
-   Hold WNS, slow and fast, both modes   0 ns or more                         +0.040 ns routed (E16)
-   clk_core insertion delay              at most 2.7 ns                       2.105 ns routed (E16)
-   Skew beyond offsets                   at most 0.6 ns                       0.566 ns routed (E16)
-   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -1.059 / -0.450 ns, worst sink
-                                                                              0.081 ns off (E16)
-   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.257 / +0.111 ns, worst sink
-                                                                              0.067 ns off (E16)
-   Hold buffers                          under 8% of standard-cell area       0.12% (E16)
-   Static IR drop                        at most 3% each rail                 0.074%, chip's straps 200 um
-                                                                              apart (E16)
+   Hold WNS, slow and fast, both modes   0 ns or more                         +0.040 ns routed (E17)
+   clk_core insertion delay              at most 2.7 ns                       2.139 ns routed (E17)
+   Skew beyond offsets                   at most 0.6 ns                       0.498 ns routed (E17)
+   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -1.055 / -0.447 ns, worst sink
+                                                                              0.076 ns off (E17)
+   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.297 / +0.119 ns, worst sink
+                                                                              0.115 ns off (E17)
+   T1 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.223 / +0.095 ns, worst sink
+                                                                              0.060 ns off (E17)
+   Hold buffers                          under 8% of standard-cell area       0.14% (E17)
+   Static IR drop                        at most 3% each rail                 0.080%, chip's straps 200 um
+                                                                              apart (E17)
    Lowest channel rate                   at least 10,750 ksymbol/s            10,762 ksymbol/s (workload)
-   DRC (main and extra rules), LVS       clean                                clean (E16)
+   DRC (main and extra rules), LVS       clean                                clean (E17)
    Density with fill, Activ and          kit's rules, global and per window   met, 35.88 to 40.33% (E14,
    Metal1 to Metal5                      (the chip's, run of their own)       density run)
    Density, TopMetal1                    25% to 70% global (kit's rule)       27.82% with fill (E14)
    Density, TopMetal2                    25% global (kit's rule)              0%, the chip's layer (E14)
-   Setup with fill as grounded metal     0 ns or more                         +0.221 ns (E16)
-   Power at the bench workload           at most 2% above E7 (49.84 mW)       44.15 mW (E16)
+   Setup with fill as grounded metal     0 ns or more                         +0.282 ns (E17)
+   Power at the bench workload           at most 2% above E7 (49.84 mW)       45.42 mW (E17)
    ====================================  ===================================  ===============================
 
 References

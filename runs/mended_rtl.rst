@@ -384,3 +384,101 @@ timing of the second round's result stopped once on a crash of OpenROAD in
 as a failure, and it stopped the same way when run again. The script read
 the worst path after a second path search had freed it; since ``1ecf749``
 it reads the path first.
+
+7 E17 and D9 of the second A/53 mend
+====================================
+
+Both levels were built again from commit ``ca154f0``, the RTL of the block
+means in the frequency history and the in-phase sync correlation, in fresh
+clones with empty build folders: E17 (hssync) with eight flow threads and D9
+(hssync8) with six, side by side.
+
+Skew group of the Gardner product
+---------------------------------
+
+D8's two end points below the setup target were engine 0's product
+registers ``u_timing.t1_product[18]`` and ``[19]``, launched by the C2
+output register ``derotated_ontime`` at its scheduled +0.25 ns and captured
+0.31 ns before the mean arrival. E16 had five end points of the same path
+below the target at global route. On D8's final database the T2 stage behind
+the product registers had 2.4 ns of slack (engine 0, worst path from
+``t1_product`` to ``t2_increment[9]``, the flow's extracted parasitics), so
+the product registers became a group of the skew schedule at the C2
+offset (``timing_t1``, +0.25 ns slow, +0.13 ns fast), and the multiply keeps
+its whole period.
+
+.. table:: Table 5. Setup margin at global route, func at slow
+
+   ======  =====================  ===================  ======================
+   Build   Commit                 Worst slack          End points below +0.25
+   ======  =====================  ===================  ======================
+   E16     f1f7029                +0.045 ns            5 (``t1_product``)
+   E17     ca154f0                +0.270 ns            0
+   ======  =====================  ===================  ======================
+
+Buffer pile at hssync8's placement
+----------------------------------
+
+The first D9 attempt, at ``48ebe86`` (the block means alone), stopped on its
+placement chain check::
+
+   FAIL  chains         longest 52 (limit 3), rebuffer25983 to place15508, span 5.2 um, wire 1321.4 um estimated
+
+Setup repair had strung 52 buffers within 5 um in front of engine 0's timing
+NCO control registers (``g_channel[*].control_reg[3]``), which then read
+-1.07 ns. Placement repair now takes out chains of four or more buffers and
+repairs again, up to three rounds (``8049057``). With sizing alone in every
+round the NCO's channel select stayed unbuffered and global route read
+-0.049 ns with 79 end points below +0.25 ns, all in the timing NCOs'
+``position_reg``, so the first two rounds repair with buffering
+(``ca154f0``). D9 at ``ca154f0`` left no pile (0 buffers in chains of four
+after the first repair), and its placement had no end point below
++0.25 ns.
+
+At global route D9 read +0.142 ns with 38 end points below +0.25 ns (D8:
++0.183 ns, 4 end points): 32 in engine 1's timing loop, from
+``t2_increment`` into the integrator and the pending control of channel 0
+(stage T3), 5 in engine 0's frequency history sum (``sum_reg``, from
+``push_channel`` through the block sum, the history stage's new adder), and
+one in engine 0's interpolator. E17's worst at global route was +0.270 ns.
+
+Sign-off of E17
+---------------
+
+E17 went from synthesis to the filled GDS in 63 minutes. The routed design
+extracted by the flow read +0.47 ns of setup and +0.02 ns of hold, and the
+ECO added 25 buffers (10 SRAM inputs, one SRAM output, 14 ports) and one hold
+buffer. Sign-off at ``ca154f0`` (``make signoff CORES=8
+SIGNOFF_FLAGS=--record``), its last lines as printed::
+
+   PASS  mutants      2 of 2 items passed, 1328 s
+   PASS  drc          3 of 3 items passed, 2105 s
+   SIGNOFF PASS hssync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its worst setup path at slow is now engine 0's history sum, from
+``push_channel[1]`` through the block sum to ``g_channel[2].sum_reg[19]``
+(+0.452 ns). The project's checks on the same database:
+
+.. table:: Table 6. The project's checks on E17
+
+   ======================  ======  ====================================================
+   Check                   Result  Figures
+   ======================  ======  ====================================================
+   Floorplan               fail    utilization 55.1% at the floorplan against 53 +/- 2%
+                                   (E16 54.5%); outline, macros, pins, 12 chains 9/2/1,
+                                   layers and supplies pass
+   Four-state reset        pass    no unknown control output after reset
+   Timing with fill        pass    setup +0.282 ns, hold +0.040 ns
+   Setup margin            pass    0 end points below +0.25 ns
+   Clock tree              pass    insertion 2.139 / 0.903 ns, skew 0.498 ns; offsets
+                                   SRAM -1.055 / -0.447, C2 +0.297 / +0.119, T1
+                                   +0.223 / +0.095 ns, worst sink 0.115 ns off
+   Hold buffers            pass    67 cells, 1,094 um2, 0.14%
+   Scan shift              pass    12 chains
+   ======================  ======  ====================================================
+
+``make signoff`` stops its script target after the failed floorplan check,
+so the clock and scan checks were run by hand on the same final database
+with sign-off's parasitics. The utilization rose with the history's block
+sums (92 flip-flops with their adders, 44,330 cells after synthesis against
+43,553). No run was made to win the 0.1 point back.

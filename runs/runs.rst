@@ -78,6 +78,8 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    E15   2026-12-24  ECO           +0.404      0.000      +0.047    0           0      759,319     mended_rtl.rst, signoff.csv (ECO and fill of 64f1e7d, again at f4cef72 with equal figures; SIGNOFF PASS)
    E16   2026-12-25  global route  +0.045      -          -         0           -      -           mended_rtl.rst (A/53 mend at f1f7029; five end points below +0.25 ns)
    E16   2026-12-25  ECO           +0.327      0.000      +0.040    0           0      765,314     mended_rtl.rst, signoff.csv (ECO repaired nothing; SIGNOFF PASS)
+   E17   2026-12-25  global route  +0.270      -          -         0           -      -           mended_rtl.rst (second A/53 mend at ca154f0, timing_t1 group; no end point below +0.25 ns)
+   E17   2026-12-25  ECO           +0.452      0.000      +0.040    0           0      780,303     mended_rtl.rst, signoff.csv (clean build of ca154f0; SIGNOFF PASS; utilization 55.1% fails the floorplan check)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in
@@ -109,4 +111,7 @@ same form.
    D8    2026-12-25  global route             +0.183      -          -         0           -      -           mended_rtl.rst (A/53 mend at f1f7029; four end points below +0.25 ns)
    D8    2026-12-25  ECO                      +0.157      0.000      +0.027    0           -      -           mended_rtl.rst (first round at 79abe23 after RSZ-0074 and the slew fixes; setup margin below +0.25 ns)
    D8    2026-12-25  ECO and fill             +0.215      0.000      +0.027    0           0      1,532,121   mended_rtl.rst, signoff.csv (second ECO round at 328b822; SIGNOFF PASS)
+   D9    2026-12-25  placement                -1.07       -          -         -           -      -           mended_rtl.rst (48ebe86: a pile of 52 buffers in front of the NCO, chain check failed)
+   D9    2026-12-25  global route             -0.049      -          -         0           -      -           mended_rtl.rst (8049057: piles removed, sizing alone; 79 end points below +0.25 ns)
+   D9    2026-12-25  global route             +0.142      -          -         0           -      -           mended_rtl.rst (ca154f0: 38 end points below +0.25 ns, engine 0's history sum and engine 1's T3)
    ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================

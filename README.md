@@ -7,132 +7,177 @@ a skew schedule. One RTL is built at two levels, each a block of its own:
 
 | Block | What it is | Release | Latest build | Sign-off of the latest build |
 |---|---|---|---|---|
-| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E16 of commit `f1f7029`: the A/53 loop mend and the ring node's core-reset `sync_bit` | `SIGNOFF PASS hssync: 29 passed` (recorded run at `f1f7029`), the project's own checks pass |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries the acquisition misses and the unwrapped synchronizer below | D8 of commit `328b822`: the RTL of `f1f7029` with the ECO in two rounds | `SIGNOFF PASS hssync8: 29 passed` (recorded run at `328b822`); the project's own checks pass except the setup margin, +0.215 ns at two end points against +0.25 ns |
+| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E17 of commit `ca154f0`: both A/53 mends, the in-phase sync correlation and the ring node's core-reset `sync_bit` | `SIGNOFF PASS hssync: 29 passed` (recorded run at `ca154f0`); the project's own checks pass except the floorplan check's utilization, 55.1% against 53% +/- 2 |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D9 of commit `ca154f0`, not finished: global route at +0.142 ns with 38 end points below +0.25 ns; D8 (commit `328b822`, the first A/53 mend) is the latest signed off | D8: `SIGNOFF PASS hssync8: 29 passed`, setup margin +0.215 ns against +0.25 ns; D9: not signed off |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
 `signoff/hssync*.toml`, `flow/hssync.mk` and `flow/hssync8.mk`), and every
 `make` target takes `LEVEL=hssync` (the default) or `LEVEL=hssync8`. The
-figures on this page name their builds: E16 (hssync, commit `f1f7029`), D8
+figures on this page name their builds: E17 (hssync, commit `ca154f0`), E16
+(hssync, commit `f1f7029`), D9 (hssync8, commit `ca154f0`, unfinished), D8
 (hssync8, commit `328b822`) and D7 (hssync8, release 2.0, commit
 `f4cef72`).
 
 ## Targets and results
 
 Each figure names its build, from that block's recorded sign-off run and
-the project's own checks on it: E16 is hssync at `f1f7029`, D8 is hssync8
-at `328b822` (the RTL of `f1f7029`), D7 is hssync8's release 2.0 at
-`f4cef72`. E15 (hssync at `f4cef72`) is in the run records and release
-1.1.4's E14 in the release record.
+the project's own checks on it: E17 is hssync at `ca154f0`, D8 is hssync8
+at `328b822` (the RTL of `f1f7029`, the first A/53 mend), D7 is hssync8's
+release 2.0 at `f4cef72`. hssync8's layout of `ca154f0` (D9) is not
+finished, so no column gives it. E16 (hssync at `f1f7029`) and E15 are in
+the run records and release 1.1.4's E14 in the release record.
 
-| Target (the specification's) | hssync, E16 | hssync8, D8 | hssync8, D7 (release 2.0) |
+| Target (the specification's) | hssync, E17 | hssync8, D8 | hssync8, D7 (release 2.0) |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty), both modes; at least +0.25 ns in func | +0.327 ns in func; shift +2.588 ns | +0.215 ns in func (engine 0's Gardner product `u_timing.t1_product[18]` from the C2 output register `u_carrier.derotated_ontime`), 2 end points below +0.25 ns (setup margin check fails); shift +2.131 ns | +0.273 ns in func (engine 0 `g_bank[1].u_bank.write_position[0]` to bank 0's SRAM `A_DIN[14]`), 0 end points below +0.25 ns; shift +2.193 ns |
-| Hold at slow and fast, both modes | +0.040 ns at fast, +0.191 ns at slow | +0.027 ns at fast, +0.096 ns at slow | +0.025 ns at fast (engine 1 `u_timing.g_channel[0].control_reg[17]` to `g_channel[3].control_pending_reg[16]`, scan input), +0.123 ns at slow |
-| Setup and hold with the fill as grounded metal, not negative | +0.221 / +0.040 ns | +0.139 / +0.034 ns | +0.197 / +0.028 ns |
-| clk_core insertion delay at most 2.7 ns | 2.105 ns at slow, 0.890 ns at fast | 2.325 ns at slow, 1.045 ns at fast | 2.276 ns at slow, 0.993 ns at fast |
-| Skew at most 0.6 ns beyond the scheduled offsets | 0.566, 0.199, 0.008 ns | 0.515 ns clk_core, 0.197 ns clk_sample, 0.074 ns clk_ring (slow) | 0.494 ns clk_core, 0.189 ns clk_sample, 0.051 ns clk_ring (slow) |
-| Scheduled offsets met within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns) | worst 0.081 ns (SRAM clock), C2 0.067 ns; means SRAM -1.059 / -0.450 ns, C2 +0.257 / +0.111 ns | worst sink 0.111 ns (SRAM clock, fast), C2 0.056 ns; means SRAM -1.026 / -0.436 ns, C2 +0.245 / +0.110 ns | worst sink 0.121 ns (SRAM clock, fast), C2 0.057 ns; means SRAM -1.028 / -0.436 ns, C2 +0.247 / +0.113 ns |
-| Hold-fix buffers under 8% of cell area | 54 cells, 882 um2, 0.12% | 526 cells, 8,589 um2, 0.56% | 486 cells, 7,936 um2, 0.52% |
-| Power at the bench workload (hssync: at most 2% above E7's 48.86 mW) | 44.15 mW (-9.6%), clock 12.05 mW | 90.92 mW, 25.04 mW of it in the clock network (3.0% above twice E16) | 90.42 mW, 24.86 mW of it in the clock network (2.9% above twice E15) |
-| Static IR drop at most 3% per rail, fed at the chip's TopMetal2 crossings | 0.074% (0.889 mV) | 0.088% (1.05 mV, VDD), VSS 0.08% | 0.106% (1.27 mV, VSS), VDD 0.083% |
-| Electrical rules (slew, capacitance, fanout), every mode and corner | met (19 of 19) | met (19 of 19); the ECO buffers 31 SRAM outputs, 3 long enables and 4 clock leaves | met (19 of 19); 29 SRAM outputs buffered by the ECO |
-| DRC (kit's main and extra rules, filled GDS), LVS, antennas | clean (3,241 s in the recorded run) | clean: the kit's main and extra rules on the filled GDS (6,827 s in the recorded run), LVS, antennas | clean: the kit's main and extra rules on the filled GDS (7,980 s in the recorded run), LVS, antennas |
+| Setup at slow (1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty), both modes; at least +0.25 ns in func | +0.452 ns in func (engine 0 `u_carrier.push_channel[1]` to `g_channel[2].sum_reg[19]`, through the history's block sum), 0 end points below +0.25 ns; shift +2.509 ns | +0.215 ns in func (engine 0's Gardner product `u_timing.t1_product[18]` from the C2 output register `u_carrier.derotated_ontime`), 2 end points below +0.25 ns (setup margin check fails); shift +2.131 ns | +0.273 ns in func (engine 0 `g_bank[1].u_bank.write_position[0]` to bank 0's SRAM `A_DIN[14]`), 0 end points below +0.25 ns; shift +2.193 ns |
+| Hold at slow and fast, both modes | +0.040 ns at fast, +0.171 ns at slow | +0.027 ns at fast, +0.096 ns at slow | +0.025 ns at fast (engine 1 `u_timing.g_channel[0].control_reg[17]` to `g_channel[3].control_pending_reg[16]`, scan input), +0.123 ns at slow |
+| Setup and hold with the fill as grounded metal, not negative | +0.282 / +0.040 ns | +0.139 / +0.034 ns | +0.197 / +0.028 ns |
+| clk_core insertion delay at most 2.7 ns | 2.139 ns at slow, 0.903 ns at fast | 2.325 ns at slow, 1.045 ns at fast | 2.276 ns at slow, 0.993 ns at fast |
+| Skew at most 0.6 ns beyond the scheduled offsets | 0.498 ns clk_core, 0.045 ns clk_sample, 0.008 ns clk_ring (slow) | 0.515 ns clk_core, 0.197 ns clk_sample, 0.074 ns clk_ring (slow) | 0.494 ns clk_core, 0.189 ns clk_sample, 0.051 ns clk_ring (slow) |
+| Scheduled offsets met within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns; from E17 the Gardner product T1 +0.25 / +0.13 ns) | worst sink 0.115 ns (C2, slow); means SRAM -1.055 / -0.447 ns, C2 +0.297 / +0.119 ns, T1 +0.223 / +0.095 ns | worst sink 0.111 ns (SRAM clock, fast), C2 0.056 ns; means SRAM -1.026 / -0.436 ns, C2 +0.245 / +0.110 ns | worst sink 0.121 ns (SRAM clock, fast), C2 0.057 ns; means SRAM -1.028 / -0.436 ns, C2 +0.247 / +0.113 ns |
+| Hold-fix buffers under 8% of cell area | 67 cells, 1,094 um2, 0.14% | 526 cells, 8,589 um2, 0.56% | 486 cells, 7,936 um2, 0.52% |
+| Power at the bench workload (hssync: at most 2% above E7's 48.86 mW) | 45.42 mW (-7.0%) | 90.92 mW, 25.04 mW of it in the clock network (3.0% above twice E16) | 90.42 mW, 24.86 mW of it in the clock network (2.9% above twice E15) |
+| Static IR drop at most 3% per rail, fed at the chip's TopMetal2 crossings | 0.080% (0.961 mV, VDD), VSS 0.077% | 0.088% (1.05 mV, VDD), VSS 0.08% | 0.106% (1.27 mV, VSS), VDD 0.083% |
+| Electrical rules (slew, capacitance, fanout), every mode and corner | met (19 of 19); the ECO buffers 10 SRAM inputs, 1 SRAM output and 14 ports | met (19 of 19); the ECO buffers 31 SRAM outputs, 3 long enables and 4 clock leaves | met (19 of 19); 29 SRAM outputs buffered by the ECO |
+| DRC (kit's main and extra rules, filled GDS), LVS, antennas | clean (2,105 s in the recorded run) | clean: the kit's main and extra rules on the filled GDS (6,827 s in the recorded run), LVS, antennas | clean: the kit's main and extra rules on the filled GDS (7,980 s in the recorded run), LVS, antennas |
 | Crossings, equivalence, structure | pass | pass | pass |
-| Outline about 1.5:1, 53% at the floorplan (hssync8: die at most 3,710,000 um2, core 1.45 to 1.55) | 1,640.00 x 1,101.08 um, 54.5% | die 2,328.00 x 1,562.00 um, core 1.503:1, 53.4% at the floorplan | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.4% at the floorplan |
+| Outline about 1.5:1, 53% at the floorplan (hssync8: die at most 3,710,000 um2, core 1.45 to 1.55) | 1,640.00 x 1,101.08 um, 55.1% at the floorplan (the floorplan check's 53% +/- 2 missed by 0.1 point) | die 2,328.00 x 1,562.00 um, core 1.503:1, 53.4% at the floorplan | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.4% at the floorplan |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as set | as set: signals on Metal2 to Metal5, nothing on TopMetal2 | as set: signals on Metal2 to Metal5, nothing on TopMetal2 |
 | Throughput at least 10,750 ksymbol/s per channel (`FIGURE channel_ksym_s`, lowest channel) | 10,761.9 | 10,761.9 ksymbol/s, lowest of eight | 10,761.9 ksymbol/s, lowest of eight |
-| Cells (hssync about 33,000; hssync8 locked 132,000) | 43,553 after synthesis with buffers and ties, 34,135 logic cells, 765,314 um2 | 67,327 logic cells by sign-off's size check (139,615 after synthesis with buffers and ties), 1,532,121 um2 | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 |
-| Bench on the RTL and both netlists, coverage, mutants | bench 16 of 16 (39.8 s), gate level 22 of 22, 98.4 / 97.4%, mutants 86.7 / 90.0% | bench 15 of 15, gate level 20 of 20, lines 99.4% and branches 98.5%, mutants 27 of 30 and 18 of 20 in control | bench 13 of 13 (RTL runs 24.3 s), gate level 16 of 16, lines 99.4% and branches 98.3%, mutants 26 of 30 and 18 of 20 in control |
+| Cells (hssync about 33,000; hssync8 locked 132,000) | 44,330 after synthesis with buffers and ties, 34,694 logic cells, 780,303 um2 | 67,327 logic cells by sign-off's size check (139,615 after synthesis with buffers and ties), 1,532,121 um2 | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 |
+| Bench on the RTL and both netlists, coverage, mutants | bench 16 of 16, gate level 22 of 22, 98.4 / 97.3%, mutants 86.7 / 90.0% | bench 15 of 15, gate level 20 of 20, lines 99.4% and branches 98.5%, mutants 27 of 30 and 18 of 20 in control | bench 13 of 13 (RTL runs 24.3 s), gate level 16 of 16, lines 99.4% and branches 98.3%, mutants 26 of 30 and 18 of 20 in control |
 | Scan chains (hssync8: 16, 13/2/1 by clock; hssync 12), at most 1,000 flip-flops, shift through; four-state reset | 12 chains shift 128 bits through; four-state passes | 16 chains, each shifts 128 bits through; four-state passes | 16 chains, 13 x 757 or 758, 2 x 707 and 99 flip-flops, each shifts 128 bits through; four-state passes |
 
 ## Closed and open
 
 Closed:
 
-- hssync's E16 (commit `f1f7029`) is signed off: its recorded sign-off run
-  prints `SIGNOFF PASS hssync: 29 passed`, with every target of the table
-  met, and the project's own checks pass on it.
+- Cold starts at the stated pull-in limit on an A/53 channel acquire: at
+  the reset values (`TIMING_GAIN` 0xAC22) the model's acquisition check
+  acquires all 2,048 random starts and 64 more at two named conditions that
+  missed in RTL simulation of the first mend (specification, Table 9). The
+  frequency history takes block means (load error 207 Hz rms instead of
+  382), and the timing loop runs its acquisition integrator at A 2 and
+  tracking at T 4, I 2. The hssync8 bench compares the RTL with the model at
+  the new reset values, bit for bit, in every set (15 of 15), and the
+  locked hssync bench passes unchanged at 0x0042 (16 of 16).
+- The segment lock check passes both of its runs at the reset values, with
+  no lock beside the peak in 576 clean starts or in 96 with noise first
+  (none in 384 either): a settled channel accumulates the in-phase sync
+  correlation (specification, Table 8; review row DR-33).
+- hssync's E17 (commit `ca154f0`, the RTL of both mends) is signed off:
+  its recorded sign-off run prints `SIGNOFF PASS hssync: 29 passed`. With
+  the Gardner product registers in the skew schedule (group `timing_t1`)
+  no end point lies below the +0.25 ns setup target, at global route (E16:
+  five) or on sign-off's parasitics (+0.452 ns). The project's own checks
+  pass on it except the floorplan check's utilization (open below).
 - The ring node's synchronizer of the core reset is the `sync_bit`
-  `u_core_ready_sync` (review row DR-32), and scan stitching keeps no chain
-  ending on its first stage; the structure and crossings checks of E16 and
-  D8 pass.
-- hssync8's D8 (commit `328b822`, the RTL of `f1f7029`) prints
-  `SIGNOFF PASS hssync8: 29 passed` in its recorded sign-off run; the project's own
-  checks pass on it except the setup margin (open below).
-- The ECO's setup repair no longer stops on RSZ-0074: it starts again on
-  placement estimates, and hssync8 runs a second ECO round on the routed
-  result (run records, "Builds E15 and D7 of the mended RTL", section 6).
-- hssync8's bench run `edges` (segment peaks at 1, 256, 0 and 831, each
-  slipped by one symbol) catches mutants 28 and 29, so hssync8's mutant
-  check, which `make ci` runs, passes at 27 of 30 (90.0%).
+  `u_core_ready_sync` (review row DR-32) in E16, D8 and E17.
 - hssync8 2.0 (D7) remains signed off and released as before.
-- The integration notes give `core_rst_n`'s hold time of four `clk_ring`
-  edges, and the interface's follow window of the core reset starts at
-  `clk_core` edge 4.
 
 Open:
 
-- The acquisition fault is mended in part, not met: the model's check
-  misses 4 of 2,048 starts at the pull-in limit on an A/53 channel (13 of
-  1,024 before), so `make model` fails on it, and 48 further starts return
-  to acquisition after the 1,024 symbols that the rule watches (listed
-  miss; section "Design faults" below).
-- `model/check_segment_lock.py` with noise first fails at the new reset
-  values by one start: 2 of 96 locks beside the peak against its 2%
-  bound, where the earlier loop gave 1 (listed miss, specification
-  Table 8).
-- D8 misses the setup target by 0.035 ns: sign-off's parasitics give
-  +0.215 ns in func at two end points of engine 0's Gardner product
-  (`t1_product[18]` and `[19]`, launched by the C2 output register
-  `derotated_ontime` at its scheduled +0.25 ns), against +0.25 ns; the
-  second ECO round's repair estimated +0.312 ns. Sign-off's own slack
-  check passes.
+- E17's utilization at the floorplan is 55.1% against the floorplan
+  check's 53% +/- 2 (E16: 54.5%). The mended history's block sums add 92
+  flip-flops and their adders to the fixed outline; every other check of
+  the floorplan passes.
+- hssync8's layout of the mended RTL, D9, is not finished: it reached
+  global route at `ca154f0` with +0.142 ns of setup margin and 38 end
+  points below +0.25 ns (engine 1's timing-loop integrator and engine 0's
+  frequency history sum), and its detailed route, ECO, fill and sign-off
+  were still to run. The setup target on hssync8 is therefore not shown
+  met. D8 (commit `328b822`, the first mend) is signed off but misses it
+  by 0.035 ns and carries the faults mended since.
+- 58 of the 2,112 starts (about 2.5%) return to acquisition after the
+  1,024 symbols that the acquisition rule watches, within the 3.7 ms of the
+  start, from the Gardner detector's slow wander on the A/53 spectrum
+  (review row DR-31). No start longer than 3.7 ms, below 25 dB SNR or
+  beyond +/-30 kHz was run with this loop.
 - hssync8's mutant survivor 15 (engine 1's `seed_timing[0]` stuck at 0 in
   the delivery multiplexer of `rtl/sync_engine.v`) is equivalent by
-  reasoning, not by proof: the raw seed's timing bits are 0 whenever a seed
-  other than a timing seed is applied. Release 2.0 (D7) carries the
-  acquisition misses and the unwrapped synchronizer, and D8 has no release
-  run or hand-off views.
-- Mutants 0 and 32 of E16 survive in the new logic: the frequency
-  integrator's upper limit and the restart's enable forced on. No bench set
-  drives a channel of engine 0 to the integrator's limit in the pilot
-  stage; a set that does is still to be written.
-- hssync has no release of a mended RTL: E16 is signed off but has no
-  release run or hand-off views, and release 1.1.4 carries every fault.
-- Hold is met but thin: +0.040 ns at fast in E16, +0.027 ns in D8.
+  reasoning, not by proof. Survivors 4, 104 and 107 are not traced to a
+  proof; 0 needs inputs outside the specification's sets.
+- hssync's survivors 0 and 32 (the frequency integrator's upper limit and
+  the restart's enable forced on) need a bench set that drives a channel of
+  engine 0 to the integrator's limit in the pilot stage; survivors 13, 26,
+  91 and 109 are not traced either.
+- Neither level has a release of a mended RTL: no release run or hand-off
+  views of E16, E17, D8 or D9 were made, and release 1.1.4 and release 2.0
+  carry every fault of the table below.
+- Hold is met but thin (+0.040 ns at fast in E16, +0.027 ns in D8).
 - TopMetal2 density (TM2.c) is the chip's: the density runs fail on that
   rule alone (0% against 25% globally); the chip's TopMetal2 straps and
   fill over the block must supply it (Huangshan-SYNC integration, section
-  7.2). No density run of E16 or D8 was made.
+  7.2). No density run of E16, E17 or D8 was made.
 - The ring node's reset race inside the clock skew is covered by
   structure only; no formal proof was completed (review row DR-29).
-- hssync8's mutant survivors 4, 104 and 107 are not traced to a proof;
-  0 needs inputs outside the specification's sets.
 - Sign-off's extraction holds no fill (`make fill-timing` bounds it), and
   the chip's own IR drop, dynamic drop and electromigration are not
   analysed.
-- The segment lock margin at 25 dB SNR is 4.3% below the sync peak's tail,
-  and no run below that SNR was made.
+- The loop bandwidths in the specification are linear estimates from the
+  detectors' slopes; the segment lock margin at 25 dB SNR is 4.3% below the
+  sync peak's tail, and no run below that SNR was made.
+- hssync8's datasheet, skew schedule tables and integration notes still
+  give release 2.0's (D7) measured figures.
 
 ## Design faults after release 1.1.4
 
-Five faults of the shared RTL were found after release 1.1.4, so release
-1.1.4 and hssync8's D6 and D7 carry some of them. The review table
-(`doc/design_review.rst`, rows DR-29 to DR-32) gives each with its test.
+Six faults of the shared RTL were found after release 1.1.4, so release
+1.1.4, hssync8's D6 and D7 and the builds E16 and D8 carry some of them.
+The review table (`doc/design_review.rst`, rows DR-29 to DR-33) gives each
+with its test.
 
 | Fault | State | Test |
 |---|---|---|
 | Corrections for slot 0 at core edges 4 and 6 after a core reset were lost, because channel 0 passed C4 seven cycles in a row and C3 reads the context one cycle ahead | mended in `04ea555` (E15, D7, E16): the pipeline's channel fields reset to the running rotation (interface, section "Corrections") | locked run `corrections`; interface edge bench run `take_schedule` of both levels, failing before the mend |
 | The ring node used the asynchronously asserted core reset as data in plain flip-flops, so one edge could split a refusal and answer OK for an access the core never saw | mended in `04ea555` (E15, D7, E16): the core reset is synchronized into `clk_ring`, the handshake registers have no asynchronous clear, and the status is checked again when byte 0 is loaded; `core_rst_n` must be low for four `clk_ring` edges (interface, section "Core reset") | interface edge bench run `core_reset_window` of both levels (18 of 36 positions fail on the earlier node); the race inside the clock skew is covered by structure only |
 | The ring node's synchronizer of the core reset was two flip-flops written in the module, outside the wrappers | mended in `fcd08ef` (E16, D8): the `sync_bit` `u_core_ready_sync`, reset tied inactive, same function and latency | no bench run can fail on it; the structure and crossings checks of E16 and D8 pass |
-| On an A/53 channel 13 of 1,024 cold starts at the pull-in limit did not acquire, and 59 of 128 starts played for 7 ms returned to acquisition after their gear change | mended in part in `f1f7029` (E16, D8): `TIMING_GAIN` (reset 0xEB32) runs the timing integrator from the carrier seed, gives tracking half the proportional gain (T 3, I 3), divides the timing seed by 4 and restarts a runaway pilot stage; 0x0042, which the locked vector sets write, is the earlier loop. The check misses 4 of 2,048 starts, and 6 of 128 return within 7 ms (specification, Table 9; carrier acquisition record, section 7) | `model/check_acquisition.py` fails (listed miss); `tests/cases/acquisition_loop_before.sh` gives the earlier 13 of 1,024; hssync8's bench run `a53` compares the RTL with the model on eight cold starts at the reset values |
+| On an A/53 channel 13 of 1,024 cold starts at the pull-in limit did not acquire, and 59 of 128 starts played for 7 ms returned to acquisition after their gear change; the first mend (`f1f7029`, E16, D8) still missed 4 of 2,048 | mended in `ca154f0` (E17, D9): with `TIMING_GAIN` field A not 0 each frequency history entry is the mean of its 64-symbol block (load error 382 to 207 Hz rms), and the reset value 0xAC22 runs the acquisition integrator at A 2 and tracking at T 4, I 2; 0x0042, which the locked vector sets write, is the earlier loop. Every one of 2,112 starts acquires; 58 return to acquisition later within the 3.7 ms of the start, which the rule does not count (specification, Table 9; carrier acquisition record, section 8) | `model/check_acquisition.py` passes (it failed at `f1f7029`, 4 of 2,048); `tests/cases/acquisition_loop_before.sh` gives the earlier 13 of 1,024; hssync8's bench compares the RTL with the model at the reset values in every set, run `a53` on eight cold starts at the limit |
+| With noise alone before the signal, segment lock was declared one symbol beside the peak in about 2% of starts (8 of 384, with the earlier loop as with the block-mean history), at the segment lock check's bound; 96 starts passed or failed on one start | mended in `21c4b0e` (E17, D9): with field A not 0 a channel whose frequency history has settled accumulates the in-phase sync correlation, whose peak is one symbol wide; 0 of 384 beside the peak (specification, Table 8) | `model/check_segment_lock.py` passes on 576 clean starts and on 96 with noise first, none beside the peak |
 
 The locked bench takes `TIMING_GAIN`'s reset value and writable bits from
-the bench defines in `design.json` (0xEB32, 0xFFFF), as the interface's
+the bench defines in `design.json` (0xAC22, 0xFFFF), as the interface's
 register table gives them, and the locked vector sets pass unchanged; both
 vector generators reproduce every committed vector file byte for byte.
+
+## hssync, build E17 of the second A/53 mend
+
+A fresh clone of `ca154f0` with an empty build folder built E17 from
+synthesis to the filled GDS in 63 minutes with eight flow threads, beside
+hssync8's flow. Global route read +0.270 ns of setup margin at slow with no
+end point below +0.25 ns, the extracted routed design +0.47 ns, and the ECO
+added 25 buffers at SRAM pins and ports and one hold buffer. Sign-off there
+(`make signoff CORES=8 SIGNOFF_FLAGS=--record`, about 40 minutes, `drc`
+last at 2,105 s), last line as printed:
+
+    SIGNOFF PASS hssync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote E17's figures to `runs/signoff.csv`. Of the project's own checks,
+four-state reset, timing with the fill as grounded metal, setup margin (0
+end points below +0.25 ns), clock tree (with the new `timing_t1` group at
++0.223 / +0.095 ns), hold buffers and scan shift through all 12 chains
+passed, with the figures of the table above. The floorplan check failed on
+utilization alone (55.1%); since `make signoff` runs the clock and scan
+checks only after the floorplan check, they were run by hand on the same
+database (`make check-clocks` with sign-off's parasitics, `make
+scan-shift`). The run records ("Builds E15 and D7 of the mended RTL",
+section 7) give the runs.
+
+## hssync8, build D9 of the second A/53 mend
+
+D9 is hssync8's build of `ca154f0`, in a fresh clone with an empty build
+folder and six flow threads. An earlier attempt at `48ebe86` stopped on its
+placement chain check (52 buffers piled by setup repair in front of engine
+0's timing NCO), which placement repair now takes out
+(`8049057`, `ca154f0`). At `ca154f0` placement had no end point below
++0.25 ns, and the floorplan check and sign-off's early check on the placed
+design passed. Global route read +0.142 ns with 38 end points below
++0.25 ns: 32 in engine 1's timing-loop integrator (stage T3), 5 in engine
+0's frequency history sum and one in engine 0's interpolator. Its detailed
+route, ECO rounds, fill and sign-off had not finished when these figures
+were written, so hssync8's setup target and sign-off at the mended RTL are
+open.
 
 ## hssync, build E16 of the A/53 mend
 
@@ -417,32 +462,33 @@ the account of those releases that this page gave until release 1.1.3.
 
 ![Routed layout, cells coloured by unit](doc/figures/hssync_layout.png)
 
-The picture shows the routed design of build E16 (commit `f1f7029`)
+The picture shows the routed design of build E17 (commit `ca154f0`)
 without the fill. Every standard cell is coloured by its unit. A cell
 without a unit in its name takes the unit of the registers it feeds, or of
 the registers that feed it when it feeds none (`scripts/layout_picture.py`,
-`make picture PICTURE_RUN=E16`). The area shares are of the 765,314 um2 of
-standard cells (antenna diodes included, filler cells left out). E15, E14
-(release 1.1.4), E9, E8 (release 1.1) and E7 (release 1.0.1) are drawn with
-the same classes in `doc/figures/hssync_layout_e15.png`,
+`make picture PICTURE_RUN=E17`). The area shares are of the 780,303 um2 of
+standard cells (antenna diodes included, filler cells left out). E16, E15,
+E14 (release 1.1.4), E9, E8 (release 1.1) and E7 (release 1.0.1) are drawn
+with the same classes in `doc/figures/hssync_layout_e16.png`,
+`doc/figures/hssync_layout_e15.png`,
 `doc/figures/hssync_layout_e14.png`, `doc/figures/hssync_layout_e9.png`,
 `doc/figures/hssync_layout_e8.png` and `doc/figures/hssync_layout_e7.png`.
 
 | Colour | What it shows | Cells | Area share |
 |---|---|---:|---:|
-| yellow | sample FIFOs, on the west edge | 2,926 | 8.9 % |
-| orange | Farrow interpolator | 6,045 | 10.5 % |
-| magenta | timing loop | 5,772 | 12.7 % |
-| light blue | carrier frequency history, its sums and settle counts, north-west of the recurrence | 1,276 | 6.7 % |
-| blue | carrier recurrence (C1 to C4 and the loop state), one square west of the SRAM channel | 11,326 | 20.7 % |
-| green | segment correlator | 9,316 | 21.6 % |
-| yellow-green | accumulator banks, beside the SRAMs | 2,429 | 5.2 % |
-| red | equalizer port | 621 | 1.3 % |
-| violet | ring node and configuration registers, north of the centre | 1,167 | 2.8 % |
-| cyan | scan-only logic: the scan enable tree, scan path buffers and scan port buffers | 1,111 | 1.2 % |
-| pink | reset synchronizers, sample write hold and slot counter | 27 | 0.1 % |
-| brown | clock tree: clock buffers, dummy loads and clock gates | 2,510 | 7.7 % |
-| light grey | antenna diodes | 800 | 0.6 % |
+| yellow | sample FIFOs, on the west edge | 2,930 | 8.7 % |
+| orange | Farrow interpolator | 6,095 | 10.3 % |
+| magenta | timing loop | 5,717 | 12.4 % |
+| light blue | carrier frequency history, its block sums, sums and settle counts, north-west of the recurrence | 1,932 | 7.3 % |
+| blue | carrier recurrence (C1 to C4 and the loop state), one square west of the SRAM channel | 11,481 | 21.1 % |
+| green | segment correlator | 9,469 | 21.3 % |
+| yellow-green | accumulator banks, beside the SRAMs | 2,522 | 5.2 % |
+| red | equalizer port | 615 | 1.3 % |
+| violet | ring node and configuration registers, north of the centre | 1,141 | 2.7 % |
+| cyan | scan-only logic: the scan enable tree, scan path buffers and scan port buffers | 1,140 | 1.2 % |
+| pink | reset synchronizers, sample write hold and slot counter | 25 | 0.1 % |
+| brown | clock tree: clock buffers, dummy loads and clock gates | 2,633 | 7.8 % |
+| light grey | antenna diodes | 813 | 0.6 % |
 | dark blue-grey blocks | the four SRAMs (318,880 um2) | 4 | |
 | white | filler cells or no cell | | |
 | black line | the die's outline | | |
@@ -490,7 +536,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make model` | the reference model's checks (lock detector and pull-in, segment lock with and without noise first, recovery from steps, accumulator bound, acquisition on an A/53 channel over 2,048 starts); it fails on segment lock with noise first (2 of 96 beside the peak) and on acquisition (4 of 2,048 missed), both listed misses |
+| `make model` | the reference model's checks (lock detector and pull-in, segment lock with and without noise first, recovery from steps, accumulator bound, acquisition on an A/53 channel over 2,048 starts and 64 at two named conditions); each passes at `ca154f0`, the acquisition check in about 10 minutes on ten processes |
 | `make place` | synthesis, floorplan with scan, placement |
 | `make eco` | clock tree, global and detailed routing, GDS, and the ECO on the routed design (for hssync8 the clock ECO first and then two ECO rounds); after each stage from placement on, `scripts/buffer_chains.tcl` stops the flow on a chain of more than three buffers |
 | `make signoff` | everything to GDS and fill, then `signoff run` and the own checks (floorplan, clock tree and hold buffers, setup margin, scan shift, four-state, timing with fill); `SIGNOFF_FLAGS=--record` records the run |
@@ -514,4 +560,9 @@ route. `scripts/recurrence_clock.tcl` lists the shared clock path and the
 reconvergence credit of the carrier recurrence's worst setup paths on a
 stage database, with placement, global-route or sign-off parasitics.
 
-`.ci/run` runs `make ci` and ends with `ci: N passed, M failed`.
+`.ci/run` runs `make ci` and ends with `ci: N passed, M failed`. At
+`ca154f0` and later, hssync's flow part fails on the floorplan check's
+utilization (55.1%, open above); the parts run by hand on this commit's
+RTL passed: both levels' bench, coverage and mutants (hssync 16 of 16,
+98.4 / 97.3%, 86.7 / 90.0%; hssync8 15 of 15, 99.4 / 98.5%, 90.0 / 90.0%), hssync8's floorplan check and both levels' early sign-off check on
+their placed designs. No full run of `.ci/run` was made on it.
