@@ -743,8 +743,8 @@ The figures are those of ``model/check_segment_lock.py`` at the reset values
 of commit ca154f0 (model run M5). With the magnitude in every segment (field
 A at 0, or before the pilot loop settles) 8 of 384 starts with noise first
 locked beside the peak, with the loop of the bench vector sets as with the
-reset values, and each moved to the peak later (section 3.9 above and the
-run record of carrier acquisition, section 8).
+reset values, and each moved to the peak later (the run record of carrier
+acquisition, section 8).
 
 A neighbour lock comes from the strobes lying near half a symbol off, or
 slipping one symbol, while the timing loop pulls in. The winner is then one
