@@ -357,8 +357,8 @@ the Gardner detector has half the slope and the same self-noise as with the
 bench stimulus's wider edge, and the strobes wander slowly with it. Of the
 shifts compared in the model (T 3 to 5, I 2 to 4), T 4 with I 2 left the
 fewest returns to acquisition after the acquisition rule's 1,024 symbols,
-and only A 2 brought the strobes of the last missed start within 0.06 symbol
-by its gear change (section 3.12). Linearized at nominal level with the detector's
+and only A 2 held the strobes of the last missed start within 0.06 symbol
+on average after its gear change (section 3.12). Linearized at nominal level with the detector's
 A/53 slope, the loop then has a noise bandwidth of about 2.8 kHz and a
 damping of 0.9 in acquisition, and about 3.2 kHz with a damping of 0.22 in
 tracking. The carrier loop's is about 26 kHz in tracking and above 50 kHz in
