@@ -515,8 +515,8 @@ The second column gives misses and later returns on the 512 starts (528
 with 16 named starts for 0xEC31). The run of 0xEB32 over 2,048 starts
 preceded the in-phase correlation of the next section, the others include
 it. Only A 2
-moved start 194's strobes to 0.056 symbol at its gear change; with A 3 no
-tracking shift changed it. On a second draw of 1,024 starts (seed 2), 0xAC22
+held start 194's strobes within 0.056 symbol on average after its gear
+change; with A 3 no tracking shift changed its miss. On a second draw of 1,024 starts (seed 2), 0xAC22
 and 0xEC22 both acquired every start, with 23 and 9 later returns. 0xAC22
 is the reset value. It keeps the miss rate at zero on 3,136 starts, and its
 later returns (about 2.5% within 3.7 ms) are no fewer than those of the
