@@ -49,8 +49,8 @@ share; the two engines' pins match its patterns.
 The timing_t1 groups were added after D8, whose worst end point was engine
 0's product register ``u_timing.t1_product[18]``, captured 0.31 ns before
 the mean behind the C2 offset (+0.215 ns against the +0.25 ns target). On
-D8 the T2 stage behind the product registers had 2.4 ns of slack (Huangshan-SYNC
-skew schedule, section 1).
+D8 the paths from the product registers into stage T2 had 2.4 ns of slack
+(Huangshan-SYNC skew schedule, section 1).
 
 No other register carries an offset. Registers on port paths are left at
 the mean arrival, from which the port budgets count. The clk_sample and

@@ -54,8 +54,10 @@ the C2 offset and any early skew of their own: on hssync8's D8 the worst
 product register was captured 0.31 ns before the mean, for +0.215 ns against
 the +0.25 ns setup target, and hssync's E16 had five such end points below
 the target at global route. With the C2 offset the multiply keeps its whole
-period. Stage T2 behind it, an adder and a shift into the loop filter
-registers, had 2.4 ns of slack on D8 and gives up the 0.25 ns.
+period. The paths from the product registers into stage T2, an adder and a
+shift into the loop filter registers, had 2.4 ns of slack on D8 and give up
+the 0.25 ns. Stage T2's worst paths start at its channel select
+(``t1_channel``) instead, which stays at the mean arrival.
 
 No other register carries an offset. Registers on port paths in particular
 are left at the mean arrival, from which the port budgets count. The

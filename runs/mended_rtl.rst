@@ -400,9 +400,9 @@ D8's two end points below the setup target were engine 0's product
 registers ``u_timing.t1_product[18]`` and ``[19]``, launched by the C2
 output register ``derotated_ontime`` at its scheduled +0.25 ns and captured
 0.31 ns before the mean arrival. E16 had five end points of the same path
-below the target at global route. On D8's final database the T2 stage behind
-the product registers had 2.4 ns of slack (engine 0, worst path from
-``t1_product`` to ``t2_increment[9]``, the flow's extracted parasitics), so
+below the target at global route. On D8's final database the paths from the
+product registers into stage T2 had 2.4 ns of slack (engine 0, worst path
+to ``t2_increment[9]``, the flow's extracted parasitics), so
 the product registers became a group of the skew schedule at the C2
 offset (``timing_t1``, +0.25 ns slow, +0.13 ns fast), and the multiply keeps
 its whole period.
@@ -482,3 +482,28 @@ so the clock and scan checks were run by hand on the same final database
 with sign-off's parasitics. The utilization rose with the history's block
 sums (92 flip-flops with their adders, 44,330 cells after synthesis against
 43,553). No run was made to win the 0.1 point back.
+
+D9 after routing
+----------------
+
+D9's detailed route and clock ECO finished at ``ca154f0``. On the ECO's own
+extraction the routed design read -0.111 ns at slow, 41 end points below
++0.25 ns, 36 of them in engine 1's timing loop::
+
+   -0.1114  u_hssync.g_engine1.u_engine1.u_timing.t2_increment[12]$_DFF_PN0_/D     from u_hssync.g_engine1.u_engine1.u_timing.t1_channel[1]$_DFF_PN0_/Q
+   -0.1114  ...t2_increment[12]$_DFF_PN0_/D 1.9533 1.7158 0.3680 0.0350  shared to clkbuf_0_clk_core/X
+
+The path is stage T2's channel select (``t1_channel``, which stays at the
+mean arrival) through the per-channel multiplexers into the loop filter
+registers, launched 0.237 ns after its capture. The ECO's setup repair then
+stopped on RSZ-0074 twice::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_137961_/Y' and net '_056490_' at grid (1083600, 1040400): found route to 1 pins, expected 2
+   ECO repair: RSZ-0074 on net _056490_, placement estimates from here
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_137961_/Y' and net '_056490_' at grid (1083600, 1040400): found route to 1 pins, expected 2
+   Error: eco.tcl, 72 RSZ-0074
+
+The fallback of ``5df1e25`` estimates the changed nets from placement, but
+the resizer still built the tree of the same net from its global route.
+The ECO, fill and sign-off of D9 did not run, and no fix of the script or of
+the T2 path was tried.

@@ -114,4 +114,5 @@ same form.
    D9    2026-12-25  placement                -1.07       -          -         -           -      -           mended_rtl.rst (48ebe86: a pile of 52 buffers in front of the NCO, chain check failed)
    D9    2026-12-25  global route             -0.049      -          -         0           -      -           mended_rtl.rst (8049057: piles removed, sizing alone; 79 end points below +0.25 ns)
    D9    2026-12-25  global route             +0.142      -          -         0           -      -           mended_rtl.rst (ca154f0: 38 end points below +0.25 ns, engine 0's history sum and engine 1's T3)
+   D9    2026-12-25  routing and clock ECO    -0.111      -          -         0           -      -           mended_rtl.rst (ca154f0: engine 1's T2 from t1_channel; ECO stopped twice on RSZ-0074)
    ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================

@@ -8,7 +8,7 @@ a skew schedule. One RTL is built at two levels, each a block of its own:
 | Block | What it is | Release | Latest build | Sign-off of the latest build |
 |---|---|---|---|---|
 | `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E17 of commit `ca154f0`: both A/53 mends, the in-phase sync correlation and the ring node's core-reset `sync_bit` | `SIGNOFF PASS hssync: 29 passed` (recorded run at `ca154f0`); the project's own checks pass except the floorplan check's utilization, 55.1% against 53% +/- 2 |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D9 of commit `ca154f0`, not finished: global route at +0.142 ns with 38 end points below +0.25 ns; D8 (commit `328b822`, the first A/53 mend) is the latest signed off | D8: `SIGNOFF PASS hssync8: 29 passed`, setup margin +0.215 ns against +0.25 ns; D9: not signed off |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D9 of commit `ca154f0`, not finished: routed at -0.111 ns (41 end points below +0.25 ns), ECO stopped on RSZ-0074; D8 (commit `328b822`, the first A/53 mend) is the latest signed off | D8: `SIGNOFF PASS hssync8: 29 passed`, setup margin +0.215 ns against +0.25 ns; D9: not signed off |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
@@ -82,12 +82,12 @@ Open:
   check's 53% +/- 2 (E16: 54.5%). The mended history's block sums add 92
   flip-flops and their adders to the fixed outline; every other check of
   the floorplan passes.
-- hssync8's layout of the mended RTL, D9, is not finished: it reached
-  global route at `ca154f0` with +0.142 ns of setup margin and 38 end
-  points below +0.25 ns (engine 1's timing-loop integrator and engine 0's
-  frequency history sum), and its detailed route, ECO, fill and sign-off
-  were still to run. The setup target on hssync8 is therefore not shown
-  met. D8 (commit `328b822`, the first mend) is signed off but misses it
+- hssync8's layout of the mended RTL, D9, is not finished: after
+  detailed routing at `ca154f0` it reads -0.111 ns at slow (engine 1's
+  stage T2 from its channel select, 41 end points below +0.25 ns), and its
+  ECO stopped on RSZ-0074 in both attempts, so fill and sign-off did not
+  run. The setup target on hssync8 is therefore not met at the mended
+  RTL. D8 (commit `328b822`, the first mend) is signed off but misses it
   by 0.035 ns and carries the faults mended since.
 - 58 of the 2,112 starts (about 2.5%) return to acquisition after the
   1,024 symbols that the acquisition rule watches, within the 3.7 ms of the
@@ -174,10 +174,15 @@ placement chain check (52 buffers piled by setup repair in front of engine
 +0.25 ns, and the floorplan check and sign-off's early check on the placed
 design passed. Global route read +0.142 ns with 38 end points below
 +0.25 ns: 32 in engine 1's timing-loop integrator (stage T3), 5 in engine
-0's frequency history sum and one in engine 0's interpolator. Its detailed
-route, ECO rounds, fill and sign-off had not finished when these figures
-were written, so hssync8's setup target and sign-off at the mended RTL are
-open.
+0's frequency history sum and one in engine 0's interpolator. Detailed
+routing and the clock ECO finished. The extracted routed design then read
+-0.111 ns at slow, engine 1's stage T2 from its channel select
+`u_timing.t1_channel[1]` to `t2_increment[12]`, launched 0.237 ns after
+its capture clock, with 41 end points below +0.25 ns. The ECO's setup
+repair stopped on RSZ-0074 (net `_056490_`) in both of its attempts, the
+second on placement estimates as the script falls back to, so the ECO, the
+fill and sign-off did not run. hssync8's setup target and sign-off at the
+mended RTL are open, with that failure and the T2 path to be worked next.
 
 ## hssync, build E16 of the A/53 mend
 
