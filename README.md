@@ -565,9 +565,10 @@ route. `scripts/recurrence_clock.tcl` lists the shared clock path and the
 reconvergence credit of the carrier recurrence's worst setup paths on a
 stage database, with placement, global-route or sign-off parasitics.
 
-`.ci/run` runs `make ci` and ends with `ci: N passed, M failed`. At
-`ca154f0` and later, hssync's flow part fails on the floorplan check's
-utilization (55.1%, open above); the parts run by hand on this commit's
-RTL passed: both levels' bench, coverage and mutants (hssync 16 of 16,
-98.4 / 97.3%, 86.7 / 90.0%; hssync8 15 of 15, 99.4 / 98.5%, 90.0 / 90.0%), hssync8's floorplan check and both levels' early sign-off check on
-their placed designs. No full run of `.ci/run` was made on it.
+`.ci/run` runs `make ci` and ends with `ci: N passed, M failed`. A local
+run with an empty HOME on commit `14c6373` (the RTL of `ca154f0`) took 25
+minutes and printed `ci: 3 passed, 1 failed`: hssync's flow part fails on
+the floorplan check's utilization (55.1%, open above), and both levels'
+function checks and hssync8's flow part pass (hssync bench 16 of 16,
+coverage 98.4 / 97.3%, mutants 86.7 / 90.0%; hssync8 bench 15 of 15,
+coverage 99.4 / 98.5%, mutants 90.0 / 90.0%).
