@@ -49,10 +49,35 @@ foreach inst [$block getInsts] {
 # for the difference between this extraction and sign-off's. Sizing alone
 # cannot grow the buffer chains that a stalled repair leaves.
 #
-# The resizer can stop with RSZ-0074 on a net whose incremental global route
-# misses one of its pins. The repair then starts again with placement
-# estimates for the nets that it changes and the extracted parasitics for
-# the rest.
+# The resizer stops with RSZ-0074 on a net whose global route, as loaded from
+# the routed database, misses one of its pins. Such a net is added to the
+# round's list (ECO_REROUTE) and the script exits with status 3;
+# flow/flow.mk then runs the round again from its input database,
+# and each listed net is first marked changed (its driver disconnected and
+# connected again) and routed again by the incremental global route.
+set reroute_file $::env(ECO_REROUTE)
+set reroute_nets {}
+if {[file exists $reroute_file]} {
+    set stream [open $reroute_file]
+    set reroute_nets [lsort -unique [split [string trim [read $stream]]]]
+    close $stream
+}
+foreach net_name $reroute_nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { error "ECO repair: net $net_name is not in [file tail $::env(ECO_INPUT)]" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { error "ECO repair: net $net_name has no driving cell pin" }
+    $driver disconnect
+    $driver connect $net
+    puts "ECO repair: net $net_name routed again (RSZ-0074 in an earlier try)"
+}
+if {[llength $reroute_nets]} {
+    global_route -end_incremental
+    global_route -start_incremental
+}
 utl::teeStringBegin
 set failed [catch {
     repair_timing -setup -setup_margin 0.30 -skip_gate_cloning -skip_buffering -verbose
@@ -62,13 +87,14 @@ if {$failed} {
     if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $output -> net_name]} {
         error $message
     }
-    puts "ECO repair: RSZ-0074 on net $net_name, placement estimates from here"
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(ECO_REPORTS)/eco_$corner.spef
+    if {[lsearch -exact $reroute_nets $net_name] >= 0} {
+        error "ECO repair: RSZ-0074 again on net $net_name after its new route"
     }
-    report_worst_slack -max
-    repair_timing -setup -setup_margin 0.30 -skip_gate_cloning -skip_buffering -verbose
+    set stream [open $reroute_file a]
+    puts $stream $net_name
+    close $stream
+    puts "ECO repair: RSZ-0074 on net $net_name, routed again in the next try"
+    exit 3
 }
 repair_timing -hold -hold_margin 0.02 -verbose
 report_worst_slack -max

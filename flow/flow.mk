@@ -34,7 +34,8 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # A stage runs again only when the digest of its inputs changes, so a new
 # timestamp on an unchanged file rebuilds nothing. Synthesis reads only the
-# part of flow/config.mk above its floorplan settings, and floorplan and
+# part of flow/config.mk above its floorplan settings and the synthesis
+# settings of the level's file, and floorplan and
 # placement only the parts of flow/config.mk and the level's file above the
 # clock tree settings. The clock tree reads the level's file above its
 # routing settings, which global routing reads.
@@ -54,7 +55,8 @@ flow_route_inputs     = flow/config.mk
 $(flow_stamps)/synth.sum: FORCE
 	@mkdir -p $(@D)
 	@{ echo "$(LEVEL) $(FLOW_ENGINES) $(FLOW_RTL)"; cat $(flow_synth_inputs); \
-	    awk '/^# Floorplan/ { exit } { print }' flow/config.mk; } | sha256sum > $@.new
+	    awk '/^# Floorplan/ { exit } { print }' flow/config.mk; \
+	    awk '/^# Synthesis/ { on = 1 } /^# Clock tree/ { on = 0 } on' flow/$(LEVEL).mk; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(flow_stamps)/floorplan.sum: FORCE
@@ -173,20 +175,32 @@ ECO_INPUT=$(flow_results)/6_final.odb ECO_SDC=$(flow_results)/6_final.sdc \
 test -s $(eco_input)
 endef
 
+# One round of flow/eco.tcl from database $(1) to $(2), logged as $(3). A try
+# that stops on RSZ-0074 adds the net to the round's list of nets to route
+# again and exits with status 3, and the round runs again from $(1), at most
+# six times.
+define eco_round
+for try in 1 2 3 4 5 6; do \
+    status=0; \
+    ECO_INPUT=$(1) ECO_SDC=$(flow_results)/6_final.sdc ECO_OUTPUT=$(2) ECO_REPORTS=$(eco_reports) \
+        ECO_REROUTE=$(eco_reports)/$(3)_reroute.txt $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(3) || status=$$?; \
+    if [ $$status -eq 0 ]; then break; fi; \
+    grep -q "^ECO repair: RSZ-0074 on net .*, routed again in the next try" \
+        $(flow_work)/logs/ihp-sg13g2/$(LEVEL)/eco/$(3).log || exit 1; \
+    if [ $$try -eq 6 ]; then echo "ECO round $(3): RSZ-0074 in six tries"; exit 1; fi; \
+done
+test -s $(2)
+endef
+
 # hssync8 then runs the ECO a second time on the first round's routed and
-# extracted result. On D8 the first round's setup repair fell back to
-# placement estimates after RSZ-0074 and left +0.157 ns where it estimated
-# +0.306 ns.
+# extracted result.
 eco_rounds := $(if $(filter hssync8,$(LEVEL)),2,1)
 
 define eco_second_round
 mv $(eco_results)/6_1_fill.odb $(eco_results)/6_1_first.odb
 ECO_INPUT=$(eco_results)/6_1_first.odb ECO_REPORTS=$(eco_reports) \
     $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=6_0_extract_second
-ECO_INPUT=$(eco_results)/6_1_first.odb ECO_SDC=$(flow_results)/6_final.sdc \
-    ECO_OUTPUT=$(eco_results)/6_1_fill.odb ECO_REPORTS=$(eco_reports) \
-    $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_second
-test -s $(eco_results)/6_1_fill.odb
+$(call eco_round,$(eco_results)/6_1_first.odb,$(eco_results)/6_1_fill.odb,6_0_eco_second)
 endef
 
 $(flow_stamps)/eco.sum: FORCE
@@ -201,11 +215,7 @@ $(flow_stamps)/eco.done: $(flow_stamps)/finish.done $(flow_stamps)/eco.sum
 	$(if $(eco_clock),$(eco_clock_steps))
 	ECO_INPUT=$(eco_input) ECO_REPORTS=$(eco_reports) \
 	    $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=6_0_extract
-	ECO_INPUT=$(eco_input) ECO_SDC=$(flow_results)/6_final.sdc \
-	    ECO_OUTPUT=$(eco_results)/6_1_fill.odb \
-	    ECO_REPORTS=$(eco_reports) \
-	    $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
-	test -s $(eco_results)/6_1_fill.odb
+	$(call eco_round,$(eco_input),$(eco_results)/6_1_fill.odb,6_0_eco)
 	$(if $(filter 2,$(eco_rounds)),$(eco_second_round))
 	$(eco_orfs) do-6_report
 	$(eco_orfs) do-gds

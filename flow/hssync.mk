@@ -18,6 +18,17 @@ export HSSYNC_FENCE_MIDDLE = 550
 export HSSYNC_SCAN_CHAINS  = 9 2 1
 
 # ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Booth-encoded multipliers beside the flow's Kogge-Stone adders. With the
+# frequency history's block sums the default mapping filled 55.1% of the
+# fixed outline at the floorplan; this one fills 54.5% and left 0.342 ns of
+# setup slack at placement against 0.391 ns. Brent-Kung adders (53.9%) left
+# the history's running sum below 0 ns in placement repair.
+export SYNTH_OPERATIONS_ARGS = -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -booth
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
