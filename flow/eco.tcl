@@ -261,6 +261,10 @@ foreach inst [$block getInsts] {
 set serial 0
 set added  0
 set touched {}
+# A net routed again above gets its detailed route again too.
+foreach net_name $reroute_nets {
+    lappend touched [$block findNet $net_name]
+}
 foreach inst $repaired {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
