@@ -74,9 +74,18 @@ foreach net_name $reroute_nets {
     $driver connect $net
     puts "ECO repair: net $net_name routed again (RSZ-0074 in an earlier try)"
 }
+# Ending the incremental route drops the resizer's source of parasitics, and
+# it would then estimate every net that it changes from wire loads (EST-0027),
+# with no wire. The estimate from the global route is taken again, with the
+# extracted parasitics over it.
 if {[llength $reroute_nets]} {
     global_route -end_incremental
     global_route -start_incremental
+    estimate_parasitics -global_routing
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_REPORTS)/eco_$corner.spef
+    }
+    report_worst_slack -max
 }
 utl::teeStringBegin
 set failed [catch {
