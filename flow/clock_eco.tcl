@@ -2,8 +2,8 @@
 # clock_eco.tcl                      Scheduled offsets on the routed clock
 # ============================================================================
 
-# Where the level runs it (flow/flow.mk, hssync8), this step comes before the
-# ECO of every level (flow/eco.tcl) on the routed design. It reads the
+# Every level runs this step (flow/flow.mk) before its ECO (flow/eco.tcl) on
+# the routed design. It reads the
 # routed design with the parasitics that flow/eco_extract.tcl extracted, as
 # sign-off extracts them, and measures every clk_core sink as the project's
 # clock check does. Each SRAM clock pin and each leaf net of a register group

@@ -35,10 +35,10 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A stage runs again only when the digest of its inputs changes, so a new
 # timestamp on an unchanged file rebuilds nothing. Synthesis reads only the
 # part of flow/config.mk above its floorplan settings and the synthesis
-# settings of the level's file, and floorplan and
-# placement only the parts of flow/config.mk and the level's file above the
-# clock tree settings. The clock tree reads the level's file above its
-# routing settings, which global routing reads.
+# settings of the level's file, and floorplan and placement only the parts
+# of flow/config.mk and the level's file above the clock tree settings. The
+# clock tree reads the level's file above its routing settings, which global
+# routing reads, and the ECO reads the level's ECO settings at its end.
 flow_synth_inputs     = $(FLOW_RTL) $(wildcard constraints/*.sdc) flow/hssync_flow.sdc \
                         flow/synth_units.tcl
 flow_floorplan_inputs = flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
@@ -72,14 +72,14 @@ $(flow_stamps)/place.sum: FORCE
 
 $(flow_stamps)/cts.sum: FORCE
 	@mkdir -p $(@D)
-	@{ cat flow/config.mk; awk '/^# Routing/ { exit } { line[++n] = $$0 } \
+	@{ cat flow/config.mk; awk '/^# (Routing|ECO)/ { exit } { line[++n] = $$0 } \
 	    END { while (n && line[n] ~ /^(# -+)?$$/) n--; for (i = 1; i <= n; i++) print line[i] }' flow/$(LEVEL).mk; \
 	    cat $(flow_cts_inputs); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(flow_stamps)/grt.sum: FORCE
 	@mkdir -p $(@D)
-	@{ cat $(flow_grt_inputs); awk '/^# Routing/ { on = 1 } on' flow/$(LEVEL).mk; } | sha256sum > $@.new
+	@{ cat $(flow_grt_inputs); awk '/^# Routing/ { on = 1 } /^# ECO/ { on = 0 } on' flow/$(LEVEL).mk; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(flow_stamps)/route.sum: FORCE
@@ -160,11 +160,11 @@ eco_results := $(flow_work)/results/ihp-sg13g2/$(LEVEL)/eco
 eco_reports := $(flow_work)/reports/ihp-sg13g2/$(LEVEL)/eco
 eco_orfs     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(flow_orfs))
 
-# hssync8 first holds its scheduled offsets on the routed clock
-# (flow/clock_eco.tcl), with parasitics extracted as below, and the ECO then
-# starts from that database.
-eco_clock := $(if $(filter hssync8,$(LEVEL)),flow/clock_eco.tcl)
-eco_input := $(if $(eco_clock),$(eco_results)/6_0_clock.odb,$(flow_results)/6_final.odb)
+# Each level first holds its scheduled offsets on the routed clock
+# (flow/clock_eco.tcl, with the level's HSSYNC_REBALANCE_WINDOW), with
+# parasitics extracted as below, and the ECO then starts from that database.
+eco_clock := flow/clock_eco.tcl
+eco_input := $(eco_results)/6_0_clock.odb
 
 define eco_clock_steps
 ECO_INPUT=$(flow_results)/6_final.odb ECO_REPORTS=$(eco_reports) \
@@ -205,7 +205,8 @@ endef
 
 $(flow_stamps)/eco.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo "rounds $(eco_rounds)"; cat flow/eco_extract.tcl flow/eco.tcl $(eco_clock); } | sha256sum > $@.new
+	@{ echo "rounds $(eco_rounds)"; cat flow/eco_extract.tcl flow/eco.tcl $(eco_clock); \
+	    awk '/^# ECO/ { on = 1 } on' flow/$(LEVEL).mk; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(flow_stamps)/eco.done: $(flow_stamps)/finish.done $(flow_stamps)/eco.sum

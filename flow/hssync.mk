@@ -34,3 +34,15 @@ export SYNTH_OPERATIONS_ARGS = -extra-map $(FLOW_HOME)/platforms/common/lcu_kogg
 
 # A buffer every 100 um along the tree's wires.
 export HSSYNC_CTS_BUFFER_DISTANCE = 100
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The routed clock's register leaves that lie more than this before the
+# registers' mean at slow take buf_2 stages in the clock ECO
+# (flow/clock_eco.tcl). On E18's routed clock eight leaves lay 0.15 to
+# 0.19 ns early, one of them the frequency history's running sums, whose
+# paths from the channel register through the block sum were launched
+# 0.16 ns late and read +0.173 ns against the +0.25 ns target.
+export HSSYNC_REBALANCE_WINDOW = 0.15
