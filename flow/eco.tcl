@@ -54,7 +54,11 @@ foreach inst [$block getInsts] {
 # round's list (ECO_REROUTE) and the script exits with status 3;
 # flow/flow.mk then runs the round again from its input database,
 # and each listed net is first marked changed (its driver disconnected and
-# connected again) and routed again by the incremental global route.
+# connected again) and routed again by the incremental global route. Where
+# the repair stops on a net that was routed again, the list takes the word
+# "skip" and the round runs again without setup repair: it keeps its input's
+# setup, repairs hold and adds the buffers below. Neither placement estimates
+# nor the resizer's don't-touch kept it from the global route's tree.
 set reroute_file $::env(ECO_REROUTE)
 set reroute_nets {}
 if {[file exists $reroute_file]} {
@@ -62,6 +66,10 @@ if {[file exists $reroute_file]} {
     set reroute_nets [lsort -unique [split [string trim [read $stream]]]]
     close $stream
 }
+# A round without setup repair routes nothing again and keeps the extracted
+# parasitics of every net for its hold repair.
+set skip_setup [expr {[lsearch -exact $reroute_nets skip] >= 0}]
+set reroute_nets [expr {$skip_setup ? {} : $reroute_nets}]
 foreach net_name $reroute_nets {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} { error "ECO repair: net $net_name is not in [file tail $::env(ECO_INPUT)]" }
@@ -87,23 +95,30 @@ if {[llength $reroute_nets]} {
     }
     report_worst_slack -max
 }
-utl::teeStringBegin
-set failed [catch {
-    repair_timing -setup -setup_margin 0.30 -skip_gate_cloning -skip_buffering -verbose
-} message]
-set output [utl::teeStringEnd]
-if {$failed} {
-    if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $output -> net_name]} {
-        error $message
+if {$skip_setup} {
+    puts "ECO repair: no setup repair in this round (RSZ-0074 on a net routed again in an earlier try)"
+} else {
+    utl::teeStringBegin
+    set failed [catch {
+        repair_timing -setup -setup_margin 0.30 -skip_gate_cloning -skip_buffering -verbose
+    } message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $output -> net_name]} {
+            error $message
+        }
+        set stream [open $reroute_file a]
+        if {[lsearch -exact $reroute_nets $net_name] >= 0} {
+            puts $stream skip
+            close $stream
+            puts "ECO repair: RSZ-0074 on net $net_name after its new route, no setup repair in the next try"
+        } else {
+            puts $stream $net_name
+            close $stream
+            puts "ECO repair: RSZ-0074 on net $net_name, routed again in the next try"
+        }
+        exit 3
     }
-    if {[lsearch -exact $reroute_nets $net_name] >= 0} {
-        error "ECO repair: RSZ-0074 again on net $net_name after its new route"
-    }
-    set stream [open $reroute_file a]
-    puts $stream $net_name
-    close $stream
-    puts "ECO repair: RSZ-0074 on net $net_name, routed again in the next try"
-    exit 3
 }
 repair_timing -hold -hold_margin 0.02 -verbose
 report_worst_slack -max

@@ -176,16 +176,16 @@ test -s $(eco_input)
 endef
 
 # One round of flow/eco.tcl from database $(1) to $(2), logged as $(3). A try
-# that stops on RSZ-0074 adds the net to the round's list of nets to route
-# again and exits with status 3, and the round runs again from $(1), at most
-# six times.
+# that stops on RSZ-0074 adds the net (or, for a net routed again, the word
+# skip) to the round's list and exits with status 3, and the round runs again
+# from $(1), at most six times.
 define eco_round
 for try in 1 2 3 4 5 6; do \
     status=0; \
     ECO_INPUT=$(1) ECO_SDC=$(flow_results)/6_final.sdc ECO_OUTPUT=$(2) ECO_REPORTS=$(eco_reports) \
         ECO_REROUTE=$(eco_reports)/$(3)_reroute.txt $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(3) || status=$$?; \
     if [ $$status -eq 0 ]; then break; fi; \
-    grep -q "^ECO repair: RSZ-0074 on net .*, routed again in the next try" \
+    grep -q "^ECO repair: RSZ-0074 on net .* in the next try" \
         $(flow_work)/logs/ihp-sg13g2/$(LEVEL)/eco/$(3).log || exit 1; \
     if [ $$try -eq 6 ]; then echo "ECO round $(3): RSZ-0074 in six tries"; exit 1; fi; \
 done
