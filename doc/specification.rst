@@ -1378,8 +1378,10 @@ The RTL is frozen at commit ``ca154f0``. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded here.
 
 The figures below come from synthesis, placement, routing and the sign-off
-runs of the clean builds up to E17, the build of commit ca154f0, each from
-the run named beside it, as recorded in the design's run table. Release 1.1
+runs of the clean builds up to E18, the build of the RTL of ca154f0 at
+commit 488622f, each from the run named beside it, as recorded in the
+design's run table. E18 maps multipliers with Booth encoding, which brings
+the cells back inside the fixed outline (55.1% at E17). Release 1.1
 adds a setup target of +0.25 ns in func at slow and bounds power at 2% above
 release 1.0.1's (E7). Setup after placement is read with ideal clocks. The
 kit's density rules are the chip's, and sign-off judges them in a run of
@@ -1397,29 +1399,29 @@ their own on the block's filled GDS (Huangshan-SYNC integration, section
                                                                               core 1,619.52 x 1,077.30 um,
                                                                               1.503:1
    Utilization at floorplan              53%                                  53.3% (R11), 54.3% (R13),
-                                                                              55.1% (E17)
-   Setup WNS, slow, both modes           0 ns or more; +0.25 ns in func       +0.452 ns routed (E17)
+                                                                              54.5% (E18)
+   Setup WNS, slow, both modes           0 ns or more; +0.25 ns in func       +0.262 ns routed (E18)
                                          from release 1.1
-   Hold WNS, slow and fast, both modes   0 ns or more                         +0.040 ns routed (E17)
-   clk_core insertion delay              at most 2.7 ns                       2.139 ns routed (E17)
-   Skew beyond offsets                   at most 0.6 ns                       0.498 ns routed (E17)
-   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -1.055 / -0.447 ns, worst sink
-                                                                              0.076 ns off (E17)
-   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.297 / +0.119 ns, worst sink
-                                                                              0.115 ns off (E17)
-   T1 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.223 / +0.095 ns, worst sink
-                                                                              0.060 ns off (E17)
-   Hold buffers                          under 8% of standard-cell area       0.14% (E17)
-   Static IR drop                        at most 3% each rail                 0.080%, chip's straps 200 um
-                                                                              apart (E17)
+   Hold WNS, slow and fast, both modes   0 ns or more                         +0.039 ns routed (E18)
+   clk_core insertion delay              at most 2.7 ns                       2.076 ns routed (E18)
+   Skew beyond offsets                   at most 0.6 ns                       0.437 ns routed (E18)
+   SRAM offset, slow / fast              -1.00 / -0.52 ns within 150 ps       -1.067 / -0.450 ns, worst sink
+                                                                              0.092 ns off (E18)
+   C2 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.248 / +0.098 ns, worst sink
+                                                                              0.046 ns off (E18)
+   T1 offset, slow / fast                +0.25 / +0.13 ns within 150 ps       +0.255 / +0.113 ns, worst sink
+                                                                              0.030 ns off (E18)
+   Hold buffers                          under 8% of standard-cell area       0.24% (E18)
+   Static IR drop                        at most 3% each rail                 0.092%, chip's straps 200 um
+                                                                              apart (E18)
    Lowest channel rate                   at least 10,750 ksymbol/s            10,762 ksymbol/s (workload)
-   DRC (main and extra rules), LVS       clean                                clean (E17)
+   DRC (main and extra rules), LVS       clean                                clean (E18)
    Density with fill, Activ and          kit's rules, global and per window   met, 35.88 to 40.33% (E14,
    Metal1 to Metal5                      (the chip's, run of their own)       density run)
    Density, TopMetal1                    25% to 70% global (kit's rule)       27.82% with fill (E14)
    Density, TopMetal2                    25% global (kit's rule)              0%, the chip's layer (E14)
-   Setup with fill as grounded metal     0 ns or more                         +0.282 ns (E17)
-   Power at the bench workload           at most 2% above E7 (49.84 mW)       45.42 mW (E17)
+   Setup with fill as grounded metal     0 ns or more                         +0.233 ns (E18)
+   Power at the bench workload           at most 2% above E7 (49.84 mW)       46.18 mW (E18)
    ====================================  ===================================  ===============================
 
 References

@@ -414,6 +414,7 @@ its whole period.
    ======  =====================  ===================  ======================
    E16     f1f7029                +0.045 ns            5 (``t1_product``)
    E17     ca154f0                +0.270 ns            0
+   E18     010ef39 (Booth)        +0.094 ns            26 (history, ``interp_q``)
    ======  =====================  ===================  ======================
 
 Buffer pile at hssync8's placement
@@ -507,3 +508,110 @@ The fallback of ``5df1e25`` estimates the changed nets from placement, but
 the resizer still built the tree of the same net from its global route.
 The ECO, fill and sign-off of D9 did not run, and no fix of the script or of
 the T2 path was tried.
+
+8 E18, and the ECO's RSZ-0074 on D9
+===================================
+
+hssync was built again as E18 in a fresh clone with an empty build folder
+and eight flow threads, to bring its utilization back inside the floorplan
+check, and the ECO script was mended for the RSZ-0074 stops of D9. The RTL
+is that of ``ca154f0`` throughout.
+
+Utilization of hssync
+---------------------
+
+The synthesis of ``ca154f0`` was run with three settings of its operator
+mapping (``SYNTH_OPERATIONS_ARGS``), each to the floorplan in a scratch
+build, and two of them to placement:
+
+.. table:: Table 7. Operator mapping of hssync, utilization at the floorplan
+
+   ==============================  ===========  =====================================
+   Mapping                         Floorplan    Placement (func, slow, ideal clocks)
+   ==============================  ===========  =====================================
+   Kogge-Stone adders (the flow's  55.09%       +0.391 ns (E17)
+   own), as E17
+   Kogge-Stone, no sharing         54.74%       not run
+   Kogge-Stone, Booth multipliers  54.52%       +0.342 ns, 0 end points below +0.25 ns
+   Brent-Kung, Booth multipliers   53.95%       stopped: placement repair stalled at
+                                                -0.50 ns on the history's running sums
+   ==============================  ===========  =====================================
+
+The Booth-encoded multipliers with the flow's adders took the synthesized
+cells from 961,106 to 951,287 um2 (nand2, xor2 and xnor2 cells fewer), and
+placement's repair brought the placed cell area back to E17's (712,473
+against 712,067 um2, 59.1% placed). The setting is hssync's alone
+(``flow/hssync.mk``, ``010ef39``); hssync8 keeps its synthesis.
+
+Global route and routing
+------------------------
+
+E18 read +0.094 ns at global route with 26 end points below +0.25 ns (11 in
+the interpolator's ``interp_q``, 12 in the carrier's history, 3 in the
+timing NCO) and no overflow. Detailed routing left no violation. The
+routed design, extracted as sign-off extracts it, read +0.173 ns: six end
+points below the target, all the history's running sums ``sum_reg[18]``
+and ``[19]`` of channels 0, 2 and 3, launched by the channel register that
+synthesis shares between the correlator's stage 2 and the history
+(``u_correlator.p2_channel[0]``) at 1.941 ns and captured at 1.622 ns. By
+the clock check's own measure the two leaves lie +0.065 and -0.07 ns from
+the registers' mean; the rest is the 5% derate on clock branches that share
+only the root buffer (credit 0.026 ns).
+
+RSZ-0074 and the ECO script
+---------------------------
+
+The ECO of E18 stopped on RSZ-0074 on net ``_36078_``, as D9's had on
+``_056490_``. Marking such a net changed (a pin disconnected and connected
+again) and routing it again before the repair let the repair go on, on
+D9's database from -0.111 to an estimated +0.286 ns (``010ef39``). Ending
+and starting the incremental route for that, however, dropped the
+resizer's source of parasitics: it then estimated the nets it changed from
+wire loads (EST-0027), and E18's first ECO estimated +0.321 ns. That ECO
+was stopped, and with the global-route estimate taken again and the
+extracted parasitics read over it (``1eed9a6``) the same repair estimated
++0.107 ns.
+
+The clock ECO that hssync8 runs before its ECO now runs for hssync too
+(``488622f``): on E18 it took out the single stage of six C2 leaves that
+were late and added one buf_2 stage on eight register leaves 0.15 to
+0.19 ns before the mean (the window of ``flow/hssync.mk``). The history's
+leaves were not among them, and the extraction after it read +0.18 ns.
+
+Sign-off of E18
+---------------
+
+Sign-off at ``488622f`` (``make signoff SIGNOFF_FLAGS=--record``, eight
+threads, ``drc`` last at 2,097 s), its last line as printed::
+
+   SIGNOFF PASS hssync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+On sign-off's parasitics the worst setup slack of func at slow is
++0.262 ns, and the setup margin check finds no end point below +0.25 ns.
+The ECO had resized five cells and added 49 buffers (18 SRAM inputs, 8 SRAM
+outputs, 4 long nets, 19 ports). The project's checks, run by ``make
+signoff`` on the same database:
+
+.. table:: Table 8. The project's checks on E18
+
+   ======================  ======  ====================================================
+   Check                   Result  Figures
+   ======================  ======  ====================================================
+   Floorplan               pass    utilization 54.5% at the floorplan (59.1% placed),
+                                   core 1.503:1, 12 chains 9/2/1, macros, pins,
+                                   layers and supplies
+   Four-state reset        pass    no unknown control output after reset
+   Timing with fill        pass    setup +0.233 ns, hold +0.039 ns
+   Setup margin            pass    0 end points below +0.25 ns
+   Clock tree              pass    insertion 2.076 / 0.880 ns, skew 0.437 ns; offsets
+                                   SRAM -1.067 / -0.450, C2 +0.248 / +0.098, T1
+                                   +0.255 / +0.113 ns, worst sink 0.092 ns off
+   Hold buffers            pass    113 cells, 1,845 um2, 0.24%
+   Scan shift              pass    12 chains, 128 bits through each
+   ======================  ======  ====================================================
+
+E18's flow took 41 minutes from synthesis to the routed GDS (clock tree 8,
+global route 8, detailed route 19 minutes); its ECO stage ran three times
+as above. ``054e5b9`` changed the ECO script again,
+for a repair that stops on a net routed before (below), which E18's round
+does not meet; ``make`` at a later commit runs E18's ECO stage again.

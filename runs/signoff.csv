@@ -1,19 +1,19 @@
 name,figure,value
 hssync,bench_channel_ksym_s,10761.9
-hssync,cell_area_um2,780303
+hssync,cell_area_um2,784015
 hssync,core_area_um2,1.74471e+06
 hssync,core_aspect,1.50331
 hssync,die_area_um2,1.80577e+06
-hssync,excepted_endpoints,14184
+hssync,excepted_endpoints,14188
 hssync,exceptions,14
-hssync,hold_slack_ns,0.039745
+hssync,hold_slack_ns,0.038786
 hssync,max_delays_ns,8.333
 hssync,period_ns,8.333
-hssync,power_mw,45.4152
-hssync,setup_slack_ns,0.452157
-hssync,synth_cells,44330
-hssync,timed_endpoints,36165
-hssync,wire_length_um,1.95526e+06
+hssync,power_mw,46.1809
+hssync,setup_slack_ns,0.262209
+hssync,synth_cells,43126
+hssync,timed_endpoints,36151
+hssync,wire_length_um,1.9595e+06
 hssync8,bench_channel_ksym_s,10761.9
 hssync8,cell_area_um2,1.53212e+06
 hssync8,core_area_um2,3.54106e+06

@@ -7,45 +7,47 @@ a skew schedule. One RTL is built at two levels, each a block of its own:
 
 | Block | What it is | Release | Latest build | Sign-off of the latest build |
 |---|---|---|---|---|
-| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E17 of commit `ca154f0`: both A/53 mends, the in-phase sync correlation and the ring node's core-reset `sync_bit` | `SIGNOFF PASS hssync: 29 passed` (recorded run at `ca154f0`); the project's own checks pass except the floorplan check's utilization, 55.1% against 53% +/- 2 |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D9 of commit `ca154f0`, not finished: routed at -0.111 ns (41 end points below +0.25 ns), ECO stopped on RSZ-0074; D8 (commit `328b822`, the first A/53 mend) is the latest signed off | D8: `SIGNOFF PASS hssync8: 29 passed`, setup margin +0.215 ns against +0.25 ns; D9: not signed off |
+| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E18 of commit `488622f`: the RTL of `ca154f0` (both A/53 mends, the in-phase sync correlation and the ring node's core-reset `sync_bit`), multipliers with Booth encoding, the clock ECO before the ECO | `SIGNOFF PASS hssync: 29 passed` (recorded run at `488622f`); every project check passes, setup +0.262 ns, 54.5% at the floorplan |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D9 of the RTL of `ca154f0`, not finished: its ECO's first round left +0.17 ns (5 end points below +0.25 ns) and its ECO at `054e5b9` is running; D8 (commit `328b822`, the first A/53 mend) is the latest signed off | D8: `SIGNOFF PASS hssync8: 29 passed`, setup margin +0.215 ns against +0.25 ns; D9: not signed off |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
 `signoff/hssync*.toml`, `flow/hssync.mk` and `flow/hssync8.mk`), and every
 `make` target takes `LEVEL=hssync` (the default) or `LEVEL=hssync8`. The
-figures on this page name their builds: E17 (hssync, commit `ca154f0`), E16
-(hssync, commit `f1f7029`), D9 (hssync8, commit `ca154f0`, unfinished), D8
-(hssync8, commit `328b822`) and D7 (hssync8, release 2.0, commit
-`f4cef72`).
+figures on this page name their builds: E18 (hssync, commit `488622f`, the
+RTL of `ca154f0`), E17 (hssync, commit `ca154f0`), D9 (hssync8, the RTL of
+`ca154f0`), D8 (hssync8, commit `328b822`) and D7 (hssync8, release 2.0,
+commit `f4cef72`).
 
 ## Targets and results
 
 Each figure names its build, from that block's recorded sign-off run and
-the project's own checks on it: E17 is hssync at `ca154f0`, D8 is hssync8
+the project's own checks on it: E18 is hssync at `488622f` (the RTL of
+`ca154f0`), D8 is hssync8
 at `328b822` (the RTL of `f1f7029`, the first A/53 mend), D7 is hssync8's
-release 2.0 at `f4cef72`. hssync8's layout of `ca154f0` (D9) is not
-finished, so no column gives it. E16 (hssync at `f1f7029`) and E15 are in
-the run records and release 1.1.4's E14 in the release record.
+release 2.0 at `f4cef72`. hssync8's layout of `ca154f0` (D9) has no
+column yet (its own section below). E17 (hssync at `ca154f0`, 55.1% at the
+floorplan), E16 and E15 are in the run records and release 1.1.4's E14 in
+the release record.
 
-| Target (the specification's) | hssync, E17 | hssync8, D8 | hssync8, D7 (release 2.0) |
+| Target (the specification's) | hssync, E18 | hssync8, D8 | hssync8, D7 (release 2.0) |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty), both modes; at least +0.25 ns in func | +0.452 ns in func (engine 0 `u_carrier.push_channel[1]` to `g_channel[2].sum_reg[19]`, through the history's block sum), 0 end points below +0.25 ns; shift +2.509 ns | +0.215 ns in func (engine 0's Gardner product `u_timing.t1_product[18]` from the C2 output register `u_carrier.derotated_ontime`), 2 end points below +0.25 ns (setup margin check fails); shift +2.131 ns | +0.273 ns in func (engine 0 `g_bank[1].u_bank.write_position[0]` to bank 0's SRAM `A_DIN[14]`), 0 end points below +0.25 ns; shift +2.193 ns |
-| Hold at slow and fast, both modes | +0.040 ns at fast, +0.171 ns at slow | +0.027 ns at fast, +0.096 ns at slow | +0.025 ns at fast (engine 1 `u_timing.g_channel[0].control_reg[17]` to `g_channel[3].control_pending_reg[16]`, scan input), +0.123 ns at slow |
-| Setup and hold with the fill as grounded metal, not negative | +0.282 / +0.040 ns | +0.139 / +0.034 ns | +0.197 / +0.028 ns |
-| clk_core insertion delay at most 2.7 ns | 2.139 ns at slow, 0.903 ns at fast | 2.325 ns at slow, 1.045 ns at fast | 2.276 ns at slow, 0.993 ns at fast |
-| Skew at most 0.6 ns beyond the scheduled offsets | 0.498 ns clk_core, 0.045 ns clk_sample, 0.008 ns clk_ring (slow) | 0.515 ns clk_core, 0.197 ns clk_sample, 0.074 ns clk_ring (slow) | 0.494 ns clk_core, 0.189 ns clk_sample, 0.051 ns clk_ring (slow) |
-| Scheduled offsets met within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns; from E17 the Gardner product T1 +0.25 / +0.13 ns) | worst sink 0.115 ns (C2, slow); means SRAM -1.055 / -0.447 ns, C2 +0.297 / +0.119 ns, T1 +0.223 / +0.095 ns | worst sink 0.111 ns (SRAM clock, fast), C2 0.056 ns; means SRAM -1.026 / -0.436 ns, C2 +0.245 / +0.110 ns | worst sink 0.121 ns (SRAM clock, fast), C2 0.057 ns; means SRAM -1.028 / -0.436 ns, C2 +0.247 / +0.113 ns |
-| Hold-fix buffers under 8% of cell area | 67 cells, 1,094 um2, 0.14% | 526 cells, 8,589 um2, 0.56% | 486 cells, 7,936 um2, 0.52% |
-| Power at the bench workload (hssync: at most 2% above E7's 48.86 mW) | 45.42 mW (-7.0%) | 90.92 mW, 25.04 mW of it in the clock network (3.0% above twice E16) | 90.42 mW, 24.86 mW of it in the clock network (2.9% above twice E15) |
-| Static IR drop at most 3% per rail, fed at the chip's TopMetal2 crossings | 0.080% (0.961 mV, VDD), VSS 0.077% | 0.088% (1.05 mV, VDD), VSS 0.08% | 0.106% (1.27 mV, VSS), VDD 0.083% |
-| Electrical rules (slew, capacitance, fanout), every mode and corner | met (19 of 19); the ECO buffers 10 SRAM inputs, 1 SRAM output and 14 ports | met (19 of 19); the ECO buffers 31 SRAM outputs, 3 long enables and 4 clock leaves | met (19 of 19); 29 SRAM outputs buffered by the ECO |
-| DRC (kit's main and extra rules, filled GDS), LVS, antennas | clean (2,105 s in the recorded run) | clean: the kit's main and extra rules on the filled GDS (6,827 s in the recorded run), LVS, antennas | clean: the kit's main and extra rules on the filled GDS (7,980 s in the recorded run), LVS, antennas |
+| Setup at slow (1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty), both modes; at least +0.25 ns in func | +0.262 ns in func (engine 0's history sum `g_channel[2].sum_reg[18]`, from the channel register `u_correlator.p2_channel[0]` through the block sum), 0 end points below +0.25 ns; shift +1.965 ns | +0.215 ns in func (engine 0's Gardner product `u_timing.t1_product[18]` from the C2 output register `u_carrier.derotated_ontime`), 2 end points below +0.25 ns (setup margin check fails); shift +2.131 ns | +0.273 ns in func (engine 0 `g_bank[1].u_bank.write_position[0]` to bank 0's SRAM `A_DIN[14]`), 0 end points below +0.25 ns; shift +2.193 ns |
+| Hold at slow and fast, both modes | +0.039 ns at fast, +0.179 ns at slow | +0.027 ns at fast, +0.096 ns at slow | +0.025 ns at fast (engine 1 `u_timing.g_channel[0].control_reg[17]` to `g_channel[3].control_pending_reg[16]`, scan input), +0.123 ns at slow |
+| Setup and hold with the fill as grounded metal, not negative | +0.233 / +0.039 ns | +0.139 / +0.034 ns | +0.197 / +0.028 ns |
+| clk_core insertion delay at most 2.7 ns | 2.076 ns at slow, 0.880 ns at fast | 2.325 ns at slow, 1.045 ns at fast | 2.276 ns at slow, 0.993 ns at fast |
+| Skew at most 0.6 ns beyond the scheduled offsets | 0.437 ns clk_core, 0.035 ns clk_sample, 0.013 ns clk_ring (slow) | 0.515 ns clk_core, 0.197 ns clk_sample, 0.074 ns clk_ring (slow) | 0.494 ns clk_core, 0.189 ns clk_sample, 0.051 ns clk_ring (slow) |
+| Scheduled offsets met within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns; from E17 the Gardner product T1 +0.25 / +0.13 ns) | worst sink 0.092 ns (SRAM clock, slow); means SRAM -1.067 / -0.450 ns, C2 +0.248 / +0.098 ns, T1 +0.255 / +0.113 ns | worst sink 0.111 ns (SRAM clock, fast), C2 0.056 ns; means SRAM -1.026 / -0.436 ns, C2 +0.245 / +0.110 ns | worst sink 0.121 ns (SRAM clock, fast), C2 0.057 ns; means SRAM -1.028 / -0.436 ns, C2 +0.247 / +0.113 ns |
+| Hold-fix buffers under 8% of cell area | 113 cells, 1,845 um2, 0.24% | 526 cells, 8,589 um2, 0.56% | 486 cells, 7,936 um2, 0.52% |
+| Power at the bench workload (hssync: at most 2% above E7's 48.86 mW) | 46.18 mW (-5.5%) | 90.92 mW, 25.04 mW of it in the clock network (3.0% above twice E16) | 90.42 mW, 24.86 mW of it in the clock network (2.9% above twice E15) |
+| Static IR drop at most 3% per rail, fed at the chip's TopMetal2 crossings | 0.092% (1.11 mV, VDD), VSS 0.068% | 0.088% (1.05 mV, VDD), VSS 0.08% | 0.106% (1.27 mV, VSS), VDD 0.083% |
+| Electrical rules (slew, capacitance, fanout), every mode and corner | met (19 of 19); the ECO buffers 18 SRAM inputs, 8 SRAM outputs, 4 long nets and 19 ports | met (19 of 19); the ECO buffers 31 SRAM outputs, 3 long enables and 4 clock leaves | met (19 of 19); 29 SRAM outputs buffered by the ECO |
+| DRC (kit's main and extra rules, filled GDS), LVS, antennas | clean (2,097 s in the recorded run) | clean: the kit's main and extra rules on the filled GDS (6,827 s in the recorded run), LVS, antennas | clean: the kit's main and extra rules on the filled GDS (7,980 s in the recorded run), LVS, antennas |
 | Crossings, equivalence, structure | pass | pass | pass |
-| Outline about 1.5:1, 53% at the floorplan (hssync8: die at most 3,710,000 um2, core 1.45 to 1.55) | 1,640.00 x 1,101.08 um, 55.1% at the floorplan (the floorplan check's 53% +/- 2 missed by 0.1 point) | die 2,328.00 x 1,562.00 um, core 1.503:1, 53.4% at the floorplan | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.4% at the floorplan |
+| Outline about 1.5:1, 53% at the floorplan (hssync8: die at most 3,710,000 um2, core 1.45 to 1.55) | 1,640.00 x 1,101.08 um, core 1.503:1, 54.5% at the floorplan (E17: 55.1%) | die 2,328.00 x 1,562.00 um, core 1.503:1, 53.4% at the floorplan | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.4% at the floorplan |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as set | as set: signals on Metal2 to Metal5, nothing on TopMetal2 | as set: signals on Metal2 to Metal5, nothing on TopMetal2 |
 | Throughput at least 10,750 ksymbol/s per channel (`FIGURE channel_ksym_s`, lowest channel) | 10,761.9 | 10,761.9 ksymbol/s, lowest of eight | 10,761.9 ksymbol/s, lowest of eight |
-| Cells (hssync about 33,000; hssync8 locked 132,000) | 44,330 after synthesis with buffers and ties, 34,694 logic cells, 780,303 um2 | 67,327 logic cells by sign-off's size check (139,615 after synthesis with buffers and ties), 1,532,121 um2 | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 |
+| Cells (hssync about 33,000; hssync8 locked 132,000) | 43,126 after synthesis with buffers and ties, 784,015 um2 | 67,327 logic cells by sign-off's size check (139,615 after synthesis with buffers and ties), 1,532,121 um2 | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 |
 | Bench on the RTL and both netlists, coverage, mutants | bench 16 of 16, gate level 22 of 22, 98.4 / 97.3%, mutants 86.7 / 90.0% | bench 15 of 15, gate level 20 of 20, lines 99.4% and branches 98.5%, mutants 27 of 30 and 18 of 20 in control | bench 13 of 13 (RTL runs 24.3 s), gate level 16 of 16, lines 99.4% and branches 98.3%, mutants 26 of 30 and 18 of 20 in control |
 | Scan chains (hssync8: 16, 13/2/1 by clock; hssync 12), at most 1,000 flip-flops, shift through; four-state reset | 12 chains shift 128 bits through; four-state passes | 16 chains, each shifts 128 bits through; four-state passes | 16 chains, 13 x 757 or 758, 2 x 707 and 99 flip-flops, each shifts 128 bits through; four-state passes |
 
@@ -66,29 +68,29 @@ Closed:
   no lock beside the peak in 576 clean starts or in 96 with noise first
   (none in 384 either): a settled channel accumulates the in-phase sync
   correlation (specification, Table 8; review row DR-33).
-- hssync's E17 (commit `ca154f0`, the RTL of both mends) is signed off:
-  its recorded sign-off run prints `SIGNOFF PASS hssync: 29 passed`. With
-  the Gardner product registers in the skew schedule (group `timing_t1`)
-  no end point lies below the +0.25 ns setup target, at global route (E16:
-  five) or on sign-off's parasitics (+0.452 ns). The project's own checks
-  pass on it except the floorplan check's utilization (open below).
+- hssync's E18 (commit `488622f`, the RTL of `ca154f0`) is signed off
+  with every target held: its recorded sign-off run prints `SIGNOFF PASS
+  hssync: 29 passed`, setup at slow is +0.262 ns on sign-off's parasitics
+  with no end point below +0.25 ns, and every project check passes, the
+  floorplan check at 54.5% (E17: 55.1%, outside 53% +/- 2). Synthesis maps
+  hssync's multipliers with Booth encoding, and the clock ECO runs before
+  the ECO on both levels.
+- The ECO no longer stops on RSZ-0074: a net whose global route misses a
+  pin is routed again and the round runs again from its input (E18 and
+  D9 met it on one net each in their first rounds).
 - The ring node's synchronizer of the core reset is the `sync_bit`
-  `u_core_ready_sync` (review row DR-32) in E16, D8 and E17.
+  `u_core_ready_sync` (review row DR-32) in E16, D8, E17 and E18.
 - hssync8 2.0 (D7) remains signed off and released as before.
 
 Open:
 
-- E17's utilization at the floorplan is 55.1% against the floorplan
-  check's 53% +/- 2 (E16: 54.5%). The mended history's block sums add 92
-  flip-flops and their adders to the fixed outline; every other check of
-  the floorplan passes.
-- hssync8's layout of the mended RTL, D9, is not finished: after
-  detailed routing at `ca154f0` it reads -0.111 ns at slow (engine 1's
-  stage T2 from its channel select, 41 end points below +0.25 ns), and its
-  ECO stopped on RSZ-0074 in both attempts, so fill and sign-off did not
-  run. The setup target on hssync8 is therefore not met at the mended
-  RTL. D8 (commit `328b822`, the first mend) is signed off but misses it
-  by 0.035 ns and carries the faults mended since.
+- hssync8's layout of the mended RTL, D9, is not signed off: its first
+  ECO round at `1eed9a6` left +0.17 ns with 5 end points below +0.25 ns,
+  and its second round stops on RSZ-0074 on a net that a new route does not
+  mend; the ECO, fill and sign-off at `054e5b9` have not finished (section
+  "hssync8, build D9" below). D8 (commit `328b822`, the first mend) is
+  signed off but misses the setup target by 0.035 ns and carries the
+  faults mended since.
 - 58 of the 2,112 starts (about 2.5%) return to acquisition after the
   1,024 symbols that the acquisition rule watches, within the 3.7 ms of the
   start, from the Gardner detector's slow wander on the A/53 spectrum
@@ -103,13 +105,13 @@ Open:
   engine 0 to the integrator's limit in the pilot stage; survivors 13, 26,
   91 and 109 are not traced either.
 - Neither level has a release of a mended RTL: no release run or hand-off
-  views of E16, E17, D8 or D9 were made, and release 1.1.4 and release 2.0
+  views of E16, E17, E18, D8 or D9 were made, and release 1.1.4 and release 2.0
   carry every fault of the table below.
-- Hold is met but thin (+0.040 ns at fast in E16, +0.027 ns in D8).
+- Hold is met but thin (+0.039 ns at fast in E18, +0.027 ns in D8).
 - TopMetal2 density (TM2.c) is the chip's: the density runs fail on that
   rule alone (0% against 25% globally); the chip's TopMetal2 straps and
   fill over the block must supply it (Huangshan-SYNC integration, section
-  7.2). No density run of E16, E17 or D8 was made.
+  7.2). No density run of E16, E17, E18 or D8 was made.
 - The ring node's reset race inside the clock skew is covered by
   structure only; no formal proof was completed (review row DR-29).
 - Sign-off's extraction holds no fill (`make fill-timing` bounds it), and
@@ -133,36 +135,42 @@ with its test.
 | Corrections for slot 0 at core edges 4 and 6 after a core reset were lost, because channel 0 passed C4 seven cycles in a row and C3 reads the context one cycle ahead | mended in `04ea555` (E15, D7, E16): the pipeline's channel fields reset to the running rotation (interface, section "Corrections") | locked run `corrections`; interface edge bench run `take_schedule` of both levels, failing before the mend |
 | The ring node used the asynchronously asserted core reset as data in plain flip-flops, so one edge could split a refusal and answer OK for an access the core never saw | mended in `04ea555` (E15, D7, E16): the core reset is synchronized into `clk_ring`, the handshake registers have no asynchronous clear, and the status is checked again when byte 0 is loaded; `core_rst_n` must be low for four `clk_ring` edges (interface, section "Core reset") | interface edge bench run `core_reset_window` of both levels (18 of 36 positions fail on the earlier node); the race inside the clock skew is covered by structure only |
 | The ring node's synchronizer of the core reset was two flip-flops written in the module, outside the wrappers | mended in `fcd08ef` (E16, D8): the `sync_bit` `u_core_ready_sync`, reset tied inactive, same function and latency | no bench run can fail on it; the structure and crossings checks of E16 and D8 pass |
-| On an A/53 channel 13 of 1,024 cold starts at the pull-in limit did not acquire, and 59 of 128 starts played for 7 ms returned to acquisition after their gear change; the first mend (`f1f7029`, E16, D8) still missed 4 of 2,048 | mended in `ca154f0` (E17, D9): with `TIMING_GAIN` field A not 0 each frequency history entry is the mean of its 64-symbol block (load error 382 to 207 Hz rms), and the reset value 0xAC22 runs the acquisition integrator at A 2 and tracking at T 4, I 2; 0x0042, which the locked vector sets write, is the earlier loop. Every one of 2,112 starts acquires; 58 return to acquisition later within the 3.7 ms of the start, which the rule does not count (specification, Table 9; carrier acquisition record, section 8) | `model/check_acquisition.py` passes (it failed at `f1f7029`, 4 of 2,048); `tests/cases/acquisition_loop_before.sh` gives the earlier 13 of 1,024; hssync8's bench compares the RTL with the model at the reset values in every set, run `a53` on eight cold starts at the limit |
-| With noise alone before the signal, segment lock was declared one symbol beside the peak in about 2% of starts (8 of 384, with the earlier loop as with the block-mean history), at the segment lock check's bound; 96 starts passed or failed on one start | mended in `21c4b0e` (E17, D9): with field A not 0 a channel whose frequency history has settled accumulates the in-phase sync correlation, whose peak is one symbol wide; 0 of 384 beside the peak (specification, Table 8) | `model/check_segment_lock.py` passes on 576 clean starts and on 96 with noise first, none beside the peak |
+| On an A/53 channel 13 of 1,024 cold starts at the pull-in limit did not acquire, and 59 of 128 starts played for 7 ms returned to acquisition after their gear change; the first mend (`f1f7029`, E16, D8) still missed 4 of 2,048 | mended in `ca154f0` (E17, E18, D9): with `TIMING_GAIN` field A not 0 each frequency history entry is the mean of its 64-symbol block (load error 382 to 207 Hz rms), and the reset value 0xAC22 runs the acquisition integrator at A 2 and tracking at T 4, I 2; 0x0042, which the locked vector sets write, is the earlier loop. Every one of 2,112 starts acquires; 58 return to acquisition later within the 3.7 ms of the start, which the rule does not count (specification, Table 9; carrier acquisition record, section 8) | `model/check_acquisition.py` passes (it failed at `f1f7029`, 4 of 2,048); `tests/cases/acquisition_loop_before.sh` gives the earlier 13 of 1,024; hssync8's bench compares the RTL with the model at the reset values in every set, run `a53` on eight cold starts at the limit |
+| With noise alone before the signal, segment lock was declared one symbol beside the peak in about 2% of starts (8 of 384, with the earlier loop as with the block-mean history), at the segment lock check's bound; 96 starts passed or failed on one start | mended in `21c4b0e` (E17, E18, D9): with field A not 0 a channel whose frequency history has settled accumulates the in-phase sync correlation, whose peak is one symbol wide; 0 of 384 beside the peak (specification, Table 8) | `model/check_segment_lock.py` passes on 576 clean starts and on 96 with noise first, none beside the peak |
 
 The locked bench takes `TIMING_GAIN`'s reset value and writable bits from
 the bench defines in `design.json` (0xAC22, 0xFFFF), as the interface's
 register table gives them, and the locked vector sets pass unchanged; both
 vector generators reproduce every committed vector file byte for byte.
 
-## hssync, build E17 of the second A/53 mend
+## hssync, build E18 of the second A/53 mend
 
-A fresh clone of `ca154f0` with an empty build folder built E17 from
-synthesis to the filled GDS in 63 minutes with eight flow threads, beside
-hssync8's flow. Global route read +0.270 ns of setup margin at slow with no
-end point below +0.25 ns, the extracted routed design +0.47 ns, and the ECO
-added 25 buffers at SRAM pins and ports and one hold buffer. Sign-off there
-(`make signoff CORES=8 SIGNOFF_FLAGS=--record`, about 40 minutes, `drc`
-last at 2,105 s), last line as printed:
+E18 is hssync's build of the RTL of `ca154f0` at commit `488622f`, in a
+fresh clone with an empty build folder and eight flow threads. E17, the
+build of `ca154f0` itself, passed sign-off but filled 55.1% of the fixed
+outline at the floorplan, outside the floorplan check's 53% +/- 2; with
+multipliers mapped with Booth encoding (`flow/hssync.mk`) the synthesized
+cells fill 54.5%. Global route read +0.094 ns with 26 end points below
++0.25 ns and no overflow, and detailed routing left no violation. The ECO's
+first round stopped on RSZ-0074 and ran again with that net routed again;
+the clock ECO before it took out six late C2 stages and delayed eight early
+register leaves. Sign-off (`make signoff SIGNOFF_FLAGS=--record`, eight
+threads, `drc` last at 2,097 s), last line as printed:
 
     SIGNOFF PASS hssync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-It wrote E17's figures to `runs/signoff.csv`. Of the project's own checks,
-four-state reset, timing with the fill as grounded metal, setup margin (0
-end points below +0.25 ns), clock tree (with the new `timing_t1` group at
-+0.223 / +0.095 ns), hold buffers and scan shift through all 12 chains
-passed, with the figures of the table above. The floorplan check failed on
-utilization alone (55.1%); since `make signoff` runs the clock and scan
-checks only after the floorplan check, they were run by hand on the same
-database (`make check-clocks` with sign-off's parasitics, `make
-scan-shift`). The run records ("Builds E15 and D7 of the mended RTL",
-section 7) give the runs.
+It wrote E18's figures to `runs/signoff.csv`. The project's own checks, run
+by the same `make signoff`, all passed with the figures of the table above:
+floorplan (54.5%, core 1.503:1, 12 chains 9/2/1), four-state reset, timing
+with the fill as grounded metal, setup margin (0 end points below
++0.25 ns, worst +0.262 ns at engine 0's history sum), clock tree, hold
+buffers and scan shift through all 12 chains. The worst setup path runs
+from the channel register that synthesis shares between the correlator's
+stage 2 and the frequency history, on a clock branch that shares only the
+root buffer with its capture. `054e5b9` changed the ECO script after E18
+for a repair that stops again on a net routed before, which E18 does not
+meet; `make` at a later commit runs E18's ECO stage again. The run records
+("Builds E15 and D7 of the mended RTL", section 8) give the runs.
 
 ## hssync8, build D9 of the second A/53 mend
 
@@ -175,14 +183,19 @@ placement chain check (52 buffers piled by setup repair in front of engine
 design passed. Global route read +0.142 ns with 38 end points below
 +0.25 ns: 32 in engine 1's timing-loop integrator (stage T3), 5 in engine
 0's frequency history sum and one in engine 0's interpolator. Detailed
-routing and the clock ECO finished. The extracted routed design then read
--0.111 ns at slow, engine 1's stage T2 from its channel select
-`u_timing.t1_channel[1]` to `t2_increment[12]`, launched 0.237 ns after
-its capture clock, with 41 end points below +0.25 ns. The ECO's setup
-repair stopped on RSZ-0074 (net `_056490_`) in both of its attempts, the
-second on placement estimates as the script falls back to, so the ECO, the
-fill and sign-off did not run. hssync8's setup target and sign-off at the
-mended RTL are open, with that failure and the T2 path to be worked next.
+routing and the clock ECO finished at `ca154f0`. The extracted routed
+design then read -0.111 ns at slow, engine 1's stage T2 from its channel
+select `u_timing.t1_channel[1]` to `t2_increment[12]`, launched 0.237 ns
+after its capture clock, with 41 end points below +0.25 ns. The ECO's
+setup repair stopped on RSZ-0074 there (net `_056490_`, the T2 channel
+select itself). With that net routed again (`1eed9a6`) the first round
+repaired the path, and the extraction of its result read +0.17 ns with 5
+end points below +0.25 ns (engine 0's Gardner product from the C2
+register, engine 1's T2). The second round then stopped on RSZ-0074 on
+engine 0's C2 output net `derotated_ontime` even after routing it again;
+since `054e5b9` such a round keeps its input's setup. The ECO, fill and
+sign-off of D9 at `054e5b9` had not finished when this page was written,
+so hssync8's setup target and sign-off at the mended RTL are open.
 
 ## hssync, build E16 of the A/53 mend
 
@@ -467,33 +480,34 @@ the account of those releases that this page gave until release 1.1.3.
 
 ![Routed layout, cells coloured by unit](doc/figures/hssync_layout.png)
 
-The picture shows the routed design of build E17 (commit `ca154f0`)
+The picture shows the routed design of build E18 (commit `488622f`)
 without the fill. Every standard cell is coloured by its unit. A cell
 without a unit in its name takes the unit of the registers it feeds, or of
 the registers that feed it when it feeds none (`scripts/layout_picture.py`,
-`make picture PICTURE_RUN=E17`). The area shares are of the 780,303 um2 of
-standard cells (antenna diodes included, filler cells left out). E16, E15,
+`make picture PICTURE_RUN=E18`). The area shares are of the 784,015 um2 of
+standard cells (antenna diodes included, filler cells left out). E17, E16, E15,
 E14 (release 1.1.4), E9, E8 (release 1.1) and E7 (release 1.0.1) are drawn
-with the same classes in `doc/figures/hssync_layout_e16.png`,
+with the same classes in `doc/figures/hssync_layout_e17.png`,
+`doc/figures/hssync_layout_e16.png`,
 `doc/figures/hssync_layout_e15.png`,
 `doc/figures/hssync_layout_e14.png`, `doc/figures/hssync_layout_e9.png`,
 `doc/figures/hssync_layout_e8.png` and `doc/figures/hssync_layout_e7.png`.
 
 | Colour | What it shows | Cells | Area share |
 |---|---|---:|---:|
-| yellow | sample FIFOs, on the west edge | 2,930 | 8.7 % |
-| orange | Farrow interpolator | 6,095 | 10.3 % |
-| magenta | timing loop | 5,717 | 12.4 % |
-| light blue | carrier frequency history, its block sums, sums and settle counts, north-west of the recurrence | 1,932 | 7.3 % |
-| blue | carrier recurrence (C1 to C4 and the loop state), one square west of the SRAM channel | 11,481 | 21.1 % |
-| green | segment correlator | 9,469 | 21.3 % |
-| yellow-green | accumulator banks, beside the SRAMs | 2,522 | 5.2 % |
-| red | equalizer port | 615 | 1.3 % |
-| violet | ring node and configuration registers, north of the centre | 1,141 | 2.7 % |
-| cyan | scan-only logic: the scan enable tree, scan path buffers and scan port buffers | 1,140 | 1.2 % |
+| yellow | sample FIFOs, on the west edge | 2,924 | 8.6 % |
+| orange | Farrow interpolator | 6,802 | 11.1 % |
+| magenta | timing loop | 5,288 | 11.9 % |
+| light blue | carrier frequency history, its block sums, sums and settle counts, south of the recurrence | 1,930 | 7.4 % |
+| blue | carrier recurrence (C1 to C4 and the loop state), one square west of the SRAM channel | 11,256 | 20.8 % |
+| green | segment correlator | 9,500 | 21.2 % |
+| yellow-green | accumulator banks, beside the SRAMs | 2,398 | 5.0 % |
+| red | equalizer port | 637 | 1.3 % |
+| violet | ring node and configuration registers, north of the centre | 1,173 | 2.7 % |
+| cyan | scan-only logic: the scan enable tree, scan path buffers and scan port buffers | 1,341 | 1.5 % |
 | pink | reset synchronizers, sample write hold and slot counter | 25 | 0.1 % |
-| brown | clock tree: clock buffers, dummy loads and clock gates | 2,633 | 7.8 % |
-| light grey | antenna diodes | 813 | 0.6 % |
+| brown | clock tree: clock buffers, dummy loads and clock gates | 2,619 | 7.8 % |
+| light grey | antenna diodes | 830 | 0.6 % |
 | dark blue-grey blocks | the four SRAMs (318,880 um2) | 4 | |
 | white | filler cells or no cell | | |
 | black line | the die's outline | | |
@@ -543,7 +557,7 @@ off.
 |---|---|
 | `make model` | the reference model's checks (lock detector and pull-in, segment lock with and without noise first, recovery from steps, accumulator bound, acquisition on an A/53 channel over 2,048 starts and 64 at two named conditions); each passes at `ca154f0`, the acquisition check in about 10 minutes on ten processes |
 | `make place` | synthesis, floorplan with scan, placement |
-| `make eco` | clock tree, global and detailed routing, GDS, and the ECO on the routed design (for hssync8 the clock ECO first and then two ECO rounds); after each stage from placement on, `scripts/buffer_chains.tcl` stops the flow on a chain of more than three buffers |
+| `make eco` | clock tree, global and detailed routing, GDS, and the ECO on the routed design (the clock ECO first, then one ECO round for hssync and two for hssync8, each run again where the repair stops on RSZ-0074); after each stage from placement on, `scripts/buffer_chains.tcl` stops the flow on a chain of more than three buffers |
 | `make signoff` | everything to GDS and fill, then `signoff run` and the own checks (floorplan, clock tree and hold buffers, setup margin, scan shift, four-state, timing with fill); `SIGNOFF_FLAGS=--record` records the run |
 | `make ci` | the test command of CI: function checks beside the flow through placement |
 | `make handoff` | filled GDS, LEF, Liberty per corner, netlist, SPEF, stand-alone SDC per mode and corner, skew schedule and pin tables in `build/handoff` |
