@@ -580,9 +580,9 @@ reconvergence credit of the carrier recurrence's worst setup paths on a
 stage database, with placement, global-route or sign-off parasitics.
 
 `.ci/run` runs `make ci` and ends with `ci: N passed, M failed`. A local
-run with an empty HOME on commit `14c6373` (the RTL of `ca154f0`) took 25
-minutes and printed `ci: 3 passed, 1 failed`: hssync's flow part fails on
-the floorplan check's utilization (55.1%, open above), and both levels'
-function checks and hssync8's flow part pass (hssync bench 16 of 16,
-coverage 98.4 / 97.3%, mutants 86.7 / 90.0%; hssync8 bench 15 of 15,
-coverage 99.4 / 98.5%, mutants 90.0 / 90.0%).
+run with an empty HOME on commit `054e5b9` (the code of this page's
+builds; later commits change documents only) took 31 minutes beside
+hssync8's ECO and printed `ci: 4 passed, 0 failed`: both levels' function
+checks (hssync bench 16 of 16, coverage 98.4 / 97.3%, mutants 86.7 /
+90.0%; hssync8 bench 15 of 15, coverage 99.4 / 98.5%, mutants 90.0 /
+90.0%) and both flow parts, hssync's floorplan check at 54.5%.
