@@ -615,3 +615,55 @@ global route 8, detailed route 19 minutes); its ECO stage ran three times
 as above. ``054e5b9`` changed the ECO script again,
 for a repair that stops on a net routed before (below), which E18's round
 does not meet; ``make`` at a later commit runs E18's ECO stage again.
+
+D9's ECO
+--------
+
+D9's databases up to the clock ECO are those of section 7, built at
+``ca154f0``; no input of those stages has changed since. Its ECO ran again
+at ``1eed9a6`` and at ``054e5b9`` in the same clone:
+
+.. table:: Table 9. D9's ECO rounds
+
+   =========================  ==================================================================
+   Round                      Result
+   =========================  ==================================================================
+   first, at ``1eed9a6``      RSZ-0074 on ``_056490_`` (engine 1's T2 channel select); with the
+                              net routed again the repair went from -0.111 ns to an estimated
+                              +0.15 ns, 44 cells resized; the extraction of its result read
+                              +0.17 ns, 5 end points below +0.25 ns
+   second, at ``1eed9a6``     RSZ-0074 on ``p1_channel[1]``, routed again; then on engine 0's
+                              C2 output net ``derotated_ontime``, routed again, and once more
+                              on it: the round stopped
+   both, at ``054e5b9``       the first as above; the second without setup repair, keeping
+                              its input's +0.17 ns
+   =========================  ==================================================================
+
+The end points below +0.25 ns after the first round were engine 0's
+Gardner product ``t1_product[18]`` (+0.175 ns) and ``[19]`` (+0.232 ns)
+from the C2 register ``derotated_ontime``, and engine 1's T2 registers
+``t2_proportional[31]``, ``[25]`` and ``t2_increment[15]`` (+0.216 to
++0.227 ns) from ``t1_channel[1]``; each path's clock branches share only the
+root buffer. On the second round's input five ways round the stop were
+tried by hand and none served:
+
+* the resizer's don't-touch on ``derotated_ontime``, its driver and its
+  loads: the repair stopped on the next listed net, and with that net
+  routed again it stopped on ``derotated_ontime`` as before;
+* placement estimates (``estimate_parasitics -placement`` or the
+  estimator's source set to placement) with the incremental global route
+  running: the resizer still built the tree from the global route;
+* the repair before the incremental global route starts: OpenROAD crashed
+  (signal 11) in the global router, in ``addDirtyNet`` from the resizer's
+  pin swap, and with pin swaps off in ``getPinGridPositions`` from the
+  resizer's tree of a net;
+* sizing by the script itself along the 40 worst paths, one drive strength
+  at a time, kept where the end point gained: 18 of 233 sizes kept, worst
+  slack +0.17 to +0.19 ns;
+* a larger buffer at the net's load (``place22841``): it is already
+  ``buf_16``, the largest.
+
+``estimate_parasitics -global_routing`` names the nets whose global route
+misses a pin (EST-0026); after the first round there were ten, among them
+``derotated_ontime`` at ``place22841/A``. Why a new global route misses
+that pin was not traced.

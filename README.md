@@ -75,9 +75,10 @@ Closed:
   floorplan check at 54.5% (E17: 55.1%, outside 53% +/- 2). Synthesis maps
   hssync's multipliers with Booth encoding, and the clock ECO runs before
   the ECO on both levels.
-- The ECO no longer stops on RSZ-0074: a net whose global route misses a
-  pin is routed again and the round runs again from its input (E18 and
-  D9 met it on one net each in their first rounds).
+- The ECO ends despite RSZ-0074: a net whose global route misses a pin is
+  routed again and the round runs again from its input (E18 and D9 met it
+  on one net each in their first rounds); where a net routed again stops
+  the repair once more, the round runs without setup repair (open below).
 - The ring node's synchronizer of the core reset is the `sync_bit`
   `u_core_ready_sync` (review row DR-32) in E16, D8, E17 and E18.
 - hssync8 2.0 (D7) remains signed off and released as before.
@@ -91,6 +92,11 @@ Open:
   "hssync8, build D9" below). D8 (commit `328b822`, the first mend) is
   signed off but misses the setup target by 0.035 ns and carries the
   faults mended since.
+- RSZ-0074 on engine 0's C2 output net `derotated_ontime` in D9's second
+  ECO round is not resolved: a new global route of the net still misses
+  the pin of its load `place22841`, the resizer's don't-touch and placement
+  estimates did not keep the repair from that route, and a repair without
+  the incremental global route crashed OpenROAD (run records, section 8).
 - 58 of the 2,112 starts (about 2.5%) return to acquisition after the
   1,024 symbols that the acquisition rule watches, within the 3.7 ms of the
   start, from the Gardner detector's slow wander on the A/53 spectrum
