@@ -1379,7 +1379,7 @@ reason from a report, a review or a failing test, and is recorded here.
 
 The figures below come from synthesis, placement, routing and the sign-off
 runs of the clean builds up to E18, the build of the RTL of ca154f0 at
-commit 488622f, each from the run named beside it, as recorded in the
+commit 054e5b9, each from the run named beside it, as recorded in the
 design's run table. E18 maps multipliers with Booth encoding, which brings
 the cells back inside the fixed outline (55.1% at E17). Release 1.1
 adds a setup target of +0.25 ns in func at slow and bounds power at 2% above

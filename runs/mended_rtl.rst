@@ -612,9 +612,13 @@ signoff`` on the same database:
 
 E18's flow took 41 minutes from synthesis to the routed GDS (clock tree 8,
 global route 8, detailed route 19 minutes); its ECO stage ran three times
-as above. ``054e5b9`` changed the ECO script again,
-for a repair that stops on a net routed before (below), which E18's round
-does not meet; ``make`` at a later commit runs E18's ECO stage again.
+as above. ``054e5b9`` changed the ECO script again, for a repair that stops
+on a net routed before (below), which E18's round does not meet. The ECO,
+fill and recorded sign-off ran again on E18's routed database at
+``054e5b9``: the same five resizings and 49 buffers, ``SIGNOFF PASS
+hssync: 29 passed``, ``drc`` at 2,206 s, and every recorded figure equal to
+the run at ``488622f``; the project's checks passed again with the figures
+of Table 8.
 
 D9's ECO
 --------

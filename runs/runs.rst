@@ -81,7 +81,7 @@ clocks before the clock tree. A dash means the stage did not produce the figure.
    E17   2026-12-25  global route  +0.270      -          -         0           -      -           mended_rtl.rst (second A/53 mend at ca154f0, timing_t1 group; no end point below +0.25 ns)
    E17   2026-12-25  ECO           +0.452      0.000      +0.040    0           0      780,303     mended_rtl.rst, signoff.csv (clean build of ca154f0; SIGNOFF PASS; utilization 55.1% fails the floorplan check)
    E18   2026-12-25  global route  +0.094      -          -         0           -      -           mended_rtl.rst (Booth multipliers at 010ef39, 54.5% at the floorplan; 26 end points below +0.25 ns)
-   E18   2026-12-25  ECO           +0.262      0.000      +0.039    0           0      784,015     mended_rtl.rst, signoff.csv (clock ECO and ECO at 488622f; SIGNOFF PASS; every own check passes)
+   E18   2026-12-25  ECO           +0.262      0.000      +0.039    0           0      784,015     mended_rtl.rst, signoff.csv (clock ECO and ECO at 488622f, again at 054e5b9 with equal figures; SIGNOFF PASS; every own check passes)
    ====  ==========  ============  ==========  =========  ========  ==========  =====  ==========  =============================
 
 The change of the segment lock rule that R10 and R11 build is recorded in

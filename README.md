@@ -7,14 +7,14 @@ a skew schedule. One RTL is built at two levels, each a block of its own:
 
 | Block | What it is | Release | Latest build | Sign-off of the latest build |
 |---|---|---|---|---|
-| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E18 of commit `488622f`: the RTL of `ca154f0` (both A/53 mends, the in-phase sync correlation and the ring node's core-reset `sync_bit`), multipliers with Booth encoding, the clock ECO before the ECO | `SIGNOFF PASS hssync: 29 passed` (recorded run at `488622f`); every project check passes, setup +0.262 ns, 54.5% at the floorplan |
+| `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E18 of commit `054e5b9`: the RTL of `ca154f0` (both A/53 mends, the in-phase sync correlation and the ring node's core-reset `sync_bit`), multipliers with Booth encoding, the clock ECO before the ECO | `SIGNOFF PASS hssync: 29 passed` (recorded runs at `488622f` and `054e5b9`, equal figures); every project check passes, setup +0.262 ns, 54.5% at the floorplan |
 | `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D9 of the RTL of `ca154f0`, not finished: its ECO's first round left +0.17 ns (5 end points below +0.25 ns) and its ECO at `054e5b9` is running; D8 (commit `328b822`, the first A/53 mend) is the latest signed off | D8: `SIGNOFF PASS hssync8: 29 passed`, setup margin +0.215 ns against +0.25 ns; D9: not signed off |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
 `signoff/hssync*.toml`, `flow/hssync.mk` and `flow/hssync8.mk`), and every
 `make` target takes `LEVEL=hssync` (the default) or `LEVEL=hssync8`. The
-figures on this page name their builds: E18 (hssync, commit `488622f`, the
+figures on this page name their builds: E18 (hssync, commit `054e5b9`, the
 RTL of `ca154f0`), E17 (hssync, commit `ca154f0`), D9 (hssync8, the RTL of
 `ca154f0`), D8 (hssync8, commit `328b822`) and D7 (hssync8, release 2.0,
 commit `f4cef72`).
@@ -22,7 +22,7 @@ commit `f4cef72`).
 ## Targets and results
 
 Each figure names its build, from that block's recorded sign-off run and
-the project's own checks on it: E18 is hssync at `488622f` (the RTL of
+the project's own checks on it: E18 is hssync at `054e5b9` (the RTL of
 `ca154f0`), D8 is hssync8
 at `328b822` (the RTL of `f1f7029`, the first A/53 mend), D7 is hssync8's
 release 2.0 at `f4cef72`. hssync8's layout of `ca154f0` (D9) has no
@@ -47,7 +47,7 @@ the release record.
 | Outline about 1.5:1, 53% at the floorplan (hssync8: die at most 3,710,000 um2, core 1.45 to 1.55) | 1,640.00 x 1,101.08 um, core 1.503:1, 54.5% at the floorplan (E17: 55.1%) | die 2,328.00 x 1,562.00 um, core 1.503:1, 53.4% at the floorplan | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.4% at the floorplan |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as set | as set: signals on Metal2 to Metal5, nothing on TopMetal2 | as set: signals on Metal2 to Metal5, nothing on TopMetal2 |
 | Throughput at least 10,750 ksymbol/s per channel (`FIGURE channel_ksym_s`, lowest channel) | 10,761.9 | 10,761.9 ksymbol/s, lowest of eight | 10,761.9 ksymbol/s, lowest of eight |
-| Cells (hssync about 33,000; hssync8 locked 132,000) | 43,126 after synthesis with buffers and ties, 784,015 um2 | 67,327 logic cells by sign-off's size check (139,615 after synthesis with buffers and ties), 1,532,121 um2 | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 |
+| Cells (hssync about 33,000; hssync8 locked 132,000) | 33,483 logic cells by sign-off's size check (43,126 after synthesis with buffers and ties), 784,015 um2 | 67,327 logic cells by sign-off's size check (139,615 after synthesis with buffers and ties), 1,532,121 um2 | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 |
 | Bench on the RTL and both netlists, coverage, mutants | bench 16 of 16, gate level 22 of 22, 98.4 / 97.3%, mutants 86.7 / 90.0% | bench 15 of 15, gate level 20 of 20, lines 99.4% and branches 98.5%, mutants 27 of 30 and 18 of 20 in control | bench 13 of 13 (RTL runs 24.3 s), gate level 16 of 16, lines 99.4% and branches 98.3%, mutants 26 of 30 and 18 of 20 in control |
 | Scan chains (hssync8: 16, 13/2/1 by clock; hssync 12), at most 1,000 flip-flops, shift through; four-state reset | 12 chains shift 128 bits through; four-state passes | 16 chains, each shifts 128 bits through; four-state passes | 16 chains, 13 x 757 or 758, 2 x 707 and 99 flip-flops, each shifts 128 bits through; four-state passes |
 
@@ -68,7 +68,7 @@ Closed:
   no lock beside the peak in 576 clean starts or in 96 with noise first
   (none in 384 either): a settled channel accumulates the in-phase sync
   correlation (specification, Table 8; review row DR-33).
-- hssync's E18 (commit `488622f`, the RTL of `ca154f0`) is signed off
+- hssync's E18 (commit `054e5b9`, the RTL of `ca154f0`) is signed off
   with every target held: its recorded sign-off run prints `SIGNOFF PASS
   hssync: 29 passed`, setup at slow is +0.262 ns on sign-off's parasitics
   with no end point below +0.25 ns, and every project check passes, the
@@ -151,7 +151,7 @@ vector generators reproduce every committed vector file byte for byte.
 
 ## hssync, build E18 of the second A/53 mend
 
-E18 is hssync's build of the RTL of `ca154f0` at commit `488622f`, in a
+E18 is hssync's build of the RTL of `ca154f0` at commit `054e5b9`, in a
 fresh clone with an empty build folder and eight flow threads. E17, the
 build of `ca154f0` itself, passed sign-off but filled 55.1% of the fixed
 outline at the floorplan, outside the floorplan check's 53% +/- 2; with
@@ -161,21 +161,24 @@ cells fill 54.5%. Global route read +0.094 ns with 26 end points below
 first round stopped on RSZ-0074 and ran again with that net routed again;
 the clock ECO before it took out six late C2 stages and delayed eight early
 register leaves. Sign-off (`make signoff SIGNOFF_FLAGS=--record`, eight
-threads, `drc` last at 2,097 s), last line as printed:
+threads, `drc` last at 2,097 s at `488622f` and 2,206 s at `054e5b9`), last
+line as printed:
 
     SIGNOFF PASS hssync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-It wrote E18's figures to `runs/signoff.csv`. The project's own checks, run
-by the same `make signoff`, all passed with the figures of the table above:
+It wrote E18's figures to `runs/signoff.csv`. The ECO and sign-off ran at
+`488622f` and again, on the same routed database, at `054e5b9`, whose ECO
+script adds only a path for a repair that stops twice on one net; the
+second ECO took the same five resizings and 49 buffers, and its recorded
+run gave every figure of the first. The project's own checks, run by the
+same `make signoff`, all passed with the figures of the table above:
 floorplan (54.5%, core 1.503:1, 12 chains 9/2/1), four-state reset, timing
 with the fill as grounded metal, setup margin (0 end points below
 +0.25 ns, worst +0.262 ns at engine 0's history sum), clock tree, hold
 buffers and scan shift through all 12 chains. The worst setup path runs
 from the channel register that synthesis shares between the correlator's
 stage 2 and the frequency history, on a clock branch that shares only the
-root buffer with its capture. `054e5b9` changed the ECO script after E18
-for a repair that stops again on a net routed before, which E18 does not
-meet; `make` at a later commit runs E18's ECO stage again. The run records
+root buffer with its capture. The run records
 ("Builds E15 and D7 of the mended RTL", section 8) give the runs.
 
 ## hssync8, build D9 of the second A/53 mend
@@ -486,7 +489,7 @@ the account of those releases that this page gave until release 1.1.3.
 
 ![Routed layout, cells coloured by unit](doc/figures/hssync_layout.png)
 
-The picture shows the routed design of build E18 (commit `488622f`)
+The picture shows the routed design of build E18 (commit `054e5b9`)
 without the fill. Every standard cell is coloured by its unit. A cell
 without a unit in its name takes the unit of the registers it feeds, or of
 the registers that feed it when it feeds none (`scripts/layout_picture.py`,
