@@ -8,15 +8,15 @@ a skew schedule. One RTL is built at two levels, each a block of its own:
 | Block | What it is | Release | Latest build | Sign-off of the latest build |
 |---|---|---|---|---|
 | `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E18 of commit `054e5b9`: the RTL of `ca154f0` (both A/53 mends, the in-phase sync correlation and the ring node's core-reset `sync_bit`), multipliers with Booth encoding, the clock ECO before the ECO | `SIGNOFF PASS hssync: 29 passed` (recorded runs at `488622f` and `054e5b9`, equal figures); every project check passes, setup +0.262 ns, 54.5% at the floorplan |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D9 of the RTL of `ca154f0`, not finished: its ECO's first round left +0.17 ns (5 end points below +0.25 ns) and its ECO at `054e5b9` is running; D8 (commit `328b822`, the first A/53 mend) is the latest signed off | D8: `SIGNOFF PASS hssync8: 29 passed`, setup margin +0.215 ns against +0.25 ns; D9: not signed off |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D9 of commit `054e5b9` (the RTL of `ca154f0`): +0.177 ns at slow, 5 end points below the +0.25 ns target; sign-off still running when this was written; D8 (commit `328b822`, the first A/53 mend) is the latest signed off | D8: `SIGNOFF PASS hssync8: 29 passed`, setup margin +0.215 ns against +0.25 ns; D9: not signed off |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
 `signoff/hssync*.toml`, `flow/hssync.mk` and `flow/hssync8.mk`), and every
 `make` target takes `LEVEL=hssync` (the default) or `LEVEL=hssync8`. The
 figures on this page name their builds: E18 (hssync, commit `054e5b9`, the
-RTL of `ca154f0`), E17 (hssync, commit `ca154f0`), D9 (hssync8, the RTL of
-`ca154f0`), D8 (hssync8, commit `328b822`) and D7 (hssync8, release 2.0,
+RTL of `ca154f0`), E17 (hssync, commit `ca154f0`), D9 (hssync8, commit `054e5b9`, the
+RTL of `ca154f0`), D8 (hssync8, commit `328b822`) and D7 (hssync8, release 2.0,
 commit `f4cef72`).
 
 ## Targets and results
@@ -85,13 +85,13 @@ Closed:
 
 Open:
 
-- hssync8's layout of the mended RTL, D9, is not signed off: its first
-  ECO round at `1eed9a6` left +0.17 ns with 5 end points below +0.25 ns,
-  and its second round stops on RSZ-0074 on a net that a new route does not
-  mend; the ECO, fill and sign-off at `054e5b9` have not finished (section
-  "hssync8, build D9" below). D8 (commit `328b822`, the first mend) is
-  signed off but misses the setup target by 0.035 ns and carries the
-  faults mended since.
+- hssync8's layout of the mended RTL, D9 (commit `054e5b9`), misses the
+  setup target: +0.177 ns at slow on sign-off's parasitics, 5 end points
+  below +0.25 ns in the Gardner product of engine 0 and stage T2 of engine
+  1, since its second ECO round could not repair setup (next item). Its
+  sign-off run had not finished when this was written. D8 (commit
+  `328b822`, the first mend) is signed off but misses the target by
+  0.035 ns and carries the faults mended since.
 - RSZ-0074 on engine 0's C2 output net `derotated_ontime` in D9's second
   ECO round is not resolved: a new global route of the net still misses
   the pin of its load `place22841`, the resizer's don't-touch and placement
@@ -197,14 +197,35 @@ design then read -0.111 ns at slow, engine 1's stage T2 from its channel
 select `u_timing.t1_channel[1]` to `t2_increment[12]`, launched 0.237 ns
 after its capture clock, with 41 end points below +0.25 ns. The ECO's
 setup repair stopped on RSZ-0074 there (net `_056490_`, the T2 channel
-select itself). With that net routed again (`1eed9a6`) the first round
-repaired the path, and the extraction of its result read +0.17 ns with 5
-end points below +0.25 ns (engine 0's Gardner product from the C2
-register, engine 1's T2). The second round then stopped on RSZ-0074 on
-engine 0's C2 output net `derotated_ontime` even after routing it again;
-since `054e5b9` such a round keeps its input's setup. The ECO, fill and
-sign-off of D9 at `054e5b9` had not finished when this page was written,
-so hssync8's setup target and sign-off at the mended RTL are open.
+select itself).
+
+The ECO then ran at `054e5b9` on the same routed database (no input of the
+earlier stages has changed since `ca154f0`). Its clock ECO added 18 buf_2
+stages and took out 6; its first round routed `_056490_` again and
+repaired the T2 path (44 cells resized, 77 buffers at SRAM pins and
+ports), and the extraction of its result read +0.17 ns. The second round
+stopped on RSZ-0074 on `p1_channel[1]`, which a new route mended, and
+then twice on engine 0's C2 output net `derotated_ontime`, so it ran
+without setup repair and added 4 buffers. The fill followed, and sign-off
+(`make signoff LEVEL=hssync8 SIGNOFF_FLAGS=--record`, eight threads) was
+still in its `drc` item when this was written. On sign-off's parasitics
+the project's checks read:
+
+- setup margin: fails, +0.177 ns at slow with 5 end points below
+  +0.25 ns: engine 0's Gardner product `t1_product[18]` and `[19]` from the
+  C2 register `derotated_ontime` (+0.177, +0.235 ns) and engine 1's T2
+  registers from `t1_channel[1]` (+0.218 to +0.228 ns), each launched on a
+  clock branch that shares only the root buffer with its capture;
+- floorplan (53.9% at the floorplan, core 1.503:1, 16 chains 13/2/1),
+  clock tree (insertion 2.165 / 0.953 ns, skew 0.520 ns; offsets SRAM
+  -1.042 / -0.438, C2 +0.256 / +0.118, T1 +0.264 / +0.107 ns, worst sink
+  0.112 ns off) and hold buffers (549 cells, 0.58%): pass.
+
+Sign-off's timing items passed with setup +0.177 ns in func (shift
++2.321 ns) and hold +0.034 ns at fast (+0.128 ns at slow). hssync8's
+setup target at the mended RTL is therefore missed, by 0.073 ns (D8:
+0.035 ns); the run records ("Builds E15 and D7 of the mended RTL",
+section 8) give the rounds and the ways round RSZ-0074 that were tried.
 
 ## hssync, build E16 of the A/53 mend
 
