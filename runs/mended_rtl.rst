@@ -671,3 +671,27 @@ tried by hand and none served:
 misses a pin (EST-0026); after the first round there were ten, among them
 ``derotated_ontime`` at ``place22841/A``. Why a new global route misses
 that pin was not traced.
+
+The fill followed the ECO of ``054e5b9``, and the project's checks were run
+by hand on D9's final database with sign-off's parasitics, while sign-off
+(``make signoff LEVEL=hssync8 SIGNOFF_FLAGS=--record``) was in its ``drc``
+item:
+
+.. table:: Table 10. The project's checks on D9
+
+   ======================  ======  ====================================================
+   Check                   Result  Figures
+   ======================  ======  ====================================================
+   Floorplan               pass    utilization 53.9% at the floorplan, core 1.503:1,
+                                   16 chains 13/2/1, macros, pins, layers, supplies
+   Four-state reset        pass    no unknown control output after reset
+   Timing with fill        pass    setup +0.016 ns (engine 1, bank 2's SRAM input
+                                   ``A_DIN[29]``), hold +0.034 ns
+   Setup margin            fail    +0.177 ns, 5 end points below +0.25 ns
+   Clock tree              pass    insertion 2.165 / 0.953 ns, skew 0.520 ns; offsets
+                                   SRAM -1.042 / -0.438, C2 +0.256 / +0.118, T1
+                                   +0.264 / +0.107 ns, worst sink 0.112 ns off
+   Hold buffers            pass    549 cells, 8,965 um2, 0.58%
+   Scan shift              pass    16 chains, 128 bits through each
+   ======================  ======  ====================================================
+

@@ -219,7 +219,11 @@ the project's checks read:
 - floorplan (53.9% at the floorplan, core 1.503:1, 16 chains 13/2/1),
   clock tree (insertion 2.165 / 0.953 ns, skew 0.520 ns; offsets SRAM
   -1.042 / -0.438, C2 +0.256 / +0.118, T1 +0.264 / +0.107 ns, worst sink
-  0.112 ns off) and hold buffers (549 cells, 0.58%): pass.
+  0.112 ns off), hold buffers (549 cells, 0.58%), four-state reset, scan
+  shift through all 16 chains and timing with the fill as grounded metal
+  (setup +0.016 ns at engine 1's SRAM input `A_DIN[29]` of bank 2, hold
+  +0.034 ns): pass, each run by hand on the final database with sign-off's
+  parasitics while sign-off's `drc` item ran.
 
 Sign-off's timing items passed with setup +0.177 ns in func (shift
 +2.321 ns) and hold +0.034 ns at fast (+0.128 ns at slow). hssync8's
