@@ -672,10 +672,16 @@ misses a pin (EST-0026); after the first round there were ten, among them
 ``derotated_ontime`` at ``place22841/A``. Why a new global route misses
 that pin was not traced.
 
-The fill followed the ECO of ``054e5b9``, and the project's checks were run
-by hand on D9's final database with sign-off's parasitics, while sign-off
-(``make signoff LEVEL=hssync8 SIGNOFF_FLAGS=--record``) was in its ``drc``
-item:
+The fill followed the ECO of ``054e5b9``. Sign-off there (``make signoff
+LEVEL=hssync8 SIGNOFF_FLAGS=--record``, eight threads, ``drc`` last at
+6,360 s), its last line as printed::
+
+   SIGNOFF PASS hssync8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its worst setup path of func at slow is +0.177 ns, hold +0.034 ns at fast,
+power 90.60 mW and the IR drop 0.133% (VDD). The project's checks were run
+by hand on D9's final database with sign-off's parasitics while the
+``drc`` item ran, and ``make signoff``'s own run of them was then stopped:
 
 .. table:: Table 10. The project's checks on D9
 
@@ -694,4 +700,10 @@ item:
    Hold buffers            pass    549 cells, 8,965 um2, 0.58%
    Scan shift              pass    16 chains, 128 bits through each
    ======================  ======  ====================================================
+
+The remaining paths of D9 were not worked further: the Gardner product's
+registers and the T2 registers sit on clock branches that share only the
+root buffer with their launching registers, so the 5% derate of the
+unshared branches costs about 0.2 ns on each; a clock tree that gives the
+C2 and T1 groups, and T1 and T2, a common branch was not tried.
 

@@ -118,5 +118,5 @@ same form.
    D9    2026-12-25  global route             +0.142      -          -         0           -      -           mended_rtl.rst (ca154f0: 38 end points below +0.25 ns, engine 0's history sum and engine 1's T3)
    D9    2026-12-25  routing and clock ECO    -0.111      -          -         0           -      -           mended_rtl.rst (ca154f0: engine 1's T2 from t1_channel; ECO stopped twice on RSZ-0074)
    D9    2026-12-25  ECO, first round         +0.17       -          -         0           -      -           mended_rtl.rst (1eed9a6: _056490_ routed again after RSZ-0074; second round stopped on derotated_ontime)
-   D9    2026-12-25  ECO and fill             +0.177      0.000      +0.034    0           -      1,555,979   mended_rtl.rst (054e5b9: second round without setup repair; 5 end points below +0.25 ns)
+   D9    2026-12-25  ECO and fill             +0.177      0.000      +0.034    0           0      1,555,979   mended_rtl.rst, signoff.csv (054e5b9: second round without setup repair; SIGNOFF PASS; 5 end points below +0.25 ns)
    ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================

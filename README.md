@@ -8,7 +8,7 @@ a skew schedule. One RTL is built at two levels, each a block of its own:
 | Block | What it is | Release | Latest build | Sign-off of the latest build |
 |---|---|---|---|---|
 | `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E18 of commit `054e5b9`: the RTL of `ca154f0` (both A/53 mends, the in-phase sync correlation and the ring node's core-reset `sync_bit`), multipliers with Booth encoding, the clock ECO before the ECO | `SIGNOFF PASS hssync: 29 passed` (recorded runs at `488622f` and `054e5b9`, equal figures); every project check passes, setup +0.262 ns, 54.5% at the floorplan |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D9 of commit `054e5b9` (the RTL of `ca154f0`): +0.177 ns at slow, 5 end points below the +0.25 ns target; sign-off still running when this was written; D8 (commit `328b822`, the first A/53 mend) is the latest signed off | D8: `SIGNOFF PASS hssync8: 29 passed`, setup margin +0.215 ns against +0.25 ns; D9: not signed off |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D9 of commit `054e5b9` (the RTL of `ca154f0`) | `SIGNOFF PASS hssync8: 29 passed` (recorded run at `054e5b9`); the project's checks pass except the setup margin, +0.177 ns against +0.25 ns (5 end points below) |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
@@ -89,7 +89,7 @@ Open:
   setup target: +0.177 ns at slow on sign-off's parasitics, 5 end points
   below +0.25 ns in the Gardner product of engine 0 and stage T2 of engine
   1, since its second ECO round could not repair setup (next item). Its
-  sign-off run had not finished when this was written. D8 (commit
+  recorded sign-off prints `SIGNOFF PASS hssync8: 29 passed`. D8 (commit
   `328b822`, the first mend) is signed off but misses the target by
   0.035 ns and carries the faults mended since.
 - RSZ-0074 on engine 0's C2 output net `derotated_ontime` in D9's second
@@ -207,9 +207,14 @@ ports), and the extraction of its result read +0.17 ns. The second round
 stopped on RSZ-0074 on `p1_channel[1]`, which a new route mended, and
 then twice on engine 0's C2 output net `derotated_ontime`, so it ran
 without setup repair and added 4 buffers. The fill followed, and sign-off
-(`make signoff LEVEL=hssync8 SIGNOFF_FLAGS=--record`, eight threads) was
-still in its `drc` item when this was written. On sign-off's parasitics
-the project's checks read:
+(`make signoff LEVEL=hssync8 SIGNOFF_FLAGS=--record`, eight threads, `drc`
+last at 6,360 s), last line as printed:
+
+    SIGNOFF PASS hssync8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote D9's figures to `runs/signoff.csv` (power 90.60 mW, IR drop
+0.133% on VDD, 68,413 logic cells by sign-off's size check, 1,555,979 um2
+of cells). On sign-off's parasitics the project's checks read:
 
 - setup margin: fails, +0.177 ns at slow with 5 end points below
   +0.25 ns: engine 0's Gardner product `t1_product[18]` and `[19]` from the
