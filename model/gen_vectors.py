@@ -103,6 +103,11 @@ def sets():
     # One engine: loss count 0
     loss_zero = [channel(c, p, l) for c, p, l in ((3e3, 5, 1.0), (-6e3, -5, 0.9), (9e3, 10, 1.1),
                                                    (-2e3, -10, 1.0))]
+
+    # One engine: both acquisition shifts at 0 (CARRIER_ACQ 0x0000), so that
+    # the settled step must keep them at 0. Short, in acquisition throughout.
+    gain_floor = [channel(c, p, l) for c, p, l in ((5e3, 10, 1.0), (-8e3, -10, 0.9), (12e3, 5, 1.1),
+                                                    (-3e3, -5, 1.05))]
     return {
         "workload":  (3.1e-3, workload),
         "phases":    (3.1e-3, phases),
@@ -113,12 +118,17 @@ def sets():
         "half_turn": (3.75e-3, half_turn),
         "relock":    (5.1e-3, relock),
         "loss_zero": (2.75e-3, loss_zero, dict(unlock=0x0020)),
+        "gain_floor": (0.25e-3, gain_floor, dict(carrier_acq=0x0000)),
     }
 
 
 # With a loss count of 0 the tracking gear holds for one decided symbol, so
 # these sets need only a change to tracking on every channel.
 BOUNCING = ("loss_zero",)
+
+# These sets end in acquisition before segment lock. Every channel must have
+# passed the settled step (a settle count of STEP_PUSHES or more).
+SETTLED_ONLY = ("gain_floor",)
 
 # Segment starts that every other channel must mark in its last segment lock,
 # so that the bench can check their spacing and their place
@@ -172,6 +182,7 @@ def run_engine(job):
         outputs.append(engine.run(slot, i, q, trace=True))
         status = engine.status(slot)
         status["seeded"] = engine.channels[slot].timing_seeded
+        status["settle_count"] = engine.channels[slot].settle_count
         status.update(acquisition_events(engine.trace[slot]))
         engine.trace[slot] = []
         statuses.append(status)
@@ -311,6 +322,8 @@ def main():
             starts = final_starts(outputs[number])
             if name in BOUNCING:
                 ok = status["since"] > 0
+            elif name in SETTLED_ONLY:
+                ok = not status["tracking"] and status["settle_count"] >= sync_model.STEP_PUSHES
             else:
                 ok = status["segment_lock"] and status["tracking"] and starts >= FINAL_STARTS
             if status["tracking_symbol"] != NONE and status["timing_symbol"] > status["tracking_symbol"]:
@@ -320,6 +333,7 @@ def main():
                   f" timing seed {symbol_ms(status['timing_symbol'])} tracking {symbol_ms(status['tracking_symbol'])}"
                   f" seeds {status['carrier_seeds']}/{status['timing_seeds']} starts {starts:3d}"
                   f" status {status_word(status):04x} gear since {status['since'] / SAMPLE_RATE * 1e3:5.3f} ms"
+                  f" settle {status['settle_count']}"
                   f"{'' if ok else '  FAILED'}")
     return 1 if failed else 0
 

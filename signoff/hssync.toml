@@ -52,6 +52,11 @@ top      = "interface_edges_tb"
 files    = ["tb/interface_edges_tb.sv"]
 plusargs = ["+test=core_reset_window", "+test=take_schedule"]
 
+[[extra_bench]]
+top      = "gain_edges_tb"
+files    = ["tb/gain_edges_tb.sv"]
+plusargs = ["+test=gain_floor"]
+
 # ----------------------------------------------------------------------------
 # Engine 1 ports with one engine
 # ----------------------------------------------------------------------------
