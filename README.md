@@ -82,6 +82,17 @@ Closed:
 - The ring node's synchronizer of the core reset is the `sync_bit`
   `u_core_ready_sync` (review row DR-32) in E16, D8, E17 and E18.
 - hssync8 2.0 (D7) remains signed off and released as before.
+- The settled step at `CARRIER_ACQ` field I of 0 is tested: the gain edge
+  bench (`tb/gain_edges_tb.sv`, an extra bench of hssync) plays the model's
+  `gain_floor` set at `CARRIER_ACQ` 0x0000 and compares every symbol and
+  the final status. With the settled frequency shift at 1 instead of 0
+  (`settled_integral` in `rtl/carrier_loop.v`) it fails from symbol 201 of
+  channel 3 and on the final `CHAN_FREQ` of all four channels
+  (`tests/cases/bench_settled_integral_floor.sh`). Sign-off's function
+  checks of hssync at `b69dbaa` (lock, design, bench, coverage, mutants)
+  pass: bench 16 of 16, lines 98.4% and branches 97.3%, mutants 26 of 30
+  and 18 of 20 in control, with the survivors listed below. The RTL is
+  unchanged, and E18's full sign-off was not run again at this commit.
 
 Open:
 
@@ -110,6 +121,9 @@ Open:
   the restart's enable forced on) need a bench set that drives a channel of
   engine 0 to the integrator's limit in the pilot stage; survivors 13, 26,
   91 and 109 are not traced either.
+- hssync8's benches write no `CARRIER_ACQ` field of 0, so a fault of the
+  settled step at a field of 0 passes hssync8's own function checks;
+  hssync's gain edge bench catches it in the same `rtl/carrier_loop.v`.
 - Neither level has a release of a mended RTL: no release run or hand-off
   views of E16, E17, E18, D8 or D9 were made, and release 1.1.4 and release 2.0
   carry every fault of the table below.
@@ -619,9 +633,10 @@ reconvergence credit of the carrier recurrence's worst setup paths on a
 stage database, with placement, global-route or sign-off parasitics.
 
 `.ci/run` runs `make ci` and ends with `ci: N passed, M failed`. A local
-run with an empty HOME on commit `054e5b9` (the code of this page's
-builds; later commits change documents only) took 31 minutes beside
-hssync8's ECO and printed `ci: 4 passed, 0 failed`: both levels' function
-checks (hssync bench 16 of 16, coverage 98.4 / 97.3%, mutants 86.7 /
-90.0%; hssync8 bench 15 of 15, coverage 99.4 / 98.5%, mutants 90.0 /
-90.0%) and both flow parts, hssync's floorplan check at 54.5%.
+run with an empty HOME on commit `b69dbaa` (the RTL and flow of this page's
+builds, with the gain edge bench added; later commits change documents
+only) took 25 minutes and printed `ci: 4 passed, 0 failed`: both levels'
+function checks (hssync bench 16 of 16, coverage 98.4 / 97.3% with the
+interface and gain edge benches, mutants 86.7 / 90.0%; hssync8 bench 15 of
+15, coverage 99.4 / 98.5%, mutants 90.0 / 90.0%) and both flow parts,
+hssync's floorplan check at 54.5% and hssync8's at 53.9%.
