@@ -30,6 +30,14 @@ export HSSYNC_SCAN_CHAINS  = 13 2 1
 export HSSYNC_CTS_BUFFER_DISTANCE = 200
 export HSSYNC_EARLY_MACRO_TAPS    = 0.35
 
+# Each engine's timing loop hangs from the clock root of its carrier
+# recurrence, with clones of its clock gates (flow/recurrence_clones.tcl).
+# The Gardner product captures the C2 outputs, and stage T2 the channel
+# select of T1; with the loop on the trunk such paths launched and captured
+# on branches that shared only the clock's root buffer (build D9), so the
+# 5% derate fell on almost the whole clock path.
+export HSSYNC_ROOT_UNITS          = u_timing
+
 # The tree hook's second setup repair strung a pile of four buffers on the
 # mended RTL, which the stage's chain check stops on, so this level's hook
 # also takes out chains of any buffers (flow/cts_chains.tcl).

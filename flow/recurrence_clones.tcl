@@ -7,6 +7,13 @@
 # clk_core onto a root buffer of their own, and each of its clock gates is
 # cloned per cluster of registers onto that root's net beside them, so the
 # builder makes one subtree over free and gated registers alike.
+#
+# A level may name further units of each engine in HSSYNC_ROOT_UNITS (unit
+# instance names inside the engine, such as u_timing), whose registers then
+# join the same root, with the gates that mostly clock them. The units are
+# not fenced: the root's subtree then spans them wherever placement put them,
+# and a path between the recurrence and such a unit, or inside the unit,
+# shares the trunk down to the root and the root's first stage.
 
 source [file join [file dirname [file normalize [info script]]] recurrence.tcl]
 
@@ -64,15 +71,40 @@ set clone_size 5
 set clone_span [expr {200 * [$block getDbUnitsPerMicron]}]
 
 # ----------------------------------------------------------------------------
+# Further units under the root
+# ----------------------------------------------------------------------------
+
+set root_units {}
+if {[info exists ::env(HSSYNC_ROOT_UNITS)]} { set root_units $::env(HSSYNC_ROOT_UNITS) }
+
+# Index of the engine whose root takes the register, or -1: the recurrence's
+# registers, and the registers of the named units of the same engine.
+proc root_engine {inst units} {
+    set engine [recurrence_engine $inst]
+    if {$engine >= 0 || ![llength $units] || ![sequential [$inst getMaster]]} { return $engine }
+    set name [string map {\\ {}} [$inst getName]]
+    set engine 0
+    foreach prefix [recurrence_prefixes] {
+        set owner [string range $prefix 0 end-[string length .u_carrier]]
+        foreach unit $units {
+            if {[string match $owner.$unit.* $name]} { return $engine }
+        }
+        incr engine
+    }
+    return -1
+}
+
+# ----------------------------------------------------------------------------
 # One root for each engine's recurrence
 # ----------------------------------------------------------------------------
 
 set dbu [$block getDbUnitsPerMicron]
 for {set engine 0} {$engine < [llength [recurrence_prefixes]]} {incr engine} {
     # Sinks
-    # A clock gate joins when most of the registers it clocks are recurrence
+    # A clock gate joins when most of the registers it clocks are the root's
     # registers.
     set registers {}
+    set unit_registers 0
     set gates {}
     foreach iterm [recurrence_loads $clock] {
         set inst [$iterm getInst]
@@ -82,11 +114,12 @@ for {set engine 0} {$engine < [llength [recurrence_prefixes]]} {incr engine} {
             set loads [recurrence_loads $gated]
             set inside 0
             foreach load $loads {
-                if {[recurrence_engine [$load getInst]] == $engine} { incr inside }
+                if {[root_engine [$load getInst] $root_units] == $engine} { incr inside }
             }
             if {[llength $loads] && 2 * $inside > [llength $loads]} { lappend gates $inst }
-        } elseif {[recurrence_engine $inst] == $engine} {
+        } elseif {[root_engine $inst $root_units] == $engine} {
             lappend registers $iterm
+            if {[recurrence_engine $inst] < 0} { incr unit_registers }
         }
     }
     if {![llength $registers]} { utl::error FLW 921 "recurrence root: no engine $engine recurrence register on clk_core" }
@@ -155,8 +188,8 @@ for {set engine 0} {$engine < [llength [recurrence_prefixes]]} {incr engine} {
         incr clone_total $serial
     }
 
-    utl::report [format "Recurrence root %s: %d registers, %d clock gates in %d clones, box %.1f %.1f %.1f %.1f, root at %.1f %.1f" \
-        $root_name [llength $registers] [llength $gates] $clone_total [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] \
+    utl::report [format "Recurrence root %s: %d registers (%d of the units %s), %d clock gates in %d clones, box %.1f %.1f %.1f %.1f, root at %.1f %.1f" \
+        $root_name [llength $registers] $unit_registers [expr {[llength $root_units] ? $root_units : "none"}] [llength $gates] $clone_total [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] \
         [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] {*}[lmap value $centre { expr {$value / double($dbu)} }]]
 }
 
