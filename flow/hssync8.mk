@@ -51,9 +51,13 @@ override export POST_CTS_TCL = $(HSSYNC_FLOW)/cts_chains.tcl
 # against the placement estimate that the tree was balanced on (run D5), so
 # the hook after global routing first measures the clock on global-route
 # parasitics and holds the SRAM offsets and the registers inside a window
-# of +-0.25 ns around their mean at slow (flow/clock_rebalance.tcl), then
-# repairs timing as for every level. The window leaves 0.1 ns of the
-# 0.6 ns skew limit for detailed routing and extraction. The platform's
-# setting of the hook in flow/config.mk is overridden for this level only.
+# around their mean at slow (flow/clock_rebalance.tcl), then repairs timing
+# as for every level. The platform's setting of the hook in flow/config.mk
+# is overridden for this level only. The window is that of hssync, 0.15 ns
+# each side: with the timing loop below the recurrence roots, the roots'
+# gate clones end up to 0.4 ns after the mean, which the rebalance cannot
+# take back, and a window of 0.25 ns left the registers spread over
+# 0.635 ns against the skew limit of 0.6 ns (run D10). Delaying the early
+# leaves to 0.15 ns before the mean holds the spread under the limit.
 override export POST_GLOBAL_ROUTE_TCL = $(HSSYNC_FLOW)/clock_rebalance.tcl
-export HSSYNC_REBALANCE_WINDOW = 0.25
+export HSSYNC_REBALANCE_WINDOW = 0.15
