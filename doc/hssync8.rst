@@ -325,13 +325,19 @@ Clock tree
 The clock trees are built as hssync's (Huangshan-SYNC skew schedule,
 section 2). Each engine's carrier recurrence has its own clock root at the
 centre of its placed registers and its own subtree with copies of its context clock
-gates, and the other clock gates are balanced on the clk_core trunk. The
+gates, and the other clock gates are balanced on the clk_core trunk. In
+hssync8 each engine's timing loop hangs from the same root, with copies of
+its clock gates, so that the Gardner product and stage T2 share the clock
+path down to the root with the C2 outputs and with T1 that they capture. The
 limits are those of hssync: insertion delay at most 2.7 ns, skew within each
 clock at most 0.6 ns beyond the scheduled offsets, and each offset met within
 150 ps after routing.
 
-hssync8's tree differs from hssync's in four steps, each set in its level
+hssync8's tree differs from hssync's in five steps, each set in its level
 file (``flow/hssync8.mk``), so that hssync's tree is unchanged:
+
+* the timing loop's registers and clock gates join the recurrence root of
+  their engine (``HSSYNC_ROOT_UNITS``);
 
 * a buffer every 200 um of the tree's wires instead of 100 um, which took
   0.09 ns off the latest register;
@@ -339,16 +345,17 @@ file (``flow/hssync8.mk``), so that hssync's tree is unchanged:
   slow target, since the trunk otherwise fills every upper net;
 * after global routing, every clk_core sink is measured on global-route
   parasitics, and the SRAMs, the C2 leaves and the register leaves are
-  brought back to their targets and into a window of +-0.25 ns around the
+  brought back to their targets and into a window of +-0.15 ns around the
   registers' mean at slow (``flow/clock_rebalance.tcl``): global routes moved
   single branches by up to 0.2 ns against the placement estimate on which
-  the tree is balanced (runs D5 and D6);
+  the tree is balanced (runs D5 and D6), and the roots' gate copies end up
+  to 0.4 ns after the mean, so the early side is held (run D10);
 * before the ECO of the routed design, SRAM pins, C2 leaves and early
   register leaves that lie off their targets on extracted parasitics take
   series buf_2 stages (``flow/clock_eco.tcl``).
 
-The runs and their figures are recorded in the runs record "Placement and
-clock tree of hssync8", and the offsets with their reasons, targets and
+The runs and their figures are recorded in the runs records "Placement and
+clock tree of hssync8" and "Setup margin of hssync8 on the mended RTL", and the offsets with their reasons, targets and
 results in the Huangshan-SYNC eight-channel skew schedule, which hssync8's
 hand-off carries in place of hssync's.
 

@@ -60,9 +60,12 @@ Construction
 ============
 
 The schedule is built as hssync's at the clock tree stage (Huangshan-SYNC
-skew schedule, section 2), with four steps of hssync8's own, set in its
+skew schedule, section 2), with five steps of hssync8's own, set in its
 level file ``flow/hssync8.mk``:
 
+* Each engine's timing loop, registers and clock gates, hangs from the
+  clock root of its carrier recurrence, so the timing_t1 group sits in the
+  same subtree as the carrier_c2 group whose outputs it captures.
 * The tree places a buffer every 200 um of its wires (hssync: 100 um). The
   core is 1.42 times wider, and the shorter spacing made twelve stages.
 * Each SRAM takes its tap before the trunk is balanced, on the lowest net
@@ -71,12 +74,13 @@ level file ``flow/hssync8.mk``:
   net (run D3).
 * After global routing, ``flow/clock_rebalance.tcl`` measures every clk_core
   sink on global-route parasitics. Each SRAM and C2 leaf is brought towards
-  its targets by series buf_2 stages, each register leaf more than 0.25 ns
+  its targets by series buf_2 stages, each register leaf more than 0.15 ns
   early of the registers' mean at slow is delayed, and the buffer of the
-  largest stage delay on the path of each leaf more than 0.25 ns late takes
+  largest stage delay on the path of each leaf more than 0.15 ns late takes
   the next drive strength. Global routes moved single branches by up to
   0.2 ns against the placement estimate on which the tree is balanced
-  (run D5).
+  (run D5), and the recurrence roots' gate copies end up to 0.4 ns after
+  the mean (run D10).
 * Before the ECO of the routed design, ``flow/clock_eco.tcl`` measures the
   sinks on parasitics extracted as sign-off extracts them. An SRAM or C2
   leaf more than 50 ps early of its slow target takes the buf_2 stages that

@@ -1,0 +1,125 @@
+=====================================================
+Setup margin of hssync8 on the mended RTL (build D10)
+=====================================================
+
+Build D9 (hssync8, RTL of ``ca154f0``, ECO and sign-off at ``054e5b9``)
+printed ``SIGNOFF PASS hssync8: 29 passed`` but missed the setup target of
++0.25 ns in func at slow: the project's setup margin check read +0.177 ns
+on sign-off's parasitics with five end points below the target (runs record
+"Builds E15 and D7 of the mended RTL", section 8). D10 is hssync8's build of
+the same RTL with the clock tree changes below, in a build folder that
+started empty, with eight flow threads throughout. Every slack here is func
+at the slow corner from ``scripts/setup_margin.tcl`` unless named otherwise:
+placement parasitics at the clock tree stage, the stage's own guides at
+global route, sign-off's SPEF at the end.
+
+1 The paths that missed
+=======================
+
+D9's five end points below the target were engine 0's Gardner product
+``u_timing.t1_product[18]`` and ``[19]``, launched by the C2 output
+register ``u_carrier.derotated_ontime``, and three stage T2 registers of
+engine 1 (``u_timing.t2_proportional``, ``t2_increment``), launched by T1's
+channel select ``u_timing.t1_channel[1]``. Each path's launch and capture
+clocks shared only the clock port and the root buffer ``clkbuf_0_clk_core``
+(0.368 ns at slow, credit 0.035 ns), so the 5% derate fell on about 1.6 ns
+of launch and 1.35 ns of capture clock path each, and the T2 path was also
+launched 0.237 ns after its capture on D9's routed clock. The C2 outputs
+lie under the recurrence's own clock root (``flow/recurrence_clones.tcl``)
+and the timing loop on the trunk, and the timing loop itself is split
+across the engine's half of the core: on D10's global placement engine 0's
+NCO registers (``position``, ``control``, ``seed_pending``) lie at
+x = 297 to 540 um, its detector, T1 to T3 and integrators at x = 1,100 to
+2,030 um, and the fenced recurrence between them at x = 483 to 1,100 um.
+
+2 The timing loop below the recurrence root (clock tree stage)
+==============================================================
+
+``flow/recurrence_clones.tcl`` now takes onto each engine's recurrence root
+the registers of the units that the level names in ``HSSYNC_ROOT_UNITS``,
+with clones of the clock gates that mostly clock them; hssync8 names
+``u_timing``. Both trees were built from one placement (eight threads; the
+tree without the change with six):
+
+.. table:: Table 1. Clock tree stage, func at slow, placement parasitics
+
+   ===========================  ============  ==============  ===========  ===================================================
+   Tree                         Worst slack   Below +0.25 ns  Short of     Shared clock path of the worst (credit)
+                                              (end points)    0.25 (ns)
+   ===========================  ============  ==============  ===========  ===================================================
+   timing loop on the trunk     -0.089 ns     83              10.078       0.577 ns, to ``clkbuf_0_clk_core`` (0.055 ns), T1
+                                                                           and T2 paths
+   timing loop below the roots  +0.021 ns     71              6.865        T2 1.899 ns (0.181 ns), T1 1.542 ns (0.147 ns);
+                                                                           NCO ``position_reg`` from the engine's ``slot``
+                                                                           0.781 ns (0.074 ns)
+   ===========================  ============  ==============  ===========  ===================================================
+
+The root's subtree then spans each engine from its NCO in the west to its
+detector in the east (engine 0's register box x = 483 to 1,959 um against
+555 to 1,103 um before), and the gate clones below it end later than the
+root's registers, since their upper nets are full:
+
+.. table:: Table 2. Gate clones after the trunk's balancing, latest offset from the free registers at slow
+
+   =========================  =====================  =====================
+   Clones                     Timing loop on trunk   Timing loop below root
+   =========================  =====================  =====================
+   carrier context, engine 0  +0.295 ns              +0.561 ns
+   carrier context, engine 1  +0.275 ns              +0.705 ns
+   timing NCO gates           +0.145 / +0.167 ns     +0.648 / +0.743 ns
+   timing update gates        +0.215 / +0.169 ns     +0.664 / +0.738 ns
+   worst branch of the tree   0.295 ns               0.743 ns
+   =========================  =====================  =====================
+
+With the stock window of hssync8's clock rebalance after global route
+(0.25 ns each side of the registers' mean), that tree read +0.132 ns at
+global route with 13 end points below +0.25 ns (0.654 ns in all; 11 of
+them engine 0's NCO ``position_reg`` from ``slot[0]``, captured 0.54 ns
+before the launch), but the rebalance left the registers spread over
+0.635 ns (-0.250 to +0.385 ns of their mean), over the skew limit of
+0.6 ns: sizing cannot bring the clones forward.
+
+A tree with only the timing loop's registers without a clock gate under
+the roots, and its gates left on the trunk, was built from the same
+placement and not kept: the roots then ended +0.26 and +0.44 ns after the trunk's registers, and the
+clock tree stage read -0.141 ns with 217 end points below +0.25 ns
+(21.389 ns in all), from T2 into the gated T3 registers on the trunk,
+which share only the clock port (0.295 ns).
+
+3 Rebalance window (global route)
+=================================
+
+The spread is held instead from the early side. The rebalance delays each
+register leaf whose earliest register lies more than the window before the
+mean, so a narrower window raises the early side and the mean with it. On
+the same clock tree:
+
+.. table:: Table 3. Clock rebalance after global route, registers' offsets from their mean at slow
+
+   ======  ================  =========  =================================================
+   Window  Offsets (ns)      Spread     Setup at global route
+   ======  ================  =========  =================================================
+   0.25    -0.250 to +0.385  0.635 ns   +0.132 ns, 13 end points below +0.25 ns
+   0.15    -0.172 to +0.386  0.558 ns   +0.221 ns, 3 end points below +0.25 ns (0.044 ns)
+   0.10    -0.287 to +0.403  0.690 ns   stopped after the rebalance (1,905 delay stages
+                                        added in five rounds moved the mean)
+   ======  ================  =========  =================================================
+
+hssync8 now uses hssync's window of 0.15 ns (``flow/hssync8.mk``), which
+the clock ECO before the ECO also uses. At 0.15 ns global route had no
+overflow; its three end points below +0.25 ns are engine 0's interpolator
+``interp_q[6]`` (+0.221 ns), a segment sum of engine 1's correlator
+(+0.238 ns) and one carrier frequency register of engine 0 (+0.247 ns).
+D9 read +0.142 ns with 38 end points below the target there.
+
+4 hssync
+========
+
+hssync names no unit in ``HSSYNC_ROOT_UNITS``, so its roots take the
+recurrence as before. hssync's placement, built at four threads from the
+commit before the change, and its clock tree stage, run at four threads
+from that placement once with the earlier ``flow/recurrence_clones.tcl``
+and once with the new one, gave the same clock tree database (SHA-1
+``eae43028c06362eec5f88b235a04a2abcd038513`` both times). hssync's clock
+rebalance window is unchanged, and E18 (``054e5b9``) stands as hssync's
+build.
