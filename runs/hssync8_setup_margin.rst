@@ -123,3 +123,42 @@ and once with the new one, gave the same clock tree database (SHA-1
 ``eae43028c06362eec5f88b235a04a2abcd038513`` both times). hssync's clock
 rebalance window is unchanged, and E18 (``054e5b9``) stands as hssync's
 build.
+
+5 Routing, ECO and sign-off of D10
+==================================
+
+Detailed routing left no violation. The routed design, on the ECO's own
+extraction before the clock ECO, read +0.019 ns with 16 end points below
++0.25 ns (1.471 ns in all): engine 0's ``t1_product[18]``, ``[19]`` and
+``[17]`` from ``derotated_ontime``, and 13 T2 registers of engine 1 from
+``t1_channel[1]``, with 1.35 and 1.60 ns of shared clock path (D9: -0.111 ns,
+41 end points). The clock ECO then delayed 323 sets of sinks by a buf_2
+stage each (335 stages; most were register leaves 0.15 to 0.18 ns before
+the mean) and took 9 late stages out of C2 and T1 leaves.
+
+.. table:: Table 4. D10's ECO rounds (func at slow, the project's setup margin check)
+
+   ================  =====================================================  ========================================
+   Round             Repair (the flow's constraints, ECO's parasitics)      Result, extracted
+   ================  =====================================================  ========================================
+   first             7 resizings, 1 hold buffer; 84 buffers (28 SRAM        +0.082 ns on the ECO's extraction,
+                     inputs, 28 SRAM outputs, 3 long nets, 6 clock leaves,  4 end points below +0.25 ns
+                     19 ports); no RSZ-0074
+   second            +0.082 to an estimated +0.306 ns: 11 pin swaps (9 of   +0.114 ns on sign-off's parasitics,
+                     them took the estimate to +0.286 ns) and one           2 end points below +0.25 ns
+                     resizing; 7 buffers (5 SRAM inputs, 2 SRAM outputs);
+                     no RSZ-0074
+   ================  =====================================================  ========================================
+
+The two end points left are engine 0's Gardner product ``t1_product[18]``
+(+0.114 ns) and ``[19]`` (+0.151 ns) from ``derotated_ontime``. The launch
+and capture clocks now share 1.347 ns, to the recurrence root's first
+buffer (credit 0.128 ns), and the two leaves lie within 0.03 ns of each
+other at their scheduled offset. The data path takes 7.44 ns: the C2
+register, at the fence's west edge (x = 564 um), drives two buf_16 in
+series (the second at x = 1,038 um loads 0.281 pF) to an inverter of the
+detector at x = 2,099 um, 1,540 um east; then come the product's eight
+xnor2 stages and its adder, about x = 1,840 um, and the last xnor2_1
+reaches the register with a slew of 0.32 ns, which costs 0.414 ns of setup
+time.
+

@@ -119,4 +119,11 @@ same form.
    D9    2026-12-25  routing and clock ECO    -0.111      -          -         0           -      -           mended_rtl.rst (ca154f0: engine 1's T2 from t1_channel; ECO stopped twice on RSZ-0074)
    D9    2026-12-25  ECO, first round         +0.17       -          -         0           -      -           mended_rtl.rst (1eed9a6: _056490_ routed again after RSZ-0074; second round stopped on derotated_ontime)
    D9    2026-12-25  ECO and fill             +0.177      0.000      +0.034    0           0      1,555,979   mended_rtl.rst, signoff.csv (054e5b9: second round without setup repair; SIGNOFF PASS; 5 end points below +0.25 ns)
+   D10   2026-12-26  clock tree               -0.089      -          -         -           -      -           hssync8_setup_margin.rst (the timing loop on the trunk, as D9; 83 end points below +0.25 ns)
+   D10   2026-12-26  clock tree               +0.021      -          -         -           -      -           hssync8_setup_margin.rst (bf7e931: the timing loop below the recurrence roots; 71 end points below +0.25 ns)
+   D10   2026-12-26  global route             +0.132      -          -         0           -      -           hssync8_setup_margin.rst (window 0.25 ns: registers spread over 0.635 ns, over the skew limit)
+   D10   2026-12-26  clock tree               -0.141      -          -         -           -      -           hssync8_setup_margin.rst (only the timing loop's ungated registers below the roots; not kept)
+   D10   2026-12-26  global route             +0.221      -          -         0           -      -           hssync8_setup_margin.rst (62d1696: window 0.15 ns, spread 0.558 ns; 3 end points below +0.25 ns)
+   D10   2026-12-26  routing                  +0.019      -          -         0           0      -           hssync8_setup_margin.rst (before the clock ECO; 16 end points below +0.25 ns)
+   D10   2026-12-26  ECO and fill             @SETUP@      0.000      @HOLD@    0           0      @AREA@   hssync8_setup_margin.rst, signoff.csv (62d1696; @VERDICT@; 2 end points below +0.25 ns)
    ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================

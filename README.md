@@ -8,7 +8,7 @@ a skew schedule. One RTL is built at two levels, each a block of its own:
 | Block | What it is | Release | Latest build | Sign-off of the latest build |
 |---|---|---|---|---|
 | `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E18 of commit `054e5b9`: the RTL of `ca154f0` (both A/53 mends, the in-phase sync correlation and the ring node's core-reset `sync_bit`), multipliers with Booth encoding, the clock ECO before the ECO | `SIGNOFF PASS hssync: 29 passed` (recorded runs at `488622f` and `054e5b9`, equal figures); every project check passes, setup +0.262 ns, 54.5% at the floorplan |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D9 of commit `054e5b9` (the RTL of `ca154f0`) | `SIGNOFF PASS hssync8: 29 passed` (recorded run at `054e5b9`); the project's checks pass except the setup margin, +0.177 ns against +0.25 ns (5 end points below) |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D10 of commit `62d1696` (the RTL of `ca154f0`; each engine's timing loop below its carrier recurrence's clock root, clock rebalance window 0.15 ns) | recorded sign-off run at `0031f03` in progress; on sign-off's parasitics setup in func at slow is +0.114 ns with 2 end points below +0.25 ns (the setup target is missed) |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
@@ -96,18 +96,26 @@ Closed:
 
 Open:
 
-- hssync8's layout of the mended RTL, D9 (commit `054e5b9`), misses the
-  setup target: +0.177 ns at slow on sign-off's parasitics, 5 end points
-  below +0.25 ns in the Gardner product of engine 0 and stage T2 of engine
-  1, since its second ECO round could not repair setup (next item). Its
-  recorded sign-off prints `SIGNOFF PASS hssync8: 29 passed`. D8 (commit
-  `328b822`, the first mend) is signed off but misses the target by
-  0.035 ns and carries the faults mended since.
-- RSZ-0074 on engine 0's C2 output net `derotated_ontime` in D9's second
-  ECO round is not resolved: a new global route of the net still misses
-  the pin of its load `place22841`, the resizer's don't-touch and placement
-  estimates did not keep the repair from that route, and a repair without
-  the incremental global route crashed OpenROAD (run records, section 8).
+- hssync8's layout of the mended RTL misses the setup target of +0.25 ns
+  in func at slow. D10 (commit `62d1696`) reads +0.114 ns on sign-off's
+  parasitics, with 2 end points below +0.25 ns: engine 0's Gardner product
+  `u_timing.t1_product[18]` and `[19]` from the C2 output register
+  `u_carrier.derotated_ontime`. The path now shares 1.347 ns of clock path
+  (D9: 0.368 ns). Its data path crosses 1,540 um from the fence's west
+  edge to the timing loop's detector in the east through two buf_16
+  (0.281 pF) and then the multiplier, and the ECO's sizing cannot close it
+  (next item). D9
+  (`054e5b9`) read +0.177 ns with 5 end points below, and D8 (`328b822`)
+  +0.215 ns.
+- The ECO's setup repair credits changed nets with gains that the routed
+  design does not keep. In a round that routes no net again, the repair has
+  no global-route estimate for the nets that it changes. D10's second round
+  claimed +0.306 ns from 11 pin swaps and one resizing, and the result
+  reads +0.114 ns. With the estimate taken from the global route (a trial
+  on D10's result, outside the flow), sizing reached only +0.155 ns
+  estimated. The ECO script is unchanged. RSZ-0074 did not occur in D10;
+  why D9's new global route of `derotated_ontime` missed a pin was not
+  traced (run records, section 8).
 - 58 of the 2,112 starts (about 2.5%) return to acquisition after the
   1,024 symbols that the acquisition rule watches, within the 3.7 ms of the
   start, from the Gardner detector's slow wander on the A/53 spectrum
@@ -195,60 +203,36 @@ stage 2 and the frequency history, on a clock branch that shares only the
 root buffer with its capture. The run records
 ("Builds E15 and D7 of the mended RTL", section 8) give the runs.
 
-## hssync8, build D9 of the second A/53 mend
+## hssync8, build D10 of the second A/53 mend
 
-D9 is hssync8's build of `ca154f0`, in a fresh clone with an empty build
-folder and six flow threads. An earlier attempt at `48ebe86` stopped on its
-placement chain check (52 buffers piled by setup repair in front of engine
-0's timing NCO), which placement repair now takes out
-(`8049057`, `ca154f0`). At `ca154f0` placement had no end point below
-+0.25 ns, and the floorplan check and sign-off's early check on the placed
-design passed. Global route read +0.142 ns with 38 end points below
-+0.25 ns: 32 in engine 1's timing-loop integrator (stage T3), 5 in engine
-0's frequency history sum and one in engine 0's interpolator. Detailed
-routing and the clock ECO finished at `ca154f0`. The extracted routed
-design then read -0.111 ns at slow, engine 1's stage T2 from its channel
-select `u_timing.t1_channel[1]` to `t2_increment[12]`, launched 0.237 ns
-after its capture clock, with 41 end points below +0.25 ns. The ECO's
-setup repair stopped on RSZ-0074 there (net `_056490_`, the T2 channel
-select itself).
+D10 is hssync8's build of the RTL of `ca154f0` at commit `62d1696`, with
+eight flow threads in a build folder that started empty. Two clock tree
+changes of hssync8's own (`flow/hssync8.mk`) set it apart from D9
+(`054e5b9`), whose setup margin check failed at +0.177 ns with five end
+points whose launch and capture clocks shared only the root buffer:
 
-The ECO then ran at `054e5b9` on the same routed database (no input of the
-earlier stages has changed since `ca154f0`). Its clock ECO added 18 buf_2
-stages and took out 6; its first round routed `_056490_` again and
-repaired the T2 path (44 cells resized, 77 buffers at SRAM pins and
-ports), and the extraction of its result read +0.17 ns. The second round
-stopped on RSZ-0074 on `p1_channel[1]`, which a new route mended, and
-then twice on engine 0's C2 output net `derotated_ontime`, so it ran
-without setup repair and added 4 buffers. The fill followed, and sign-off
-(`make signoff LEVEL=hssync8 SIGNOFF_FLAGS=--record`, eight threads, `drc`
-last at 6,360 s), last line as printed:
+- each engine's timing loop, its registers and clones of its clock gates,
+  hangs from the clock root of its carrier recurrence
+  (`flow/recurrence_clones.tcl`, `HSSYNC_ROOT_UNITS`), so the Gardner
+  product and stage T2 share 1.35 to 1.6 ns of clock path with the
+  registers they capture from;
+- the clock rebalance after global route, and the clock ECO, hold the
+  registers' leaves within 0.15 ns before their mean at slow, as hssync
+  does: the roots' gate clones end up to 0.39 ns after the mean, and the
+  window of 0.25 ns left the registers spread over 0.635 ns, over the skew
+  limit of 0.6 ns.
 
-    SIGNOFF PASS hssync8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-It wrote D9's figures to `runs/signoff.csv` (power 90.60 mW, IR drop
-0.133% on VDD, 68,413 logic cells by sign-off's size check, 1,555,979 um2
-of cells). On sign-off's parasitics the project's checks read:
-
-- setup margin: fails, +0.177 ns at slow with 5 end points below
-  +0.25 ns: engine 0's Gardner product `t1_product[18]` and `[19]` from the
-  C2 register `derotated_ontime` (+0.177, +0.235 ns) and engine 1's T2
-  registers from `t1_channel[1]` (+0.218 to +0.228 ns), each launched on a
-  clock branch that shares only the root buffer with its capture;
-- floorplan (53.9% at the floorplan, core 1.503:1, 16 chains 13/2/1),
-  clock tree (insertion 2.165 / 0.953 ns, skew 0.520 ns; offsets SRAM
-  -1.042 / -0.438, C2 +0.256 / +0.118, T1 +0.264 / +0.107 ns, worst sink
-  0.112 ns off), hold buffers (549 cells, 0.58%), four-state reset, scan
-  shift through all 16 chains and timing with the fill as grounded metal
-  (setup +0.016 ns at engine 1's SRAM input `A_DIN[29]` of bank 2, hold
-  +0.034 ns): pass, each run by hand on the final database with sign-off's
-  parasitics while sign-off's `drc` item ran.
-
-Sign-off's timing items passed with setup +0.177 ns in func (shift
-+2.321 ns) and hold +0.034 ns at fast (+0.128 ns at slow). hssync8's
-setup target at the mended RTL is therefore missed, by 0.073 ns (D8:
-0.035 ns); the run records ("Builds E15 and D7 of the mended RTL",
-section 8) give the rounds and the ways round RSZ-0074 that were tried.
+hssync names no unit, and its clock tree database is the same with the new
+script, so E18 stands as hssync's build. Global route read +0.221 ns with
+3 end points below +0.25 ns and no overflow (D9: +0.142 ns, 38), and the
+routed design +0.019 ns with 16 (D9: -0.111 ns, 41). The clock ECO added
+335 delay stages and took out 9; the ECO's two rounds met no RSZ-0074,
+resized 9 cells and added 91 buffers. Sign-off (`make signoff
+LEVEL=hssync8 SIGNOFF_FLAGS=--record CORES=14` at `0031f03`, whose changes
+after `62d1696` are documents) is running; on its parasitics the setup
+margin reads +0.114 ns with 2 end points below +0.25 ns, engine 0's
+Gardner product from the C2 output register (open above). The run record
+"Setup margin of hssync8 on the mended RTL" gives the runs.
 
 ## hssync, build E16 of the A/53 mend
 
