@@ -162,3 +162,35 @@ xnor2 stages and its adder, about x = 1,840 um, and the last xnor2_1
 reaches the register with a slew of 0.32 ns, which costs 0.414 ns of setup
 time.
 
+6 The ECO's estimates of changed nets (trial)
+=============================================
+
+The second round's repair started at +0.082 ns on ``t1_product[18]`` and
+after nine pin swaps on the product's commutative inputs estimated
++0.286 ns; the routed result gained 0.03 ns. ``flow/eco.tcl`` reads the
+extracted parasitics and starts the incremental global route, but it takes
+a global-route estimate only where a net was routed again after RSZ-0074.
+In a round without such a net, as both of D10's, the resizer has no
+global-route estimate for the nets that it changes. Two third rounds were
+run by hand on D10's final ECO database, outside the flow (four threads
+each, in scratch folders), and extracted as the ECO extracts:
+
+.. table:: Table 5. A third ECO round on D10, func at slow, the ECO's extraction
+
+   ==========================================  ==============================  =========================================
+   Round                                       Repair                          Result
+   ==========================================  ==============================  =========================================
+   ``flow/eco.tcl`` as it stands               11 pin swaps, estimated         +0.145 ns, 2 end points below +0.25 ns
+                                               +0.306 ns                       (``t1_product[18]``, ``[19]``)
+   global-route estimate taken in every        15 resizings and 21 pin         +0.2185 ns, 3 end points below +0.25 ns
+   round, with the extracted parasitics over   swaps, estimated +0.155 ns      (0.065 ns in all): engine 1's
+   it                                                                          ``t2_proportional[23]``, engine 0's
+                                                                               ``t1_product[18]`` (+0.227 ns), ``[19]``
+   ==========================================  ==============================  =========================================
+
+The input of both reads +0.11 ns on the flow's constraints. With the
+estimate, the repair no longer credits pin swaps with gains that routing
+does not keep, and its result is the better by 0.07 ns, though it still
+stops below the target. ``flow/eco.tcl`` is unchanged: the change moves
+the ECO stage of both levels, so hssync would be laid out and signed off
+again with it, and neither level's ECO has been run with it in the flow.

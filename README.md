@@ -111,11 +111,13 @@ Open:
   design does not keep. In a round that routes no net again, the repair has
   no global-route estimate for the nets that it changes. D10's second round
   claimed +0.306 ns from 11 pin swaps and one resizing, and the result
-  reads +0.114 ns. With the estimate taken from the global route (a trial
-  on D10's result, outside the flow), sizing reached only +0.155 ns
-  estimated. The ECO script is unchanged. RSZ-0074 did not occur in D10;
-  why D9's new global route of `derotated_ontime` missed a pin was not
-  traced (run records, section 8).
+  reads +0.114 ns. A third round run by hand on D10's result, outside the
+  flow, read +0.145 ns on the ECO's extraction as the script stands, and
+  +0.2185 ns with the global-route estimate taken in every round (3 end
+  points still below +0.25 ns). The ECO script is unchanged, since the
+  change moves the ECO of both levels and neither was built with it.
+  RSZ-0074 did not occur in D10; why D9's new global route of
+  `derotated_ontime` missed a pin was not traced (run records, section 8).
 - 58 of the 2,112 starts (about 2.5%) return to acquisition after the
   1,024 symbols that the acquisition rule watches, within the 3.7 ms of the
   start, from the Gardner detector's slow wander on the A/53 spectrum
