@@ -162,6 +162,38 @@ xnor2 stages and its adder, about x = 1,840 um, and the last xnor2_1
 reaches the register with a slew of 0.32 ns, which costs 0.414 ns of setup
 time.
 
+Sign-off of D10 (``make signoff LEVEL=hssync8 SIGNOFF_FLAGS=--record
+CORES=14`` at ``0031f03``, started 19:21) had passed every item but
+``drc`` when this record was written, 2 h 20 min later, with ``drc``
+still running on one of its decks; it has no verdict and recorded no
+figure. Its timing items read +0.114 ns of setup in func at slow,
++2.319 ns in shift, and +0.025 ns of hold at fast. The project's checks,
+run by hand on the final database with sign-off's parasitics while
+``drc`` ran:
+
+.. table:: Table 5. The project's checks on D10
+
+   ======================  ======  ====================================================
+   Check                   Result  Figures
+   ======================  ======  ====================================================
+   Floorplan               pass    utilization 53.9% at the floorplan, core 1.503:1,
+                                   16 chains 13/2/1, macros, pins, layers, supplies
+   Four-state reset        pass    0 of 1,087 register variables hold X
+   Timing with fill        pass    setup +0.095 ns (``t1_product[18]``), hold
+                                   +0.026 ns
+   Setup margin            fail    +0.114 ns, 2 end points below +0.25 ns
+   Clock tree              pass    insertion 2.359 / 1.030 ns, skew 0.585 ns beyond
+                                   the offsets (limit 0.6); offsets SRAM -1.020 /
+                                   -0.430, C2 +0.239 / +0.103, T1 +0.232 / +0.116 ns,
+                                   worst sink 0.139 ns off (SRAM, fast)
+   Hold buffers            pass    929 cells, 15,170 um2, 0.97%
+   Scan shift              pass    16 chains, 128 bits through each
+   ======================  ======  ====================================================
+
+The skew of 0.585 ns is 0.015 ns inside its limit, between engine 0's
+carrier register ``g_channel[0].frequency_reg[7]`` (latest) and engine 1's
+``u_eq_port.eq_sym_valid`` (earliest).
+
 6 The ECO's estimates of changed nets (trial)
 =============================================
 
@@ -175,7 +207,7 @@ global-route estimate for the nets that it changes. Two third rounds were
 run by hand on D10's final ECO database, outside the flow (four threads
 each, in scratch folders), and extracted as the ECO extracts:
 
-.. table:: Table 5. A third ECO round on D10, func at slow, the ECO's extraction
+.. table:: Table 6. A third ECO round on D10, func at slow, the ECO's extraction
 
    ==========================================  ==============================  =========================================
    Round                                       Repair                          Result

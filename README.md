@@ -8,48 +8,48 @@ a skew schedule. One RTL is built at two levels, each a block of its own:
 | Block | What it is | Release | Latest build | Sign-off of the latest build |
 |---|---|---|---|---|
 | `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E18 of commit `054e5b9`: the RTL of `ca154f0` (both A/53 mends, the in-phase sync correlation and the ring node's core-reset `sync_bit`), multipliers with Booth encoding, the clock ECO before the ECO | `SIGNOFF PASS hssync: 29 passed` (recorded runs at `488622f` and `054e5b9`, equal figures); every project check passes, setup +0.262 ns, 54.5% at the floorplan |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D10 of commit `62d1696` (the RTL of `ca154f0`; each engine's timing loop below its carrier recurrence's clock root, clock rebalance window 0.15 ns) | recorded sign-off run at `0031f03` in progress; on sign-off's parasitics setup in func at slow is +0.114 ns with 2 end points below +0.25 ns (the setup target is missed) |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D10 of commit `62d1696` (the RTL of `ca154f0`; each engine's timing loop below its carrier recurrence's clock root, clock rebalance window 0.15 ns) | no verdict: the recorded sign-off run at `0031f03` had passed every item but `drc`, which had not ended; setup in func at slow +0.114 ns with 2 end points below +0.25 ns (the setup target is missed); the project's other checks pass, run by hand |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
 `signoff/hssync*.toml`, `flow/hssync.mk` and `flow/hssync8.mk`), and every
 `make` target takes `LEVEL=hssync` (the default) or `LEVEL=hssync8`. The
 figures on this page name their builds: E18 (hssync, commit `054e5b9`, the
-RTL of `ca154f0`), E17 (hssync, commit `ca154f0`), D9 (hssync8, commit `054e5b9`, the
-RTL of `ca154f0`), D8 (hssync8, commit `328b822`) and D7 (hssync8, release 2.0,
-commit `f4cef72`).
+RTL of `ca154f0`), E17 (hssync, commit `ca154f0`), D10 (hssync8, commit
+`62d1696`, the RTL of `ca154f0`), D9 (hssync8, commit `054e5b9`), D8
+(hssync8, commit `328b822`) and D7 (hssync8, release 2.0, commit
+`f4cef72`).
 
 ## Targets and results
 
 Each figure names its build, from that block's recorded sign-off run and
 the project's own checks on it: E18 is hssync at `054e5b9` (the RTL of
-`ca154f0`), D8 is hssync8
-at `328b822` (the RTL of `f1f7029`, the first A/53 mend), D7 is hssync8's
-release 2.0 at `f4cef72`. hssync8's layout of `ca154f0` (D9) has no
-column yet (its own section below). E17 (hssync at `ca154f0`, 55.1% at the
-floorplan), E16 and E15 are in the run records and release 1.1.4's E14 in
-the release record.
+`ca154f0`), D10 is hssync8 at `62d1696` (the same RTL; its recorded
+sign-off ran at `0031f03`, whose changes after `62d1696` are documents),
+D7 is hssync8's release 2.0 at `f4cef72`. D9 (`054e5b9`), D8 (`328b822`),
+E17 (hssync at `ca154f0`, 55.1% at the floorplan), E16 and E15 are in the
+run records and release 1.1.4's E14 in the release record.
 
-| Target (the specification's) | hssync, E18 | hssync8, D8 | hssync8, D7 (release 2.0) |
+| Target (the specification's) | hssync, E18 | hssync8, D10 | hssync8, D7 (release 2.0) |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty), both modes; at least +0.25 ns in func | +0.262 ns in func (engine 0's history sum `g_channel[2].sum_reg[18]`, from the channel register `u_correlator.p2_channel[0]` through the block sum), 0 end points below +0.25 ns; shift +1.965 ns | +0.215 ns in func (engine 0's Gardner product `u_timing.t1_product[18]` from the C2 output register `u_carrier.derotated_ontime`), 2 end points below +0.25 ns (setup margin check fails); shift +2.131 ns | +0.273 ns in func (engine 0 `g_bank[1].u_bank.write_position[0]` to bank 0's SRAM `A_DIN[14]`), 0 end points below +0.25 ns; shift +2.193 ns |
-| Hold at slow and fast, both modes | +0.039 ns at fast, +0.179 ns at slow | +0.027 ns at fast, +0.096 ns at slow | +0.025 ns at fast (engine 1 `u_timing.g_channel[0].control_reg[17]` to `g_channel[3].control_pending_reg[16]`, scan input), +0.123 ns at slow |
-| Setup and hold with the fill as grounded metal, not negative | +0.233 / +0.039 ns | +0.139 / +0.034 ns | +0.197 / +0.028 ns |
-| clk_core insertion delay at most 2.7 ns | 2.076 ns at slow, 0.880 ns at fast | 2.325 ns at slow, 1.045 ns at fast | 2.276 ns at slow, 0.993 ns at fast |
-| Skew at most 0.6 ns beyond the scheduled offsets | 0.437 ns clk_core, 0.035 ns clk_sample, 0.013 ns clk_ring (slow) | 0.515 ns clk_core, 0.197 ns clk_sample, 0.074 ns clk_ring (slow) | 0.494 ns clk_core, 0.189 ns clk_sample, 0.051 ns clk_ring (slow) |
-| Scheduled offsets met within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns; from E17 the Gardner product T1 +0.25 / +0.13 ns) | worst sink 0.092 ns (SRAM clock, slow); means SRAM -1.067 / -0.450 ns, C2 +0.248 / +0.098 ns, T1 +0.255 / +0.113 ns | worst sink 0.111 ns (SRAM clock, fast), C2 0.056 ns; means SRAM -1.026 / -0.436 ns, C2 +0.245 / +0.110 ns | worst sink 0.121 ns (SRAM clock, fast), C2 0.057 ns; means SRAM -1.028 / -0.436 ns, C2 +0.247 / +0.113 ns |
-| Hold-fix buffers under 8% of cell area | 113 cells, 1,845 um2, 0.24% | 526 cells, 8,589 um2, 0.56% | 486 cells, 7,936 um2, 0.52% |
-| Power at the bench workload (hssync: at most 2% above E7's 48.86 mW) | 46.18 mW (-5.5%) | 90.92 mW, 25.04 mW of it in the clock network (3.0% above twice E16) | 90.42 mW, 24.86 mW of it in the clock network (2.9% above twice E15) |
-| Static IR drop at most 3% per rail, fed at the chip's TopMetal2 crossings | 0.092% (1.11 mV, VDD), VSS 0.068% | 0.088% (1.05 mV, VDD), VSS 0.08% | 0.106% (1.27 mV, VSS), VDD 0.083% |
-| Electrical rules (slew, capacitance, fanout), every mode and corner | met (19 of 19); the ECO buffers 18 SRAM inputs, 8 SRAM outputs, 4 long nets and 19 ports | met (19 of 19); the ECO buffers 31 SRAM outputs, 3 long enables and 4 clock leaves | met (19 of 19); 29 SRAM outputs buffered by the ECO |
-| DRC (kit's main and extra rules, filled GDS), LVS, antennas | clean (2,097 s in the recorded run) | clean: the kit's main and extra rules on the filled GDS (6,827 s in the recorded run), LVS, antennas | clean: the kit's main and extra rules on the filled GDS (7,980 s in the recorded run), LVS, antennas |
+| Setup at slow (1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty), both modes; at least +0.25 ns in func | +0.262 ns in func (engine 0's history sum `g_channel[2].sum_reg[18]`, from the channel register `u_correlator.p2_channel[0]` through the block sum), 0 end points below +0.25 ns; shift +1.965 ns | +0.114 ns in func (engine 0's Gardner product `u_timing.t1_product[18]` from the C2 output register `u_carrier.derotated_ontime`), 2 end points below +0.25 ns (setup margin check fails); shift +2.319 ns | +0.273 ns in func (engine 0 `g_bank[1].u_bank.write_position[0]` to bank 0's SRAM `A_DIN[14]`), 0 end points below +0.25 ns; shift +2.193 ns |
+| Hold at slow and fast, both modes | +0.039 ns at fast, +0.179 ns at slow | +0.025 ns at fast, +0.109 ns at slow | +0.025 ns at fast (engine 1 `u_timing.g_channel[0].control_reg[17]` to `g_channel[3].control_pending_reg[16]`, scan input), +0.123 ns at slow |
+| Setup and hold with the fill as grounded metal, not negative | +0.233 / +0.039 ns | +0.095 / +0.026 ns | +0.197 / +0.028 ns |
+| clk_core insertion delay at most 2.7 ns | 2.076 ns at slow, 0.880 ns at fast | 2.359 ns at slow, 1.030 ns at fast | 2.276 ns at slow, 0.993 ns at fast |
+| Skew at most 0.6 ns beyond the scheduled offsets | 0.437 ns clk_core, 0.035 ns clk_sample, 0.013 ns clk_ring (slow) | 0.585 ns clk_core, 0.213 ns clk_sample, 0.028 ns clk_ring (slow) | 0.494 ns clk_core, 0.189 ns clk_sample, 0.051 ns clk_ring (slow) |
+| Scheduled offsets met within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns; from E17 the Gardner product T1 +0.25 / +0.13 ns) | worst sink 0.092 ns (SRAM clock, slow); means SRAM -1.067 / -0.450 ns, C2 +0.248 / +0.098 ns, T1 +0.255 / +0.113 ns | worst sink 0.139 ns (SRAM clock, fast), C2 0.069 ns, T1 0.055 ns; means SRAM -1.020 / -0.430 ns, C2 +0.239 / +0.103 ns, T1 +0.232 / +0.116 ns | worst sink 0.121 ns (SRAM clock, fast), C2 0.057 ns; means SRAM -1.028 / -0.436 ns, C2 +0.247 / +0.113 ns |
+| Hold-fix buffers under 8% of cell area | 113 cells, 1,845 um2, 0.24% | 929 cells, 15,170 um2, 0.97% | 486 cells, 7,936 um2, 0.52% |
+| Power at the bench workload (hssync: at most 2% above E7's 48.86 mW) | 46.18 mW (-5.5%) | 93.32 mW (sum of sign-off's power report at the bench workload; its power item passes) | 90.42 mW, 24.86 mW of it in the clock network (2.9% above twice E15) |
+| Static IR drop at most 3% per rail, fed at the chip's TopMetal2 crossings | 0.092% (1.11 mV, VDD), VSS 0.068% | 0.10% (1.16 mV, VDD), VSS 0.07% | 0.106% (1.27 mV, VSS), VDD 0.083% |
+| Electrical rules (slew, capacitance, fanout), every mode and corner | met (19 of 19); the ECO buffers 18 SRAM inputs, 8 SRAM outputs, 4 long nets and 19 ports | met (19 of 19); the ECO buffers 33 SRAM inputs, 30 SRAM outputs, 3 long nets, 6 clock leaves and 19 ports | met (19 of 19); 29 SRAM outputs buffered by the ECO |
+| DRC (kit's main and extra rules, filled GDS), LVS, antennas | clean (2,097 s in the recorded run) | not judged: sign-off's `drc` item had not ended; LVS and antennas clean | clean: the kit's main and extra rules on the filled GDS (7,980 s in the recorded run), LVS, antennas |
 | Crossings, equivalence, structure | pass | pass | pass |
-| Outline about 1.5:1, 53% at the floorplan (hssync8: die at most 3,710,000 um2, core 1.45 to 1.55) | 1,640.00 x 1,101.08 um, core 1.503:1, 54.5% at the floorplan (E17: 55.1%) | die 2,328.00 x 1,562.00 um, core 1.503:1, 53.4% at the floorplan | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.4% at the floorplan |
+| Outline about 1.5:1, 53% at the floorplan (hssync8: die at most 3,710,000 um2, core 1.45 to 1.55) | 1,640.00 x 1,101.08 um, core 1.503:1, 54.5% at the floorplan (E17: 55.1%) | die 2,328.00 x 1,562.00 um, core 1.503:1, 53.9% at the floorplan | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.4% at the floorplan |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as set | as set: signals on Metal2 to Metal5, nothing on TopMetal2 | as set: signals on Metal2 to Metal5, nothing on TopMetal2 |
 | Throughput at least 10,750 ksymbol/s per channel (`FIGURE channel_ksym_s`, lowest channel) | 10,761.9 | 10,761.9 ksymbol/s, lowest of eight | 10,761.9 ksymbol/s, lowest of eight |
-| Cells (hssync about 33,000; hssync8 locked 132,000) | 33,483 logic cells by sign-off's size check (43,126 after synthesis with buffers and ties), 784,015 um2 | 67,327 logic cells by sign-off's size check (139,615 after synthesis with buffers and ties), 1,532,121 um2 | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 |
+| Cells (hssync about 33,000; hssync8 locked 132,000) | 33,483 logic cells by sign-off's size check (43,126 after synthesis with buffers and ties), 784,015 um2 | 141,892 after synthesis with buffers and ties (the synthesis of D9); sign-off's size check passes, its counts are not recorded | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 |
 | Bench on the RTL and both netlists, coverage, mutants | bench 16 of 16, gate level 22 of 22, 98.4 / 97.3%, mutants 86.7 / 90.0% | bench 15 of 15, gate level 20 of 20, lines 99.4% and branches 98.5%, mutants 27 of 30 and 18 of 20 in control | bench 13 of 13 (RTL runs 24.3 s), gate level 16 of 16, lines 99.4% and branches 98.3%, mutants 26 of 30 and 18 of 20 in control |
-| Scan chains (hssync8: 16, 13/2/1 by clock; hssync 12), at most 1,000 flip-flops, shift through; four-state reset | 12 chains shift 128 bits through; four-state passes | 16 chains, each shifts 128 bits through; four-state passes | 16 chains, 13 x 757 or 758, 2 x 707 and 99 flip-flops, each shifts 128 bits through; four-state passes |
+| Scan chains (hssync8: 16, 13/2/1 by clock; hssync 12), at most 1,000 flip-flops, shift through; four-state reset | 12 chains shift 128 bits through; four-state passes | 16 chains (13/2/1, 11,557 flip-flops), each shifts 128 bits through; four-state passes | 16 chains, 13 x 757 or 758, 2 x 707 and 99 flip-flops, each shifts 128 bits through; four-state passes |
 
 ## Closed and open
 
@@ -135,13 +135,13 @@ Open:
   settled step at a field of 0 passes hssync8's own function checks;
   hssync's gain edge bench catches it in the same `rtl/carrier_loop.v`.
 - Neither level has a release of a mended RTL: no release run or hand-off
-  views of E16, E17, E18, D8 or D9 were made, and release 1.1.4 and release 2.0
+  views of E16, E17, E18, D8, D9 or D10 were made, and release 1.1.4 and release 2.0
   carry every fault of the table below.
-- Hold is met but thin (+0.039 ns at fast in E18, +0.027 ns in D8).
+- Hold is met but thin (+0.039 ns at fast in E18, +0.025 ns in D10).
 - TopMetal2 density (TM2.c) is the chip's: the density runs fail on that
   rule alone (0% against 25% globally); the chip's TopMetal2 straps and
   fill over the block must supply it (Huangshan-SYNC integration, section
-  7.2). No density run of E16, E17, E18 or D8 was made.
+  7.2). No density run of E16, E17, E18, D8 or D10 was made.
 - The ring node's reset race inside the clock skew is covered by
   structure only; no formal proof was completed (review row DR-29).
 - Sign-off's extraction holds no fill (`make fill-timing` bounds it), and
@@ -229,12 +229,27 @@ script, so E18 stands as hssync's build. Global route read +0.221 ns with
 3 end points below +0.25 ns and no overflow (D9: +0.142 ns, 38), and the
 routed design +0.019 ns with 16 (D9: -0.111 ns, 41). The clock ECO added
 335 delay stages and took out 9; the ECO's two rounds met no RSZ-0074,
-resized 9 cells and added 91 buffers. Sign-off (`make signoff
-LEVEL=hssync8 SIGNOFF_FLAGS=--record CORES=14` at `0031f03`, whose changes
-after `62d1696` are documents) is running; on its parasitics the setup
-margin reads +0.114 ns with 2 end points below +0.25 ns, engine 0's
-Gardner product from the C2 output register (open above). The run record
-"Setup margin of hssync8 on the mended RTL" gives the runs.
+resized 8 cells, added one hold buffer and 91 buffers at SRAM pins,
+ports, long nets and clock leaves. Sign-off (`make signoff LEVEL=hssync8
+SIGNOFF_FLAGS=--record CORES=14` at `0031f03`, whose changes after
+`62d1696` are documents) had not ended when this page was written: after
+2 h 20 min its `drc` item was still running, and every other item had
+passed (lock, design, size, structure, placement, bench, antenna, equiv,
+coverage, crossings, grid, parasitics, electrical, slack, corners, macros,
+routing, exceptions, clocks, constrained, sdc, gatesim, mutants, power,
+lvs, rtl, ir). D10 has no verdict of sign-off, and no figure of it is
+recorded in `runs/signoff.csv`. On its parasitics the setup margin reads +0.114 ns with 2 end points
+below +0.25 ns, engine 0's Gardner product from the C2 output register
+(open above); sign-off's own timing items pass with setup +0.114 ns in
+func and +2.319 ns in shift, hold +0.025 ns at fast. The project's checks
+were run by hand on D10's final database with sign-off's parasitics while
+`drc` ran, not by `make signoff`: floorplan (53.9%, core 1.503:1, 16
+chains 13/2/1), four-state reset, clock tree (insertion 2.359 / 1.030 ns,
+skew 0.585 ns beyond the offsets, every offset within 0.139 ns), hold
+buffers (929 cells, 0.97%), scan shift through all 16 chains and timing
+with the fill as grounded metal (+0.095 / +0.026 ns) pass; the setup
+margin fails. The run
+record "Setup margin of hssync8 on the mended RTL" gives the runs.
 
 ## hssync, build E16 of the A/53 mend
 
@@ -377,8 +392,8 @@ Its only failing rule is TM2.c, the global TopMetal2 density (0% against
 hssync8's data sheet `doc/hssync8.rst`, its skew schedule
 `doc/hssync8_skew_schedule.rst` and its integration notes
 `doc/hssync8_integration.rst` carry the figures of release 2.0 (D7), the
-build that they were handed off with; D8's figures are on this page and in
-the run records. The tables that the hand-off generates are in
+build that they were handed off with; D10's figures are on this page, and
+D8's and D9's in the run records. The tables that the hand-off generates are in
 `doc/generated/hssync8`. Runs D1 to D6 (the RTL before the mends) are
 recorded in `runs/hssync8_*.rst`, and D7 and D8 in `runs/mended_rtl.rst`.
 
@@ -619,9 +634,10 @@ reconvergence credit of the carrier recurrence's worst setup paths on a
 stage database, with placement, global-route or sign-off parasitics.
 
 `.ci/run` runs `make ci` and ends with `ci: N passed, M failed`. A local
-run with an empty HOME on commit `b69dbaa` (the RTL and flow of this page's
-builds, with the gain edge bench added; later commits change documents
-only) took 25 minutes and printed `ci: 4 passed, 0 failed`: both levels'
+run with an empty HOME on commit `b69dbaa` (the RTL of this page's builds,
+with the gain edge bench added; later commits change documents and
+hssync8's clock tree and global-route settings, stages that CI does not
+run) took 25 minutes and printed `ci: 4 passed, 0 failed`: both levels'
 function checks (hssync bench 16 of 16, coverage 98.4 / 97.3% with the
 interface and gain edge benches, mutants 86.7 / 90.0%; hssync8 bench 15 of
 15, coverage 99.4 / 98.5%, mutants 90.0 / 90.0%) and both flow parts,
