@@ -163,13 +163,19 @@ reaches the register with a slew of 0.32 ns, which costs 0.414 ns of setup
 time.
 
 Sign-off of D10 (``make signoff LEVEL=hssync8 SIGNOFF_FLAGS=--record
-CORES=14`` at ``0031f03``, started 19:21) had passed every item but
-``drc`` when this record was written, 2 h 20 min later, with ``drc``
-still running on one of its decks; it has no verdict and recorded no
-figure. Its timing items read +0.114 ns of setup in func at slow,
-+2.319 ns in shift, and +0.025 ns of hold at fast. The project's checks,
-run by hand on the final database with sign-off's parasitics while
-``drc`` ran:
+CORES=14`` at ``0031f03``, ``drc`` last at 9,364 s), last line as printed::
+
+   SIGNOFF FAIL hssync8 (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+   FAIL  clocks       20 of 22 items passed, 1334 s
+           fail slew/func/typ_1p20V_25C: 170.41 ps (at most 150), u_hssync.g_engine1.u_engine1.u_correlator.slot[1].flipped$_DFFE_PN0P_/CLK; 5 of 11557 pins over
+
+It wrote D10's figures to ``runs/signoff.csv``. Its timing items read
++0.114 ns of setup in func at slow, +2.319 ns in shift, and +0.025 ns of
+hold at fast. ``make signoff`` ran the floorplan, four-state, fill timing
+and setup margin checks and stopped at the failed setup margin; the clock
+tree, hold buffer and scan checks were run by hand on the same database
+with sign-off's parasitics:
 
 .. table:: Table 5. The project's checks on D10
 

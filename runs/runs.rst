@@ -125,5 +125,5 @@ same form.
    D10   2026-12-26  clock tree               -0.141      -          -         -           -      -           hssync8_setup_margin.rst (only the timing loop's ungated registers below the roots; not kept)
    D10   2026-12-26  global route             +0.221      -          -         0           -      -           hssync8_setup_margin.rst (62d1696: window 0.15 ns, spread 0.558 ns; 3 end points below +0.25 ns)
    D10   2026-12-26  routing                  +0.019      -          -         0           0      -           hssync8_setup_margin.rst (before the clock ECO; 16 end points below +0.25 ns)
-   D10   2026-12-26  ECO and fill             +0.114      0.000      +0.025    0           -      -           hssync8_setup_margin.rst (62d1696; sign-off's drc had not ended, every other item passed; 2 end points below +0.25 ns)
+   D10   2026-12-26  ECO and fill             +0.114      0.000      +0.025    0           0      1,570,430   hssync8_setup_margin.rst, signoff.csv (62d1696; SIGNOFF FAIL on clocks, clock-pin slew at typical; 2 end points below +0.25 ns)
    ====  ==========  =======================  ==========  =========  ========  ==========  =====  ==========  ===========================================================

@@ -8,7 +8,7 @@ a skew schedule. One RTL is built at two levels, each a block of its own:
 | Block | What it is | Release | Latest build | Sign-off of the latest build |
 |---|---|---|---|---|
 | `hssync` | one engine of four channels, four 512x32 SRAMs, 12 scan chains | 1.1.4 (tag `v1.1.4`, E14 of `1d90c8a`, the RTL before every mend below); no release of a mended RTL | E18 of commit `054e5b9`: the RTL of `ca154f0` (both A/53 mends, the in-phase sync correlation and the ring node's core-reset `sync_bit`), multipliers with Booth encoding, the clock ECO before the ECO | `SIGNOFF PASS hssync: 29 passed` (recorded runs at `488622f` and `054e5b9`, equal figures); every project check passes, setup +0.262 ns, 54.5% at the floorplan |
-| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D10 of commit `62d1696` (the RTL of `ca154f0`; each engine's timing loop below its carrier recurrence's clock root, clock rebalance window 0.15 ns) | no verdict: the recorded sign-off run at `0031f03` had passed every item but `drc`, which had not ended; setup in func at slow +0.114 ns with 2 end points below +0.25 ns (the setup target is missed); the project's other checks pass, run by hand |
+| `hssync8` | top module holding `hssync` with two engines: eight channels, eight 512x32 SRAMs, the whole 160-bit sample bus, 16 scan chains | 2.0 (tag `v2.0`, D7 of `f4cef72`, signed off and released: `SIGNOFF PASS hssync8: 29 passed`, release run 30 passed), which carries every fault mended since | D10 of commit `62d1696` (the RTL of `ca154f0`; each engine's timing loop below its carrier recurrence's clock root, clock rebalance window 0.15 ns) | `SIGNOFF FAIL hssync8 (not signed off): 28 passed; failed: clocks` (recorded run at `0031f03`): the clock-pin slew at typical is 170.41 ps against 150 ps on 5 pins of engine 1's correlator; setup in func at slow +0.114 ns with 2 end points below +0.25 ns (the setup margin check fails) |
 
 Each level has its own design file, locked limits, sign-off configuration
 and flow settings (`design.json` and `designs/hssync8.json`,
@@ -39,15 +39,15 @@ run records and release 1.1.4's E14 in the release record.
 | Skew at most 0.6 ns beyond the scheduled offsets | 0.437 ns clk_core, 0.035 ns clk_sample, 0.013 ns clk_ring (slow) | 0.585 ns clk_core, 0.213 ns clk_sample, 0.028 ns clk_ring (slow) | 0.494 ns clk_core, 0.189 ns clk_sample, 0.051 ns clk_ring (slow) |
 | Scheduled offsets met within 150 ps (SRAM -1.00 / -0.52 ns, C2 +0.25 / +0.13 ns; from E17 the Gardner product T1 +0.25 / +0.13 ns) | worst sink 0.092 ns (SRAM clock, slow); means SRAM -1.067 / -0.450 ns, C2 +0.248 / +0.098 ns, T1 +0.255 / +0.113 ns | worst sink 0.139 ns (SRAM clock, fast), C2 0.069 ns, T1 0.055 ns; means SRAM -1.020 / -0.430 ns, C2 +0.239 / +0.103 ns, T1 +0.232 / +0.116 ns | worst sink 0.121 ns (SRAM clock, fast), C2 0.057 ns; means SRAM -1.028 / -0.436 ns, C2 +0.247 / +0.113 ns |
 | Hold-fix buffers under 8% of cell area | 113 cells, 1,845 um2, 0.24% | 929 cells, 15,170 um2, 0.97% | 486 cells, 7,936 um2, 0.52% |
-| Power at the bench workload (hssync: at most 2% above E7's 48.86 mW) | 46.18 mW (-5.5%) | 93.32 mW (sum of sign-off's power report at the bench workload; its power item passes) | 90.42 mW, 24.86 mW of it in the clock network (2.9% above twice E15) |
+| Power at the bench workload (hssync: at most 2% above E7's 48.86 mW) | 46.18 mW (-5.5%) | 93.32 mW (its power item passes) | 90.42 mW, 24.86 mW of it in the clock network (2.9% above twice E15) |
 | Static IR drop at most 3% per rail, fed at the chip's TopMetal2 crossings | 0.092% (1.11 mV, VDD), VSS 0.068% | 0.10% (1.16 mV, VDD), VSS 0.07% | 0.106% (1.27 mV, VSS), VDD 0.083% |
 | Electrical rules (slew, capacitance, fanout), every mode and corner | met (19 of 19); the ECO buffers 18 SRAM inputs, 8 SRAM outputs, 4 long nets and 19 ports | met (19 of 19); the ECO buffers 33 SRAM inputs, 30 SRAM outputs, 3 long nets, 6 clock leaves and 19 ports | met (19 of 19); 29 SRAM outputs buffered by the ECO |
-| DRC (kit's main and extra rules, filled GDS), LVS, antennas | clean (2,097 s in the recorded run) | not judged: sign-off's `drc` item had not ended; LVS and antennas clean | clean: the kit's main and extra rules on the filled GDS (7,980 s in the recorded run), LVS, antennas |
+| DRC (kit's main and extra rules, filled GDS), LVS, antennas | clean (2,097 s in the recorded run) | clean: the kit's main and extra rules on the filled GDS (9,364 s in the recorded run), LVS, antennas | clean: the kit's main and extra rules on the filled GDS (7,980 s in the recorded run), LVS, antennas |
 | Crossings, equivalence, structure | pass | pass | pass |
 | Outline about 1.5:1, 53% at the floorplan (hssync8: die at most 3,710,000 um2, core 1.45 to 1.55) | 1,640.00 x 1,101.08 um, core 1.503:1, 54.5% at the floorplan (E17: 55.1%) | die 2,328.00 x 1,562.00 um, core 1.503:1, 53.9% at the floorplan | die 2,328.00 x 1,562.00 um (3,636,336 um2), core 1.503:1, 53.4% at the floorplan |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as set | as set: signals on Metal2 to Metal5, nothing on TopMetal2 | as set: signals on Metal2 to Metal5, nothing on TopMetal2 |
 | Throughput at least 10,750 ksymbol/s per channel (`FIGURE channel_ksym_s`, lowest channel) | 10,761.9 | 10,761.9 ksymbol/s, lowest of eight | 10,761.9 ksymbol/s, lowest of eight |
-| Cells (hssync about 33,000; hssync8 locked 132,000) | 33,483 logic cells by sign-off's size check (43,126 after synthesis with buffers and ties), 784,015 um2 | 141,892 after synthesis with buffers and ties (the synthesis of D9); sign-off's size check passes, its counts are not recorded | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 |
+| Cells (hssync about 33,000; hssync8 locked 132,000) | 33,483 logic cells by sign-off's size check (43,126 after synthesis with buffers and ties), 784,015 um2 | 141,892 after synthesis with buffers and ties (the synthesis of D9), 1,570,430 um2 of cells | 67,340 logic cells by sign-off's size check (139,642 after synthesis with buffers and ties), 11,359 flip-flops, 1,526,330 um2 |
 | Bench on the RTL and both netlists, coverage, mutants | bench 16 of 16, gate level 22 of 22, 98.4 / 97.3%, mutants 86.7 / 90.0% | bench 15 of 15, gate level 20 of 20, lines 99.4% and branches 98.5%, mutants 27 of 30 and 18 of 20 in control | bench 13 of 13 (RTL runs 24.3 s), gate level 16 of 16, lines 99.4% and branches 98.3%, mutants 26 of 30 and 18 of 20 in control |
 | Scan chains (hssync8: 16, 13/2/1 by clock; hssync 12), at most 1,000 flip-flops, shift through; four-state reset | 12 chains shift 128 bits through; four-state passes | 16 chains (13/2/1, 11,557 flip-flops), each shifts 128 bits through; four-state passes | 16 chains, 13 x 757 or 758, 2 x 707 and 99 flip-flops, each shifts 128 bits through; four-state passes |
 
@@ -107,6 +107,12 @@ Open:
   (next item). D9
   (`054e5b9`) read +0.177 ns with 5 end points below, and D8 (`328b822`)
   +0.215 ns.
+- D10's sign-off fails its `clocks` item: the clock-pin slew at typical
+  reaches 170.41 ps against 150 ps at engine 1's correlator register
+  `slot[1].flipped`, 5 of 11,557 pins over, in both modes. D8's first
+  sign-off failed the same way behind one leaf buffer of engine 1's timing
+  loop, and the ECO splits clock leaves only where a register's clock slew
+  at slow exceeds 0.20 ns; the leaf behind these 5 pins was not traced.
 - The ECO's setup repair credits changed nets with gains that the routed
   design does not keep. In a round that routes no net again, the repair has
   no global-route estimate for the nets that it changes. D10's second round
@@ -232,23 +238,24 @@ routed design +0.019 ns with 16 (D9: -0.111 ns, 41). The clock ECO added
 resized 8 cells, added one hold buffer and 91 buffers at SRAM pins,
 ports, long nets and clock leaves. Sign-off (`make signoff LEVEL=hssync8
 SIGNOFF_FLAGS=--record CORES=14` at `0031f03`, whose changes after
-`62d1696` are documents) had not ended when this page was written: after
-2 h 20 min its `drc` item was still running, and every other item had
-passed (lock, design, size, structure, placement, bench, antenna, equiv,
-coverage, crossings, grid, parasitics, electrical, slack, corners, macros,
-routing, exceptions, clocks, constrained, sdc, gatesim, mutants, power,
-lvs, rtl, ir). D10 has no verdict of sign-off, and no figure of it is
-recorded in `runs/signoff.csv`. On its parasitics the setup margin reads +0.114 ns with 2 end points
+`62d1696` are documents), last line as printed (`drc` last, at 9,364 s):
+
+    SIGNOFF FAIL hssync8 (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+The `clocks` item fails the clock-pin slew limit at the typical corner in
+both modes: 170.41 ps against 150 ps at engine 1's correlator register
+`slot[1].flipped`, 5 of 11,557 pins over (open below). It wrote D10's
+figures to `runs/signoff.csv`. On its parasitics the setup margin reads +0.114 ns with 2 end points
 below +0.25 ns, engine 0's Gardner product from the C2 output register
 (open above); sign-off's own timing items pass with setup +0.114 ns in
-func and +2.319 ns in shift, hold +0.025 ns at fast. The project's checks
-were run by hand on D10's final database with sign-off's parasitics while
-`drc` ran, not by `make signoff`: floorplan (53.9%, core 1.503:1, 16
-chains 13/2/1), four-state reset, clock tree (insertion 2.359 / 1.030 ns,
-skew 0.585 ns beyond the offsets, every offset within 0.139 ns), hold
-buffers (929 cells, 0.97%), scan shift through all 16 chains and timing
-with the fill as grounded metal (+0.095 / +0.026 ns) pass; the setup
-margin fails. The run
+func and +2.319 ns in shift, hold +0.025 ns at fast. `make signoff` ran
+the floorplan check (53.9%, core 1.503:1, 16 chains 13/2/1), four-state
+reset and timing with the fill as grounded metal (+0.095 / +0.026 ns),
+which pass, and the setup margin, which fails; it then stopped before the
+clock and scan checks. Those were run by hand on the same database with
+sign-off's parasitics: clock tree (insertion 2.359 / 1.030 ns, skew
+0.585 ns beyond the offsets, every offset within 0.139 ns), hold buffers
+(929 cells, 0.97%) and scan shift through all 16 chains pass. The run
 record "Setup margin of hssync8 on the mended RTL" gives the runs.
 
 ## hssync, build E16 of the A/53 mend
