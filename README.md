@@ -244,7 +244,7 @@ SIGNOFF_FLAGS=--record CORES=14` at `0031f03`, whose changes after
 
 The `clocks` item fails the clock-pin slew limit at the typical corner in
 both modes: 170.41 ps against 150 ps at engine 1's correlator register
-`slot[1].flipped`, 5 of 11,557 pins over (open below). It wrote D10's
+`slot[1].flipped`, 5 of 11,557 pins over (open above). It wrote D10's
 figures to `runs/signoff.csv`. On its parasitics the setup margin reads +0.114 ns with 2 end points
 below +0.25 ns, engine 0's Gardner product from the C2 output register
 (open above); sign-off's own timing items pass with setup +0.114 ns in
